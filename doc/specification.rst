@@ -1,0 +1,362 @@
+..
+   ============================================================================
+   specification.rst : design specification of the replay engine
+   ============================================================================
+
+=======================================
+Replay engine: design specification
+=======================================
+
+1. Design
+=========
+
+The replay engine taps the register-write stream of the GPU decoder, logs the
+writes of each of four hypervisor guests, keeps each log short by compaction,
+and replays a guest's log into the decoder input when that guest is restored.
+It is one flat block, ``replay_engine``, on ASAP7 with a core clock of 850 MHz
+(1.176 ns) at SS, 0.63 V and 100 C on the automotive set-up of section 9.
+
+What is seen at the ports and registers is defined in the interface
+description (doc/interface.rst). This document gives the rules behind it, the
+units, their pipelines and handshakes, the floorplan and the clocking.
+
+The log is held in 16 single-port SRAMs ``fakeram_256x64``, one for each guest
+and lane. A lane is ``offset mod 4``. Each SRAM is a ring of 256 entries, so a
+guest holds 1,024 entries.
+
+2. Log rules
+============
+
+2.1 Entry
+---------
+
+Each entry is one 64-bit SRAM word. The field layout is given in the table
+below.
+
+======== =========== ===============================================
+Bits     Field       Content
+======== =========== ===============================================
+31:0     data        write data
+41:32    ofs         in-lane offset, ``offset[11:2]``
+53:42    stamp       12-bit stamp
+55:54    cls         class
+56       spare       0
+63:57    check       SEC-DED check bits
+======== =========== ===============================================
+
+The code is a (64,57) Hamming code extended with an overall parity bit. Payload
+bit j (0 to 56) is placed at the j-th codeword position 1 to 63 that is not a
+power of two. Check bit k (0 to 5) is the even parity of all codeword positions
+that have bit k set, and check bit 6 is the even parity of the other 63 bits.
+The decoder computes the syndrome and the overall parity. A zero syndrome with
+even parity is clean. A non-zero syndrome with odd parity is a single error at
+the syndrome's position and is corrected. A zero syndrome with odd parity is an
+error in the overall parity bit and is corrected. A non-zero syndrome with even
+parity is a double error and is uncorrectable.
+
+2.2 Order and stamps
+--------------------
+
+The rules below govern stamps, order and compaction.
+
+===================== =========================================================================
+Rule                  Value
+===================== =========================================================================
+class 0               supersedable: only the newest write to the register survives compaction
+classes 1 to 3        ordered: always kept, and clears the seen bits of its register group
+register group        64 consecutive offsets (``offset[11:6]``), 16 in-lane offsets in each lane
+window                ``WINDOW`` registers from offset 0, 1,024 to 3,072 in steps of 256
+outside the window    a class 0 write is stored as class 1
+stamp                 one 12-bit counter per guest, advanced once in each cycle in which that
+                      guest has at least one logged write; writes of one cycle share it
+order                 by stamp, then by ascending offset within a stamp
+stamp comparison      modulo 4,096: a is before b when ``(a - b) mod 4096`` is 2,048 or more;
+                      valid while the stamps in a guest's rings span less than 2,048
+boundary              a pass covers exactly the entries stamped at or before a boundary stamp
+                      ``B``, the guest's stamp counter when the pass is granted, and starts only
+                      once every lane has written all entries up to ``B``
+renumbering           survivors get dense stamps counting down from ``B``, one new stamp for each
+                      old stamp that has a survivor
+===================== =========================================================================
+
+Entries of one guest in one lane have distinct stamps, since a lane takes one
+write a cycle. The key (stamp, offset) is therefore unique within a guest, and
+the merge order is total.
+
+The span bound holds because every entry at or before ``B`` is renumbered into
+at most 1,024 stamps ending at ``B``, and newer entries are at most 1,024 more.
+
+3. Units and data flow
+======================
+
+3.1 Units
+---------
+
+The units are listed below with their files. Each is one module in ``rtl/``.
+
+================= =======================================================================
+Unit              Function
+================= =======================================================================
+capture_front     registers the four slots at the pins, checks the slot, drops replayed
+                  writes, classifies the window, assigns stamps, pushes to the lane FIFOs
+lane_fifo (4)     eight 58-bit entries (guest and entry) per lane; reports, per guest,
+                  whether an entry at or before that guest's boundary is still queued
+log_bank (4)      per lane: four ``sram_256x64`` with their input registers, port
+                  arbitration, SEC-DED encoder, 4:1 guest read mux, SEC-DED decoder
+ring_control      head and tail pointers of the 16 rings, fill, full, compaction request
+lane_reader (4)   walks one guest's ring upwards or downwards; six-entry prefetch buffer
+                  whose first two places are the merge's lane head and next entry
+stamp_merge       releases every lane head that precedes every lane's remaining entries,
+                  up to four a cycle, in order, oldest-first or newest-first
+compactor         seen test, ordered clears, keep or drop, renumbering, survivor writes
+seen_array (4)    ``WINDOW/4`` seen bits of one lane, test-and-set, group clear, flash clear
+packet_builder    runs, headers, dword packer, 16-entry look-ahead, output skid buffer
+context_control   save, restore, clear and compaction sequencing, read-path ownership
+reg_file          registers of the interface description, core clock
+reg_port          register port on ``reg_clk``, the crossing both ways, ``reg_irq``
+sram_256x64       wrapper of ``fakeram_256x64``
+clock_gate        wrapper of the ICG cell, open while ``scan_en`` is high or in reset
+sync_cell         two-stage synchronizer
+reset_sync        asynchronous assert, synchronous release, bypassed in test mode
+================= =======================================================================
+
+3.2 Port use of a lane
+----------------------
+
+Each SRAM takes one access a cycle. A lane can therefore make a capture write,
+a survivor write and a read in one cycle, each to another guest's SRAM. Where
+two of them want one SRAM, the order is:
+
+1. capture write, when the lane FIFO holds four or more entries, or when
+   context_control gives that guest capture priority (a save or restore
+   waiting for its queued writes);
+2. survivor write;
+3. read;
+4. capture write otherwise.
+
+At most one read stream uses a lane at a time: a restore, or the pass of one
+guest. A restore has the read path; a pass of another guest pauses for it.
+
+4. Unit handshakes
+==================
+
+All units run on ``clk`` except ``reg_port``. ``rst_n`` in a unit is the
+synchronized core reset, used as a synchronous reset. A cycle t is the time
+between edge t and edge t+1; a signal "in cycle t" is its value then.
+
+4.1 capture_front and lane_fifo
+-------------------------------
+
+``capture_front`` registers the pins at edge e (the pin register is reset, so
+nothing is taken while ``rst_n`` is low). In cycle e it checks, classifies and
+stamps, and drives ``push_valid`` and ``push_word`` for each lane, together
+with the updated stamp. ``stamp_now[g]`` is a register holding the last stamp
+given to guest g; it takes the new value at edge e+1, the same edge at which
+the FIFO stores the word. So in any cycle, every word of guest g with a stamp at
+or before ``stamp_now[g]`` is in a FIFO or in an SRAM, and every later word is
+newer. ``evt_*`` are one-cycle pulses per slot in cycle e.
+
+``lane_fifo`` stores a pushed word at the next edge. ``head_valid`` and
+``head_word`` show the oldest word; ``pop`` in a cycle removes it at the next
+edge. ``level`` is the number of stored words. ``held[g]`` is 1 while
+``boundary_active[g]`` is 1 and a stored word of guest g has a stamp at or
+before ``boundary_stamp[g]``. It is computed from stored words only. A push to
+a full FIFO is dropped; the port priority above keeps a FIFO from filling.
+
+4.2 log_bank
+------------
+
+Requests are presented in a cycle t and granted combinationally in the same
+cycle (``fifo_pop``, ``sw_ready``, ``rd_ready``). A granted access is written
+into the input registers of its SRAM at edge t+1, and the SRAM samples it at
+edge t+2.
+
+A capture write takes the FIFO head. If the guest's ring is full
+(``ring_full``), the head is popped and dropped with ``cap_drop`` and
+``cap_guest``; this takes no SRAM cycle. Otherwise the entry is encoded and
+written at ``head_ptr[g][7:0]``, with ``cap_write`` and ``cap_guest`` pulsed
+in cycle t. A survivor write writes ``sw_entry`` at ``sw_addr`` of guest
+``sw_guest``, encoded again.
+
+A read granted in cycle t gives ``rsp_valid`` in cycle t+4, with the corrected
+entry, the request's ``rd_tag``, and ``rsp_single`` or ``rsp_double``. The
+stages are: SRAM input registers at edge t+1, SRAM at edge t+2, guest mux
+register at edge t+3, decode and correction register at edge t+4.
+
+An injection request (``inject_req``) corrupts the next capture write of the
+lane as section 6.4 of the interface description says, and pulses
+``inject_done`` in the cycle of that write.
+
+4.3 ring_control
+----------------
+
+Pointers are 9 bits; the SRAM address is the low 8 bits. A ring holds the
+entries from ``tail_ptr`` up to ``head_ptr - 1``, and ``fill = head_ptr -
+tail_ptr`` (0 to 256). ``cap_write`` advances the head at the next edge.
+``tail_set_valid`` loads every lane's tail of ``tail_set_guest`` from
+``tail_set_ptr`` at the next edge. ``compact_request[g]`` is a register, 1 while
+some lane of guest g has a fill of ``threshold`` or more.
+
+4.4 lane_reader
+---------------
+
+``start`` in cycle s loads a walk of ``count`` entries of guest ``guest``,
+from ``first_ptr`` upwards (``dir`` = 0) or downwards (``dir`` = 1). The reader
+may issue its first read in cycle s, combinationally from the start inputs; a
+restore depends on that. A count of 0 gives a lane with no entries. ``flush``
+ends the walk at the next edge: the buffer empties, and responses to reads
+issued before the flush are dropped by their tag.
+
+The reader issues a read only when its buffer has room for every read in
+flight, so a response is never lost. The buffer holds six entries, enough for
+one read a cycle through the five-cycle loop. Its first two places are
+``head`` and ``next``, both registers. ``pop`` in a cycle removes the head at
+the next edge; a response arriving in that cycle may fill the vacated place at
+the same edge.
+
+``pending`` is 1 while entries of the walk are still to reach ``head`` or
+``next`` (not yet read, in flight, or deeper in the buffer). ``head_error`` is
+1 while the head holds an entry with an uncorrectable error; such an entry is
+never popped.
+
+4.5 stamp_merge
+---------------
+
+In each cycle the merge finds, for each lane m, a bound: the key of ``next``
+if valid; the key of ``head`` if ``head`` is valid and ``next`` is not but
+``pending`` is set; after everything if the lane has nothing more; before
+everything if ``head`` is empty but ``pending`` is set, or ``head_error`` is
+set. A head is released when its key is at or before every lane's bound, in
+the merge's direction (``dir`` 0: oldest-first; 1: newest-first). Released
+heads are popped at the next edge and written into the output register, sorted
+in the merge's direction, with ``out_valid``, ``out_count`` (1 to 4) and their
+lanes.
+
+The merge releases only in a cycle in which ``out_ready`` is 1; the consumer
+sets ``out_ready`` when it can take four more entries at the next edge. The
+output register holds for one cycle; the consumer takes it whenever
+``out_valid`` is 1. ``done`` is 1 when no lane has a head or anything
+pending and the output register is empty. ``flush`` empties the output
+register.
+
+4.6 compactor and seen_array
+----------------------------
+
+``start`` in a cycle begins a pass of guest ``guest`` with boundary
+``boundary``: the seen arrays are flash-cleared, the renumbering restarts at
+``B``, and each lane's write pointer starts at ``region_top[l]``, the newest
+entry of the pass in that lane (``head - 1`` at the time of the start; equal to
+``tail - 1`` for an empty lane). ``resume`` in a cycle continues a paused pass
+with its seen bits, write pointers and renumbering as they were.
+
+Entries arrive newest-first from the merge, at most one per lane in a cycle.
+For each, in merge order:
+
+1. an ordered entry is kept and clears its group in all four seen arrays; the
+   clear applies to every older entry of the same cycle and later cycles;
+2. a class 0 entry is kept if its seen bit is clear, and the bit is set; it is
+   dropped if the bit is set.
+
+A kept entry gets the new stamp: the first kept entry gets ``B``, and the new
+stamp steps down by one each time a kept entry's old stamp differs from the
+previous kept entry's old stamp. It is written at its lane's write pointer,
+which then steps down by one. ``next_ptr[l]`` is the ring position of the next
+entry of lane l that the compactor has not yet taken (so a paused pass resumes
+from it). ``pass_done`` pulses when ``input_done`` is set and every survivor
+is written. ``new_tail[l]`` is then the lowest survivor position, one above the
+write pointer. ``idle`` is 1 when no entry or survivor write is in flight.
+``abort`` ends the pass without ``pass_done``.
+
+A write pointer is always at or above the read position of its lane, so a
+survivor overwrites only entries that have already been read.
+
+4.7 packet_builder
+------------------
+
+``start`` begins a stream. Entries come from the merge, oldest-first. The
+builder keeps up to 16 entries in a look-ahead buffer. A run starts at the
+oldest buffered entry, and its header counts the entries of that run that are
+in the buffer when the header is formed (at most 16). The first header counts
+only the entries of the first merge output. The dword packer writes headers and
+data dwords into beats. The first beat leaves as soon as it has its first
+run's dwords, padded with filler dwords after them; later beats leave only
+full. ``finish`` means that no more entries will come: the remaining dwords
+leave, the last beat is padded with filler dwords and carries ``rpl_last``.
+``last_done`` pulses in the cycle after that beat is accepted. A stream with no
+entries is one beat of four filler dwords with ``rpl_last``.
+
+``rpl_valid``, ``rpl_data`` and ``rpl_last`` come straight from the registers
+of a two-entry skid buffer. ``rpl_valid`` is gated by ``rst_n``, so that it is
+low from the moment the synchronized reset asserts.
+
+4.8 context_control
+-------------------
+
+``context_control`` registers ``ctx_req``, ``ctx_op`` and ``ctx_guest`` at the
+pins. A request is accepted in the cycle after the request edge when the
+engine is idle for it.
+
+For a restore of guest g, it sets the boundary of g to ``stamp_now[g]`` and
+gives g capture priority. If no lane FIFO holds a word of g at or before it
+(which is the case with no other activity), it starts the restore in the same
+cycle: it starts the four readers upwards from each ring's tail with a count
+of its fill, sets the merge oldest-first towards the packet builder, and starts
+the packet builder. Otherwise it waits until ``fifo_held`` of g clears, and
+takes each lane's head at that time. When the merge is done it gives
+``pb_finish``, and on ``pb_last_done`` it raises ``ctx_ack``. On a lane error
+it flushes the readers and the merge, gives ``pb_finish``, sets the guest's
+invalid bit and ends with ERROR.
+
+For a pass of guest g, it takes ``B = stamp_now[g]`` and waits until no lane
+FIFO holds a word of g at or before ``B``. It takes each lane's region top as
+``head - 1`` at the first cycle at which that lane's ``fifo_held`` is clear,
+since other lanes may take longer. It then starts the compactor and the four
+readers downwards from the region tops with counts of the region sizes, and
+the merge newest-first towards the compactor. On ``pass_done`` it sets the
+tails from ``new_tail``.
+
+A restore of another guest pauses a pass: the readers and the merge are
+flushed and the restore starts at once; after the restore, the readers restart
+from ``next_ptr`` and the compactor gets ``resume``.
+
+A clear of guest g sets the boundary of g, waits like a pass, and then sets
+each lane's tail to the head taken for that lane, and clears the guest's flags.
+
+4.9 reg_file and reg_port
+-------------------------
+
+``reg_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` at the pins on ``reg_clk``. The held request level crosses to
+``clk`` through a ``sync_cell``. On its rising edge, and only while the core is
+out of reset, the core side pulses ``acc_valid`` for one cycle with the held
+address, write flag and data (qualified by the synchronized request). The
+register file performs the access in that cycle and gives ``acc_rdata`` in the
+next cycle, where the core side holds it and raises its acknowledge level. That
+level crosses back to ``reg_clk`` through a ``sync_cell`` and drives
+``reg_ack`` through a register; ``reg_rdata`` is driven from the core-side
+hold register, which is stable while ``reg_ack`` is high. The acknowledge falls
+the same way after ``reg_req`` falls. The core-side half is reset by
+``reg_rst_n`` through a ``sync_cell`` on ``clk``, never by ``rst_n``. ``reg_ack``
+is gated by the synchronized port reset. ``reg_irq`` is the level of the
+register file, synchronized to ``reg_clk`` and registered.
+
+5. Restore pipeline
+===================
+
+The first beat must leave within 9 cycles of the request. The stages below use
+8. A request counts from the first edge r at which ``ctx_req`` is sampled high;
+edge numbers count from r = 1.
+
+====== ===================================================== ====================
+Edge   Stage                                                 Place
+====== ===================================================== ====================
+1      ``ctx_req`` registered                                west edge
+2      reader start, SRAM address and enable registered      each lane group
+3      SRAM samples the address                              SRAM
+4      4:1 guest mux registered                              lane group
+5      SEC-DED decode and correction registered              lane group
+6      entry in the lane head register                       centre
+7      merge output register                                 centre
+8      dword packer output in the skid buffer, ``rpl_valid`` west edge
+9      first beat accepted with ``rpl_ready`` high           decoder
+====== ===================================================== ====================
