@@ -227,31 +227,31 @@ The registers are listed below. RW is read and write, RO read only, W1C write
 one to clear, WO write only (reads 0). Counters wrap at 2^32 and are cleared by
 a write of any value.
 
-======= ============== ==== ========== =========================================================
-Address Name           Type Reset      Fields
-======= ============== ==== ========== =========================================================
-0x0000  ID             RO   0x5245_0001 identifies the block
-0x0004  CONTROL        RW   0x0000_0003 0 capture_enable; 1 auto_compact
-0x0008  THRESHOLD      RW   0x0000_0080 8:0 fill, ring fill that starts a pass, 1 to 256
-0x000C  COMMAND        WO   -          0 clear; 1 compact; 5:4 guest
-0x0010  STATUS         RO   0          per guest g: 4g overflow, 4g+1 invalid, 4g+2 compacting,
-                                       4g+3 clearing; 16 restore_active, 17 save_active,
-                                       19:18 active guest
-0x0014  IRQ_STATUS     W1C  0          0 overflow; 1 uncorrectable; 2 corrected; 3 pass_done;
-                                       4 refused
-0x0018  IRQ_ENABLE     RW   0          same bits as IRQ_STATUS
-0x001C  ECC_INJECT     RW   0          3:0 lane mask, pending; 8 double
-0x0020  FILL           RO   0          one word per guest g and lane l at 0x0020 + 16g + 4l,
-                                       8:0 entries in the ring
-0x0060  CNT_CAPTURED   RW   0          writes logged
-0x0064  CNT_DROP_FULL  RW   0          writes lost to a full ring
-0x0068  CNT_DROP_REPLAY RW  0          replay-tagged writes ignored
-0x006C  CNT_DROP_SLOT  RW   0          writes with an offset that does not match the slot
-0x0070  CNT_ECC_CORRECTED RW 0         single-bit errors corrected on a read
-0x0074  CNT_ECC_FATAL  RW   0          uncorrectable errors found
-0x0078  CNT_PASSES     RW   0          compaction passes completed
-0x007C  CNT_DISCARDED  RW   0          entries removed by compaction
-======= ============== ==== ========== =========================================================
+======= ================= ==== =========== ============================================================
+Address Name              Type Reset       Fields
+======= ================= ==== =========== ============================================================
+0x0000  ID                RO   0x5245_0001 identifies the block
+0x0004  CONTROL           RW   0x0000_0003 bit 0 capture_enable, bit 1 auto_compact
+0x0008  THRESHOLD         RW   0x0000_0080 bits 8:0 fill, the ring fill that starts a pass (1 to 256)
+0x000C  COMMAND           WO   -           bit 0 clear, bit 1 compact, bits 5:4 guest
+0x0010  STATUS            RO   0           for guest g: bit 4g overflow, 4g+1 invalid, 4g+2 compacting,
+                                           4g+3 clearing; bit 16 restore_active, bit 17 save_active,
+                                           bits 19:18 active guest
+0x0014  IRQ_STATUS        W1C  0           bit 0 overflow, 1 uncorrectable, 2 corrected, 3 pass_done, 4
+                                           refused
+0x0018  IRQ_ENABLE        RW   0           the bits of IRQ_STATUS
+0x001C  ECC_INJECT        RW   0           bits 3:0 lane mask (pending), bit 8 double
+0x0020  FILL              RO   0           one word for guest g and lane l at 0x0020 + 16g + 4l, bits
+                                           8:0 entries in the ring
+0x0060  CNT_CAPTURED      RW   0           writes logged
+0x0064  CNT_DROP_FULL     RW   0           writes lost to a full ring
+0x0068  CNT_DROP_REPLAY   RW   0           replay-tagged writes ignored
+0x006C  CNT_DROP_SLOT     RW   0           writes whose offset does not match the slot
+0x0070  CNT_ECC_CORRECTED RW   0           single-bit errors corrected on a read
+0x0074  CNT_ECC_FATAL     RW   0           uncorrectable errors found
+0x0078  CNT_PASSES        RW   0           compaction passes completed
+0x007C  CNT_DISCARDED     RW   0           entries removed by compaction
+======= ================= ==== =========== ============================================================
 
 ``reg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It
 follows a change of either register within 4 cycles of ``reg_clk``.
@@ -295,6 +295,8 @@ restore while the same guest compacts          the restore waits for the pass to
                                                compacted log
 restore while another guest compacts           the pass pauses and resumes after the restore; the first
                                                beat is not delayed
+restore while the guest's writes are queued     the queued writes logged at or before edge r are in the stream
+save while the same guest compacts             completes without waiting for the pass
 capture write for a guest under restore        logged, with a stamp after the restore's; not in the stream
 capture write to a full ring                   dropped, overflow set (section 3.2)
 THRESHOLD write during a pass                  takes effect for the next pass
@@ -308,6 +310,7 @@ double ECC error met by a pass                 the pass stops; the guest's inval
                                                IRQ_STATUS.uncorrectable are set; the ring
                                                is left as it is until a clear
 register access during a core reset            not acknowledged until the core leaves reset (section 8)
+register access during a port reset            abandoned; a write already taken keeps its effect (section 8.2)
 ============================================== ============================================================
 
 8. Resets

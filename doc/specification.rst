@@ -360,3 +360,53 @@ Edge   Stage                                                 Place
 8      dword packer output in the skid buffer, ``rpl_valid`` west edge
 9      first beat accepted with ``rpl_ready`` high           decoder
 ====== ===================================================== ====================
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The block has two clocks, listed below. They are asynchronous to each other.
+
+========== ======== =================== =============== ================= ================
+Clock      Port     Functional period   Shift period    Setup uncertainty Hold uncertainty
+========== ======== =================== =============== ================= ================
+clk        clk      1.176 ns (850 MHz)  10 ns           35 ps             8 ps
+reg_clk    reg_clk  5.0 ns (200 MHz)    10 ns           150 ps            8 ps
+========== ======== =================== =============== ================= ================
+
+Only ``reg_port`` has flip-flops on ``reg_clk``. Every signal that crosses
+between the clocks goes through a ``sync_cell`` or is data held stable and
+qualified by one: the request level and the held address, flag and write data
+towards ``clk``, and the acknowledge level, the held read data and the
+interrupt level towards ``reg_clk``. Each crossing is bounded in the
+constraints by a maximum delay of one ``clk`` period, so that held data
+settles before its qualifier can arrive.
+
+6.2 Resets
+----------
+
+Each reset asserts asynchronously and is released through its own
+``reset_sync`` on its own clock. All other flip-flops use the synchronized
+reset as a synchronous input, since no ASAP7 scan flip-flop has an
+asynchronous reset. The core-side half of the register-port crossing is reset
+by ``reg_rst_n`` through a ``sync_cell`` on ``clk``. The minimum lengths are 4
+cycles of ``clk`` for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``.
+They cover the two synchronizer stages and one edge of every synchronously
+reset flip-flop, whose clock gates are held open in reset. For ``reg_rst_n``,
+4 cycles of ``reg_clk`` are 17 cycles of ``clk``, which covers the
+``sync_cell`` on ``clk`` as well.
+
+6.3 Modes and test
+------------------
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and both clocks run at 100 MHz. Every flip-flop is a scan
+flip-flop except the four asynchronous flip-flops of the two ``reset_sync``
+cells. There are eight chains: seven on ``clk`` and one on ``reg_clk``, since
+chains never mix the clocks. No chain ends on the first stage of a
+synchronizer. In test mode each ``reset_sync`` passes its reset pin through,
+so that the reset pins control the synchronous resets directly. Every clock
+gate is an ICG cell behind ``clock_gate``, with its test enable on
+``scan_en``.
