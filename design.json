@@ -8,6 +8,8 @@
     "rtl/sram_256x64.sv",
     "rtl/capture_front.sv",
     "rtl/lane_fifo.sv",
+    "rtl/secded_encoder.sv",
+    "rtl/secded_decoder.sv",
     "rtl/log_bank.sv",
     "rtl/ring_control.sv",
     "rtl/lane_reader.sv",
@@ -22,14 +24,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "replay_engine_tb",
-    "files": ["tb/replay_engine_tb.sv"],
+    "files": [
+      "tb/replay_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,9 +73,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/replay_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/replay_engine.sdc"]},
-  "goal": {"figure": "bench_restore_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/replay_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_restore_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

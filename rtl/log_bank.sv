@@ -1,0 +1,223 @@
+// ============================================================================
+// log_bank.sv : four guest SRAMs of one lane with ECC
+// ============================================================================
+module log_bank
+  import replay_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               fifo_valid,
+  input  fifo_word_t                         fifo_word,
+  input  logic [3:0]                         fifo_level,
+  output logic                               fifo_pop,
+  input  logic [GUESTS-1:0][PTR_W-1:0]       head_ptr,
+  input  logic [GUESTS-1:0]                  ring_full,
+  input  logic [GUESTS-1:0]                  cap_priority,
+  output logic                               cap_write,
+  output logic                               cap_drop,
+  output logic [1:0]                         cap_guest,
+  input  logic                               sw_valid,
+  input  logic [1:0]                         sw_guest,
+  input  logic [ADDR_W-1:0]                  sw_addr,
+  input  entry_t                             sw_entry,
+  output logic                               sw_ready,
+  input  logic                               rd_valid,
+  input  logic [1:0]                         rd_guest,
+  input  logic [ADDR_W-1:0]                  rd_addr,
+  input  logic                               rd_tag,
+  output logic                               rd_ready,
+  output logic                               rsp_valid,
+  output entry_t                             rsp_entry,
+  output logic                               rsp_tag,
+  output logic                               rsp_single,
+  output logic                               rsp_double,
+  input  logic                               inject_req,
+  input  logic                               inject_double,
+  output logic                               inject_done
+);
+
+  // --------------------------------------------------------------------------
+  // Port arbitration
+  // --------------------------------------------------------------------------
+  logic [1:0] capture_guest;
+  logic       capture_full;
+  logic       capture_request;
+  logic       capture_urgent;
+  logic       capture_first;
+  logic       capture_grant;
+  logic       sw_grant;
+  logic       rd_grant;
+
+  // order: urgent capture, survivor write, read, other capture
+  assign capture_guest   = fifo_word.guest;
+  assign capture_full    = ring_full[capture_guest];
+  assign capture_request = fifo_valid & ~capture_full;
+  assign capture_urgent  = (fifo_level >= 4'd4) | cap_priority[capture_guest];
+  assign capture_first   = capture_request & capture_urgent;
+
+  assign sw_ready = ~(capture_first & (capture_guest == sw_guest));
+  assign rd_ready = ~(capture_first & (capture_guest == rd_guest)) &
+                    ~(sw_valid & (sw_guest == rd_guest));
+
+  assign sw_grant      = sw_valid & sw_ready;
+  assign rd_grant      = rd_valid & rd_ready;
+  assign capture_grant = capture_request &
+                         (capture_urgent |
+                          ~((sw_valid & (sw_guest == capture_guest)) |
+                            (rd_valid & (rd_guest == capture_guest))));
+
+  // A full ring drops the head without an SRAM cycle.
+  assign fifo_pop    = fifo_valid & (capture_full | capture_grant);
+  assign cap_write   = capture_grant;
+  assign cap_drop    = fifo_valid & capture_full;
+  assign cap_guest   = capture_guest;
+  assign inject_done = inject_req & capture_grant;
+
+  // --------------------------------------------------------------------------
+  // Encoders
+  // --------------------------------------------------------------------------
+  logic [56:0] capture_payload;
+  logic [6:0]  capture_check;
+  logic [WORD_W-1:0] capture_code;
+  logic [56:0] survivor_payload;
+  logic [6:0]  survivor_check;
+  logic [WORD_W-1:0] survivor_code;
+
+  assign capture_payload  = {1'b0, fifo_word.entry};
+  assign survivor_payload = {1'b0, sw_entry};
+
+  secded_encoder u_capture_encoder (
+    .payload (capture_payload),
+    .check   (capture_check)
+  );
+
+  secded_encoder u_survivor_encoder (
+    .payload (survivor_payload),
+    .check   (survivor_check)
+  );
+
+  // Injection flips data bits after the check bits are formed. The code is
+  // written only where the capture is granted, so no grant term is needed.
+  assign capture_code  = {capture_check, capture_payload[56:2],
+                          capture_payload[1] ^ (inject_req & inject_double),
+                          capture_payload[0] ^ inject_req};
+  assign survivor_code = {survivor_check, survivor_payload};
+
+  // --------------------------------------------------------------------------
+  // SRAM input registers and macros
+  // --------------------------------------------------------------------------
+  logic [GUESTS-1:0]             capture_select;
+  logic [GUESTS-1:0]             survivor_select;
+  logic [GUESTS-1:0]             read_select;
+  logic [GUESTS-1:0]             sram_ce;
+  logic [GUESTS-1:0]             sram_we;
+  logic [GUESTS-1:0][ADDR_W-1:0] sram_addr;
+  logic [GUESTS-1:0][WORD_W-1:0]       sram_wdata;
+  logic [GUESTS-1:0][WORD_W-1:0]       sram_rdata;
+
+  for (genvar g = 0; g < GUESTS; g++) begin : guest
+    assign capture_select[g]  = capture_grant & (capture_guest == 2'(g));
+    assign survivor_select[g] = sw_grant & (sw_guest == 2'(g));
+    assign read_select[g]     = rd_grant & (rd_guest == 2'(g));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sram_ce[g] <= 1'b0;
+      end else begin
+        sram_ce[g] <= capture_select[g] | survivor_select[g] | read_select[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sram_we[g]    <= capture_select[g] | survivor_select[g];
+      sram_addr[g]  <= read_select[g]     ? rd_addr :
+                       survivor_select[g] ? sw_addr : head_ptr[g][ADDR_W-1:0];
+      sram_wdata[g] <= survivor_select[g] ? survivor_code : capture_code;
+    end
+
+    sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (sram_ce[g]),
+      .we    (sram_we[g]),
+      .addr  (sram_addr[g]),
+      .wdata (sram_wdata[g]),
+      .rdata (sram_rdata[g])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline
+  // --------------------------------------------------------------------------
+  logic [GUESTS-1:0] issued_select;
+  logic [GUESTS-1:0] sampled_select;
+  logic              issued_tag;
+  logic              sampled_tag;
+  logic              muxed_valid;
+  logic              muxed_tag;
+  logic [WORD_W-1:0]       muxed_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_select  <= '0;
+      sampled_select <= '0;
+      muxed_valid    <= 1'b0;
+    end else begin
+      issued_select  <= read_select;
+      sampled_select <= issued_select;
+      muxed_valid    <= |sampled_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_tag  <= rd_tag;
+    sampled_tag <= issued_tag;
+    muxed_tag   <= sampled_tag;
+  end
+
+  // Guest mux as AND-OR on the one-hot select, so rd_out of an SRAM that
+  // was not read never reaches the register.
+  always_ff @(posedge clk) begin
+    muxed_word <= ({WORD_W{sampled_select[0]}} & sram_rdata[0]) |
+                  ({WORD_W{sampled_select[1]}} & sram_rdata[1]) |
+                  ({WORD_W{sampled_select[2]}} & sram_rdata[2]) |
+                  ({WORD_W{sampled_select[3]}} & sram_rdata[3]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Decode and correction register
+  // --------------------------------------------------------------------------
+  logic [56:0] corrected;
+  logic        error_single;
+  logic        error_double;
+
+  secded_decoder u_decoder (
+    .word    (muxed_word),
+    .payload (corrected),
+    .single_error (error_single),
+    .double_error (error_double)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid  <= 1'b0;
+      rsp_single <= 1'b0;
+      rsp_double <= 1'b0;
+    end else begin
+      rsp_valid  <= muxed_valid;
+      rsp_single <= muxed_valid & error_single;
+      rsp_double <= muxed_valid & error_double;
+    end
+  end
+
+  // The spare bit is checked with the word but not passed on.
+  logic unused_spare;
+  assign unused_spare = corrected[56];
+
+  always_ff @(posedge clk) begin
+    rsp_entry <= corrected[55:0];
+    rsp_tag   <= muxed_tag;
+  end
+
+endmodule

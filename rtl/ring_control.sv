@@ -1,0 +1,85 @@
+// ============================================================================
+// ring_control.sv : ring pointers and fill of sixteen rings
+// ============================================================================
+module ring_control
+  import replay_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic [LANES-1:0]                   cap_write,
+  input  logic [LANES-1:0]                   cap_drop,
+  input  logic [LANES-1:0][1:0]              cap_guest,
+  input  logic                               tail_set_valid,
+  input  logic [1:0]                         tail_set_guest,
+  input  logic [LANES-1:0][PTR_W-1:0]        tail_set_ptr,
+  input  logic [PTR_W-1:0]                   threshold,
+  output logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] head_ptr,
+  output logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] tail_ptr,
+  output logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] fill,
+  output logic [LANES-1:0][GUESTS-1:0]       ring_full,
+  output logic [GUESTS-1:0]                  compact_request
+);
+
+  // A dropped write leaves the pointers alone.
+  logic unused_drop;
+  assign unused_drop = ^cap_drop;
+
+  // --------------------------------------------------------------------------
+  // Pointers, fill and full of each ring
+  // --------------------------------------------------------------------------
+  // Fill and full are registers loaded from the next pointer values, so they
+  // always equal head - tail without a subtractor in front of the capture
+  // arbitration. The late cap_write only picks between two precomputed values.
+  logic [LANES-1:0][GUESTS-1:0] reached;
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    logic [PTR_W-1:0] set_fill;
+
+    // one subtractor a lane, since a tail set names one guest
+    assign set_fill = head_ptr[l][tail_set_guest] - tail_set_ptr[l];
+
+    for (genvar g = 0; g < GUESTS; g++) begin : guest
+      logic             written;
+      logic             tail_load;
+      logic [PTR_W-1:0] base_fill;
+
+      assign written   = cap_write[l] & (cap_guest[l] == 2'(g));
+      assign tail_load = tail_set_valid & (tail_set_guest == 2'(g));
+      assign base_fill = tail_load ? set_fill : fill[l][g];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          head_ptr[l][g]  <= '0;
+          tail_ptr[l][g]  <= '0;
+          fill[l][g]      <= '0;
+          ring_full[l][g] <= 1'b0;
+        end else begin
+          if (written) begin
+            head_ptr[l][g] <= head_ptr[l][g] + 1'b1;
+          end
+          if (tail_load) begin
+            tail_ptr[l][g] <= tail_set_ptr[l];
+          end
+          fill[l][g]      <= written ? base_fill + 1'b1 : base_fill;
+          ring_full[l][g] <= written ? (base_fill == PTR_W'(RING_DEPTH - 1)) : (base_fill == PTR_W'(RING_DEPTH));
+        end
+      end
+
+      assign reached[l][g] = fill[l][g] >= threshold;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Compaction request
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compact_request <= '0;
+    end else begin
+      for (int g = 0; g < GUESTS; g++) begin
+        compact_request[g] <= reached[0][g] | reached[1][g] | reached[2][g] | reached[3][g];
+      end
+    end
+  end
+
+endmodule

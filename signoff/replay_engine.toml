@@ -1,0 +1,82 @@
+# ============================================================================
+# replay_engine.toml : sign-off configuration of replay_engine
+# ============================================================================
+
+include = "signoff/replay_engine.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The placed database stands in for the routed one until routing exists.
+[files]
+synth = "build/synth/replay_engine.v"
+odb   = "build/place/6_place.odb"
+gds   = "build/final/replay_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/replay_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/replay_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "both resets assert at once and release through reset_sync, and reg_rst_n reaches clk through sync_cell"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode passes both resets around reset_sync straight to the registers for scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port.req_pin", "u_port.ack_level", "u_regs.irq_level"]
+reason = "request and acknowledge levels of the four-phase register handshake and the interrupt level, each through sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port.write_pin", "u_port.addr_pin", "u_port.wdata_pin"]
+reason = "loaded only while req_pin is low, so held until the synchronized request has been taken on clk"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched after placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=sustained"
+
+# ----------------------------------------------------------------------------
+# Own faults
+# ----------------------------------------------------------------------------
+[[fault]]
+name    = "tech_loosened_grade"
+build   = "cp tests/cases/tech_loosened_grade.toml flow/automotive_grade.toml"
+command = "python3 flow/tech_setup.py --out build/tech"
+says    = "loosens the kit's stock value"

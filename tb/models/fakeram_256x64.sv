@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeram_256x64.sv : behavioural SRAM model for simulation
+// ============================================================================
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // A write replaces the word. The kit model ORs it into the old word,
+  // which corrupts every ring entry after its first lap.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data is unknown after a cycle without a read, so any use of a
+  // stale output shows up in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
