@@ -104,7 +104,7 @@ lane_fifo (4)     eight 58-bit entries (guest and entry) per lane; reports, per 
 log_bank (4)      per lane: four ``sram_256x64`` with their input registers, port
                   arbitration, SEC-DED encoder, 4:1 guest read mux, SEC-DED decoder
 ring_control      head and tail pointers of the 16 rings, fill, full, compaction request
-lane_reader (4)   walks one guest's ring upwards or downwards; six-entry prefetch buffer
+lane_reader (4)   walks one guest's ring upwards or downwards; seven-entry prefetch buffer
                   whose first two places are the merge's lane head and next entry
 stamp_merge       releases every lane head that precedes every lane's remaining entries,
                   up to four a cycle, in order, oldest-first or newest-first
@@ -208,8 +208,10 @@ ends the walk at the next edge: the buffer empties, and responses to reads
 issued before the flush are dropped by their tag.
 
 The reader issues a read only when its buffer has room for every read in
-flight, so a response is never lost. The buffer holds six entries, enough for
-one read a cycle through the five-cycle loop. Its first two places are
+flight, so a response is never lost. The buffer holds seven entries: the five
+reads of the loop in flight plus the head and next places, so that a lane
+holds both while it reads one entry a cycle. With six, a guest written one
+entry a stamp restores in 303 cycles instead of 286. Its first two places are
 ``head`` and ``next``, both registers. ``pop`` in a cycle removes the head at
 the next edge; a response arriving in that cycle may fill the vacated place at
 the same edge.
@@ -223,20 +225,22 @@ never popped.
 ---------------
 
 In each cycle the merge finds, for each lane m, a bound: the key of ``next``
-if valid; the key of ``head`` if ``head`` is valid and ``next`` is not but
-``pending`` is set; after everything if the lane has nothing more; before
+if valid; the stamp of ``head`` if ``head`` is valid and ``next`` is not but
+``pending`` is set, which is safe because the later entries of one lane all
+have later stamps; after everything if the lane has nothing more; before
 everything if ``head`` is empty but ``pending`` is set, or ``head_error`` is
 set. A head is released when its key is at or before every lane's bound, in
-the merge's direction (``dir`` 0: oldest-first; 1: newest-first). Released
-heads are popped at the next edge and written into the output register, sorted
+the merge's direction (``dir`` 0: oldest-first; 1: newest-first). A stamp
+bound admits every key of an earlier stamp. Released heads are popped at the next edge and written into the output register, sorted
 in the merge's direction, with ``out_valid``, ``out_count`` (1 to 4) and their
 lanes.
 
 The merge releases only in a cycle in which ``out_ready`` is 1; the consumer
 sets ``out_ready`` when it can take four more entries at the next edge. The
 output register holds for one cycle; the consumer takes it whenever
-``out_valid`` is 1. ``done`` is 1 when no lane has a head or anything
-pending and the output register is empty. ``flush`` empties the output
+``out_valid`` is 1. ``out_last`` marks the output that empties every lane, so
+that the packet builder can close the stream in the same beat. ``done`` is 1
+when no lane has a head or anything pending and the output register is empty. ``flush`` empties the output
 register.
 
 4.6 compactor and seen_array

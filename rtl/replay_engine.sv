@@ -157,6 +157,7 @@ module replay_engine
   logic       [2:0]                      merge_count;
   entry_t     [3:0]                      merge_entry;
   logic       [3:0][1:0]                 merge_lane;
+  logic                                  merge_last;
 
   // compactor
   logic                                  comp_start;
@@ -352,7 +353,8 @@ module replay_engine
     .out_valid       (merge_valid),
     .out_count       (merge_count),
     .out_entry       (merge_entry),
-    .out_lane        (merge_lane)
+    .out_lane        (merge_lane),
+    .out_last        (merge_last)
   );
 
   compactor #(.WINDOW(WINDOW)) u_compactor (
@@ -393,6 +395,7 @@ module replay_engine
     .in_count        (merge_count),
     .in_entry        (merge_entry),
     .in_lane         (merge_lane),
+    .in_last         (merge_last & ~merge_to_comp),
     .in_ready        (pb_in_ready),
     .finish          (pb_finish),
     .rpl_valid       (rpl_valid),
