@@ -372,7 +372,7 @@ module replay_engine
     .in_entry        (merge_entry),
     .in_lane         (merge_lane),
     .in_ready        (comp_in_ready),
-    .input_done      (merge_done),
+    .input_done      (merge_done & merge_to_comp),
     .sw_valid        (sw_valid),
     .sw_guest        (sw_guest),
     .sw_addr         (sw_addr),
