@@ -138,8 +138,8 @@ Code  Name       Meaning
 5.2 Save
 --------
 
-A save (``ctx_op`` = 0) completes when every write of the guest logged at or
-before edge r is in the guest's rings. It does not wait for compaction. Its
+A save (``ctx_op`` = 0) completes when every write of the guest logged before
+edge r is in the guest's rings. It does not wait for compaction. Its
 status is OVERFLOW if the guest's overflow bit is set, else ERROR if its invalid
 bit is set, else OK.
 
@@ -151,9 +151,10 @@ compaction pass or a clear of the same guest is running. It is refused at once
 with OVERFLOW or ERROR, with no beat sent, if the guest's overflow or invalid
 bit is set when it would start. A refusal sets ``IRQ_STATUS.refused``.
 
-Otherwise the stream holds every entry of the guest logged at or before edge r,
-after any compaction, in log order. Writes logged after edge r are kept in the
-log but are not part of this stream. The log is unchanged by a restore.
+Otherwise the stream holds every entry of the guest logged before edge r,
+after any compaction, in log order. A write sampled at edge r itself, or later,
+is kept in the log but is not part of this stream, because the request is
+ordered ahead of a write of the same edge. The log is unchanged by a restore.
 ``ctx_ack`` rises after the beat with ``rpl_last`` has been accepted, with
 status OK.
 
@@ -232,7 +233,7 @@ Address Name              Type Reset       Fields
 ======= ================= ==== =========== ============================================================
 0x0000  ID                RO   0x5245_0001 identifies the block
 0x0004  CONTROL           RW   0x0000_0003 bit 0 capture_enable, bit 1 auto_compact
-0x0008  THRESHOLD         RW   0x0000_0080 bits 8:0 fill, the ring fill that starts a pass (1 to 256)
+0x0008  THRESHOLD         RW   0x0000_0060 bits 8:0 fill, the ring fill that starts a pass (1 to 256)
 0x000C  COMMAND           WO   -           bit 0 clear, bit 1 compact, bits 5:4 guest
 0x0010  STATUS            RO   0           for guest g: bit 4g overflow, 4g+1 invalid, 4g+2 compacting,
                                            4g+3 clearing; bit 16 restore_active, bit 17 save_active,
@@ -295,7 +296,7 @@ restore while the same guest compacts          the restore waits for the pass to
                                                compacted log
 restore while another guest compacts           the pass pauses and resumes after the restore; the first
                                                beat is not delayed
-restore while the guest's writes are queued     the queued writes logged at or before edge r are in the stream
+restore while the guest's writes are queued     the queued writes logged before edge r are in the stream
 save while the same guest compacts             completes without waiting for the pass
 capture write for a guest under restore        logged, with a stamp after the restore's; not in the stream
 capture write to a full ring                   dropped, overflow set (section 3.2)

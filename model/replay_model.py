@@ -380,7 +380,7 @@ def run_length(entries):
 
 class Engine:
     def __init__(self, scheme="capture", threshold=THRESHOLD_RESET, auto_compact=True, window=WINDOW,
-                 read_buffer=READ_BUFFER, edge_write_in_restore=True):
+                 read_buffer=READ_BUFFER, edge_write_in_restore=False):
         if scheme not in SCHEMES:
             raise ModelError("unknown scheme %s" % scheme)
         self.scheme = scheme
@@ -1020,7 +1020,7 @@ def read_beats(path):
     return streams
 
 
-def run_trace(events, scheme="capture", threshold=THRESHOLD_RESET, edge_write_in_restore=True):
+def run_trace(events, scheme="capture", threshold=THRESHOLD_RESET, edge_write_in_restore=False):
     """Runs a trace through the cycle model and the untimed reference."""
     engine = Engine(scheme=scheme, threshold=threshold, edge_write_in_restore=edge_write_in_restore)
     reference = LogReference()
@@ -1035,7 +1035,7 @@ def run_trace(events, scheme="capture", threshold=THRESHOLD_RESET, edge_write_in
             if kind == "clear":
                 reference.clear(payload)
                 engine.request("clear", payload)
-        reference.capture(slots)
+        # a restore covers the writes logged before its request edge
         for kind, payload in items:
             if kind == "restore":
                 expected = reference.expected(payload)
@@ -1044,6 +1044,7 @@ def run_trace(events, scheme="capture", threshold=THRESHOLD_RESET, edge_write_in
                 engine.request("restore", payload)
             elif kind == "compact":
                 engine.request("compact", payload)
+        reference.capture(slots)
         engine.step(slots)
         edge += 1
         if edge > last_edge + 20000:
@@ -1136,20 +1137,14 @@ def self_test(wrong=False):
     registers, _ = check_stream(results[0]["beats"], results[0]["history"])
     expect("queued rewrite restored", registers.get(0), 2)
 
-    # a write sampled at the request edge belongs to the stream
+    # a write sampled at the request edge comes after the request
     trace = {1: [("cap", (0, 0, 0, 1, 0, False))],
              10: [("cap", (0, 0, 0, 2, 0, False)), ("restore", 0)],
              11: [("cap", (0, 0, 0, 3, 0, False))]}
     engine, results = run_trace(trace)
     registers, _ = check_stream(results[0]["beats"], results[0]["history"])
-    expect("write at the request edge", registers.get(0), 2)
-    engine, results = run_trace(trace, edge_write_in_restore=False)
-    try:
-        check_stream(results[0]["beats"], results[0]["history"])
-        failures.append("boundary from the registered stamp not caught")
-    except ModelError:
-        pass
-    checked.append("boundary from the registered stamp")
+    expect("write at the request edge", registers.get(0), 1)
+    checked.append("write at the request edge left out")
 
     # compaction on the cycle model matches the untimed rule
     trace = {}
