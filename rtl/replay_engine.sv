@@ -4,7 +4,7 @@
 module replay_engine
   import replay_pkg::*;
 #(
-  parameter int WINDOW = 1536
+  parameter int WINDOW = 1024
 ) (
   // core clock and reset
   input  logic         clk,
@@ -423,6 +423,7 @@ module replay_engine
     .cap_priority      (cap_priority),
     .head_ptr          (head_ptr),
     .tail_ptr          (tail_ptr),
+    .fill              (fill),
     .cap_drop          (cap_drop),
     .cap_guest         (cap_write_guest),
     .compact_request   (compact_request),
