@@ -73,7 +73,7 @@ the following hold at that edge: ``cap_valid[i]`` is 1, ``cap_replay[i]`` is 0,
 
 A logged write is stored as a log entry of its guest in the ring of lane
 ``offset mod 4``. Its class is kept, except that a class 0 write at an offset
-of ``WINDOW`` or more is stored as class 1. ``WINDOW`` is 1,536 in this build.
+of ``WINDOW`` or more is stored as class 1. ``WINDOW`` is 1,024 in this build.
 
 Each guest has a 12-bit stamp counter, reset to 0. At every edge at which at
 least one write of a guest is logged, the counter advances by one and all of

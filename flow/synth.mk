@@ -7,7 +7,7 @@ synth_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_HOME    ?= /opt/orfs/flow
 TECH_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-WINDOW       ?= 1536
+WINDOW       ?= 1024
 
 export FLOW_HOME
 

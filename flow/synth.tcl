@@ -6,7 +6,7 @@ yosys -import
 set start [clock milliseconds]
 set top replay_engine
 set out build/synth
-set window [expr {[info exists ::env(WINDOW)] ? $::env(WINDOW) : 1536}]
+set window [expr {[info exists ::env(WINDOW)] ? $::env(WINDOW) : 1024}]
 set period_ps 1176
 file mkdir $out
 

@@ -1,0 +1,93 @@
+# ============================================================================
+# Makefile : replay_engine build from RTL to placement
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/config.mk
+include flow/synth.mk
+-include model/model.mk
+
+OPENROAD   = openroad -exit -no_init -threads $(NUM_THREADS)
+PYTHON     = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+FLOORPLAN  = $(BUILD_DIR)/floorplan
+PLACE      = $(BUILD_DIR)/place
+FLOW_TCL   = flow/common.tcl flow/config.mk
+
+.PHONY: all floorplan pdn scan global_place place route_estimate picture check_floorplan \
+        check_floorplan_fault clean_floorplan clean_place
+.DELETE_ON_ERROR:
+
+all: place check_floorplan
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+floorplan: $(FLOORPLAN)/2_floorplan.odb
+pdn: $(FLOORPLAN)/3_pdn.odb
+
+$(FLOORPLAN)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_TCL)
+	@mkdir -p $(FLOORPLAN)
+	$(OPENROAD) -log $(FLOORPLAN)/2_floorplan.log flow/floorplan.tcl
+
+$(FLOORPLAN)/3_pdn.odb: $(FLOORPLAN)/2_floorplan.odb flow/pdn.tcl $(FLOW_TCL)
+	$(OPENROAD) -log $(FLOORPLAN)/3_pdn.log flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops and placement
+# ----------------------------------------------------------------------------
+scan: $(PLACE)/4_scan.odb
+place: $(PLACE)/6_place.odb picture
+
+$(PLACE)/4_scan.odb: $(FLOORPLAN)/3_pdn.odb flow/scan_swap.tcl $(FLOW_TCL)
+	@mkdir -p $(PLACE)
+	$(OPENROAD) -log $(PLACE)/4_scan.log flow/scan_swap.tcl
+
+# Global placement and the entry checks run in the first half of place.tcl;
+# global_place stops there.
+global_place: $(PLACE)/4_scan.odb flow/place.tcl $(SDC_FILE) constraints/automotive.tcl
+	STOP_AFTER_GLOBAL=1 $(OPENROAD) -log $(PLACE)/5_global.log flow/place.tcl
+
+$(PLACE)/6_place.odb: $(PLACE)/4_scan.odb flow/place.tcl $(SDC_FILE) constraints/automotive.tcl
+	$(OPENROAD) -log $(PLACE)/6_place.log flow/place.tcl
+
+# Congestion after placement, outside the CI run
+route_estimate: $(PLACE)/6_place.odb flow/route_estimate.tcl
+	$(OPENROAD) -log $(PLACE)/route_estimate.log flow/route_estimate.tcl
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+picture: $(PLACE)/layout.png
+
+$(PLACE)/layout.png: $(PLACE)/6_place.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(PLACE)/6_place.def $@ \
+	  --small $(PLACE)/layout_small.png --macro $(SRAM_MASTER)
+	cp $(PLACE)/layout_small.png runs/place_layout.png
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+check_floorplan: $(PLACE)/6_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --floorplan $(FLOORPLAN)/2_floorplan.odb --placed $(PLACE)/6_place.odb
+
+# The check must refuse the placed database with one SRAM turned to R180.
+check_floorplan_fault: $(PLACE)/6_place.odb
+	@openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --floorplan $(FLOORPLAN)/2_floorplan.odb --placed $(PLACE)/6_place.odb \
+	  --turn-one-sram R180 > $(PLACE)/check_floorplan_fault.log 2>&1; \
+	  status=$$?; grep -E '^(turned|FAIL|     )' $(PLACE)/check_floorplan_fault.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL sram placement' $(PLACE)/check_floorplan_fault.log; then \
+	    echo "check_floorplan_fault: the turned SRAM was refused"; \
+	  else echo "check_floorplan_fault: exit status $$status, the turned SRAM was not refused"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+clean_floorplan:
+	rm -rf $(FLOORPLAN)
+
+clean_place:
+	rm -rf $(PLACE)

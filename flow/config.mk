@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk : physical flow settings by stage
+# ============================================================================
+
+export DESIGN_NAME     = replay_engine
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR       = build
+export NUM_THREADS    ?= 4
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+LEF_DIR = $(PLATFORM_DIR)/lef
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS         = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS      = $(LEF_DIR)/fakeram_256x64.lef
+
+# Slow corner only: every stage up to placement is timed at SS.
+SS_FLAVOURS            = LVT RVT SLVT
+export SS_LIB_FILES    = $(foreach vt,$(SS_FLAVOURS), \
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                         $(LIB_DIR)/fakeram_256x64.lib
+
+export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Inputs from synthesis and constraints
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST  ?= $(BUILD_DIR)/synth/$(DESIGN_NAME).v
+export SDC_FILE       ?= constraints/$(DESIGN_NAME).sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION  = 52
+export DIE_ASPECT        = 1.5
+export CORE_MARGIN       = 2.16
+export SITE              = asap7sc7p5t
+
+export SRAM_MASTER       = fakeram_256x64
+export SRAM_HALO         = 2.0
+export SRAM_CHANNEL      = 10.0
+export WEST_STRIP_MIN    = 30.0
+
+export TAP_CELL          = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE      = 25
+export ROW_MIN_WIDTH     = 14.0
+
+export PIN_HOR_LAYERS    = M4 M6
+export PIN_VER_LAYERS    = M5 M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_M6_M7_CUT_PITCH = 0.078
+export PDN_M8_M9_CUT_PITCH = 0.114
+export M8_RESISTANCE       = 8.4e-3
+export M9_RESISTANCE       = 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.62
+export SCAN_FLOP_MAP     = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export RESET_PORTS       = rst_n reg_rst_n
+export SCAN_ENABLE       = scan_en
+export SLVT_MAX_PCT      = 35
+export CELL_PAD          = 1
+export TIE_PINS          = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Route estimate
+# ----------------------------------------------------------------------------
+export MIN_CLOCK_LAYER    = M4
+export ROUTING_ADJUSTMENT = 0.25

@@ -1,0 +1,72 @@
+# ============================================================================
+# pdn.tcl : core, SRAM and upper-metal power grid
+# ============================================================================
+
+source flow/common.tcl
+
+read_checkpoint $::env(BUILD_DIR)/floorplan/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+
+# M7 straps are kept sparse so that the clock branches have free tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64  -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default V6 and V8 arrays break the cut spacing rules at this width.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# M5 straps over each SRAM land on its M4 rails and meet the core M6 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
+  -halo [lrepeat 4 $::env(SRAM_HALO)] -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $::env(PDN_M6_M7_CUT_PITCH)
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Upper-metal resistance
+# ----------------------------------------------------------------------------
+# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE)
+set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(BUILD_DIR)/floorplan/3_pdn.odb
