@@ -60,6 +60,10 @@ if {$mode eq "func"} {
   # test_mode is static in both sign-off modes. Left timed here, it would
   # cross from clk to reg_ack through the port reset bypass.
   set_false_path -from [get_ports test_mode]
+  # scan_en is left free here so that shift paths get hold repair. Its setup
+  # to the 10,700 SE pins is judged in neither sign-off mode (0 in func, 1 in
+  # shift), and timed at the core period it would only grow the SE tree.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -342,7 +342,7 @@ module control_tb;
     // reset values
     expect_read(A_ID, 32'h5245_0001 + 32'(expect_fault), "ID");
     expect_read(A_CONTROL, 32'h3, "CONTROL reset");
-    expect_read(A_THRESHOLD, 32'h80, "THRESHOLD reset");
+    expect_read(A_THRESHOLD, 32'h60, "THRESHOLD reset");
     expect_read(A_COMMAND, 32'h0, "COMMAND reads 0");
     expect_read(A_STATUS, 32'h0, "STATUS reset");
     expect_read(A_IRQ, 32'h0, "IRQ_STATUS reset");
@@ -351,7 +351,7 @@ module control_tb;
     for (int c = 0; c < 8; c++) begin
       expect_read(A_COUNTER + 16'(4 * c), 32'h0, "counter reset");
     end
-    check(ctl_capture_en && ctl_auto_compact && ctl_threshold == 9'h80, "control outputs at reset");
+    check(ctl_capture_en && ctl_auto_compact && ctl_threshold == 9'h60, "control outputs at reset");
 
     // unlisted addresses
     expect_read(16'h0080, 32'h0, "unlisted 0x80");
@@ -563,7 +563,7 @@ module control_tb;
         end
       join
       taken_before = (take_time < reset_time);
-      expected     = taken_before ? 32'h55 : 32'h80;
+      expected     = taken_before ? 32'h55 : 32'h60;
       if (taken_before) begin
         taken_early++;
       end else begin
@@ -571,7 +571,7 @@ module control_tb;
       end
       check(take_count - takes_before == 1, $sformatf("read, reset at %0d: taken %0d times", k, take_count - takes_before));
       check(got === expected, $sformatf("read, reset at %0d: data %h, expected %h", k, got, expected));
-      expect_read(A_THRESHOLD, 32'h80, $sformatf("threshold after reset at %0d", k));
+      expect_read(A_THRESHOLD, 32'h60, $sformatf("threshold after reset at %0d", k));
 
       // write
       takes_before = take_count;
@@ -589,7 +589,7 @@ module control_tb;
       repeat (8) @(posedge clk);
       taken_before = (take_time < reset_time);
       check(take_count - takes_before == 1, $sformatf("write, reset at %0d: taken %0d times", k, take_count - takes_before));
-      expect_read(A_THRESHOLD, taken_before ? 32'h80 : 32'h33, $sformatf("write, reset at %0d", k));
+      expect_read(A_THRESHOLD, taken_before ? 32'h60 : 32'h33, $sformatf("write, reset at %0d", k));
     end
   endtask
 
@@ -669,6 +669,9 @@ module control_tb;
   logic                                    tail_set_valid;
   logic [1:0]                              tail_set_guest;
   logic [LANES-1:0][PTR_W-1:0]             tail_set_ptr;
+  logic                                    pass_tail_valid;
+  logic [1:0]                              pass_tail_guest;
+  logic [LANES-1:0][PTR_W-1:0]             pass_tail_ptr;
   logic [LANES-1:0]                        reader_start;
   logic                                    reader_dir;
   logic [1:0]                              reader_guest;
@@ -730,6 +733,9 @@ module control_tb;
     .tail_set_valid    (tail_set_valid),
     .tail_set_guest    (tail_set_guest),
     .tail_set_ptr      (tail_set_ptr),
+    .pass_tail_valid   (pass_tail_valid),
+    .pass_tail_guest   (pass_tail_guest),
+    .pass_tail_ptr     (pass_tail_ptr),
     .reader_start      (reader_start),
     .reader_dir        (reader_dir),
     .reader_guest      (reader_guest),
@@ -860,7 +866,11 @@ module control_tb;
     end
 
     // tails
-    if (tail_set_valid) begin
+    if (pass_tail_valid) begin
+      for (int l = 0; l < LANES; l++) begin
+        tail_ptr[l][pass_tail_guest] <= pass_tail_ptr[l];
+      end
+    end else if (tail_set_valid) begin
       for (int l = 0; l < LANES; l++) begin
         tail_ptr[l][tail_set_guest] <= tail_set_ptr[l];
       end
@@ -963,7 +973,7 @@ module control_tb;
     if (pb_finish) begin
       finishes <= finishes + 1;
     end
-    if (tail_set_valid) begin
+    if (tail_set_valid || pass_tail_valid) begin
       tail_sets <= tail_sets + 1;
     end
   end
@@ -1269,7 +1279,7 @@ module control_tb;
     @(negedge clk);
     comp_new_tail = {9'd5, 9'd7, 9'd9, 9'd11};
     @(posedge clk iff comp_pass_done);
-    check(tail_set_valid && tail_set_guest == 2'd0 && tail_set_ptr == {9'd5, 9'd7, 9'd9, 9'd11}, "tails from new_tail");
+    check(pass_tail_valid && pass_tail_guest == 2'd0 && pass_tail_ptr == {9'd5, 9'd7, 9'd9, 9'd11}, "tails from new_tail");
     wait_cycles(3);
     check(pass_done_events > 0, "pass done event");
     check(g_compacting == '0, "compacting cleared");

@@ -1,0 +1,29 @@
+..
+   ============================================================================
+   runs.rst : table of flow and sign-off runs
+   ============================================================================
+
+=====================
+Replay engine: runs
+=====================
+
+1. Run table
+============
+
+Every run that decided something is listed below, failed ones too. WNS and
+TNS are setup slack at SS with the automotive derates and ideal clocks, in the
+func mode unless stated. Hold, DRC and routed figures come only after the
+clock tree and routing, which no run has reached yet.
+
+====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
+Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow   DRC   Cells         Record
+====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
+S1     synthesis           1536       -            -            -      -          -     62,615        r01_first_synthesis.rst
+S2     synthesis           1024       -            -            -      -          -     59,741        r01_first_synthesis.rst
+P1     detailed placement  1024       -173.8       -24.7        -      0 (GR est) -     68,510        r02_first_placement.rst
+P2     detailed placement  1024       see record   see record   -      -          -     see record    r02_first_placement.rst
+B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
+====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
+
+Cell counts are standard cells without taps; P1 also has 2,633 tap cells. The
+core area of P1 is 37,123.6 um2 with 11,235.8 um2 of SRAM.
