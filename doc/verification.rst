@@ -1,0 +1,193 @@
+..
+   ============================================================================
+   verification.rst : test plan of the replay engine testbench
+   ============================================================================
+
+======================================
+Replay engine: verification test plan
+======================================
+
+1. Testbench
+============
+
+The top-level testbench ``tb/replay_engine_tb.sv`` (top module
+``replay_engine_tb``) drives the block only at its ports and checks it against
+the interface description. It was written from the interface description and
+the specification, without reference to the RTL of the units. It reads no
+input files, overrides no parameter and writes no file.
+
+``clk`` runs at ``+period_ns`` (1.176 ns) and ``reg_clk`` at 5.0 ns with a
+phase offset of 1.37 ns, so that the two clocks drift against each other.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. Every run starts
+with both resets asserted, and no output is judged until both have been
+released. A watchdog ends every run after 60 us of simulated time.
+
+A run passes when its last line is ``BENCH PASS``. Any mismatch prints one
+``BENCH FAIL`` line with the test, the reason and the time, and ends the run.
+
+2. Models and checks
+====================
+
+2.1 Capture model
+-----------------
+
+The capture model samples the capture pins at every edge and applies the rules
+of the interface description, section 3.1: slot check, replay tag, window
+reclassification (``WINDOW`` = 1,024), the third edge after a core reset and
+``CONTROL.capture_enable``. Each logged write is appended to the log of its
+guest with the number of its edge, and writes of one edge are ordered by
+ascending offset. The model also counts logged, replay-dropped and
+slot-dropped writes for comparison with the counters.
+
+The model cannot know when compaction runs. It therefore keeps every logged
+write, and the scoreboard accepts any stream that a legal compaction could
+give. Where the bench needs the log to be fully compacted (after a pass with
+no traffic and ``CONTROL.auto_compact`` clear), it checks the exact survivors.
+
+2.2 Stream decoder and scoreboard
+---------------------------------
+
+The stream monitor collects every beat accepted with ``rpl_valid`` and
+``rpl_ready`` high and checks the handshake itself: no beat outside a restore,
+a held beat unchanged while ``rpl_ready`` is low, no beat after ``rpl_last``
+and ``ctx_ack`` only after the last beat. The decoder then parses the beats as
+in section 5.4 of the interface description. The checks are listed below.
+
+================================ ==========================================================
+Check                            Rule
+================================ ==========================================================
+header                           type 2'b10, reserved bits 0, count 1 to 16, run within
+                                 offset 4,095
+filler                           exactly 32'h8000_0000, only in the first or last beat,
+                                 only after the last complete run of that beat
+first beat                       holds at least one run unless it is the only beat
+``rpl_last``                     on the last beat only, and no run left open
+empty log                        exactly one beat of four fillers
+entries in the stream            the logged entries before edge r, in log order, less
+                                 class 0 entries that a newer class 0 write to the same
+                                 offset supersedes with no ordered write of its group
+                                 between them
+ordered writes                   all present, in log order, with class and data
+register state                   equal to replaying the whole log before edge r
+fully compacted (STRICT)         exactly the survivors of section 4, nothing more
+ECC cut (PREFIX)                 a legal stream of the entries before the failing entry
+================================ ==========================================================
+
+The removable entries are found as the compactor does, walking the log
+newest-first with one seen bit per offset that an ordered entry clears for its
+group. The order check is a subsequence match in which only removable entries
+may be skipped.
+
+2.3 Figures
+-----------
+
+The bench prints the figures below. The first-beat figure is checked against
+the limit of 9 cycles. The others are measured and compared with their goals
+in the limits file, not failed by the bench.
+
+=================================== ============ ======================================================
+Figure                              Printed by   Definition
+=================================== ============ ======================================================
+``first_beat_cycles``               restore_full edges from the request edge r to the edge at which the
+                                    first_beat   first beat is accepted, ``rpl_ready`` high
+``restore_cycles``                  restore_full r to the edge at which the last beat is accepted, full
+                                                 compacted guest of 1,024 entries at consecutive offsets
+``sustained_writes_per_1000_cycles`` sustained   writes offered before the first loss, times 1,000, over
+                                                 8,192 cycles; 2,000 with no loss
+``burst_writes_per_1000_cycles``    burst        the same over 64 cycles at 4 writes a cycle; 4,000
+                                                 with no loss
+=================================== ============ ======================================================
+
+A loss is seen at ``reg_irq`` with only ``IRQ_ENABLE.overflow`` set. The
+throughput figures count the writes offered until the cycle in which
+``reg_irq`` rises, so a loss is dated up to the latency of the interrupt path
+(about 20 cycles) late.
+
+3. Runs
+=======
+
+The twelve runs of the sign-off bench are listed below with what each checks
+and the section of the interface description (IF) or the design review finding
+(R) that it covers.
+
+================== ============================================================= ===================
+Run                Checks                                                        Covers
+================== ============================================================= ===================
+sustained          guest 0 offered 2 writes a cycle for 8,192 cycles: registers  IF 3, IF 4, R1
+                   0 to 255 (class 0) rewritten in turn, one ordered write in
+                   64 in groups 4 to 23 rotated over the lanes; figure; then
+                   save, restore and full scoreboard, or the overflow outcome
+                   and a clear if a write was lost; ``CNT_CAPTURED``
+burst              guest 1 rings half full (128 entries a lane), then 4 writes   IF 3, IF 4
+                   a cycle for 64 cycles with one ordered write in 64; figure;
+                   restore and scoreboard; a second guest still restores
+restore_full       guest 2 filled with 512 registers written twice, pass,        IF 4, IF 5.3,
+                   ``CNT_DISCARDED`` and ``FILL``, 512 more registers, second    R3, R4
+                   pass; restore of 1,024 entries checked exactly, header count,
+                   both figures; a save and a second restore see the same log
+first_beat         guest 3 whose first stamp holds one entry, no compaction;     IF 5.3, IF 5.4, R4
+                   first-beat figure; restore of an empty guest; a restore with
+                   ``rpl_ready`` low for 20 cycles and then random
+compaction         ordered writes of classes 1 to 3 clearing groups in several   IF 4, R2, R3, R5,
+                   lanes, ordered and class 0 writes sharing a stamp, offsets    IF 7
+                   beyond ``WINDOW``, one quiet pass checked exactly with
+                   ``CNT_DISCARDED``, ``FILL`` and ``IRQ_STATUS.pass_done``;
+                   ``THRESHOLD`` 8 with four-write bursts so that passes start
+                   with every lane FIFO holding writes; unaligned bursts at
+                   offsets 2 to 5 (header and beat count); one write a cycle
+                   (restore time bound), then compacted; ``auto_compact``
+                   cleared during a pass
+overflow           lane 0 of guest 1 filled with 256 ordered entries, then a     IF 3.2, IF 5.2,
+                   lost write: ``STATUS.overflow``, ``CNT_DROP_FULL``,           IF 5.3, IF 6.3
+                   ``IRQ_STATUS.overflow``, ``reg_irq``, ring kept; save and
+                   restore refused with OVERFLOW and no beat,
+                   ``IRQ_STATUS.refused``; W1C; clear; empty restore; new writes
+ecc                single error met by a restore (corrected, counted on every    IF 6.4, IF 7
+                   read); single errors in four lanes met by a pass (counted
+                   once, written back); double error met by a restore (cut
+                   stream, ERROR, invalid, refused afterwards, compact ignored,
+                   clear); double error met by a pass (pass stops, no
+                   ``pass_done``, refused, clear)
+regport            reset value and access type of every register, address bits   IF 6, IF 8.1, R7
+                   1:0 ignored, unlisted addresses, counters and their clear by
+                   any write, capture disabled, W1C, ``reg_irq`` within 4
+                   cycles; ``rst_n`` asserted for 4 cycles in each of 40
+                   ``clk`` cycles of a read and of a write
+resets             core reset in the middle of a restore (outputs low at once,   IF 8, R6, R7
+                   ``reg_irq`` falls, logs and registers empty); writes at the
+                   first three edges after a release and a restore at the third;
+                   a register read held over a core reset; port reset in each
+                   ``reg_clk`` cycle of a write while a restore runs; a read at
+                   the third ``reg_clk`` edge after a port reset; each reset at
+                   its minimum length, alone and both together, from random
+                   traffic stopped at a random cycle
+review             restore requested in the cycle of queued writes (register 0   IF 5.3, IF 7,
+                   ends at 2); restore while another guest compacts (first beat  R2, R4
+                   not later than when quiet, pass completes exactly); restore
+                   of the guest under compaction (replays the compacted log);
+                   capture for the guest under restore (not in this stream, in
+                   the next); double error in a pass
+random +seed=1     four guests, random slot traffic with replay tags, slot       IF 3 to IF 7
+random +seed=2     mismatches, ordered classes and offsets beyond ``WINDOW``;
+                   random restores with random ``rpl_ready``, saves, reads,
+                   ``THRESHOLD``, ``auto_compact``, compact and clear commands,
+                   interrupt writes; every guest restored and every counter
+                   compared at the end
+================== ============================================================= ===================
+
+4. Choices made by the bench
+============================
+
+The interface description leaves a few points open. The bench takes the
+readings below, which a user of the block would expect.
+
+* Unlisted bits of a register read as 0, and writes to them have no effect.
+* ``CNT_CAPTURED`` counts every logged write, including a write later lost to
+  a full ring.
+* A slot write is never both replay-tagged and offset-mismatched in the
+  bench, so the counter it should advance is never in doubt.
+* Random traffic stops for a guest from its restore request until
+  ``ctx_ack``, and during a clear of that guest, because the boundary of a
+  restore that waits for a pass is not defined at the ports.
+* The random runs keep every ring under 200 logged writes between clears, so
+  a loss in those runs is a fault whatever the compaction rate.

@@ -1,15 +1,42 @@
 # replay_engine
 
-The replay engine logs the register writes of four hypervisor guests in 16 SRAMs, compacts each guest's log, and replays it into the GPU decoder on a context restore, as one flat ASAP7 block at 850 MHz (SS, 0.63 V, 100 C).
+The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
+
+![Placed layout, run P3](runs/place_layout.png)
+
+The block is **not signed off**. The design stands at placement: scan chains are swapped but not stitched, and there is no clock tree, routing or GDS yet.
+
+## Targets and results
+
+Figures come from the runs named in the last column (runs/runs.rst), at commit given in runs/runs.rst.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| First replayed beat after the request | at most 9 cycles | 8 | bench B1, `first_beat` | met |
+| Full-guest restore | 300 cycles (goal) | 285 | bench B1, `restore_full` | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | bench B1, `burst` | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | bench B1, `sustained` | open (listed) |
+| Placed cells | about 48,000 | 66,828 (`WINDOW` = 1024, the smallest) | P2 | open |
+| Setup at SS, placed, derates and uncertainty in | worst slack -0.059 ns or better | see runs/r02_first_placement.rst | P3 | open |
+| Hold at SS and FF | met | not run (no clock tree) | - | open |
+| Insertion delay | at most 350 ps | not run (no clock tree) | - | open |
+| SLVT share | at most 35% | 11.1% of placed cells | P2 | met at placement |
+| Starting utilization | 52% | 52.0% at the floorplan, 56.3% placed | P2 | met |
+| Outline | 3:2 | 241.38 x 160.92 um | P2 | met |
+| Static IR drop per rail | at most 2% | not judged by sign-off yet; the grid's own estimate is 2.3% | - | open |
+| Bench runs | all pass | 13 of 16 items | B1 | 3 runs listed in signoff/pending |
+
+The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
 ## Build and test
 
-Every command runs from the root of the checkout, and every product goes under `build/`.
+Every command runs from the root of the checkout, and every product goes under `build/` (make `build` a link to a folder under /var/cache by hand; it is not committed).
 
 | Target | Result |
 |---|---|
-| `make tech` | automotive set-up from the kit, checked against `constraints/automotive.tcl` |
-| `make synth` | synthesized netlist `build/synth/replay_engine.v` |
+| `make tech` | automotive set-up from the kit, checked against `constraints/automotive.tcl`; report in `build/tech/automotive_report.txt` |
+| `make tech-fault` | the set-up run on a loosened grade, which must be refused |
+| `make synth` | synthesized netlist `build/synth/replay_engine.v` and cell counts |
 | `make floorplan` | die, SRAM rows, keep-outs, taps and pins, `build/floorplan/2_floorplan.odb` |
 | `make pdn` | power grid, `build/floorplan/3_pdn.odb` |
 | `make scan` | scan flip-flops in place of plain ones, `build/place/4_scan.odb` |
@@ -17,7 +44,17 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make place` | placed, repaired and legalized design `build/place/6_place.odb`, reports and layout picture |
 | `make check_floorplan` | placed design against the floorplan and scan targets |
 | `make check_floorplan_fault` | the same check on a copy with one SRAM turned, which must fail |
+| `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
-The test command is `bash .ci/run`. It synthesizes and places the design, runs the floorplan check and its fault case, and runs the sign-off command `signoff` on the sources (`--only lock,design,bench`) and on the placed database (`--early`).
+The test command is `bash .ci/run`. It synthesizes and places the design, runs the floorplan check and its fault case, and runs the sign-off command on the sources (`signoff run signoff/replay_engine.toml --only lock,design,bench`) and on the placed database (`--early`).
 
-The project needs OpenROAD, Yosys with `read_slang`, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command.
+The project needs OpenROAD, Yosys with `read_slang`, Verilator, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
+
+## Documents
+
+- doc/specification.rst: the specification, units, handshakes, restore pipeline, clocks and resets
+- doc/interface.rst: ports, registers and outcomes seen from outside
+- doc/design_review.rst: review findings with their fixes and covering runs
+- doc/performance.rst, doc/model_checking.rst: reference model figures and the Rumur models
+- doc/verification.rst: the testbench's runs
+- runs/: the run table and run records
