@@ -71,8 +71,10 @@ module compactor
 
   // Resume ignores input_done for one cycle, because the merge has not yet
   // seen the restarted readers. pass_done is not registered, so that a
-  // restore that pauses the pass in the same cycle cannot hide it.
-  assign finish    = active & ~start & ~resume & ~abort & input_done & ~in_valid & drained;
+  // restore that pauses the pass in the same cycle cannot hide it. abort is
+  // left out: context control raises it only without pass_done, and reading
+  // it here would close a combinational loop through that test.
+  assign finish    = active & ~start & ~resume & input_done & ~in_valid & drained;
   assign pass_done = finish;
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,41 @@
+..
+   ============================================================================
+   r03_bench.rst : first bench run of the full RTL
+   ============================================================================
+
+==================================
+Run B1: first bench of the full RTL
+==================================
+
+The testbench was run by the sign-off command on the RTL,
+``signoff run signoff/replay_engine.toml --only lock,design,bench``, with four
+cores. The build and the twelve runs took 102 s. The figures of the run are
+listed below.
+
+============================================ ======== ===========
+Figure                                       Limit    Measured
+============================================ ======== ===========
+``bench_first_beat_cycles``                  9        8
+``bench_restore_cycles``                     300      285
+``bench_burst_writes_per_1000_cycles``       4,000    4,000
+``bench_sustained_writes_per_1000_cycles``   2,000    129
+============================================ ======== ===========
+
+The sustained figure matches the reference model's 125 for the scheme that
+the RTL carries. It is the miss of review findings R1 and S2, and stands in
+signoff/pending.
+
+Thirteen of the sixteen items passed. The three runs below failed, with the
+bench's own lines. Their causes have not been found yet, so each stands in
+signoff/pending with its symptom.
+
+- ``test=compaction``: "compaction guest 2 after its pass, guest 2: 512
+  entries replayed, 256 survive compaction".
+- ``test=resets``: "reg_irq still high 4 reg_clk cycles into a core reset".
+  The interface figure is 4 cycles of ``reg_clk``; the path is the register
+  file's level, a ``sync_cell`` and the output register, so the bench's count
+  and the RTL may differ by the edge at which the reset is seen.
+- ``test=random,seed=2``: "random restore, guest 1: 57 ordered writes
+  replayed, 56 logged".
+
+Coverage and mutants were not run, since the bench does not pass yet.
