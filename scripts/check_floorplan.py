@@ -359,8 +359,9 @@ def check_layers(checks, block):
 # ----------------------------------------------------------------------------
 def driver_through_buffers(net, inversions=0, depth=0):
     # Driver of a net through buffers and inverters, with the inversion
-    # count; repair builds high-fanout trees from both.
-    if net is None or depth > 30:
+    # count; repair builds high-fanout trees from both, and repeater chains
+    # on the scan enable run to several dozen buffers.
+    if net is None or depth > 400:
         return None, inversions
     for bterm in net.getBTerms():
         return plain(bterm.getName()), inversions
