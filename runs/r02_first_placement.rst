@@ -3,9 +3,9 @@
    r02_first_placement.rst : first placements of the full netlist
    ============================================================================
 
-=========================================
-Runs P1 to P3: first placements at 850 MHz
-=========================================
+==========================================
+Runs P1 to P4: first placements at 850 MHz
+==========================================
 
 Each run took the ``WINDOW`` = 1024 netlist through ``make place``: floorplan
 at 52%, power grid, scan flip-flop swap, timing-driven global placement,
@@ -32,21 +32,41 @@ The pass end (``comp_pass_done`` through context control) arrived at about
 ripple of MAJ cells and the full compare followed. Run P2 precomputed the
 fill and full tests in ring control, but the miss moved to ``u_ring.fill``
 (-215.1 ps), because the tail pointer itself was still muxed by the pass end.
-For run P3 the pass end and the clear reach ring control on ports of their
-own, both fills are subtracted in advance, and the late selects drive only
-the final muxes.
+For run P3 the pass end and the clear reached ring control on ports of their
+own, with both fills subtracted in advance. The miss stayed at -211.9 ps on
+the same start point. Synthesis of that netlist reported the cause::
 
-================================= ============ ============ ============
-Figure                            P1           P2           P3
-================================= ============ ============ ============
-placed cells (no taps)            68,510       66,828       see table
-utilization after placement       56.9%        56.3%
-SLVT share                        10.9%        11.1%
-worst setup slack, func (ps)      -173.8       -215.1
-total negative slack, func (ns)   -24.7        -41.2
-================================= ============ ============ ============
+  Warning: found logic loop in module replay_engine:
+      wire \u_context.comp_abort
+      cell $5467 ($and) source: rtl/compactor.sv:75.22-75.56
+      wire \u_compactor.finish
 
-The die is 241.38 x 160.92 um with a core of 37,123.6 um2, of which the SRAMs
-take 11,235.8 um2. A global route estimate of P1 (``make route_estimate``)
-showed no overflow, with M2 43% used. Seven slew misses remained after
-``repair_design``. Hold, the clock tree and routing were not run.
+The compactor's pass end tested ``~abort``, and context control's abort
+tested ``~comp_pass_done``. The timer cut the loop at an arbitrary arc and
+timed the rest as one long path, and the same loop had made the bench's
+compaction and resets runs fail in Verilator. The compactor no longer reads
+``abort`` in its pass end (context control raises abort only without a pass
+end). Run P4 met setup at SS with 95.2 ps to spare; its worst path is a lane
+FIFO read index to an SRAM write-data register::
+
+  Startpoint: g_lane[3].u_fifo.read_index[1]$_SDFFE_PN0P_
+  Endpoint: g_lane[3].u_bank.sram_wdata[251]$_DFF_P_
+                              95.2   slack (MET)
+
+================================= ============ ============ ============ ============
+Figure                            P1           P2           P3           P4
+================================= ============ ============ ============ ============
+placed cells (no taps)            68,510       66,828       67,819       67,785
+utilization after placement       56.9%        56.3%        56.4%        56.4%
+SLVT share                        10.9%        11.1%        10.7%        11.4%
+worst setup slack, func (ps)      -173.8       -215.1       -211.9       +95.2
+total negative slack, func (ns)   -24.7        -41.2        -24.6        0.0
+================================= ============ ============ ============ ============
+
+The die of P4 is 241.812 x 161.190 um with a core of 37,255.4 um2, of which
+the SRAMs take 11,235.8 um2; the synthesized netlist has 60,672 cells. A
+global route estimate of P1 (``make route_estimate``) showed no overflow,
+with M2 43% used; it was not repeated for P4. Slew misses remain after
+``repair_design`` (the worst 132.5 ps against 90 ps on a repeater input in
+P4). Hold, the clock tree and routing were not run, so these slacks use ideal
+clocks.

@@ -3,9 +3,9 @@
    r03_bench.rst : first bench run of the full RTL
    ============================================================================
 
-==================================
-Run B1: first bench of the full RTL
-==================================
+=============================================
+Runs B1 and B2: first benches of the full RTL
+=============================================
 
 The testbench was run by the sign-off command on the RTL,
 ``signoff run signoff/replay_engine.toml --only lock,design,bench``, with four
@@ -18,7 +18,7 @@ Figure                                       Limit    Measured
 ``bench_first_beat_cycles``                  9        8
 ``bench_restore_cycles``                     300      285
 ``bench_burst_writes_per_1000_cycles``       4,000    4,000
-``bench_sustained_writes_per_1000_cycles``   2,000    129
+``bench_sustained_writes_per_1000_cycles``   2,000    128
 ============================================ ======== ===========
 
 The sustained figure matches the reference model's 125 for the scheme that
@@ -39,3 +39,20 @@ signoff/pending with its symptom.
   replayed, 56 logged".
 
 Coverage and mutants were not run, since the bench does not pass yet.
+
+Run B2 repeated the bench after the loop fix of run P4 (see
+r02_first_placement.rst), with a bench that had gained checks in its review
+run. The compaction and resets runs passed, so the combinational loop between
+the compactor and context control was their cause. Fourteen of eighteen
+items passed. Two runs still fail:
+
+- ``test=review``: "restore waiting for a pass, writes from edge r on,
+  guest 1: ctx_status 1, expected 0".
+- ``test=random,seed=2``: "random restore, guest 1: 57 ordered writes
+  replayed, 56 logged".
+
+Context control takes the boundary of a restore that waited for a pass or a
+clear of its guest when the wait ends, while the interface description sets
+it at the request edge. The extra ordered write of the random run fits that
+fault. It is listed in signoff/pending and is the next RTL fix; the figures
+of B2 equal those of B1 but for the sustained figure, 129 against 128.

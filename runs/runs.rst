@@ -21,9 +21,13 @@ Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow 
 S1     synthesis           1536       -            -            -      -          -     62,615        r01_first_synthesis.rst
 S2     synthesis           1024       -            -            -      -          -     59,741        r01_first_synthesis.rst
 P1     detailed placement  1024       -173.8       -24.7        -      0 (GR est) -     68,510        r02_first_placement.rst
-P2     detailed placement  1024       see record   see record   -      -          -     see record    r02_first_placement.rst
+P2     detailed placement  1024       -215.1       -41.2        -      -          -     66,828        r02_first_placement.rst
+P3     detailed placement  1024       -211.9       -24.6        -      -          -     67,819        r02_first_placement.rst
+P4     detailed placement  1024       +95.2        0.0          -      -          -     67,785        r02_first_placement.rst
 B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
+B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
-Cell counts are standard cells without taps; P1 also has 2,633 tap cells. The
+Cell counts are placed standard cells without taps; P1 and P2 also have
+2,633 tap cells, P3 and P4 2,643. Runs P4 and B2 were made at commit 692eafc. The
 core area of P1 is 37,123.6 um2 with 11,235.8 um2 of SRAM.

@@ -2,29 +2,31 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Placed layout, run P3](runs/place_layout.png)
+![Placed layout, run P4](runs/place_layout.png)
 
-The block is **not signed off**. The design stands at placement: scan chains are swapped but not stitched, and there is no clock tree, routing or GDS yet.
+The block is **not signed off**. It stands at placement: scan flip-flops are swapped in but the chains are not stitched, and there is no clock tree, routing or GDS yet.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst), at commit given in runs/runs.rst.
+Each figure names its run in runs/runs.rst (runs P4 and B2 at the commit that runs/runs.rst gives). Placed timing uses ideal clocks.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | bench B1, `first_beat` | met |
-| Full-guest restore | 300 cycles (goal) | 285 | bench B1, `restore_full` | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | bench B1, `burst` | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | bench B1, `sustained` | open (listed) |
-| Placed cells | about 48,000 | 66,828 (`WINDOW` = 1024, the smallest) | P2 | open |
-| Setup at SS, placed, derates and uncertainty in | worst slack -0.059 ns or better | see runs/r02_first_placement.rst | P3 | open |
+| First replayed beat after the request | at most 9 cycles | 8 | B2, `first_beat` | met |
+| Full-guest restore | 300 cycles (goal) | 285 | B2, `restore_full` | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B2, `burst` | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | B2, `sustained` | open, listed in signoff/pending |
+| Setup at SS, placed, derates and uncertainty in | worst slack -0.059 ns or better | +0.095 ns, TNS 0 | P4 | met at placement |
+| Placed cells | about 48,000 | 67,785 with `WINDOW` = 1024, the smallest | P4 | open |
+| SLVT share | at most 35% | 11.4% of placed cells | P4 | met at placement |
+| Starting utilization | 52% | 52.0% at the floorplan, 56.4% placed | P4 | met |
+| Outline | 3:2 | 241.812 x 161.190 um | P4 | met |
+| Max transition 90 ps data | at SS | worst 132.5 ps on a repeater input | P4 | open |
 | Hold at SS and FF | met | not run (no clock tree) | - | open |
 | Insertion delay | at most 350 ps | not run (no clock tree) | - | open |
-| SLVT share | at most 35% | 11.1% of placed cells | P2 | met at placement |
-| Starting utilization | 52% | 52.0% at the floorplan, 56.3% placed | P2 | met |
-| Outline | 3:2 | 241.38 x 160.92 um | P2 | met |
-| Static IR drop per rail | at most 2% | not judged by sign-off yet; the grid's own estimate is 2.3% | - | open |
-| Bench runs | all pass | 13 of 16 items | B1 | 3 runs listed in signoff/pending |
+| Static IR drop per rail | at most 2% | not judged by sign-off yet | - | open |
+| Bench runs | all pass | 14 of 18 items; `review` and `random +seed=2` fail | B2 | open, listed in signoff/pending |
+| Mutants and coverage | sign-off bars | not run, since the bench does not pass yet | - | open |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
