@@ -41,13 +41,14 @@ signoff/pending with its symptom.
 Coverage and mutants were not run, since the bench does not pass yet.
 
 Run B2 repeated the bench after the loop fix of run P4 (see
-r02_first_placement.rst), with a bench that had gained checks in its review
-run. The compaction and resets runs passed, so the combinational loop between
-the compactor and context control was their cause. Fourteen of eighteen
-items passed. Two runs still fail:
+r02_first_placement.rst), with a bench that had gained a check in its review
+run and two corrections: the compaction run now clears the other guests
+before it relies on an automatic pass of guest 2, and the resets run samples
+``reg_irq`` just after the fourth ``reg_clk`` edge rather than on it. The
+compaction and resets runs passed. Fourteen of sixteen items passed. Two runs still fail:
 
 - ``test=review``: "restore waiting for a pass, writes from edge r on,
-  guest 1: ctx_status 1, expected 0".
+  guest 1: 1 ordered writes replayed, 0 logged".
 - ``test=random,seed=2``: "random restore, guest 1: 57 ordered writes
   replayed, 56 logged".
 

@@ -1254,6 +1254,9 @@ module replay_engine_tb;
     if (last_restore_cycles > limit) fail($sformatf("single writes compacted: restore took %0d cycles, limit %0d", last_restore_cycles, limit));
 
     // auto_compact cleared during a pass: the pass completes
+    clear_guest(0);
+    clear_guest(1);
+    clear_guest(3);
     write_run(2, 2, 256, 0, 4);
     idle(8);
     reg_rd(A_PASSES, irq);
@@ -1711,6 +1714,7 @@ module replay_engine_tb;
         #(period_ns * 0.4);
         rst_n = 1'b0;
         repeat (4) @(posedge reg_clk);
+        #0.1;
         if (reg_irq !== 1'b0) fail("resets: reg_irq still high 4 reg_clk cycles into a core reset");
         #(period_ns * 0.5);
         rst_n = 1'b1;
@@ -1897,6 +1901,23 @@ module replay_engine_tb;
     reg_wr(A_COMMAND, 32'h2 | (1 << 4));
     restore_check(1, CHECK_STRICT, ST_OK, "restore of the guest under compaction");
     reg_expect(A_PASSES, passes + 2, '1, "pass done before that restore");
+
+    // writes at edge r and while the restore waits stay out of its stream
+    write_run(1, 0, 256, 0, 4);
+    idle(16);
+    reg_wr(A_COMMAND, 32'h2 | (1 << 4));
+    slot(0, 16'h200, 0, 1, $urandom());
+    slot(1, 16'h201, 2, 1, $urandom());
+    commit();
+    fork
+      ctx_run(1'b1, 1, 1'b1, status);
+      begin
+        commit();
+        write_run(1, 16'h210, 8, 0, 4);
+      end
+    join
+    restore_result(1, CHECK_NORMAL, ST_OK, "restore waiting for a pass, writes from edge r on", status);
+    restore_check(1, CHECK_NORMAL, ST_OK, "next restore holds the writes from edge r on");
 
     // capture for the guest under restore
     write_run(2, 0, 256, 0, 4);

@@ -25,7 +25,7 @@ Each figure names its run in runs/runs.rst (runs P4 and B2 at the commit that ru
 | Hold at SS and FF | met | not run (no clock tree) | - | open |
 | Insertion delay | at most 350 ps | not run (no clock tree) | - | open |
 | Static IR drop per rail | at most 2% | not judged by sign-off yet | - | open |
-| Bench runs | all pass | 14 of 18 items; `review` and `random +seed=2` fail | B2 | open, listed in signoff/pending |
+| Bench runs | all pass | 14 of 16 items; `review` and `random +seed=2` fail | B2 | open, listed in signoff/pending |
 | Mutants and coverage | sign-off bars | not run, since the bench does not pass yet | - | open |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
