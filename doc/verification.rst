@@ -18,7 +18,10 @@ input files, overrides no parameter and writes no file.
 
 ``clk`` runs at ``+period_ns`` (1.176 ns) and ``reg_clk`` at 5.0 ns with a
 phase offset of 1.37 ns, so that the two clocks drift against each other.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. Every run starts
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. The bench changes
+its inputs at the falling edge of their clock, half a cycle away from the
+edge that samples them, because Verilator runs a process woken at a rising
+edge ahead of the clocked blocks of that edge. Every run starts
 with both resets asserted, and no output is judged until both have been
 released. A watchdog ends every run after 60 us of simulated time.
 
@@ -82,21 +85,24 @@ may be skipped.
 -----------
 
 The bench prints the figures below. The first-beat figure is checked against
-the limit of 9 cycles. The others are measured and compared with their goals
+the limit of 9 cycles. The header count is checked only against the failure
+modes of design review findings R4 and R5: runs must average at least 8
+entries for consecutive offsets, since the interface allows a run to be split
+anywhere. The others are measured and compared with their goals
 in the limits file, not failed by the bench.
 
-=================================== ============ ======================================================
-Figure                              Printed by   Definition
-=================================== ============ ======================================================
-``first_beat_cycles``               restore_full edges from the request edge r to the edge at which the
-                                    first_beat   first beat is accepted, ``rpl_ready`` high
-``restore_cycles``                  restore_full r to the edge at which the last beat is accepted, full
-                                                 compacted guest of 1,024 entries at consecutive offsets
-``sustained_writes_per_1000_cycles`` sustained   writes offered before the first loss, times 1,000, over
-                                                 8,192 cycles; 2,000 with no loss
-``burst_writes_per_1000_cycles``    burst        the same over 64 cycles at 4 writes a cycle; 4,000
-                                                 with no loss
-=================================== ============ ======================================================
+===================================== ============ ======================================================
+Figure                                Printed by   Definition
+===================================== ============ ======================================================
+``first_beat_cycles``                 restore_full edges from the request edge r to the edge at which the
+                                      first_beat   first beat is accepted, ``rpl_ready`` high
+``restore_cycles``                    restore_full r to the edge at which the last beat is accepted, full
+                                                   compacted guest of 1,024 entries at consecutive offsets
+``sustained_writes_per_1000_cycles``  sustained    writes offered before the first loss, times 1,000, over
+                                                   8,192 cycles; 2,000 with no loss
+``burst_writes_per_1000_cycles``      burst        the same over 64 cycles at 4 writes a cycle; 4,000
+                                                   with no loss
+===================================== ============ ======================================================
 
 A loss is seen at ``reg_irq`` with only ``IRQ_ENABLE.overflow`` set. The
 throughput figures count the writes offered until the cycle in which
@@ -156,17 +162,22 @@ regport            reset value and access type of every register, address bits  
 resets             core reset in the middle of a restore (outputs low at once,   IF 8, R6, R7
                    ``reg_irq`` falls, logs and registers empty); writes at the
                    first three edges after a release and a restore at the third;
+                   a restore requested at the third edge replays nothing and
+                   the next one only the write of the third edge;
                    a register read held over a core reset; port reset in each
                    ``reg_clk`` cycle of a write while a restore runs; a read at
                    the third ``reg_clk`` edge after a port reset; each reset at
                    its minimum length, alone and both together, from random
                    traffic stopped at a random cycle
 review             restore requested in the cycle of queued writes (register 0   IF 5.3, IF 7,
-                   ends at 2); restore while another guest compacts (first beat  R2, R4
+                   ends at 2, the write of edge r is left for the next           R2, R4
+                   restore); restore while another guest compacts (first beat
                    not later than when quiet, pass completes exactly); restore
                    of the guest under compaction (replays the compacted log);
                    capture for the guest under restore (not in this stream, in
-                   the next); double error in a pass
+                   the next); writes at edge r and while a restore waits for
+                   a pass of its guest (not in that stream, in the next);
+                   double error in a pass
 random +seed=1     four guests, random slot traffic with replay tags, slot       IF 3 to IF 7
 random +seed=2     mismatches, ordered classes and offsets beyond ``WINDOW``;
                    random restores with random ``rpl_ready``, saves, reads,
@@ -186,8 +197,8 @@ readings below, which a user of the block would expect.
   a full ring.
 * A slot write is never both replay-tagged and offset-mismatched in the
   bench, so the counter it should advance is never in doubt.
-* Random traffic stops for a guest from its restore request until
-  ``ctx_ack``, and during a clear of that guest, because the boundary of a
-  restore that waits for a pass is not defined at the ports.
+* Random traffic stops for a guest from the cycle of its restore request
+  until ``ctx_ack``, and during a clear of that guest. Writes sampled at the
+  request edge itself are still driven, and must stay out of the stream.
 * The random runs keep every ring under 200 logged writes between clears, so
   a loss in those runs is a fault whatever the compaction rate.
