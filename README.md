@@ -8,7 +8,7 @@ The block is **not signed off**. It stands at placement: scan flip-flops are swa
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst (runs P4 and B2 at the commit that runs/runs.rst gives). Placed timing uses ideal clocks.
+Each figure names its run in runs/runs.rst. Run P4 was made on the RTL of commit e504095, which is unchanged since; bench run B2 on the bench of commit 6bf8b94. Placed timing uses ideal clocks.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
