@@ -8,6 +8,8 @@ export FLOW_HOME
 include flow/config.mk
 include flow/synth.mk
 -include model/model.mk
+-include flow/cts.mk
+-include flow/route.mk
 
 OPENROAD   = openroad -exit -no_init -threads $(NUM_THREADS)
 PYTHON     = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

@@ -11,8 +11,12 @@ MODEL_CFLAGS  := -O2 -mcx16
 
 .PHONY: model model-faults model-tools
 
+# Rumur comes from Debian's package of that name.
 model-tools:
-	@command -v rumur > /dev/null || { echo "model: rumur not found (apt package rumur)"; exit 1; }
+	@command -v rumur > /dev/null || \
+	  { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; } || \
+	  { echo "model: rumur is not installed and apt-get could not install it"; exit 1; }
+	@command -v rumur > /dev/null || { echo "model: rumur not found after install"; exit 1; }
 	@command -v cc > /dev/null || { echo "model: no C compiler"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 

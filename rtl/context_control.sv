@@ -25,9 +25,6 @@ module context_control
   output logic                               tail_set_valid,
   output logic [1:0]                         tail_set_guest,
   output logic [LANES-1:0][PTR_W-1:0]        tail_set_ptr,
-  output logic                               pass_tail_valid,
-  output logic [1:0]                         pass_tail_guest,
-  output logic [LANES-1:0][PTR_W-1:0]        pass_tail_ptr,
   output logic [LANES-1:0]                   reader_start,
   output logic                               reader_dir,
   output logic [1:0]                         reader_guest,
@@ -636,15 +633,12 @@ module context_control
   // ==========================================================================
   // Tail updates
   // ==========================================================================
-  // The pass end and the clear reach the rings apart, because pass_finished
-  // comes late from the compactor and must not steer the tail pointers ahead
-  // of the fill subtractors. clear_effect already yields to a pass end.
-  assign tail_set_valid  = clear_effect;
-  assign tail_set_guest  = clear_guest;
-  assign tail_set_ptr    = clear_head;
-  assign pass_tail_valid = pass_finished;
-  assign pass_tail_guest = pass_guest;
-  assign pass_tail_ptr   = comp_new_tail;
+  // a pass that ends in the cycle of a clear's tail update goes first
+  always_comb begin
+    tail_set_valid = pass_finished | clear_effect;
+    tail_set_guest = pass_finished ? pass_guest : clear_guest;
+    tail_set_ptr   = pass_finished ? comp_new_tail : clear_head;
+  end
 
   // ==========================================================================
   // Read path: readers, merge, packet builder

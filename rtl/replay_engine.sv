@@ -101,9 +101,6 @@ module replay_engine
   logic                                  tail_set_valid;
   logic       [1:0]                      tail_set_guest;
   logic       [LANES-1:0][PTR_W-1:0]     tail_set_ptr;
-  logic                                  pass_tail_valid;
-  logic       [1:0]                      pass_tail_guest;
-  logic       [LANES-1:0][PTR_W-1:0]     pass_tail_ptr;
 
   // log bank capture side
   logic       [LANES-1:0]                cap_write;
@@ -326,9 +323,6 @@ module replay_engine
     .tail_set_valid  (tail_set_valid),
     .tail_set_guest  (tail_set_guest),
     .tail_set_ptr    (tail_set_ptr),
-    .pass_tail_valid (pass_tail_valid),
-    .pass_tail_guest (pass_tail_guest),
-    .pass_tail_ptr   (pass_tail_ptr),
     .threshold       (ctl_threshold),
     .head_ptr        (head_ptr),
     .tail_ptr        (tail_ptr),
@@ -436,9 +430,6 @@ module replay_engine
     .tail_set_valid    (tail_set_valid),
     .tail_set_guest    (tail_set_guest),
     .tail_set_ptr      (tail_set_ptr),
-    .pass_tail_valid   (pass_tail_valid),
-    .pass_tail_guest   (pass_tail_guest),
-    .pass_tail_ptr     (pass_tail_ptr),
     .reader_start      (reader_start),
     .reader_dir        (reader_dir),
     .reader_guest      (reader_guest),

@@ -669,9 +669,6 @@ module control_tb;
   logic                                    tail_set_valid;
   logic [1:0]                              tail_set_guest;
   logic [LANES-1:0][PTR_W-1:0]             tail_set_ptr;
-  logic                                    pass_tail_valid;
-  logic [1:0]                              pass_tail_guest;
-  logic [LANES-1:0][PTR_W-1:0]             pass_tail_ptr;
   logic [LANES-1:0]                        reader_start;
   logic                                    reader_dir;
   logic [1:0]                              reader_guest;
@@ -733,9 +730,6 @@ module control_tb;
     .tail_set_valid    (tail_set_valid),
     .tail_set_guest    (tail_set_guest),
     .tail_set_ptr      (tail_set_ptr),
-    .pass_tail_valid   (pass_tail_valid),
-    .pass_tail_guest   (pass_tail_guest),
-    .pass_tail_ptr     (pass_tail_ptr),
     .reader_start      (reader_start),
     .reader_dir        (reader_dir),
     .reader_guest      (reader_guest),
@@ -866,11 +860,7 @@ module control_tb;
     end
 
     // tails
-    if (pass_tail_valid) begin
-      for (int l = 0; l < LANES; l++) begin
-        tail_ptr[l][pass_tail_guest] <= pass_tail_ptr[l];
-      end
-    end else if (tail_set_valid) begin
+    if (tail_set_valid) begin
       for (int l = 0; l < LANES; l++) begin
         tail_ptr[l][tail_set_guest] <= tail_set_ptr[l];
       end
@@ -973,7 +963,7 @@ module control_tb;
     if (pb_finish) begin
       finishes <= finishes + 1;
     end
-    if (tail_set_valid || pass_tail_valid) begin
+    if (tail_set_valid) begin
       tail_sets <= tail_sets + 1;
     end
   end
@@ -1279,7 +1269,7 @@ module control_tb;
     @(negedge clk);
     comp_new_tail = {9'd5, 9'd7, 9'd9, 9'd11};
     @(posedge clk iff comp_pass_done);
-    check(pass_tail_valid && pass_tail_guest == 2'd0 && pass_tail_ptr == {9'd5, 9'd7, 9'd9, 9'd11}, "tails from new_tail");
+    check(tail_set_valid && tail_set_guest == 2'd0 && tail_set_ptr == {9'd5, 9'd7, 9'd9, 9'd11}, "tails from new_tail");
     wait_cycles(3);
     check(pass_done_events > 0, "pass done event");
     check(g_compacting == '0, "compacting cleared");
