@@ -86,6 +86,30 @@ check_floorplan_fault: $(PLACE)/6_place.odb
 	  else echo "check_floorplan_fault: exit status $$status, the turned SRAM was not refused"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Four-state reset simulation and bump feed points
+# ----------------------------------------------------------------------------
+.PHONY: reset_sim reset_sim_fault reset_sim_netlist power_sources
+
+reset_sim:
+	scripts/reset_sim.sh --out $(BUILD_DIR)/reset_sim
+
+reset_sim_netlist: $(SYNTH_NETLIST)
+	scripts/reset_sim.sh --netlist $(SYNTH_NETLIST) --out $(BUILD_DIR)/reset_sim_netlist
+
+# A copy of context_control without the reset of ack_q must fail on ctx_ack.
+reset_sim_fault:
+	@mkdir -p $(BUILD_DIR)
+	@scripts/reset_sim.sh --fault --out $(BUILD_DIR)/reset_sim_fault > $(BUILD_DIR)/reset_sim_fault.log 2>&1; \
+	  status=$$?; grep -E '^(fault|ctx_ack|reset_sim: (PASS|FAIL))' $(BUILD_DIR)/reset_sim_fault.log; \
+	  if [ $$status -eq 1 ] && grep -q '^ctx_ack *FAIL' $(BUILD_DIR)/reset_sim_fault.log; then \
+	    echo "reset_sim_fault: the unreset acknowledge register was found"; \
+	  else echo "reset_sim_fault: exit status $$status, the unreset acknowledge register was not found"; exit 1; fi
+
+power_sources: $(FLOORPLAN)/3_pdn.odb scripts/bump_sources.py
+	openroad -exit -no_init -python scripts/bump_sources.py --odb $(FLOORPLAN)/3_pdn.odb \
+	  --out signoff/power_sources.toml --table
+
+# ----------------------------------------------------------------------------
 # Clean
 # ----------------------------------------------------------------------------
 clean_floorplan:
@@ -93,3 +117,10 @@ clean_floorplan:
 
 clean_place:
 	rm -rf $(PLACE)
+
+# ----------------------------------------------------------------------------
+# Any OpenROAD script with the flow's settings, for inspection
+# ----------------------------------------------------------------------------
+.PHONY: run_script
+run_script:
+	$(OPENROAD) $(SCRIPT)

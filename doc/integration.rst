@@ -63,3 +63,33 @@ The grid is fed at bump sites on M9, one per rail every 50 um. For IR
 analysis each SRAM counts 2.0 mW, as if accessed every cycle. The static drop
 limit of 2% per rail is the block's whole share; the chip's own grid drop adds
 to it. No sign-off IR figure has been made yet.
+
+5.1 Bump sites
+--------------
+
+M9 and M8 carry the block's grid. The M9 straps run north to south over the
+core height, 1.6 um wide at a pitch of 10.8 um for each rail. They alternate
+between the rails, VSS first with its centre at x = 4.16 um and VDD at
+x = 7.36 um, 22 straps of each. The M8 straps run east to west with the same
+width and pitch.
+
+The bump sites assume that the chip's bump array is centred on the block. VDD
+lies on a 50 um grid through the die centre (120.69 um, 80.46 um). VSS lies on
+the same grid shifted by 25 um in both directions, so that the two rails form
+a checkerboard. Each site is moved sideways onto the centre line of the
+nearest M9 strap of its rail, at most 5.33 um, and the drop analysis feeds the
+rail at that point. The feed points for the outline of 241.38 x 160.92 um are
+listed below. They are written by scripts/bump_sources.py from the power grid
+database, and move with the outline until it is frozen.
+
+==== ====== ====================================
+Rail y (um) x (um)
+==== ====== ====================================
+VDD  30.46  18.16, 72.16, 115.36, 169.36, 223.36
+VDD  80.46  18.16, 72.16, 115.36, 169.36, 223.36
+VDD  130.46 18.16, 72.16, 115.36, 169.36, 223.36
+VSS  5.46   47.36, 90.56, 144.56, 198.56
+VSS  55.46  47.36, 90.56, 144.56, 198.56
+VSS  105.46 47.36, 90.56, 144.56, 198.56
+VSS  155.46 47.36, 90.56, 144.56, 198.56
+==== ====== ====================================

@@ -414,3 +414,38 @@ synchronizer. In test mode each ``reset_sync`` passes its reset pin through,
 so that the reset pins control the synchronous resets directly. Every clock
 gate is an ICG cell behind ``clock_gate``, with its test enable on
 ``scan_en``.
+
+7. Power
+========
+
+7.1 SRAM power for the drop analysis
+------------------------------------
+
+For the static drop analysis every SRAM counts 2.0 mW in all, as if it were
+accessed in every cycle at 850 MHz. The power analysis takes an SRAM's power
+from the kit's Liberty model of ``fakeram_256x64`` and adds ``power.macro_mw``
+to each instance, so the adder is 2.0 mW less the Liberty power at one access
+a cycle.
+
+The Liberty power at one access a cycle is made up as listed below. The model
+is characterised at 0.7 V and 25 C only, and is used unscaled at every corner.
+The address and data inputs are taken at 0.5 transitions a cycle, the write
+enable likewise, and the chip enable is held high.
+
+=================== ================================== ================
+Part                Liberty value                      At 850 MHz
+=================== ================================== ================
+clock pin           1.345 pJ at each edge, both edges  2.287 mW
+write enable        0.013 pJ a transition              0.006 mW
+address and data    0.013 pJ a transition, bus level   0
+leakage             128.9 uW                           0.129 mW
+total                                                  2.422 mW
+=================== ================================== ================
+
+The adder is therefore 2.0 - 2.422 = -0.42 mW per SRAM. It is negative
+because the model charges the clock pin at every edge whether the SRAM is
+accessed or not, and the clock of every SRAM runs in every cycle. With no
+adder, each SRAM would count 2.42 mW, 21% above the 2.0 mW figure.
+The power analysis gives no internal power to the address and
+data pins, because their tables are declared on the bus and not on its bits.
+Counted per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.

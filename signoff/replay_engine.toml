@@ -2,7 +2,7 @@
 # replay_engine.toml : sign-off configuration of replay_engine
 # ============================================================================
 
-include = "signoff/replay_engine.limits.toml"
+include = ["signoff/replay_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -69,8 +69,12 @@ reason = "flops are swapped to scan flops and stitched after placement, and the 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# Each SRAM counts 2.0 mW for the drop analysis. Its Liberty model already
+# books 2.42 mW with the clock running every cycle, so the adder is negative
+# (derived in the specification, section 7.1).
 [power]
 workload = "test=sustained"
+macro_mw.fakeram_256x64 = -0.42
 
 # ----------------------------------------------------------------------------
 # Own faults
