@@ -70,3 +70,34 @@ with M2 43% used; it was not repeated for P4. Slew misses remain after
 ``repair_design`` (the worst 132.5 ps against 90 ps on a repeater input in
 P4). Hold, the clock tree and routing were not run, so these slacks use ideal
 clocks.
+
+Run P5: ring control without the split tail ports
+=================================================
+
+The split tail ports and the precomputed fills of run P3 answered a miss that
+the logic loop had caused. With the loop gone they were taken out again
+(commit 2ebc70e), and ``make place`` was run on eight threads in 15 minutes.
+Setup still meets at SS with ideal clocks, and the worst path is again in the
+lane 3 write-data encoder, not in ring control::
+
+  Startpoint: g_lane[3].u_fifo.read_index[1]$_SDFFE_PN0P_
+  Endpoint: g_lane[3].u_bank.sram_wdata[249]$_DFF_P_
+                              55.4   slack (MET)
+
+The table below compares P5 with P4.
+
+================================= ============ ============
+Figure                            P4           P5
+================================= ============ ============
+placed cells (no taps)            67,785       67,883
+utilization after placement       56.4%        56.7%
+SLVT share                        11.4%        12.0%
+worst setup slack, func (ps)      +95.2        +55.4
+total negative slack, func (ns)   0.0          0.0
+worst data slew (ps)              132.5        131.7
+================================= ============ ============
+
+The 40 ps lost on the encoder path lie within the spread seen between P1 and
+P3 for the same netlist, and no path through ring control is among the 20
+worst. The data slew misses sit on long repeater nets (``wire*`` buffers
+about 130 um apart near the north edge) that legalization left behind.

@@ -24,10 +24,11 @@ P1     detailed placement  1024       -173.8       -24.7        -      0 (GR est
 P2     detailed placement  1024       -215.1       -41.2        -      -          -     66,828        r02_first_placement.rst
 P3     detailed placement  1024       -211.9       -24.6        -      -          -     67,819        r02_first_placement.rst
 P4     detailed placement  1024       +95.2        0.0          -      -          -     67,785        r02_first_placement.rst
+P5     detailed placement  1024       +55.4        0.0          -      -          -     67,883        r02_first_placement.rst
 B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
-2,633 tap cells, P3 and P4 2,643. Runs P4 and B2 were made at commit 692eafc. The
+2,633 tap cells, P3 and P4 2,643. Runs P4 and B2 were made at commit 692eafc, P5 at 2ebc70e. The
 core area of P1 is 37,123.6 um2 with 11,235.8 um2 of SRAM.
