@@ -160,8 +160,10 @@ newer. ``evt_*`` are one-cycle pulses per slot in cycle e.
 ``head_word`` show the oldest word; ``pop`` in a cycle removes it at the next
 edge. ``level`` is the number of stored words. ``held[g]`` is 1 while
 ``boundary_active[g]`` is 1 and a stored word of guest g has a stamp at or
-before ``boundary_stamp[g]``. It is computed from stored words only. A push to
-a full FIFO is dropped; the port priority above keeps a FIFO from filling.
+before ``boundary_stamp[g]``. ``restore_held`` is 1 while a stored word of
+guest ``restore_guest`` has a stamp at or before ``restore_stamp``. Both are
+computed from stored words only. A push to a full FIFO is dropped; the port
+priority above keeps a FIFO from filling.
 
 4.2 log_bank
 ------------
@@ -300,16 +302,31 @@ low from the moment the synchronized reset asserts.
 pins. A request is accepted in the cycle after the request edge when the
 engine is idle for it.
 
-For a restore of guest g, it sets the boundary of g to ``stamp_now[g]`` and
-gives g capture priority. If no lane FIFO holds a word of g at or before it
-(which is the case with no other activity), it starts the restore in the same
-cycle: it starts the four readers upwards from each ring's tail with a count
-of its fill, sets the merge oldest-first towards the packet builder, and starts
-the packet builder. Otherwise it waits until ``fifo_held`` of g clears, and
-takes each lane's head at that time. When the merge is done it gives
-``pb_finish``, and on ``pb_last_done`` it raises ``ctx_ack``. On a lane error
-it flushes the readers and the merge, gives ``pb_finish``, sets the guest's
-invalid bit and ends with ERROR.
+For a restore of guest g, the restore boundary ``R`` is ``stamp_now[g]`` in
+the cycle after the request edge, the stamp of the last write logged before
+that edge. It is a register of its own, apart from the guest boundary that
+passes, clears and saves use. If no lane FIFO holds a word of g at or before
+``R`` (which is the case with no other activity), the restore starts in the
+same cycle: the four readers start upwards from each ring's tail with a count
+of its fill, the merge is set oldest-first towards the packet builder, and the
+packet builder starts. Otherwise, from the next cycle on, each lane's head is
+taken at the first cycle at which that lane's ``restore_held`` is clear, and
+the readers later stop there. The heads are taken in this way also while the
+restore waits for a pass or a clear of g, because writes logged after the
+request edge keep reaching the rings during the wait. Once it no longer
+waits, g gets capture priority until every lane's head is taken, and the
+readers start from the tails with counts of head minus tail. When the merge
+is done it gives ``pb_finish``, and on ``pb_last_done`` it raises
+``ctx_ack``. On a lane error it flushes the readers and the merge, gives
+``pb_finish``, sets the guest's invalid bit and ends with ERROR.
+
+A pass of g that a restore waits for was granted before the request, so its
+boundary ``B`` is at or before ``R``. Its region tops are below the restore's
+lane heads, and its survivor writes and renumbering stay below them too. The
+entries between ``B`` and ``R`` keep their stamps and ring positions, and
+entries logged later stay above the lane heads. A clear of g that takes its
+own boundary in the request cycle or later drops every entry up to ``R``, so
+the restore then starts with counts of 0 and sends the empty stream.
 
 For a pass of guest g, it takes ``B = stamp_now[g]`` and waits until no lane
 FIFO holds a word of g at or before ``B``. It takes each lane's region top as

@@ -15,6 +15,8 @@ module context_control
   output logic [GUESTS-1:0]                  boundary_active,
   output logic [GUESTS-1:0][STAMP_W-1:0]     boundary_stamp,
   input  logic [LANES-1:0][GUESTS-1:0]       fifo_held,
+  output logic [STAMP_W-1:0]                 restore_boundary,
+  input  logic [LANES-1:0]                   restore_held,
   output logic [GUESTS-1:0]                  cap_priority,
   input  logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] head_ptr,
   input  logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] tail_ptr,
@@ -144,6 +146,8 @@ module context_control
   logic [GUESTS-1:0]              claim_clear;
   logic [GUESTS-1:0]              claim_pass;
   logic [GUESTS-1:0]              release_ctx;
+  logic [GUESTS-1:0]              restore_take;
+  logic [GUESTS-1:0]              ctx_take;
   logic [GUESTS-1:0]              release_clear;
   logic [GUESTS-1:0]              release_pass;
   logic [GUESTS-1:0]              boundary_claim;
@@ -239,25 +243,13 @@ module context_control
   assign restore_busy    = op_q & ((ctx_state == CTX_REST_HELD) | restore_running | (ctx_state == CTX_REST_DRAIN));
   assign restore_error   = (ctx_state == CTX_REST_RUN) & ~run_fresh & (|lane_error);
 
+  // only a save claims the guest boundary
   always_comb begin
     claim_ctx = '0;
-    if (!boundary_hold[guest_q]) begin
-      case (ctx_state)
-        CTX_IDLE: begin
-          if (req_q && (!op_q || (!restore_blocked && !restore_refused && !fast_start))) begin
-            claim_ctx[guest_q] = 1'b1;
-          end
-        end
-        CTX_SAVE_CLAIM: begin
-          claim_ctx[guest_q] = 1'b1;
-        end
-        CTX_REST_BLOCKED: begin
-          if (!restore_blocked && !restore_refused) begin
-            claim_ctx[guest_q] = 1'b1;
-          end
-        end
-        default: ;
-      endcase
+    if (!boundary_hold[guest_q] && !op_q) begin
+      if (new_request || (ctx_state == CTX_SAVE_CLAIM)) begin
+        claim_ctx[guest_q] = 1'b1;
+      end
     end
   end
 
@@ -266,10 +258,71 @@ module context_control
     if ((ctx_state == CTX_SAVE_WAIT) && !any_held[guest_q]) begin
       release_ctx[guest_q] = 1'b1;
     end
-    if ((ctx_state == CTX_REST_HELD) && ctx_lanes_done) begin
-      release_ctx[guest_q] = 1'b1;
+  end
+
+  // a restore taking the read path keeps passes and clears of its guest off
+  always_comb begin
+    restore_take = '0;
+    if (op_q && !restore_blocked && !restore_refused) begin
+      if ((new_request && !fast_start) || (ctx_state == CTX_REST_BLOCKED)) begin
+        restore_take[guest_q] = 1'b1;
+      end
     end
   end
+
+  assign ctx_take = claim_ctx | restore_take;
+
+  // ==========================================================================
+  // Restore boundary and lane heads
+  // ==========================================================================
+  // The restore boundary is stamp_now of the request cycle, the last stamp
+  // logged before the request edge. The lane heads are taken against it from
+  // the next cycle on, while the restore still waits for a pass or a clear of
+  // its guest, because later writes reach the rings during that wait. A pass
+  // only rewrites entries below these heads, so they stay valid. A clear that
+  // took its boundary at or after the request cycle leaves nothing to replay.
+  logic [STAMP_W-1:0] restore_boundary_q;
+  logic               ctx_cleared;
+  logic               ctx_watch;
+  logic [LANES-1:0]   head_grab;
+
+  assign ctx_watch = (ctx_state == CTX_REST_BLOCKED) | (ctx_state == CTX_REST_HELD);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      head_grab[l] = ctx_watch & ~ctx_taken[l] & ~restore_held[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_boundary_q <= '0;
+      ctx_cleared        <= 1'b0;
+      ctx_taken          <= '0;
+    end else begin
+      if (ctx_state == CTX_IDLE) begin
+        restore_boundary_q <= stamp_now[guest_q];
+        ctx_cleared        <= claim_clear[guest_q];
+      end else if (claim_clear[guest_q]) begin
+        ctx_cleared <= 1'b1;
+      end
+
+      ctx_taken <= ctx_taken | head_grab;
+      if (ctx_state == CTX_IDLE) begin
+        ctx_taken <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (head_grab[l]) begin
+        ctx_head[l] <= head_ptr[l][guest_q];
+      end
+    end
+  end
+
+  assign restore_boundary = restore_boundary_q;
 
   always_comb begin
     if (overflow_q[guest_q]) begin
@@ -292,14 +345,12 @@ module context_control
       run_fresh    <= 1'b0;
       finish_pulse <= 1'b0;
       stream_error <= 1'b0;
-      ctx_taken    <= '0;
     end else begin
       finish_pulse <= 1'b0;
       run_fresh    <= fast_start | (ctx_state == CTX_REST_LAUNCH);
 
       case (ctx_state)
         CTX_IDLE: begin
-          ctx_taken    <= '0;
           stream_error <= 1'b0;
           if (req_q) begin
             if (!op_q) begin
@@ -312,8 +363,6 @@ module context_control
               ctx_state <= CTX_ACK;
             end else if (fast_start) begin
               ctx_state <= CTX_REST_RUN;
-            end else if (boundary_hold[guest_q]) begin
-              ctx_state <= CTX_REST_BLOCKED;
             end else begin
               ctx_state <= CTX_REST_HELD;
             end
@@ -340,19 +389,13 @@ module context_control
               ack_q     <= 1'b1;
               status_q  <= refuse_status;
               ctx_state <= CTX_ACK;
-            end else if (!boundary_hold[guest_q]) begin
+            end else begin
               ctx_state <= CTX_REST_HELD;
             end
           end
         end
 
         CTX_REST_HELD: begin
-          for (int l = 0; l < LANES; l++) begin
-            if (!ctx_taken[l] && !fifo_held[l][guest_q]) begin
-              ctx_taken[l] <= 1'b1;
-              ctx_head[l]  <= head_ptr[l][guest_q];
-            end
-          end
           if (ctx_lanes_done) begin
             if (restore_refused) begin
               ack_q     <= 1'b1;
@@ -433,7 +476,7 @@ module context_control
     for (int g = 0; g < GUESTS; g++) begin
       pass_wanted[g]    = (auto_compact & compact_request[g]) | compact_pending[g];
       pass_candidate[g] = pass_wanted[g] & ~invalid_q[g] & ~clear_pending[g] & ~boundary_hold[g]
-                        & ~claim_ctx[g] & ~claim_clear[g]
+                        & ~ctx_take[g] & ~claim_clear[g]
                         & ~((restore_busy | (ctx_state == CTX_REST_BLOCKED)) & (guest_q == 2'(g)));
     end
   end
@@ -560,7 +603,7 @@ module context_control
     for (int g = 0; g < GUESTS; g++) begin
       clear_blocked[g] = ((pass_state != PASS_IDLE) & (pass_guest == 2'(g)))
                        | (restore_busy & (guest_q == 2'(g)))
-                       | boundary_hold[g] | claim_ctx[g];
+                       | boundary_hold[g] | ctx_take[g];
     end
   end
 
@@ -653,7 +696,7 @@ module context_control
     for (int l = 0; l < LANES; l++) begin
       if (ctx_launch_load) begin
         launch_first_q[l] <= tail_ptr[l][guest_q];
-        launch_count_q[l] <= ctx_head[l] - tail_ptr[l][guest_q];
+        launch_count_q[l] <= ctx_cleared ? '0 : ctx_head[l] - tail_ptr[l][guest_q];
       end else if (pass_launch_load && (pass_state == PASS_READY)) begin
         launch_first_q[l] <= region_top_q[l];
         launch_count_q[l] <= region_top_q[l] - tail_ptr[l][pass_guest] + PTR_W'(1);

@@ -15,7 +15,10 @@ module lane_fifo
   output logic [3:0]                         level,
   input  logic [GUESTS-1:0]                  boundary_active,
   input  logic [GUESTS-1:0][STAMP_W-1:0]     boundary_stamp,
-  output logic [GUESTS-1:0]                  held
+  output logic [GUESTS-1:0]                  held,
+  input  logic [1:0]                         restore_guest,
+  input  logic [STAMP_W-1:0]                 restore_stamp,
+  output logic                               restore_held
 );
 
   localparam int INDEX_W = $clog2(FIFO_DEPTH);
@@ -100,5 +103,17 @@ module lane_fifo
 
     assign held[g] = boundary_active[g] & |(early & of_guest);
   end
+
+  // --------------------------------------------------------------------------
+  // Words at or before the restore boundary
+  // --------------------------------------------------------------------------
+  logic [FIFO_DEPTH-1:0] restore_early;
+
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : restore_compare
+    assign restore_early[k] = stored[k] & (storage[k].guest == restore_guest) &
+                              stamp_at_or_before(storage[k].entry.stamp, restore_stamp);
+  end
+
+  assign restore_held = |restore_early;
 
 endmodule

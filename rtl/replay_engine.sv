@@ -91,6 +91,8 @@ module replay_engine
   logic       [LANES-1:0][GUESTS-1:0]    fifo_held;
   logic       [GUESTS-1:0]               boundary_active;
   logic       [GUESTS-1:0][STAMP_W-1:0]  boundary_stamp;
+  logic       [LANES-1:0]                restore_held;
+  logic       [STAMP_W-1:0]              restore_boundary;
 
   // ring pointers, [lane][guest]
   logic       [LANES-1:0][GUESTS-1:0][PTR_W-1:0] head_ptr;
@@ -245,7 +247,10 @@ module replay_engine
       .level           (fifo_level[lane]),
       .boundary_active (boundary_active),
       .boundary_stamp  (boundary_stamp),
-      .held            (fifo_held[lane])
+      .held            (fifo_held[lane]),
+      .restore_guest   (active_guest),
+      .restore_stamp   (restore_boundary),
+      .restore_held    (restore_held[lane])
     );
 
     log_bank #(.LANE(lane)) u_bank (
@@ -420,6 +425,8 @@ module replay_engine
     .boundary_active   (boundary_active),
     .boundary_stamp    (boundary_stamp),
     .fifo_held         (fifo_held),
+    .restore_boundary  (restore_boundary),
+    .restore_held      (restore_held),
     .cap_priority      (cap_priority),
     .head_ptr          (head_ptr),
     .tail_ptr          (tail_ptr),

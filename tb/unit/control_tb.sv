@@ -659,6 +659,8 @@ module control_tb;
   logic [GUESTS-1:0]                       boundary_active;
   logic [GUESTS-1:0][STAMP_W-1:0]          boundary_stamp;
   logic [LANES-1:0][GUESTS-1:0]            fifo_held;
+  logic [STAMP_W-1:0]                      restore_boundary;
+  logic [LANES-1:0]                        restore_held;
   logic [GUESTS-1:0]                       cap_priority;
   logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] head_ptr = '0;
   logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] tail_ptr = '0;
@@ -720,6 +722,8 @@ module control_tb;
     .boundary_active   (boundary_active),
     .boundary_stamp    (boundary_stamp),
     .fifo_held         (fifo_held),
+    .restore_boundary  (restore_boundary),
+    .restore_held      (restore_held),
     .cap_priority      (cap_priority),
     .head_ptr          (head_ptr),
     .tail_ptr          (tail_ptr),
@@ -802,6 +806,18 @@ module control_tb;
               && stamp_at_or_before(queue_stamp[l][e], boundary_stamp[g])) begin
             fifo_held[l][g] = 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      restore_held[l] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if ((e < queue_level[l]) && (queue_guest[l][e] == active_guest)
+            && stamp_at_or_before(queue_stamp[l][e], restore_boundary)) begin
+          restore_held[l] = 1'b1;
         end
       end
     end

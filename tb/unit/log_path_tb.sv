@@ -57,6 +57,9 @@ module log_path_tb;
   logic [LANES-1:0][GUESTS-1:0]    fifo_held;
   logic [GUESTS-1:0]               boundary_active = '0;
   logic [GUESTS-1:0][STAMP_W-1:0]  boundary_stamp = '0;
+  logic [LANES-1:0]                restore_held;
+  logic [1:0]                      restore_guest = 2'd1;
+  logic [STAMP_W-1:0]              restore_stamp = '0;
 
   logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] head_ptr;
   logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] tail_ptr;
@@ -125,7 +128,10 @@ module log_path_tb;
       .level           (fifo_level[lane]),
       .boundary_active (boundary_active),
       .boundary_stamp  (boundary_stamp),
-      .held            (fifo_held[lane])
+      .held            (fifo_held[lane]),
+      .restore_guest   (restore_guest),
+      .restore_stamp   (restore_stamp),
+      .restore_held    (restore_held[lane])
     );
 
     log_bank #(.LANE(lane)) u_bank (
@@ -870,6 +876,22 @@ module log_path_tb;
     boundary_active[0] = 1'b0;
     #0.5;
     check(fifo_held[0] == 4'b0000, "held without an active boundary");
+
+    // restore boundary: same stamps, guest 1 then guest 0
+    restore_guest = 2'd1;
+    restore_stamp = model_stamp[0];
+    #0.5;
+    check(restore_held == 4'b0000, "restore held for a guest with nothing queued");
+    restore_guest = 2'd0;
+    #0.5;
+    check(restore_held == 4'b0001, $sformatf("restore held %b with guest 0 queued", restore_held));
+    restore_stamp = first_stamp - 12'd1;
+    #0.5;
+    check(restore_held == 4'b0000, "restore held with the boundary before every queued word");
+    restore_stamp = first_stamp;
+    #0.5;
+    check(restore_held == 4'b0001, "restore held with the boundary at the oldest queued word");
+    restore_guest = 2'd1;
 
     // a fourth write makes the capture win over the read
     read_stalled = 1'b0;
