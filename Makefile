@@ -48,10 +48,10 @@ $(PLACE)/4_scan.odb: $(FLOORPLAN)/3_pdn.odb flow/scan_swap.tcl $(FLOW_TCL)
 
 # Global placement and the entry checks run in the first half of place.tcl;
 # global_place stops there.
-global_place: $(PLACE)/4_scan.odb flow/place.tcl $(SDC_FILE) constraints/automotive.tcl
+global_place: $(PLACE)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE) constraints/automotive.tcl
 	STOP_AFTER_GLOBAL=1 $(OPENROAD) -log $(PLACE)/5_global.log flow/place.tcl
 
-$(PLACE)/6_place.odb: $(PLACE)/4_scan.odb flow/place.tcl $(SDC_FILE) constraints/automotive.tcl
+$(PLACE)/6_place.odb: $(PLACE)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE) constraints/automotive.tcl
 	$(OPENROAD) -log $(PLACE)/6_place.log flow/place.tcl
 
 # Congestion after placement, outside the CI run
@@ -84,6 +84,46 @@ check_floorplan_fault: $(PLACE)/6_place.odb
 	  if [ $$status -eq 1 ] && grep -q '^FAIL sram placement' $(PLACE)/check_floorplan_fault.log; then \
 	    echo "check_floorplan_fault: the turned SRAM was refused"; \
 	  else echo "check_floorplan_fault: exit status $$status, the turned SRAM was not refused"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+.PHONY: scan_flush scan_flush_fault scan_stitch_fault
+
+scan_flush: $(PLACE)/6_place.odb scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv
+	$(PYTHON) scripts/scan_flush.py --odb $(PLACE)/6_place.odb --chains $(SCAN_CHAIN_FILE) \
+	  --work $(PLACE)/scan_flush --threads $(NUM_THREADS)
+
+# The flush must fail on chain 3 alone once one of its scan inputs is opened.
+scan_flush_fault: $(PLACE)/6_place.odb scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv
+	@$(PYTHON) scripts/scan_flush.py --odb $(PLACE)/6_place.odb --chains $(SCAN_CHAIN_FILE) \
+	  --work $(PLACE)/scan_flush_fault --threads $(NUM_THREADS) --fault-chain 3 \
+	  > $(PLACE)/scan_flush_fault.log 2>&1; \
+	  status=$$?; grep -E '^(fault|PASS|FAIL|scan_flush)' $(PLACE)/scan_flush_fault.log; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL chain' $(PLACE)/scan_flush_fault.log)" = 1 ] \
+	     && grep -q '^FAIL chain 3:' $(PLACE)/scan_flush_fault.log; then \
+	    echo "scan_flush_fault: the open scan input was caught on chain 3"; \
+	  else echo "scan_flush_fault: exit status $$status, the open scan input was not caught on chain 3 alone"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Stitch checks
+# ----------------------------------------------------------------------------
+# The stitch must stop on a chain that mixes clocks and on an open scan input.
+# It runs on the unplaced scan database, since the placed one is stitched.
+scan_stitch_fault: $(PLACE)/4_scan.odb flow/scan_stitch.tcl
+	@mkdir -p $(PLACE)/scan_stitch_fault
+	@printf 'source flow/common.tcl\nread_checkpoint %s\nsource flow/scan_stitch.tcl\n' \
+	  $(PLACE)/4_scan.odb > $(PLACE)/scan_stitch_fault/stitch.tcl
+	@for fault in mix:FLW-0081 open_si:FLW-0080; do \
+	  log=$(PLACE)/scan_stitch_fault/$${fault%%:*}.log; \
+	  SCAN_STITCH_FAULT=$${fault%%:*} BUILD_DIR=$(PLACE)/scan_stitch_fault \
+	    SCAN_CHAIN_FILE=$(PLACE)/scan_stitch_fault/scan_chains.txt \
+	    $(OPENROAD) $(PLACE)/scan_stitch_fault/stitch.tcl > $$log 2>&1; \
+	  status=$$?; grep -E 'fault,|FLW-008' $$log; \
+	  if [ $$status -ne 0 ] && grep -q "$${fault##*:}" $$log; then \
+	    echo "scan_stitch_fault: $${fault%%:*} stopped the stitch"; \
+	  else echo "scan_stitch_fault: $${fault%%:*} was not stopped (exit status $$status)"; exit 1; fi; \
+	done
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation and bump feed points

@@ -49,6 +49,8 @@ export SITE              = asap7sc7p5t
 export SRAM_MASTER       = fakeram_256x64
 export SRAM_HALO         = 2.0
 export SRAM_CHANNEL      = 10.0
+export SRAM_X_PITCH      = 2.7
+export SRAM_X_PHASE      = 1.62
 export WEST_STRIP_MIN    = 30.0
 
 export TAP_CELL          = TAPCELL_ASAP7_75t_L
@@ -75,6 +77,8 @@ export PLACE_DENSITY     = 0.62
 export SCAN_FLOP_MAP     = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export RESET_PORTS       = rst_n reg_rst_n
 export SCAN_ENABLE       = scan_en
+export SCAN_CHAIN_CLOCKS = clk:7 reg_clk:1
+export SCAN_CHAIN_FILE   = $(BUILD_DIR)/place/scan_chains.txt
 export SLVT_MAX_PCT      = 35
 export CELL_PAD          = 1
 export TIE_PINS          = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L

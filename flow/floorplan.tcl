@@ -96,7 +96,9 @@ set m4_pitch 0.048
 set y_north [snap_down [expr {$core_y1 - $sram_height}] $m4_pitch 0.0]
 set y_south [snap_up $core_y0 $m4_pitch 0.024]
 
-# Place from the east core edge westwards.
+# Place from the east core edge westwards. Every SRAM keeps one offset to the
+# core M5 straps, because at some offsets pdngen drops the SRAM grid's VSS
+# strap beside a core strap and leaves the macro's VSS rails unconnected.
 set placements {}
 set cursor $core_x1
 foreach lane_pair {{1 3} {0 2}} {
@@ -104,7 +106,7 @@ foreach lane_pair {{1 3} {0 2}} {
   foreach slot [lreverse $row_slots] {
     lassign $slot guest north_orient east_side
     set gap [expr {$east_side eq "channel" ? $channel : 0.0}]
-    set x [snap_down [expr {$cursor - $gap - $sram_width}] $site_width $core_x0]
+    set x [snap_down [expr {$cursor - $gap - $sram_width}] $::env(SRAM_X_PITCH) [expr {$core_x0 + $::env(SRAM_X_PHASE)}]]
     set south_orient [expr {$north_orient eq "R0" ? "MX" : "R180"}]
     lappend placements [list $north_lane $guest $x $y_north $north_orient]
     lappend placements [list $south_lane $guest $x $y_south $south_orient]

@@ -34,6 +34,8 @@ foreach tie_pin $::env(TIE_PINS) {
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
+source flow/scan_stitch.tcl
+
 write_db $::env(BUILD_DIR)/place/5_global.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
   exit
