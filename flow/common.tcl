@@ -22,6 +22,67 @@ proc read_checkpoint {odb} {
   read_kit_libs
 }
 
+# Slow and fast corners in one session, for hold repair at FF
+proc read_kit_corners {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  # The RVT FF library gives XOR and XNOR cells a non-unate arc that the SS
+  # library lacks. OpenSTA keeps the slow corner's arcs and warns per cell.
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach lib $::env(SS_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FF_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Nets of the trees from the clock ports, through buffers, inverters and
+# clock gates, as {trunks leaves sinks}. A leaf net has a register or SRAM
+# clock pin among its loads, as the global router counts them, and a sink is
+# {pin clock}.
+proc clock_network {ports} {
+  set trunks {}
+  set leaves {}
+  set sinks {}
+  set pending {}
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net on clock port $port" }
+    set net [get_nets -quiet [[$bterm getNet] getName]]
+    if {[llength $net] != 1} { error "no net on clock port $port" }
+    lappend pending [list $net $port]
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net clock
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} { continue }
+    dict set seen $name 1
+    set leaf 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_property $pin is_register_clock]} {
+        set leaf 1
+        lappend sinks [list $pin $clock]
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_lib_cells -of_objects $inst]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]
+          && ![string match ICG* [get_name $cell]]} {
+        error "clock $clock reaches [get_full_name $inst] ([get_name $cell]), which is neither a register, a buffer, an inverter nor a clock gate"
+      }
+      foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next] == 1} { lappend pending [list $next $clock] }
+      }
+    }
+    if {$leaf} { lappend leaves $net } else { lappend trunks $net }
+  }
+  return [list $trunks $leaves $sinks]
+}
+
 # Lane and guest of an SRAM from its hierarchical name, for example
 # g_lane[2].u_bank.g_guest[1].u_sram.u_macro gives {2 1}.
 proc sram_lane_guest {name} {

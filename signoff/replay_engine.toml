@@ -8,11 +8,17 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The placed database stands in for the routed one until routing exists.
 [files]
 synth = "build/synth/replay_engine.v"
-odb   = "build/place/6_place.odb"
+odb   = "build/final/replay_engine.odb"
 gds   = "build/final/replay_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
 
 # ----------------------------------------------------------------------------
 # Modes
