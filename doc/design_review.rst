@@ -37,9 +37,12 @@ R4   high     Headers that wait for the end of their   A header counts only the 
                                                        padded.                                        first_beat_cycles``)
 R5   medium   A burst at offsets 2 to 5 was ordered by Within a stamp, entries are ordered by         bench ``compaction`` (unaligned bursts,
               lane, which splits every run.            ascending offset.                              run lengths and beat count)
-R6   high     Flip-flops behind a clock gate that is   Every clock gate is forced open while its      four-state reset simulation, bench
-              closed in reset are never reset, so a    domain's reset is asserted. Transfer outputs   ``resets`` (core reset mid-restore, then
-              core reset does not empty the log.       are gated by the synchronized reset.           an empty restore)
+R6   high     Flip-flops behind a clock gate that is   Every clock gate is forced open while its      ``make reset_sim``, 40 four-state runs
+              closed in reset are never reset, so a    domain's reset is asserted. Transfer outputs   in Icarus, all pass, and the seven
+              core reset does not empty the log.       are gated by the synchronized reset.           control outputs are never unknown after
+                                                                                                      reset (on the netlist too), and bench
+                                                                                                      ``resets`` (core reset mid-restore, then
+                                                                                                      an empty restore)
 R7   medium   A core reset between the core's          The core half of the crossing is reset by      bench ``regport`` (``rst_n`` in each
               acknowledge and the port's sample        ``reg_rst_n`` synchronized to ``clk``. A       cycle of a read and a write)
               acknowledges with reset data.            request taken before a core reset completes

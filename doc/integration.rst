@@ -10,7 +10,7 @@ Replay engine: integration notes
 1. Block
 ========
 
-``replay_engine`` is one flat ASAP7 block of 241.38 x 160.92 um (run P2 of
+``replay_engine`` is one flat ASAP7 block of 242.62 x 161.73 um (run P6 of
 runs/runs.rst; the outline is recomputed from each netlist at the 52% starting
 utilization until it is frozen). It holds 16 ``fakeram_256x64`` SRAMs in two
 rows along the north and south edges. Signals use M1 to M7. M8 and M9 carry
@@ -74,22 +74,92 @@ x = 7.36 um, 22 straps of each. The M8 straps run east to west with the same
 width and pitch.
 
 The bump sites assume that the chip's bump array is centred on the block. VDD
-lies on a 50 um grid through the die centre (120.69 um, 80.46 um). VSS lies on
+lies on a 50 um grid through the die centre (121.31 um, 80.87 um). VSS lies on
 the same grid shifted by 25 um in both directions, so that the two rails form
 a checkerboard. Each site is moved sideways onto the centre line of the
-nearest M9 strap of its rail, at most 5.33 um, and the drop analysis feeds the
-rail at that point. The feed points for the outline of 241.38 x 160.92 um are
+nearest M9 strap of its rail, at most 5.05 um, and the drop analysis feeds the
+rail at that point. The feed points for the outline of 242.62 x 161.73 um (run P6) are
 listed below. They are written by scripts/bump_sources.py from the power grid
 database, and move with the outline until it is frozen.
 
 ==== ====== ====================================
 Rail y (um) x (um)
 ==== ====== ====================================
-VDD  30.46  18.16, 72.16, 115.36, 169.36, 223.36
-VDD  80.46  18.16, 72.16, 115.36, 169.36, 223.36
-VDD  130.46 18.16, 72.16, 115.36, 169.36, 223.36
-VSS  5.46   47.36, 90.56, 144.56, 198.56
-VSS  55.46  47.36, 90.56, 144.56, 198.56
-VSS  105.46 47.36, 90.56, 144.56, 198.56
-VSS  155.46 47.36, 90.56, 144.56, 198.56
+VDD  30.86  18.16, 72.16, 126.16, 169.36, 223.36
+VDD  80.86  18.16, 72.16, 126.16, 169.36, 223.36
+VDD  130.87 18.16, 72.16, 126.16, 169.36, 223.36
+VSS  5.86   47.36, 101.36, 144.56, 198.56
+VSS  55.86  47.36, 101.36, 144.56, 198.56
+VSS  105.86 47.36, 101.36, 144.56, 198.56
+VSS  155.87 47.36, 101.36, 144.56, 198.56
 ==== ====== ====================================
+
+6. Scan
+=======
+
+The block has eight scan chains with 10,697 scan flip-flops in all, seven
+chains on ``clk`` and one on ``reg_clk``. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The test pins lie at the west end of the south edge, between
+x = 3.5 and 17.2 um, in the order ``test_mode``, ``scan_en``, ``scan_in[7]``
+to ``scan_in[0]`` and ``scan_out[7]`` to ``scan_out[0]`` from west to east,
+on M5 and M7 alternately.
+
+6.1 Chains
+----------
+
+The chains of run P6 are listed below. Their lengths follow the netlist and
+can still change by a few flops until it is frozen.
+
+======= ========== ======== ===================
+Chain   Clock      Length   ``scan_out`` gives
+======= ========== ======== ===================
+0       clk        1,524    input true
+1       clk        1,524    input true
+2       clk        1,524    input true
+3       clk        1,523    input inverted
+4       clk        1,524    input true
+5       clk        1,524    input true
+6       clk        1,523    input inverted
+7       reg_clk    31       input inverted
+======= ========== ======== ===================
+
+The ASAP7 scan flop has only an inverting output, so every stage inverts. A
+bit applied at ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift
+edges as the chain has flops, inverted when that number is odd. The value
+held in a flop therefore alternates in polarity along the chain. The stitch
+writes the chain list (``build/place/scan_chains.txt``) with each chain's
+flops in shift order, its length and its parity, and the pattern generator
+must take the polarity of each flop from it.
+
+The four flops of the two reset synchronizers are in no chain, because they
+have an asynchronous reset and no ASAP7 scan flop has one. In test mode both
+synchronizers pass their reset pin straight through.
+
+6.2 Shift
+---------
+
+Both clocks shift at 100 MHz (10 ns), as timed in the ``shift`` sign-off
+mode. The ``clk`` chains and the ``reg_clk`` chain shift at the same time,
+and a full load of the longest chain takes 1,524 cycles, 15.24 us. The pin
+settings for shift are listed below.
+
+============== ======= ==========================================================
+Pin            Shift   Effect
+============== ======= ==========================================================
+``test_mode``  1       both reset synchronizers bypassed
+``scan_en``    1       every scan flop shifts, every clock gate is open
+``rst_n``      1       held inactive, as in the flush
+``reg_rst_n``  1       held inactive, since its path to ``reg_ack`` is not timed
+``clk``        10 ns   chains 0 to 6
+``reg_clk``    10 ns   chain 7
+============== ======= ==========================================================
+
+In the ``shift`` mode the scan inputs and outputs have budgets of 4 ns (40% of
+the period) from the mean clock arrival, ``scan_in[7]`` and ``scan_out[7]`` on
+``reg_clk`` and the others on ``clk``. In functional use ``test_mode`` and
+``scan_en`` must be 0.
+
+The chains have been checked by a zero-delay flush of the placed netlist only,
+which shows their connectivity, order, length and polarity. Shift hold is
+not checked until the clock tree is built, and no test patterns have been
+generated.

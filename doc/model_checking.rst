@@ -19,15 +19,15 @@ state with no enabled rule reports a deadlock (``--deadlock-detection
 stuck``), and every model ends its normal runs in a state with one rule that
 changes nothing.
 
-============================== ============================================================
-Model                          Content
-============================== ============================================================
-``model/log_rules.m``          capture, lane FIFOs, rings, one compaction pass at a time and
-                               the restore of one guest, as units that exchange messages
+=============================== =============================================================
+Model                           Content
+=============================== =============================================================
+``model/log_rules.m``           capture, lane FIFOs, rings, one compaction pass at a time and
+                                the restore of one guest, as units that exchange messages
 ``model/compaction_pipeline.m`` one pass, cycle by cycle: lane readers with the read loop,
-                               merge release, seen test, renumbering, survivor writes,
-                               port priority, pause and resume
-============================== ============================================================
+                                merge release, seen test, renumbering, survivor writes,
+                                port priority, pause and resume
+=============================== =============================================================
 
 2. Log rules model
 ==================
@@ -40,18 +40,18 @@ of each group in each lane, four registers in all. A group clear by an ordered
 write in one lane therefore reaches the other lane. The sizes are listed
 below.
 
-=================== ===== ==================================================
-Item                Value Reason
-=================== ===== ==================================================
-lanes               2     smallest number with a group clear across lanes
-register groups     2     an ordered write of one group must not clear the other
-lane FIFO           2     a write can be queued behind another
-ring                3     a full ring is reachable with four writes
-stamps              mod 16, start at 14, so the stamps wrap during the run
-writes              4     data is the write's number, so every value is distinct
-passes              2     the second pass reads renumbered entries
-restores            1     requested at any point, also during a pass
-=================== ===== ==================================================
+=================== ======= ======================================================
+Item                Value   Reason
+=================== ======= ======================================================
+lanes               2       smallest number with a group clear across lanes
+register groups     2       an ordered write of one group must not clear the other
+lane FIFO           2       a write can be queued behind another
+ring                3       a full ring is reachable with four writes
+stamps              mod 16  start at 14, so the stamps wrap during the run
+writes              4       data is the write's number, so every value is distinct
+passes              2       the second pass reads renumbered entries
+restores            1       requested at any point, also during a pass
+=================== ======= ======================================================
 
 2.2 Units and messages
 ----------------------
@@ -160,21 +160,21 @@ compaction_pipeline     5,159,567  137       0.40 GB  pass
 
 The seeded faults and what caught them are listed below.
 
-=================== ===== ========================================================= ============================
-Model               Fault Change                                                    Caught by
-=================== ===== ========================================================= ============================
-log_rules           1     restore boundary taken when the restore is accepted       ordered write logged after
-                                                                                    the request
+=================== ===== ========================================================== ============================
+Model               Fault Change                                                     Caught by
+=================== ===== ========================================================== ============================
+log_rules           1     restore boundary taken when the restore is accepted        ordered write logged after
+                                                                                     the request
 log_rules           2     restore stops of all lanes taken when the last lane clears ordered write logged after
-                                                                                    the request
-log_rules           3     pass starts without waiting for queued writes at or       ring order
+                                                                                     the request
+log_rules           3     pass starts without waiting for queued writes at or        ring order
                           before B
-log_rules           4     a pass may start while a restore of the guest waits       restored state
-compaction_pipeline 1     seen set in a cycle survives an older entry's group clear survivor count
-compaction_pipeline 2     group clear removes a bit set by an older entry           survivor stamps
-compaction_pipeline 3     merge bound ignores pending entries of a lane             merge order
-compaction_pipeline 4     resume point counts released entries, not taken ones      survivor count
-=================== ===== ========================================================= ============================
+log_rules           4     a pass may start while a restore of the guest waits        restored state
+compaction_pipeline 1     seen set in a cycle survives an older entry's group clear  survivor count
+compaction_pipeline 2     group clear removes a bit set by an older entry            survivor stamps
+compaction_pipeline 3     merge bound ignores pending entries of a lane              merge order
+compaction_pipeline 4     resume point counts released entries, not taken ones       survivor count
+=================== ===== ========================================================== ============================
 
 A run of the pipeline model with up to 3 entries in a lane (still 4 in the
 region) took 220 s for 8,852,887 states without an error. It is not part of

@@ -432,6 +432,45 @@ so that the reset pins control the synchronous resets directly. Every clock
 gate is an ICG cell behind ``clock_gate``, with its test enable on
 ``scan_en``.
 
+6.4 Scan chains
+---------------
+
+The chains are stitched after global placement, in an order taken from the
+placed flops. Each chain runs out from the test pins at the west end of the
+south edge through one wedge of the die and back through the next, so that
+its head and tail lie beside its own pins. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains of run P6 are listed below.
+
+======= ========== ================ ================= ========
+Chain   Clock      Head             Tail              Length
+======= ========== ================ ================= ========
+0       clk        ``scan_in[0]``   ``scan_out[0]``   1,524
+1       clk        ``scan_in[1]``   ``scan_out[1]``   1,524
+2       clk        ``scan_in[2]``   ``scan_out[2]``   1,524
+3       clk        ``scan_in[3]``   ``scan_out[3]``   1,523
+4       clk        ``scan_in[4]``   ``scan_out[4]``   1,524
+5       clk        ``scan_in[5]``   ``scan_out[5]``   1,524
+6       clk        ``scan_in[6]``   ``scan_out[6]``   1,523
+7       reg_clk    ``scan_in[7]``   ``scan_out[7]``   31
+======= ========== ================ ================= ========
+
+The lengths follow the netlist. The ``clk`` flops are shared evenly among
+their seven chains, so those lengths differ by at most one. Each flop's clock
+is traced through buffers, inverters and clock gates to its port, and a chain
+holds flops of that one clock only. A flop whose clock is not traced to a
+port, or arrives inverted, stops the stitch.
+
+The ASAP7 scan flop ``SDFH`` has only an inverting output (QN), so each stage
+inverts. A chain of odd length therefore delivers its input inverted at its
+output, and a chain of even length delivers it true. In run P6 chains 3, 6
+and 7 invert.
+
+The first stage of each ``sync_cell`` is stitched directly into its own second
+stage, so its output reaches no other flop. The four flops of the two
+``reset_sync`` cells are not in any chain, because they have an asynchronous
+reset and no ASAP7 scan flop has one. In test mode they are bypassed, as
+section 6.3 says.
+
 7. Power
 ========
 
@@ -466,3 +505,41 @@ adder, each SRAM would count 2.42 mW, 21% above the 2.0 mW figure.
 The power analysis gives no internal power to the address and
 data pins, because their tables are declared on the bus and not on its bits.
 Counted per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The core area is the synthesized cell area and the area of the 16 SRAMs at a
+starting utilization of 52%. The die has an aspect ratio of 1.5 and a core
+margin of 2.16 um on every side, and the core is rounded to whole rows and
+sites. The outline is therefore recomputed from each netlist. Run P6 gave a
+die of 242.622 x 161.730 um with the core from (2.160, 2.160) to (240.462,
+159.570) um.
+
+8.2 SRAM rows
+-------------
+
+The SRAMs stand in two rows along the north and south core edges. The north
+row holds lanes 0 and 1 from west to east, and the south row lanes 2 and 3.
+In each lane group the guests run from 0 to 3 from west to east. In the north
+row guests 0 and 2 are turned MY and guests 1 and 3 stand R0, and the south
+row is the mirror image about x (R180 and MX). Guests 0 and 1, and guests 2
+and 3, face each other across a pin channel of about 10 um, which is closed
+to placement. The other neighbours stand back to back. Every SRAM has a
+2.0 um halo. The strip west of the SRAMs, where the west-edge pins enter, is
+at least 30 um wide (55.62 um in run P6). The y of each row puts every M4 pin
+of the SRAM on an M4 track.
+
+8.3 SRAM x grid
+---------------
+
+Every SRAM x lies on a 2.7 um grid, the pitch of the core M5 power straps, at
+a fixed phase of 1.62 um from the core's west edge. The SRAMs are placed from
+the east core edge westwards, each snapped down onto this grid. Every SRAM
+thus keeps one offset to the core M5 straps whatever the outline. This is
+needed because at some offsets pdngen drops the SRAM grid's VSS strap beside a
+core M5 strap and leaves the macro's VSS rails open. Back-to-back neighbours
+stand 2.18 um apart instead of abutting, and their halos cover the gap.

@@ -20,15 +20,24 @@ Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow 
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 S1     synthesis           1536       -            -            -      -          -     62,615        r01_first_synthesis.rst
 S2     synthesis           1024       -            -            -      -          -     59,741        r01_first_synthesis.rst
+S3     synthesis           1024       -            -            -      -          -     61,321        r04_scan_and_reset.rst
 P1     detailed placement  1024       -173.8       -24.7        -      0 (GR est) -     68,510        r02_first_placement.rst
 P2     detailed placement  1024       -215.1       -41.2        -      -          -     66,828        r02_first_placement.rst
 P3     detailed placement  1024       -211.9       -24.6        -      -          -     67,819        r02_first_placement.rst
 P4     detailed placement  1024       +95.2        0.0          -      -          -     67,785        r02_first_placement.rst
 P5     detailed placement  1024       +55.4        0.0          -      -          -     67,883        r02_first_placement.rst
+P6     detailed placement  1024       +75.1        0.0          -      -          -     70,586        r04_scan_and_reset.rst
 B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
+B3     bench (sign-off)    1024       -            -            -      -          -     -             -
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
 2,633 tap cells, P3 and P4 2,643. Runs P4 and B2 were made at commit 692eafc, P5 at 2ebc70e. The
 core area of P1 is 37,123.6 um2 with 11,235.8 um2 of SRAM.
+
+Run S3 synthesized the RTL of commit c636232, and run P6 placed that netlist
+at commit 872c194, with 2,652 tap cells and a core of 37,511.1 um2. P6 is the
+first run with stitched scan chains. Run B3 is the sign-off bench
+(``--only lock,design,bench``) at commit c636232, in which all 16 runs
+passed. It has no record of its own.
