@@ -1,0 +1,145 @@
+# ============================================================================
+# route.mk : routing, final views, GDS and sign-off targets
+# ============================================================================
+
+# Keeps the including Makefile's first target as the default goal
+route_default_goal := $(.DEFAULT_GOAL)
+
+CTS   = $(BUILD_DIR)/cts
+ROUTE = $(BUILD_DIR)/route
+FINAL = $(BUILD_DIR)/final
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M2 to M4 carry most of the demand and M5 to M7 are nearly empty, so the
+# lower layers are derated more. Against a flat 0.25 this took a quarter of
+# the M2 demand up to M4 to M6, with no overflow.
+export ROUTE_LAYER_ADJUSTMENTS  = M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
+export ROUTE_SLEW_MARGIN        = 10
+export ROUTE_CAP_MARGIN         = 10
+export ROUTE_SETUP_MARGIN       = 0
+export ROUTE_HOLD_MARGIN        = 15
+export ROUTE_MAX_BUFFER_PERCENT = 5
+export ROUTE_MAX_UTILIZATION    = 75
+export ROUTE_MAX_DISPLACEMENT   = 60 60
+
+# ----------------------------------------------------------------------------
+# Final views and GDS
+# ----------------------------------------------------------------------------
+# The filler placer needs fillers of each threshold flavour in use.
+VT_FLAVOURS = L R SL
+
+export FILL_CELLS = $(foreach flavour,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     = $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# The kit ships no layout for the SRAM, so it stays an empty cell in the GDS
+# and sign-off takes it as a black box drawn by its LEF pins.
+BLACK_BOXES  = $(SRAM_MASTER)
+
+STREAM_GDS = $(PYTHON) flow/stream_gds.py --top $(DESIGN_NAME) --tech $(KLAYOUT_TECH) \
+             $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+             $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+             $(foreach macro,$(BLACK_BOXES),--black-box $(macro))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_SCRIPTS = scan_flush reset_sim clock_report check_floorplan
+SIGNOFF_OUT     = $(BUILD_DIR)/signoff/full
+SIGNOFF_LOGS    = $(BUILD_DIR)/signoff/logs
+SIGNOFF_FLAGS   =
+
+.PHONY: route_global route final gds gds_fault signoff clean_route clean_final route-settings-always
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+route_global: $(ROUTE)/8_global_route.odb
+route: $(ROUTE)/9_route.odb
+
+ROUTE_INPUTS = $(CTS)/7_cts.odb flow/route.tcl flow/common.tcl flow/config.mk \
+               $(wildcard flow/clock_layers.tcl) $(SDC_FILE) constraints/automotive.tcl $(ROUTE)/settings
+
+# Records the routing and fill settings, so that a new value reroutes.
+$(ROUTE)/settings: route-settings-always
+	@mkdir -p $(ROUTE)
+	@env | grep -E '^(ROUTE_|FILL_CELLS=|RCX_RULES=)' | sort | cmp -s - $@ || \
+	  env | grep -E '^(ROUTE_|FILL_CELLS=|RCX_RULES=)' | sort > $@
+
+route-settings-always:
+
+# Global route and repair only, the first half of route.tcl
+$(ROUTE)/8_global_route.odb: $(ROUTE_INPUTS)
+	STOP_AFTER_GLOBAL_ROUTE=1 $(OPENROAD) -log $(ROUTE)/8_global_route.log flow/route.tcl
+
+$(ROUTE)/9_route.odb: $(ROUTE_INPUTS)
+	$(OPENROAD) -log $(ROUTE)/9_route.log flow/route.tcl
+
+# ----------------------------------------------------------------------------
+# Final views and GDS
+# ----------------------------------------------------------------------------
+final: $(FINAL)/$(DESIGN_NAME).odb
+
+# final.tcl writes the .def and .v beside the .odb.
+$(FINAL)/$(DESIGN_NAME).odb: $(ROUTE)/9_route.odb flow/final.tcl flow/common.tcl flow/config.mk \
+                             $(SDC_FILE) $(ROUTE)/settings
+	@mkdir -p $(FINAL)
+	$(OPENROAD) -log $(FINAL)/final.log flow/final.tcl
+
+gds: $(FINAL)/$(DESIGN_NAME).gds
+
+$(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).odb flow/stream_gds.py
+	@$(STREAM_GDS) --def $(FINAL)/$(DESIGN_NAME).def --out $@ > $(FINAL)/stream_gds.log 2>&1; \
+	  status=$$?; cat $(FINAL)/stream_gds.log; exit $$status
+
+# Both known-bad streams must be refused: one without the technology LEF,
+# which loses the router's vias, and one without the first cell library.
+gds_fault: $(FINAL)/$(DESIGN_NAME).odb
+	@for fault in lost-vias missing-cells; do \
+	  $(STREAM_GDS) --def $(FINAL)/$(DESIGN_NAME).def --out $(FINAL)/fault_$$fault.gds \
+	    --fault $$fault > $(FINAL)/stream_gds_$$fault.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|stream_gds)' $(FINAL)/stream_gds_$$fault.log | head -5; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL' $(FINAL)/stream_gds_$$fault.log \
+	     && [ ! -e $(FINAL)/fault_$$fault.gds ]; then \
+	    echo "gds_fault: the $$fault stream was refused"; \
+	  else echo "gds_fault: exit status $$status, the $$fault stream was not refused"; exit 1; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every script runs even when an earlier one fails. The target fails at the
+# end if any of them, or the sign-off run, failed.
+signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$script > $(SIGNOFF_LOGS)/$$script.log 2>&1; then \
+	    echo "PASS $$script"; \
+	  else \
+	    echo "FAIL $$script, log $(SIGNOFF_LOGS)/$$script.log"; failed="$$failed $$script"; \
+	  fi; \
+	done; \
+	if signoff run signoff/replay_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1; then \
+	  echo "PASS signoff run, report $(SIGNOFF_OUT)"; \
+	else \
+	  echo "FAIL signoff run, log $(SIGNOFF_LOGS)/signoff.log"; failed="$$failed signoff_run"; \
+	fi; \
+	tail -n 20 $(SIGNOFF_LOGS)/signoff.log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every script and the sign-off run passed"
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+clean_route:
+	rm -rf $(ROUTE)
+
+clean_final:
+	rm -rf $(FINAL)
+
+.DEFAULT_GOAL := $(route_default_goal)

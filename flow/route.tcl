@@ -1,0 +1,177 @@
+# ============================================================================
+# route.tcl : global route, repair and detailed route
+# ============================================================================
+
+source flow/common.tcl
+
+# Summary line, with INF for a slack that has no path
+proc summary_line {file name value} {
+  if {[string is double -strict $value] && abs($value) > 1e20} {
+    set value INF
+  } elseif {![string is integer -strict $value]} {
+    set value [format %.1f $value]
+  }
+  puts $file [format "%-24s %s" $name $value]
+}
+
+read_db $::env(BUILD_DIR)/cts/7_cts.odb
+read_kit_corners
+set route $::env(BUILD_DIR)/route
+set reports $route/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Constraints and layers
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_timing_constraints $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# M8 and M9 carry the power grid only.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Clock layers
+# ----------------------------------------------------------------------------
+# The clock-tree stage's layer commands, which put the trunk nets on M6-M7,
+# live in flow/clock_layers.tcl. They are read after the general ranges
+# above, so that they take precedence.
+if {[file exists flow/clock_layers.tcl]} {
+  source flow/clock_layers.tcl
+} else {
+  utl::warn FLW 50 "flow/clock_layers.tcl not found, clock nets route on $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The route is kept even when it overflows, so that the congestion can be
+# read, and the overflow is judged below.
+proc route_globally {report} {
+  tee -variable ::route_messages [list global_route -allow_congestion -verbose -congestion_report_file $report]
+  set overflow ""
+  foreach line [split $::route_messages "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line - total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    utl::error FLW 51 "no total overflow found in the global route report"
+  }
+  return $overflow
+}
+
+pin_access
+set congestion $reports/congestion.rpt
+set overflow [route_globally $congestion]
+puts "global route: overflow $overflow"
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# Both repairs are bounded by the buffer and utilization limits, so that a
+# missed clock cannot grow the netlist without end. Resized and new cells
+# are legalized and only their nets are routed again.
+# Repeaters on the SRAM pin nets can land deep in the channels beside the
+# SRAMs, which have no rows, so legalization may move a cell up to 60 um
+# (ROUTE_MAX_DISPLACEMENT) in place of its default of 27 um.
+if {$overflow == 0} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold \
+    -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+    -max_buffer_percent $::env(ROUTE_MAX_BUFFER_PERCENT) \
+    -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+  global_route -start_incremental
+  detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+  check_placement -verbose
+  set congestion $reports/congestion_final.rpt
+  set overflow [route_globally $congestion]
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Global route reports
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $reports/global_setup.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/global_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_electrical.rpt
+tee -file $reports/global_wire_length.rpt {report_wire_length -net * -global_route -summary}
+
+set summary [open $reports/global_summary.rpt w]
+summary_line $summary overflow $overflow
+summary_line $summary setup_wns_ps [sta::worst_slack -max]
+summary_line $summary setup_tns_ps [sta::total_negative_slack -max]
+summary_line $summary hold_worst_ps [sta::worst_slack -min]
+summary_line $summary instances [llength [[ord::get_db_block] getInsts]]
+close $summary
+puts [exec cat $reports/global_summary.rpt]
+
+# An overflowing route is kept under its own name for inspection, since make
+# deletes the target of a failed stage.
+if {$overflow > 0} {
+  write_db $route/8_global_route_overflow.odb
+  utl::error FLW 52 "global route overflows by $overflow, see $congestion"
+}
+write_db $route/8_global_route.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_thread_count $::env(NUM_THREADS)
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules and its libraries no diode,
+# so the check is run and recorded, and any violation it finds stops the
+# stage because it cannot be repaired here.
+check_antennas -report_file $reports/antenna.rpt
+set antennas [ant::antenna_violation_count]
+
+# ----------------------------------------------------------------------------
+# Detailed route reports
+# ----------------------------------------------------------------------------
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+tee -file $reports/route_wire_length.rpt {report_wire_length -net * -detailed_route -summary}
+
+set summary [open $reports/route_summary.rpt w]
+summary_line $summary drc_violations $violations
+summary_line $summary antenna_violations $antennas
+summary_line $summary unrouted_nets $unrouted
+close $summary
+puts [exec cat $reports/route_summary.rpt]
+
+write_db $route/9_route.odb
+if {$antennas > 0 || $unrouted > 0} {
+  utl::error FLW 53 "$antennas antenna violations and $unrouted unrouted nets after detailed route"
+}
+if {$violations > 0} {
+  utl::warn FLW 54 "$violations routing violations remain, see $reports/route_drc.rpt"
+}
