@@ -21,6 +21,7 @@ FLOW_TCL   = flow/common.tcl flow/config.mk
         check_floorplan_fault clean_floorplan clean_place
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
 all: place check_floorplan
 
 # ----------------------------------------------------------------------------
