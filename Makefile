@@ -18,7 +18,7 @@ PLACE      = $(BUILD_DIR)/place
 FLOW_TCL   = flow/common.tcl flow/config.mk
 
 .PHONY: all floorplan pdn scan global_place place route_estimate picture check_floorplan \
-        check_floorplan_fault clean_floorplan clean_place
+        check_floorplan_fault check_slvt_fault clean_floorplan clean_place
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -72,9 +72,23 @@ $(PLACE)/layout.png: $(PLACE)/6_place.odb scripts/layout_picture.py
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-check_floorplan: $(PLACE)/6_place.odb
+# CHECK_DB names a later database, such as the final one, in place of the
+# placed one.
+CHECK_DB ?= $(PLACE)/6_place.odb
+
+check_floorplan: $(CHECK_DB)
 	openroad -exit -no_init -python scripts/check_floorplan.py \
-	  --floorplan $(FLOORPLAN)/2_floorplan.odb --placed $(PLACE)/6_place.odb
+	  --floorplan $(FLOORPLAN)/2_floorplan.odb --placed $(CHECK_DB)
+
+# The check must refuse the placed design against an SLVT limit of 1%.
+check_slvt_fault: $(PLACE)/6_place.odb
+	@openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --floorplan $(FLOORPLAN)/2_floorplan.odb --placed $(PLACE)/6_place.odb \
+	  --slvt-max 1 > $(PLACE)/check_slvt_fault.log 2>&1; \
+	  status=$$?; grep -E '^FAIL' $(PLACE)/check_slvt_fault.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL slvt share' $(PLACE)/check_slvt_fault.log; then \
+	    echo "check_slvt_fault: the 1% SLVT limit was refused"; \
+	  else echo "check_slvt_fault: exit status $$status, the 1% SLVT limit was not refused"; exit 1; fi
 
 # The check must refuse the placed database with one SRAM turned to R180.
 check_floorplan_fault: $(PLACE)/6_place.odb
@@ -91,9 +105,11 @@ check_floorplan_fault: $(PLACE)/6_place.odb
 # ----------------------------------------------------------------------------
 .PHONY: scan_flush scan_flush_fault scan_stitch_fault
 
-scan_flush: $(PLACE)/6_place.odb scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv
-	$(PYTHON) scripts/scan_flush.py --odb $(PLACE)/6_place.odb --chains $(SCAN_CHAIN_FILE) \
-	  --work $(PLACE)/scan_flush --threads $(NUM_THREADS)
+SCAN_FLUSH_ODB ?= $(PLACE)/6_place.odb
+
+scan_flush: $(SCAN_FLUSH_ODB) scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv
+	$(PYTHON) scripts/scan_flush.py --odb $(SCAN_FLUSH_ODB) --chains $(SCAN_CHAIN_FILE) \
+	  --work $(dir $(SCAN_FLUSH_ODB))scan_flush --threads $(NUM_THREADS)
 
 # The flush must fail on chain 3 alone once one of its scan inputs is opened.
 scan_flush_fault: $(PLACE)/6_place.odb scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv

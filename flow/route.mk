@@ -48,7 +48,9 @@ STREAM_GDS = $(PYTHON) flow/stream_gds.py --top $(DESIGN_NAME) --tech $(KLAYOUT_
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_SCRIPTS = scan_flush reset_sim clock_report check_floorplan
+# The project's own scripts, run on the final database where they read one
+SIGNOFF_SCRIPTS = scan_flush reset_sim reset_sim_netlist clock_report check_floorplan
+SIGNOFF_SCRIPT_VARS = SCAN_FLUSH_ODB=$(FINAL)/$(DESIGN_NAME).odb CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb
 SIGNOFF_OUT     = $(BUILD_DIR)/signoff/full
 SIGNOFF_LOGS    = $(BUILD_DIR)/signoff/logs
 SIGNOFF_FLAGS   =
@@ -118,7 +120,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  if $(MAKE) --no-print-directory $$script > $(SIGNOFF_LOGS)/$$script.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_VARS) > $(SIGNOFF_LOGS)/$$script.log 2>&1; then \
 	    echo "PASS $$script"; \
 	  else \
 	    echo "FAIL $$script, log $(SIGNOFF_LOGS)/$$script.log"; failed="$$failed $$script"; \

@@ -413,6 +413,31 @@ def check_scan(checks, block):
 
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage share
+# ----------------------------------------------------------------------------
+def check_slvt(checks, block, limit):
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        cells += 1
+        if name.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+    faults = []
+    if cells == 0:
+        faults.append("no standard cells")
+        checks.item("slvt share", faults)
+        return
+    share = 100.0 * slvt / cells
+    if share > limit:
+        faults.append(f"SLVT share {share:.2f}% of {cells} cells, limit {limit}%")
+    checks.item("slvt share", faults, f"{slvt} of {cells} cells, {share:.2f}%, limit {limit}%")
+
+
+# ----------------------------------------------------------------------------
 # Fault demonstration
 # ----------------------------------------------------------------------------
 def turn_one_sram(block, orient):
@@ -428,6 +453,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--turn-one-sram", metavar="ORIENT", help="turn the first SRAM of the placed database in memory")
+    parser.add_argument("--slvt-max", type=float, help="SLVT limit in percent in place of SLVT_MAX_PCT")
     args = parser.parse_args()
 
     checks = Checks()
@@ -447,6 +473,7 @@ def main():
     check_pins(checks, placed)
     check_layers(checks, placed)
     check_scan(checks, placed)
+    check_slvt(checks, placed, args.slvt_max if args.slvt_max is not None else float(setting("SLVT_MAX_PCT")))
 
     print(f"check_floorplan: {checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
