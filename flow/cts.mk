@@ -11,51 +11,84 @@ CTS_DIR = $(BUILD_DIR)/cts
 # Clock tree
 # ----------------------------------------------------------------------------
 # Fast corner for hold repair, with the SRAM's one typical view
-export FF_LIB_FILES         = $(subst _SS_nldm_,_FF_nldm_,$(SS_LIB_FILES))
+export FF_LIB_FILES          = $(subst _SS_nldm_,_FF_nldm_,$(SS_LIB_FILES))
 
-# Clock wire estimate
-export CTS_WIRE_LAYER       = M5
+# Clock wire estimate, and its capacitance in fF/um for tree sizing
+export CTS_WIRE_LAYER        = M5
+export CTS_WIRE_CAP          = 0.172
 
-# Tree, port and SRAM leaf buffers
-export CTS_BUFFER           = BUFx12f_ASAP7_75t_SL
-export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_SL
-export CTS_PORT_BUFFER      = BUFx24_ASAP7_75t_SL
-export CTS_SRAM_BUFFER      = BUFx12f_ASAP7_75t_SL
-export CTS_ARGS             =
+# Tree buffers by load in fF: up to 20, up to 30, above
+export CTS_BUFFERS           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_BUFFER_LOADS      = 20 30
+export CTS_TRUNK_BUFFER      = BUFx24_ASAP7_75t_SL
+export CTS_PORT_BUFFER       = BUFx24_ASAP7_75t_SL
+export CTS_SRAM_BUFFER       = BUFx16f_ASAP7_75t_SL
+
+# A branch with a single load only delays its subtree to the depth of the
+# others. A small buffer there comes closer to a loaded stage's delay.
+export CTS_PAD_BUFFER        = BUFx4_ASAP7_75t_SL
+
+# Gate buffers by load in fF: up to 6, 16, 20, 30, above. A clock gate
+# counts as one buffer stage.
+export CTS_GATE_BUFFERS      = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                               BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_GATE_BUFFER_LOADS = 6 16 20 30
+export CTS_GATE_STAGES       = 1
+
+# Clock sinks other than clock gates and SRAMs
+export CTS_REGISTER_CELLS    = ^(DFF|SDF|DHL|DLL)
+
+# Leaf clusters and branches: fanout, load in fF, half perimeter in um
+export CTS_LEAF_SINKS        = 20
+export CTS_LEAF_LOAD         = 20
+export CTS_LEAF_SPAN         = 30
+export CTS_BRANCH_LOADS      = 8
+export CTS_BRANCH_LOAD       = 26
+export CTS_BRANCH_SPAN       = 100
+
+# Regions, trunk taps and trunk repeater spacing in um
+export CTS_WEST_COLUMNS      = 2
+export CTS_WEST_ROWS         = 2
+export CTS_TRUNK_TAPS        = 3
+export CTS_TRUNK_SPAN        = 90
 
 # Clock slew repair, in ps below CLOCK_SLEW_LIMIT
-export CTS_SLEW_BUFFERS     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_SLEW_MARGIN      = 3
+export CTS_SLEW_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_SLEW_MARGIN       = 3
 
 # Timing repair margins in ps
-export CTS_SETUP_MARGIN     = 0
-export CTS_HOLD_MARGIN      = 15
+export CTS_SETUP_MARGIN      = 0
+export CTS_HOLD_MARGIN       = 15
+
+# Scan chains reordered after the tree, leaves grouped in arrival bands (ps)
+export SCAN_REORDER_BAND     = 30
 
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
-export CLOCK_LATENCY_LIMIT  = 350
-export CLOCK_SLEW_LIMIT     = 45
-export CLOCK_TRUNK_LAYERS   = M6 M7
-export CLOCK_LEAF_LAYERS    = M2 M3 M4 M5
+export CLOCK_LATENCY_LIMIT   = 350
+export CLOCK_SLEW_LIMIT      = 45
+export CLOCK_TRUNK_LAYERS    = M6 M7
+export CLOCK_LEAF_LAYERS     = M2 M3 M4 M5
 
 CLOCK_REPORT = openroad -exit -no_init -threads $(NUM_THREADS) scripts/clock_report.tcl
 
-.PHONY: cts cts_tree clock_report clock_report_cts clock_report_fault clock_report_layer_fault clean_cts
+.PHONY: cts cts_tree clock_report clock_report_cts clock_report_fault clock_report_layer_fault clean_cts \
+        scan_reorder_fault
 
 CTS_INPUTS = $(BUILD_DIR)/place/6_place.odb flow/cts.tcl flow/cts.mk $(FLOW_TCL) \
              $(SDC_FILE) constraints/automotive.tcl
 
 cts: $(CTS_DIR)/7_cts.odb
+cts_tree: $(CTS_DIR)/7_1_tree.odb
 
-$(CTS_DIR)/7_cts.odb: $(CTS_INPUTS)
+$(CTS_DIR)/7_1_tree.odb: $(CTS_INPUTS)
 	@mkdir -p $(CTS_DIR)
-	$(OPENROAD) -log $(CTS_DIR)/7_cts.log flow/cts.tcl
+	CTS_STEP=tree $(OPENROAD) -log $(CTS_DIR)/7_1_tree.log flow/cts.tcl
 
-# The trees and clock slew repair only, the first half of cts.tcl
-cts_tree: $(CTS_INPUTS)
-	@mkdir -p $(CTS_DIR)
-	STOP_AFTER_TREE=1 $(OPENROAD) -log $(CTS_DIR)/7_1_tree.log flow/cts.tcl
+$(CTS_DIR)/7_cts.odb: $(CTS_DIR)/7_1_tree.odb flow/scan_reorder.tcl
+	CTS_STEP=repair $(OPENROAD) -log $(CTS_DIR)/7_cts.log flow/cts.tcl
 
 # On the routed database with its extracted parasitics, as sign-off runs it
 clock_report: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
@@ -89,6 +122,26 @@ clock_report_layer_fault: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 	  if [ $$status -ne 0 ] && grep -q '^FAIL trunk layers' $(BUILD_DIR)/final/clock_report_layer_fault.log; then \
 	    echo "clock_report_layer_fault: the moved trunk segment was refused"; \
 	  else echo "clock_report_layer_fault: exit status $$status, the moved trunk segment was not refused"; exit 1; fi
+
+# The reorder must stop on a lost, a duplicated and a clock-mixed flop, and
+# on an open scan input. It runs on the tree database, before any reorder.
+scan_reorder_fault: $(CTS_DIR)/7_1_tree.odb flow/scan_reorder.tcl
+	@mkdir -p $(CTS_DIR)/scan_reorder_fault
+	@printf '%s\n' 'source flow/common.tcl' 'read_db $(CTS_DIR)/7_1_tree.odb' 'read_kit_corners' \
+	  'set ::clock_tree_built 1' 'read_timing_constraints $$::env(SDC_FILE)' \
+	  'source $$::env(SET_RC_TCL)' 'set_wire_rc -clock -layer $$::env(CTS_WIRE_LAYER)' \
+	  'estimate_parasitics -placement' 'source flow/scan_reorder.tcl' \
+	  > $(CTS_DIR)/scan_reorder_fault/reorder.tcl
+	@for fault in lose:FLW-0092 duplicate:FLW-0092 mix:FLW-0091 open_si:FLW-0093; do \
+	  log=$(CTS_DIR)/scan_reorder_fault/$${fault%%:*}.log; \
+	  SCAN_REORDER_FAULT=$${fault%%:*} BUILD_DIR=$(CTS_DIR)/scan_reorder_fault \
+	    SCAN_CHAIN_FILE=$(CTS_DIR)/scan_reorder_fault/scan_chains.txt \
+	    $(OPENROAD) $(CTS_DIR)/scan_reorder_fault/reorder.tcl > $$log 2>&1; \
+	  status=$$?; grep -E 'fault|FLW-009' $$log; \
+	  if [ $$status -ne 0 ] && grep -q "$${fault##*:}" $$log; then \
+	    echo "scan_reorder_fault: $${fault%%:*} stopped the reorder"; \
+	  else echo "scan_reorder_fault: $${fault%%:*} was not stopped (exit status $$status)"; exit 1; fi; \
+	done
 
 clean_cts:
 	rm -rf $(CTS_DIR)

@@ -1,21 +1,470 @@
 # ============================================================================
-# cts.tcl : clock trees, SRAM clock leaves and timing repair
+# cts.tcl : clock trunk, branches, leaves and timing repair
 # ============================================================================
 
 source flow/common.tcl
 
-read_db $::env(BUILD_DIR)/place/6_place.odb
-read_kit_corners
 set cts $::env(BUILD_DIR)/cts
 set reports $cts/reports
 file mkdir $reports
+set step $::env(CTS_STEP)
+if {$step ni {tree repair}} {
+  utl::error FLW 63 "CTS_STEP must be tree or repair, not $step"
+}
 
+# ============================================================================
+# Tree step: builds both clock trees in the placed database
+# ============================================================================
+if {$step eq "tree"} {
+
+read_db $::env(BUILD_DIR)/place/6_place.odb
+read_kit_libs
+
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # ----------------------------------------------------------------------------
-# Constraints and parasitics estimate
+# Loads and buffers
 # ----------------------------------------------------------------------------
+set wire_cap    $::env(CTS_WIRE_CAP)
+set buffers     $::env(CTS_BUFFERS)
+set buffer_load $::env(CTS_BUFFER_LOADS)
+set gate_buffers $::env(CTS_GATE_BUFFERS)
+set gate_load   $::env(CTS_GATE_BUFFER_LOADS)
+set pin_caps [dict create]
+set buffer_count 0
+
+proc pin_cap {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::pin_caps $key]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    if {$lib_pin eq ""} { utl::error FLW 64 "no Liberty pin $key" }
+    dict set ::pin_caps $key [get_property $lib_pin capacitance]
+  }
+  return [dict get $::pin_caps $key]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# An element is a clock input still to be driven: {iterm x y cap depth},
+# where depth counts the buffer stages between the pin and the registers.
+proc element {iterm depth} {
+  lassign [centre [$iterm getInst]] x y
+  return [list $iterm $x $y [pin_cap $iterm] $depth]
+}
+
+# Wire estimate of a net with its driver at the centre of its loads, in um
+proc wire_length {count dx dy} {
+  set dx [expr {$dx / double($::dbu)}]
+  set dy [expr {$dy / double($::dbu)}]
+  return [expr {max($dx + $dy, 0.75 * sqrt($count * $dx * $dy) + 0.5 * ($dx + $dy))}]
+}
+
+proc group_load {elements} {
+  set xs [lmap item $elements {lindex $item 1}]
+  set ys [lmap item $elements {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set pins 0.0
+  foreach item $elements { set pins [expr {$pins + [lindex $item 3]}] }
+  return [list [expr {$pins + $::wire_cap * [wire_length [llength $elements] $dx $dy]}] $dx $dy]
+}
+
+proc pick_buffer {load masters limits} {
+  foreach master $masters limit $limits {
+    if {$limit eq "" || $load <= $limit} { return $master }
+  }
+}
+
+# Groups of at most count elements, each under max_load fF and max_span um,
+# cut across the longer side in proportion to the groups on each side
+proc split_groups {elements count max_load max_span} {
+  set size [llength $elements]
+  lassign [group_load $elements] load dx dy
+  if {$size == 1 || ($size <= $count && $load <= $max_load
+      && ($dx + $dy) <= $max_span * $::dbu)} {
+    return [list $elements]
+  }
+  set parts [expr {max(2, ($size + $count - 1) / $count)}]
+  set left [expr {max(1, round($size * ($parts / 2) / double($parts)))}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $elements]
+  return [concat \
+    [split_groups [lrange $sorted 0 $left-1] $count $max_load $max_span] \
+    [split_groups [lrange $sorted $left end] $count $max_load $max_span]]
+}
+
+# Legal row and site near a point, inside the core
+proc snap_location {master x y} {
+  set core $::core
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set x [expr {[$core xMin] + round(($x - [$core xMin]) / double($::site_width)) * $::site_width}]
+  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($::row_height)) * $::row_height}]
+  return [list $x $y]
+}
+
+# New buffer at (x y) driving the given inputs, which all share one net. The
+# buffer's input joins that net. Returns the new buffer.
+proc add_buffer {master_name x y iterms} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 65 "no cell $master_name" }
+  set net [[lindex $iterms 0] getNet]
+  set name clkbuf_tree_$::buffer_count
+  set inst [odb::dbInst_create $::block $master $name]
+  set out [odb::dbNet_create $::block clknet_tree_$::buffer_count]
+  $out setSigType CLOCK
+  incr ::buffer_count
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne $net} { utl::error FLW 66 "$name: loads on more than one net" }
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  lassign [snap_location $master $x $y] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# One buffer at the centre of a group, sized by its load
+proc buffer_group {group depth {masters ""} {limits ""} {at ""}} {
+  if {$masters eq ""} { set masters $::buffers; set limits $::buffer_load }
+  lassign [group_load $group] load
+  set xs [lmap item $group {lindex $item 1}]
+  set ys [lmap item $group {lindex $item 2}]
+  if {$at eq ""} {
+    set at [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  }
+  set inst [add_buffer [pick_buffer $load $masters $limits] {*}$at [lmap item $group {lindex $item 0}]]
+  return [element [$inst findITerm A] $depth]
+}
+
+# Bottom-up clustering of a set of elements to a single element. Elements
+# of one depth are clustered together, so every register below sees the
+# same number of buffer stages. The top buffer can be given its own cells
+# and place.
+proc build_tree {elements {masters ""} {limits ""} {at ""}} {
+  set depth 0
+  while {1} {
+    if {[llength $elements] == 1 && $masters eq ""} { return [lindex $elements 0] }
+    set level {}
+    set rest {}
+    foreach item $elements {
+      if {[lindex $item 4] == $depth} { lappend level $item } else { lappend rest $item }
+    }
+    if {[llength $level] > 0} {
+      if {$depth == 0} {
+        set groups [split_groups $level $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_LOAD) $::env(CTS_LEAF_SPAN)]
+      } else {
+        set groups [split_groups $level $::env(CTS_BRANCH_LOADS) $::env(CTS_BRANCH_LOAD) $::env(CTS_BRANCH_SPAN)]
+        # Lift the span limit where it would leave the last few elements
+        # apart for ever
+        if {[llength $rest] == 0 && [llength $groups] == [llength $level] && [llength $level] > 1} {
+          set groups [split_groups $level $::env(CTS_BRANCH_LOADS) $::env(CTS_BRANCH_LOAD) 1e6]
+        }
+      }
+      if {[llength $groups] == 1 && [llength $rest] == 0 && $masters ne ""} {
+        return [buffer_group [lindex $groups 0] [expr {$depth + 1}] $masters $limits $at]
+      }
+      foreach group $groups {
+        if {[llength $group] == 1} {
+          lappend rest [buffer_group $group [expr {$depth + 1}] $::env(CTS_PAD_BUFFER) {""}]
+        } else {
+          lappend rest [buffer_group $group [expr {$depth + 1}]]
+        }
+      }
+    }
+    set elements $rest
+    incr depth
+  }
+}
+
+proc pad_to_depth {item depth {at ""}} {
+  while {[lindex $item 4] < $depth} {
+    set item [buffer_group [list $item] [expr {[lindex $item 4] + 1}] $::env(CTS_PAD_BUFFER) {""} $at]
+  }
+  return $item
+}
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+proc is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK"
+    && [regexp $::env(CTS_REGISTER_CELLS) [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Every clk load must be a register, a clock gate or an SRAM.
+set clk_net [[$block findBTerm clk] getNet]
+set sram_master [$db findMaster $::env(SRAM_MASTER)]
+set srams {}
+set gates {}
+set registers {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {$master eq $sram_master} {
+    lappend srams $inst
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[is_register_clock $iterm]} {
+    lappend registers $iterm
+  } else {
+    utl::error FLW 67 "clk reaches [$inst getName] ([$master getName])"
+  }
+}
+puts "cts: clk drives [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs"
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Each clock gate drives its registers through a tree of their own, topped
+# by one gate buffer. The gate output is weak (43 ps of slew into one
+# BUFx24), so the gate buffer is the smallest that carries its load. A gate
+# counts as CTS_GATE_STAGES buffer stages when it joins the tree above.
+set gate_elements {}
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {![is_register_clock $iterm]} {
+      utl::error FLW 68 "[$gate getName] drives [[$iterm getInst] getName], not a register"
+    }
+    lappend loads [element $iterm 0]
+  }
+
+  # The gate moves to the centre of its registers, so that its gate buffer
+  # sits amid the leaves. Legalization follows in the repair step.
+  set xs [lmap item $loads {lindex $item 1}]
+  set ys [lmap item $loads {lindex $item 2}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $gate setLocation {*}[snap_location [$gate getMaster] $x $y]
+  set top [build_tree $loads $gate_buffers $gate_load [centre $gate]]
+  lappend gate_elements [element [$gate findITerm CLK] [expr {[lindex $top 4] + $::env(CTS_GATE_STAGES)}]]
+}
+puts "cts: [llength $gates] gated branches, $buffer_count buffers"
+
+# ----------------------------------------------------------------------------
+# SRAM leaves
+# ----------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer in the rows between its clock pin and the
+# core edge. That leaf and the SRAM's ungated input registers form one
+# subtree, so that the SRAM and the registers that drive its address, data
+# and enables share their clock path down to the subtree's root.
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set sram_leaf_master [$db findMaster $::env(CTS_SRAM_BUFFER)]
+set claimed [dict create]
+set sram_elements {}
+foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+  set name [$sram getName]
+  set cell [get_cells $name]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin is_register_clock]} { continue }
+    foreach start [get_fanin -to $pin -startpoints_only -only_cells -flat] {
+      set inst [sta::sta_to_db_inst $start]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clk_net} { continue }
+      if {[dict exists $claimed [$inst getName]]} { continue }
+      dict set claimed [$inst getName] $name
+      lappend inputs [element $clock_pin 0]
+    }
+  }
+
+  set box [$sram getBBox]
+  set pin_box [[$sram findITerm clk] getBBox]
+  set height [$sram_leaf_master getHeight]
+  set north [expr {[$pin_box yCenter] > ([$box yMin] + [$box yMax]) / 2}]
+  if {$north} {
+    set y [expr {[$box yMax] + $halo + $height}]
+    set outside [expr {$y + $height / 2 <= [$core yMax]}]
+  } else {
+    set y [expr {[$box yMin] - $halo - $height}]
+    set outside [expr {$y - $height / 2 >= [$core yMin]}]
+  }
+  if {!$outside} {
+    utl::warn FLW 69 "no row between $name and the core edge, its leaf goes to the channel mouth"
+    set y [expr {$north ? [$box yMin] - $halo - $height : [$box yMax] + $halo + $height}]
+  }
+  puts [format "cts: %s leaf %.1f um from its pin, with %d input registers" $name \
+    [expr {abs($y - [$pin_box yCenter]) / double($dbu)}] [llength $inputs]]
+  set leaf [add_buffer $::env(CTS_SRAM_BUFFER) [$pin_box xCenter] $y [list [$sram findITerm clk]]]
+  lappend inputs [element [$leaf findITerm A] 1]
+  lappend sram_elements [build_tree $inputs]
+}
+
+set free {}
+foreach iterm $registers {
+  if {[dict exists $claimed [[$iterm getInst] getName]]} { continue }
+  lappend free [element $iterm 0]
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# One column per SRAM pin channel, bounded halfway between channels, and
+# CTS_WEST_COLUMNS columns over the west strip. Channel columns are cut in
+# two at the core middle, west columns in CTS_WEST_ROWS.
+set pin_xs [lsort -integer [lmap sram $srams {[[$sram findITerm clk] getBBox] xCenter}]]
+set channels {}
+set first [lindex $pin_xs 0]
+set last $first
+foreach x [lrange $pin_xs 1 end] {
+  if {$x - $last > 2 * $::env(SRAM_CHANNEL) * $dbu} {
+    lappend channels [expr {($first + $last) / 2}]
+    set first $x
+  }
+  set last $x
+}
+lappend channels [expr {($first + $last) / 2}]
+set strip_end [expr {[tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]] - $halo}]
+set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+set columns {}
+set west_width [expr {($strip_end - [$core xMin]) / double($::env(CTS_WEST_COLUMNS))}]
+for {set i 0} {$i < $::env(CTS_WEST_COLUMNS)} {incr i} {
+  set x0 [expr {round([$core xMin] + $i * $west_width)}]
+  set x1 [expr {round([$core xMin] + ($i + 1) * $west_width)}]
+  lappend columns [list $x0 $x1 [expr {($x0 + $x1) / 2}] $::env(CTS_WEST_ROWS)]
+}
+set x0 $strip_end
+foreach channel $channels next [lrange $channels 1 end] {
+  set x1 [expr {$next eq "" ? [$core xMax] : ($channel + $next) / 2}]
+  lappend columns [list $x0 $x1 $channel 2]
+  set x0 $x1
+}
+
+proc column_of {x} {
+  set index 0
+  foreach column $::columns {
+    if {$x < [lindex $column 1]} { return $index }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+proc row_of {y rows} {
+  set height [expr {([$::core yMax] - [$::core yMin]) / double($rows)}]
+  return [expr {min($rows - 1, max(0, int(($y - [$::core yMin]) / $height)))}]
+}
+
+set regions [dict create]
+foreach item [concat $free $gate_elements $sram_elements] {
+  set column [column_of [lindex $item 1]]
+  set row [row_of [lindex $item 2] [lindex $columns $column 3]]
+  dict lappend regions [list $column $row] $item
+}
+
+set roots {}
+foreach key [lsort [dict keys $regions]] {
+  set root [build_tree [dict get $regions $key]]
+  lappend roots [list $key $root]
+  puts [format "cts: region %s, %d inputs, %d stages" $key [llength [dict get $regions $key]] [lindex $root 4]]
+}
+set depth [tcl::mathfunc::max {*}[lmap item $roots {lindex $item 1 4}]]
+
+# ----------------------------------------------------------------------------
+# Branches and trunk
+# ----------------------------------------------------------------------------
+# Every region root is padded to the deepest one. The columns are taken in
+# CTS_TRUNK_TAPS runs from west to east, and the region roots of each run
+# hang on one tap buffer on the trunk at the core middle. The trunk centre
+# drives the taps, so that every region is the same number of stages from
+# the clock pin.
+set runs $::env(CTS_TRUNK_TAPS)
+set per_run [expr {([llength $columns] + $runs - 1) / $runs}]
+set taps {}
+for {set first 0} {$first < [llength $columns]} {incr first $per_run} {
+  set loads {}
+  foreach item $roots {
+    set column [lindex $item 0 0]
+    if {$column < $first || $column >= $first + $per_run} { continue }
+    # Padding stands halfway between the region root and the trunk, which
+    # shortens the tap net.
+    lassign [lindex $item 1] - x y
+    lappend loads [pad_to_depth [lindex $item 1] $depth [list $x [expr {($y + $mid_y) / 2}]]]
+  }
+  if {[llength $loads] == 0} { continue }
+  set xs [lmap item $loads {lindex $item 1}]
+  lappend taps [buffer_group $loads [expr {$depth + 1}] $::env(CTS_TRUNK_BUFFER) {""} \
+    [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] $mid_y]]
+}
+
+# The east taps share one trunk buffer between them, and the west tap gets a
+# pad in its place, so that no trunk net reaches across the whole core (a
+# single trunk buffer there gave 53 ps of slew at the outer taps).
+set east [lrange $taps 1 end]
+set xs [lmap item $east {lindex $item 1}]
+set east_trunk [buffer_group $east [expr {$depth + 2}] $::env(CTS_TRUNK_BUFFER) {""} \
+  [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] $mid_y]]
+set west_trunk [pad_to_depth [lindex $taps 0] [expr {$depth + 2}]]
+set xs [list [lindex $east_trunk 1] [lindex $west_trunk 1]]
+set trunk [buffer_group [list $east_trunk $west_trunk] [expr {$depth + 3}] $::env(CTS_TRUNK_BUFFER) {""} \
+  [list [expr {round(([lindex $xs 0] + [lindex $xs 1]) / 2.0)}] $mid_y]]
+
+# Repeaters from the pin to the trunk centre, at most CTS_TRUNK_SPAN apart
+proc connect_port {port item} {
+  set bterm [$::block findBTerm $port]
+  set box [$bterm getBBox]
+  set pin_x [expr {min(max([$box xCenter], [$::core xMin]), [$::core xMax])}]
+  set pin_y [expr {min(max([$box yCenter], [$::core yMin]), [$::core yMax])}]
+  lassign $item - x y
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+  set segments [expr {int(ceil($distance / $::env(CTS_TRUNK_SPAN)))}]
+  for {set i 1} {$i < $segments} {incr i} {
+    set fraction [expr {($segments - $i) / double($segments)}]
+    set item [buffer_group [list $item] [expr {[lindex $item 4] + 1}] $::env(CTS_TRUNK_BUFFER) {""} \
+      [list [expr {round($pin_x + ($x - $pin_x) * $fraction)}] [expr {round($pin_y + ($y - $pin_y) * $fraction)}]]]
+  }
+  set item [buffer_group [list $item] [expr {[lindex $item 4] + 1}] $::env(CTS_PORT_BUFFER) {""} \
+    [list $pin_x $pin_y]]
+  return [lindex $item 4]
+}
+set clk_stages [connect_port clk $trunk]
+if {[llength [$clk_net getITerms]] != 1} {
+  utl::error FLW 70 "clk still drives [llength [$clk_net getITerms]] pins after the tree"
+}
+puts "cts: clk tree of $clk_stages buffer stages to every register, $buffer_count buffers"
+
+# ----------------------------------------------------------------------------
+# reg_clk
+# ----------------------------------------------------------------------------
+set reg_clk_net [[$block findBTerm reg_clk] getNet]
+set reg_elements {}
+foreach iterm [$reg_clk_net getITerms] {
+  if {![is_register_clock $iterm]} {
+    utl::error FLW 67 "reg_clk reaches [[$iterm getInst] getName]"
+  }
+  lappend reg_elements [element $iterm 0]
+}
+set reg_stages [connect_port reg_clk [build_tree $reg_elements]]
+puts "cts: reg_clk tree of $reg_stages buffer stages, $buffer_count buffers in both trees"
+
+write_db $cts/7_1_tree.odb
+exit
+}
+
+# ============================================================================
+# Repair step: clock slew, timing repair and reports
+# ============================================================================
+read_db $cts/7_1_tree.odb
+read_kit_corners
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
 read_timing_constraints $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 
@@ -24,200 +473,52 @@ source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
-# ----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# apart from their input registers. Each gets its own leaf further down.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} { continue }
-  set clock_pin [$inst findITerm clk]
-  if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne "clk"} {
-    utl::error FLW 60 "[$inst getName]/clk is not on the clk net"
-  }
-  $clock_pin disconnect
-  lappend srams $inst
-}
-puts "cts: [llength $srams] SRAM clock pins taken off clk"
-
-# ----------------------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------------------
-clock_tree_synthesis \
-  -buf_list $::env(CTS_BUFFER) \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  -dont_use_dummy_load \
-  {*}$::env(CTS_ARGS)
-
-# Each clock port drives one root buffer at its pin. Without it the port
-# drives the long wire to the tree's root, whose slew breaks the clock limit.
-set core [$block getCoreArea]
-foreach port {clk reg_clk} {
-  set box [[$block findBTerm $port] getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
-  set y [expr {min(max([$box yCenter], [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
-  insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER) -net $port -location [list $x $y] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_root
-}
-
-# ----------------------------------------------------------------------------
-# SRAM leaves
-# ----------------------------------------------------------------------------
-# Each SRAM gets its own leaf buffer, on the trunk net two buffer stages above
-# most of its input registers, so that the SRAM shares their clock path down
-# to that net. One stage below the net, against the registers' two, makes up
-# for the long wire from the leaf buffer to the SRAM's clock pin.
-set sram_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
-set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
-
-# Clock buffer that drives the net of an input pin, or NULL
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return NULL }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { return NULL }
-  return [$driver getInst]
-}
-
-set sram_index 0
-foreach cell [get_cells -filter "ref_name==$::env(SRAM_MASTER)"] {
-  set sram [sta::sta_to_db_inst $cell]
-  set name [$sram getName]
-  set registers [dict create]
-  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-    if {[get_property $pin is_register_clock]} { continue }
-    foreach start [get_fanin -to $pin -startpoints_only -only_cells -flat] {
-      dict set registers [get_full_name $start] [sta::sta_to_db_inst $start]
-    }
-  }
-
-  set trunk_count [dict create]
-  foreach inst [dict values $registers] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} { continue }
-    set leaf [clock_driver $clock_pin]
-    if {$leaf eq "NULL"} { continue }
-    set branch [clock_driver [$leaf findITerm A]]
-    if {$branch eq "NULL"} { continue }
-    dict incr trunk_count [[[$branch findITerm A] getNet] getName]
-  }
-  if {[dict size $trunk_count] == 0} {
-    utl::error FLW 62 "no clocked input registers found for $name"
-  }
-  set ranked [lsort -stride 2 -index 1 -integer -decreasing $trunk_count]
-  lassign $ranked trunk_name shared
-  set trunk [$block findNet $trunk_name]
-
-  # The leaf buffer goes to the rows nearest the clock pin: beyond the
-  # macro's outer edge where the core leaves rows there, else at the mouth
-  # of the pin channel on the core band side.
-  set box [$sram getBBox]
-  set pin_box [[$sram findITerm clk] getBBox]
-  set height [$sram_master getHeight]
-  set x [$pin_box xCenter]
-  set north [expr {[$pin_box yCenter] > ([$box yMin] + [$box yMax]) / 2}]
-  if {$north && [$core yMax] - [$box yMax] >= $halo + $height} {
-    set y [expr {[$box yMax] + $halo}]
-  } elseif {!$north && [$box yMin] - [$core yMin] >= $halo + $height} {
-    set y [expr {[$box yMin] - $halo - $height}]
-  } elseif {$north} {
-    set y [expr {[$box yMin] - $halo - $height}]
-  } else {
-    set y [expr {[$box yMax] + $halo}]
-  }
-  [$sram findITerm clk] connect $trunk
-  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -net $trunk_name \
-    -load_pins [get_pins -of_objects $cell -filter "is_register_clock"] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
-  puts [format "cts: %s on %s with %d of its %d input registers, leaf %.1f um from its pin" \
-    $name $trunk_name $shared [dict size $registers] \
-    [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / double($dbu)}]]
-  incr sram_index
-}
-
-# ----------------------------------------------------------------------------
-# Propagated clocks and port budgets
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_timing_constraints $::env(SDC_FILE)
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
-# The tree builder leaves long trunk nets over the 45 ps clock limit. Their
-# drivers step up the buffer list, and a trunk net still over the limit with
-# the largest buffer gets a repeater halfway to the centre of its loads. A
-# leaf is only resized: its loads are the sinks, and the SRAM leaves are long
-# because no row lies near an SRAM clock pin.
+# A clock net over the limit gets the next larger driver. A clock gate keeps
+# its size, since the scan bench's clock gate model covers ICGx1 only.
 set slew_limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CTS_SLEW_MARGIN)}]
 set sizes $::env(CTS_SLEW_BUFFERS)
-set repeaters 0
 set resized 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   lassign [clock_network {clk reg_clk}] trunks leaves
   set over {}
   foreach net [concat $trunks $leaves] {
-    set leaf [expr {[lsearch -exact $leaves $net] >= 0}]
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
     set worst 0.0
-    foreach pin $loads {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {$worst > $slew_limit} { lappend over [list $net $leaf] }
+    if {$worst > $slew_limit} { lappend over $net }
   }
   puts "cts: clock slew pass $pass, [llength $over] nets over $slew_limit ps"
   if {[llength $over] == 0} { break }
-
-  foreach item $over {
-    lassign $item net leaf
+  foreach net $over {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} { continue }
     set cell [get_cells -of_objects $driver]
-    set inst [sta::sta_to_db_inst $cell]
-    set step [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set step [lsearch -exact $sizes [get_property [get_lib_cells -of_objects $cell] name]]
     if {$step >= 0 && $step < [llength $sizes] - 1} {
       replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $step+1]] 0]
       incr resized
-      continue
     }
-    if {$leaf || ($step < 0 && ![string match ICG* [[$inst getMaster] getName]])} { continue }
-    set xs {}
-    set ys {}
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    lassign [$inst getLocation] driver_x driver_y
-    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
-    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
-    set dbnet [sta::sta_to_db_net $net]
-    set loads [lsearch -all -inline -not -exact [$dbnet getITerms] [$dbnet getFirstOutput]]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]] clkbuf_slew_$repeaters]
-    set out [odb::dbNet_create $block clknet_slew_$repeaters]
-    $out setSigType CLOCK
-    [$repeater findITerm A] connect $dbnet
-    [$repeater findITerm Y] connect $out
-    foreach load $loads {
-      $load disconnect
-      $load connect $out
-    }
-    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $repeater setPlacementStatus PLACED
-    incr repeaters
   }
   estimate_parasitics -placement
 }
-puts "cts: clock slew repair resized $resized drivers and added $repeaters repeaters"
+puts "cts: clock slew repair resized $resized drivers"
 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Chains stitched by location before the tree cross between leaves; once the
+# arrivals are known they follow the tree, so that shift paths need few hold
+# buffers.
+source flow/scan_reorder.tcl
 
 proc report_stage {path} {
   set file [open $path w]
@@ -232,11 +533,6 @@ proc report_stage {path} {
 
 report_stage $reports/timing_before_repair.rpt
 report_clock_latency -scenes slow > $reports/clock_latency_before_repair.rpt
-
-write_db $cts/7_1_tree.odb
-if {[info exists ::env(STOP_AFTER_TREE)]} {
-  exit
-}
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -257,11 +553,11 @@ report_place_summary $reports/cts_summary.rpt
 report_clock_latency -scenes slow > $reports/clock_latency.rpt
 report_clock_skew -setup -scenes slow > $reports/clock_skew.rpt
 report_clock_skew -hold -scenes fast >> $reports/clock_skew.rpt
-report_cts -out_file $reports/cts.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format end > $reports/setup_endpoints.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $reports/setup_worst.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format end > $reports/hold_endpoints.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/hold_worst.rpt
-report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_check_types -scenes slow -max_slew -max_capacitance -violators > $reports/electrical.rpt
+report_check_types -max_fanout -violators >> $reports/electrical.rpt
 
 write_db $cts/7_cts.odb

@@ -91,10 +91,15 @@ proc snap_up {value grid origin} {
   return [expr {$origin + ceil(($value - $origin) / $grid - 1e-9) * $grid}]
 }
 
-# Macro y puts every M4 pin of the SRAM on an M4 track.
+# Each SRAM row stands SRAM_EDGE_ROWS rows in from its core edge, which
+# leaves two rows clear of the halo along the edge. The leaf clock buffer of
+# each SRAM is placed there, beside the clock pin at the outer end of the pin
+# channel. At nine rows the single row left above the north SRAMs gets no M6
+# strap and pdngen stops with PDN-0179. Macro y puts every M4 pin on a track.
 set m4_pitch 0.048
-set y_north [snap_down [expr {$core_y1 - $sram_height}] $m4_pitch 0.0]
-set y_south [snap_up $core_y0 $m4_pitch 0.024]
+set edge_gap [expr {$::env(SRAM_EDGE_ROWS) * $row_height}]
+set y_north [snap_down [expr {$core_y1 - $edge_gap - $sram_height}] $m4_pitch 0.0]
+set y_south [snap_up [expr {$core_y0 + $edge_gap}] $m4_pitch 0.024]
 
 # Place from the east core edge westwards. Every SRAM keeps one offset to the
 # core M5 straps, because at some offsets pdngen drops the SRAM grid's VSS
@@ -162,8 +167,9 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Pins
 # ----------------------------------------------------------------------------
 # Spread a list of ports evenly over one stretch of an edge, alternating the
-# two layers of that edge, each pin on a track of its layer.
-proc place_pin_band {ports edge from to layers} {
+# two layers of that edge, each pin on a track of its layer. A port listed in
+# fixed_layers keeps its own layer.
+proc place_pin_band {ports edge from to layers {fixed_layers {}}} {
   set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
   set widths {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
   set block [ord::get_db_block]
@@ -175,6 +181,7 @@ proc place_pin_band {ports edge from to layers} {
   set i 0
   foreach port $ports {
     set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    if {[dict exists $fixed_layers $port]} { set layer [dict get $fixed_layers $port] }
     lassign [dict get $tracks $layer] offset pitch
     set along [expr {$from + ($i + 0.5) * $step}]
     set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
@@ -201,8 +208,9 @@ set hor_layers $::env(PIN_HOR_LAYERS)
 set ver_layers $::env(PIN_VER_LAYERS)
 set mid [expr {$die_height / 2.0}]
 
-# West edge, clock and reset at mid-edge
-place_pin_band {clk} west [expr {$mid - 0.2}] [expr {$mid + 0.2}] M4
+# West edge, clock and reset at mid-edge. Both clocks enter on their trunk
+# layers, clk on M6 for the trunk along the core band and reg_clk on M7.
+place_pin_band {clk} west [expr {$mid - 0.2}] [expr {$mid + 0.2}] M6
 place_pin_band {rst_n} west [expr {$mid - 1.2}] [expr {$mid - 0.8}] M4
 
 # West edge, north of the clock: context handshake, then the replay stream
@@ -226,7 +234,8 @@ for {set slot 0} {$slot < 4} {incr slot} {
 # North edge, west end: register port
 set reg_ports [concat reg_irq reg_ack [bus reg_rdata 31 0] reg_clk reg_rst_n reg_req reg_write \
   [bus reg_addr 15 0] [bus reg_wdata 31 0]]
-place_pin_band $reg_ports north [expr {$core_x0 + 1.0}] [expr {$core_x0 + $west_strip - 1.0}] $ver_layers
+place_pin_band $reg_ports north [expr {$core_x0 + 1.0}] [expr {$core_x0 + $west_strip - 1.0}] $ver_layers \
+  {reg_clk M7}
 
 # South edge, west end: test ports
 set scan_count [llength [get_ports scan_in*]]

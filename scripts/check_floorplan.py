@@ -125,6 +125,7 @@ def check_srams(checks, block):
         checks.item("sram placement", faults)
         return
 
+    edge_rows = int(setting("SRAM_EDGE_ROWS"))
     mid_y = (core.yMin() + core.yMax()) / 2
     mid_x = (core.xMin() + core.xMax()) / 2
     for (lane, guest), inst in sorted(by_key.items()):
@@ -137,10 +138,12 @@ def check_srams(checks, block):
             faults.append(f"{name}: not fixed")
         if (box.yMin() > mid_y) != north:
             faults.append(f"{name}: in the wrong row")
-        if north and core.yMax() - box.yMax() >= row_height:
-            faults.append(f"{name}: not flush with the north core edge")
-        if not north and box.yMin() - core.yMin() >= row_height:
-            faults.append(f"{name}: not flush with the south core edge")
+        # Each row stands SRAM_EDGE_ROWS rows in from its core edge, to
+        # within one row, so that rows run past the clock pins.
+        gap = core.yMax() - box.yMax() if north else box.yMin() - core.yMin()
+        if not edge_rows * row_height <= gap < (edge_rows + 1) * row_height:
+            edge = "north" if north else "south"
+            faults.append(f"{name}: {gap / dbu:.3f} um from the {edge} core edge, not {edge_rows} rows")
         # West macro of each face-to-face pair has its pins on the east side.
         pins_east = guest in (0, 2)
         expected = {(True, True): "MY", (True, False): "R0", (False, True): "R180", (False, False): "MX"}[(north, pins_east)]
@@ -169,7 +172,7 @@ def check_srams(checks, block):
         for name_b, b in boxes[i + 1:]:
             if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
                 faults.append(f"{name_a} overlaps {name_b}")
-    checks.item("sram placement", faults, "16 SRAMs in their rows, orientations and order")
+    checks.item("sram placement", faults, f"16 SRAMs in their rows, {edge_rows} rows from the core edges, orientations and order")
     return by_key
 
 
@@ -238,6 +241,9 @@ EDGE_RULES = [
     (r"^(scan_|test_mode$)", "south"),
 ]
 
+# Clock pins enter on their trunk layers
+CLOCK_PIN_LAYERS = {"clk": "M6", "reg_clk": "M7"}
+
 
 def pin_edge(box, die):
     if box.xMin() == die.xMin():
@@ -278,6 +284,8 @@ def check_pins(checks, block):
             faults.append(f"{name}: on the {edge} edge, expected {expected}")
         elif layer not in edge_layers[edge]:
             faults.append(f"{name}: on {layer}, expected one of {edge_layers[edge]}")
+        elif name in CLOCK_PIN_LAYERS and layer != CLOCK_PIN_LAYERS[name]:
+            faults.append(f"{name}: on {layer}, expected {CLOCK_PIN_LAYERS[name]}")
         where[name] = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
     # West edge order: clk at mid-edge, replay and context north, capture
