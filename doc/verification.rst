@@ -142,7 +142,9 @@ compaction         ordered writes of classes 1 to 3 clearing groups in several  
                    with every lane FIFO holding writes; unaligned bursts at
                    offsets 2 to 5 (header and beat count); one write a cycle
                    (restore time bound), then compacted; ``auto_compact``
-                   cleared during a pass
+                   cleared during a pass; round robin between guests (1
+                   before 3 after a pass of 0), and exactly one pass for each
+                   guest that reaches ``THRESHOLD`` once
 overflow           lane 0 of guest 1 filled with 256 ordered entries, then a     IF 3.2, IF 5.2,
                    lost write: ``STATUS.overflow``, ``CNT_DROP_FULL``,           IF 5.3, IF 6.3
                    ``IRQ_STATUS.overflow``, ``reg_irq``, ring kept; save and
@@ -202,3 +204,76 @@ readings below, which a user of the block would expect.
   request edge itself are still driven, and must stay out of the stream.
 * The random runs keep every ring under 200 logged writes between clears, so
   a loss in those runs is a fault whatever the compaction rate.
+
+5. Mutants and coverage
+=======================
+
+5.1 Results
+-----------
+
+The sign-off's mutant and coverage checks were run on the bench before the
+round-robin check was added (runs M1 and C1). Both passed their bars, as the
+table below shows.
+
+====== ========================== ============ ============ ===========
+Run    Measure                    Result       Bar          Time
+====== ========================== ============ ============ ===========
+M1     mutants over all modules   26 of 30     26 of 30     261 s
+M1     control mutants            17 of 20     14 of 20     (same run)
+C1     RTL lines                  1,082/1,094  90%          160 s
+C1     RTL branches               448/462      90%          (same run)
+====== ========================== ============ ============ ===========
+
+The survivors of M1 are listed below with the reason each one stays.
+
+======== ================================================ =================================================
+Mutant   Change                                           Reason
+======== ================================================ =================================================
+12       bit 3 of the stamp counter of guest 3 stuck at   stamps skip 8 values in 16 but keep their order;
+         1                                                1,024 entries span at most 2,039 stamps, under
+                                                          the 2,048 of the comparison
+14       bit 3 of the syndrome stuck at 0 in one          ``ECC_INJECT`` gives only syndromes 3 and 6, and
+         correction compare of lane 1                     no port corrupts any other bit
+16       reset no longer clears the seen bits of lane 1   every pass start flash-clears them first
+30       bit 10 of the pass boundary stuck at 0           survivors are renumbered 1,024 lower; with at
+                                                          most 1,024 entries the span stays under 2,048
+90       head taken by a clear one cycle late             needs a clear under capture traffic of the same
+                                                          guest; no run has one yet
+91       lane reader head and next not reset              every walk begins with ``start``, which empties
+                                                          them, and the packet builder takes nothing while
+                                                          idle
+94       round-robin pointer loaded outside the idle      caught by the round-robin check of the
+         state                                            ``compaction`` run
+======== ================================================ =================================================
+
+Mutants 12, 14, 16, 30 and 91 change nothing that the ports can show, but
+their proofs did not finish within the time limit.
+
+C1 leaves the points below unreached. The ``default`` arms of the three state
+machines and the resumption of a pass in the cycle in which a restore starts
+cannot be reached, because a paused pass resumes while the restore drains and
+a new restore needs the idle state. ``test_mode`` is 0 in functional use.
+The others need tests that have not been written yet: a save while a clear or
+a pass holds the guest boundary, a restore waiting for a pass that meets a
+double error, a clear issued while a restore of the guest waits for a pass,
+and a clear of one guest in the cycle in which a pass of another ends.
+
+5.2 Open miss
+-------------
+
+With the round-robin check added, the ``compaction`` run fails on the
+unchanged RTL (bench run B1, 15 of 16 items):
+
+.. code-block:: text
+
+   BENCH FAIL compaction: compaction: 3 passes where two guests reached THRESHOLD once
+
+``compact_request`` is a register taken from the ring fill of the previous
+cycle, so it is still high in the cycle after a pass ends and its tails are
+set. The pass sequencer is idle in that cycle and starts a second pass of the
+same guest whenever no other guest is waiting. A guest that reaches
+``THRESHOLD`` once with ``CONTROL.auto_compact`` set is therefore compacted
+twice, and ``CNT_PASSES`` and ``IRQ_STATUS.pass_done`` count both. The second
+pass also costs SRAM cycles that capture needs. The check stays in the bench
+until the RTL is fixed, and the mutant run cannot be repeated before then,
+since every run must pass with no mutant on.

@@ -72,12 +72,16 @@ module ring_control
   // --------------------------------------------------------------------------
   // Compaction request
   // --------------------------------------------------------------------------
+  // The request is dropped for the cycle after a tail update of its guest,
+  // because it was loaded from the fill before the update. Without that the
+  // guest whose pass just ended would win the next pick a second time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compact_request <= '0;
     end else begin
       for (int g = 0; g < GUESTS; g++) begin
-        compact_request[g] <= reached[0][g] | reached[1][g] | reached[2][g] | reached[3][g];
+        compact_request[g] <= (reached[0][g] | reached[1][g] | reached[2][g] | reached[3][g])
+                            & ~(tail_set_valid & (tail_set_guest == 2'(g)));
       end
     end
   end

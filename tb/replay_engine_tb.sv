@@ -1173,7 +1173,9 @@ module replay_engine_tb;
   task automatic test_compaction();
     int          removed;
     int          limit;
+    int          order [$];
     logic [31:0] irq;
+    logic [31:0] passes;
 
     // ordered writes clearing groups across lanes, one quiet pass
     reg_wr(A_CONTROL, 32'h1);
@@ -1266,6 +1268,62 @@ module replay_engine_tb;
     wait_passes(irq + 1, "compaction pass after auto_compact cleared");
     reg_wr(A_THRESHOLD, FILL_RESET);
     restore_check(2, CHECK_STRICT, ST_OK, "compaction guest 2 after its pass");
+
+    // round robin: a pass of 3 with a command for 2 waiting, a lone pass of
+    // 0, then 1 and 3 wanted at once, so 1 must come first
+    write_run(3, 0, 256, 0, 4);
+    write_run(3, 0, 256, 0, 4);
+    reg_rd(A_PASSES, irq);
+    reg_wr(A_COMMAND, 32'h2 | (3 << 4));
+    reg_wr(A_COMMAND, 32'h2 | (2 << 4));
+    watch_passes(irq + 2, order, passes, "compaction passes of guests 3 and 2");
+    if (order.size() != 2 || order[0] != 3 || order[1] != 2) fail("compaction: passes of guests 3 and 2 not in command order");
+    if (passes != irq + 2) fail($sformatf("compaction: %0d passes for two commands", passes - irq));
+    write_run(0, 0, 64, 0, 4);
+    compact_now(0, "compaction lone pass of guest 0");
+    write_run(1, 0, 256, 0, 4);
+    write_run(1, 0, 256, 0, 4);
+    write_run(3, 0, 256, 0, 4);
+    idle(16);
+    reg_rd(A_PASSES, irq);
+    reg_wr(A_CONTROL, 32'h3);
+    watch_passes(irq + 2, order, passes, "compaction passes of guests 1 and 3");
+    reg_wr(A_CONTROL, 32'h1);
+    if (order.size() != 2 || order[0] != 1 || order[1] != 3) begin
+      fail($sformatf("compaction: after a pass of guest 0, guests 1 and 3 compacted in the order %p", order));
+    end
+
+    // every ring is below THRESHOLD after its pass, so no pass follows
+    if (passes != irq + 2) fail($sformatf("compaction: %0d passes where two guests reached THRESHOLD once", passes - irq));
+    restore_check(1, CHECK_STRICT, ST_OK, "compaction guest 1 after round robin");
+    restore_check(3, CHECK_STRICT, ST_OK, "compaction guest 3 after round robin");
+  endtask
+
+  // Polls STATUS until CNT_PASSES reaches the target and no pass runs, and
+  // lists the guests in the order their compacting bits were seen.
+  task automatic watch_passes(input logic [31:0] target, ref int order [$], output logic [31:0] passes,
+                              input string what);
+    logic [31:0] value;
+    bit          listed [4];
+    int          n;
+    order.delete();
+    for (int g = 0; g < 4; g++) listed[g] = 1'b0;
+    n = 0;
+    forever begin
+      reg_rd(A_STATUS, value);
+      for (int g = 0; g < 4; g++) begin
+        if (value[4*g + 2] && !listed[g]) begin
+          listed[g] = 1'b1;
+          order.push_back(g);
+        end
+      end
+      if ((value & 32'h4444) == 0) begin
+        reg_rd(A_PASSES, passes);
+        if (passes >= target) break;
+      end
+      n++;
+      if (n > 300) fail($sformatf("%s: passes never ended", what));
+    end
   endtask
 
   // ==========================================================================

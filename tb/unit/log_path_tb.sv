@@ -504,8 +504,10 @@ module log_path_tb;
 
   always @(posedge clk) begin
     for (int g = 0; g < GUESTS; g++) begin
+      // a request loaded in the cycle of a tail update of its guest is dropped
       previous_request[g] <= rst_n && (fill[0][g] >= threshold || fill[1][g] >= threshold ||
-                                       fill[2][g] >= threshold || fill[3][g] >= threshold);
+                                       fill[2][g] >= threshold || fill[3][g] >= threshold) &&
+                             !(tail_set_valid && tail_set_guest == 2'(g));
     end
   end
 
