@@ -47,14 +47,24 @@ R7   medium   A core reset between the core's          The core half of the cros
               acknowledge and the port's sample        ``reg_rst_n`` synchronized to ``clk``. A       cycle of a read and a write)
               acknowledges with reset data.            request taken before a core reset completes
                                                        with its data.
-R8   medium   One leaf buffer on two SRAM clock pins   One leaf buffer beside each SRAM clock pin.    clock report and sign-off ``electrical``
-              misses the 45 ps clock slew at SS.                                                      after the clock tree
-R9   medium   A 10% derate on the typical-only SRAM    The SRAM library cell is derated late 1.16 and technology set-up report, SRAM read path
-              replaces the global late derate, which   early 0.90.                                    report at SS
-              loses the aging share.
-R10  medium   Scan, the clock tree and hold repair add The growth is budgeted and ``WINDOW`` is set   cell counts at synthesis and placement
-              9,000 to 10,000 cells, so ``WINDOW`` =   from the first synthesis and placement.        in runs/
-              2,048 overshoots 48,000 placed cells.
+R8   medium   One leaf buffer on two SRAM clock pins   One leaf buffer beside each SRAM clock pin.    clock report after the clock tree: run
+              misses the 45 ps clock slew at SS.       The SRAM rows stand ten rows in from the core  C4 has 20.6 to 21.2 ps at the SRAM clock
+                                                       edges to make room for it, 2.6 um from the     pins and 44.2 ps at worst, none over
+                                                       pin.                                           45 ps (C2, with leaves 44 um away: 82.6
+                                                                                                      to 83.9 ps). Sign-off ``electrical``
+                                                                                                      not yet run on a routed database.
+R9   medium   A 10% derate on the typical-only SRAM    The SRAM library cell is derated late 1.16 and technology set-up report row ``derate
+              replaces the global late derate, which   early 0.90.                                    fakeram_256x64 late (typical view
+              loses the aging share.                                                                  only)``: 1.16 (typical view 10 + aging
+                                                                                                      6). SRAM read path at SS in run C4: the
+                                                                                                      clk to ``rd_out`` arc is 252.88 ps,
+                                                                                                      1.16 x the Liberty 218 ps.
+R10  medium   Scan, the clock tree and hold repair add The growth is budgeted and ``WINDOW`` is set   placed 70,586 cells (P6); after the tree
+              9,000 to 10,000 cells, so ``WINDOW`` =   from the first synthesis and placement. The    86,763 (C2, 14,758 hold buffers, 8,944
+              2,048 overshoots 48,000 placed cells.    scan chains are reordered along the clock      on scan inputs) and 74,976 (C4, 4,293
+                                                       tree, which cuts the shift hold buffers.       hold buffers, 643 on scan inputs, 448
+                                                                                                      on D pins, 637 on SRAM inputs, 2,565 on
+                                                                                                      other cells)
 ==== ======== ======================================== ============================================== ========================================
 
 2. Cases of the second review
@@ -88,3 +98,42 @@ S5   medium   The sustained test as written makes      Fixed in the test definit
               every write live, so no design can pass  writes go to register groups outside the 256
               it.                                      registers and rotate over the lanes.
 ==== ======== ======================================== ============================================== ========================================
+
+3. Checks of rows R8 to R10
+===========================
+
+The SRAM derate of row R9 was checked on the clock-stage database of run C4
+with the slow-corner libraries, the func mode and placement parasitics. The
+timing report of one SRAM read path, from the SRAM's clock pin to the guest
+mux register, is copied below::
+
+  Startpoint: g_lane[1].u_bank.guest[2].u_sram.u_macro
+              (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: g_lane[1].u_bank.muxed_word[53]$_DFF_P_
+            (rising edge-triggered flip-flop clocked by clk)
+      Cap    Slew   Delay    Time   Description
+                   316.66  316.66   clock network delay (propagated)
+            20.98    0.00  316.66 ^ g_lane[1].u_bank.guest[2].u_sram.u_macro/clk (fakeram_256x64)
+     4.21    8.65  252.88  569.54 ^ g_lane[1].u_bank.guest[2].u_sram.u_macro/rd_out[53] (fakeram_256x64)
+     2.00   29.17   31.99  603.31 ^ _075189_/Y (AO221x1_ASAP7_75t_SL)
+                           801.15   slack (MET)
+
+The Liberty model gives the clock to ``rd_out`` arc as 0.218 ns at every slew
+and load, and the delay calculator reads that value (table value 0.22 ns at
+two digits). The arc in the path is 252.88 ps, which is 218 x 1.16 exactly,
+so the SRAM's own late derate applies in place of the global 1.11.
+
+The hold buffers of row R10 are listed below by the load at the end of each
+buffer chain.
+
+======================== ============ ============
+Load                     C2           C4
+======================== ============ ============
+scan inputs              8,944        643
+flop D pins              654          448
+SRAM write data          674          589
+SRAM address             43           42
+other SRAM pins and SE   10           6
+other cells              4,433        2,565
+total                    14,758       4,293
+======================== ============ ============

@@ -13,8 +13,8 @@ Replay engine: integration notes
 ``replay_engine`` is one flat ASAP7 block of 242.62 x 161.73 um (run P6 of
 runs/runs.rst; the outline is recomputed from each netlist at the 52% starting
 utilization until it is frozen). It holds 16 ``fakeram_256x64`` SRAMs in two
-rows along the north and south edges. Signals use M1 to M7. M8 and M9 carry
-power only.
+rows, ten placement rows (2.7 um) in from the north and south core edges.
+Signals use M1 to M7. M8 and M9 carry power only.
 
 2. Pins
 =======
@@ -32,6 +32,9 @@ north        ``reg_*`` and ``reg_irq``, over the west strip    M5, M7
 south        ``test_mode``, ``scan_en``, ``scan_in``,          M5, M7
              ``scan_out``, at the west end
 ============ ================================================ ================
+
+``clk`` is on M6 and ``reg_clk`` on M7, the layers of the block's clock
+trunk. The other pins of each edge alternate between its two layers.
 
 3. Clocks and budgets
 =====================
@@ -107,8 +110,8 @@ on M5 and M7 alternately.
 6.1 Chains
 ----------
 
-The chains of run P6 are listed below. Their lengths follow the netlist and
-can still change by a few flops until it is frozen.
+The chains of run C4 are listed below. Their lengths are those of run P6,
+follow the netlist, and can still change by a few flops until it is frozen.
 
 ======= ========== ======== ===================
 Chain   Clock      Length   ``scan_out`` gives
@@ -130,6 +133,15 @@ held in a flop therefore alternates in polarity along the chain. The stitch
 writes the chain list (``build/place/scan_chains.txt``) with each chain's
 flops in shift order, its length and its parity, and the pattern generator
 must take the polarity of each flop from it.
+
+After the clock tree each chain is reordered along it, so that a shift hop
+seldom runs into a flop clocked later than its source. A chain keeps its
+flops, length and parity, and only their order changes. The reorder writes
+the chain list again, to the same file, and the pattern generator must take
+the order from it. The heads stay 2.5 to 11.6 um from their ``scan_in``
+pins, and the tails of the ``clk`` chains now end 19 to 182 um from their
+``scan_out`` pins (run C4). Chain 7 starts 130 um and ends 163 um from its
+pins, beside the register port.
 
 The four flops of the two reset synchronizers are in no chain, because they
 have an asynchronous reset and no ASAP7 scan flop has one. In test mode both
@@ -159,7 +171,8 @@ the period) from the mean clock arrival, ``scan_in[7]`` and ``scan_out[7]`` on
 ``reg_clk`` and the others on ``clk``. In functional use ``test_mode`` and
 ``scan_en`` must be 0.
 
-The chains have been checked by a zero-delay flush of the placed netlist only,
-which shows their connectivity, order, length and polarity. Shift hold is
-not checked until the clock tree is built, and no test patterns have been
-generated.
+The chains have been checked by a zero-delay flush, which shows their
+connectivity, order, length and polarity, on the placed netlist and on a
+reordered clock-tree database. Shift hold is repaired at the clock stage on
+placement parasitics. It has not been checked after routing, and no test
+patterns have been generated.

@@ -471,6 +471,89 @@ stage, so its output reaches no other flop. The four flops of the two
 reset and no ASAP7 scan flop has one. In test mode they are bypassed, as
 section 6.3 says.
 
+Once the clock tree is built, each chain is reordered along it. A chain keeps
+exactly its own flops, so its length and parity do not change. Its flops are
+taken leaf net by leaf net in bands of 30 ps of falling clock arrival. Within
+a band the walk follows the tree depth first, and within a leaf it goes to
+the nearest flop each time. A shift hop therefore seldom runs into a flop
+clocked later than its source, and shift paths need few hold buffers. A
+synchronizer pair stays together. The reorder stops on a lost, duplicated or
+clock-mixed flop and on an open scan input.
+
+The effect in run C4 is listed below. Heads and tails before the reorder are
+those of the stitched chains of run P7.
+
+===================================== ============== ==============
+Figure                                Before         After
+===================================== ============== ==============
+hops into a flop clocked 5 ps later   1,254          110
+scan inputs under 15 ps hold slack    6,208          611
+scan wire between flops (mm)          21.1           39.6
+head to ``scan_in``, ``clk`` (um)     8.0 to 12.1    2.5 to 11.6
+tail to ``scan_out``, ``clk`` (um)    2.6 to 7.8     19.2 to 182.4
+===================================== ============== ==============
+
+The heads stay beside their pins, and each tail ends where its last band
+lies. Chain 7 on ``reg_clk`` starts 130 um and ends 163 um from its pins.
+
+6.5 Clock tree
+--------------
+
+The ``clk`` tree is built by the flow's own script. Every register and every
+SRAM is ten buffer stages from the ``clk`` port, where a clock gate counts as
+one stage. The parts of the tree are listed below from the port down.
+
+================ =============================== =============================================
+Part             Cells                           Placement
+================ =============================== =============================================
+port buffer      BUFx24                          at the ``clk`` pin, mid-west edge, on M6
+trunk repeaters  BUFx24, at most 90 um apart     from the pin to the trunk centre
+trunk            BUFx24: centre, east buffer,    along the core middle; the east buffer
+                 west pad, three taps            serves two taps, so that no trunk net spans
+                                                 the core
+columns          one per SRAM pin channel (4)    each tap takes a run of two columns; channel
+                 and two over the west strip     columns are cut in two at the core middle,
+                                                 west columns too, 12 regions in all
+branches         BUFx12f to 20 fF, BUFx16f to    at most 8 loads, 26 fF and 100 um half
+                 30 fF, BUFx24 above             perimeter, padded with BUFx4 to equal depth
+leaf clusters    same cells                      at most 20 registers, 20 fF and 30 um half
+                                                 perimeter, clustered by location
+gate buffers     BUFx8 to BUFx24 by load         one atop the registers of each clock gate;
+                                                 the gate is moved to their centre
+SRAM leaves      BUFx16f, one for each SRAM      2.6 um from the SRAM clock pin, in the rows
+                                                 between the pin and the core edge
+================ =============================== =============================================
+
+Each SRAM leaf and the SRAM's ungated input registers (73 for each
+SRAM) share one subtree, so the SRAM and the registers that drive its
+address, data and enables share their clock path down to that subtree. The
+clock gates keep their ICGx1 size, because the scan flush models only that
+cell. ``reg_clk`` has a tree of its own, four stages from its M7 pin.
+
+Clock nets that drive no register or SRAM clock pin (the trunk and the
+branches) are routed on M6 and M7. Leaf nets take the signal layers, M2 to
+M7. Up to routing the clock wires are estimated as M5.
+
+The insertion delay limit of 350 ps is that of the neighbouring blocks. In
+run C4 the four stages from the port to a tap output take 141 to 152 ps
+(37 ps a stage), since the port and trunk nets are long. That leaves about
+200 ps, or 33 ps a stage, for the six stages below a tap. Loaded branch and
+leaf stages take 22 to 40 ps at SS with the late clock derate of 1.08, so
+4 x 37 + 6 x 33 = 346 ps covers the latest register. The figures of run C4,
+on placement parasitics at SS, are listed below.
+
+=============================== ======================== ==========
+Figure                          Run C4                   Limit
+=============================== ======================== ==========
+``clk`` insertion delay         292.5 to 345.1 ps        350 ps
+``clk`` skew                    52.6 ps                  -
+SRAM clock pins                 316.7 to 333.6 ps        350 ps
+worst clock slew                44.2 ps                  45 ps
+SRAM clock pin slew             20.6 to 21.2 ps          45 ps
+``reg_clk`` insertion delay     101.0 to 119.1 ps        350 ps
+``reg_clk`` skew                18.1 ps                  -
+=============================== ======================== ==========
+
 7. Power
 ========
 
@@ -522,16 +605,27 @@ die of 242.622 x 161.730 um with the core from (2.160, 2.160) to (240.462,
 8.2 SRAM rows
 -------------
 
-The SRAMs stand in two rows along the north and south core edges. The north
-row holds lanes 0 and 1 from west to east, and the south row lanes 2 and 3.
+The SRAMs stand in two rows, each ten placement rows (2.7 um) in from the
+north or south core edge. The north row holds lanes 0 and 1 from west to
+east, and the south row lanes 2 and 3.
 In each lane group the guests run from 0 to 3 from west to east. In the north
 row guests 0 and 2 are turned MY and guests 1 and 3 stand R0, and the south
 row is the mirror image about x (R180 and MX). Guests 0 and 1, and guests 2
 and 3, face each other across a pin channel of about 10 um, which is closed
 to placement. The other neighbours stand back to back. Every SRAM has a
 2.0 um halo. The strip west of the SRAMs, where the west-edge pins enter, is
-at least 30 um wide (55.62 um in run P6). The y of each row puts every M4 pin
-of the SRAM on an M4 track.
+at least 30 um wide (55.62 um in runs P6 and P7). The y of each row puts every
+M4 pin of the SRAM on an M4 track, which gives y = 4.872 um for the south row
+and 114.864 um for the north row in run P7.
+
+The ten rows leave two rows clear of the halo along each edge. Each SRAM's
+leaf clock buffer stands there, beside the clock pin at the outer end of its
+pin channel. With nine rows, the single row left above the north SRAMs gets
+no M6 power strap and the power grid fails.
+
+``clk`` enters at the middle of the west edge on M6 and ``reg_clk`` on the
+north edge on M7, the layers of the clock trunk. The floorplan check holds
+both layers.
 
 8.3 SRAM x grid
 ---------------

@@ -11,9 +11,11 @@ Replay engine: runs
 ============
 
 Every run that decided something is listed below, failed ones too. WNS and
-TNS are setup slack at SS with the automotive derates and ideal clocks, in the
-func mode unless stated. Hold, DRC and routed figures come only after the
-clock tree and routing, which no run has reached yet.
+TNS are setup slack at SS with the automotive derates, in the func mode
+unless stated, with ideal clocks up to placement and the built tree from the
+clock stage on. Hold is the worst hold slack over SS and FF after the clock
+stage's repair. Overflow and DRC come only after routing, which no recorded
+run has reached yet.
 
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow   DRC   Cells         Record
@@ -27,6 +29,11 @@ P3     detailed placement  1024       -211.9       -24.6        -      -        
 P4     detailed placement  1024       +95.2        0.0          -      -          -     67,785        r02_first_placement.rst
 P5     detailed placement  1024       +55.4        0.0          -      -          -     67,883        r02_first_placement.rst
 P6     detailed placement  1024       +75.1        0.0          -      -          -     70,586        r04_scan_and_reset.rst
+C1     clock tree          1024       +2.6         0.0          +5.9   -          -     74,951        r05_clock_tree.rst
+C2     clock tree          1024       +5.9         0.0          -1.9   -          -     86,763        r05_clock_tree.rst
+P7     detailed placement  1024       +4.3         0.0          -      -          -     69,471        r05_clock_tree.rst
+C3     clock tree          1024       +3.3         0.0          +13.5  -          -     81,431        r05_clock_tree.rst
+C4     clock tree          1024       +2.5         0.0          +13.1  -          -     74,976        r05_clock_tree.rst
 B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B3     bench (sign-off)    1024       -            -            -      -          -     -             -
@@ -41,3 +48,10 @@ at commit 872c194, with 2,652 tap cells and a core of 37,511.1 um2. P6 is the
 first run with stitched scan chains. Run B3 is the sign-off bench
 (``--only lock,design,bench``) at commit c636232, in which all 16 runs
 passed. It has no record of its own.
+
+Run C1 built the first clock tree on the placement of P5. Run C2 is the
+clock stage of the first full pass from a clean checkout at commit 9f16998,
+on the placement of P6. Run P7 placed the same netlist with the SRAM rows ten
+rows in from the core edges, with 2,616 tap cells. Runs C3 and C4 built the
+own clock tree on P7, C4 with the scan reorder of commit 1ce40e3. Cell counts
+of the C runs are taken after the clock stage's repair.
