@@ -74,6 +74,10 @@ ordered writes                   all present, in log order, with class and data
 register state                   equal to replaying the whole log before edge r
 fully compacted (STRICT)         exactly the survivors of section 4, nothing more
 ECC cut (PREFIX)                 a legal stream of the entries before the failing entry
+clear cut                        after a clear under traffic, exactly the writes logged
+                                 from one edge on, that edge lying between the
+                                 ``COMMAND`` write and the ``STATUS`` read that shows the
+                                 clear done
 ================================ ==========================================================
 
 The removable entries are found as the compactor does, walking the log
@@ -146,16 +150,18 @@ compaction         ordered writes of classes 1 to 3 clearing groups in several  
                    before 3 after a pass of 0), and exactly one pass for each
                    guest that reaches ``THRESHOLD`` once
 overflow           lane 0 of guest 1 filled with 256 ordered entries, then a     IF 3.2, IF 5.2,
-                   lost write: ``STATUS.overflow``, ``CNT_DROP_FULL``,           IF 5.3, IF 6.3
-                   ``IRQ_STATUS.overflow``, ``reg_irq``, ring kept; save and
-                   restore refused with OVERFLOW and no beat,
+                   write lost at the edge before a restore request (refused      IF 5.3, IF 6.3
+                   with OVERFLOW and no beat): ``STATUS.overflow``,
+                   ``CNT_DROP_FULL``, ``IRQ_STATUS.overflow``, ``reg_irq``, ring
+                   kept; save and restore refused with OVERFLOW and no beat,
                    ``IRQ_STATUS.refused``; W1C; clear; empty restore; new writes
 ecc                single error met by a restore (corrected, counted on every    IF 6.4, IF 7
                    read); single errors in four lanes met by a pass (counted
                    once, written back); double error met by a restore (cut
                    stream, ERROR, invalid, refused afterwards, compact ignored,
                    clear); double error met by a pass (pass stops, no
-                   ``pass_done``, refused, clear)
+                   ``pass_done``, refused, clear); a restore waiting for a pass
+                   that meets a double error (ERROR, no beat, no pass counted)
 regport            reset value and access type of every register, address bits   IF 6, IF 8.1, R7
                    1:0 ignored, unlisted addresses, counters and their clear by
                    any write, capture disabled, W1C, ``reg_irq`` within 4
@@ -171,15 +177,25 @@ resets             core reset in the middle of a restore (outputs low at once,  
                    the third ``reg_clk`` edge after a port reset; each reset at
                    its minimum length, alone and both together, from random
                    traffic stopped at a random cycle
-review             restore requested in the cycle of queued writes (register 0   IF 5.3, IF 7,
-                   ends at 2, the write of edge r is left for the next           R2, R4
+review             restore requested in the cycle of queued writes (register 0   IF 5.3, IF 6.3,
+                   ends at 2, the write of edge r is left for the next           IF 7, R2, R4
                    restore); restore while another guest compacts (first beat
                    not later than when quiet, pass completes exactly); restore
                    of the guest under compaction (replays the compacted log);
                    capture for the guest under restore (not in this stream, in
                    the next); writes at edge r and while a restore waits for
                    a pass of its guest (not in that stream, in the next);
-                   double error in a pass
+                   double error in a pass; a clear of a guest during its own
+                   pass with one write a cycle, alone and in four rounds with
+                   saves back to back (clear cut, each save within 24
+                   cycles, the clear after the pass); three clears of a guest
+                   whose lane 1 queue waits behind a pass of another guest
+                   (clear cut); a clear issued while a restore of its guest
+                   waits for a pass (empty stream, empty rings); a clear of
+                   guest 0 held by a restore's last beat while a pass of
+                   guest 1 ends, the beat taken one cycle later in each of 48
+                   rounds (``FILL`` of the compacted guest, nothing left of
+                   the cleared one)
 random +seed=1     four guests, random slot traffic with replay tags, slot       IF 3 to IF 7
 random +seed=2     mismatches, ordered classes and offsets beyond ``WINDOW``;
                    random restores with random ``rpl_ready``, saves, reads,
@@ -204,6 +220,12 @@ readings below, which a user of the block would expect.
   request edge itself are still driven, and must stay out of the stream.
 * The random runs keep every ring under 200 logged writes between clears, so
   a loss in those runs is a fault whatever the compaction rate.
+* A restore that waits for a pass of its guest, while a clear of that guest
+  is pending, sends the empty stream. The restore waits while a clear of its
+  guest runs, and ``STATUS.clearing`` shows the clear as running from its
+  ``COMMAND`` write, so the clear is taken first.
+* A save ends within 24 cycles of its request edge while its guest compacts.
+  It waits only for the guest's queued writes, and a lane FIFO holds eight.
 
 5. Mutants and coverage
 =======================
@@ -211,9 +233,11 @@ readings below, which a user of the block would expect.
 5.1 Results
 -----------
 
-The sign-off's mutant and coverage checks were run on the bench before the
-round-robin check was added (runs M1 and C1). Both passed their bars, as the
-table below shows.
+The sign-off's mutant and coverage checks were run three times. M1 and C1
+used the bench before the round-robin check was added, M2 and C2 the bench
+and RTL with the fix of the double pass (section 5.4), and M3 and C3 the bench
+with the tests of section 5.2. Every run passed its bars, as the table below
+shows.
 
 ====== ========================== ============ ============ ===========
 Run    Measure                    Result       Bar          Time
@@ -222,9 +246,17 @@ M1     mutants over all modules   26 of 30     26 of 30     261 s
 M1     control mutants            17 of 20     14 of 20     (same run)
 C1     RTL lines                  1,082/1,094  90%          160 s
 C1     RTL branches               448/462      90%          (same run)
+M2     mutants over all modules   26 of 30     26 of 30     230 s
+M2     control mutants            18 of 20     14 of 20     (same run)
+C2     RTL lines                  1,083/1,095  90%          167 s
+C2     RTL branches               448/462      90%          (same run)
+M3     mutants over all modules   26 of 30     26 of 30     203 s
+M3     control mutants            19 of 20     14 of 20     (same run)
+C3     RTL lines                  1,092/1,095  90%          142 s
+C3     RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
 
-The survivors of M1 are listed below with the reason each one stays.
+The survivors of M3 are listed below with the reason each one stays.
 
 ======== ================================================ =================================================
 Mutant   Change                                           Reason
@@ -237,43 +269,97 @@ Mutant   Change                                           Reason
 16       reset no longer clears the seen bits of lane 1   every pass start flash-clears them first
 30       bit 10 of the pass boundary stuck at 0           survivors are renumbered 1,024 lower; with at
                                                           most 1,024 entries the span stays under 2,048
-90       head taken by a clear one cycle late             needs a clear under capture traffic of the same
-                                                          guest; no run has one yet
 91       lane reader head and next not reset              every walk begins with ``start``, which empties
                                                           them, and the packet builder takes nothing while
                                                           idle
-94       round-robin pointer loaded outside the idle      caught by the round-robin check of the
-         state                                            ``compaction`` run
 ======== ================================================ =================================================
 
-Mutants 12, 14, 16, 30 and 91 change nothing that the ports can show, but
-their proofs did not finish within the time limit.
+These mutants change nothing that the ports can show, but their proofs did
+not finish within the time limit. Mutant 94 of M1 was caught in M2 by the
+round-robin check, and mutant 90 is caught in M3 by the test of section 5.2.
 
-C1 leaves the points below unreached. The ``default`` arms of the three state
-machines and the resumption of a pass in the cycle in which a restore starts
-cannot be reached, because a paused pass resumes while the restore drains and
-a new restore needs the idle state. ``test_mode`` is 0 in functional use.
-The others need tests that have not been written yet: a save while a clear or
-a pass holds the guest boundary, a restore waiting for a pass that meets a
-double error, a clear issued while a restore of the guest waits for a pass,
-and a clear of one guest in the cycle in which a pass of another ends.
+5.2 Tests for mutant 90 and the uncovered points
+------------------------------------------------
 
-5.2 Open miss
--------------
+Mutant 90 inverts the condition under which a clear loads its head register
+of lane 0, while the lane is still marked as taken in the right cycle. The
+head is then loaded in every cycle of the wait after lane 0 is taken, so lane
+0 keeps the head of the cycle in which the last lane is taken. A clear under
+one write a cycle, rotated over the lanes, does not show it: every lane is
+taken in the first cycle of the wait, and the late head only moves the cut by
+one edge, which is still a legal cut (in a trial on the mutated netlist of
+M2, 107 entries were kept on the RTL and 106 with the mutant). The ``review`` run therefore also clears a guest
+whose lane 1 queue waits behind writes of a guest under compaction, while its
+lane 0 is written at once. With the mutant, lane 0 then loses writes newer
+than some that lane 1 keeps, and the clear-cut check fails, as in M3:
 
-With the round-robin check added, the ``compaction`` run fails on the
-unchanged RTL (bench run B1, 15 of 16 items):
+.. code-block:: text
+
+   BENCH FAIL review: clear behind a pass of another guest, guest 2: 107 entries
+   survive, not the writes from any one edge in 7396 to 7472 (first offset 0x819
+   class 1 data 0xfd020a57)
+
+The points that C2 left unreached in ``context_control`` now have the tests
+listed below. Each test checks the outcome that the interface description
+gives, and C3 reaches every one of these points.
+
+============ ============================================ ==================================== ========
+Line         Point                                        Test                                 Run
+============ ============================================ ==================================== ========
+306, 699     a clear takes the boundary while a restore   clear issued while a restore of the  review
+             of its guest waits                           guest waits for its pass
+357, 372,    a save finds the guest boundary held by a    saves back to back during a clear    review
+373          clear                                        under traffic
+379          a save waits for queued writes               saves during a pass of their guest   review
+400          a restore is refused after its lane heads    write lost at the edge before a      overflow
+             are taken                                    restore request
+666          a clear's tail update waits for the end of   a restore's last beat taken one      review
+             another guest's pass                         cycle later in each of 48 rounds
+============ ============================================ ==================================== ========
+
+A restore waiting for a pass that meets a double error is now tested in the
+``ecc`` run for its outcome, although C2 had already reached its branch.
+
+The ``review``, ``overflow`` and ``ecc`` runs were also run on each of the
+150 mutants of the M3 netlist. The clear-cut check fails on mutants 1, 74, 90
+and 134, the compacted restore after the 48 rounds on mutant 56, and the
+refusal behind the lost write on mutant 35. The empty stream of the restore
+behind a pass and a clear, the ``ecc`` restore behind a pass and the ``FILL``
+checks of the 48 rounds were not seen to fail on any of them.
+
+5.3 Points left unreached
+-------------------------
+
+The points below stay unreached in C3, and no test can reach them. They are
+offered for exclusion from the coverage count, with the reasons given here.
+
+================================ =====================================================
+Point                            Reason
+================================ =====================================================
+``context_control`` lines 440,   ``default`` arms of the three state machines, whose
+579 and 671                      every code is named
+``context_control`` line 576     a paused pass resumes once the restore leaves its run
+                                 state, and a new restore needs the idle state, so no
+                                 restore starts in the cycle of the resumption
+``reset_sync`` line 26           ``test_mode`` is 0 in functional use
+================================ =====================================================
+
+5.4 Double pass
+---------------
+
+With the round-robin check added, the ``compaction`` run failed on the RTL of
+that time (bench run B1, 15 of 16 items):
 
 .. code-block:: text
 
    BENCH FAIL compaction: compaction: 3 passes where two guests reached THRESHOLD once
 
 ``compact_request`` is a register taken from the ring fill of the previous
-cycle, so it is still high in the cycle after a pass ends and its tails are
-set. The pass sequencer is idle in that cycle and starts a second pass of the
-same guest whenever no other guest is waiting. A guest that reaches
-``THRESHOLD`` once with ``CONTROL.auto_compact`` set is therefore compacted
-twice, and ``CNT_PASSES`` and ``IRQ_STATUS.pass_done`` count both. The second
-pass also costs SRAM cycles that capture needs. The check stays in the bench
-until the RTL is fixed, and the mutant run cannot be repeated before then,
-since every run must pass with no mutant on.
+cycle, so it was still high in the cycle after a pass ended and its tails were
+set, and the idle pass sequencer started a second pass of the same guest. The
+second pass removed nothing but counted in ``CNT_PASSES``, raised
+``IRQ_STATUS.pass_done`` and took SRAM cycles. ``ring_control`` now drops the
+request for that one cycle. With the tests of section 5.2 the bench passes 16
+of 16 items (bench run B4, 122 s for the build and twelve runs, 1.3 s of
+simulation), with the figures unchanged (first beat 8, restore 285, burst
+4,000, sustained 129).

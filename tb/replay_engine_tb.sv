@@ -47,6 +47,7 @@ module replay_engine_tb;
 
   localparam int FIRST_BEAT_LIMIT = 9;
   localparam int CTX_TIMEOUT      = 6000;
+  localparam int SAVE_LIMIT       = 24;
   localparam int REG_TIMEOUT      = 600;
 
   // ==========================================================================
@@ -209,6 +210,11 @@ module replay_engine_tb;
   int          traffic_rate;
   bit          frozen [4];
   bit          control_done;
+
+  // background feed of one guest
+  bit          feed_on;
+  bit          feed_stopped;
+  int          feed_count;
 
   // ==========================================================================
   // reporting
@@ -887,6 +893,88 @@ module replay_engine_tb;
     return n;
   endfunction
 
+  // One write a cycle for a guest. Alone it takes the lanes in turn. With
+  // another guest, it takes lanes 1 and 0 in turn, and the other guest
+  // writes lane 1 whenever it is free, so that lane 1 queues while a pass of
+  // the other guest reads its ring. Data words never repeat.
+  task automatic feed_guest(input int guest, input int other, input int first);
+    int n;
+    int lane;
+    int offset;
+    n = 0;
+    feed_stopped = 1'b0;
+    while (feed_on) begin
+      lane = (other == guest) ? n % 4 : (n % 2 == 0) ? 1 : 0;
+      offset = (other == guest) ? first + n : first + 4*n + lane;
+      slot(lane, offset % 4096, 0, guest, {8'hFD, 8'(guest), 16'(feed_count)});
+      if (other != guest && lane == 0) begin
+        slot(1, 4*(n % 128) + 1, 0, other, {8'hFE, 8'(other), 16'(feed_count)});
+      end
+      commit();
+      n++;
+      feed_count++;
+    end
+    commit();
+    feed_stopped = 1'b1;
+  endtask
+
+  task automatic stop_feed();
+    feed_on = 1'b0;
+    wait (feed_stopped);
+    idle(16);
+  endtask
+
+  task automatic wait_cleared(input int guest, input string what);
+    bit clearing;
+    int n;
+    n = 0;
+    forever begin
+      reg_field(A_STATUS, 4*guest + 3, clearing);
+      if (!clearing) break;
+      n++;
+      if (n > 200) fail($sformatf("%s: clear of guest %0d never took effect", what, guest));
+    end
+  endtask
+
+  // A clear cuts the log at one edge: every write logged before it is gone and
+  // every later one kept. The edge lies between the COMMAND write and the
+  // STATUS read that found the clear done. The model keeps the part after it.
+  task automatic check_cut(input int guest, input int unsigned earliest, input int unsigned latest,
+                           input string what);
+    entry_t list [$];
+    entry_t kept [$];
+    string  err;
+    bit     found;
+    int unsigned cut;
+
+    err = decode_stream();
+    if (err != "") fail($sformatf("%s, guest %0d: %s", what, guest, err));
+    expected_log(guest, r_edge, list);
+    found = 1'b0;
+    for (cut = earliest; cut <= latest; cut++) begin
+      kept.delete();
+      foreach (list[i]) if (list[i].edge_number >= cut) kept.push_back(list[i]);
+      if (kept.size() == stream_q.size()) begin
+        found = 1'b1;
+        foreach (kept[i]) if (!same(kept[i], stream_q[i])) found = 1'b0;
+      end
+      if (found) break;
+    end
+    if (dump) begin
+      $display("%s, guest %0d: edges %0d to %0d, cut at %0d", what, guest, earliest, latest, cut);
+      foreach (list[i]) $display("  log    %4d edge %0d %s", i, list[i].edge_number, entry_text(list[i]));
+      foreach (stream_q[i]) $display("  stream %4d %s", i, entry_text(stream_q[i]));
+    end
+    if (!found) begin
+      fail($sformatf("%s, guest %0d: %0d entries survive, not the writes from any one edge in %0d to %0d (first %s)",
+                     what, guest, stream_q.size(), earliest, latest,
+                     stream_q.size() > 0 ? entry_text(stream_q[0]) : "none"));
+    end
+    kept.delete();
+    foreach (log_q[guest][i]) if (log_q[guest][i].edge_number >= cut) kept.push_back(log_q[guest][i]);
+    log_q[guest] = kept;
+  endtask
+
   // ==========================================================================
   // resets
   // ==========================================================================
@@ -1331,6 +1419,7 @@ module replay_engine_tb;
   // ==========================================================================
   task automatic test_overflow();
     bit irq_line;
+    int status;
     reg_wr(A_IRQ_EN, 32'h1 << IRQ_OVERFLOW);
 
     // lane 0 of guest 1 filled with ordered entries, no pass in the way
@@ -1345,11 +1434,18 @@ module replay_engine_tb;
     reg_expect(A_DROP_FULL, 0, '1, "overflow CNT_DROP_FULL before");
     if (reg_irq !== 1'b0) fail("overflow: reg_irq before the lost write");
 
-    write_one(1, 16'h100, 2, $urandom());
+    // the lost write is sampled at the edge before a restore request
+    slot(0, 16'h100, 2, 1, $urandom());
+    commit();
+    fork
+      ctx_run(1'b1, 1, 1'b0, status);
+      commit();
+    join
+    restore_result(1, CHECK_NORMAL, ST_OVERFLOW, "overflow restore behind the lost write", status);
     idle(20);
     reg_expect(A_STATUS, 32'h10, 32'h11, "overflow STATUS.overflow");
     reg_expect(A_DROP_FULL, 1, '1, "overflow CNT_DROP_FULL");
-    reg_expect(A_IRQ, 32'h1 << IRQ_OVERFLOW, 32'h17, "overflow IRQ_STATUS");
+    reg_expect(A_IRQ, (32'h1 << IRQ_OVERFLOW) | (32'h1 << IRQ_REFUSED), 32'h17, "overflow IRQ_STATUS");
     reg_expect(A_CAPTURED, 32'(m_captured), '1, "overflow CNT_CAPTURED");
     check_fill(1, 0, 256, "overflow ring kept");
     repeat (4) @(posedge reg_clk);
@@ -1475,6 +1571,22 @@ module replay_engine_tb;
     reg_expect(A_STATUS, 0, 32'hFFFF, "ecc pass STATUS after clear");
     write_run(3, 0, 24, 0, 4);
     restore_check(3, CHECK_NORMAL, ST_OK, "ecc pass new writes after clear");
+
+    // restore waiting for a pass that meets a double error
+    reg_wr(A_IRQ, 32'h1F);
+    reg_wr(A_INJECT, 32'h108);
+    write_run(3, 64, 4, 0, 4);
+    write_run(3, 128, 512, 0, 4);
+    reg_rd(A_PASSES, passes);
+    reg_wr(A_COMMAND, 32'h2 | (3 << 4));
+    reg_expect(A_STATUS, 32'h1 << 14, 32'hF000, "ecc restore behind a pass: compacting");
+    restore_check(3, CHECK_NORMAL, ST_ERROR, "ecc restore behind a pass that meets a double error");
+    reg_expect(A_STATUS, 32'h1 << 13, 32'hF000, "ecc restore behind a pass: invalid, pass stopped");
+    reg_expect(A_PASSES, passes, '1, "ecc restore behind a pass: CNT_PASSES");
+    reg_expect(A_IRQ, (32'h1 << IRQ_UNCORRECTABLE) | (32'h1 << IRQ_REFUSED), 32'h1F, "ecc restore behind a pass: IRQ_STATUS");
+    clear_guest(3);
+    write_run(3, 0, 24, 0, 4);
+    restore_check(3, CHECK_NORMAL, ST_OK, "ecc restore behind a pass: new writes after clear");
 
     // other guests untouched
     restore_check(0, CHECK_NORMAL, ST_OK, "ecc guest 0 at the end");
@@ -2011,6 +2123,136 @@ module replay_engine_tb;
     restore_check(3, CHECK_NORMAL, ST_OK, "double error in a pass: after clear");
     write_run(3, 0, 40, 0, 4);
     restore_check(3, CHECK_NORMAL, ST_OK, "double error in a pass: new writes");
+
+    // clears of a guest under compaction while it is written, the second
+    // with saves of that guest back to back
+    clear_under_pass(2, 2, 1'b0, "clear during a pass", 0, 0);
+    for (int round = 0; round < 4; round++) begin
+      write_run(2, 0, 256, 0, 4);
+      clear_under_pass(2, 2, 1'b1, "clear during a pass with saves", 0, 2*round);
+    end
+
+    // clears of a guest whose lane 1 queue waits behind writes of a guest
+    // under compaction while its lane 0 writes at once
+    for (int round = 0; round < 3; round++) begin
+      clear_guest(1);
+      write_run(1, 16'h100, 384, 0, 4);
+      clear_under_pass(2, 1, 1'b0, "clear behind a pass of another guest", 30 + 30*round, 0);
+      restore_check(1, CHECK_NORMAL, ST_OK, "guest compacted during a clear of another");
+    end
+
+    // clear issued while a restore of the guest waits for its pass
+    write_run(2, 0, 512, 0, 4);
+    idle(16);
+    reg_rd(A_PASSES, passes);
+    reg_wr(A_COMMAND, 32'h2 | (2 << 4));
+    fork
+      ctx_run(1'b1, 2, 1'b0, status);
+      begin
+        wait (ctx_req === 1'b1);
+        reg_wr(A_COMMAND, 32'h1 | (2 << 4));
+      end
+    join
+    if (status != ST_OK) fail($sformatf("restore behind a pass and a clear: ctx_status %0d", status));
+    void'(decode_stream());
+    if (stream_beats != 1 || stream_q.size() != 0 || beats[0].data != {4{FILLER}}) begin
+      fail($sformatf("restore behind a pass and a clear: %0d beats, %0d entries, expected the empty stream", stream_beats, stream_q.size()));
+    end
+    wait_cleared(2, "restore behind a pass and a clear");
+    wipe_model(2);
+    reg_expect(A_PASSES, passes + 1, '1, "restore behind a pass and a clear: the pass completed");
+    for (int l = 0; l < 4; l++) check_fill(2, l, 0, "restore behind a pass and a clear: FILL");
+    write_run(2, 8, 12, 0, 4);
+    restore_check(2, CHECK_STRICT, ST_OK, "restore behind a pass and a clear: new writes");
+
+    // Clear of guest 0 at the end of a pass of guest 1. A restore of guest 0
+    // holds its last beat, which keeps the clear waiting while the pass
+    // resumes, and the beat is taken one cycle later in each round.
+    clear_guest(0);
+    clear_guest(1);
+    write_run(1, 16'h300, 64, 0, 4);
+    for (int round = 0; round < 48; round++) begin
+      write_run(1, 16'h340 + 4*round, 4, 0, 4);
+      write_run(1, 16'h300, 4, 0, 4);
+      write_run(0, 16'h100, 4, 0, 4);
+      reg_rd(A_PASSES, passes);
+      reg_wr(A_COMMAND, 32'h2 | (1 << 4));
+      ready_pct = 0;
+      fork
+        ctx_run(1'b1, 0, 1'b0, status);
+        begin
+          wait (rpl_valid === 1'b1);
+          reg_wr(A_COMMAND, 32'h1 | (0 << 4));
+          idle_wait(round);
+          ready_pct = 100;
+        end
+      join
+      restore_result(0, CHECK_NORMAL, ST_OK, "restore holding a clear at the end of a pass", status);
+      wait_passes(passes + 1, "clear at the end of another guest's pass");
+      wait_cleared(0, "clear at the end of another guest's pass");
+      wipe_model(0);
+      for (int l = 0; l < 4; l++) begin
+        check_fill(1, l, lane_count(1, l, 1'b1), "pass ending with a clear of another guest: FILL");
+      end
+    end
+    restore_check(1, CHECK_STRICT, ST_OK, "guest of the passes that met clears");
+    restore_check(0, CHECK_NORMAL, ST_OK, "guest cleared at the end of passes");
+    if (stream_q.size() != 0) fail("guest cleared at the end of passes: entries replayed");
+  endtask
+
+  // Starts a pass of pass_guest while one write a cycle reaches guest, and
+  // clears guest during the pass. Saves of guest, if asked, run back to back
+  // from save_delay cycles after the clear until it is seen done.
+  task automatic clear_under_pass(input int guest, input int pass_guest, input bit saves, input string what,
+                                input int delay, input int save_delay);
+    logic [31:0] passes;
+    logic [31:0] both;
+    int unsigned earliest;
+    int unsigned latest;
+    int          status;
+    int          save_count;
+    bit          cleared;
+
+    feed_on = 1'b1;
+    fork
+      feed_guest(guest, pass_guest, 16'h600);
+    join_none
+    idle_wait(20);
+    reg_rd(A_PASSES, passes);
+    reg_wr(A_COMMAND, 32'h2 | (pass_guest << 4));
+
+    idle_wait(delay);
+    earliest = edge_count + 1;
+    cleared = 1'b0;
+    save_count = 0;
+    both = (32'h4 << 4*pass_guest) | (32'h8 << 4*guest);
+    fork
+      begin
+        reg_wr(A_COMMAND, 32'h1 | (guest << 4));
+        if (pass_guest == guest) reg_expect(A_STATUS, both, both, {what, ": compacting and clearing"});
+        wait_cleared(guest, what);
+        latest = edge_count + 1;
+        cleared = 1'b1;
+        if (pass_guest == guest) reg_expect(A_PASSES, passes + 1, '1, {what, ": the clear waited for the pass"});
+      end
+      begin
+        if (saves) idle_wait(save_delay);
+        while (saves && !cleared) begin
+          ctx_run(1'b0, guest, 1'b0, status);
+          if (status != ST_OK) fail($sformatf("%s: save status %0d", what, status));
+          if (ack_edge - r_edge > SAVE_LIMIT) fail($sformatf("%s: save took %0d cycles", what, ack_edge - r_edge));
+          save_count++;
+        end
+      end
+    join
+    idle_wait(40);
+    stop_feed();
+    wait_passes(passes + 1, {what, ": the pass completed"});
+    if (saves && save_count < 4) fail($sformatf("%s: only %0d saves", what, save_count));
+    ctx_run(1'b1, guest, 1'b0, status);
+    if (status != ST_OK) fail($sformatf("%s: restore status %0d", what, status));
+    check_cut(guest, earliest, latest, what);
+    $display("%s: %0d entries kept, %0d saves", what, stream_q.size(), save_count);
   endtask
 
   // ==========================================================================
@@ -2072,6 +2314,9 @@ module replay_engine_tb;
     traffic_stopped = 1'b1;
     traffic_rate = 0;
     control_done = 1'b1;
+    feed_on = 1'b0;
+    feed_stopped = 1'b1;
+    feed_count = 0;
     for (int g = 0; g < 4; g++) begin
       frozen[g] = 1'b0;
       for (int l = 0; l < 4; l++) lane_budget[g][l] = 0;
