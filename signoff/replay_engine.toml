@@ -5,6 +5,9 @@
 include = ["signoff/replay_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# About 80,000 cells flat: every tool gets three times its usual time-out.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
