@@ -181,3 +181,8 @@ clean_place:
 .PHONY: run_script
 run_script:
 	$(OPENROAD) $(SCRIPT)
+
+# Layout picture of the final database
+route_picture: $(BUILD_DIR)/final/$(DESIGN_NAME).def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(BUILD_DIR)/final/$(DESIGN_NAME).def $(BUILD_DIR)/final/layout.png \
+	  --small $(BUILD_DIR)/final/layout_small.png --macro $(SRAM_MASTER)

@@ -67,6 +67,18 @@ from   = ["u_port.write_pin", "u_port.addr_pin", "u_port.wdata_pin"]
 reason = "loaded only while req_pin is low, so held until the synchronized request has been taken on clk"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+          "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+          "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+          "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+          "reg_wdata[31]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing, and no writable field lies above bit 8 (THRESHOLD is the widest, 9 bits); synthesis removes the pin registers of these bits"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
@@ -78,12 +90,12 @@ reason = "flops are swapped to scan flops and stitched after placement, and the 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Each SRAM counts 2.0 mW for the drop analysis. Its Liberty model already
-# books 2.42 mW with the clock running every cycle, so the adder is negative
-# (derived in the specification, section 7.1).
+# Each SRAM was to count 2.0 mW for the drop analysis, but its Liberty model
+# already books 2.42 mW with the clock running every cycle, and the sign-off
+# takes only a positive adder. No adder is given, so each SRAM counts its
+# Liberty 2.42 mW (specification, section 7.1).
 [power]
 workload = "test=sustained"
-macro_mw.fakeram_256x64 = -0.42
 
 # ----------------------------------------------------------------------------
 # Own faults
