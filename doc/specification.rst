@@ -581,10 +581,12 @@ leakage             128.9 uW                           0.129 mW
 total                                                  2.422 mW
 =================== ================================== ================
 
-The adder is therefore 2.0 - 2.422 = -0.42 mW per SRAM. It is negative
+The adder would therefore be 2.0 - 2.422 = -0.42 mW per SRAM. It is negative
 because the model charges the clock pin at every edge whether the SRAM is
-accessed or not, and the clock of every SRAM runs in every cycle. With no
-adder, each SRAM would count 2.42 mW, 21% above the 2.0 mW figure.
+accessed or not, and the clock of every SRAM runs in every cycle. The
+sign-off's power and drop checks take only a positive adder, so none is
+given, and each SRAM counts its Liberty power of 2.42 mW, 21% above the
+2.0 mW figure. The drop figure therefore errs on the high side.
 The power analysis gives no internal power to the address and
 data pins, because their tables are declared on the bus and not on its bits.
 Counted per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.

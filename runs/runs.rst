@@ -34,6 +34,11 @@ C2     clock tree          1024       +5.9         0.0          -1.9   -        
 P7     detailed placement  1024       +4.3         0.0          -      -          -     69,471        r05_clock_tree.rst
 C3     clock tree          1024       +3.3         0.0          +13.5  -          -     81,431        r05_clock_tree.rst
 C4     clock tree          1024       +2.5         0.0          +13.1  -          -     74,976        r05_clock_tree.rst
+R1     global route        1024       -173.2       -            -4.6   0          -     86,763        r06_first_full_pass.rst
+R2     final, GDS          1024       +16.4        0.0          +0.7   0          0     76,821        r06_first_full_pass.rst
+F1     sign-off of R2      1024       pass         pass         pass   -          0     76,821        r06_first_full_pass.rst
+S4     synthesis           1024       -            -            -      -          -     61,021        r06_first_full_pass.rst
+P8     detailed placement  1024       -60.4        -0.8         -      -          -     69,538        r06_first_full_pass.rst
 B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B3     bench (sign-off)    1024       -            -            -      -          -     -             -
@@ -55,3 +60,13 @@ on the placement of P6. Run P7 placed the same netlist with the SRAM rows ten
 rows in from the core edges, with 2,616 tap cells. Runs C3 and C4 built the
 own clock tree on P7, C4 with the scan reorder of commit 1ce40e3. Cell counts
 of the C runs are taken after the clock stage's repair.
+
+Run R1 is the routing stage of the same clean checkout, stopped after global
+routing. Run R2 routed C4 with the routing stage of commit 1ce40e3, and F1 is
+the sign-off command on R2, run in seven groups; in its row "pass" stands for
+the slack check at every mode and corner, and its misses are listed in
+r06_first_full_pass.rst. Run S4 synthesized the frozen RTL of commit 966f44f
+from a clean checkout, and P8 placed it; the clock stage then stopped on P8.
+The bench run B4, the mutants runs M1 to M3 and the coverage runs are in
+doc/verification.rst, whose coverage runs C1 to C3 are not the clock runs of
+the same names above.
