@@ -95,8 +95,9 @@ clocks, sdc, constrained,       pass
 exceptions
 electrical                      fail         slew at SS 81 pins over 90 ps, worst
                                              115.1 ps; at TT 3 pins, worst 93.4 ps
-power, ir                       error        a negative SRAM adder was refused; rerun
-                                             without it in section 5
+power, ir                       error, then  a negative SRAM adder was refused; rerun
+                                pass, fail   without it: power 60.7 mW; drop VDD 5.46%
+                                             (38.2 mV), VSS 3.28% (22.9 mV), limit 2%
 goals                           error, then  run alone it had no bench figures; with
                                 open         the bench, 3 of 4, sustained 129 (pending)
 record                          error        runs/signoff.csv does not exist yet
@@ -105,7 +106,11 @@ lock                            N/A          the clone stood outside the project
 
 The electrical misses sit on repeater and gate inputs in long nets that the
 repair after global routing left above the limit. A scripted ECO on the
-routed database is the next step. The ``lock`` check runs in CI on the
+routed database is the next step. The worst drop lies in the rows between the
+south SRAMs and the core edge (clock buffers at y = 2.2 to 2.4 um). These
+rows were added when the SRAMs moved ten rows in. The likely cause, not yet
+checked in the grid, is that the SRAM grid's halo leaves them without core M5
+and M6 straps, so that only the M1 and M2 follow-pins feed them. The ``lock`` check runs in CI on the
 project's own checkout.
 
 5. The project's own scripts on R2
@@ -165,7 +170,5 @@ of the RTL before the freeze.
 
 - A single ``make signoff`` from a clean checkout to the end. R1 was stopped
   after global routing, and the frozen RTL's pass stopped in the clock stage.
-- The drop analysis with the SRAMs at their Liberty power, other than the
-  rerun named in signoff/pending.
 - An ECO for the slew misses, and a second routing with the trunk rule held
   at the pins.
