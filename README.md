@@ -2,31 +2,39 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Placed layout, run P6](runs/place_layout.png)
+![Final layout of run R2, rows filled, SRAM rows north and south](runs/route_layout.png)
 
-The block is **not signed off**. It stands at placement, with its eight scan chains stitched and flushed in simulation. The clock tree, routing and GDS are in progress, and no figure below comes from them.
+The block is **not signed off**. The first full pass has been routed and streamed to GDS (run R2), and the sign-off command has run on it in seven groups (run F1). Setup and hold are met in both modes at SS, TT and FF, and DRC, LVS, routing, equivalence, the gate-level bench and the crossings pass. Data slew at SS, the static IR drop and the project's own clock report miss their limits, and every miss stands in signoff/pending with its figure. The RTL is frozen at commit 966f44f. R2 was routed from the netlist of the RTL before that commit, and the frozen RTL's own pass stopped in the clock stage (runs/r06_first_full_pass.rst). No single `make signoff` from a clean checkout has yet run to the end.
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Run P4 was made on the RTL of commit e504095 and bench run B2 on the bench of commit 6bf8b94. Run P6 was made at commit 872c194 on the RTL of commit c636232, and bench run B3 at commit c636232. Placed timing uses ideal clocks.
+Each figure names its run in runs/runs.rst. Runs P7, C4, R2 and F1 were made with the flow of commit 1ce40e3 on the netlist of synthesis S3 (RTL of commit c636232). Bench run B4, mutants M3 and coverage run C3 (doc/verification.rst) were made at commit 780853e, on the frozen RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | B2, `first_beat` | met |
-| Full-guest restore | 300 cycles (goal) | 285 | B2, `restore_full` | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B2, `burst` | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | B2, `sustained` | open, listed in signoff/pending |
-| Setup at SS, placed, derates and uncertainty in | worst slack -0.059 ns or better | +0.075 ns, TNS 0 | P6 | met at placement |
-| Placed cells | about 48,000 | 70,586 with `WINDOW` = 1024, the smallest | P6 | open |
-| SLVT share | at most 35% | 10.0% of placed cells | P6 | met at placement |
-| Starting utilization | 52% | 52.0% at the floorplan, 56.4% placed | P4 | met |
-| Outline | 3:2 | 241.812 x 161.190 um | P4 | met |
-| Max transition 90 ps data | at SS | worst 132.5 ps on a repeater input | P4 | open |
-| Hold at SS and FF | met | not run (no clock tree) | - | open |
-| Insertion delay | at most 350 ps | not run (no clock tree) | - | open |
-| Static IR drop per rail | at most 2% | not judged by sign-off yet | - | open |
-| Bench runs | all pass | 16 of 16 | B3 | met |
-| Mutants and coverage | sign-off bars | not yet run on the passing bench | - | open |
+| First replayed beat after the request | at most 9 cycles | 8 | B4, `first_beat` | met |
+| Full-guest restore | 300 cycles (goal) | 285 | B4, `restore_full` | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, `burst` | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | B4, `sustained` | open, in signoff/pending |
+| Setup at every mode and corner, routed, derates in | 0 | met, worst +16.4 ps at SS in the flow's extraction | R2, F1 `slack` | met |
+| Hold at SS and FF, routed | 0 | met, worst +0.7 ps in the flow's extraction | R2, F1 `slack` | met |
+| Setup at SS, placed | -0.059 ns or better | -0.060 ns (frozen RTL), +0.004 ns (P7) | P8, P7 | open for P8, in signoff/pending |
+| Max transition, data | 90 ps at SS | 115.1 ps, 81 pins over | F1 `electrical` | open, in signoff/pending |
+| Clock insertion delay | at most 350 ps, planned 300 | 320.9 ps, skew 48.8 ps | R2, own clock report | met |
+| Clock slew | 45 ps at SS | sign-off passes; own report 47.2 ps on 6 pins | F1 `clocks`, own report | open, in signoff/pending |
+| Clock trunk on M6 and M7 | every trunk segment | 366 short segments off M6 and M7 at buffer pins | R2, own report | open, in signoff/pending |
+| Static IR drop per rail | at most 2% | VDD 5.46%, VSS 3.28% | F1 `ir` | open, in signoff/pending |
+| Power, sustained workload | - | 60.7 mW | F1 `power` | recorded |
+| DRC, LVS, routing | no marker | none | F1 | met |
+| Placed cells | about 48,000 | 69,538 (P8), 76,821 routed (R2), `WINDOW` = 1024, the smallest | P8, R2 | open, in signoff/pending |
+| SLVT share | at most 35% | 10.95% of routed cells | R2, floorplan check | met |
+| Starting utilization | 52% | 51.95% at the floorplan | R2, floorplan check | met |
+| Outline at RTL freeze | 3:2 | 242.190 x 161.460 um, core (2.160, 2.160) to (240.030, 159.300) um | P8 | met |
+| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R2 | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R2 checkout | met |
+| Bench runs | all pass | 16 of 16 | B4 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | M3 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | C3 | met |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
@@ -53,9 +61,15 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make reset_sim_fault` | the same on a copy of context control whose `ctx_ack` register has no reset, which must fail on `ctx_ack` |
 | `make reset_sim_netlist` | the reset simulation on the synthesized netlist with the kit's cell models, in `build/reset_sim_netlist` |
 | `make power_sources` | bump feed points from the power grid, written to `signoff/power_sources.toml` |
+| `make cts` | clock trees and the post-tree scan reorder and repair, `build/cts/7_cts.odb` |
+| `make clock_report` | insertion delay, skew, clock slew and trunk layers on the final database with its SPEF |
+| `make route` | global and detailed routing, `build/route/9_route.odb` |
+| `make final` and `make gds` | fillers, final database, DEF, netlist and SPEF, then the GDS, in `build/final` |
+| `make signoff` | everything from synthesis to GDS, the sign-off command in full and the project's own scripts |
+| `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make scan_reorder_fault` | fault cases that each check must refuse |
 | `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
-The test command is `bash .ci/run`. It synthesizes and places the design, runs the floorplan check and its fault case, and runs the sign-off command on the sources (`signoff run signoff/replay_engine.toml --only lock,design,bench`) and on the placed database (`--early`).
+The test command is `bash .ci/run`. It synthesizes and places the design, runs the reset simulation, the floorplan check, the scan flush and the fault case of each, and runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the placed database (`--early`).
 
 The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for the reset simulation, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
