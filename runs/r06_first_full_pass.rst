@@ -172,3 +172,22 @@ of the RTL before the freeze.
   after global routing, and the frozen RTL's pass stopped in the clock stage.
 - An ECO for the slew misses, and a second routing with the trunk rule held
   at the pins.
+
+8. First ECO attempts for the slew misses
+=========================================
+
+A scripted ECO on R2's routed database was tried three times and did not
+finish before this record was written, so no script of it is committed. Each
+attempt ran ``repair_design`` with a slew margin of 15 ps on the extracted
+parasitics, which resized 65 cells and added 745 buffers in 421 nets, and
+legalized only the new and resized cells (largest move 26.1 um). The first
+attempt extracted parasitics in the same session as the later route, which
+corrupted the wires; detailed routing reached 2,595,707 violations and
+crashed. Extracting in a session of its own gave the same SPEF and the same
+81 pins, setup +16.4 ps and hold +0.7 ps as the sign-off. The second attempt
+stopped after 17 minutes with DRT-1231 on the scan input of an untouched
+neighbour flop. The third also removed the wires of neighbouring cells (9,316
+nets) and was still in its second routing iteration after 16 minutes, when it
+was stopped for the end of the session. The detailed router reroutes the
+whole design even for this change, so the stage should be planned at 20 to 30
+minutes.
