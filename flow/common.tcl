@@ -233,6 +233,19 @@ proc check_supplies {} {
 }
 
 # ----------------------------------------------------------------------------
+# Stage summaries
+# ----------------------------------------------------------------------------
+# Summary line, with INF for a slack that has no path
+proc summary_line {file name value} {
+  if {[string is double -strict $value] && abs($value) > 1e20} {
+    set value INF
+  } elseif {![string is integer -strict $value]} {
+    set value [format %.1f $value]
+  }
+  puts $file [format "%-24s %s" $name $value]
+}
+
+# ----------------------------------------------------------------------------
 # Placement summary
 # ----------------------------------------------------------------------------
 proc report_place_summary {path} {

@@ -4,16 +4,6 @@
 
 source flow/common.tcl
 
-# Summary line, with INF for a slack that has no path
-proc summary_line {file name value} {
-  if {[string is double -strict $value] && abs($value) > 1e20} {
-    set value INF
-  } elseif {![string is integer -strict $value]} {
-    set value [format %.1f $value]
-  }
-  puts $file [format "%-24s %s" $name $value]
-}
-
 read_db $::env(BUILD_DIR)/route/9_route.odb
 read_kit_corners
 set final $::env(BUILD_DIR)/final

@@ -4,16 +4,6 @@
 
 source flow/common.tcl
 
-# Summary line, with INF for a slack that has no path
-proc summary_line {file name value} {
-  if {[string is double -strict $value] && abs($value) > 1e20} {
-    set value INF
-  } elseif {![string is integer -strict $value]} {
-    set value [format %.1f $value]
-  }
-  puts $file [format "%-24s %s" $name $value]
-}
-
 read_db $::env(BUILD_DIR)/cts/7_cts.odb
 read_kit_corners
 set route $::env(BUILD_DIR)/route
