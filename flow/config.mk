@@ -69,6 +69,15 @@ export PDN_M8_M9_CUT_PITCH = 0.114
 export M8_RESISTANCE       = 8.4e-3
 export M9_RESISTANCE       = 8.9e-3
 
+# The SRAM grid's cut in the core grid reaches SRAM_HALO beside an SRAM
+# (where its pins are) and only this far above and below it, so that the
+# rows between an SRAM and the core edge keep a whole core M6 pair.
+export PDN_SRAM_HALO_Y     = 0.5
+# Core M6 pairs start 2.2 um up (VSS at 2.200, VDD at 2.584) and repeat every
+# 5.4 um: one pair then lies in the rows under the south SRAMs and one in the
+# rows over the north SRAMs (VSS at 158.800, VDD at 159.184, core top 159.570).
+export PDN_M6_OFFSET       = 0.184
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -52,10 +52,11 @@ export CTS_WEST_ROWS         = 2
 export CTS_TRUNK_TAPS        = 3
 export CTS_TRUNK_SPAN        = 90
 
-# Clock slew repair, in ps below CLOCK_SLEW_LIMIT
+# Clock slew repair, in ps below CLOCK_SLEW_LIMIT. With 3 the routed tree
+# of run R2 read up to 47.2 ps on six clock pins against the 45 ps limit.
 export CTS_SLEW_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
                                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_SLEW_MARGIN       = 3
+export CTS_SLEW_MARGIN       = 8
 
 # Timing repair margins in ps
 export CTS_SETUP_MARGIN      = 0

@@ -168,10 +168,13 @@ proc build_tree {elements {masters ""} {limits ""} {at ""}} {
         set groups [split_groups $level $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_LOAD) $::env(CTS_LEAF_SPAN)]
       } else {
         set groups [split_groups $level $::env(CTS_BRANCH_LOADS) $::env(CTS_BRANCH_LOAD) $::env(CTS_BRANCH_SPAN)]
-        # Lift the span limit where it would leave the last few elements
-        # apart for ever
+        # Lift the span and load limits where they would leave the last few
+        # elements apart for ever: two far-apart elements whose wire alone
+        # passes CTS_BRANCH_LOAD would otherwise be padded one stage deeper
+        # on every pass, without end. The group buffer is then sized by its
+        # load, and the repair step mends its slew.
         if {[llength $rest] == 0 && [llength $groups] == [llength $level] && [llength $level] > 1} {
-          set groups [split_groups $level $::env(CTS_BRANCH_LOADS) $::env(CTS_BRANCH_LOAD) 1e6]
+          set groups [split_groups $level $::env(CTS_BRANCH_LOADS) 1e6 1e6]
         }
       }
       if {[llength $groups] == 1 && [llength $rest] == 0 && $masters ne ""} {

@@ -24,7 +24,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+# The offset puts one M6 pair in each strip of rows between an SRAM row and
+# the core edge. Without it those rows had only M1 and M2 followpins and
+# 0.2 um M5 stubs, and they dropped 38 mV (5.5%) against 10 to 13 mV in the
+# rest of the core (run F1).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $::env(PDN_M6_OFFSET)
 
 # M7 straps are kept sparse so that the clock branches have free tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64  -pitch 21.6 -offset 5.0
@@ -44,8 +48,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH
 # SRAM grid
 # ----------------------------------------------------------------------------
 # M5 straps over each SRAM land on its M4 rails and meet the core M6 straps.
+# Halo order: left, bottom, right, top. The pins are on the left edge.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
-  -halo [lrepeat 4 $::env(SRAM_HALO)] -grid_over_boundary
+  -halo [list $::env(SRAM_HALO) $::env(PDN_SRAM_HALO_Y) $::env(SRAM_HALO) $::env(PDN_SRAM_HALO_Y)] \
+  -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513

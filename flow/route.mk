@@ -16,7 +16,11 @@ FINAL = $(BUILD_DIR)/final
 # lower layers are derated more. Against a flat 0.25 this took a quarter of
 # the M2 demand up to M4 to M6, with no overflow.
 export ROUTE_LAYER_ADJUSTMENTS  = M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
-export ROUTE_SLEW_MARGIN        = 10
+# Run F1 read data slews up to 115 ps at SS on routed nets that the global-
+# route repair had taken to 80 ps (margin 10): weak gates and 5x buffers
+# driving 13 loads over 30 to 40 um. The margin takes the repair target to
+# 60 ps, below the 90 ps limit by more than that error.
+export ROUTE_SLEW_MARGIN        = 30
 export ROUTE_CAP_MARGIN         = 10
 export ROUTE_SETUP_MARGIN       = 0
 export ROUTE_HOLD_MARGIN        = 15
