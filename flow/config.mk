@@ -73,9 +73,11 @@ export M9_RESISTANCE       = 8.9e-3
 # (where its pins are) and only this far above and below it, so that the
 # rows between an SRAM and the core edge keep a whole core M6 pair.
 export PDN_SRAM_HALO_Y     = 0.5
-# Core M6 pairs start 2.2 um up (VSS at 2.200, VDD at 2.584) and repeat every
-# 5.4 um: one pair then lies in the rows under the south SRAMs and one in the
-# rows over the north SRAMs (VSS at 158.800, VDD at 159.184, core top 159.570).
+# Core M6 pairs start 2.2 um up and repeat every 5.4 um. In the frozen
+# outline (core top 159.300) this puts VSS at 2.200 and VDD at 2.584 in the
+# rows under the south SRAMs, and VSS at 158.800 and VDD at 158.080 in the
+# rows over the north SRAMs, where pdngen moves the last VDD strap inside the
+# core (read from 3_pdn.odb of run R3).
 export PDN_M6_OFFSET       = 0.184
 
 # ----------------------------------------------------------------------------
@@ -91,6 +93,9 @@ export SCAN_CHAIN_CLOCKS = clk:7 reg_clk:1
 export SCAN_CHAIN_FILE   = $(BUILD_DIR)/place/scan_chains.txt
 export SLVT_MAX_PCT      = 35
 export CELL_PAD          = 1
+export PLACE_SETUP_MARGIN       = 0
+export PLACE_MAX_BUFFER_PERCENT = 2
+export PLACE_MAX_UTILIZATION    = 70
 export TIE_PINS          = TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L
 export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_db $::env(BUILD_DIR)/route/9_route.odb
+read_db $::env(BUILD_DIR)/route/9_1_eco.odb
 read_kit_corners
 set final $::env(BUILD_DIR)/final
 set reports $final/reports

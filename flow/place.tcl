@@ -48,6 +48,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 
+# Setup repair on ideal clocks
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) \
+  -max_buffer_percent $::env(PLACE_MAX_BUFFER_PERCENT) \
+  -max_utilization $::env(PLACE_MAX_UTILIZATION)
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------

@@ -16,11 +16,10 @@ FINAL = $(BUILD_DIR)/final
 # lower layers are derated more. Against a flat 0.25 this took a quarter of
 # the M2 demand up to M4 to M6, with no overflow.
 export ROUTE_LAYER_ADJUSTMENTS  = M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
-# Run F1 read data slews up to 115 ps at SS on routed nets that the global-
-# route repair had taken to 80 ps (margin 10): weak gates and 5x buffers
-# driving 13 loads over 30 to 40 um. The margin takes the repair target to
-# 60 ps, below the 90 ps limit by more than that error.
-export ROUTE_SLEW_MARGIN        = 30
+# Run F1 read data slews up to 115 ps at SS where this repair had aimed at
+# 80 ps. A margin of 30 (run R3) kept repair_design busy for over 45 minutes,
+# so the margin stays at 10 and the ECO stage mends the extracted misses.
+export ROUTE_SLEW_MARGIN        = 10
 export ROUTE_CAP_MARGIN         = 10
 export ROUTE_SETUP_MARGIN       = 0
 export ROUTE_HOLD_MARGIN        = 15
@@ -59,7 +58,7 @@ SIGNOFF_OUT     = $(BUILD_DIR)/signoff/full
 SIGNOFF_LOGS    = $(BUILD_DIR)/signoff/logs
 SIGNOFF_FLAGS   =
 
-.PHONY: route_global route final gds gds_fault signoff clean_route clean_final route-settings-always
+.PHONY: route_global route eco final gds gds_fault signoff clean_route clean_final route-settings-always
 
 # ----------------------------------------------------------------------------
 # Route
@@ -86,12 +85,27 @@ $(ROUTE)/9_route.odb: $(ROUTE_INPUTS)
 	$(OPENROAD) -log $(ROUTE)/9_route.log flow/route.tcl
 
 # ----------------------------------------------------------------------------
+# Slew ECO on the routed database
+# ----------------------------------------------------------------------------
+# The routed database is extracted in a session of its own; repair_design
+# then mends what the extraction reads over the limits, only new and resized
+# cells move, and only their nets and their neighbours' are routed again.
+# With no miss the database passes through unchanged.
+export ECO_SLEW_MARGIN    = 10
+export ECO_ROUTE_ATTEMPTS = 3
+
+eco: $(ROUTE)/9_1_eco.odb
+
+$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/common.tcl
+	$(OPENROAD) -log $(ROUTE)/9_1_eco.log flow/eco.tcl
+
+# ----------------------------------------------------------------------------
 # Final views and GDS
 # ----------------------------------------------------------------------------
 final: $(FINAL)/$(DESIGN_NAME).odb
 
 # final.tcl writes the .def and .v beside the .odb.
-$(FINAL)/$(DESIGN_NAME).odb: $(ROUTE)/9_route.odb flow/final.tcl flow/common.tcl flow/config.mk \
+$(FINAL)/$(DESIGN_NAME).odb: $(ROUTE)/9_1_eco.odb flow/final.tcl flow/common.tcl flow/config.mk \
                              $(SDC_FILE) $(ROUTE)/settings
 	@mkdir -p $(FINAL)
 	$(OPENROAD) -log $(FINAL)/final.log flow/final.tcl

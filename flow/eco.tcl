@@ -1,0 +1,270 @@
+# ============================================================================
+# eco.tcl : slew repair on the routed database
+# ============================================================================
+
+source flow/common.tcl
+
+# Extraction, read back once for each corner
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc read_spef_corners {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc timing_summary {path} {
+  set scan_enable [get_ports $::env(SCAN_ENABLE)]
+  set_case_analysis 0 $scan_enable
+  set func_wns [sta::worst_slack -max]
+  unset_case_analysis $scan_enable
+
+  set file [open $path w]
+  summary_line $file slew_violations [sta::max_slew_violation_count]
+  summary_line $file cap_violations [sta::max_capacitance_violation_count]
+  summary_line $file setup_wns_ps [sta::worst_slack -max]
+  summary_line $file setup_tns_ps [sta::total_negative_slack -max]
+  summary_line $file func_setup_wns_ps $func_wns
+  summary_line $file hold_worst_ps [sta::worst_slack -min]
+  summary_line $file instances [llength [[ord::get_db_block] getInsts]]
+  close $file
+  puts [exec cat $path]
+}
+
+# Master and origin of every instance, by name
+proc instance_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  }
+  return $snapshot
+}
+
+set route $::env(BUILD_DIR)/route
+set routed $route/9_route.odb
+set reports $route/eco_reports
+file mkdir $reports
+
+# Extraction rewrites the wires and drops the router's patches, after which
+# the ECO route breaks up the untouched nets. The routed database is
+# therefore extracted in a session of its own.
+set routed_spef $route/9_route.spef
+if {![file exists $routed_spef] || [file mtime $routed_spef] < [file mtime $routed]} {
+  set script [open $route/9_route_extract.tcl w]
+  puts $script "read_db $routed"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $routed_spef"
+  close $script
+  exec openroad -exit -no_init -threads $::env(NUM_THREADS) -log $route/9_route_extract.log \
+    $route/9_route_extract.tcl >@ stdout 2>@ stderr
+}
+
+read_db $routed
+read_kit_corners
+
+# ----------------------------------------------------------------------------
+# Constraints and layers
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_timing_constraints $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/clock_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Extracted timing before the change
+# ----------------------------------------------------------------------------
+read_spef_corners $routed_spef
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
+timing_summary $reports/summary_before.rpt
+
+# A routed database with no slew or capacitance miss passes through as it is.
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  set summary [open $reports/route_summary.rpt w]
+  summary_line $summary changed_instances 0
+  summary_line $summary rerouted_nets 0
+  close $summary
+  puts "eco: no slew or capacitance miss on the extracted route, database passed through"
+  file copy -force $routed $route/9_1_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+# The route stage repaired on global-route parasitics, and extraction then
+# read up to 115 ps against the 90 ps limit. The margin here covers the new
+# nets, which repair_design times without wires until the next extraction.
+set before [instance_snapshot]
+set net_pins [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  dict set net_pins [$net getName] [llength [$net getITerms]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+
+# Only new and resized cells may move: the rest are locked while the
+# legalizer runs and released after it.
+set locked {}
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized instances"
+detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+proc mark_instance_nets {dirty_name inst} {
+  upvar $dirty_name dirty
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+
+# Nets on a new, resized or moved cell, or whose pin count changed, lose
+# their wires and are routed again. Supply nets stay. A new cell can take
+# the only pin access of its neighbour, and the router then stops with
+# DRT-1231 on that untouched pin, so the nets of cells within a row and
+# 0.5 um of a changed cell are routed again too.
+set dirty [dict create]
+set rows [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+foreach inst $changed {
+  mark_instance_nets dirty $inst
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} { continue }
+    foreach neighbour [dict get $rows $y] {
+      lassign $neighbour xmin xmax other
+      if {$xmax >= [$box xMin] - $reach && $xmin <= [$box xMax] + $reach} {
+        mark_instance_nets dirty $other
+      }
+    }
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+    dict set dirty $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $dirty] nets changed, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# A pin that still loses its access stops the router with DRT-1231. The
+# nets of that pin's cell are then unrouted and the route runs again, at
+# most ECO_ROUTE_ATTEMPTS times in all.
+proc unroute_cells_without_access {log seen_name} {
+  upvar $seen_name seen
+  set found 0
+  foreach line [split [exec cat $log] "\n"] {
+    if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line - name]} { continue }
+    if {[dict exists $seen $name]} { continue }
+    dict set seen $name 1
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "DRT-1231 names $name, which is not in the design" }
+    incr found
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $found
+}
+
+set_thread_count $::env(NUM_THREADS)
+set seen [dict create]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    break
+  }
+  if {![regexp {DRT-1231} $message] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} { error $message }
+  set cells [unroute_cells_without_access $::env(BUILD_DIR)/route/9_1_eco.log seen]
+  puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of $cells cells unrouted"
+  if {$cells == 0} { error "DRT-1231 with no new pin named in the log" }
+}
+puts "eco: detailed route ended in attempt $attempt"
+set violations [drt::detailed_route_num_drvs]
+
+check_antennas -report_file $reports/antenna.rpt
+set antennas [ant::antenna_violation_count]
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+set summary [open $reports/route_summary.rpt w]
+summary_line $summary changed_instances [llength $changed]
+summary_line $summary rerouted_nets [dict size $dirty]
+summary_line $summary drc_violations $violations
+summary_line $summary antenna_violations $antennas
+summary_line $summary unrouted_nets $unrouted
+close $summary
+puts [exec cat $reports/route_summary.rpt]
+
+write_db $route/9_1_eco.odb
+
+# ----------------------------------------------------------------------------
+# Extracted timing after the change
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+read_extracted $route/9_1_eco.spef
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_after.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $reports/setup_worst.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/hold_worst_fast.rpt
+report_checks -path_delay min -scenes slow -fields {slew cap fanout} -digits 1 > $reports/hold_worst_slow.rpt
+timing_summary $reports/summary_after.rpt
+
+if {$antennas > 0 || $unrouted > 0 || $violations > 0} {
+  utl::error FLW 60 "$violations routing violations, $antennas antenna violations and $unrouted unrouted nets after the ECO route"
+}
