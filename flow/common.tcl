@@ -304,3 +304,33 @@ proc report_place_summary {path} {
     utl::warn FLW 40 [format "SLVT share %.1f%% is over %s%%" $slvt_pct $::env(SLVT_MAX_PCT)]
   }
 }
+
+# Signal nets with two or more pins and no wire
+proc unrouted_net_count {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+  return $unrouted
+}
+
+# Constraints, parasitics estimate and routing layers after the clock tree
+proc route_setup {} {
+  set ::clock_tree_built 1
+  read_timing_constraints $::env(SDC_FILE)
+  source $::env(SET_RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # M8 and M9 carry the power grid only.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # The clock stage's layer rules put the trunk nets on M6 and M7. They come
+  # after the general ranges, so that they take precedence.
+  source flow/clock_layers.tcl
+}

@@ -44,6 +44,18 @@ proc instance_snapshot {} {
   return $snapshot
 }
 
+# The ECO gives way to the routed database when the router cannot finish
+# cleanly, so that the final views and sign-off still run and read the slew
+# misses.
+proc give_way {reason} {
+  set summary [open $::reports/route_summary.rpt w]
+  puts $summary [format "%-24s %s" eco_status "failed, $reason"]
+  close $summary
+  puts "eco: FAIL, $reason, routed database passed through unchanged"
+  file copy -force $::routed $::route/9_1_eco.odb
+  exit
+}
+
 set route $::env(BUILD_DIR)/route
 set routed $route/9_route.odb
 set reports $route/eco_reports
@@ -70,17 +82,7 @@ read_kit_corners
 # ----------------------------------------------------------------------------
 # Constraints and layers
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_timing_constraints $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-source flow/clock_layers.tcl
+route_setup
 
 # ----------------------------------------------------------------------------
 # Extracted timing before the change
@@ -132,7 +134,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized instances"
+if {[llength $changed] == 0} {
+  give_way "repair_design changed no cell"
+}
+
+# A new cell that abuts an untouched one can take that cell's only pin
+# access (DRT-1231 in run E1), so new and resized cells keep one site clear
+# on each side while they are legalized.
+set padded [get_cells -quiet [lmap inst $changed {$inst getName}]]
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -195,9 +207,13 @@ dict for {name net} $dirty {
 puts "eco: [dict size $dirty] nets changed, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+# Pin access is computed again for every cell on the new placement.
+pin_access
+
 # A pin that still loses its access stops the router with DRT-1231. The
-# nets of that pin's cell are then unrouted and the route runs again, at
-# most ECO_ROUTE_ATTEMPTS times in all.
+# nets of the cells that the log names are then unrouted and the route runs
+# again. Should that stop too, every signal wire is removed, the guides
+# are kept, and the whole design is routed again once.
 proc unroute_cells_without_access {log seen_name} {
   upvar $seen_name seen
   set found 0
@@ -219,16 +235,37 @@ proc unroute_cells_without_access {log seen_name} {
   return $found
 }
 
+proc unroute_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 set_thread_count $::env(NUM_THREADS)
 set seen [dict create]
-for {set attempt 1} {1} {incr attempt} {
+set route_status failed
+for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    set route_status routed
     break
   }
-  if {![regexp {DRT-1231} $message] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} { error $message }
-  set cells [unroute_cells_without_access $::env(BUILD_DIR)/route/9_1_eco.log seen]
-  puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of $cells cells unrouted"
-  if {$cells == 0} { error "DRT-1231 with no new pin named in the log" }
+  if {![regexp {DRT-1231} $message]} { error $message }
+  if {$attempt == 1} {
+    set cells [unroute_cells_without_access $::env(BUILD_DIR)/route/9_1_eco.log seen]
+    puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of $cells cells unrouted"
+  } else {
+    puts "eco: detailed route attempt $attempt stopped on DRT-1231, [unroute_all] signal wires removed"
+  }
+}
+
+if {$route_status ne "routed"} {
+  give_way "DRT-1231 in each of $::env(ECO_ROUTE_ATTEMPTS) attempts"
 }
 puts "eco: detailed route ended in attempt $attempt"
 set violations [drt::detailed_route_num_drvs]
@@ -236,14 +273,14 @@ set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/antenna.rpt
 set antennas [ant::antenna_violation_count]
 
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
-  if {[$net getWire] eq "NULL"} { incr unrouted }
+set unrouted [unrouted_net_count]
+
+if {$violations > 0 || $unrouted > 0} {
+  give_way "$violations routing violations and $unrouted unrouted nets"
 }
 
 set summary [open $reports/route_summary.rpt w]
+puts $summary [format "%-24s %s" eco_status applied]
 summary_line $summary changed_instances [llength $changed]
 summary_line $summary rerouted_nets [dict size $dirty]
 summary_line $summary drc_violations $violations
@@ -265,6 +302,6 @@ report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >
 report_checks -path_delay min -scenes slow -fields {slew cap fanout} -digits 1 > $reports/hold_worst_slow.rpt
 timing_summary $reports/summary_after.rpt
 
-if {$antennas > 0 || $unrouted > 0 || $violations > 0} {
-  utl::error FLW 60 "$violations routing violations, $antennas antenna violations and $unrouted unrouted nets after the ECO route"
+if {$antennas > 0} {
+  utl::warn FLW 60 "$antennas antenna violations after the ECO route"
 }

@@ -13,29 +13,7 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Constraints and layers
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_timing_constraints $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# M8 and M9 carry the power grid only.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# ----------------------------------------------------------------------------
-# Clock layers
-# ----------------------------------------------------------------------------
-# The clock-tree stage's layer commands, which put the trunk nets on M6-M7,
-# live in flow/clock_layers.tcl. They are read after the general ranges
-# above, so that they take precedence.
-if {[file exists flow/clock_layers.tcl]} {
-  source flow/clock_layers.tcl
-} else {
-  utl::warn FLW 50 "flow/clock_layers.tcl not found, clock nets route on $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
-}
+route_setup
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -143,12 +121,7 @@ set antennas [ant::antenna_violation_count]
 # ----------------------------------------------------------------------------
 # Detailed route reports
 # ----------------------------------------------------------------------------
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
+set unrouted [unrouted_net_count]
 tee -file $reports/route_wire_length.rpt {report_wire_length -net * -detailed_route -summary}
 
 set summary [open $reports/route_summary.rpt w]
