@@ -45,10 +45,10 @@ proc instance_snapshot {} {
 }
 
 # The ECO gives way to the routed database when the router cannot finish
-# cleanly, so that the final views and sign-off still run and read the slew
-# misses.
+# cleanly or timing fails after it, so that the final views and sign-off
+# still run and read the slew misses.
 proc give_way {reason} {
-  set summary [open $::reports/route_summary.rpt w]
+  set summary [open $::reports/route_summary.rpt a]
   puts $summary [format "%-24s %s" eco_status "failed, $reason"]
   close $summary
   puts "eco: FAIL, $reason, routed database passed through unchanged"
@@ -60,6 +60,7 @@ set route $::env(BUILD_DIR)/route
 set routed $route/9_route.odb
 set reports $route/eco_reports
 file mkdir $reports
+file delete -force $reports/route_summary.rpt
 
 # Extraction rewrites the wires and drops the router's patches, after which
 # the ECO route breaks up the untouched nets. The routed database is
@@ -90,6 +91,8 @@ route_setup
 read_spef_corners $routed_spef
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
 timing_summary $reports/summary_before.rpt
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 
 # A routed database with no slew or capacitance miss passes through as it is.
 if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
@@ -116,6 +119,12 @@ foreach net [[ord::get_db_block] getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+
+# Repeaters on near-critical nets cost setup (run E2 went from +16.4 ps to
+# -27.0 ps with repair_design alone), so timing is repaired on the same
+# parasitics before anything moves. Hold is mended only where it fails.
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_buffer_percent 1
+repair_timing -hold -hold_margin 0 -max_buffer_percent 1
 
 # Only new and resized cells may move: the rest are locked while the
 # legalizer runs and released after it.
@@ -301,6 +310,14 @@ report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/hold_worst_fast.rpt
 report_checks -path_delay min -scenes slow -fields {slew cap fanout} -digits 1 > $reports/hold_worst_slow.rpt
 timing_summary $reports/summary_after.rpt
+
+# The ECO must not turn met timing into a miss.
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+if {($setup_after < 0 && $setup_before >= 0) || ($hold_after < 0 && $hold_before >= 0)} {
+  give_way [format "setup %.1f ps and hold %.1f ps after the ECO against %.1f and %.1f before" \
+    $setup_after $hold_after $setup_before $hold_before]
+}
 
 if {$antennas > 0} {
   utl::warn FLW 60 "$antennas antenna violations after the ECO route"
