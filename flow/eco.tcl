@@ -220,13 +220,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 pin_access
 
 # A pin that still loses its access stops the router with DRT-1231. The
-# nets of the cells that the log names are then unrouted and the route runs
-# again. Should that stop too, every signal wire is removed, the guides
-# are kept, and the whole design is routed again once.
-proc unroute_cells_without_access {log seen_name} {
+# nets of the cells that the router names are then unrouted and the route
+# runs again. Should that stop too, or name no cell, every signal wire is
+# removed, the guides are kept, and the whole design is routed again.
+proc unroute_cells_without_access {messages seen_name} {
   upvar $seen_name seen
   set found 0
-  foreach line [split [exec cat $log] "\n"] {
+  foreach line [split $messages "\n"] {
     if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line - name]} { continue }
     if {[dict exists $seen $name]} { continue }
     dict set seen $name 1
@@ -260,13 +260,21 @@ set_thread_count $::env(NUM_THREADS)
 set seen [dict create]
 set route_status failed
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  # The router's messages are kept, since its log file is written in
+  # blocks and may not yet hold the DRT-1231 line when the error returns
+  # (run R4 read no name from it).
+  set ::route_messages ""
+  if {![catch {tee -variable ::route_messages \
+        [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]} {
     set route_status routed
     break
   }
   if {![regexp {DRT-1231} $message]} { error $message }
+  set cells 0
   if {$attempt == 1} {
-    set cells [unroute_cells_without_access $::env(BUILD_DIR)/route/9_1_eco.log seen]
+    set cells [unroute_cells_without_access $::route_messages seen]
+  }
+  if {$cells > 0} {
     puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of $cells cells unrouted"
   } else {
     puts "eco: detailed route attempt $attempt stopped on DRT-1231, [unroute_all] signal wires removed"
