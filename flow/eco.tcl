@@ -53,6 +53,8 @@ proc give_way {reason} {
   close $summary
   puts "eco: FAIL, $reason, routed database passed through unchanged"
   file copy -force $::routed $::route/9_1_eco.odb
+  # A copy keeps the routed database's date, which make would take as stale.
+  file mtime $::route/9_1_eco.odb [clock seconds]
   exit
 }
 
@@ -102,6 +104,7 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
   close $summary
   puts "eco: no slew or capacitance miss on the extracted route, database passed through"
   file copy -force $routed $route/9_1_eco.odb
+  file mtime $route/9_1_eco.odb [clock seconds]
   exit
 }
 
