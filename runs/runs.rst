@@ -42,6 +42,12 @@ P8     detailed placement  1024       -60.4        -0.8         -      -        
 B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
 B3     bench (sign-off)    1024       -            -            -      -          -     -             -
+R3     repair after GR     1024       -30.7        -0.9         -      0          -     75,088        r07_frozen_rtl_pass.rst
+E1     ECO on R2           1024       -            -            -      -          -     -             r07_frozen_rtl_pass.rst
+E2     ECO on R2           1024       -27.0        -0.08        +0.6   -          0     79,734 inst.  r07_frozen_rtl_pass.rst
+E3     ECO on R2           1024       -5.3         -0.01        +0.6   -          0     79,734 inst.  r07_frozen_rtl_pass.rst
+R4     final, GDS          1024       +9.1         0.0          +5.4   0          0     77,081        r07_frozen_rtl_pass.rst
+F2     sign-off of R4      1024       pass         pass         pass   -          0     77,081        r07_frozen_rtl_pass.rst
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -70,3 +76,11 @@ from a clean checkout, and P8 placed it; the clock stage then stopped on P8.
 The bench run B4, the mutants runs M1 to M3 and the coverage runs are in
 doc/verification.rst, whose coverage runs C1 to C3 are not the clock runs of
 the same names above.
+
+Run R3 is a clean checkout of commit c7b3490 (frozen RTL, clock-stage fix,
+grid change) stopped in the repair after global routing; its cell count is
+the clock stage's. E1 to E3 are trials of the ECO stage on the routed
+database of R2, whose figures are the flow's extraction after the ECO. Run
+R4 is the clean checkout of commit 1c02dd4 taken to GDS by make signoff, and
+F2 is the sign-off command on it, with the misses listed in
+r07_frozen_rtl_pass.rst. R4's placement gave 69,533 cells and -7.1 ps.

@@ -2,13 +2,13 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Final layout of run R2, rows filled, SRAM rows north and south](runs/route_layout.png)
+![Final layout of run R4, rows filled, SRAM rows north and south](runs/route_layout.png)
 
-The block is **not signed off**. The first full pass has been routed and streamed to GDS (run R2), and the sign-off command has run on it in seven groups (run F1). Setup and hold are met in both modes at SS, TT and FF, and DRC, LVS, routing, equivalence, the gate-level bench and the crossings pass. Data slew at SS, the static IR drop and the project's own clock report miss their limits, and every miss stands in signoff/pending with its figure. The RTL is frozen at commit 966f44f. R2 was routed from the netlist of the RTL before that commit, and the frozen RTL's own pass stopped in the clock stage (runs/r06_first_full_pass.rst). No single `make signoff` from a clean checkout has yet run to the end.
+The block is **not signed off**. The frozen RTL (commit 966f44f) has been taken from a clean checkout to GDS (run R4) and the sign-off command has run on it as a whole (run F2, figures in runs/signoff.csv). Setup and hold are met in both modes at SS, TT and FF, and DRC, LVS, routing, equivalence, crossings, power and the gate-level bench pass. Data slew (80 pins at SS), the VDD drop (2.425% against 2%), the sustained-capture goal and the project's own clock report miss, and each miss stands in signoff/pending with its figure. The slew ECO stage gave way in R4 (runs/r07_frozen_rtl_pass.rst), and the five scripts and the sign-off run of R4's `make signoff` were run again by hand after its first script began to rebuild the design, so a single `make signoff` that runs to its end is still open.
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Runs P7, C4, R2 and F1 were made with the flow of commit 1ce40e3 on the netlist of synthesis S3 (RTL of commit c636232). Bench run B4, mutants M3 and coverage run C3 (doc/verification.rst) were made at commit 780853e, on the frozen RTL.
+Each figure names its run in runs/runs.rst. Runs R4 and F2 were made from a clean checkout of commit 1c02dd4 (ECO stage of 872648b) on the frozen RTL. Bench run B4, mutants M3 and coverage run C3 (doc/verification.rst) were made at commit 780853e, on the frozen RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -16,22 +16,22 @@ Each figure names its run in runs/runs.rst. Runs P7, C4, R2 and F1 were made wit
 | Full-guest restore | 300 cycles (goal) | 285 | B4, `restore_full` | met |
 | Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, `burst` | met |
 | Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | B4, `sustained` | open, in signoff/pending |
-| Setup at every mode and corner, routed, derates in | 0 | met, worst +16.4 ps at SS in the flow's extraction | R2, F1 `slack` | met |
-| Hold at SS and FF, routed | 0 | met, worst +0.7 ps in the flow's extraction | R2, F1 `slack` | met |
-| Setup at SS, placed | -0.059 ns or better | -0.060 ns (frozen RTL), +0.004 ns (P7) | P8, P7 | open for P8, in signoff/pending |
-| Max transition, data | 90 ps at SS | 115.1 ps, 81 pins over | F1 `electrical` | open, in signoff/pending |
-| Clock insertion delay | at most 350 ps, planned 300 | 320.9 ps, skew 48.8 ps | R2, own clock report | met |
-| Clock slew | 45 ps at SS | sign-off passes; own report 47.2 ps on 6 pins | F1 `clocks`, own report | open, in signoff/pending |
-| Clock trunk on M6 and M7 | every trunk segment | 366 short segments off M6 and M7 at buffer pins | R2, own report | open, in signoff/pending |
-| Static IR drop per rail | at most 2% | VDD 5.46%, VSS 3.28% | F1 `ir` | open, in signoff/pending |
-| Power, sustained workload | - | 60.7 mW | F1 `power` | recorded |
-| DRC, LVS, routing | no marker | none | F1 | met |
-| Placed cells | about 48,000 | 69,538 (P8), 76,821 routed (R2), `WINDOW` = 1024, the smallest | P8, R2 | open, in signoff/pending |
-| SLVT share | at most 35% | 10.95% of routed cells | R2, floorplan check | met |
-| Starting utilization | 52% | 51.95% at the floorplan | R2, floorplan check | met |
+| Setup at every mode and corner, routed, derates in | 0 | +9.1 ps at SS | F2 `slack` | met |
+| Hold at SS and FF, routed | 0 | +5.4 ps at FF | F2 `slack` | met |
+| Setup at SS, placed | -0.059 ns or better | -0.007 ns | R4 | met |
+| Max transition, data | 90 ps | 157.5 ps, 80 pins over at SS (27 at TT, 22 at FF) | F2 `electrical` | open, in signoff/pending |
+| Clock insertion delay | at most 350 ps, planned 300 | 344.5 ps (own report), 277 ps and skew 55.7 ps (sign-off) | R4, F2 `clocks` | met |
+| Clock slew | 45 ps at SS | sign-off 26.4 ps; own report 96.9 ps on one long branch, 9 pins over | F2 `clocks`, own report on R4 | open, in signoff/pending |
+| Clock trunk on M6 and M7 | every trunk segment | 484 segments off M6 and M7 | R4, own report | open, in signoff/pending |
+| Static IR drop per rail | at most 2% | VDD 2.425%, VSS under 2% | F2 `ir` | open for VDD, in signoff/pending |
+| Power, sustained workload | - | 61.4 mW | F2 `power` | recorded |
+| DRC, LVS, routing | no marker | none | F2 | met |
+| Placed cells | about 48,000 | 69,533 placed, 77,081 final, `WINDOW` = 1024, the smallest | R4, F2 | open, in signoff/pending |
+| SLVT share | at most 35% | 11.02% of final cells | R4, floorplan check | met |
+| Starting utilization | 52% | 52.08% at the floorplan | R4, floorplan check | met |
 | Outline at RTL freeze | 3:2 | 242.190 x 161.460 um, core (2.160, 2.160) to (240.030, 159.300) um | P8 | met |
-| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R2 | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R2 checkout | met |
+| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R4 | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R4 checkout | met |
 | Bench runs | all pass | 16 of 16 | B4 | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | M3 | met |
 | Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | C3 | met |
@@ -64,6 +64,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make cts` | clock trees and the post-tree scan reorder and repair, `build/cts/7_cts.odb` |
 | `make clock_report` | insertion delay, skew, clock slew and trunk layers on the final database with its SPEF |
 | `make route` | global and detailed routing, `build/route/9_route.odb` |
+| `make eco` | slew ECO on the extracted route, `build/route/9_1_eco.odb`; it passes the routed database through when the router cannot finish or timing fails after it |
 | `make final` and `make gds` | fillers, final database, DEF, netlist and SPEF, then the GDS, in `build/final` |
 | `make signoff` | everything from synthesis to GDS, the sign-off command in full and the project's own scripts |
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make scan_reorder_fault` | fault cases that each check must refuse |
