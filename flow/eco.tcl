@@ -44,18 +44,23 @@ proc instance_snapshot {} {
   return $snapshot
 }
 
-# The ECO gives way to the routed database when the router cannot finish
-# cleanly or timing fails after it, so that the final views and sign-off
-# still run and read the slew misses.
-proc give_way {reason} {
+# The routed database becomes the stage's result as it is
+proc pass_through {status message} {
   set summary [open $::reports/route_summary.rpt a]
-  puts $summary [format "%-24s %s" eco_status "failed, $reason"]
+  puts $summary [format "%-24s %s" eco_status $status]
   close $summary
-  puts "eco: FAIL, $reason, routed database passed through unchanged"
+  puts "eco: $message, routed database passed through unchanged"
   file copy -force $::routed $::route/9_1_eco.odb
   # A copy keeps the routed database's date, which make would take as stale.
   file mtime $::route/9_1_eco.odb [clock seconds]
   exit
+}
+
+# The ECO gives way when the router cannot finish cleanly or timing fails
+# after it, so that the final views and sign-off still run and read the
+# slew misses.
+proc give_way {reason} {
+  pass_through "failed, $reason" "FAIL, $reason"
 }
 
 set route $::env(BUILD_DIR)/route
@@ -98,14 +103,7 @@ set hold_before [sta::worst_slack -min]
 
 # A routed database with no slew or capacitance miss passes through as it is.
 if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-  set summary [open $reports/route_summary.rpt w]
-  summary_line $summary changed_instances 0
-  summary_line $summary rerouted_nets 0
-  close $summary
-  puts "eco: no slew or capacitance miss on the extracted route, database passed through"
-  file copy -force $routed $route/9_1_eco.odb
-  file mtime $route/9_1_eco.odb [clock seconds]
-  exit
+  pass_through "not needed" "no slew or capacitance miss on the extracted route"
 }
 
 # ----------------------------------------------------------------------------
@@ -124,8 +122,10 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 
 # Repeaters on near-critical nets cost setup (run E2 went from +16.4 ps to
-# -27.0 ps with repair_design alone), so timing is repaired on the same
-# parasitics before anything moves. Hold is mended only where it fails.
+# -27.0 ps with repair_design alone), so timing is repaired before anything
+# moves. The new repeater nets have no parasitics yet, so this sees only part
+# of their cost (run E3 still ended at -5.3 ps), and the check after the
+# route decides. Hold is mended only where it fails.
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_buffer_percent 1
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1
 
@@ -226,8 +226,8 @@ pin_access
 # nets of the cells that the router names are then unrouted and the route
 # runs again. Should that stop too, or name no cell, every signal wire is
 # removed, the guides are kept, and the whole design is routed again.
-proc unroute_cells_without_access {messages seen_name} {
-  upvar $seen_name seen
+proc unroute_cells_without_access {messages} {
+  set seen [dict create]
   set found 0
   foreach line [split $messages "\n"] {
     if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line - name]} { continue }
@@ -260,7 +260,6 @@ proc unroute_all {} {
 }
 
 set_thread_count $::env(NUM_THREADS)
-set seen [dict create]
 set route_status failed
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   # The router's messages are kept, since its log file is written in
@@ -275,7 +274,7 @@ for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
   if {![regexp {DRT-1231} $message]} { error $message }
   set cells 0
   if {$attempt == 1} {
-    set cells [unroute_cells_without_access $::route_messages seen]
+    set cells [unroute_cells_without_access $::route_messages]
   }
   if {$cells > 0} {
     puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of $cells cells unrouted"
