@@ -334,3 +334,27 @@ proc route_setup {} {
   # after the general ranges, so that they take precedence.
   source flow/clock_layers.tcl
 }
+
+# Extracted parasitics for both corners
+proc read_spef_corners {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc timing_summary {path} {
+  set scan_enable [get_ports $::env(SCAN_ENABLE)]
+  set_case_analysis 0 $scan_enable
+  set func_wns [sta::worst_slack -max]
+  unset_case_analysis $scan_enable
+
+  set file [open $path w]
+  summary_line $file slew_violations [sta::max_slew_violation_count]
+  summary_line $file cap_violations [sta::max_capacitance_violation_count]
+  summary_line $file setup_wns_ps [sta::worst_slack -max]
+  summary_line $file setup_tns_ps [sta::total_negative_slack -max]
+  summary_line $file func_setup_wns_ps $func_wns
+  summary_line $file hold_worst_ps [sta::worst_slack -min]
+  summary_line $file instances [llength [[ord::get_db_block] getInsts]]
+  close $file
+  puts [exec cat $path]
+}

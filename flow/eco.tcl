@@ -4,37 +4,6 @@
 
 source flow/common.tcl
 
-# Extraction, read back once for each corner
-proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-proc read_spef_corners {spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-proc timing_summary {path} {
-  set scan_enable [get_ports $::env(SCAN_ENABLE)]
-  set_case_analysis 0 $scan_enable
-  set func_wns [sta::worst_slack -max]
-  unset_case_analysis $scan_enable
-
-  set file [open $path w]
-  summary_line $file slew_violations [sta::max_slew_violation_count]
-  summary_line $file cap_violations [sta::max_capacitance_violation_count]
-  summary_line $file setup_wns_ps [sta::worst_slack -max]
-  summary_line $file setup_tns_ps [sta::total_negative_slack -max]
-  summary_line $file func_setup_wns_ps $func_wns
-  summary_line $file hold_worst_ps [sta::worst_slack -min]
-  summary_line $file instances [llength [[ord::get_db_block] getInsts]]
-  close $file
-  puts [exec cat $path]
-}
-
 # Master and origin of every instance, by name
 proc instance_snapshot {} {
   set snapshot [dict create]
@@ -95,6 +64,10 @@ route_setup
 # ----------------------------------------------------------------------------
 # Extracted timing before the change
 # ----------------------------------------------------------------------------
+# Nets that the repair adds or changes lose the extracted values and fall
+# back to this estimate. Without one they were timed with no wire at all, so
+# repair_timing missed the new repeaters' cost (run E3).
+estimate_parasitics -placement
 read_spef_corners $routed_spef
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
 timing_summary $reports/summary_before.rpt
@@ -110,8 +83,8 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # The route stage repaired on global-route parasitics, and extraction then
-# read up to 115 ps against the 90 ps limit. The margin here covers the new
-# nets, which repair_design times without wires until the next extraction.
+# read up to 157 ps against the 90 ps limit. The margins cover the gap
+# between the new nets' placement estimate and their extraction.
 set before [instance_snapshot]
 set net_pins [dict create]
 foreach net [[ord::get_db_block] getNets] {
@@ -123,10 +96,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_
 
 # Repeaters on near-critical nets cost setup (run E2 went from +16.4 ps to
 # -27.0 ps with repair_design alone), so timing is repaired before anything
-# moves. The new repeater nets have no parasitics yet, so this sees only part
-# of their cost (run E3 still ended at -5.3 ps), and the check after the
-# route decides. Hold is mended only where it fails.
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_buffer_percent 1
+# moves. Hold is mended only where it fails.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
+
+# Upsizing for setup leaves a few new slew misses (7 in a trial on R4's
+# database), so each repair runs once more.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
+puts "eco: [sta::max_slew_violation_count] slew misses and [format %.1f [sta::worst_slack -max]] ps setup before the route"
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1
 
 # Only new and resized cells may move: the rest are locked while the
@@ -165,11 +142,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Incremental route
 # ----------------------------------------------------------------------------
-proc mark_instance_nets {dirty_name inst} {
+proc mark_instance_nets {dirty_name inst kept_types} {
   upvar $dirty_name dirty
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni $kept_types} {
       dict set dirty [$net getName] $net
     }
   }
@@ -178,8 +155,9 @@ proc mark_instance_nets {dirty_name inst} {
 # Nets on a new, resized or moved cell, or whose pin count changed, lose
 # their wires and are routed again. Supply nets stay. A new cell can take
 # the only pin access of its neighbour, and the router then stops with
-# DRT-1231 on that untouched pin, so the nets of cells within a row and
-# 0.5 um of a changed cell are routed again too.
+# DRT-1231 on that untouched pin, so the signal nets of cells within a row
+# and 0.5 um of a changed cell are routed again too. Their clock nets keep
+# the tree's wires.
 set dirty [dict create]
 set rows [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -188,7 +166,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set reach [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
 foreach inst $changed {
-  mark_instance_nets dirty $inst
+  mark_instance_nets dirty $inst {POWER GROUND}
   set box [$inst getBBox]
   set height [expr {[$box yMax] - [$box yMin]}]
   foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
@@ -196,7 +174,7 @@ foreach inst $changed {
     foreach neighbour [dict get $rows $y] {
       lassign $neighbour xmin xmax other
       if {$xmax >= [$box xMin] - $reach && $xmin <= [$box xMax] + $reach} {
-        mark_instance_nets dirty $other
+        mark_instance_nets dirty $other {POWER GROUND CLOCK}
       }
     }
   }
@@ -219,115 +197,111 @@ dict for {name net} $dirty {
 puts "eco: [dict size $dirty] nets changed, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
-# Pin access is computed again for every cell on the new placement.
-pin_access
-
-# A pin that still loses its access stops the router with DRT-1231. The
-# nets of the cells that the router names are then unrouted and the route
-# runs again. Should that stop too, or name no cell, every signal wire is
-# removed, the guides are kept, and the whole design is routed again.
-proc unroute_cells_without_access {messages} {
-  set seen [dict create]
-  set found 0
-  foreach line [split $messages "\n"] {
-    if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $line - name]} { continue }
-    if {[dict exists $seen $name]} { continue }
-    dict set seen $name 1
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "DRT-1231 names $name, which is not in the design" }
-    incr found
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+# ----------------------------------------------------------------------------
+# Detailed route, one session an attempt
+# ----------------------------------------------------------------------------
+# A pin that still loses its access stops the router with DRT-1231, on an
+# untouched cell too (run R4, the SE pin of a flop whose D net was routed
+# again). A second route in the same session then kept the first one's
+# markers through all its iterations (run R5, 3,929 violations), so every
+# attempt routes the unrouted database in a session of its own. The nets of
+# each cell that the router names are unrouted before the next attempt. A
+# cell named twice, or an error that names none, ends the ECO.
+proc cells_without_access {text} {
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1231\]? Pin (\S+)/\S+ does not have access point} $line - name]} {
+      lappend names $name
     }
   }
-  return $found
+  return [lsort -unique $names]
 }
 
-proc unroute_all {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
-    if {[$net getWire] ne "NULL"} {
+proc unroute_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { error "DRT-1231 names $name, which is not in the design" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr count
     }
   }
-  return $count
 }
 
-set_thread_count $::env(NUM_THREADS)
+proc summary_value {path name} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$name +(\\S+)\$" $text - value]} {
+    error "$path has no $name line"
+  }
+  return $value
+}
+
 set route_status failed
+set named [dict create]
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-  # The router's messages are kept, since its log file is written in
-  # blocks and may not yet hold the DRT-1231 line when the error returns
-  # (run R4 read no name from it).
-  set ::route_messages ""
-  if {![catch {tee -variable ::route_messages \
-        [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]} message]} {
+  file delete -force $route/9_1_eco_routed.odb $reports/route_result.rpt $reports/summary_after.rpt
+  write_db $route/9_1_eco_unrouted.odb
+  set log $route/9_1_eco_route_$attempt.log
+  set failed [catch {exec openroad -exit -no_init -threads $::env(NUM_THREADS) -log $log \
+    flow/eco_route.tcl >@ stdout 2>@ stderr} message]
+  if {!$failed && [file exists $reports/route_result.rpt]} {
     set route_status routed
     break
   }
-  if {![regexp {DRT-1231} $message]} { error $message }
-  set cells 0
-  if {$attempt == 1} {
-    set cells [unroute_cells_without_access $::route_messages]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp {DRT-1231} $text]} {
+    give_way "the route session of attempt $attempt failed without DRT-1231 ($message)"
   }
-  if {$cells > 0} {
-    puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of $cells cells unrouted"
-  } else {
-    puts "eco: detailed route attempt $attempt stopped on DRT-1231, [unroute_all] signal wires removed"
+  set cells [cells_without_access $text]
+  if {[llength $cells] == 0} {
+    give_way "DRT-1231 in attempt $attempt without a cell name"
   }
+  foreach name $cells {
+    if {[dict exists $named $name]} {
+      give_way "DRT-1231 again on $name in attempt $attempt"
+    }
+    dict set named $name $attempt
+    unroute_cell $name
+  }
+  puts "eco: detailed route attempt $attempt stopped on DRT-1231, nets of [join $cells {, }] unrouted"
 }
 
 if {$route_status ne "routed"} {
   give_way "DRT-1231 in each of $::env(ECO_ROUTE_ATTEMPTS) attempts"
 }
 puts "eco: detailed route ended in attempt $attempt"
-set violations [drt::detailed_route_num_drvs]
 
-check_antennas -report_file $reports/antenna.rpt
-set antennas [ant::antenna_violation_count]
-
-set unrouted [unrouted_net_count]
-
+set violations [summary_value $reports/route_result.rpt drc_violations]
+set unrouted [summary_value $reports/route_result.rpt unrouted_nets]
+set antennas [summary_value $reports/route_result.rpt antenna_violations]
 if {$violations > 0 || $unrouted > 0} {
   give_way "$violations routing violations and $unrouted unrouted nets"
+}
+
+# The ECO must not turn met timing into a miss.
+set setup_after [summary_value $reports/summary_after.rpt setup_wns_ps]
+set hold_after [summary_value $reports/summary_after.rpt hold_worst_ps]
+if {($setup_after < 0 && $setup_before >= 0) || ($hold_after < 0 && $hold_before >= 0)} {
+  give_way [format "setup %.1f ps and hold %.1f ps after the ECO against %.1f and %.1f before" \
+    $setup_after $hold_after $setup_before $hold_before]
 }
 
 set summary [open $reports/route_summary.rpt w]
 puts $summary [format "%-24s %s" eco_status applied]
 summary_line $summary changed_instances [llength $changed]
 summary_line $summary rerouted_nets [dict size $dirty]
-summary_line $summary drc_violations $violations
-summary_line $summary antenna_violations $antennas
-summary_line $summary unrouted_nets $unrouted
+summary_line $summary route_attempts $attempt
+puts $summary [exec cat $reports/route_result.rpt]
 close $summary
 puts [exec cat $reports/route_summary.rpt]
 
-write_db $route/9_1_eco.odb
-
-# ----------------------------------------------------------------------------
-# Extracted timing after the change
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-read_extracted $route/9_1_eco.spef
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical_after.rpt
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $reports/setup_worst.rpt
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 > $reports/hold_worst_fast.rpt
-report_checks -path_delay min -scenes slow -fields {slew cap fanout} -digits 1 > $reports/hold_worst_slow.rpt
-timing_summary $reports/summary_after.rpt
-
-# The ECO must not turn met timing into a miss.
-set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
-if {($setup_after < 0 && $setup_before >= 0) || ($hold_after < 0 && $hold_before >= 0)} {
-  give_way [format "setup %.1f ps and hold %.1f ps after the ECO against %.1f and %.1f before" \
-    $setup_after $hold_after $setup_before $hold_before]
-}
+file rename -force $route/9_1_eco_routed.odb $route/9_1_eco.odb
+file delete -force $route/9_1_eco_unrouted.odb
 
 if {$antennas > 0} {
   utl::warn FLW 60 "$antennas antenna violations after the ECO route"

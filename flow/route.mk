@@ -92,11 +92,12 @@ $(ROUTE)/9_route.odb: $(ROUTE_INPUTS)
 # cells move, and only their nets and their neighbours' are routed again.
 # With no miss the database passes through unchanged.
 export ECO_SLEW_MARGIN    = 10
-export ECO_ROUTE_ATTEMPTS = 3
+export ECO_SETUP_MARGIN   = 5
+export ECO_ROUTE_ATTEMPTS = 6
 
 eco: $(ROUTE)/9_1_eco.odb
 
-$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/common.tcl
+$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/eco_route.tcl flow/common.tcl
 	$(OPENROAD) -log $(ROUTE)/9_1_eco.log flow/eco.tcl
 
 # ----------------------------------------------------------------------------
