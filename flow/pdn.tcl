@@ -32,7 +32,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 
 # M7 straps are kept sparse so that the clock branches have free tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64  -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+# M8 pairs repeat at twice the M9 density. With M8 at the M9 pitch, VDD
+# dropped 17.0 mV (2.43%) in run F2, 14 mV of it in the M8 and M9 mesh. M9
+# keeps its pitch because the bump feed points lie on its straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
