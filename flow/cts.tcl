@@ -100,6 +100,64 @@ proc split_groups {elements count max_load max_span} {
     [split_groups [lrange $sorted $left end] $count $max_load $max_span]]
 }
 
+# ----------------------------------------------------------------------------
+# Blocked areas
+# ----------------------------------------------------------------------------
+# A buffer placed on an SRAM, its halo or a channel blockage is pushed out by
+# the legalizer, by up to 23 um, which lengthens nets the tree has already
+# sized. Such a buffer goes to the nearest free side instead.
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { continue }
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc blocked_box {x y half_width half_height} {
+  foreach box $::blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $half_width && $x < $x1 + $half_width
+        && $y > $y0 - $half_height && $y < $y1 + $half_height} { return $box }
+  }
+  return ""
+}
+
+# Nearest centre to (x y), straight west, east, south or north, where the
+# master clears every blocked box and stays inside the core
+proc clear_point {master x y} {
+  set half_width  [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  if {[blocked_box $x $y $half_width $half_height] eq ""} { return [list $x $y] }
+
+  # A moved centre keeps one site or row clear of the box, so that rounding
+  # to the row grid cannot bring the cell back onto it
+  set best ""
+  foreach {step_x step_y} {-1 0 1 0 0 -1 0 1} {
+    set px $x
+    set py $y
+    while {[set box [blocked_box $px $py $half_width $half_height]] ne ""} {
+      lassign $box x0 y0 x1 y1
+      if {$step_x < 0} { set px [expr {$x0 - $half_width - $::site_width}] }
+      if {$step_x > 0} { set px [expr {$x1 + $half_width + $::site_width}] }
+      if {$step_y < 0} { set py [expr {$y0 - $half_height - $::row_height}] }
+      if {$step_y > 0} { set py [expr {$y1 + $half_height + $::row_height}] }
+    }
+    if {$px - $half_width < [$::core xMin] || $px + $half_width > [$::core xMax]
+        || $py - $half_height < [$::core yMin] || $py + $half_height > [$::core yMax]} { continue }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  if {$best eq ""} { return [list $x $y] }
+  return [lrange $best 1 2]
+}
+
 # Legal row and site near a point, inside the core
 proc snap_location {master x y} {
   set core $::core
@@ -130,7 +188,7 @@ proc add_buffer {master_name x y iterms} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
-  lassign [snap_location $master $x $y] x y
+  lassign [snap_location $master {*}[clear_point $master $x $y]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
@@ -150,12 +208,38 @@ proc buffer_group {group depth {masters ""} {limits ""} {at ""}} {
   return [element [$inst findITerm A] $depth]
 }
 
+# Point at most reach um from (x y) on the way to (to_x to_y). The straight
+# line is taken where its point is clear of the SRAMs, else the bend that
+# runs first along y or first along x, so that a pad does not land on an
+# SRAM row and lose its step to the legalizer.
+proc toward {x y to_x to_y reach} {
+  set move [expr {$reach * $::dbu}]
+  set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+  if {$distance <= $move} { return [list $to_x $to_y] }
+  set fraction [expr {$move / double($distance)}]
+  set points [list [list [expr {round($x + ($to_x - $x) * $fraction)}] [expr {round($y + ($to_y - $y) * $fraction)}]]]
+  set sign_x [expr {$to_x >= $x ? 1 : -1}]
+  set sign_y [expr {$to_y >= $y ? 1 : -1}]
+  set along_y [expr {min(abs($to_y - $y), $move)}]
+  lappend points [list [expr {round($x + $sign_x * ($move - $along_y))}] [expr {round($y + $sign_y * $along_y)}]]
+  set along_x [expr {min(abs($to_x - $x), $move)}]
+  lappend points [list [expr {round($x + $sign_x * $along_x)}] [expr {round($y + $sign_y * ($move - $along_x))}]]
+  set pad [$::db findMaster $::env(CTS_PAD_BUFFER)]
+  foreach point $points {
+    if {[blocked_box {*}$point [expr {[$pad getWidth] / 2}] [expr {[$pad getHeight] / 2}]] eq ""} { return $point }
+  }
+  return [lindex $points 0]
+}
+
 # Bottom-up clustering of a set of elements to a single element. Elements
 # of one depth are clustered together, so every register below sees the
 # same number of buffer stages. The top buffer can be given its own cells
 # and place.
 proc build_tree {elements {masters ""} {limits ""} {at ""}} {
   set depth 0
+  set span [expr {$::env(CTS_BRANCH_SPAN) * $::dbu}]
+  set reach [expr {$::env(CTS_BRANCH_SPAN) / 2.0}]
+  set anchor ""
   while {1} {
     if {[llength $elements] == 1 && $masters eq ""} { return [lindex $elements 0] }
     set level {}
@@ -168,21 +252,78 @@ proc build_tree {elements {masters ""} {limits ""} {at ""}} {
         set groups [split_groups $level $::env(CTS_LEAF_SINKS) $::env(CTS_LEAF_LOAD) $::env(CTS_LEAF_SPAN)]
       } else {
         set groups [split_groups $level $::env(CTS_BRANCH_LOADS) $::env(CTS_BRANCH_LOAD) $::env(CTS_BRANCH_SPAN)]
-        # Lift the span and load limits where they would leave the last few
-        # elements apart for ever: two far-apart elements whose wire alone
-        # passes CTS_BRANCH_LOAD would otherwise be padded one stage deeper
-        # on every pass, without end. The group buffer is then sized by its
-        # load, and the repair step mends its slew.
-        if {[llength $rest] == 0 && [llength $groups] == [llength $level] && [llength $level] > 1} {
-          set groups [split_groups $level $::env(CTS_BRANCH_LOADS) 1e6 1e6]
+      }
+
+      # Pads of far singletons
+      # A lone element more than half a branch span from the others would be
+      # padded in place on every pass and joined at the end over one long net
+      # (139 by 52 um between one SRAM's input registers, 96.9 ps of slew once
+      # routed). Its pad instead steps up to half a branch span toward their
+      # centre, so the stages it needs anyway carry it across.
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $elements {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set count [llength $elements]
+      set targets [dict create]
+      foreach group $groups {
+        if {[llength $group] != 1 || $count == 1} { continue }
+        lassign [lindex $group 0] iterm x y
+        set to_x [expr {round(($sum_x - $x) / ($count - 1))}]
+        set to_y [expr {round(($sum_y - $y) / ($count - 1))}]
+        if {abs($to_x - $x) + abs($to_y - $y) > $span / 2} {
+          dict set targets $iterm [toward $x $y $to_x $to_y $reach]
         }
       }
+
+      # Last elements apart
+      # When every element is alone and nothing else is left, the level is
+      # joined in one group where that net stays within the branch span, as
+      # it then only passes CTS_BRANCH_LOAD. Otherwise every element is
+      # padded one stage toward a fixed anchor, which shrinks the spread on
+      # each pass. The number of such passes is bounded by the walk to the
+      # anchor, after which the level is joined whatever its span, so the
+      # loop always ends.
+      if {$depth > 0 && [llength $rest] == 0 && [llength $groups] == [llength $level] && [llength $level] > 1} {
+        set joined [split_groups $level $::env(CTS_BRANCH_LOADS) 1e6 1e6]
+        set within 1
+        foreach group $joined {
+          lassign [group_load $group] - dx dy
+          if {$dx + $dy > $span} { set within 0 }
+        }
+        if {$anchor eq ""} {
+          set xs [lmap item $level {lindex $item 1}]
+          set ys [lmap item $level {lindex $item 2}]
+          set anchor [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                           [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+          set farthest 0
+          foreach item $level {
+            set farthest [expr {max($farthest, abs([lindex $item 1] - [lindex $anchor 0])
+                                             + abs([lindex $item 2] - [lindex $anchor 1]))}]
+          }
+          set walks [expr {int(ceil($farthest / ($reach * $::dbu)))}]
+        }
+        if {$within || $walks == 0} {
+          set groups $joined
+        } else {
+          incr walks -1
+          set targets [dict create]
+          foreach item $level {
+            dict set targets [lindex $item 0] [toward {*}[lrange $item 1 2] {*}$anchor $reach]
+          }
+        }
+      }
+
       if {[llength $groups] == 1 && [llength $rest] == 0 && $masters ne ""} {
         return [buffer_group [lindex $groups 0] [expr {$depth + 1}] $masters $limits $at]
       }
       foreach group $groups {
         if {[llength $group] == 1} {
-          lappend rest [buffer_group $group [expr {$depth + 1}] $::env(CTS_PAD_BUFFER) {""}]
+          set to ""
+          if {[dict exists $targets [lindex $group 0 0]]} { set to [dict get $targets [lindex $group 0 0]] }
+          lappend rest [buffer_group $group [expr {$depth + 1}] $::env(CTS_PAD_BUFFER) {""} $to]
         } else {
           lappend rest [buffer_group $group [expr {$depth + 1}]]
         }
@@ -267,7 +408,6 @@ puts "cts: [llength $gates] gated branches, $buffer_count buffers"
 # core edge. That leaf and the SRAM's ungated input registers form one
 # subtree, so that the SRAM and the registers that drive its address, data
 # and enables share their clock path down to the subtree's root.
-set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 set sram_leaf_master [$db findMaster $::env(CTS_SRAM_BUFFER)]
 set claimed [dict create]
 set sram_elements {}
@@ -384,7 +524,7 @@ set depth [tcl::mathfunc::max {*}[lmap item $roots {lindex $item 1 4}]]
 # ----------------------------------------------------------------------------
 # Every region root is padded to the deepest one. The columns are taken in
 # CTS_TRUNK_TAPS runs from west to east, and the region roots of each run
-# hang on one tap buffer on the trunk at the core middle. The trunk centre
+# hang on one tap buffer near the trunk at the core middle. The trunk centre
 # drives the taps, so that every region is the same number of stages from
 # the clock pin.
 set runs $::env(CTS_TRUNK_TAPS)
@@ -401,22 +541,35 @@ for {set first 0} {$first < [llength $columns]} {incr first $per_run} {
     lappend loads [pad_to_depth [lindex $item 1] $depth [list $x [expr {($y + $mid_y) / 2}]]]
   }
   if {[llength $loads] == 0} { continue }
+  # A tap stands midway between its northmost and southmost loads. On the
+  # core middle, the west tap reached two unpadded south roots 63 um away
+  # and gave them 48.1 ps.
   set xs [lmap item $loads {lindex $item 1}]
+  set ys [lmap item $loads {lindex $item 2}]
   lappend taps [buffer_group $loads [expr {$depth + 1}] $::env(CTS_TRUNK_BUFFER) {""} \
-    [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] $mid_y]]
+    [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
 }
 
 # The east taps share one trunk buffer between them, and the west tap gets a
-# pad in its place, so that no trunk net reaches across the whole core (a
-# single trunk buffer there gave 53 ps of slew at the outer taps).
+# pad on the trunk line beside it, so that no trunk net reaches across the
+# whole core (a single trunk buffer there gave 53 ps of slew at the outer
+# taps).
 set east [lrange $taps 1 end]
 set xs [lmap item $east {lindex $item 1}]
 set east_trunk [buffer_group $east [expr {$depth + 2}] $::env(CTS_TRUNK_BUFFER) {""} \
   [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] $mid_y]]
-set west_trunk [pad_to_depth [lindex $taps 0] [expr {$depth + 2}]]
-set xs [list [lindex $east_trunk 1] [lindex $west_trunk 1]]
+set west_trunk [pad_to_depth [lindex $taps 0] [expr {$depth + 2}] [list [lindex $taps 0 1] $mid_y]]
+
+# The trunk centre stands at the middle of the span that holds both trunk
+# branches and the clock pin, so that the port net is never longer than
+# the farther branch. Midway between the branches alone, the port buffer
+# drove 87 um and read 46.0 ps.
+set clk_box [[$block findBTerm clk] getBBox]
+set xs [list [lindex $east_trunk 1] [lindex $west_trunk 1] \
+  [expr {min(max([$clk_box xCenter], [$core xMin]), [$core xMax])}]]
 set trunk [buffer_group [list $east_trunk $west_trunk] [expr {$depth + 3}] $::env(CTS_TRUNK_BUFFER) {""} \
-  [list [expr {round(([lindex $xs 0] + [lindex $xs 1]) / 2.0)}] $mid_y]]
+  [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] $mid_y]]
 
 # Repeaters from the pin to the trunk centre, at most CTS_TRUNK_SPAN apart
 proc connect_port {port item} {
