@@ -92,19 +92,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+# A repair that stops on a tool error leaves the routed database as it is.
+if {[catch {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 
-# Repeaters on near-critical nets cost setup (run E2 went from +16.4 ps to
-# -27.0 ps with repair_design alone), so timing is repaired before anything
-# moves. Hold is mended only where it fails.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
+  # Repeaters on near-critical nets cost setup (run E2 went from +16.4 ps to
+  # -27.0 ps with repair_design alone), so timing is repaired before anything
+  # moves. Hold is mended only where it fails. Buffer removal stays off,
+  # because the incremental router cannot merge the routes of a removed
+  # buffer's nets as read from the routed database (GRT-0703 in run R6).
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1 \
+    -skip_buffer_removal
 
-# Upsizing for setup leaves a few new slew misses (7 in a trial on R4's
-# database), so each repair runs once more.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1
-puts "eco: [sta::max_slew_violation_count] slew misses and [format %.1f [sta::worst_slack -max]] ps setup before the route"
-repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+  # Upsizing for setup leaves a few new slew misses (7 in a trial on R4's
+  # database), so each repair runs once more.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_buffer_percent 1 \
+    -skip_buffer_removal
+  puts "eco: [sta::max_slew_violation_count] slew misses and [format %.1f [sta::worst_slack -max]] ps setup before the route"
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+} message]} {
+  give_way "the repair stopped: $message"
+}
 
 # Only new and resized cells may move: the rest are locked while the
 # legalizer runs and released after it.
@@ -195,7 +204,9 @@ dict for {name net} $dirty {
   }
 }
 puts "eco: [dict size $dirty] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion.rpt} message]} {
+  give_way "the incremental global route stopped: $message"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route, one session an attempt
