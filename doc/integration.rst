@@ -10,9 +10,9 @@ Replay engine: integration notes
 1. Block
 ========
 
-``replay_engine`` is one flat ASAP7 block of 242.62 x 161.73 um (run P6 of
-runs/runs.rst; the outline is recomputed from each netlist at the 52% starting
-utilization until it is frozen). It holds 16 ``fakeram_256x64`` SRAMs in two
+``replay_engine`` is one flat ASAP7 block of 242.190 x 161.460 um, with its
+core from (2.160, 2.160) to (240.030, 159.300) um. This outline was frozen
+with the RTL (run P8 of runs/runs.rst, 52% starting utilization). It holds 16 ``fakeram_256x64`` SRAMs in two
 rows, ten placement rows (2.7 um) in from the north and south core edges.
 Signals use M1 to M7. M8 and M9 carry power only.
 
@@ -74,28 +74,28 @@ to it. No sign-off IR figure has been made yet.
 M9 and M8 carry the block's grid. The M9 straps run north to south over the
 core height, 1.6 um wide at a pitch of 10.8 um for each rail. They alternate
 between the rails, VSS first with its centre at x = 4.16 um and VDD at
-x = 7.36 um, 22 straps of each. The M8 straps run east to west with the same
-width and pitch.
+x = 7.36 um, 22 straps of each. The M8 straps run east to west, 1.6 um wide,
+with one VDD and one VSS strap every 5.4 um.
 
 The bump sites assume that the chip's bump array is centred on the block. VDD
-lies on a 50 um grid through the die centre (121.31 um, 80.87 um). VSS lies on
+lies on a 50 um grid through the die centre (121.10 um, 80.73 um). VSS lies on
 the same grid shifted by 25 um in both directions, so that the two rails form
 a checkerboard. Each site is moved sideways onto the centre line of the
-nearest M9 strap of its rail, at most 5.05 um, and the drop analysis feeds the
-rail at that point. The feed points for the outline of 242.62 x 161.73 um (run P6) are
-listed below. They are written by scripts/bump_sources.py from the power grid
-database, and move with the outline until it is frozen.
+nearest M9 strap of its rail, at most half the strap pitch, and the drop analysis feeds the
+rail at that point. The feed points of the frozen outline are listed below.
+They are written by scripts/bump_sources.py from the power grid database into
+signoff/power_sources.toml.
 
 ==== ====== ====================================
 Rail y (um) x (um)
 ==== ====== ====================================
-VDD  30.86  18.16, 72.16, 126.16, 169.36, 223.36
-VDD  80.86  18.16, 72.16, 126.16, 169.36, 223.36
-VDD  130.87 18.16, 72.16, 126.16, 169.36, 223.36
-VSS  5.86   47.36, 101.36, 144.56, 198.56
-VSS  55.86  47.36, 101.36, 144.56, 198.56
-VSS  105.86 47.36, 101.36, 144.56, 198.56
-VSS  155.87 47.36, 101.36, 144.56, 198.56
+VDD  30.73  18.16, 72.16, 126.16, 169.36, 223.36
+VDD  80.73  18.16, 72.16, 126.16, 169.36, 223.36
+VDD  130.73 18.16, 72.16, 126.16, 169.36, 223.36
+VSS  5.73   47.36, 101.36, 144.56, 198.56
+VSS  55.73  47.36, 101.36, 144.56, 198.56
+VSS  105.73 47.36, 101.36, 144.56, 198.56
+VSS  155.73 47.36, 101.36, 144.56, 198.56
 ==== ====== ====================================
 
 6. Scan

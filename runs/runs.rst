@@ -14,8 +14,7 @@ Every run that decided something is listed below, failed ones too. WNS and
 TNS are setup slack at SS with the automotive derates, in the func mode
 unless stated, with ideal clocks up to placement and the built tree from the
 clock stage on. Hold is the worst hold slack over SS and FF after the clock
-stage's repair. Overflow and DRC come only after routing, which no recorded
-run has reached yet.
+stage's repair. Overflow and DRC are given only for routed runs.
 
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow   DRC   Cells         Record
@@ -48,6 +47,16 @@ E2     ECO on R2           1024       -27.0        -0.08        +0.6   -        
 E3     ECO on R2           1024       -5.3         -0.01        +0.6   -          0     79,734 inst.  r07_frozen_rtl_pass.rst
 R4     final, GDS          1024       +9.1         0.0          +5.4   0          0     77,081        r07_frozen_rtl_pass.rst
 F2     sign-off of R4      1024       pass         pass         pass   -          0     77,081        r07_frozen_rtl_pass.rst
+R5     sign-off, GDS       1024       +9.1         0.0          +5.4   0          0     77,081        r08_clean_signoff.rst
+F3     sign-off of R5      1024       pass         pass         pass   -          0     77,081        r08_clean_signoff.rst
+E4     ECO on R4           1024       -            -            -      -          3,663 -             r08_clean_signoff.rst
+E5     ECO on R4           1024       +3.4         0.0          +6.3   -          0     80,017 inst.  r08_clean_signoff.rst
+G1     grid on F2          1024       -            -            -      -          -     77,081        r08_clean_signoff.rst
+C5     clock tree on R4    1024       +0.6         0.0          +13.9  -          -     77,729 inst.  r08_clean_signoff.rst
+R6     ECO (stopped)       1024       +10.9        0.0          +7.1   0          0     79,677 inst.  r08_clean_signoff.rst
+E6     ECO on R6           1024       -14.6        -0.02        +6.9   -          0     79,993 inst.  r08_clean_signoff.rst
+R7     sign-off, GDS       1024       +13.5        0.0          +2.4   0          0     77,239        r08_clean_signoff.rst
+F4     sign-off of R7      1024       pass         pass         pass   -          2     77,239        r08_clean_signoff.rst
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -84,3 +93,16 @@ database of R2, whose figures are the flow's extraction after the ECO. Run
 R4 is the clean checkout of commit 1c02dd4 taken to GDS by make signoff, and
 F2 is the sign-off command on it, with the misses listed in
 r07_frozen_rtl_pass.rst. R4's placement gave 69,533 cells and -7.1 ps.
+
+Run R5 is the clean checkout of commit fccfcfb taken through the whole of
+make signoff, and F3 is the sign-off run inside it; both give R4's and F2's
+figures. E4 and E5 are trials of the ECO stage on the routed database of
+R4, E6 on that of R6, with the flow's extraction after the ECO; E4's DRC
+column is the router's marker count where it stopped. G1 is the sign-off's
+grid, routing, ir and drc checks on F2's database with a new grid, and C5
+the clock stage on R4's placement with the changed tree builder (its cell
+count includes taps and the tree). R6 is the clean checkout of commit
+e8c5137, stopped in the ECO with the route extraction's figures in its row.
+R7 is the clean checkout of commit cf748b6 taken through the whole of make
+signoff on seven threads, and F4 its sign-off run; F4's DRC column counts
+the routing check's markers.

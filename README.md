@@ -2,13 +2,13 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Final layout of run R4, rows filled, SRAM rows north and south](runs/route_layout.png)
+![Final layout of run R7, rows filled, SRAM rows north and south](runs/route_layout.png)
 
-The block is **not signed off**. The frozen RTL (commit 966f44f) has been taken from a clean checkout to GDS (run R4) and the sign-off command has run on it as a whole (run F2, figures in runs/signoff.csv). Setup and hold are met in both modes at SS, TT and FF, and DRC, LVS, routing, equivalence, crossings, power and the gate-level bench pass. Data slew (80 pins at SS), the VDD drop (2.425% against 2%), the sustained-capture goal and the project's own clock report miss, and each miss stands in signoff/pending with its figure. The slew ECO stage gave way in R4 (runs/r07_frozen_rtl_pass.rst), and the five scripts and the sign-off run of R4's `make signoff` were run again by hand after its first script began to rebuild the design, so a single `make signoff` that runs to its end is still open.
+The block is **not signed off**. `make signoff` has run from a clean checkout to its end twice: run R5 (commit fccfcfb, 105 minutes) and run R7 (commit cf748b6, 169 minutes on a shared machine). R7 adds a denser M8 grid, a clock-tree builder without long last-level joins, and a slew ECO that routes each attempt in a session of its own. In its sign-off run F4, setup (+13.5 ps) and hold (+2.4 ps) are met in both modes at SS, TT and FF, both rails drop under 2% (VDD 1.27%, VSS 1.34%), and DRC, LVS, equivalence, crossings, clocks, power and the gate-level bench pass. Data slew misses at 116 pins at SS, because R7's ECO mended every miss but lost 3.7 ps of setup in its route and so gave way. The routing check found one M4 spacing marker that the router had not reported, and the sustained-capture goal and the own clock report miss. Each miss stands in signoff/pending with its figure, and the runs are recorded in runs/r08_clean_signoff.rst. Commit e878285, which turns buffer removal off in the ECO after run R6 stopped on it, has been tried only on R6's routed database (trial E6).
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Runs R4 and F2 were made from a clean checkout of commit 1c02dd4 (ECO stage of 872648b) on the frozen RTL. Bench run B4, mutants M3 and coverage run C3 (doc/verification.rst) were made at commit 780853e, on the frozen RTL.
+Each figure names its run in runs/runs.rst. Runs R7 and F4 were made from a clean checkout of commit cf748b6 on the frozen RTL, R4 and F2 from one of commit 1c02dd4. Bench run B4, mutants M3 and coverage run C3 (doc/verification.rst) were made at commit 780853e, on the frozen RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -16,22 +16,22 @@ Each figure names its run in runs/runs.rst. Runs R4 and F2 were made from a clea
 | Full-guest restore | 300 cycles (goal) | 285 | B4, `restore_full` | met |
 | Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, `burst` | met |
 | Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 | B4, `sustained` | open, in signoff/pending |
-| Setup at every mode and corner, routed, derates in | 0 | +9.1 ps at SS | F2 `slack` | met |
-| Hold at SS and FF, routed | 0 | +5.4 ps at FF | F2 `slack` | met |
-| Setup at SS, placed | -0.059 ns or better | -0.007 ns | R4 | met |
-| Max transition, data | 90 ps | 157.5 ps, 80 pins over at SS (27 at TT, 22 at FF) | F2 `electrical` | open, in signoff/pending |
-| Clock insertion delay | at most 350 ps, planned 300 | 344.5 ps (own report), 277 ps and skew 55.7 ps (sign-off) | R4, F2 `clocks` | met |
-| Clock slew | 45 ps at SS | sign-off 26.4 ps; own report 96.9 ps on one long branch, 9 pins over | F2 `clocks`, own report on R4 | open, in signoff/pending |
-| Clock trunk on M6 and M7 | every trunk segment | 484 segments off M6 and M7 | R4, own report | open, in signoff/pending |
-| Static IR drop per rail | at most 2% | VDD 2.425%, VSS under 2% | F2 `ir` | open for VDD, in signoff/pending |
-| Power, sustained workload | - | 61.4 mW | F2 `power` | recorded |
-| DRC, LVS, routing | no marker | none | F2 | met |
-| Placed cells | about 48,000 | 69,533 placed, 77,081 final, `WINDOW` = 1024, the smallest | R4, F2 | open, in signoff/pending |
-| SLVT share | at most 35% | 11.02% of final cells | R4, floorplan check | met |
-| Starting utilization | 52% | 52.08% at the floorplan | R4, floorplan check | met |
+| Setup at every mode and corner, routed, derates in | 0 | +13.5 ps at SS | F4 `slack` | met |
+| Hold at SS and FF, routed | 0 | +2.4 ps | F4 `slack` | met |
+| Setup at SS, placed | -0.059 ns or better | -0.007 ns | R4, R7 | met |
+| Max transition, data | 90 ps | 174.4 ps, 116 pins over at SS (45 at TT, 46 at FF); none after R7's ECO, which gave way on setup | F4 `electrical` | open, in signoff/pending |
+| Clock insertion delay | at most 350 ps, planned 300 | 327.3 ps, skew 58.1 ps (own report) | R7 | met |
+| Clock slew | 45 ps at SS | sign-off 25.1 ps; own report 48.7 ps, 7 pins over | F4 `clocks`, own report on R7 | open, in signoff/pending |
+| Clock trunk on M6 and M7 | every trunk segment | 508 segments off M6 and M7 | R7, own report | open, in signoff/pending |
+| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.34% | F4 `ir` | met |
+| Power, sustained workload | - | 61.5 mW | F4 `power` | recorded |
+| DRC, LVS, routing | no marker | DRC and LVS none; routing one M4 spacing marker | F4 | open for routing, in signoff/pending |
+| Placed cells | about 48,000 | 69,533 placed, 77,239 final, `WINDOW` = 1024, the smallest | R7 | open, in signoff/pending |
+| SLVT share | at most 35% | 11.10% of final cells | R7, floorplan check | met |
+| Starting utilization | 52% | 52.08% at the floorplan | R7, floorplan check | met |
 | Outline at RTL freeze | 3:2 | 242.190 x 161.460 um, core (2.160, 2.160) to (240.030, 159.300) um | P8 | met |
-| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R4 | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R4 checkout | met |
+| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R7 | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R7 checkout | met |
 | Bench runs | all pass | 16 of 16 | B4 | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | M3 | met |
 | Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | C3 | met |
@@ -64,7 +64,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make cts` | clock trees and the post-tree scan reorder and repair, `build/cts/7_cts.odb` |
 | `make clock_report` | insertion delay, skew, clock slew and trunk layers on the final database with its SPEF |
 | `make route` | global and detailed routing, `build/route/9_route.odb` |
-| `make eco` | slew ECO on the extracted route, `build/route/9_1_eco.odb`; it passes the routed database through when the router cannot finish or timing fails after it |
+| `make eco` | slew ECO on the extracted route, `build/route/9_1_eco.odb`, each detailed-route attempt in a session of its own (`flow/eco_route.tcl`); it passes the routed database through when the repair or the router cannot finish or timing fails after it |
 | `make final` and `make gds` | fillers, final database, DEF, netlist and SPEF, then the GDS, in `build/final` |
 | `make signoff` | everything from synthesis to GDS, the sign-off command in full and the project's own scripts |
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make scan_reorder_fault` | fault cases that each check must refuse |
