@@ -231,7 +231,7 @@ proc cells_without_access {text} {
 proc unroute_cell {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
-  if {$inst eq "NULL"} { error "DRT-1231 names $name, which is not in the design" }
+  if {$inst eq "NULL"} { give_way "DRT-1231 names $name, which is not in the design" }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
