@@ -282,7 +282,8 @@ with 7 pins over 45 ps, worst 48.7 ps at clkbuf_tree_935/A (96.9 ps and
   FAIL clock slew: 607 trunk and 1031 leaf nets, max 48.7 ps at clkbuf_tree_935/A, limit 45 ps, 7 pins over
   FAIL trunk layers: 607 of 607 trunk nets routed, 17268.9 um of wire, 508 segments off M6/M7, 6681 pin access segments within 1.0 um of a pin
 
-The floorplan check passed with 11.10% SLVT cells (8,575 of 77,239).
+The floorplan check passed with 11.10% SLVT cells (8,575 of 77,239). The
+layout picture in runs/route_layout.png is R7's final database.
 
 The sign-off run F4 inside R7 ended with::
 

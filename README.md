@@ -70,7 +70,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make scan_reorder_fault` | fault cases that each check must refuse |
 | `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
-The test command is `bash .ci/run`. It synthesizes and places the design, runs the reset simulation, the floorplan check, the scan flush and the fault case of each, and runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the placed database (`--early`).
+The test command is `bash .ci/run`. It synthesizes and places the design, runs the reset simulation, the floorplan check, the scan flush and the fault case of each, and runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the placed database (`--early`). It took 1,544 s on eight threads on a fresh clone of commit ff9f129, over the 20-minute aim, of which timing-driven placement took 1,114 s.
 
 The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for the reset simulation, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
