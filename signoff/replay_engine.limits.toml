@@ -112,3 +112,11 @@ min    = 2000
 [[goal]]
 figure = "bench_burst_writes_per_1000_cycles"
 min    = 4000
+
+# Outline fixed at RTL freeze: 3:2 at 52% starting utilization,
+# die 242.190 x 161.460 um
+
+[[goal]]
+figure = "die_area_um2"
+min    = 39100
+max    = 39105
