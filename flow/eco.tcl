@@ -294,9 +294,42 @@ if {$violations > 0 || $unrouted > 0} {
   give_way "$violations routing violations and $unrouted unrouted nets"
 }
 
-# The ECO must not turn met timing into a miss.
+# ----------------------------------------------------------------------------
+# Threshold swaps for setup after the route
+# ----------------------------------------------------------------------------
+# The repair's new nets are timed before the route without their wires, so
+# a repeater on a near-critical path reads too fast: R7's worst path lost
+# 57 ps between the estimate and the extraction, most of it on two new nets.
+# Setup lost that way is won back on the extracted route by threshold swaps,
+# which move no cell, and only the swapped cells' nets are routed again.
 set setup_after [summary_value $reports/summary_after.rpt setup_wns_ps]
 set hold_after [summary_value $reports/summary_after.rpt hold_worst_ps]
+set swap_status "not needed"
+if {$setup_after < $::env(ECO_SETUP_MARGIN) && $hold_after >= 0} {
+  file delete -force $route/9_1_eco_swapped.odb
+  if {[catch {exec openroad -exit -no_init -threads $::env(NUM_THREADS) -log $route/9_1_eco_swap.log \
+      flow/eco_swap.tcl >@ stdout 2>@ stderr} message] || ![file exists $route/9_1_eco_swapped.odb]} {
+    give_way "the threshold swap session failed ($message)"
+  }
+  file delete -force $route/9_1_eco_routed.odb $reports/route_result.rpt $reports/summary_after.rpt
+  set ::env(ECO_ROUTE_INPUT) $route/9_1_eco_swapped.odb
+  if {[catch {exec openroad -exit -no_init -threads $::env(NUM_THREADS) -log $route/9_1_eco_route_swap.log \
+      flow/eco_route.tcl >@ stdout 2>@ stderr} message] || ![file exists $reports/route_result.rpt]} {
+    give_way "the route after the threshold swaps failed ($message)"
+  }
+  set violations [summary_value $reports/route_result.rpt drc_violations]
+  set unrouted [summary_value $reports/route_result.rpt unrouted_nets]
+  set antennas [summary_value $reports/route_result.rpt antenna_violations]
+  if {$violations > 0 || $unrouted > 0} {
+    give_way "$violations routing violations and $unrouted unrouted nets after the threshold swaps"
+  }
+  set swap_status [format "from %.1f ps" $setup_after]
+  set setup_after [summary_value $reports/summary_after.rpt setup_wns_ps]
+  set hold_after [summary_value $reports/summary_after.rpt hold_worst_ps]
+  puts "eco: threshold swaps took setup $swap_status to $setup_after ps"
+}
+
+# The ECO must not turn met timing into a miss.
 if {($setup_after < 0 && $setup_before >= 0) || ($hold_after < 0 && $hold_before >= 0)} {
   give_way [format "setup %.1f ps and hold %.1f ps after the ECO against %.1f and %.1f before" \
     $setup_after $hold_after $setup_before $hold_before]
@@ -307,12 +340,13 @@ puts $summary [format "%-24s %s" eco_status applied]
 summary_line $summary changed_instances [llength $changed]
 summary_line $summary rerouted_nets [dict size $dirty]
 summary_line $summary route_attempts $attempt
+puts $summary [format "%-24s %s" threshold_swaps $swap_status]
 puts $summary [exec cat $reports/route_result.rpt]
 close $summary
 puts [exec cat $reports/route_summary.rpt]
 
 file rename -force $route/9_1_eco_routed.odb $route/9_1_eco.odb
-file delete -force $route/9_1_eco_unrouted.odb
+file delete -force $route/9_1_eco_unrouted.odb $route/9_1_eco_swapped.odb
 
 if {$antennas > 0} {
   utl::warn FLW 60 "$antennas antenna violations after the ECO route"

@@ -7,7 +7,13 @@ source flow/common.tcl
 set route $::env(BUILD_DIR)/route
 set reports $route/eco_reports
 
-read_db $route/9_1_eco_unrouted.odb
+# The first route reads the repaired database, and a second one the
+# database after threshold swaps (eco_swap.tcl).
+if {[info exists ::env(ECO_ROUTE_INPUT)]} {
+  read_db $::env(ECO_ROUTE_INPUT)
+} else {
+  read_db $route/9_1_eco_unrouted.odb
+}
 read_kit_corners
 route_setup
 

@@ -16,10 +16,12 @@ FINAL = $(BUILD_DIR)/final
 # lower layers are derated more. Against a flat 0.25 this took a quarter of
 # the M2 demand up to M4 to M6, with no overflow.
 export ROUTE_LAYER_ADJUSTMENTS  = M2 0.50 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
-# Run F1 read data slews up to 115 ps at SS where this repair had aimed at
-# 80 ps. A margin of 30 (run R3) kept repair_design busy for over 45 minutes,
-# so the margin stays at 10 and the ECO stage mends the extracted misses.
-export ROUTE_SLEW_MARGIN        = 10
+# On the 7,269 pins that the global-route estimate of run R7 read at 70 ps
+# or more, extraction read a median of 0.97 times the estimate, 1.14 at the
+# 99th percentile and 1.36 at most. At a margin of 10, 21 pins that the
+# repair had met came out over 90 ps, at 20 seven, and the ECO stage mends
+# those.
+export ROUTE_SLEW_MARGIN        = 20
 export ROUTE_CAP_MARGIN         = 10
 export ROUTE_SETUP_MARGIN       = 0
 export ROUTE_HOLD_MARGIN        = 15
@@ -52,7 +54,7 @@ STREAM_GDS = $(PYTHON) flow/stream_gds.py --top $(DESIGN_NAME) --tech $(KLAYOUT_
 # Sign-off
 # ----------------------------------------------------------------------------
 # The project's own scripts, run on the final database where they read one
-SIGNOFF_SCRIPTS = scan_flush reset_sim reset_sim_netlist clock_report check_floorplan
+SIGNOFF_SCRIPTS = scan_flush reset_sim reset_sim_netlist clock_report check_floorplan handoff
 SIGNOFF_SCRIPT_VARS = SCAN_FLUSH_ODB=$(FINAL)/$(DESIGN_NAME).odb CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb
 SIGNOFF_OUT     = $(BUILD_DIR)/signoff/full
 SIGNOFF_LOGS    = $(BUILD_DIR)/signoff/logs
@@ -97,7 +99,7 @@ export ECO_ROUTE_ATTEMPTS = 6
 
 eco: $(ROUTE)/9_1_eco.odb
 
-$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/eco_route.tcl flow/common.tcl
+$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/common.tcl
 	$(OPENROAD) -log $(ROUTE)/9_1_eco.log flow/eco.tcl
 
 # ----------------------------------------------------------------------------

@@ -59,14 +59,24 @@ if {$overflow == 0} {
   detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+  # Buffer removal joined two repeater chains into nets of 139 and 198 um,
+  # which read 152 and 174 ps (run R7), so repeaters stay.
   estimate_parasitics -global_routing
-  repair_timing -setup -hold \
+  repair_timing -setup -hold -skip_buffer_removal \
     -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -max_buffer_percent $::env(ROUTE_MAX_BUFFER_PERCENT) \
     -max_utilization $::env(ROUTE_MAX_UTILIZATION)
   global_route -start_incremental
   detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+  # Hold buffers and resized drivers come after the slew repair, and left
+  # 96 of R7's 117 extracted misses already over the target at this point.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement -max_displacement $::env(ROUTE_MAX_DISPLACEMENT)
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_slew.rpt
 
   check_placement -verbose
   set congestion $reports/congestion_final.rpt
@@ -84,6 +94,7 @@ tee -file $reports/global_wire_length.rpt {report_wire_length -net * -global_rou
 
 set summary [open $reports/global_summary.rpt w]
 summary_line $summary overflow $overflow
+summary_line $summary slew_violations [sta::max_slew_violation_count]
 summary_line $summary setup_wns_ps [sta::worst_slack -max]
 summary_line $summary setup_tns_ps [sta::total_negative_slack -max]
 summary_line $summary hold_worst_ps [sta::worst_slack -min]
@@ -97,6 +108,9 @@ if {$overflow > 0} {
   write_db $route/8_global_route_overflow.odb
   utl::error FLW 52 "global route overflows by $overflow, see $congestion"
 }
+# The trunk guides that the global router left below the trunk layers are
+# moved up before detailed route.
+restrict_trunk_guides
 write_db $route/8_global_route.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {
   exit
