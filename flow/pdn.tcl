@@ -39,7 +39,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The M3 and M4 landings of the M2 to M5 stacks are snapped to their tracks.
+# Off the track, an M4 landing lies 18 nm from a wire on the next track, and
+# in run R7 a corner-spacing patch of the router ended at such a landing.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default V6 and V8 arrays break the cut spacing rules at this width.
