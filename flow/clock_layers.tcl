@@ -10,3 +10,101 @@ set clock_trunk_layers $::env(CLOCK_TRUNK_LAYERS)
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+
+# ----------------------------------------------------------------------------
+# Trunk guides
+# ----------------------------------------------------------------------------
+# The global router does not hold every trunk net to the -clock range. In run
+# R7, 72 of the 607 trunk nets had 473 guides on M2 to M5 away from any pin,
+# with M6 at 15% and M7 at 2% of their capacity. This moves those guides up
+# before detailed route: a run along x goes to the horizontal trunk layer, a
+# run along y to the vertical one, and a single gcell to both. Every pin
+# gcell of a trunk net gets a full stack from its pin to the top trunk layer,
+# so that the moved runs stay connected to the pins. A run that starts in a
+# pin gcell is moved like any other.
+proc restrict_trunk_guides {} {
+  set tech [[ord::get_db] getTech]
+  set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
+  set levels [lmap name $trunk_layers {[$tech findLayer $name] getRoutingLevel}]
+  set lowest [tcl::mathfunc::min {*}$levels]
+  set highest [tcl::mathfunc::max {*}$levels]
+  foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    set along([$layer getDirection]) $layer
+  }
+  if {![info exists along(HORIZONTAL)] || ![info exists along(VERTICAL)]} {
+    utl::error FLW 85 "trunk layers $trunk_layers need one horizontal and one vertical layer"
+  }
+
+  lassign [clock_network {clk reg_clk}] trunks
+  set moved 0
+  set moved_nets 0
+  foreach net $trunks {
+    set dbnet [sta::sta_to_db_net $net]
+    set guides [$dbnet getGuides]
+    if {[llength $guides] == 0} { continue }
+    set pins {}
+    foreach term [concat [$dbnet getITerms] [$dbnet getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # Kept guides, moved runs and pin gcells
+    set keep {}
+    set runs {}
+    set stacks [dict create]
+    foreach guide $guides {
+      set layer [$guide getLayer]
+      set box [$guide getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set level [$layer getRoutingLevel]
+      if {$level >= $lowest} {
+        lappend keep [list $layer [$guide getViaLayer] $corners [$guide isConnectedToTerm]]
+        continue
+      }
+      set at_pin 0
+      if {$level > 1 && [$box dx] != [$box dy]} { set pins_here {} } else { set pins_here $pins }
+      foreach pin $pins_here {
+        lassign $pin a0 b0 a1 b1
+        if {$a0 <= [$box xMax] && $a1 >= [$box xMin] && $b0 <= [$box yMax] && $b1 >= [$box yMin]} {
+          set at_pin 1
+          break
+        }
+      }
+      if {$at_pin} {
+        dict set stacks $corners 1
+        if {[$guide isConnectedToTerm]} { dict set stacks $corners term }
+        continue
+      }
+      incr moved
+      if {[$box dx] > [$box dy]} {
+        lappend runs [list $along(HORIZONTAL) $corners]
+      } elseif {[$box dy] > [$box dx]} {
+        lappend runs [list $along(VERTICAL) $corners]
+      } else {
+        lappend runs [list $along(HORIZONTAL) $corners] [list $along(VERTICAL) $corners]
+      }
+    }
+    if {[llength $runs] > 0} { incr moved_nets }
+
+    $dbnet clearGuides
+    foreach item $keep {
+      lassign $item layer via corners term
+      set guide [odb::dbGuide_create $dbnet $layer $via [odb::new_Rect {*}$corners] 0]
+      if {$term} { $guide setIsConnectedToTerm 1 }
+    }
+    foreach item $runs {
+      lassign $item layer corners
+      odb::dbGuide_create $dbnet $layer $layer [odb::new_Rect {*}$corners] 0
+    }
+    dict for {corners term} $stacks {
+      for {set level 1} {$level <= $highest} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        set via [$tech findRoutingLayer [expr {min($level + 1, $highest)}]]
+        set guide [odb::dbGuide_create $dbnet $layer $via [odb::new_Rect {*}$corners] 0]
+        if {$level == 1 && $term eq "term"} { $guide setIsConnectedToTerm 1 }
+      }
+    }
+  }
+  puts "clock layers: $moved trunk guides on $moved_nets nets moved to [join $trunk_layers /]"
+}

@@ -17,22 +17,33 @@ export FF_LIB_FILES          = $(subst _SS_nldm_,_FF_nldm_,$(SS_LIB_FILES))
 export CTS_WIRE_LAYER        = M5
 export CTS_WIRE_CAP          = 0.172
 
-# Tree buffers by load in fF: up to 20, up to 30, above
+# Tree buffers by load in fF: up to 20, up to 30, above. All three have the
+# same 2.34 fF input, so a larger one costs the stage above nothing.
 export CTS_BUFFERS           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_BUFFER_LOADS      = 20 30
 export CTS_TRUNK_BUFFER      = BUFx24_ASAP7_75t_SL
 export CTS_PORT_BUFFER       = BUFx24_ASAP7_75t_SL
 export CTS_SRAM_BUFFER       = BUFx16f_ASAP7_75t_SL
 
+# A tree net estimated longer than this (um) takes at least BUFx16f. In run
+# R7 the BUFx12f nets of 87 to 108 um read 26 to 30 ps at the driver and up
+# to 48.7 ps at the far load. BUFx24 is kept off such nets below 30 fF,
+# because it is 3 ps slower than BUFx16f at 20 fF.
+export CTS_LONG_WIRE         = 60
+export CTS_LONG_WIRE_BUFFER  = BUFx16f_ASAP7_75t_SL
+
 # A branch with a single load only delays its subtree to the depth of the
 # others. A small buffer there comes closer to a loaded stage's delay.
 export CTS_PAD_BUFFER        = BUFx4_ASAP7_75t_SL
 
-# Gate buffers by load in fF: up to 6, 16, 20, 30, above. A clock gate
-# counts as one buffer stage.
-export CTS_GATE_BUFFERS      = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
-                               BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_GATE_BUFFER_LOADS = 6 16 20 30
+# Gate buffers by load in fF: up to 6, 16, above. A clock gate counts as one
+# buffer stage. The ICGx1 output reaches 41.7 ps, the 45 ps limit over the
+# late clock derate of 1.08, at about 2.6 fF. A gate buffer therefore
+# presents at most 1.25 fF, and BUFx12 (1.20 fF) stands in for BUFx12f and
+# up (2.34 fF).
+export CTS_GATE_BUFFERS      = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_GATE_BUFFER_LOADS = 6 16
+export CTS_GATE_INPUT_CAP    = 1.25
 export CTS_GATE_STAGES       = 1
 
 # Clock sinks other than clock gates and SRAMs
@@ -75,8 +86,8 @@ export CLOCK_LEAF_LAYERS     = M2 M3 M4 M5
 
 CLOCK_REPORT = openroad -exit -no_init -threads $(NUM_THREADS) scripts/clock_report.tcl
 
-.PHONY: cts cts_tree clock_report clock_report_cts clock_report_fault clock_report_layer_fault clean_cts \
-        scan_reorder_fault
+.PHONY: cts cts_tree clock_report clock_report_cts clock_report_global clock_report_fault \
+        clock_report_layer_fault clock_report_pin_access_fault clean_cts scan_reorder_fault
 
 CTS_INPUTS = $(BUILD_DIR)/place/6_place.odb flow/cts.tcl flow/cts.mk $(FLOW_TCL) \
              $(SDC_FILE) constraints/automotive.tcl
@@ -104,6 +115,12 @@ clock_report_cts: $(CTS_DIR)/7_cts.odb
 	  $(CLOCK_REPORT) > $(CTS_DIR)/clock_report.log 2>&1; \
 	  status=$$?; cat $(CTS_DIR)/clock_report.log; exit $$status
 
+# After global route, on its guides, for both parasitics and trunk layers
+clock_report_global: $(BUILD_DIR)/route/8_global_route.odb
+	CLOCK_REPORT_DB=$(BUILD_DIR)/route/8_global_route.odb \
+	  $(CLOCK_REPORT) > $(BUILD_DIR)/route/clock_report.log 2>&1; \
+	  status=$$?; cat $(BUILD_DIR)/route/clock_report.log; exit $$status
+
 # The report must refuse the tree against a 100 ps latency limit.
 clock_report_fault: $(CTS_DIR)/7_cts.odb
 	@CLOCK_REPORT_DB=$(CTS_DIR)/7_cts.odb CLOCK_LATENCY_LIMIT=100 \
@@ -123,6 +140,19 @@ clock_report_layer_fault: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 	  if [ $$status -ne 0 ] && grep -q '^FAIL trunk layers' $(BUILD_DIR)/final/clock_report_layer_fault.log; then \
 	    echo "clock_report_layer_fault: the moved trunk segment was refused"; \
 	  else echo "clock_report_layer_fault: exit status $$status, the moved trunk segment was not refused"; exit 1; fi
+
+# The report must refuse a trunk pin access segment one manufacturing grid
+# longer than the kit's via stack needs.
+clock_report_pin_access_fault: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
+	@CLOCK_REPORT_DB=$(BUILD_DIR)/final/$(DESIGN_NAME).odb \
+	CLOCK_REPORT_SPEF=$(BUILD_DIR)/final/$(DESIGN_NAME).spef CLOCK_REPORT_ROUTED=1 \
+	CLOCK_REPORT_FAULT=pin_access \
+	  $(CLOCK_REPORT) > $(BUILD_DIR)/final/clock_report_pin_access_fault.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|fault)|\(fault\)$$' $(BUILD_DIR)/final/clock_report_pin_access_fault.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL trunk layers' $(BUILD_DIR)/final/clock_report_pin_access_fault.log \
+	     && grep -q '(fault)$$' $(BUILD_DIR)/final/clock_report_pin_access_fault.log; then \
+	    echo "clock_report_pin_access_fault: the stretched pin access segment was refused"; \
+	  else echo "clock_report_pin_access_fault: exit status $$status, the stretched pin access segment was not refused"; exit 1; fi
 
 # The reorder must stop on a lost, a duplicated and a clock-mixed flop, and
 # on an open scan input. It runs on the tree database, before any reorder.

@@ -35,6 +35,10 @@ set buffers     $::env(CTS_BUFFERS)
 set buffer_load $::env(CTS_BUFFER_LOADS)
 set gate_buffers $::env(CTS_GATE_BUFFERS)
 set gate_load   $::env(CTS_GATE_BUFFER_LOADS)
+set long_wire   $::env(CTS_LONG_WIRE)
+if {$::env(CTS_LONG_WIRE_BUFFER) ni $buffers} {
+  utl::error FLW 86 "CTS_LONG_WIRE_BUFFER $::env(CTS_LONG_WIRE_BUFFER) is not one of CTS_BUFFERS"
+}
 set pin_caps [dict create]
 set buffer_count 0
 
@@ -80,6 +84,21 @@ proc group_load {elements} {
 proc pick_buffer {load masters limits} {
   foreach master $masters limit $limits {
     if {$limit eq "" || $load <= $limit} { return $master }
+  }
+}
+
+# Gate buffer input load
+# The clock gates stay ICGx1, whose GCLK slew at SS grows by about 14 ps per
+# fF. In run R7 the 36 gates under a BUFx12f or larger (2.34 fF) read 40.7
+# to 46.5 ps once routed, so no gate buffer may present more than
+# CTS_GATE_INPUT_CAP.
+foreach master $gate_buffers {
+  set lib_pin [lindex [get_lib_pins -quiet */$master/A] 0]
+  if {$lib_pin eq ""} { utl::error FLW 64 "no Liberty pin $master/A" }
+  set cap [get_property $lib_pin capacitance]
+  if {$cap > $::env(CTS_GATE_INPUT_CAP)} {
+    utl::error FLW 83 [format "gate buffer %s has %.2f fF on A, over CTS_GATE_INPUT_CAP (%s fF)" \
+      $master $cap $::env(CTS_GATE_INPUT_CAP)]
   }
 }
 
@@ -194,10 +213,21 @@ proc add_buffer {master_name x y iterms} {
   return $inst
 }
 
-# One buffer at the centre of a group, sized by its load
+# One buffer at the centre of a group, sized by its load. A tree net longer
+# than CTS_LONG_WIRE takes at least CTS_LONG_WIRE_BUFFER, since its far end
+# adds the wire's own slew to the driver's.
 proc buffer_group {group depth {masters ""} {limits ""} {at ""}} {
-  if {$masters eq ""} { set masters $::buffers; set limits $::buffer_load }
-  lassign [group_load $group] load
+  lassign [group_load $group] load dx dy
+  if {$masters eq ""} {
+    set masters $::buffers
+    set limits $::buffer_load
+    set strong [lsearch -exact $::buffers $::env(CTS_LONG_WIRE_BUFFER)]
+    if {[wire_length [llength $group] $dx $dy] > $::long_wire
+        && [lsearch -exact $masters [pick_buffer $load $masters $limits]] < $strong} {
+      set masters [lindex $::buffers $strong]
+      set limits {""}
+    }
+  }
   set xs [lmap item $group {lindex $item 1}]
   set ys [lmap item $group {lindex $item 2}]
   if {$at eq ""} {
@@ -652,6 +682,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$worst > $slew_limit} { lappend over $net }
   }
   puts "cts: clock slew pass $pass, [llength $over] nets over $slew_limit ps"
+  set fixed_size [dict create]
   if {[llength $over] == 0} { break }
   foreach net $over {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -661,11 +692,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$step >= 0 && $step < [llength $sizes] - 1} {
       replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $step+1]] 0]
       incr resized
+    } else {
+      dict set fixed_size [get_full_name $net] [get_property [get_lib_cells -of_objects $cell] name]
     }
   }
   estimate_parasitics -placement
 }
 puts "cts: clock slew repair resized $resized drivers"
+
+# A gate, a gate buffer or a top-size driver is never resized here, so its
+# net is named for the tree settings to be mended.
+dict for {net master} $fixed_size {
+  utl::warn FLW 84 "clock net $net over $slew_limit ps, its driver $master is not resized"
+}
 
 detailed_placement
 check_placement -verbose

@@ -75,34 +75,145 @@ proc wire_shapes {dbnet} {
   return $shapes
 }
 
-# Boxes of a net's pins, grown by reach
-proc pin_boxes {dbnet reach} {
+# Boxes of a net's pins
+proc pin_boxes {dbnet} {
   set boxes {}
-  foreach iterm [$dbnet getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  foreach bterm [$dbnet getBTerms] {
-    set box [$bterm getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  foreach term [concat [$dbnet getITerms] [$dbnet getBTerms]] {
+    set box [$term getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $boxes
 }
 
-proc inside_any {box boxes} {
+# Gap between a box and the nearest pin box, x and y gaps added
+proc pin_distance {box boxes} {
   lassign $box x0 y0 x1 y1
+  set nearest ""
   foreach other $boxes {
     lassign $other a0 b0 a1 b1
-    if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} { return 1 }
+    set gap [expr {max(0, $a0 - $x1, $x0 - $a1) + max(0, $b0 - $y1, $y0 - $b1)}]
+    if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
   }
-  return 0
+  return $nearest
 }
 
 proc shape_length {box} {
   lassign $box x0 y0 x1 y1
   return [expr {max($x1 - $x0, $y1 - $y0)}]
+}
+
+# ----------------------------------------------------------------------------
+# Pin access
+# ----------------------------------------------------------------------------
+# A trunk net climbs from each M1 pin to the lowest trunk layer through one
+# via stack. On each layer of the stack the upper via must sit on a track of
+# the layer above, which crosses this one, so the two vias stand at most one
+# pitch of the layer above apart. The longest legal segment on a layer is
+# that pitch plus half of each via's metal pad along the layer, cut and
+# enclosure, from the kit's default vias, and at least the minimum-area
+# length. A stack segment lies within the sum of the longest segments of the
+# layers below it from its pin. Returns {layer {length reach}} in dbu.
+proc pin_access_limits {trunk_layers} {
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set lowest ""
+  foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "no layer $name in the technology" }
+    set level [$layer getRoutingLevel]
+    if {$lowest eq "" || $level < $lowest} { set lowest $level }
+  }
+
+  set limits [dict create]
+  set reach 0
+  for {set level 1} {$level < $lowest} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set name [$layer getName]
+    set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "x" : "y"}]
+    set pads [dict create below 0 above 0]
+    foreach via [$tech getVias] {
+      if {![$via isDefault]} { continue }
+      set bottom [[$via getBottomLayer] getRoutingLevel]
+      if {$bottom == $level - 1} { set side below } elseif {$bottom == $level} { set side above } else { continue }
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $layer} { continue }
+        set extent [expr {$axis eq "x" ? [$box getDX] : [$box getDY]}]
+        dict set pads $side [expr {max([dict get $pads $side], $extent)}]
+      }
+    }
+    if {[dict get $pads above] == 0 || ($level > 1 && [dict get $pads below] == 0)} {
+      error "no default via lands on $name from both sides"
+    }
+
+    # The pin layer carries no wire of its own, only the pad of its via.
+    if {$level == 1} {
+      dict set limits $name [list [dict get $pads above] 0]
+      continue
+    }
+    set upper [$tech findRoutingLayer [expr {$level + 1}]]
+    set via_length [expr {[$upper getPitch] + ([dict get $pads below] + [dict get $pads above] + 1) / 2}]
+    set area_length [expr {int(ceil([$layer getArea] * $dbu * $dbu / [$layer getWidth]))}]
+    set length [expr {max($via_length, $area_length)}]
+    dict set limits $name [list $length $reach]
+    set reach [expr {$reach + $length}]
+  }
+  return $limits
+}
+
+# A segment below the trunk layers that belongs to a pin's via stack
+proc is_pin_access {layer box pins limits} {
+  if {![dict exists $limits $layer]} { return 0 }
+  lassign [dict get $limits $layer] length reach
+  return [expr {[shape_length $box] <= $length && [pin_distance $box $pins] <= $reach}]
+}
+
+# ----------------------------------------------------------------------------
+# Global route guides
+# ----------------------------------------------------------------------------
+# Before detailed route the layers are judged on the guides. A trunk guide
+# below the trunk layers must be a single gcell that holds one of the net's
+# pins, as its via stack.
+proc trunk_guides {trunks trunk_layers database} {
+  set guided 0
+  foreach net $trunks {
+    if {[llength [[sta::sta_to_db_net $net] getGuides]] > 0} { incr guided }
+  }
+  if {$guided == 0} {
+    puts "INFO layers: no clock net of $database is routed or guided, layers not checked"
+    return
+  }
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} { error "guides without a gcell grid in $database" }
+  set gcell_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set gcell_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  set away {}
+  set counts [dict create]
+  foreach net $trunks {
+    set dbnet [sta::sta_to_db_net $net]
+    set guides [$dbnet getGuides]
+    if {[llength $guides] == 0} { continue }
+    set pins [pin_boxes $dbnet]
+    foreach guide $guides {
+      set layer [[$guide getLayer] getName]
+      dict incr counts $layer
+      if {$layer in $trunk_layers} { continue }
+      set box [$guide getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box dx] <= $gcell_x && [$box dy] <= $gcell_y && [pin_distance $corners $pins] == 0} { continue }
+      lappend away [list [$dbnet getName] $layer [expr {[shape_length $corners] / double($dbu)}]]
+    }
+  }
+  set names [lsort -unique [lmap item $away {lindex $item 0}]]
+  verdict [expr {[llength $away] == 0 && $guided == [llength $trunks]}] "trunk guides" [format \
+    "%d of %d trunk nets guided, %d guides off %s away from a pin, on %d nets" \
+    $guided [llength $trunks] [llength $away] [join $trunk_layers /] [llength $names]]
+  puts "     guides by layer: [lsort -stride 2 -index 0 $counts]"
+  foreach item [lrange $away 0 9] {
+    puts [format "     %s on %s, %.2f um" {*}$item]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -117,7 +228,7 @@ proc clock_report {} {
   set clocks [setting CLOCK_PORTS "clk reg_clk"]
   set routed [setting CLOCK_REPORT_ROUTED 0]
   set fault  [setting CLOCK_REPORT_FAULT none]
-  if {$fault ni {none trunk_layer}} { error "no fault $fault" }
+  if {$fault ni {none trunk_layer pin_access}} { error "no fault $fault" }
   if {![file exists $database]} { error "no database $database" }
 
   read_db $database
@@ -131,6 +242,9 @@ proc clock_report {} {
     if {![file exists $::env(CLOCK_REPORT_SPEF)]} { error "no parasitics $::env(CLOCK_REPORT_SPEF)" }
     read_spef $::env(CLOCK_REPORT_SPEF)
     puts "parasitics: $::env(CLOCK_REPORT_SPEF)"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "parasitics: global route estimate from the guides of $database"
   } else {
     set_wire_rc -clock -layer [setting CTS_WIRE_LAYER]
     estimate_parasitics -placement
@@ -194,9 +308,16 @@ proc clock_report {} {
     puts [format "     %7.1f ps  %s" {*}$item]
   }
 
-  # Layers of the routed clock nets
+  # Pin access limits
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {round([setting CLOCK_PIN_REACH 1.0] * $dbu)}]
+  set limits [pin_access_limits $trunk_layers]
+  dict for {layer limit} $limits {
+    lassign $limit length reach
+    puts [format "INFO pin access %s: segments up to %.3f um, within %.3f um of a pin" \
+      $layer [expr {$length / double($dbu)}] [expr {$reach / double($dbu)}]]
+  }
+
+  # Layers of the routed clock nets
   set unrouted {}
   set wired 0
   set trunk_shapes {}
@@ -216,15 +337,17 @@ proc clock_report {} {
     lappend leaf_shapes [list $dbnet $shapes]
   }
   if {$wired == 0 && !$routed} {
-    puts "INFO layers: no clock net of $database is routed, layers not checked"
+    trunk_guides $trunks $trunk_layers $database
     return
   }
   verdict [expr {[llength $unrouted] == 0}] "routed clock nets" \
     "$wired of [expr {[llength $trunks] + [llength $leaves]}] clock nets have wires"
   foreach name [lrange $unrouted 0 9] { puts "     no wire: $name" }
 
+  # Faults, in this session only
+  set faulted ""
   if {$fault eq "trunk_layer"} {
-    # Moves the longest trunk segment to the top leaf layer, in this session only
+    # Moves the longest trunk segment to the top leaf layer
     set longest {-1 -1 -1}
     set index 0
     foreach item $trunk_shapes {
@@ -242,30 +365,98 @@ proc clock_report {} {
     set item [lindex $trunk_shapes $index]
     set shape [lindex $item 1 $shape_index]
     lset trunk_shapes $index 1 $shape_index 0 [lindex $leaf_layers end]
+    set faulted [list $index $shape_index]
     puts "fault: segment of [[lindex $item 0] getName] on [lindex $shape 0] moved to [lindex $leaf_layers end]"
   }
+  if {$fault eq "pin_access"} {
+    # Stretches the first pin access segment on the top stack layer to one
+    # manufacturing grid past its limit
+    set top [lindex [dict keys $limits] end]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set index 0
+    foreach item $trunk_shapes {
+      lassign $item dbnet shapes
+      set pins [pin_boxes $dbnet]
+      set shape_index 0
+      foreach shape $shapes {
+        lassign $shape layer is_via box
+        if {!$is_via && $layer eq $top && [is_pin_access $layer $box $pins $limits]} {
+          set faulted [list $index $shape_index]
+          break
+        }
+        incr shape_index
+      }
+      if {$faulted ne ""} { break }
+      incr index
+    }
+    if {$faulted eq ""} { error "no pin access segment on $top to stretch" }
+    lassign $box x0 y0 x1 y1
+    set horizontal [expr {[[[[ord::get_db] getTech] findLayer $top] getDirection] eq "HORIZONTAL"}]
+    foreach extra [list 0 $grid] {
+      set length [expr {[lindex [dict get $limits $top] 0] + $extra}]
+      if {$horizontal} {
+        set box [list $x0 $y0 [expr {$x0 + $length}] $y1]
+      } else {
+        set box [list $x0 $y0 $x1 [expr {$y0 + $length}]]
+      }
+      if {$extra == 0 && ![is_pin_access $top $box $pins $limits]} {
+        error "a pin access segment at its limit is not taken as pin access"
+      }
+    }
+    lset trunk_shapes [lindex $faulted 0] 1 [lindex $faulted 1] 2 $box
+    puts [format "fault: pin access segment of %s on %s stretched to %.3f um" \
+      [$dbnet getName] $top [expr {$length / double($dbu)}]]
+  }
 
+  # Trunk segments below the trunk layers
   set off_trunk {}
   set access 0
   set trunk_length 0
+  set segments {}
+  set index 0
   foreach item $trunk_shapes {
     lassign $item dbnet shapes
-    set pins [pin_boxes $dbnet $reach]
+    set pins [pin_boxes $dbnet]
+    set shape_index 0
     foreach shape $shapes {
       lassign $shape layer is_via box
+      set here [list $index $shape_index]
+      incr shape_index
       if {$is_via} { continue }
       set trunk_length [expr {$trunk_length + [shape_length $box]}]
       if {$layer in $trunk_layers} { continue }
-      if {[inside_any $box $pins]} { incr access; continue }
-      lappend off_trunk [list [$dbnet getName] $layer [expr {[shape_length $box] / double($dbu)}]]
+      set length [expr {[shape_length $box] / double($dbu)}]
+      set distance [expr {[pin_distance $box $pins] / double($dbu)}]
+      set class [expr {[is_pin_access $layer $box $pins $limits] ? "pin_access" : "off_trunk"}]
+      lappend segments [list [$dbnet getName] $layer $length $distance $class]
+      if {$class eq "pin_access"} { incr access; continue }
+      set entry [list [$dbnet getName] $layer $length $distance]
+      if {$here eq $faulted} {
+        set off_trunk [linsert $off_trunk 0 [lappend entry "(fault)"]]
+      } else {
+        lappend off_trunk [lappend entry ""]
+      }
     }
+    incr index
   }
   verdict [expr {[llength $off_trunk] == 0 && [llength $trunk_shapes] == [llength $trunks]}] "trunk layers" [format \
-    "%d of %d trunk nets routed, %.1f um of wire, %d segments off %s, %d pin access segments within %.1f um of a pin" \
+    "%d of %d trunk nets routed, %.1f um of wire, %d segments off %s, %d pin access segments" \
     [llength $trunk_shapes] [llength $trunks] [expr {$trunk_length / double($dbu)}] [llength $off_trunk] \
-    [join $trunk_layers /] $access [expr {$reach / double($dbu)}]]
+    [join $trunk_layers /] $access]
   foreach item [lrange $off_trunk 0 9] {
-    puts [format "     %s on %s, %.2f um" {*}$item]
+    puts [format "     %s on %s, %.3f um, %.3f um from a pin %s" {*}$item]
+  }
+
+  # Segment list
+  set listing [setting CLOCK_REPORT_SEGMENTS none]
+  if {$listing ne "none"} {
+    set file [open $listing w]
+    puts $file [format "# %-40s %-5s %10s %10s  %s" net layer length_um pin_um class]
+    foreach item [lsort -real -decreasing -index 2 $segments] {
+      puts $file [format "%-42s %-5s %10.3f %10.3f  %s" {*}$item]
+    }
+    close $file
+    puts "INFO segments: [llength $segments] trunk segments below [join $trunk_layers /] listed in $listing"
   }
 
   set off_leaf 0
@@ -273,12 +464,12 @@ proc clock_report {} {
   set leaf_length 0
   foreach item $leaf_shapes {
     lassign $item dbnet shapes
-    set pins [pin_boxes $dbnet $reach]
+    set pins [pin_boxes $dbnet]
     foreach shape $shapes {
       lassign $shape layer is_via box
       if {$is_via} { continue }
       set leaf_length [expr {$leaf_length + [shape_length $box]}]
-      if {$layer in $leaf_layers || [inside_any $box $pins]} { continue }
+      if {$layer in $leaf_layers || [is_pin_access $layer $box $pins $limits]} { continue }
       incr off_leaf
       set off_length [expr {$off_length + [shape_length $box]}]
     }
