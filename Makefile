@@ -10,6 +10,7 @@ include flow/synth.mk
 -include model/model.mk
 -include flow/cts.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 OPENROAD   = openroad -exit -no_init -threads $(NUM_THREADS)
 PYTHON     = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -182,7 +183,9 @@ clean_place:
 run_script:
 	$(OPENROAD) $(SCRIPT)
 
-# Layout picture of the final database
-route_picture: $(BUILD_DIR)/final/$(DESIGN_NAME).def scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py $(BUILD_DIR)/final/$(DESIGN_NAME).def $(BUILD_DIR)/final/layout.png \
-	  --small $(BUILD_DIR)/final/layout_small.png --macro $(SRAM_MASTER)
+# Placement picture of the final database, cells coloured by unit
+PICTURE_TITLE ?= final placement (build/final/$(DESIGN_NAME).odb)
+
+route_picture: $(BUILD_DIR)/final/$(DESIGN_NAME).odb scripts/unit_picture.py
+	openroad -exit -no_init -threads 1 -python scripts/unit_picture.py --odb $< \
+	  --png $(BUILD_DIR)/final/route_layout.png --title "$(PICTURE_TITLE)"

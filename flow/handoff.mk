@@ -1,0 +1,134 @@
+# ============================================================================
+# handoff.mk : views of the final database for chip integration
+# ============================================================================
+
+# Keeps the including Makefile's first target as the default goal
+handoff_default_goal := $(.DEFAULT_GOAL)
+
+HANDOFF          = $(BUILD_DIR)/handoff
+HANDOFF_FINAL    = $(BUILD_DIR)/final/$(DESIGN_NAME)
+export HANDOFF_CORNERS = ss ff
+export HANDOFF_MODES   = func shift
+
+HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_NAME).odb $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).spef \
+                $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_physical.v \
+                $(HANDOFF)/$(DESIGN_NAME)_pins.csv \
+                $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
+                $(HANDOFF)/automotive_report.txt $(HANDOFF)/clock_report.log
+
+HANDOFF_TIMING = HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_FINAL).spef \
+                 $(OPENROAD) -log $(HANDOFF)/$(basename $(notdir $@)).log flow/handoff.tcl
+
+.PHONY: handoff handoff_fault clean_handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|handoff check)' $(HANDOFF)/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^handoff check: every view' $(HANDOFF)/check.log; then \
+	    echo "handoff: views incomplete, log $(HANDOFF)/check.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Database, layout and parasitics
+# ----------------------------------------------------------------------------
+# The final stage writes the SPEF and the database together.
+$(HANDOFF)/$(DESIGN_NAME).odb: $(HANDOFF_FINAL).odb
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN_NAME).spef: $(HANDOFF_FINAL).odb
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FINAL).spef $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds: $(HANDOFF_FINAL).gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Abstract, netlists and pin order
+# ----------------------------------------------------------------------------
+$(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_physical.v &: \
+    $(HANDOFF_FINAL).odb flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_DB=$< HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/views.log flow/handoff_views.tcl
+
+$(HANDOFF)/$(DESIGN_NAME)_pins.csv: $(HANDOFF_FINAL).odb scripts/pin_order.py
+	@mkdir -p $(HANDOFF)
+	$(OPENROAD) -python scripts/pin_order.py --odb $< --out $@
+
+# ----------------------------------------------------------------------------
+# Timing models and constraints by mode
+# ----------------------------------------------------------------------------
+# The models are written without the SDC's driving cells, which
+# write_timing_model would otherwise add to every arc from a port.
+$(HANDOFF)/timing_model.sdc: $(SDC_FILE)
+	@mkdir -p $(HANDOFF)
+	grep -v '^ *set_driving_cell' $< > $@
+	@test "$$(grep -c '^ *set_driving_cell' $<)" -gt 0 || \
+	  { echo "handoff: no set_driving_cell in $<, so the model SDC is not what it should be"; rm -f $@; exit 1; }
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF)/timing_model.sdc flow/handoff.tcl \
+                                 flow/common.tcl constraints/automotive.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_VIEW=liberty HANDOFF_SDC=$(HANDOFF)/timing_model.sdc \
+	HANDOFF_OUT=$@ $(HANDOFF_TIMING)
+
+# Stem MODE_CORNER, for example func_ss
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_FINAL).odb $(SDC_FILE) flow/handoff.tcl \
+                                 flow/common.tcl constraints/automotive.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	HANDOFF_VIEW=sdc HANDOFF_SDC=$(SDC_FILE) HANDOFF_OUT=$@ $(HANDOFF_TIMING)
+
+# ----------------------------------------------------------------------------
+# Reports of the same run
+# ----------------------------------------------------------------------------
+$(HANDOFF)/automotive_report.txt: flow/tech_setup.py flow/automotive_grade.toml constraints/automotive.tcl
+	@mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory tech
+	cp build/tech/automotive_report.txt $@
+
+# The sign-off run's clock report is copied when it is newer than the
+# database, and run here otherwise. Its FAIL lines belong to the clock check
+# and are passed on without stopping the hand-off.
+$(HANDOFF)/clock_report.log: $(HANDOFF_FINAL).odb
+	@mkdir -p $(HANDOFF)
+	@if [ $(BUILD_DIR)/final/clock_report.log -nt $< ]; then \
+	  cp $(BUILD_DIR)/final/clock_report.log $@; \
+	else \
+	  CLOCK_REPORT_DB=$< CLOCK_REPORT_SPEF=$(HANDOFF_FINAL).spef CLOCK_REPORT_ROUTED=1 \
+	    $(CLOCK_REPORT) > $@ 2>&1 || true; \
+	fi; \
+	tail -n 1 $@
+
+# ----------------------------------------------------------------------------
+# Fault
+# ----------------------------------------------------------------------------
+# The check must refuse a set of views with an empty LEF, and the pin order
+# must refuse a database in which clk has no pin shape.
+HANDOFF_FAULT = $(BUILD_DIR)/handoff_fault
+
+handoff_fault: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_FAULT); mkdir -p $(HANDOFF_FAULT)
+	@for view in $(HANDOFF_VIEWS); do \
+	  ln -s $(abspath $$view) $(HANDOFF_FAULT)/; done
+	@rm $(HANDOFF_FAULT)/$(DESIGN_NAME).lef; : > $(HANDOFF_FAULT)/$(DESIGN_NAME).lef
+	@HANDOFF_DIR=$(HANDOFF_FAULT) $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF_FAULT)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|handoff check)' $(HANDOFF_FAULT)/check.log; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(HANDOFF_FAULT)/check.log)" = 1 ] \
+	     && grep -q '^FAIL $(DESIGN_NAME).lef: empty' $(HANDOFF_FAULT)/check.log; then \
+	    echo "handoff_fault: the empty LEF was refused"; \
+	  else echo "handoff_fault: exit status $$status, the empty LEF was not refused alone"; exit 1; fi
+	@$(OPENROAD) -python scripts/pin_order.py --odb $(HANDOFF_FINAL).odb \
+	  --out $(HANDOFF_FAULT)/pins.csv --fault-unpin clk > $(HANDOFF_FAULT)/pin_order.log 2>&1; \
+	  status=$$?; grep -E '^(fault|FAIL)' $(HANDOFF_FAULT)/pin_order.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL pin order: no pin shape for 1 of [0-9]* ports: clk$$' $(HANDOFF_FAULT)/pin_order.log \
+	     && [ ! -e $(HANDOFF_FAULT)/pins.csv ]; then \
+	    echo "handoff_fault: the port without a pin shape was refused"; \
+	  else echo "handoff_fault: exit status $$status, the port without a pin shape was not refused"; exit 1; fi
+
+clean_handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_FAULT)
+
+.DEFAULT_GOAL := $(handoff_default_goal)
