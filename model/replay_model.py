@@ -958,6 +958,52 @@ def figure(engine, offered, cycles):
             "lost": 0, "passes": engine.pass_count}
 
 
+class BenchPattern:
+    """The testbench's sustained writes: 256 registers in turn, and every 64th write ordered (classes 1
+    to 3, groups 4 to 23) two lanes away from the register before it."""
+
+    def __init__(self, guest=0):
+        self.guest = guest
+        self.register = 0
+        self.count = 0
+        self.ordered = 0
+        self.lane = 0
+
+    def next_write(self):
+        self.count += 1
+        if self.count % 64 == 0:
+            self.lane = (self.lane + 2) % LANES
+            offset = 64 * (4 + self.ordered % 20) + LANES * ((self.ordered // 20) % 16) + self.lane
+            cls = 1 + self.ordered % 3
+            self.ordered += 1
+            return (self.lane, self.guest, offset, self.count, cls, False)
+        offset = self.register
+        self.register = (self.register + 1) % 256
+        self.lane = offset % LANES
+        return (self.lane, self.guest, offset, self.count, 0, False)
+
+
+def writes_in_cycle(rate, cycle):
+    # Ceiling steps, so that a run of any length offers at least rate / 1,000
+    # writes a cycle and its figure comes out as the rate itself.
+    return -(-(cycle + 1) * rate // 1000) + (-cycle * rate // 1000)
+
+
+def measure_lossless(rate, threshold, cycles=8192):
+    engine = Engine(threshold=threshold)
+    pattern = BenchPattern()
+
+    def source(cycle):
+        slots = [pattern.next_write() for _ in range(writes_in_cycle(rate, cycle))]
+        if len({slot[0] for slot in slots}) != len(slots):
+            raise ModelError("rate %d put two writes in one lane at cycle %d" % (rate, cycle))
+        return slots
+
+    engine.run(cycles, source)
+    engine.run(40)
+    return figure(engine, pattern.count, cycles)
+
+
 # ----------------------------------------------------------------------------
 # Trace files
 # ----------------------------------------------------------------------------
@@ -1224,6 +1270,43 @@ def command_perf(args):
     return 0
 
 
+def command_lossless(args):
+    if not 1 <= args.step <= 2000 or args.cycles < 1:
+        raise ModelError("step must lie in 1 to 2000 and cycles be positive")
+    print("One guest, the testbench's sustained writes, %d cycles from an empty log, THRESHOLD %d"
+          % (args.cycles, args.threshold))
+    print("  %6s %8s %10s %6s %7s" % ("rate", "offered", "first loss", "lost", "passes"))
+
+    def run(rate):
+        result = measure_lossless(rate, args.threshold, args.cycles)
+        first = result["first_loss_write"]
+        print("  %6d %8d %10s %6d %7d" % (rate, -(-args.cycles * rate // 1000), "-" if first is None else first,
+                                          result["lost"], result["passes"]))
+        return result["lost"] == 0
+
+    # coarse steps up to the first loss, then every rate of the last step
+    coarse = list(range(args.step, 2001, args.step))
+    first_lossy = None
+    for rate in coarse:
+        if not run(rate):
+            first_lossy = rate
+            break
+    if first_lossy is None:
+        print("  no loss up to 2000 writes per 1,000 cycles")
+        return 0
+    highest = 0
+    for rate in range(max(1, first_lossy - args.step + 1), first_lossy):
+        if not run(rate):
+            break
+        highest = rate
+
+    # rest of the coarse rates, for the table
+    for rate in coarse[coarse.index(first_lossy) + 1:]:
+        run(rate)
+    print("  highest lossless rate %d writes per 1,000 cycles" % highest)
+    return 0
+
+
 def command_selftest(args):
     return 0 if self_test(wrong=args.wrong) else 1
 
@@ -1266,6 +1349,12 @@ def main():
     perf.add_argument("--thresholds", default="32,64,96,128,160,192,224,256",
                       help="THRESHOLD.fill values to sweep (comma separated)")
     perf.set_defaults(handler=command_perf)
+
+    lossless = commands.add_parser("lossless", help="highest rate of one guest that loses no write")
+    lossless.add_argument("--cycles", type=int, default=8192)
+    lossless.add_argument("--threshold", type=int, default=THRESHOLD_RESET)
+    lossless.add_argument("--step", type=int, default=50, help="coarse step of the rate search")
+    lossless.set_defaults(handler=command_lossless)
 
     test = commands.add_parser("selftest", help="check the model against hand-worked cases")
     test.add_argument("--wrong", action="store_true", help="use one wrong expectation; the test must fail")

@@ -98,6 +98,17 @@ reason = "flops are swapped to scan flops and stitched after placement, and the 
 workload = "test=sustained"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# design.json already holds the twelve runs that a bench may have, so the
+# lossless run stands here as a second bench of the same top.
+[[extra_bench]]
+top       = "replay_engine_tb"
+files     = ["tb/replay_engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=lossless"]
+
+# ----------------------------------------------------------------------------
 # Own faults
 # ----------------------------------------------------------------------------
 [[fault]]

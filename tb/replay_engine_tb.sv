@@ -50,6 +50,11 @@ module replay_engine_tb;
   localparam int SAVE_LIMIT       = 24;
   localparam int REG_TIMEOUT      = 600;
 
+  // Highest rate at which the RTL loses no write of the sustained pattern
+  // over 8,192 cycles; 921 loses one. The reference model is optimistic here
+  // and gives 947 (replay_model.py lossless).
+  localparam int LOSSLESS_RATE    = 920;
+
   // ==========================================================================
   // design under test
   // ==========================================================================
@@ -1119,6 +1124,66 @@ module replay_engine_tb;
       write_run(0, 0, 64, 0, 2);
       restore_check(0, CHECK_NORMAL, ST_OK, "sustained restore after clear");
     end
+  endtask
+
+  // ==========================================================================
+  // test: lossless
+  // ==========================================================================
+  // The sustained write sequence at a lower rate, spread by ceiling steps so
+  // that the figure equals the rate. An ordered write goes two lanes away from
+  // the register before it, which keeps two writes of a cycle apart.
+  task automatic test_lossless();
+    int     rate;
+    int     count;
+    int     next_register;
+    int     ordered_count;
+    int     lane;
+    int     offset;
+    longint offered;
+    logic [31:0] status_word;
+    logic [31:0] passes;
+
+    if (!$value$plusargs("rate=%d", rate)) rate = LOSSLESS_RATE;
+    if (rate < 1 || rate > 2000) fail($sformatf("lossless: rate %0d outside 1 to 2000", rate));
+    reg_wr(A_IRQ_EN, 32'h1 << IRQ_OVERFLOW);
+    next_register = 0;
+    ordered_count = 0;
+    lane = 0;
+    offered = 0;
+
+    for (int c = 0; c < 8192; c++) begin
+      count = ((c + 1) * rate + 999) / 1000 - (c * rate + 999) / 1000;
+      for (int k = 0; k < count; k++) begin
+        if (offered % 64 == 63) begin
+          lane = (lane + 2) % 4;
+          offset = 64*(4 + ordered_count % 20) + 4*((ordered_count / 20) % 16) + lane;
+          slot(lane, offset, 1 + ordered_count % 3, 0, $urandom());
+          ordered_count++;
+        end else begin
+          lane = next_register % 4;
+          slot(lane, next_register, 0, 0, $urandom());
+          next_register = (next_register + 1) % 256;
+        end
+        offered++;
+      end
+      commit();
+      if (reg_irq === 1'b1) fail($sformatf("lossless: reg_irq after %0d writes at %0d per 1000 cycles", offered, rate));
+    end
+    idle(64);
+    if (reg_irq === 1'b1) fail($sformatf("lossless: reg_irq after the last of %0d writes", offered));
+
+    // nothing lost
+    reg_rd(A_STATUS, status_word);
+    if (status_word[0]) fail("lossless: STATUS.overflow of guest 0 set");
+    reg_expect(A_DROP_FULL, 0, '1, "lossless CNT_DROP_FULL");
+    if (m_captured != offered) fail($sformatf("lossless: %0d writes logged of %0d offered", m_captured, offered));
+    reg_expect(A_CAPTURED, 32'(m_captured), '1, "lossless CNT_CAPTURED");
+    reg_rd(A_PASSES, passes);
+    save_check(0, ST_OK, "lossless save");
+    restore_check(0, CHECK_NORMAL, ST_OK, "lossless restore");
+    $display("lossless: %0d writes at %0d per 1000 cycles, %0d passes, restore of %0d logged writes checked",
+             offered, rate, passes, log_q[0].size());
+    $display("FIGURE sustained_lossless_writes_per_1000_cycles %0d", offered * 1000 / 8192);
   endtask
 
   // ==========================================================================
@@ -2354,6 +2419,7 @@ module replay_engine_tb;
     start_up();
     case (test_name)
       "sustained":    test_sustained();
+      "lossless":     test_lossless();
       "burst":        test_burst();
       "restore_full": test_restore_full();
       "first_beat":   test_first_beat();
