@@ -12,60 +12,62 @@ Replay engine: design review
 
 The plan was reviewed against the requirements before design work started.
 Each fault below was shown with a failing case. The table gives the case, its
-severity, the fix or the reason for none, and the test or run that covers it.
-The bench runs are those of doc/verification.rst.
+severity, the fix or the reason for none, the test or run that covers it and
+its state. A finding is met when the covering test or run passes, and open
+when it misses, with its figure. Each open finding but D7, which is the
+cause of D1, stands in the sign-off's pending list with its figure. The bench
+runs are those of the verification document, section 3, and bench run B4 is
+the latest.
 
-==== ======== ======================================== ============================================== ========================================
-ID   Severity Failing case                             Fix or reason for none                         Covered by
-==== ======== ======================================== ============================================== ========================================
-R1   high     One guest at 2 writes per cycle shares   None possible while each guest and lane has    bench ``sustained`` (``FIGURE
-              each lane's single SRAM port between     one single-port SRAM, which the requirements   sustained_writes_per_1000_cycles``),
-              capture and compaction. A pass over N    fix. The reference model compares three        model ``perf``, pending row with the
-              entries lasts about 2N cycles while N    schemes and the RTL carries the best. The      figure
-              more arrive, so the ring overflows       shortfall is a listed miss.
-              within a few thousand cycles.
-R2   high     A pass that starts while a lane FIFO     A pass covers exactly the entries at or before Rumur log-rules model (write in flight
-              still holds an older write renumbers     boundary B, starts only when no lane FIFO      at pass start), bench ``compaction``
-              above it, so the older value is restored holds one of them, and renumbers down from B.
-              and ordered writes can swap.
-R3   high     The merge released several entries only  The merge releases every head that precedes    bench ``restore_full`` (``FIGURE
-              on equal stamps and renumbering gave     every lane's remaining entries, up to four a   restore_cycles``), bench ``compaction``
-              each survivor its own stamp, so a        cycle. Renumbering keeps shared stamps shared. (single writes a cycle)
-              compacted guest left one dword a cycle.  The prefetch buffer covers the read loop.
-R4   high     Headers that wait for the end of their   A header counts only the entries in its        bench ``first_beat`` and
-              run push the first beat to edge 23.      16-entry look-ahead, and the first beat may be ``restore_full`` (``FIGURE
-                                                       padded.                                        first_beat_cycles``)
-R5   medium   A burst at offsets 2 to 5 was ordered by Within a stamp, entries are ordered by         bench ``compaction`` (unaligned bursts,
-              lane, which splits every run.            ascending offset.                              run lengths and beat count)
-R6   high     Flip-flops behind a clock gate that is   Every clock gate is forced open while its      ``make reset_sim``, 40 four-state runs
-              closed in reset are never reset, so a    domain's reset is asserted. Transfer outputs   in Icarus, all pass, and the seven
-              core reset does not empty the log.       are gated by the synchronized reset.           control outputs are never unknown after
-                                                                                                      reset (on the netlist too), and bench
-                                                                                                      ``resets`` (core reset mid-restore, then
-                                                                                                      an empty restore)
-R7   medium   A core reset between the core's          The core half of the crossing is reset by      bench ``regport`` (``rst_n`` in each
-              acknowledge and the port's sample        ``reg_rst_n`` synchronized to ``clk``. A       cycle of a read and a write)
-              acknowledges with reset data.            request taken before a core reset completes
-                                                       with its data.
-R8   medium   One leaf buffer on two SRAM clock pins   One leaf buffer beside each SRAM clock pin.    clock report after the clock tree: run
-              misses the 45 ps clock slew at SS.       The SRAM rows stand ten rows in from the core  C4 has 20.6 to 21.2 ps at the SRAM clock
-                                                       edges to make room for it, 2.6 um from the     pins and 44.2 ps at worst, none over
-                                                       pin.                                           45 ps (C2, with leaves 44 um away: 82.6
-                                                                                                      to 83.9 ps). Sign-off ``electrical``
-                                                                                                      not yet run on a routed database.
-R9   medium   A 10% derate on the typical-only SRAM    The SRAM library cell is derated late 1.16 and technology set-up report row ``derate
-              replaces the global late derate, which   early 0.90.                                    fakeram_256x64 late (typical view
-              loses the aging share.                                                                  only)``: 1.16 (typical view 10 + aging
-                                                                                                      6). SRAM read path at SS in run C4: the
-                                                                                                      clk to ``rd_out`` arc is 252.88 ps,
-                                                                                                      1.16 x the Liberty 218 ps.
-R10  medium   Scan, the clock tree and hold repair add The growth is budgeted and ``WINDOW`` is set   placed 70,586 cells (P6); after the tree
-              9,000 to 10,000 cells, so ``WINDOW`` =   from the first synthesis and placement. The    86,763 (C2, 14,758 hold buffers, 8,944
-              2,048 overshoots 48,000 placed cells.    scan chains are reordered along the clock      on scan inputs) and 74,976 (C4, 4,293
-                                                       tree, which cuts the shift hold buffers.       hold buffers, 643 on scan inputs, 448
-                                                                                                      on D pins, 637 on SRAM inputs, 2,565 on
-                                                                                                      other cells)
-==== ======== ======================================== ============================================== ========================================
+==== ======== ==================================== ==================================== ======================== ========================
+ID   Severity Failing case                         Fix or reason for none               Covered by               State
+==== ======== ==================================== ==================================== ======================== ========================
+R1   high     One guest at 2 writes a cycle shares None possible while each guest and   bench ``sustained``,     open, 129 against 2,000
+              each lane's single SRAM port between lane has one single-port SRAM, which model ``perf``           (B4), model 125
+              capture and compaction. A pass over  the requirements fix. The reference
+              N entries lasts about 2N cycles      model compared three schemes and the
+              while N more arrive, so the ring     RTL carries the best. The bound is
+              overflows within a few thousand      derived in the specification,
+              cycles.                              section 11.
+R2   high     A pass that starts while a lane FIFO A pass covers exactly the entries at Rumur log-rules model    met, the model passes
+              still holds an older write renumbers or before boundary B, starts only    (write in flight at pass and catches its fault 3,
+              above it, so the older value is      when no lane FIFO holds one of them, start), bench            the bench passes (B4)
+              restored and ordered writes can      and renumbers down from B.           ``compaction``
+              swap.
+R3   high     The merge released several entries   The merge releases every head that   bench ``restore_full``,  met, 285 cycles against
+              only on equal stamps and renumbering precedes every lane's remaining      ``compaction`` (single   300 (B4)
+              gave each survivor its own stamp, so entries, up to four a cycle.         writes a cycle)
+              a compacted guest left one dword a   Renumbering keeps shared stamps
+              cycle.                               shared. The prefetch buffer covers
+                                                   the read loop.
+R4   high     Headers that wait for the end of     A header counts only the entries in  bench ``first_beat``,    met, 8 cycles against 9
+              their run push the first beat to     its 16-entry look-ahead, and the     ``restore_full``         (B4)
+              edge 23.                             first beat may be padded.
+R5   medium   A burst at offsets 2 to 5 was        Within a stamp, entries are ordered  bench ``compaction``     met (B4)
+              ordered by lane, which splits every  by ascending offset.                 (unaligned bursts, run
+              run.                                                                      lengths and beat count)
+R6   high     Flip-flops behind a clock gate that  Every clock gate is forced open      ``make reset_sim`` and   met, no control output
+              is closed in reset are never reset,  while its domain's reset is          ``reset_sim_netlist``    unknown after reset
+              so a core reset does not empty the   asserted. Transfer outputs are gated (40 four-state runs      (R7), the bench passes
+              log.                                 by the synchronized reset.           each), bench ``resets``  (B4)
+R7   medium   A core reset between the core's      The core half of the crossing is     bench ``regport``        met (B4)
+              acknowledge and the port's sample    reset by ``reg_rst_n`` synchronized  (``rst_n`` in each cycle
+              acknowledges with reset data.        to ``clk``. A request taken before a of a read and a write),
+                                                   core reset completes with its data.  ``resets``
+R8   medium   One leaf buffer on two SRAM clock    One leaf buffer beside each SRAM     clock report after the   met, 20.6 to 21.2 ps at
+              pins gives 62 to 65 ps, over the 45  clock pin, 2.6 um from it. The SRAM  clock tree, sign-off     the SRAM pins (C4),
+              ps clock slew at SS.                 rows stand ten rows in from the core ``clocks``               sign-off passes (F4)
+                                                   edges to make room for it.
+R9   medium   A 10% derate on the typical-only     The SRAM library cell is derated     technology set-up        met, clock to ``rd_out``
+              SRAM replaces the global late        late 1.16 and early 0.90.            report, SRAM read path   252.88 ps, 1.16 x 218 ps
+              derate, which loses the aging share.                                      at SS (section 4)        (C4)
+R10  medium   Scan, the clock tree and hold repair The growth is budgeted and           cell counts of every run open, as D5
+              add 9,000 to 10,000 cells, so        ``WINDOW`` is set from the first
+              ``WINDOW`` = 2,048 overshoots 48,000 synthesis and placement. The scan
+              placed cells.                        chains are reordered along the clock
+                                                   tree, which cuts the shift hold
+                                                   buffers (section 4).
+==== ======== ==================================== ==================================== ======================== ========================
 
 2. Cases of the second review
 =============================
@@ -73,33 +75,80 @@ R10  medium   Scan, the clock tree and hold repair add The growth is budgeted an
 A second reading of the plan gave five more cases. Each held for the plan as
 it stood. They are listed below with their resolution.
 
-==== ======== ======================================== ============================================== ========================================
-ID   Severity Case                                     Resolution                                     Covered by
-==== ======== ======================================== ============================================== ========================================
-S1   high     A restore requested while the guest's    Fixed. The restore takes the guest's stamp as  Rumur log-rules model, bench ``review``
-              newest write is still in a lane FIFO     its end, gives that guest capture priority,    (register 0 = 1 logged, 2 queued,
-              ends without it, and the decoder keeps   and starts reading only when no lane FIFO      restore at once)
-              the old value.                           holds one of its writes at or before that
-                                                       stamp. With empty FIFOs this costs no cycle.
-S2   high     One guest cannot sustain 2 writes per    Open. Spreading a ring over the lane's four    bench ``sustained``, pending row with
-              cycle with one single-port SRAM per      SRAMs would break the requirement of one SRAM  its figure
-              guest and lane, whatever the priority.   per guest and lane, so the figure stands as a
-                                                       listed miss.
-S3   high     A double-bit error is re-encoded by a    Fixed. An uncorrectable entry stops the pass   bench ``ecc`` and ``review``
-              pass as good data, and a corrupted stamp and marks the guest's log invalid. A restore
-              can stall the merge.                     that meets one ends early with ERROR, and
-                                                       later restores are refused until a clear. The
-                                                       merge never releases past an error head.
-S4   medium   An overflowed log can only be recovered  Fixed. COMMAND.clear empties one guest's log   bench ``overflow``
-              by a core reset, and the overflow        in a defined order. On overflow the new write
-              outcome was undefined.                   is dropped, and restores are refused with
-                                                       OVERFLOW until the clear.
-S5   medium   The sustained test as written makes      Fixed in the test definition. The ordered      bench ``sustained``, model ``perf``
-              every write live, so no design can pass  writes go to register groups outside the 256
-              it.                                      registers and rotate over the lanes.
-==== ======== ======================================== ============================================== ========================================
+==== ======== ==================================== ==================================== ======================== ========================
+ID   Severity Failing case                         Fix or reason for none               Covered by               State
+==== ======== ==================================== ==================================== ======================== ========================
+S1   high     A restore requested while the        The restore takes the guest's stamp  Rumur log-rules model,   met (B4)
+              guest's newest write is still in a   as its end, gives that guest capture bench ``review``
+              lane FIFO ends without it, and the   priority, and starts reading only    (register 0 = 1 logged,
+              decoder keeps the old value.         when no lane FIFO holds one of its   2 queued, restore at
+                                                   writes at or before that stamp. With once)
+                                                   empty FIFOs this costs no cycle.
+S2   high     One guest cannot sustain 2 writes    None. Spreading a ring over the      bench ``sustained``      open, as R1
+              per cycle with one single-port SRAM  lane's four SRAMs would break the
+              per guest and lane, whatever the     requirement of one SRAM per guest
+              priority.                            and lane.
+S3   high     A double-bit error is re-encoded by  An uncorrectable entry stops the     bench ``ecc``,           met (B4)
+              a pass as good data, and a corrupted pass and marks the guest's log       ``review``
+              stamp can stall the merge.           invalid. A restore that meets one
+                                                   ends early with ERROR, and later
+                                                   restores are refused until a clear.
+                                                   The merge never releases past an
+                                                   error head.
+S4   medium   An overflowed log can only be        ``COMMAND.clear`` empties one        bench ``overflow``       met (B4)
+              recovered by a core reset, and the   guest's log in a defined order. On
+              overflow outcome was undefined.      overflow the new write is dropped,
+                                                   and restores are refused with
+                                                   OVERFLOW until the clear.
+S5   medium   The sustained test as written makes  The ordered writes go to register    bench ``sustained``,     met, the bench runs the
+              every write live, so no design can   groups outside the 256 registers and model ``perf``           corrected workload (B4)
+              pass it.                             rotate over the lanes.
+==== ======== ==================================== ==================================== ======================== ========================
 
-3. Checks of rows R8 to R10
+3. Findings of the closure
+==========================
+
+The runs from the frozen RTL to the sign-off showed the cases below. Their
+state is that of run R7 and its sign-off run F4.
+
+==== ======== ==================================== ==================================== ======================== ========================
+ID   Severity Failing case                         Fix or reason for none               Covered by               State
+==== ======== ==================================== ==================================== ======================== ========================
+D1   high     After detailed routing the           A slew ECO on the extracted route,   sign-off ``electrical``  open, 116 pins over 90
+              extraction reads data slews far      each route attempt in a session of                            ps at SS with the worst
+              above the 81 ps that the repair aims its own. In R7 it left no pin over                            174.4 ps at
+              at, on long repeater and gate input  the limit but lost setup in its                               place27526/A, 45 pins at
+              nets.                                route, so it gave way (D7).                                   TT and 46 at FF (F4)
+D2   medium   One end-of-line keep-out and spacing None yet. Run F3 had no marker, so   sign-off ``routing``     open, one place with two
+              marker on M4 between a VDD shape and the marker depends on the route.                              rules (F4)
+              net33416 at (29.601, 96.951) um,
+              which the detailed router did not
+              report.
+D3   medium   The routed clock tree has slews over The tree builder no longer makes     own clock report on the  open, 7 pins with the
+              45 ps at SS on tree buffer inputs    long last-level joins (trial C5,     final database, sign-off worst 48.7 ps (R7),
+              and clock gate outputs.              43.9 ps at the clock stage). The     ``clocks``               sign-off passes (F4)
+                                                   tree's slew repair aims 8 ps low.
+D4   medium   Trunk nets leave M6 and M7 beyond    None yet.                            own clock report on the  open, 508 segments (R7)
+              the report's 1 um of pin access,                                          final database
+              where the router keeps a trunk on M3
+              to M5 near buffer pins.
+D5   medium   The frozen RTL places 69,533 cells   None within the function. The locked cell counts of           open, 69,533 placed and
+              against about 48,000, with           ceiling of 96,000 holds. The size of synthesis, placement and 77,239 final (R7)
+              ``WINDOW`` at its smallest setting.  each unit and its cause are given in the final database
+                                                   the specification, section 10.
+D6   high     The goal of 2,000 writes per 1,000   None possible. The bound is about    bench ``sustained``      open, as R1
+              cycles for one guest lies above what 930 for the bench workload
+              one single-port SRAM per guest and   (specification, section 11).
+              lane allows with any live state.
+D7   medium   The slew ECO loses setup in its      The ECO gives way and passes the     ECO trials E5 and E6,    open, -3.7 ps after the
+              route, -14.6 ps in E6 and -3.7 ps in routed database through, which       run R7                   ECO route (R7)
+              R7, against +6.2 and +6.9 ps after   leaves D1 open. The cause was not
+              its repair.                          traced beyond wire capacitance,
+                                                   where estimate and extraction agree
+                                                   within a median ratio of 1.10 (E6).
+==== ======== ==================================== ==================================== ======================== ========================
+
+4. Checks of rows R8 to R10
 ===========================
 
 The SRAM derate of row R9 was checked on the clock-stage database of run C4

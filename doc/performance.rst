@@ -22,7 +22,7 @@ register port are not modelled. A restore of another guest waits for a running
 pass instead of pausing it.
 
 Every figure in this document is printed by one command, which takes about ten
-seconds::
+seconds, unless its section says otherwise::
 
     python3 model/replay_model.py perf
 
@@ -179,6 +179,23 @@ The merging FIFO removes nothing here. A register returns to its lane after 64
 writes of that lane (128 cycles), and the eight-entry FIFO holds 16 cycles of
 writes. It helps only where a register is rewritten within a FIFO's depth.
 
+The highest rate that one guest can sustain without loss is derived in the
+specification, section 11. For this workload it is about 930 writes per
+1,000 cycles over the length of the run.
+
+The bench run ``lossless`` offers the sustained sequence to guest 0 at 920
+writes per 1,000 cycles for 8,192 cycles and fails on any lost write
+(``reg_irq``, the overflow status, ``CNT_DROP_FULL``, the captured count or a
+restore of the guest against the testbench's log). It passes and prints
+``FIGURE sustained_lossless_writes_per_1000_cycles 920`` (run B5). At 921 the
+RTL loses a write after 7,510 writes. The model's search
+(``model/replay_model.py lossless``) gives 947 for the same sequence, about
+3% above the RTL. The figure holds for a run of 8,192 cycles from an empty
+log, because every ordered write survives compaction and the kept state
+grows by one entry every 64 writes. The sign-off command runs ``lossless``
+as an extra bench of the same top, so its figure is printed in the coverage
+and mutant runs but is not one of the bench check's figures.
+
 4.4 Results
 -----------
 
@@ -217,6 +234,57 @@ merging     256       4000  125       write 1024   500
 
 The goals are 4,000 for the burst and 2,000 sustained.
 
+4.5 Writes spread over four guests
+----------------------------------
+
+In the last column of section 4.4 each guest gets 2 writes every fourth
+cycle, a = 0.125 writes a cycle in each of its lane SRAMs, and every lane
+takes 0.5 writes a cycle spread over its four SRAMs. Capture then finds a
+free port almost at once, and no lane FIFO holds more than four entries. The
+merge is not the limit either, since a pass releases about one entry a lane
+every two cycles. What saturates is the port of the one SRAM under
+compaction, together with the rule that passes run one at a time.
+
+A pass of one guest over N entries a lane with S survivors takes N reads and
+S survivor writes on that guest's SRAM, which also takes the guest's own
+captures. It lasts T = (N + S) / (1 - a) cycles, and its SRAM is busy in
+96% to 98% of them. The other three guests meanwhile wait for their turn. With
+the passes taking turns, a guest grows by 4aT between its passes and must
+free as much, N - S = 4aT. Its fill peaks at the end of its own pass, before
+the tail moves, at N + aT = S + 5aT. Eliminating T gives::
+
+    peak = S (1 + 5a) / (1 - 5a)
+
+With S = 65 (64 live registers and the ordered entries of a lane) and
+a = 0.125 the peak is 282 entries, above the 256 of a ring, so no steady
+state exists. The passes grow longer with every round until a ring fills.
+The passes of the capture scheme at ``THRESHOLD`` 96 are listed below, from
+a trace of the same model run, each count a lane's mean.
+
+===== ====== ====== =============== ======= =================
+Pass  Guest  Start  Entries a lane  Cycles  Survivors a lane
+===== ====== ====== =============== ======= =================
+1     0      762    95.5            191     65.3
+2     1      955    119.5           218     65.8
+3     2      1,174  146.5           249     66.3
+4     3      1,425  178.0           286     66.8
+5     0      1,712  183.8           295     67.3
+6     1      2,008  197.3           309     67.8
+7     2      2,318  209.3           324     68.5
+8     3      2,643  218.8           -       -
+===== ====== ====== =============== ======= =================
+
+Guest 3 waited 932 cycles for its second pass and started it with 218.8
+entries a lane. Its ring filled 298 cycles into that pass, before the pass
+could free anything, and the first write was lost at write 5,879. That gives
+5,879 x 1,000 / 8,192 = 717. The peak rule allows
+5a <= (256 - S) / (256 + S), 1.90 writes a cycle over four guests at S = 65.
+The ordered entries that accumulate lower it during the run. Spread over
+four guests, 1.5 writes a cycle lost no write in 8,192 cycles, and 1.75
+writes a cycle lost the first at cycle 7,996. The trace and these two runs
+were made with the model for this section and are not part of the command
+of section 1.
+
 5. Choice of scheme and threshold
 =================================
 
@@ -236,7 +304,6 @@ the four guests then reach the threshold together and wait for one another's
 passes. 96 is the largest multiple of 32 below that step, and it satisfies the
 start rule 2N + S within 256 for a lane with 64 live entries. A lower value
 starts passes that free nothing for a lane whose live state is near the
-threshold, and every such pass delays a restore of its guest. Note that even
-the four-guest case is not sustained with 256 live registers in every guest:
-one pass at a time frees (N - S) / (N + S) entries a cycle in each lane, below
-the 0.5 a cycle that arrive.
+threshold, and every such pass delays a restore of its guest. The four-guest
+figure is limited by passes that run one at a time (section 4.5), not by the
+threshold.

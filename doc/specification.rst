@@ -17,8 +17,9 @@ It is one flat block, ``replay_engine``, on ASAP7 with a core clock of 850 MHz
 (1.176 ns) at SS, 0.63 V and 100 C on the automotive set-up of section 9.
 
 What is seen at the ports and registers is defined in the interface
-description (doc/interface.rst). This document gives the rules behind it, the
-units, their pipelines and handshakes, the floorplan and the clocking.
+description. This document gives the rules behind it, the units, their
+pipelines and handshakes, the clocking, the power grid, the floorplan and
+the sizes and bounds that follow from them.
 
 The log is held in 16 single-port SRAMs ``fakeram_256x64``, one for each guest
 and lane. A lane is ``offset mod 4``. Each SRAM is a ring of 256 entries, so a
@@ -534,25 +535,54 @@ Clock nets that drive no register or SRAM clock pin (the trunk and the
 branches) are routed on M6 and M7. Leaf nets take the signal layers, M2 to
 M7. Up to routing the clock wires are estimated as M5.
 
-The insertion delay limit of 350 ps is that of the neighbouring blocks. In
-run C4 the four stages from the port to a tap output take 141 to 152 ps
+The depth follows from the sink count and the limits above. In run R7 the
+``clk`` tree drives 10,684 sinks: 4,025 ungated registers, 6,643 registers
+behind 182 clock gates, and 16 SRAMs. The stages are derived in the table
+below.
+
+======== ======================== ==================================================
+Stages   Part                     Derivation
+======== ======================== ==================================================
+1        leaf cluster or gate     at most 20 sinks a leaf, so at least 534 leaves
+         buffer                   for 10,668 registers (1,031 leaf nets in R7, as
+                                  the 30 um span and the gate groups split them)
+1        clock gate or pad        a gate counts as one stage, and ungated leaves are
+                                  padded to the same depth
+4        branches                 483 inputs in the largest of the 12 regions need
+                                  three levels at 8 loads, and the 26 fF and 100 um
+                                  limits add one. Smaller regions are padded
+4        trunk                    port to tap output, the same for every region
+======== ======================== ==================================================
+
+The insertion delay limit is 350 ps, that of the neighbouring blocks, and the
+plan's figure was 300 ps. In run C4 the four trunk stages take 141 to 152 ps
 (37 ps a stage), since the port and trunk nets are long. That leaves about
 200 ps, or 33 ps a stage, for the six stages below a tap. Loaded branch and
 leaf stages take 22 to 40 ps at SS with the late clock derate of 1.08, so
-4 x 37 + 6 x 33 = 346 ps covers the latest register. The figures of run C4,
-on placement parasitics at SS, are listed below.
+4 x 37 + 6 x 33 = 346 ps covers the latest register. The routed tree of run
+R7 averages 32.7 ps a stage and keeps 22.7 ps of the limit. The 300 ps of the
+plan is not reached, because the trunk alone takes about half of it.
 
-=============================== ======================== ==========
-Figure                          Run C4                   Limit
-=============================== ======================== ==========
-``clk`` insertion delay         292.5 to 345.1 ps        350 ps
-``clk`` skew                    52.6 ps                  -
-SRAM clock pins                 316.7 to 333.6 ps        350 ps
-worst clock slew                44.2 ps                  45 ps
-SRAM clock pin slew             20.6 to 21.2 ps          45 ps
-``reg_clk`` insertion delay     101.0 to 119.1 ps        350 ps
-``reg_clk`` skew                18.1 ps                  -
-=============================== ======================== ==========
+The figures of run C4 (placement parasitics) and of run R7 (the project's
+clock report on the final database and its extracted parasitics) are listed
+below, both at SS.
+
+=============================== ==================== ====================== ==========
+Figure                          Run C4               Run R7                 Limit
+=============================== ==================== ====================== ==========
+``clk`` insertion delay         292.5 to 345.1 ps    269.2 to 327.3 ps      350 ps
+``clk`` skew                    52.6 ps              58.1 ps                -
+SRAM clock pins                 316.7 to 333.6 ps    288.5 to 315.7 ps      350 ps
+worst clock slew                44.2 ps              48.7 ps, 7 pins over   45 ps
+SRAM clock pin slew             20.6 to 21.2 ps      not read               45 ps
+``reg_clk`` insertion delay     101.0 to 119.1 ps    92.7 to 112.2 ps       350 ps
+``reg_clk`` skew                18.1 ps              19.5 ps                -
+=============================== ==================== ====================== ==========
+
+The clock slew misses of R7 lie on tree buffer inputs and clock gate outputs,
+not on SRAM clock pins, and the sign-off's clock check passes on the same
+database in run F4. The trunk segments that the router left off M6 and M7 are listed
+with the other misses of the closure in the design review.
 
 7. Power
 ========
@@ -591,6 +621,49 @@ The power analysis gives no internal power to the address and
 data pins, because their tables are declared on the bus and not on its bits.
 Counted per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.
 
+7.2 Power grid and drop budget
+------------------------------
+
+The drop analysis runs at 0.7 V, so the limit of 2% per rail is 14 mV. The
+block draws 61.5 mW in the sustained workload (run F4), about 88 mA on each
+rail, which enters at 15 VDD and 16 VSS feed points on M9 (integration notes,
+section 5). The grid is listed below by layer.
+
+======= =========== ======== =========== ==============================================
+Layer   Width (um)  Pitch    Direction   Reason for the pitch
+======= =========== ======== =========== ==============================================
+M1, M2  0.018       row      horizontal  followpins of every row
+M5      0.12 pair   2.7 um   vertical    ten rows, so that no followpin carries its
+                                         current more than 1.35 um to a strap. The SRAM
+                                         x grid keeps the same pitch (section 8.3)
+M6      0.288 pair  5.4 um   horizontal  two M5 pitches, with one pair in each strip of
+                                         rows between an SRAM row and the core edge
+M7      0.544 pair  21.6 um  vertical    sparse, to leave tracks for the clock trunk
+M8      1.6 pair    5.4 um   horizontal  set by the drop in the upper mesh, as derived
+                                         below
+M9      1.6 pair    10.8 um  vertical    one strap of each rail every 10.8 um, with
+                                         feed points about 50 um apart on them
+======= =========== ======== =========== ==============================================
+
+The upper mesh spreads the current from the feed points over the block and
+takes most of the drop. In trial G1, on the routed database of run F2, the
+grid with M8 at the M9 pitch of 10.8 um dropped 17.0 mV on VDD, of which
+about 14 mV lay in M8, V8 and M9 and 3 mV in the layers below. Halving the M8
+pitch took VDD to 8.9 mV, so the share of the mesh fell to about 6 mV. The
+drops of the sign-off runs are listed below.
+
+================================== ================ ================ =====
+Grid                               VDD              VSS              Run
+================================== ================ ================ =====
+M8 10.8 um, edge rows without M6   38.2 mV (5.46%)  22.9 mV (3.28%)  F1
+M8 10.8 um                         17.0 mV (2.43%)  13.0 mV (1.85%)  F2
+M8 5.4 um                          8.9 mV (1.27%)   9.4 mV (1.34%)   F4
+================================== ================ ================ =====
+
+With M8 at 5.4 um, 5.1 mV of the 14 mV budget is left on VDD and 4.6 mV on
+VSS. A 2.0 um M8 strap at a 6.0 um pitch gave 0.97% on VDD in G1. The 1.6 um
+strap was kept because it had already passed DRC in run F2.
+
 8. Floorplan
 ============
 
@@ -600,9 +673,23 @@ Counted per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.
 The core area is the synthesized cell area and the area of the 16 SRAMs at a
 starting utilization of 52%. The die has an aspect ratio of 1.5 and a core
 margin of 2.16 um on every side, and the core is rounded to whole rows and
-sites. The outline is therefore recomputed from each netlist. Run P6 gave a
-die of 242.622 x 161.730 um with the core from (2.160, 2.160) to (240.462,
-159.570) um.
+sites. The outline was fixed with the frozen RTL (runs P8 and R7), as the
+table below derives it.
+
+================= ===================== ==============================================
+Item              Value                 Derivation
+================= ===================== ==============================================
+cell area         8,229.8 um2           synthesized netlist of the frozen RTL
+SRAM area         11,235.8 um2          16 x 16.72 x 42.0 um
+core area at 52%  37,433.8 um2          (8,229.8 + 11,235.8) / 0.52
+die height        161.58 um             (1.5 H - 4.32)(H - 4.32) = 37,433.8
+core height       157.140 um            582 rows of 0.27 um
+core width        237.870 um            4,405 sites of 0.054 um, for 1.5 x die height
+core area         37,378.9 um2          52.08% utilization
+die               242.190 x 161.460 um  39,104 um2 with the 2.16 um margin
+================= ===================== ==============================================
+
+The core runs from (2.160, 2.160) to (240.030, 159.300) um.
 
 8.2 SRAM rows
 -------------
@@ -639,3 +726,316 @@ thus keeps one offset to the core M5 straps whatever the outline. This is
 needed because at some offsets pdngen drops the SRAM grid's VSS strap beside a
 core M5 strap and leaves the macro's VSS rails open. Back-to-back neighbours
 stand 2.18 um apart instead of abutting, and their halos cover the gap.
+
+8.4 Row and channel budget
+--------------------------
+
+Each SRAM row holds two lane groups, and each group holds two face-to-face
+pairs around a pin channel. The width of a row in the frozen outline is made
+up as listed below.
+
+=================== =========== ====================================================
+Part                Width (um)  Derivation
+=================== =========== ====================================================
+west strip          55.62       what the two SRAM rows leave, at least 30
+lane group          89.62       four SRAMs of 16.72, two channels of 10.28, one
+                                back-to-back gap of 2.18
+gap between groups  2.18        back to back, covered by the halos
+lane group          89.62       as above
+east margin         0.83        left by snapping to the 2.7 um x grid
+core width          237.87
+=================== =========== ====================================================
+
+The core height is made up of the two SRAM rows, their edge strips and the
+core band, as listed below.
+
+=================== ============ ===================================================
+Part                Height (um)  Derivation
+=================== ============ ===================================================
+south edge strip    2.712        ten rows, snapped to put the M4 pins on tracks
+south SRAM row      42.000       SRAM height
+core band           67.704       logic between the rows, 63.7 um clear of the halos
+north SRAM row      42.000       SRAM height
+north edge strip    2.724        ten rows, snapped likewise
+core height         157.140
+=================== ============ ===================================================
+
+A channel carries the pin escapes of two SRAMs, 278 signals in all (64 read
+data, 64 write data, 8 address bits, write and chip enable of each), from
+their M4 pins to the channel mouth at the core band. They run along the
+channel on the vertical layers. The tracks of a 10.28 um channel are listed
+below, with the routing derates of the flow.
+
+====== =========== ======= =============== =======
+Layer  Pitch (um)  Tracks  Routing derate  Usable
+====== =========== ======= =============== =======
+M3     0.036       285     0.40            171
+M5     0.048       214     0.15            182
+M7     0.064       160     0.15            136
+total              659                     489
+====== =========== ======= =============== =======
+
+The 278 escapes use about 57% of the usable tracks, before the M5 power
+straps, so the channel could not be halved. The clock pin of each SRAM lies
+at the outer end of its channel, beside the edge strip that holds its leaf
+buffer.
+
+9. Automotive set-up
+====================
+
+9.1 Rules
+---------
+
+The automotive grade is derived from the installed kit at build time, and the
+technology set-up report lists each rule against the kit's stock value. The
+grade only tightens. Its rules are listed below.
+
+========================== ==========================================================
+Rule                       Value
+========================== ==========================================================
+data cells, late at SS     1.11 (5% OCV and 6% aging)
+clock cells, late at SS    1.08 (5% OCV and 3% aging)
+capture clock, late at FF  1.08, for hold
+cells, early               0.95, with no aging credit on data
+nets                       1.05 late, 0.95 early
+fakeram_256x64             1.16 late (10% for a typical-only view and 6% aging), 0.90
+                           early, in place of the cell derates
+max transition at SS       90 ps on data nets, 45 ps on clock nets
+max fanout                 20
+layers                     signals M1 to M7, clock trunks M6 and M7, clock leaves M2
+                           to M5, M8 and M9 power only
+threshold voltage          SLVT at most 35% of cells
+========================== ==========================================================
+
+9.2 Slew margins
+----------------
+
+Each repair aims below the limit, because the wire that it times is an
+estimate. The clock tree stage aims 8 ps low, since the routed tree of run R2
+read up to 47.2 ps with an aim 3 ps low. Data nets are repaired with a margin
+of 10% (81 ps) at placement and after global routing. The extraction after
+detailed routing reads them much higher (115 ps in F1 and 174.4 ps in F4). A
+margin of 30% kept the repair busy for over 45 minutes (run R3), so the
+misses are mended by an ECO on the extracted route instead. The aims and
+results are listed below.
+
+=========== ====== =========== ================= ======================================
+Nets        Limit  Repair aim  Stage             Result
+=========== ====== =========== ================= ======================================
+clock       45 ps  37 ps       clock tree        44.2 ps worst at the clock stage (C4),
+                                                 48.7 ps on 7 pins routed (R7)
+SRAM clock  45 ps  37 ps       clock tree        20.6 to 21.2 ps (C4)
+data        90 ps  81 ps       placement, route  116 pins over, worst 174.4 ps (F4)
+data        90 ps  81 ps       ECO               no pin over before its route, gave way
+                                                 on setup (R7)
+=========== ====== =========== ================= ======================================
+
+An SRAM clock pin loads 25 fF. One BUFx16f leaf 2.6 um from each pin keeps
+its slew near 21 ps, where one buffer for two pins would give 62 to 65 ps.
+
+10. Size
+========
+
+10.1 Planned and measured size
+------------------------------
+
+The plan expected about 44,000 synthesized cells at ``WINDOW`` = 2,048 and
+about 48,000 placed cells once ``WINDOW`` was set from the first synthesis.
+The frozen RTL with ``WINDOW`` at the bottom of its range (1,024) is larger,
+as listed below. The locked ceiling of 96,000 cells stays.
+
+============================ ============== ========== ==========
+Figure                       Plan           Measured   Run
+============================ ============== ========== ==========
+synthesized standard cells   44,000         61,021     S4
+flip-flops                   -              10,701     S4
+placed cells, without taps   about 48,000   69,533     R4 to R7
+final database               -              77,239     R7
+ceiling                      96,000         96,000     locked
+============================ ============== ========== ==========
+
+Placement adds 8,512 cells to the netlist, the buffers of the slew,
+capacitance and fanout repair and of the setup repair. The fanout limit of 20
+alone takes at least 535 buffers on ``scan_en``, which drives 10,697 scan
+flops. The clock trees (1,454 buffers in R7), the hold buffers and the repair
+after global routing add 7,706 more.
+
+The function is neither padded nor cut. No logic was added to reach a size,
+and none was removed to meet one. ``WINDOW`` is already at its smallest
+setting, so the planned size could only be reached with smaller units.
+
+10.2 Share of each unit
+-----------------------
+
+The synthesis is flat, so the share of each unit was measured by a
+synthesis of the frozen RTL with its hierarchy kept (run S5: the flow's
+synthesis script, ``WINDOW`` = 1,024, with ``read_slang --keep-hierarchy``
+and without ``-flatten``). Without optimization across unit boundaries it
+gives 65,668 cells, 7.6% more than the flat 61,021. The plan's estimate of
+``seen_array`` is scaled to ``WINDOW`` = 1,024 by the plan's own 1,150 cells
+per 256 registers. The S1 column gives the four units that the record of the
+first synthesis (``WINDOW`` = 1,536) counted. Clock gates, synchronizers and
+SRAM wrappers are counted in the unit that holds them. The shares are listed
+below.
+
+=================== ======= ======= ======= ====== =======
+Unit                Plan    S1      S5      Share  Flops
+=================== ======= ======= ======= ====== =======
+lane_fifo (4)       4,800   -       11,813  18.0%  1,928
+packet_builder      5,000   9,100   10,620  16.2%  1,300
+log_bank (4)        10,000  -       9,508   14.5%  1,712
+lane_reader (4)     4,500   -       6,737   10.3%  1,764
+compactor           2,500   5,750   5,743   8.7%   1,293
+seen_array (4)      4,600   -       5,116   7.8%   1,024
+context_control     800     2,900   4,661   7.1%   323
+stamp_merge         2,000   -       3,603   5.5%   237
+ring_control        1,500   2,900   3,552   5.4%   452
+reg_file            2,000   -       2,615   4.0%   350
+capture_front       1,500   -       1,176   1.8%   248
+reg_port            600     -       494     0.8%   95
+top and reset_sync  100     -       30      0.0%   4
+total               39,900  62,615  65,668  100%   10,730
+=================== ======= ======= ======= ====== =======
+
+Three units stay within their estimates: ``log_bank``, ``capture_front`` and
+``reg_port``. For the others the RTL shows the causes listed below. Every
+flip-flop also costs an inverter, because the ASAP7 flip-flops that have a
+scan twin have only an inverting output (about 5,900 inverters in S1).
+
+================ ====================================================================
+Unit             Why it exceeds the estimate
+================ ====================================================================
+lane_fifo        each of the eight entries is a 58-bit register row, read through an
+                 8:1 mux. Every entry also tests its stamp modulo 4,096 against its
+                 guest's boundary (through a 4:1 select) and against the restore
+                 boundary, 16 twelve-bit compares a lane, which the boundary rules of
+                 R2 and S1 need
+packet_builder   a look-ahead of 20 places of 46 bits (16 that a header counts and
+                 four for merge output already on its way), read through four one-hot
+                 ports, run detection over 16 places from each of four starts, and
+                 three 128-bit beat paths into a two-entry skid buffer
+lane_reader      seven places instead of six (the read loop of the performance
+                 document, section 3.2), each a 57-bit entry with its error flag, and
+                 head and next held in registers with refill muxes
+compactor        a four-slot survivor queue in each lane (912 flops), three pipeline
+                 stages with pairwise group and stamp compares between the four
+                 released entries, and the renumbering subtractors
+seen_array       256 bits a lane in 16 gated groups, a 256:1 test mux and the set
+                 decode. It is 11% over the plan's 1,150 cells per 256 registers
+context_control  the plan counted sequencing only. The boundary and stop rules of R2
+                 and S1 and the handling of clears, errors and overflow (S3, S4)
+                 added a 12-bit boundary for each guest, one for a restore and one
+                 for a pass, five 9-bit registers in each lane (restore and clear
+                 heads, region tops, launch pointers and counts), and the selects and
+                 subtractors that feed the readers from the 16 ring pointers
+stamp_merge      24-bit keys (stamp modulo 4,096, offset, lane), each head compared
+                 with every lane's bound, a rank sort of up to four released entries,
+                 and a four-entry output register
+ring_control     16 rings each with a 9-bit head, tail and registered fill, their
+                 incrementers, threshold and full compares, and a tail-load
+                 subtractor in each lane
+reg_file         eight 32-bit event counters (256 flops) with split increments
+================ ====================================================================
+
+11. Sustained capture bound
+===========================
+
+11.1 Derivation
+---------------
+
+The architecture gives each guest one single-port SRAM in each lane, and
+every entry that a pass keeps is read again by the next pass. This bounds the
+rate that one guest can sustain, whatever the port priority.
+
+Let one guest be offered w writes a cycle, spread evenly over the lanes, so
+that its SRAM in each lane takes c = w / 4 capture writes a cycle. The port
+makes one access a cycle. A pass over N entries of that lane, of which S
+survive, must read N entries and write S survivors back, and the captures go
+on meanwhile. A capture that the port defers must wait in the lane FIFO,
+which holds eight entries, so over a pass of T cycles the port must also make
+nearly all of the cT capture writes::
+
+    T >= (N + S) / (1 - c)
+
+The pass frees N - S entries only at its end. Until then the ring holds the
+N entries of the pass and the cT entries that arrive during it. The ring
+stays bounded only if every pass frees at least what arrives during it, and
+it must hold its peak::
+
+    N - S >= c T                (steady state)
+    N + c T <= 256              (ring depth)
+
+With passes back to back and T at its least, the first condition gives the
+capture rate for a survivor fraction f = S / N::
+
+    c <= (N - S) / (2 N) = (1 - f) / 2          w <= 2 (1 - f)
+
+At the steady state c T = N - S, so the depth condition becomes
+2 N - S <= 256. A larger N lowers f, so the best pass starts at
+N = (256 + S) / 2, and::
+
+    w_max = 2 (256 - S) / (256 + S)  writes a cycle
+
+The bound is listed below for a few numbers of live entries in each lane.
+
+=================== ========== =========== ========================
+Survivors S a lane  Largest N  Per lane c  Writes per 1,000 cycles
+=================== ========== =========== ========================
+0                   128        0.500       2,000
+16                  136        0.441       1,765
+32                  144        0.389       1,556
+64                  160        0.300       1,200
+96                  176        0.227       909
+128                 192        0.167       667
+=================== ========== =========== ========================
+
+Only a log with no live entry at all (S = 0) reaches 2 writes a cycle. Any
+live state keeps one guest below the goal of 2,000. Port priority cannot
+change this, because it only moves accesses between cycles. A merging lane
+FIFO removes a rewrite only while the older write is still queued, which the
+sustained workload never gives (performance document, section 4.3).
+
+11.2 Bench workload
+-------------------
+
+The sustained workload rewrites 256 class 0 registers in turn, 64 in each
+lane, so S starts at 64 and the bound at 1,200. One write in 64 is ordered
+and always survives, so S grows by w / 256 in each lane and cycle. Over the
+8,192 cycles of the run S reaches 64 + 32 w, and the rate that still meets
+the bound at the end of the run solves w = 2 (192 - 32 w) / (320 + 32 w),
+which gives w = 0.93. The reference model agrees at the reset ``THRESHOLD``
+of 96. Offered 0.875 writes a cycle it lost no write in 8,192 cycles, and
+offered 1 write a cycle it lost its first at write 6,332. These two runs of
+the model were made for this section and are not part of its performance
+command.
+
+The bench and model figures of the sustained run do not measure this rate.
+They offer 2 writes a cycle, above the bound, and count the writes before the
+first loss. With the reset ``THRESHOLD`` the rings fill at cycle 512,
+before the first pass has freed any space, which gives 1,024 x 1,000 / 8,192
+= 125. The bench dates a loss by ``reg_irq``, up to about 20 cycles late, and
+reads 129. The figures are compared below.
+
+=============================== ======================== ================================
+Figure                          Writes per 1,000 cycles  Source
+=============================== ======================== ================================
+goal                            2,000                    the specification's limit
+bound at S = 64                 1,200                    section 11.1
+bound over 8,192 cycles         about 930                this section
+first loss at 2 writes a cycle  125                      reference model, capture scheme
+first loss at 2 writes a cycle  129                      bench run B4, ``sustained``
+lossless for 8,192 cycles       947                      reference model, ``lossless``
+lossless for 8,192 cycles       920                      bench run B5, ``lossless``
+=============================== ======================== ================================
+
+The bench also measures the highest rate that one guest sustains without
+loss (``FIGURE sustained_lossless_writes_per_1000_cycles``). Its run
+``lossless`` offers the sustained sequence at 920 writes per 1,000 cycles
+for 8,192 cycles and passes only when no write is lost. At 921 the RTL loses
+a write after 7,510 writes, so 920 is the block's capability for one guest.
+The model's search (``model/replay_model.py lossless``) carries 947 on the
+same sequence, about 2% above the bound of this section, which lets S grow
+evenly where the model's passes see it grow in steps of one ordered entry.
+
+The sustained figure stays a listed miss. It can be met only with more than
+one SRAM port for each guest and lane, which the architecture does not have.
