@@ -113,8 +113,11 @@ scan_flush: $(SCAN_FLUSH_ODB) scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/
 	  --work $(dir $(SCAN_FLUSH_ODB))scan_flush --threads $(NUM_THREADS)
 
 # The flush must fail on chain 3 alone once one of its scan inputs is opened.
-scan_flush_fault: $(PLACE)/6_place.odb scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv
-	@$(PYTHON) scripts/scan_flush.py --odb $(PLACE)/6_place.odb --chains $(SCAN_CHAIN_FILE) \
+# CI runs it on the global placement.
+SCAN_FAULT_ODB ?= $(PLACE)/6_place.odb
+
+scan_flush_fault: $(SCAN_FAULT_ODB) scripts/scan_flush.py tb/scan/scan_flush_tb.sv tb/scan/asap7_icg.sv
+	@$(PYTHON) scripts/scan_flush.py --odb $(SCAN_FAULT_ODB) --chains $(SCAN_CHAIN_FILE) \
 	  --work $(PLACE)/scan_flush_fault --threads $(NUM_THREADS) --fault-chain 3 \
 	  > $(PLACE)/scan_flush_fault.log 2>&1; \
 	  status=$$?; grep -E '^(fault|PASS|FAIL|scan_flush)' $(PLACE)/scan_flush_fault.log; \
