@@ -109,43 +109,47 @@ S5   medium   The sustained test as written makes  The ordered writes go to regi
 ==========================
 
 The runs from the frozen RTL to the sign-off showed the cases below. Their
-state is that of run R7 and its sign-off run F4.
+state is that of the closing run R8 and its sign-off run F5, recorded in the
+run record of the closure.
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
 ==== ======== ==================================== ==================================== ======================== ========================
-D1   high     After detailed routing the           A slew ECO on the extracted route,   sign-off ``electrical``  open, 116 pins over 90
-              extraction reads data slews far      each route attempt in a session of                            ps at SS with the worst
-              above the 81 ps that the repair aims its own. In R7 it left no pin over                            174.4 ps at
-              at, on long repeater and gate input  the limit but lost setup in its                               place27526/A, 45 pins at
-              nets.                                route, so it gave way (D7).                                   TT and 46 at FF (F4)
-D2   medium   One end-of-line keep-out and spacing None yet. Run F3 had no marker, so   sign-off ``routing``     open, one place with two
-              marker on M4 between a VDD shape and the marker depends on the route.                              rules (F4)
-              net33416 at (29.601, 96.951) um,
-              which the detailed router did not
-              report.
-D3   medium   The routed clock tree has slews over The tree builder no longer makes     own clock report on the  open, 7 pins with the
-              45 ps at SS on tree buffer inputs    long last-level joins (trial C5,     final database, sign-off worst 48.7 ps (R7),
-              and clock gate outputs.              43.9 ps at the clock stage). The     ``clocks``               sign-off passes (F4)
-                                                   tree's slew repair aims 8 ps low.
-D4   medium   Trunk nets leave M6 and M7 beyond    None yet.                            own clock report on the  open, 508 segments (R7)
-              the report's 1 um of pin access,                                          final database
-              where the router keeps a trunk on M3
-              to M5 near buffer pins.
-D5   medium   The frozen RTL places 69,533 cells   None within the function. The locked cell counts of           open, 69,533 placed and
-              against about 48,000, with           ceiling of 96,000 holds. The size of synthesis, placement and 77,239 final (R7)
-              ``WINDOW`` at its smallest setting.  each unit and its cause are given in the final database
-                                                   the specification, section 10.
-D6   high     The goal of 2,000 writes per 1,000   None possible. The bound is about    bench ``sustained``      open, as R1
-              cycles for one guest lies above what 930 for the bench workload
+D1   high     After detailed routing the           The route stage keeps repeaters in   sign-off ``electrical``  met, no pin over 90 ps
+              extraction read data slews up to     its timing repair, repairs slew      at SS, TT and FF         at any corner, worst
+              174.4 ps at SS (116 pins, F4). Most  again after timing and hold repair,                           85.5 ps at SS (F5); 7
+              had been left by buffer removal and  and aims 20% below the limit, from                            pins before the ECO
+              hold buffers after the slew repair.  the extraction's ratio to the                                 (R8)
+                                                   estimate (run X1).
+D2   medium   One end-of-line keep-out and spacing The M3 and M4 landings of the core   sign-off ``routing``     met, no marker (F5)
+              marker on M4 between net33416 and    grid's M2 to M5 via stacks are
+              the M4 landing of a VDD via stack,   placed on their tracks.
+              6 nm off its track, at (29.601,
+              96.951) um (F4).
+D3   medium   The routed clock tree had slews over Gate buffers present at most 1.25 fF own clock report on the  met, 42.8 ps worst, none
+              45 ps at SS on clock gate outputs    to the ICGx1 gates, tree nets over   final database           over (R8); sign-off 29.9
+              and one long net's far end (7 pins,  60 um take BUFx16f at least, and                              ps at TT (F5)
+              48.7 ps, R7).                        the tree aims at 41.7 ps.
+D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  open, 3,453 segments
+              the pin access that the kit's via    are moved to M6 and M7 before        final database           (1,257 um), 3,167 of them
+              stacks need.                         detailed routing. The router's jogs                           jogs of at most 1 um
+                                                   beside the pins are not governed by                           beside a pin (R8)
+                                                   the guides.
+D5   medium   The frozen RTL places 69,533 cells   None within the function. The        cell counts of           met against the corrected
+              against the first estimate of about  planned size is corrected to about   synthesis, placement and planned size, 69,533
+              48,000, with ``WINDOW`` at its       70,000 cells, with the share and     the final database       placed, 78,941 final
+              smallest setting.                    cause of each unit in the                                     (R8)
+                                                   specification, section 10. The
+                                                   locked ceiling of 96,000 holds.
+D6   high     The goal of 2,000 writes per 1,000   None possible. The bound is about    bench ``sustained`` and  open, 129 against 2,000;
+              cycles for one guest lies above what 930 for the bench workload           ``lossless``             920 lossless (B5, F5)
               one single-port SRAM per guest and   (specification, section 11).
               lane allows with any live state.
-D7   medium   The slew ECO loses setup in its      The ECO gives way and passes the     ECO trials E5 and E6,    open, -3.7 ps after the
-              route, -14.6 ps in E6 and -3.7 ps in routed database through, which       run R7                   ECO route (R7)
-              R7, against +6.2 and +6.9 ps after   leaves D1 open. The cause was not
-              its repair.                          traced beyond wire capacitance,
-                                                   where estimate and extraction agree
-                                                   within a median ratio of 1.10 (E6).
+D7   medium   The slew ECO lost setup in its route The loss was on the ECO's new nets,  ECO trial E7, run R8     met, +6.4 ps after the
+              (-3.7 ps in R7, -14.6 ps in E6),     timed without wire before the route. the ECO                  ECO (R8, F5); -3.7 to
+              so it gave way.                      The ECO now swaps threshold                                   +6.4 ps by three swaps
+                                                   flavours on the extracted route                               (E7)
+                                                   when setup is under its margin.
 ==== ======== ==================================== ==================================== ======================== ========================
 
 4. Checks of rows R8 to R10

@@ -15,8 +15,8 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The figures of this document are those of run R7 and its sign-off run
-F4 unless another run is named.
+only. The figures of this document are those of run R8 and its sign-off run
+F5 unless another run is named.
 
 The block is not signed off. Its open misses are listed in section 8.
 
@@ -97,9 +97,9 @@ derates, on the final database and its extracted parasitics.
 ==================== ======= ================== ======== =======
 Clock                Sinks   Insertion delay    Skew     Limit
 ==================== ======= ================== ======== =======
-``clk``              10,684  269.2 to 327.3 ps  58.1 ps  350 ps
-``clk``, SRAM pins   16      288.5 to 315.7 ps  -        350 ps
-``reg_clk``          33      92.7 to 112.2 ps   19.5 ps  350 ps
+``clk``              10,684  268.8 to 321.7 ps  53.0 ps  350 ps
+``clk``, SRAM pins   16      288.0 to 316.9 ps  -        350 ps
+``reg_clk``          33      91.5 to 111.9 ps   20.4 ps  350 ps
 ==================== ======= ================== ======== =======
 
 4. Resets
@@ -139,11 +139,11 @@ adds to it. The figures are listed below.
 ================================ ======================== =====
 Figure                           Value                    Run
 ================================ ======================== =====
-static drop, VDD                 1.27% (8.9 mV at 0.7 V)  F4
-static drop, VSS                 1.34% (9.4 mV)           F4
+static drop, VDD                 1.27% (8.9 mV at 0.7 V)  F5
+static drop, VSS                 1.34% (9.4 mV)           F5
 limit, each rail                 2%                       -
-block power, sustained workload  61.5 mW                  F4
-SRAM power in the analysis       2.42 mW each             F4
+block power, sustained workload  61.6 mW                  F5
+SRAM power in the analysis       2.42 mW each             F5
 ================================ ======================== =====
 
 5.1 Bump sites
@@ -188,7 +188,7 @@ order ``test_mode``, ``scan_en``, ``scan_in[7]`` to ``scan_in[0]`` and
 6.1 Chains
 ----------
 
-The chains of run R7 are listed below.
+The chains of run R7 are listed below. Run R8 has the same chains.
 
 ======= =========== ======== ===================
 Chain   Clock       Length   ``scan_out`` gives
@@ -244,40 +244,74 @@ Pin             Shift   Effect
 
 In functional use ``test_mode`` and ``scan_en`` must be 0. The chains are
 checked by a zero-delay flush of the final netlist, which shows their
-connectivity, order, length and polarity (run R7). Shift timing, hold
+connectivity, order, length and polarity (run R8). Shift timing, hold
 included, is checked by the sign-off in the ``shift`` mode on the routed
-database (run F4). No test patterns have been generated.
+database (run F5). No test patterns have been generated.
 
 7. Views
 ========
 
-The hand-off views and the targets that build them are listed below.
+``make handoff``, which ``make signoff`` runs after the clock report, writes
+every view from the final routed database of the same run into
+``build/handoff/`` and fails if any view is missing, empty or incomplete
+(``make handoff_fault`` shows the check failing). The views are not kept in
+the repository. They are listed below.
 
-VIEWS_TABLE
+=============================== ==================================================
+View                            Content and use
+=============================== ==================================================
+``replay_engine.odb``           OpenROAD database of the routed block
+``replay_engine.gds``           GDSII stream. The SRAMs are empty cells, because
+                                the kit has no layout for them
+``replay_engine.lef``           abstract: signal pins on their layers, VDD and VSS
+                                as their M8 and M9 straps, M1 to M8 obstructed
+                                over the outline, so that the chip routes over the
+                                block on M9 between the straps
+``replay_engine_ss.lib``        timing model of the ``func`` mode at SS with the
+                                automotive derates, OCV and uncertainty
+``replay_engine_ff.lib``        the same at FF, for hold
+``replay_engine_func_ss.sdc``   constraints of each mode and corner as the
+and the other three SDCs        sign-off reads them (``func`` and ``shift`` at SS
+                                and FF), in ps and fF
+``replay_engine.v``             netlist without physical-only cells, for
+                                simulation and timing
+``replay_engine_physical.v``    netlist with fill, tap and edge cells, for LVS and
+                                physical checks
+``replay_engine.spef``          extracted parasitics. The kit has one RC model, so
+                                one file serves every corner
+``replay_engine_pins.csv``      pin order: every port with its edge, order along
+                                the edge, layer and centre in um
+``automotive_report.txt``       technology set-up report, each tightened rule
+                                against the kit's stock value
+``clock_report.log``            clock report of the same run: insertion delay,
+                                skew, clock slew and the layer of every trunk
+                                segment
+=============================== ==================================================
+
+Each timing model is written in a session with that corner's libraries only,
+because with both loaded the fast view takes the slow clock-to-output and
+hides hold misses at the top. The models are written from a copy of the SDC
+without ``set_driving_cell``, which would otherwise be counted into every
+arc. In the ``func`` models ``scan_en`` and ``test_mode`` have no arcs and
+must be tied to 0. The SRAM ``fakeram_256x64`` has a typical view only, which
+underlies both models with the derates of 1.16 late and 0.90 early, so their
+figures are estimates. No TT model is written.
 
 8. Open misses
 ==============
 
-The block is handed off from its best routed database with the misses
+The block is handed off from the routed database of run R8 with the misses
 below, each listed in the sign-off's pending list with its figure.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-data slew at SS      116 pins over 90 ps, worst 174.4 ps  F4   the slew ECO mended every miss but
-                     at place27526/A, the same in shift        lost setup in its route, so it gave
-                                                               way
-data slew at TT, FF  45 and 46 pins, worst 166.5 and      F4   the long wires of the SS misses
-                     164.1 ps
-routing marker       one place on M4 at (29.601, 96.951)  F4   not known, the router reported no
-                     um, between VDD and net33416              violation there
-clock slew           7 clock pins over 45 ps, worst 48.7  R7   tree buffer inputs and clock gate
-                     ps at clkbuf_tree_935/A                   outputs of the routed tree. The
-                                                               sign-off's clock check passes
-clock trunk layers   508 trunk segments off M6 and M7     R7   the router keeps trunk nets on M3 to
-                                                               M5 near buffer pins
-placed cells         69,533 placed, 77,239 final, against R7   units larger than their estimates
-                     about 48,000                              (specification, section 10)
-sustained capture    129 writes per 1,000 cycles against  B4   one single-port SRAM per guest and
-                     2,000                                     lane (specification, section 11)
+clock trunk layers   3,453 trunk segments (1,257 um) off  R8   most are the detailed router's jogs
+                     M6 and M7, 3,167 of them at most          of at most 1 um beside the trunk
+                     1 um long beside a pin                    buffers' pins, which the guides do
+                                                               not govern. The clock report's
+                                                               latency, skew and slew pass
+sustained capture    129 writes per 1,000 cycles against  F5   one single-port SRAM per guest and
+                     2,000; 920 without loss for 8,192         lane (specification, section 11)
+                     cycles (``lossless``)
 ==================== ==================================== ==== ======================================

@@ -516,11 +516,12 @@ columns          one per SRAM pin channel (4)    each tap takes a run of two col
                  and two over the west strip     columns are cut in two at the core middle,
                                                  west columns too, 12 regions in all
 branches         BUFx12f to 20 fF, BUFx16f to    at most 8 loads, 26 fF and 100 um half
-                 30 fF, BUFx24 above             perimeter, padded with BUFx4 to equal depth
+                 30 fF, BUFx24 above; BUFx16f    perimeter, padded with BUFx4 to equal depth
+                 at least on nets over 60 um
 leaf clusters    same cells                      at most 20 registers, 20 fF and 30 um half
                                                  perimeter, clustered by location
-gate buffers     BUFx8 to BUFx24 by load         one atop the registers of each clock gate;
-                                                 the gate is moved to their centre
+gate buffers     BUFx8, BUFx10, BUFx12 by load   one atop the registers of each clock gate;
+                 (at most 1.25 fF input)         the gate is moved to their centre
 SRAM leaves      BUFx16f, one for each SRAM      2.6 um from the SRAM clock pin, in the rows
                                                  between the pin and the core edge
 ================ =============================== =============================================
@@ -533,7 +534,42 @@ cell. ``reg_clk`` has a tree of its own, four stages from its M7 pin.
 
 Clock nets that drive no register or SRAM clock pin (the trunk and the
 branches) are routed on M6 and M7. Leaf nets take the signal layers, M2 to
-M7. Up to routing the clock wires are estimated as M5.
+M7. Up to routing the clock wires are estimated as M5. The global router does
+not hold every trunk net to M6 and M7 (in run R7, 685 guides of 76 trunk
+nets lay on M2 to M5 away from any pin), so before detailed routing every
+such guide is moved up, a run along x to M6 and one along y to M7, and each
+pin gcell of a trunk net gets a guide stack from M1 to M7.
+
+A trunk segment below M6 counts as pin access only where the kit's via
+stack needs it. On each layer it may be at most one pitch of the layer above
+plus half the metal pad of the default via at each end, and never shorter
+than the layer's minimum-area length. Its distance from the pin may be at
+most the sum of those limits on the layers below. The limits, taken from the
+technology LEF, are listed below, and the clock report is seen to fail on a
+segment one manufacturing grid longer (``make clock_report_pin_access_fault``).
+
+====== ==================== ======================
+Layer  Longest segment (um) Distance from pin (um)
+====== ==================== ======================
+M1     0.022 (via pad)      0
+M2     0.064                0
+M3     0.079                0.064
+M4     0.091                0.143
+M5     0.114                0.234
+====== ==================== ======================
+
+The clock gates stay ICGx1, whose output slew at SS grows by about 14 ps per
+fF of load. In run R7 the 36 gates under a gate buffer of 2.34 fF input read
+40.7 to 46.5 ps once routed, so gate buffers now present at most 1.25 fF.
+
+The clock slew limit of 45 ps is a limit of the automotive grade at the slow
+corner, and the project's clock report holds it: it reads the routed database
+and its extracted parasitics with the SS libraries at 0.63 V and 100 C. The
+sign-off's clock check reads the same database at the typical corner, where
+every stage switches about twice as fast (25.1 ps in run F4 against 48.7 ps
+in the clock report of R7), so its figure is for information. Neither applies
+the late clock derate of 1.08 to transitions, so the tree aims at
+45 / 1.08 = 41.7 ps at SS.
 
 The depth follows from the sink count and the limits above. In run R7 the
 ``clk`` tree drives 10,684 sinks: 4,025 ungated registers, 6,643 registers
@@ -563,26 +599,25 @@ leaf stages take 22 to 40 ps at SS with the late clock derate of 1.08, so
 R7 averages 32.7 ps a stage and keeps 22.7 ps of the limit. The 300 ps of the
 plan is not reached, because the trunk alone takes about half of it.
 
-The figures of run C4 (placement parasitics) and of run R7 (the project's
-clock report on the final database and its extracted parasitics) are listed
-below, both at SS.
+The figures of run C4 (placement parasitics) and of runs R7 and R8 (the
+project's clock report on the final database and its extracted parasitics)
+are listed below, all at SS. R8 has the gate buffers and long-net drivers
+described above.
 
-=============================== ==================== ====================== ==========
-Figure                          Run C4               Run R7                 Limit
-=============================== ==================== ====================== ==========
-``clk`` insertion delay         292.5 to 345.1 ps    269.2 to 327.3 ps      350 ps
-``clk`` skew                    52.6 ps              58.1 ps                -
-SRAM clock pins                 316.7 to 333.6 ps    288.5 to 315.7 ps      350 ps
-worst clock slew                44.2 ps              48.7 ps, 7 pins over   45 ps
-SRAM clock pin slew             20.6 to 21.2 ps      not read               45 ps
-``reg_clk`` insertion delay     101.0 to 119.1 ps    92.7 to 112.2 ps       350 ps
-``reg_clk`` skew                18.1 ps              19.5 ps                -
-=============================== ==================== ====================== ==========
+=============================== ================== ==================== ==================== ========
+Figure                          Run C4             Run R7               Run R8               Limit
+=============================== ================== ==================== ==================== ========
+``clk`` insertion delay         292.5 to 345.1 ps  269.2 to 327.3 ps    268.8 to 321.7 ps    350 ps
+``clk`` skew                    52.6 ps            58.1 ps              53.0 ps              -
+SRAM clock pins                 316.7 to 333.6 ps  288.5 to 315.7 ps    288.0 to 316.9 ps    350 ps
+worst clock slew                44.2 ps            48.7 ps, 7 pins over 42.8 ps              45 ps
+SRAM clock pin slew             20.6 to 21.2 ps    not read             not read             45 ps
+``reg_clk`` insertion delay     101.0 to 119.1 ps  92.7 to 112.2 ps     91.5 to 111.9 ps     350 ps
+``reg_clk`` skew                18.1 ps            19.5 ps              20.4 ps              -
+=============================== ================== ==================== ==================== ========
 
-The clock slew misses of R7 lie on tree buffer inputs and clock gate outputs,
-not on SRAM clock pins, and the sign-off's clock check passes on the same
-database in run F4. The trunk segments that the router left off M6 and M7 are listed
-with the other misses of the closure in the design review.
+The trunk segments that the router leaves off M6 and M7 are listed with the
+other findings of the closure in the design review.
 
 7. Power
 ========
@@ -811,23 +846,26 @@ threshold voltage          SLVT at most 35% of cells
 ----------------
 
 Each repair aims below the limit, because the wire that it times is an
-estimate. The clock tree stage aims 8 ps low, since the routed tree of run R2
-read up to 47.2 ps with an aim 3 ps low. Data nets are repaired with a margin
-of 10% (81 ps) at placement and after global routing. The extraction after
-detailed routing reads them much higher (115 ps in F1 and 174.4 ps in F4). A
-margin of 30% kept the repair busy for over 45 minutes (run R3), so the
-misses are mended by an ECO on the extracted route instead. The aims and
-results are listed below.
+estimate. The clock tree stage aims at 37 ps, 8 ps low, since the routed tree
+of run R2 read up to 47.2 ps with an aim 3 ps low, and below 41.7 ps, the
+limit over the late clock derate. Data nets are repaired with a margin of 10%
+(81 ps) at placement and of 20% (72 ps) after global routing, and again after
+the timing and hold repair. The 20% follow from the extraction of run R7: on
+the pins that the estimate read at 70 ps or more, the extracted slew was 0.97
+times the estimate at the median, 1.14 at the 99th percentile and 1.36 at
+most. The few pins above the 99th percentile are mended by the ECO on the
+extracted route. The aims and results are listed below.
 
 =========== ====== =========== ================= ======================================
 Nets        Limit  Repair aim  Stage             Result
 =========== ====== =========== ================= ======================================
-clock       45 ps  37 ps       clock tree        44.2 ps worst at the clock stage (C4),
-                                                 48.7 ps on 7 pins routed (R7)
+clock       45 ps  37 ps       clock tree        42.8 ps worst routed at SS (R8)
 SRAM clock  45 ps  37 ps       clock tree        20.6 to 21.2 ps (C4)
-data        90 ps  81 ps       placement, route  116 pins over, worst 174.4 ps (F4)
-data        90 ps  81 ps       ECO               no pin over before its route, gave way
-                                                 on setup (R7)
+data        90 ps  81 ps       placement         -
+data        90 ps  72 ps       global route      4 pins over at the estimate, 7 after
+                                                 extraction, worst 97.2 ps (R8)
+data        90 ps  81 ps       ECO               none over at SS, TT or FF, worst
+                                                 85.5 ps at SS (F5)
 =========== ====== =========== ================= ======================================
 
 An SRAM clock pin loads 25 fF. One BUFx16f leaf 2.6 um from each pin keeps

@@ -106,6 +106,9 @@ Figure                                Printed by   Definition
                                                    8,192 cycles; 2,000 with no loss
 ``burst_writes_per_1000_cycles``      burst        the same over 64 cycles at 4 writes a cycle; 4,000
                                                    with no loss
+``sustained_lossless_*``              lossless     ``sustained_lossless_writes_per_1000_cycles``, the rate
+                                                   offered, printed only when no write was lost in
+                                                   8,192 cycles (920)
 ===================================== ============ ======================================================
 
 A loss is seen at ``reg_irq`` with only ``IRQ_ENABLE.overflow`` set. The
@@ -118,7 +121,14 @@ throughput figures count the writes offered until the cycle in which
 
 The twelve runs of the sign-off bench are listed below with what each checks
 and the section of the interface description (IF) or the design review finding
-(R) that it covers.
+(R) that it covers. A thirteenth run, ``lossless``, stands as an extra bench
+of the same top in the sign-off configuration, because the design file holds
+twelve runs. The bench check does not run it, and the coverage and mutant
+checks do. It offers the sustained sequence to guest 0 at 920 writes per
+1,000 cycles (``+rate=N`` changes it) for 8,192 cycles and fails on
+``reg_irq``, the overflow status, ``CNT_DROP_FULL``, a wrong
+``CNT_CAPTURED`` or a restore that differs from the testbench's log. At
+``+rate=921`` it fails after 7,510 writes, and at 2,000 after 1,060.
 
 ================== ============================================================= ===================
 Run                Checks                                                        Covers
@@ -233,7 +243,8 @@ readings below, which a user of the block would expect.
 5.1 Results
 -----------
 
-The sign-off's mutant and coverage checks were run three times. M1 and C1
+The sign-off's mutant and coverage checks were run three times before the
+closing run. M1 and C1
 used the bench before the round-robin check was added, M2 and C2 the bench
 and RTL with the fix of the double pass (section 5.4), and M3 and C3 the bench
 with the tests of section 5.2. Every run passed its bars, as the table below
@@ -254,7 +265,15 @@ M3     mutants over all modules   26 of 30     26 of 30     203 s
 M3     control mutants            19 of 20     14 of 20     (same run)
 C3     RTL lines                  1,092/1,095  90%          142 s
 C3     RTL branches               457/462      90%          (same run)
+F5     mutants over all modules   26 of 30     26 of 30     -
+F5     control mutants            19 of 20     14 of 20     (same run)
+F5     RTL lines                  1,092/1,095  90%          (same run)
+F5     RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
+
+F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
+adds the ``lossless`` run; its mutant and coverage figures equal those of M3
+and C3.
 
 The survivors of M3 are listed below with the reason each one stays.
 

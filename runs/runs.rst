@@ -57,6 +57,15 @@ R6     ECO (stopped)       1024       +10.9        0.0          +7.1   0        
 E6     ECO on R6           1024       -14.6        -0.02        +6.9   -          0     79,993 inst.  r08_clean_signoff.rst
 R7     sign-off, GDS       1024       +13.5        0.0          +2.4   0          0     77,239        r08_clean_signoff.rst
 F4     sign-off of R7      1024       pass         pass         pass   -          2     77,239        r08_clean_signoff.rst
+X1     analysis of R7      1024       -            -            -      -          -     79,861 inst.  r09_closure.rst
+S5     synthesis, hier.    1024       -            -            -      -          -     65,668        r09_closure.rst
+T1     global route on R7  1024       -19.7        -0.13        +11.2  0          -     81,566 inst.  r09_closure.rst
+E7     ECO on R7           1024       +6.4         0.0          +2.6   -          0     80,190 inst.  r09_closure.rst
+G2     grid on R7          1024       -            -            -      -          -     -             r09_closure.rst
+C6     clock tree on R7    1024       +1.1         0.0          +13.9  -          -     77,724 inst.  r09_closure.rst
+B5     bench (sign-off)    1024       -            -            -      -          -     -             r09_closure.rst
+R8     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0     81,563 inst.  r09_closure.rst
+F5     sign-off of R8      1024       pass         pass         pass   -          0     81,563 inst.  r09_closure.rst
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -106,3 +115,21 @@ e8c5137, stopped in the ECO with the route extraction's figures in its row.
 R7 is the clean checkout of commit cf748b6 taken through the whole of make
 signoff on seven threads, and F4 its sign-off run; F4's DRC column counts
 the routing check's markers.
+
+X1 reads R7's routed database with the flow's extraction against the same
+database routed globally again and estimated. S5 synthesizes the frozen RTL
+with its hierarchy kept, to measure each unit's share, at commit 279a640.
+T1 runs the route stage of commit 0099a80 on R7's clock-tree database up to
+global routing; its TNS is the estimate's. E7 runs the ECO of commit
+0099a80 on R7's routed database, with the flow's extraction after it. G2
+builds the grid of commit bfc996e on R7's floorplan. C6 runs the clock stage
+of commit 146838f on R7's placement, its cell count taken after the clock
+stage's repair (its global route read a clock latency of 334.0 ps). B5 is
+the sign-off's lock, design, bench, coverage and mutant checks with the
+lossless bench run, on the checkout of commit 025fb03 before it was
+committed.
+
+R8 is the clean checkout of commit 9013ecb taken through the whole of make
+signoff on eight threads, and F5 its sign-off run (SIGNOFF OPEN on the
+sustained-capture goal only). Their cell counts are the instances of the
+flow's database after the ECO, taps included.
