@@ -297,7 +297,11 @@ The target ended with these lines::
 The lock check is not applicable in a clone outside the project's working
 folder, where no lock is beside it. After R8, ``signoff run
 signoff/replay_engine.toml --record`` wrote runs/signoff.csv from the same
-build (RECORD_RESULT).
+build (13 minutes, SIGNOFF OPEN with 27 checks passed and the same open
+item, 17 figures written), and that file is committed, so that the record
+check holds R8's figures from then on. It moved cell area from 10,842.6 to
+10,999.2 um2, setup from 9.1 to 6.4 ps, hold from 5.4 to 4.3 ps and power
+from 61.4 to 61.6 mW against F2's recorded figures.
 
 6.2 Figures by stage
 --------------------
