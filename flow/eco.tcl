@@ -250,6 +250,18 @@ proc summary_value {path name} {
   return $value
 }
 
+# Gives way on a route with violations or open nets, else returns its
+# antenna count
+proc route_result_antennas {context} {
+  set result $::reports/route_result.rpt
+  set violations [summary_value $result drc_violations]
+  set unrouted [summary_value $result unrouted_nets]
+  if {$violations > 0 || $unrouted > 0} {
+    give_way "$violations routing violations and $unrouted unrouted nets$context"
+  }
+  return [summary_value $result antenna_violations]
+}
+
 set route_status failed
 set named [dict create]
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
@@ -287,12 +299,7 @@ if {$route_status ne "routed"} {
 }
 puts "eco: detailed route ended in attempt $attempt"
 
-set violations [summary_value $reports/route_result.rpt drc_violations]
-set unrouted [summary_value $reports/route_result.rpt unrouted_nets]
-set antennas [summary_value $reports/route_result.rpt antenna_violations]
-if {$violations > 0 || $unrouted > 0} {
-  give_way "$violations routing violations and $unrouted unrouted nets"
-}
+set antennas [route_result_antennas ""]
 
 # ----------------------------------------------------------------------------
 # Threshold swaps for setup after the route
@@ -317,12 +324,7 @@ if {$setup_after < $::env(ECO_SETUP_MARGIN) && $hold_after >= 0} {
       flow/eco_route.tcl >@ stdout 2>@ stderr} message] || ![file exists $reports/route_result.rpt]} {
     give_way "the route after the threshold swaps failed ($message)"
   }
-  set violations [summary_value $reports/route_result.rpt drc_violations]
-  set unrouted [summary_value $reports/route_result.rpt unrouted_nets]
-  set antennas [summary_value $reports/route_result.rpt antenna_violations]
-  if {$violations > 0 || $unrouted > 0} {
-    give_way "$violations routing violations and $unrouted unrouted nets after the threshold swaps"
-  }
+  set antennas [route_result_antennas " after the threshold swaps"]
   set swap_status [format "from %.1f ps" $setup_after]
   set setup_after [summary_value $reports/summary_after.rpt setup_wns_ps]
   set hold_after [summary_value $reports/summary_after.rpt hold_worst_ps]
