@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of run R8 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-The block is **not signed off**. Run R8, `make signoff` from a clean checkout of commit 9013ecb (146 minutes on eight threads), ran to its end, and its sign-off run F5 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal, which the architecture cannot meet and which stays in signoff/pending with its cause. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and the hand-off views pass. The clock report passes insertion delay, skew and clock slew but fails on trunk layers: 3,453 short trunk segments (1,257 um) lie off M6 and M7, most of them the router's jogs near pins, and the item stays in signoff/pending. The runs and their causes are recorded in runs/r09_closure.rst.
+The block is **not signed off**. Run R8, `make signoff` from a clean checkout of commit 9013ecb (146 minutes on eight threads), ran to its end, and its sign-off run F5 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal, which the architecture cannot meet and which stays in signoff/pending with its cause. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and the hand-off views pass. The clock report passes insertion delay, skew and clock slew but fails on trunk layers: 3,453 short trunk segments (1,257 um) lie off M6 and M7, most of them the router's jogs near pins, and the item stays in signoff/pending. The runs and their causes are recorded in runs/r09_closure.rst. The commits after 9013ecb change the records, the documents, CI and, in 1a79890, the ECO's reading of its route result into one procedure with the same behaviour, which has not yet been run in a flow.
 
 ## Targets and results
 
