@@ -110,7 +110,9 @@ S5   medium   The sustained test as written makes  The ordered writes go to regi
 
 The runs from the frozen RTL to the sign-off showed the cases below. Their
 state is that of the closing run R8 and its sign-off run F5, recorded in the
-run record of the closure.
+run record of the closure. The release run R9 (release 1.0, commit f846a74)
+and its sign-off runs F6 and F7 repeated every figure of the table; the
+third attempt at D4 is recorded in the run record of the release.
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
@@ -131,10 +133,12 @@ D3   medium   The routed clock tree had slews over Gate buffers present at most 
               and one long net's far end (7 pins,  60 um take BUFx16f at least, and                              ps at TT (F5)
               48.7 ps, R7).                        the tree aims at 41.7 ps.
 D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  open, 3,453 segments
-              the pin access that the kit's via    are moved to M6 and M7 before        final database           (1,257 um), 3,167 of them
-              stacks need.                         detailed routing. The router's jogs                           jogs of at most 1 um
-                                                   beside the pins are not governed by                           beside a pin (R8)
-                                                   the guides.
+              the pin access that the kit's via    are moved to M6 and M7 before        final database; trials   (1,257 um), 3,167 of them
+              stacks need.                         detailed routing. The router takes   T2 and T3                jogs of at most 1 um
+                                                   a guide as a region and uses lower                            beside a pin (R8, R9);
+                                                   layers inside it (T2); held to M6                             three attempts made
+                                                   and M7 it cannot reach the pins
+                                                   (T3).
 D5   medium   The frozen RTL places 69,533 cells   None within the function. The        cell counts of           met against the corrected
               against the first estimate of about  planned size is corrected to about   synthesis, placement and planned size, 69,533
               48,000, with ``WINDOW`` at its       70,000 cells, with the share and     the final database       placed, 78,941 final

@@ -15,8 +15,11 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The figures of this document are those of run R8 and its sign-off run
-F5 unless another run is named.
+only. The block is handed off as release 1.0, commit f846a74, from run R9
+(``make signoff`` of a clean checkout of that commit) and its sign-off runs
+F6 and F7. R9 made the same design as run R8 of commit 9013ecb (equal DEF,
+final netlist and SPEF body), so the figures of R8 and F5 that this document
+gives are R9's and F6's as well.
 
 The block is not signed off. Its open misses are listed in section 8.
 
@@ -300,18 +303,20 @@ figures are estimates. No TT model is written.
 8. Open misses
 ==============
 
-The block is handed off from the routed database of run R8 with the misses
-below, each listed in the sign-off's pending list with its figure.
+The block is handed off from the routed database of run R9 (release 1.0)
+with the misses below, each listed in the sign-off's pending list with its
+figure. The release run F7 (``signoff run --release``) reports SIGNOFF FAIL
+on the sustained-capture goal, since a release allows no pending item.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-clock trunk layers   3,453 trunk segments (1,257 um) off  R8   most are the detailed router's jogs
-                     M6 and M7, 3,167 of them at most          of at most 1 um beside the trunk
-                     1 um long beside a pin                    buffers' pins, which the guides do
-                                                               not govern. The clock report's
-                                                               latency, skew and slew pass
-sustained capture    129 writes per 1,000 cycles against  F5   one single-port SRAM per guest and
+clock trunk layers   3,453 trunk segments (1,257 um) off  R9   the detailed router takes a guide as
+                     M6 and M7, 3,167 of them at most          a region and uses lower layers inside
+                     1 um long beside a pin                    it; three attempts did not close it
+                                                               (runs/r10_release.rst). The clock
+                                                               report's latency, skew and slew pass
+sustained capture    129 writes per 1,000 cycles against  F6   one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
 ==================== ==================================== ==== ======================================

@@ -269,11 +269,22 @@ F5     mutants over all modules   26 of 30     26 of 30     -
 F5     control mutants            19 of 20     14 of 20     (same run)
 F5     RTL lines                  1,092/1,095  90%          (same run)
 F5     RTL branches               457/462      90%          (same run)
+F6     mutants over all modules   26 of 30     26 of 30     -
+F6     control mutants            19 of 20     14 of 20     (same run)
+F6     RTL lines                  1,092/1,095  90%          (same run)
+F6     RTL branches               457/462      90%          (same run)
+F7     mutants over all modules   26 of 30     26 of 30     -
+F7     control mutants            19 of 20     14 of 20     (same run)
+F7     RTL lines                  1,092/1,095  90%          (same run)
+F7     RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
 
 F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
 adds the ``lossless`` run; its mutant and coverage figures equal those of M3
-and C3.
+and C3. F6 is the sign-off run of the release run R9 (release 1.0,
+commit f846a74), and F7 the release run (``--release``) on R9's build, in
+which the mutant check judges the design's own bench alone; both give the
+same figures, with the same five survivors.
 
 The survivors of M3 are listed below with the reason each one stays.
 

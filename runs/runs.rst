@@ -66,6 +66,11 @@ C6     clock tree on R7    1024       +1.1         0.0          +13.9  -        
 B5     bench (sign-off)    1024       -            -            -      -          -     -             r09_closure.rst
 R8     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0     81,563 inst.  r09_closure.rst
 F5     sign-off of R8      1024       pass         pass         pass   -          0     81,563 inst.  r09_closure.rst
+T2     trunks on R8        1024       +4.6         -            +4.4   -          0     81,563 inst.  r10_release.rst
+T3     trunks on R8        1024       -            -            -      -          -     81,563 inst.  r10_release.rst
+R9     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0     81,563 inst.  r10_release.rst
+F6     sign-off of R9      1024       pass         pass         pass   -          0     81,563 inst.  r10_release.rst
+F7     release run on R9   1024       pass         pass         pass   -          0     81,563 inst.  r10_release.rst
 ====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -133,3 +138,14 @@ R8 is the clean checkout of commit 9013ecb taken through the whole of make
 signoff on eight threads, and F5 its sign-off run (SIGNOFF OPEN on the
 sustained-capture goal only). Their cell counts are the instances of the
 flow's database after the ECO, taps included.
+
+T2 and T3 are trials of the trunk layers on R8's database after the ECO:
+T2 routes the 607 trunk nets again along their guides with the other nets'
+wires in place (its figures are the flow's extraction after it), and T3
+holds the router to M6 and M7 for them and was stopped in its first pass.
+R9 is the clean checkout of commit f846a74, release 1.0, taken through the
+whole of make signoff on eight threads; it made R8's design again, byte for
+byte in its DEF, final netlist and SPEF body. F6 is its sign-off run (SIGNOFF OPEN on
+the sustained-capture goal only) and F7 the release run on the same build
+(``--release``, SIGNOFF FAIL on the same goal, which a release does not
+allow to be pending).

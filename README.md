@@ -2,39 +2,44 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Final placement of run R8 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
+![Final placement of release run R9 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-The block is **not signed off**. Run R8, `make signoff` from a clean checkout of commit 9013ecb (146 minutes on eight threads), ran to its end, and its sign-off run F5 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal, which the architecture cannot meet and which stays in signoff/pending with its cause. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and the hand-off views pass. The clock report passes insertion delay, skew and clock slew but fails on trunk layers: 3,453 short trunk segments (1,257 um) lie off M6 and M7, most of them the router's jogs near pins, and the item stays in signoff/pending. The runs and their causes are recorded in runs/r09_closure.rst. The commits after 9013ecb change the records, the documents, CI and, in 1a79890, the ECO's reading of its route result into one procedure with the same behaviour, which has not yet been run in a flow.
+**Release 1.0 is commit f846a74. The block is not signed off.** Run R9, `make signoff` from a clean checkout of f846a74 (141 minutes on eight threads), ran to its end untouched and made the same design as the closing run R8 of commit 9013ecb (equal DEF, final netlist and SPEF body). Its sign-off run F6 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F7 (`signoff run signoff/replay_engine.toml --release` on R9's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and the hand-off views pass, and the clock report fails on one item. The records are runs/r09_closure.rst (R8) and runs/r10_release.rst (R9, F6, F7 and the trials T2 and T3). The commits after f846a74 add the records, the documents' release figures and the trial script of `make trunk_reroute`, which `make signoff` does not run.
+
+Open items of release 1.0, each in signoff/pending:
+
+- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F6, F7). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
+- **Clock trunk layers** (own clock report): 3,453 trunk segments (1,257 um) lie off M6 and M7 beyond the kit's pin-access limits, 3,167 of them jogs of at most 1 um beside a pin (R8, R9). The detailed router takes a route guide as a region and uses the lower layers inside it; three attempts (trunk buffer placement, guides held to M6/M7, the trunk nets routed again alone) did not close it. Insertion delay, skew and clock slew pass.
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Runs R8 and F5 were made from a clean checkout of commit 9013ecb on the frozen RTL. Bench run B4, mutants M3 and coverage C3 (doc/verification.rst) were made at commit 780853e on the frozen RTL, and F5 repeated the mutant and coverage figures.
+Each figure names its run in runs/runs.rst. Run R9 and its sign-off runs F6 and F7 were made from a clean checkout of commit f846a74, release 1.0, on the frozen RTL; they repeat the figures of R8 and F5 (commit 9013ecb), which the specification and records also cite. Bench run B4, mutants M3 and coverage C3 (doc/verification.rst) were made at commit 780853e on the frozen RTL, and F5 and F6 repeated the mutant and coverage figures.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | B4, F5 `bench` | met |
-| Full-guest restore | 300 cycles (goal) | 285 | B4, F5 `bench` | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, F5 `bench` | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | B4, F5; B5 | open, in signoff/pending |
-| Setup at every mode and corner, routed, derates in | 0 | +6.4 ps (func, SS) | F5 `slack` | met |
-| Hold at SS, TT and FF, routed | 0 | +4.3 ps (FF) | F5 `slack` | met |
-| Max transition, data | 90 ps | 85.5 ps worst at SS, none over at SS, TT or FF | F5 `electrical` | met |
-| Clock insertion delay | at most 350 ps, planned 300 | 321.7 ps to `clk` sinks, 111.9 ps to `reg_clk` sinks, skew 53.0 ps (own report) | R8 | met |
-| Clock slew | 45 ps at SS | 42.8 ps (own report at SS); 29.9 ps (sign-off, TT) | R8, F5 `clocks` | met |
-| Clock trunk on M6 and M7 | every segment beyond pin access | 3,453 segments (1,257 um) off M6 and M7, 3,167 of them router jogs of at most 1 um beside a pin | R8, own report | open, in signoff/pending |
-| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.34% | F5 `ir` | met |
-| Power, sustained workload | - | 61.6 mW | F5 `power` | recorded |
-| DRC, LVS, routing | no marker | none | F5 | met |
-| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 69,533 placed, 78,941 in the final database with the tree and repairs, `WINDOW` = 1024, the smallest | R7, R8 | met |
-| SLVT share | at most 35% | 10.86% of 78,941 final cells | R8, floorplan check | met |
-| Starting utilization | 52% | 52.08% at the floorplan | R8, floorplan check | met |
-| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F5 `goals` | met |
-| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R8 | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R8 | met |
-| Bench runs | all pass | 16 of 16 | F5 | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | F5 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F5 | met |
-| Hand-off views | every view written and checked | 15 views | R8, `make handoff` | met |
+| First replayed beat after the request | at most 9 cycles | 8 | B4, F6 `bench` | met |
+| Full-guest restore | 300 cycles (goal) | 285 | B4, F6 `bench` | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, F6 `bench` | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | B4, F6; B5 | open, in signoff/pending |
+| Setup at every mode and corner, routed, derates in | 0 | +6.4 ps (func, SS) | F6 `slack` | met |
+| Hold at SS, TT and FF, routed | 0 | +4.3 ps (FF) | F6 `slack` | met |
+| Max transition, data | 90 ps | 85.5 ps worst at SS, none over at SS, TT or FF | F6 `electrical` | met |
+| Clock insertion delay | at most 350 ps, planned 300 | 321.7 ps to `clk` sinks, 111.9 ps to `reg_clk` sinks, skew 53.0 ps (own report) | R9 | met |
+| Clock slew | 45 ps at SS | 42.8 ps (own report at SS); 29.9 ps (sign-off, TT) | R9, F6 `clocks` | met |
+| Clock trunk on M6 and M7 | every segment beyond pin access | 3,453 segments (1,257 um) off M6 and M7, 3,167 of them router jogs of at most 1 um beside a pin | R9, own report | open, in signoff/pending |
+| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.34% | F6 `ir` | met |
+| Power, sustained workload | - | 61.6 mW | F6 `power` | recorded |
+| DRC, LVS, routing | no marker | none | F6 | met |
+| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 69,533 placed, 78,941 in the final database with the tree and repairs, `WINDOW` = 1024, the smallest | R7, R9 | met |
+| SLVT share | at most 35% | 10.86% of 78,941 final cells | R9, floorplan check | met |
+| Starting utilization | 52% | 52.08% at the floorplan | R9, floorplan check | met |
+| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F6 `goals` | met |
+| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R9 | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R9 | met |
+| Bench runs | all pass | 16 of 16 | F6 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | F6 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F6 | met |
+| Hand-off views | every view written and checked | 15 views | R9, `make handoff` | met |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
@@ -68,6 +73,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make final` and `make gds` | fillers, final database, DEF, netlist and SPEF, then the GDS, in `build/final` |
 | `make handoff` | hand-off views of the final database in `build/handoff` (database, GDS, LEF abstract, SS and FF Liberty, SDC by mode and corner, netlists, SPEF, pin order, set-up and clock reports), each checked; not committed |
 | `make route_picture` | placement picture of the final database by unit, `build/final/route_layout.png` (runs/route_layout.png is a copy) |
+| `make trunk_reroute` | trial of the trunk layers (runs T2 and T3): the trunk nets of the ECO's routed database routed again alone, `TRUNK_REROUTE_LAYERS` narrowing the router's range, in `build/trunk_reroute`; not part of `make signoff` |
 | `make clock_report_global` | the clock report on the global route's guides and parasitics |
 | `make signoff` | everything from synthesis to GDS, the project's own scripts, the hand-off views and the sign-off command in full |
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make clock_report_layer_fault`, `make clock_report_pin_access_fault`, `make scan_reorder_fault`, `make handoff_fault` | fault cases that each check must refuse |
