@@ -20,7 +20,8 @@ Release 1.0 is commit f846a74. Run R9 is ``make signoff NUM_THREADS=8`` in
 a fresh clone of that commit, untouched to its end (141 minutes). It made
 the same design as R8: the DEF, the final netlist and the SPEF's body are equal
 byte for byte, and the GDS has the same size and differs only in the date
-fields of its headers. Its sign-off run F6 reports SIGNOFF OPEN with 29
+fields of its headers (all 1,356 differing bytes lie in the 226 library and
+structure headers, found by walking the GDS records). Its sign-off run F6 reports SIGNOFF OPEN with 29
 checks passed (the lock check now runs, since the clone stands beside the
 project's lock) and the sustained-capture goal as the only open item. The
 release run F7, ``signoff run signoff/replay_engine.toml --release``, on
@@ -152,8 +153,10 @@ after it. The target ended with these lines::
 ----------------------------------
 
 F6 is the sign-off run inside R9. Its figures equal F5's, and the record
-check passed all 19 figures against runs/signoff.csv (recorded from R8), so
-the file was not written again.
+check passed all 19 figures against runs/signoff.csv (recorded from R8).
+``signoff run signoff/replay_engine.toml --record`` on R9's build (767 s,
+SIGNOFF OPEN with 28 checks passed, the same open item, 17 figures written)
+wrote that file again, equal byte for byte to the committed one.
 
 ============================== ====================== ======================
 Item                           F5 (R8)                F6 (R9)
@@ -231,5 +234,3 @@ labelled by lane and guest and the clock trunk drawn.
   not read by a chip-level tool. No TT timing model is written.
 * The worst paths were read with the flow's timer on R9's final database,
   not taken from the sign-off's reports.
-* runs/signoff.csv was not recorded again after R9, since F6's record check
-  found every figure equal.
