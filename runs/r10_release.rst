@@ -16,18 +16,18 @@ and M7). A third attempt at it was made on R8's routed database (trials T2
 and T3, section 2); it did not close the class, which stays in
 signoff/pending with each attempt recorded.
 
-Release 1.0 is commit f846a74. Run R9 is ``make signoff NUM_THREADS=8`` in
-a fresh clone of that commit, untouched to its end (141 minutes). It made
-the same design as R8: the DEF, the final netlist and the SPEF's body are equal
+Release 1.0 is commit f846a74. Run R9 is ``make signoff NUM_THREADS=8`` in a
+fresh clone of that commit, untouched to its end (141 minutes). It made the
+same design as R8: the DEF, the final netlist and the SPEF's body are equal
 byte for byte, and the GDS has the same size and differs only in the date
 fields of its headers (all 1,356 differing bytes lie in the 226 library and
-structure headers, found by walking the GDS records). Its sign-off run F6 reports SIGNOFF OPEN with 29
-checks passed (the lock check now runs, since the clone stands beside the
-project's lock) and the sustained-capture goal as the only open item. The
-release run F7, ``signoff run signoff/replay_engine.toml --release``, on
-the same build, reports SIGNOFF FAIL with 29 checks passed and the goals
-check failed: at a release, a pending item counts as failed. The block is
-not signed off.
+structure headers, found by walking the GDS records). Its sign-off run F6
+reports SIGNOFF OPEN with 29 checks passed (the lock check now runs, since
+the clone stands beside the project's lock) and the sustained-capture goal
+as the only open item. The release run F7, ``signoff run
+signoff/replay_engine.toml --release``, on the same build, reports SIGNOFF
+FAIL with 29 checks passed and the goals check failed: at a release, a
+pending item counts as failed. The block is not signed off.
 
 2. Trunk layers: third attempt
 ==============================
