@@ -55,13 +55,16 @@ part of the jogs, not most.
 
 The hypothesis was that the router's first pass keeps to the guides and
 its repair passes, which rip up nets around markers, leave them. T2
-(``make trunk_reroute``, scripts/trunk_reroute.tcl) reads R8's database
+(scripts/trunk_reroute.tcl, also ``make trunk_reroute``) reads R8's database
 after the ECO, whose trunk guides are the restricted ones, destroys the
 wires of all 607 trunk nets, and runs the detailed router again with the
 other nets' wires in place, on six threads: 938 markers after the first
 pass and none after the fourth, about 19 minutes with pin access. It was
 first run from a scratch copy of the same steps and then from the
-committed script, with equal results. The clock report on its extraction:
+committed script, with equal results. Both ran on R8's build folder through
+``make run_script`` (the ``trunk_reroute`` target would first bring that
+build up to date with the current flow files, that is, run the ECO again).
+The clock report on its extraction:
 
 ============================== ====================== ======================
 Item                           R8                     T2
