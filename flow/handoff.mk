@@ -21,13 +21,22 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_NAME).odb $(HANDOFF)/$(DESIGN_NAME).gds $(HA
 HANDOFF_TIMING = HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_FINAL).spef \
                  $(OPENROAD) -log $(HANDOFF)/$(basename $(notdir $@)).log flow/handoff.tcl
 
-.PHONY: handoff handoff_fault clean_handoff
+# Read-back of the views as one instance. The models are written in func
+# mode only, so the shift constraints are not read back. The tolerance is
+# derived in the integration notes, section 7.1.
+READBACK                  = $(HANDOFF)/readback
+READBACK_CASES            = $(foreach corner,$(HANDOFF_CORNERS),func_$(corner))
+READBACK_BLOCK            = $(foreach case,$(READBACK_CASES),$(READBACK)/block_$(case).txt)
+export READBACK_TOLERANCE = 5
 
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff handoff_readback handoff_fault handoff_readback_fault clean_handoff
+
+handoff: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
 	@HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|handoff check)' $(HANDOFF)/check.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^handoff check: every view' $(HANDOFF)/check.log; then \
 	    echo "handoff: views incomplete, log $(HANDOFF)/check.log"; exit 1; fi
+	$(handoff_readback)
 
 # ----------------------------------------------------------------------------
 # Database, layout and parasitics
@@ -103,6 +112,40 @@ $(HANDOFF)/clock_report.log: $(HANDOFF_FINAL).odb
 	tail -n 1 $@
 
 # ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+# Block timing of the ports on the final database, stem MODE_CORNER
+$(READBACK)/block_%.txt: $(HANDOFF_FINAL).odb $(HANDOFF)/$(DESIGN_NAME)_%.sdc flow/handoff_readback.tcl flow/common.tcl
+	@mkdir -p $(READBACK)
+	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) READBACK_STEP=block \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_FINAL).spef READBACK_TIMING=$@ \
+	  $(OPENROAD) flow/handoff_readback.tcl > $(READBACK)/block_$*.log 2>&1; \
+	  status=$$?; grep '^handoff readback' $(READBACK)/block_$*.log; \
+	  if [ $$status -ne 0 ] || [ ! -s $@ ]; then \
+	    echo "handoff_readback: no block timing for $*, log $(READBACK)/block_$*.log"; rm -f $@; exit 1; fi
+
+# The top reads each corner in a session of its own and takes seconds, so
+# it runs every time. A case passes only on its closing line.
+define handoff_readback
+	@failed=""; \
+	for case in $(READBACK_CASES); do \
+	  log=$(READBACK)/top_$$case.log; \
+	  HANDOFF_MODE=$${case%_*} HANDOFF_CORNER=$${case#*_} READBACK_STEP=top HANDOFF_DIR=$(HANDOFF) \
+	  READBACK_DIR=$(READBACK) READBACK_TIMING=$(READBACK)/block_$$case.txt \
+	    $(OPENROAD) flow/handoff_readback.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) (pins|arcs|timing)|^handoff readback: (group|[a-z]+ [a-z]+,)' $$log; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^handoff readback: .*, every check passed$$'; then \
+	    failed="$$failed $$case"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "handoff_readback: failed in$$failed, misses by port in $(READBACK)/top_*.log"; exit 1; fi; \
+	echo "handoff_readback: every view read back within $(READBACK_TOLERANCE) ps"
+endef
+
+handoff_readback: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
+	$(handoff_readback)
+
+# ----------------------------------------------------------------------------
 # Fault
 # ----------------------------------------------------------------------------
 # The check must refuse a set of views with an empty LEF, and the pin order
@@ -128,7 +171,43 @@ handoff_fault: $(HANDOFF_VIEWS)
 	    echo "handoff_fault: the port without a pin shape was refused"; \
 	  else echo "handoff_fault: exit status $$status, the port without a pin shape was not refused"; exit 1; fi
 
+# The read-back must refuse the SS model with the arcs of ctx_req removed,
+# and the LEF with the pin ctx_req dropped, each naming ctx_req.
+READBACK_FAULT      = $(BUILD_DIR)/handoff_readback_fault
+READBACK_FAULT_PORT = ctx_req
+
+handoff_readback_fault: $(HANDOFF_VIEWS) $(READBACK)/block_func_ss.txt
+	@rm -rf $(READBACK_FAULT)
+	@for fault in model lef; do \
+	  mkdir -p $(READBACK_FAULT)/$$fault; \
+	  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(READBACK_FAULT)/$$fault/; done; \
+	done
+	@rm $(READBACK_FAULT)/model/$(DESIGN_NAME)_ss.lib
+	@awk '/^    pin\("$(READBACK_FAULT_PORT)"\) \{/ { pin = 1 } \
+	      pin && /^      timing\(\) \{/ { arc = 1 } \
+	      !arc { print } \
+	      arc && /^      \}$$/ { arc = 0 } \
+	      pin && /^    \}$$/ { pin = 0 }' \
+	  $(HANDOFF)/$(DESIGN_NAME)_ss.lib > $(READBACK_FAULT)/model/$(DESIGN_NAME)_ss.lib
+	@rm $(READBACK_FAULT)/lef/$(DESIGN_NAME).lef
+	@awk '/^  PIN $(READBACK_FAULT_PORT)$$/ { skip = 1 } !skip { print } /^  END $(READBACK_FAULT_PORT)$$/ { skip = 0 }' \
+	  $(HANDOFF)/$(DESIGN_NAME).lef > $(READBACK_FAULT)/lef/$(DESIGN_NAME).lef
+	@for fault in model:'^FAIL arcs $(DESIGN_NAME)_ss.lib: $(READBACK_FAULT_PORT) has no setup arc; $(READBACK_FAULT_PORT) has no hold arc$$' \
+	              lef:'^FAIL pins $(DESIGN_NAME).lef: .*$(READBACK_FAULT_PORT) missing from the LEF'; do \
+	  case=$${fault%%:*}; log=$(READBACK_FAULT)/$$case.log; \
+	  if cmp -s $(READBACK_FAULT)/$$case/$(DESIGN_NAME)_ss.lib $(HANDOFF)/$(DESIGN_NAME)_ss.lib \
+	     && cmp -s $(READBACK_FAULT)/$$case/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).lef; then \
+	    echo "handoff_readback_fault: the $$case fault left the views unchanged"; exit 1; fi; \
+	  HANDOFF_MODE=func HANDOFF_CORNER=ss READBACK_STEP=top HANDOFF_DIR=$(READBACK_FAULT)/$$case \
+	  READBACK_DIR=$(READBACK_FAULT)/$$case/readback READBACK_TIMING=$(READBACK)/block_func_ss.txt \
+	    $(OPENROAD) flow/handoff_readback.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^FAIL (pins|arcs|port $(READBACK_FAULT_PORT) )' $$log | cut -c 1-160; \
+	  if [ $$status -ne 0 ] && grep -q "$${fault#*:}" $$log; then \
+	    echo "handoff_readback_fault: the $$case without $(READBACK_FAULT_PORT) was refused"; \
+	  else echo "handoff_readback_fault: exit status $$status, the $$case without $(READBACK_FAULT_PORT) was not refused"; exit 1; fi; \
+	done
+
 clean_handoff:
-	rm -rf $(HANDOFF) $(HANDOFF_FAULT)
+	rm -rf $(HANDOFF) $(HANDOFF_FAULT) $(READBACK_FAULT)
 
 .DEFAULT_GOAL := $(handoff_default_goal)

@@ -1,0 +1,524 @@
+# ============================================================================
+# handoff_readback.tcl : hand-off views read back as one instance
+# ============================================================================
+
+source flow/common.tcl
+
+set dir    $::env(HANDOFF_DIR)
+set design $::env(DESIGN_NAME)
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set step   $::env(READBACK_STEP)
+set timing $::env(READBACK_TIMING)
+set sdc    $dir/${design}_${mode}_$corner.sdc
+
+set corner_libs(ss) SS_LIB_FILES
+set corner_libs(ff) FF_LIB_FILES
+
+if {![info exists corner_libs($corner)]} {
+  utl::error FLW 120 "HANDOFF_CORNER must be ss or ff, not $corner"
+}
+if {$step ni {block top}} {
+  utl::error FLW 121 "READBACK_STEP must be block or top, not $step"
+}
+
+proc read_text {path} {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc read_corner_libs {corner} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::env($::corner_libs($corner)) {
+    read_liberty $lib
+  }
+}
+
+# Worst slack of a port
+proc port_slack {port side} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  }
+  if {[llength $ends] == 0} { return none }
+  return [format %.2f [get_property [lindex $ends 0] slack]]
+}
+
+# ============================================================================
+# Block timing on the final database
+# ============================================================================
+if {$step eq "block"} {
+  read_db $::env(HANDOFF_DB)
+  read_corner_libs $corner
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+  read_timing_constraints $sdc
+
+  # A full search runs first, since find_timing_paths crashed OpenSTA on
+  # this database when it came before any other timing.
+  puts [format "handoff readback: block %s %s, setup %.1f ps, hold %.1f ps" $mode $corner \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+  # Reference pin of each clock
+  set references [dict create]
+  set pattern {-clock \[get_clocks \{([^\}]+)\}\] -(?:min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\]}
+  foreach {- clock pin} [regexp -all -inline -- $pattern [read_text $sdc]] {
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      utl::error FLW 122 "clock $clock has budgets on two reference pins"
+    }
+    dict set references $clock $pin
+  }
+  if {[dict size $references] == 0} {
+    utl::error FLW 123 "no budget in $sdc has a reference pin"
+  }
+
+  set file [open $timing.tmp w]
+  puts $file "# $design $mode $corner, [file tail $sdc] on [file tail $::env(HANDOFF_DB)]"
+  dict for {clock pin} $references {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} {
+      utl::error FLW 124 "reference pin $pin of $clock not found"
+    }
+    puts $file [format "reference %-8s %8.2f %8.2f %s" $clock \
+      [get_property $found arrival_max_rise] [get_property $found arrival_min_rise] $pin]
+  }
+
+  # Port slacks
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set port [get_ports [$bterm getName]]
+    puts $file [format "port %-16s %-6s %9s %9s" [get_full_name $port] \
+      [get_property $port direction] [port_slack $port max] [port_slack $port min]]
+    incr ports
+  }
+  close $file
+  file rename -force $timing.tmp $timing
+  puts "handoff readback: block timing of $ports ports, $mode $corner, in $timing"
+  exit 0
+}
+
+# ============================================================================
+# Top with one instance of the views
+# ============================================================================
+set out $::env(READBACK_DIR)
+file mkdir $out
+
+set failures 0
+
+proc verdict {check faults detail} {
+  if {[llength $faults] > 0} {
+    puts "FAIL $check: [join [lrange $faults 0 9] {; }]"
+    if {[llength $faults] > 10} { puts "FAIL $check: and [expr {[llength $faults] - 10}] more" }
+    incr ::failures
+  } else {
+    puts "PASS $check: $detail"
+  }
+}
+
+proc compare_ports {expected found label} {
+  set faults {}
+  dict for {name direction} $expected {
+    if {![dict exists $found $name]} {
+      lappend faults "$name missing from the $label"
+    } elseif {[dict get $found $name] ne $direction} {
+      lappend faults "$name is [dict get $found $name] in the $label, $direction in the netlist"
+    }
+  }
+  dict for {name direction} $found {
+    if {![dict exists $expected $name]} { lappend faults "$name in the $label only" }
+  }
+  return $faults
+}
+
+# ----------------------------------------------------------------------------
+# Netlist ports
+# ----------------------------------------------------------------------------
+set netlist [read_text $dir/$design.v]
+set netlist_ports [dict create]
+set declarations  [dict create]
+set declaration {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;}
+foreach {line direction high low name} [regexp -all -inline -line $declaration $netlist] {
+  dict set declarations $name [string trim $line]
+  if {$high eq ""} {
+    dict set netlist_ports $name $direction
+    continue
+  }
+  for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+    dict set netlist_ports "$name\[$bit\]" $direction
+  }
+}
+
+# Ports without a connection
+set connected [dict create]
+dict for {name direction} $netlist_ports {
+  if {[string first "($name)" $netlist] >= 0} { dict set connected $name 1 }
+}
+unset netlist
+
+# ----------------------------------------------------------------------------
+# Pin order table
+# ----------------------------------------------------------------------------
+set table_ports  [dict create]
+set table_shapes [dict create]
+set table_faults {}
+foreach line [lrange [split [string trim [read_text $dir/${design}_pins.csv]] \n] 1 end] {
+  lassign [split $line ,] name direction - - layer x y
+  if {![string is double -strict $x] || ![string is double -strict $y] || $layer eq ""} {
+    lappend table_faults "unparsed row '$line'"
+    continue
+  }
+  dict set table_ports $name [string tolower $direction]
+  dict lappend table_shapes $name [format "%s %.3f %.3f" $layer $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Clocks and budgets of the mode
+# ----------------------------------------------------------------------------
+set sdc_text [string map [list "\\\n" " "] [read_text $sdc]]
+set clock_ports [lmap {- port} [regexp -all -inline -line {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $sdc_text] {
+  set port
+}]
+
+# Block slacks and reference arrivals
+set references   [dict create]
+set block_slacks [dict create]
+foreach line [split [string trim [read_text $timing]] \n] {
+  if {[regexp {^reference (\S+) +(\S+) +(\S+) +(\S+)$} $line - clock late early pin]} {
+    dict set references $clock [list $late $early $pin]
+  } elseif {[regexp {^port (\S+) +(\S+) +(\S+) +(\S+)$} $line - name direction setup hold]} {
+    dict set block_slacks $name [list $setup $hold]
+  } elseif {![string match "#*" $line]} {
+    utl::error FLW 125 "unparsed line in $timing: $line"
+  }
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+read_lef $::env(TECH_LEF)
+set lef $dir/$design.lef
+set lef_faults {}
+if {[catch {read_lef $lef} message]} {
+  lappend lef_faults "read_lef refused it ($message)"
+  # The LEF of release 1.0 ends every pin RECT in "{;}", a Tcl list quote
+  # left by handoff_views.tcl, and the LEF parser refuses the file. The
+  # models are then read with a copy without those braces, so that their
+  # timing is still compared, and the LEF stays failed.
+  set text [read_text $lef]
+  set quoted [regexp -all -line {^\s+RECT .* \{;\}$} $text]
+  set lef ""
+  if {$quoted > 0} {
+    lappend lef_faults "$quoted pin shapes end in '{;}'"
+    set lef $out/${design}_unquoted.lef
+    set stream [open $lef w]
+    puts -nonewline $stream [regsub -all -line {^(\s+RECT .*) \{;\}$} $text {\1 ;}]
+    close $stream
+    if {[catch {read_lef $lef} message]} { set lef "" }
+  }
+}
+
+set master [expr {$lef eq "" ? "NULL" : [[ord::get_db] findMaster $design]}]
+set lef_ports  [dict create]
+set lef_shapes [dict create]
+set supplies   {}
+if {$master eq "NULL"} {
+  lappend lef_faults "no MACRO $design could be read"
+} else {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies $name
+      continue
+    }
+    dict set lef_ports $name [string tolower [$mterm getIoType]]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend lef_shapes $name [format "%s %.3f %.3f" [[$box getTechLayer] getName] \
+          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+    }
+  }
+}
+
+# Timing model of the corner
+read_corner_libs $corner
+set model_ports  [dict create]
+set model_arcs   [dict create]
+set model_faults {}
+set cell ""
+if {[catch {read_liberty $dir/${design}_$corner.lib} message]} {
+  lappend model_faults "read_liberty refused it ($message)"
+} elseif {[llength [set cell [get_lib_cells -quiet ${design}_$corner/$design]]] != 1} {
+  lappend model_faults "no cell $design in library ${design}_$corner"
+  set cell ""
+}
+if {$cell ne ""} {
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {![$port is_bus]} {
+      dict set model_ports [$port name] [sta::liberty_port_direction $port]
+      continue
+    }
+    set members [$port member_iterator]
+    while {[$members has_next]} {
+      set member [$members next]
+      dict set model_ports [$member name] [sta::liberty_port_direction $member]
+    }
+    $members finish
+  }
+  $iterator finish
+
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    set role [$arc_set role]
+    if {$from ne "NULL"} { append role " [$from name]" }
+    dict lappend model_arcs [[$arc_set to] name] $role
+  }
+}
+
+# ============================================================================
+# Pin set
+# ============================================================================
+set faults [concat $lef_faults [compare_ports $netlist_ports $lef_ports LEF]]
+foreach name {VDD VSS} {
+  if {$master ne "NULL" && $name ni $supplies} { lappend faults "$name is no supply pin" }
+  if {![dict exists $table_ports $name]} { lappend faults "$name has no row in ${design}_pins.csv" }
+}
+verdict "pins $design.lef" $faults "[dict size $lef_ports] signal pins as in $design.v, supplies $supplies"
+
+set model_signals [dict filter $model_ports script {name direction} {expr {$name ni {VDD VSS}}}]
+set faults [concat $model_faults [compare_ports $netlist_ports $model_signals ${design}_$corner.lib]]
+verdict "pins ${design}_$corner.lib" $faults "[dict size $model_signals] signal pins as in $design.v"
+
+set table_signals [dict filter $table_ports script {name direction} {expr {$name ni {VDD VSS}}}]
+set faults [concat $table_faults [compare_ports $netlist_ports $table_signals ${design}_pins.csv]]
+dict for {name shapes} $table_shapes {
+  if {![dict exists $netlist_ports $name] || ![dict exists $lef_shapes $name]} { continue }
+  if {[lsort $shapes] ne [lsort [dict get $lef_shapes $name]]} {
+    lappend faults "$name at [lsort $shapes] in the table, at [lsort [dict get $lef_shapes $name]] in the LEF"
+  }
+}
+verdict "pins ${design}_pins.csv" $faults \
+  "[dict size $table_signals] signal ports as in $design.v, every shape on the LEF's layer and centre"
+
+# ============================================================================
+# Arcs of every port
+# ============================================================================
+set untimed     {scan_en test_mode}
+set unconnected {}
+set faults      {}
+if {$cell eq ""} { lappend faults "no model read" }
+dict for {name direction} $netlist_ports {
+  if {$cell eq "" || $name in $untimed} { continue }
+  set arcs [expr {[dict exists $model_arcs $name] ? [dict get $model_arcs $name] : {}}]
+  if {![dict exists $connected $name]} {
+    lappend unconnected $name
+    if {[llength $arcs] > 0} { lappend faults "$name has arcs but no connection in $design.v" }
+  } elseif {$name in $clock_ports} {
+    if {[lsearch -glob $arcs "* clock tree path"] < 0} { lappend faults "$name has no clock tree path" }
+  } elseif {$direction eq "output"} {
+    if {[lsearch -glob $arcs "Reg Clk to Q *"] < 0} { lappend faults "$name has no clock-to-output arc" }
+  } else {
+    if {[lsearch -glob $arcs "setup *"] < 0} { lappend faults "$name has no setup arc" }
+    set hold [expr {[dict exists $block_slacks $name] ? [lindex [dict get $block_slacks $name] 1] : "none"}]
+    if {$hold ne "none" && [lsearch -glob $arcs "hold *"] < 0} { lappend faults "$name has no hold arc" }
+  }
+}
+verdict "arcs ${design}_$corner.lib" $faults \
+  "every port but $untimed has its arcs, and the [llength $unconnected] ports without a connection have none"
+if {[llength $unconnected] > 0} {
+  puts "handoff readback: no connection in $design.v: [join $unconnected]"
+}
+
+# ============================================================================
+# Top netlist and constraints
+# ============================================================================
+set top readback_top
+set stream [open $out/$top.v w]
+puts $stream "module $top ([join [dict keys $declarations] {, }]);"
+foreach line [dict values $declarations] {
+  puts $stream "  $line"
+}
+set connections [lmap name [dict keys $declarations] { format ".%s(%s)" $name $name }]
+puts $stream "  $design u_$design ([join $connections {, }]);"
+puts $stream "endmodule"
+close $stream
+
+# Each budget refers to the clock arrival at a register pin of the block,
+# which the top does not have. The model's arcs start and end at the clock
+# port and hold the insertion delay, so that arrival is added to each budget
+# instead, late for -max and early for -min, as the block takes it. Bounds
+# that ignore clock latency get the same shift. The derates are left out,
+# since the header of each model says that its arcs hold them.
+set sdc_faults {}
+set derates    0
+set lines      {}
+foreach line [split $sdc_text \n] {
+  set line [regsub -all {\s+} [string trim $line] " "]
+  set command [lindex [split $line] 0]
+  if {$line eq "" || [string index $line 0] eq "#" || $command eq "current_design"} { continue }
+
+  if {$command eq "set_timing_derate"} {
+    incr derates
+  } elseif {[regexp {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.+)$} \
+               $line - command value clock side pin objects]} {
+    if {![dict exists $references $clock] || [lindex [dict get $references $clock] 2] ne $pin} {
+      lappend sdc_faults "reference pin $pin of $clock not in the block timing"
+      continue
+    }
+    set arrival [lindex [dict get $references $clock] [expr {$side eq "max" ? 0 : 1}]]
+    set value [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+    lappend lines [format "%s %.4f -clock \[get_clocks {%s}\] -%s -add_delay %s" $command $value $clock $side $objects]
+  } elseif {[regexp {^set_max_delay -ignore_clock_latency -from (\[.*\]) ([-\d.]+)$} $line - objects value]
+            && [string first get_clocks $objects] < 0} {
+    dict for {clock arrival} $references {
+      lappend lines [format "set_max_delay %.4f -from %s -to \[get_clocks {%s}\]" \
+        [expr {$value - [lindex $arrival 1]}] $objects $clock]
+    }
+  } elseif {[regexp {^set_max_delay -ignore_clock_latency -to (\[.*\]) ([-\d.]+)$} $line - objects value]} {
+    dict for {clock arrival} $references {
+      lappend lines [format "set_max_delay %.4f -from \[get_clocks {%s}\] -to %s" \
+        [expr {$value + [lindex $arrival 0]}] $clock $objects]
+    }
+  } elseif {[regexp {get_(pins|cells|nets)} $line]} {
+    lappend sdc_faults "names the block's inside: $line"
+  } elseif {$command in {create_clock set_clock_uncertainty set_propagated_clock set_max_delay set_false_path
+                         set_case_analysis set_load set_driving_cell set_max_transition set_max_fanout}} {
+    lappend lines $line
+  } else {
+    lappend sdc_faults "unparsed line: $line"
+  }
+}
+set stream [open $out/${top}_${mode}_$corner.sdc w]
+puts $stream [join $lines \n]
+close $stream
+
+# ============================================================================
+# Boundary timing against the block
+# ============================================================================
+set groups {
+  capture        {cap_*}
+  replay_in      {rpl_ready}
+  replay_out     {rpl_valid rpl_data* rpl_last}
+  context_in     {ctx_req ctx_op ctx_guest*}
+  context_out    {ctx_ack ctx_status*}
+  register_in    {reg_req reg_write reg_addr* reg_wdata*}
+  register_out   {reg_ack reg_irq}
+  register_data  {reg_rdata*}
+  resets         {rst_n reg_rst_n}
+  test_in        {{scan_in\[[0-6]\]}}
+  test_out       {{scan_out\[[0-6]\]}}
+  chain7_in      {{scan_in\[7\]}}
+  chain7_out     {{scan_out\[7\]}}
+  test_pins      {scan_en test_mode}
+}
+
+proc port_group {name} {
+  foreach {group patterns} $::groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $group }
+    }
+  }
+  return other
+}
+
+set faults $sdc_faults
+set linked [expr {$master ne "NULL" && $cell ne "" && [llength $sdc_faults] == 0}]
+if {!$linked} {
+  lappend faults "not run, the top cannot be built from the views"
+} elseif {[catch {
+  read_verilog $out/$top.v
+  link_design $top
+  set ::clock_tree_built 1
+  read_timing_constraints $out/${top}_${mode}_$corner.sdc
+} message]} {
+  lappend faults "not run, the top did not load ($message)"
+  set linked 0
+}
+
+# Port by port
+set tolerance $::env(READBACK_TOLERANCE)
+set rows      {}
+set compared  0
+set misses    [dict create]
+set summary   [dict create]
+foreach name [dict keys $netlist_ports] {
+  if {!$linked} { break }
+  if {$name in $clock_ports} { continue }
+  set group [port_group $name]
+  if {![dict exists $block_slacks $name]} {
+    lappend faults "$name missing from the block timing"
+    continue
+  }
+  set row [list $name $group]
+  foreach side {max min} check {setup hold} block [dict get $block_slacks $name] {
+    set model [port_slack [get_ports $name] $side]
+    set difference ""
+    set miss ""
+    if {$model eq "none" && $block ne "none"} {
+      set miss "no path in the model, $block ps in the block"
+    } elseif {$model ne "none" && $block eq "none"} {
+      set miss "$model ps in the model, no path in the block"
+    } elseif {$model ne "none"} {
+      set difference [format %.2f [expr {$model - $block}]]
+      dict lappend summary $group $check $difference
+      incr compared
+      if {abs($difference) > $tolerance} {
+        set miss "$model ps in the model, $block ps in the block, difference $difference ps"
+      }
+    }
+    if {$miss ne ""} {
+      puts "FAIL port $name $check $mode $corner: $miss"
+      dict incr misses $group
+    }
+    lappend row $block $model $difference
+  }
+  lappend rows [join $row ,]
+}
+
+set stream [open $out/${mode}_$corner.csv w]
+puts $stream "port,group,block_setup_ps,model_setup_ps,setup_difference_ps,block_hold_ps,model_hold_ps,hold_difference_ps"
+puts $stream [join $rows \n]
+close $stream
+
+# Groups
+foreach group [concat [dict keys $groups] other] {
+  if {![dict exists $summary $group] && ![dict exists $misses $group]} { continue }
+  set line [format "%-14s" $group]
+  foreach check {setup hold} {
+    set differences [lmap {key value} [expr {[dict exists $summary $group] ? [dict get $summary $group] : {}}] {
+      if {$key ne $check} { continue }
+      set value
+    }]
+    if {[llength $differences] == 0} {
+      append line [format "  %-5s %3d ports %7s to %7s ps" $check 0 - -]
+    } else {
+      append line [format "  %-5s %3d ports %7.2f to %7.2f ps" $check [llength $differences] \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    }
+  }
+  set count [expr {[dict exists $misses $group] ? [dict get $misses $group] : 0}]
+  puts "handoff readback: group $line  $count misses"
+}
+
+set missed [tcl::mathop::+ 0 {*}[dict values $misses]]
+if {$linked && $compared == 0} {
+  lappend faults "no port is timed on both sides"
+}
+if {$missed > 0} {
+  lappend faults "$missed port checks outside $tolerance ps or without a path on one side"
+}
+verdict "timing $mode $corner" $faults \
+  "$compared port checks within $tolerance ps of the block, $derates derates left to the model"
+
+if {$failures > 0} {
+  puts "handoff readback: $mode $corner, $failures checks failed"
+  exit 1
+}
+puts "handoff readback: $mode $corner, every check passed"
