@@ -300,6 +300,132 @@ must be tied to 0. The SRAM ``fakeram_256x64`` has a typical view only, which
 underlies both models with the derates of 1.16 late and 0.90 early, so their
 figures are estimates. No TT model is written.
 
+7.1 Read-back
+-------------
+
+After its check, ``make handoff`` reads the views back as a chip team would
+(``make handoff_readback``, flow/handoff_readback.tcl). An otherwise empty top,
+``readback_top``, holds one instance of the block, built from
+``replay_engine.lef`` and the model of one corner. Each corner is read in an
+OpenROAD session of its own, because with both loaded the fast model takes the
+slow delays. The LEF, each model and the pin order table must have the ports
+of ``replay_engine.v`` with their directions, and every row of the table must
+lie on the layer and centre of a LEF pin shape. Every port must have its arcs
+in the models, except ``scan_en`` and ``test_mode``, which are tied to 0 in
+the ``func`` mode, and the 25 inputs that connect to nothing inside the block
+(``reg_addr[1:0]`` and ``reg_wdata[31:9]``). Each port of the top is then
+timed on the ``func`` SDC of its corner, and its worst setup and hold slacks
+are compared with the block's own slacks of the same port on the final
+database with its SPEF. ``make handoff_readback_fault`` shows the read-back
+refusing the SS model with the arcs of ``ctx_req`` removed, and the LEF
+without the ``ctx_req`` pin.
+
+The budgets of the SDC refer to the clock arrival at a register pin inside the
+block (section 3.1). The top has no such pin, and the model's arcs start at
+its clock port with the insertion delay folded in. The read-back therefore
+adds the reference pin's arrival to each budget, the late arrival to a maximum
+and the early one to a minimum. It shifts the bounds without clock latency,
+on ``reg_rdata`` and the resets, by the same arrival. A chip team that times
+the block with its models must do the same. The arrivals of release 1.0 are
+listed below.
+
+=========== ====== ========== ===========
+Clock       Corner Late (ps)  Early (ps)
+=========== ====== ========== ===========
+``clk``     SS     301.75     251.52
+``reg_clk`` SS     105.85     89.54
+``clk``     FF     199.67     169.50
+``reg_clk`` FF     71.51      60.93
+=========== ====== ========== ===========
+
+The models hold no clock uncertainty, so the top takes it from the SDC, as
+the block does. Their derates are left out at the top, since the header of
+each model says that its arcs hold them.
+
+A difference is the model's slack less the block's, so a positive difference
+means an optimistic model. The tolerance is 5 ps. It covers what a model of
+this kind loses even when it is written correctly. The models are written
+without driving cells, so every port, the clock port included, is taken at
+zero slew, and the driver at the top sees the model pin's capacitance instead
+of the port net. Timed without derates on both sides and with the output load
+counted once, these losses kept every port with a budget within 3.7 ps of the
+block at SS and 1.4 ps at FF, with the interpolation of the output tables at
+the 5 fF load. The derates need no allowance, because the block takes no
+common-path credit on its port paths, so a model with the derates in its arcs
+repeats the block's figures. The clock arrival in the arcs cancels on every
+budget with a reference pin. It does not cancel on the bounds without clock
+latency, where the arrival at the launching or capturing register differs
+from the reference register's. Without derates this left up to 5.9 ps on
+``reg_rdata`` and up to 32.3 ps on the resets. Such ports are misses like any
+other port outside the tolerance.
+
+The read-back of run R9's build, the database of release 1.0, fails. The
+results by interface of section 3.1 are listed below, as the range of the
+differences in ps and the number of ports outside the tolerance at each
+corner. The unconnected inputs are not counted. All 415 timed
+ports miss at both corners, in 796 port checks at SS and 794 at FF. The log of
+each corner (``build/handoff/readback/top_func_ss.log`` and
+``top_func_ff.log``) gives every miss as a FAIL line, and ``func_ss.csv`` and
+``func_ff.csv`` beside it give the slacks of every port.
+
+========================= ===== ============== ============== ============== ============== ====== ======
+Group                     Ports SS setup       SS hold        FF setup       FF hold        SS     FF
+                                                                                            misses misses
+========================= ===== ============== ============== ============== ============== ====== ======
+capture                   200   +29.4 to +37.0 +24.4 to +28.0 +12.5 to +14.6 +15.2 to +17.3 200    200
+replay in                 1     +57.0          +28.3          +20.9          +17.5          1      1
+replay out                130   +25.3 to +38.3 +47.0 to +65.5 +12.2 to +15.6 +27.4 to +38.0 130    130
+save and restore in       4     +25.8 to +31.2 +24.1 to +26.1 +12.1 to +12.9 +14.9 to +15.8 4      4
+save and restore out      3     +27.3 to +34.1 +47.3 to +67.4 +12.1 to +13.5 +27.0 to +39.3 3      3
+register port in          25    +15.8 to +24.6 +10.4 to +15.7 +5.8 to +8.6   +6.0 to +9.0   25     25
+register port out         2     +14.6 to +16.2 +31.1 to +47.0 +4.3 to +4.5   +17.7 to +23.2 2      2
+register data             32    +24.5 to +31.7 -              +6.0 to +9.7   -              32     32
+resets                    2     -15.0 to -7.3  -              -20.7 to -19.8 -              2      2
+test, chains 0 to 6, in   7     +29.6 to +37.0 +25.2 to +28.3 +12.6 to +15.1 +15.3 to +17.8 7      7
+test, chains 0 to 6, out  7     +30.3 to +83.7 +47.3 to +70.6 +12.1 to +29.2 +25.5 to +38.3 7      7
+test, chain 7, in         1     +16.1          +12.8          +6.9           +7.7           1      1
+test, chain 7, out        1     +48.1          +51.3          +11.7          +26.7          1      1
+========================= ===== ============== ============== ============== ============== ====== ======
+
+The misses lie in the views, not in the read-back. Their causes are listed
+below. Each figure was taken on the same build from two further runs outside
+the target, one with the block timed without derates and one with the top also
+timed without its output load.
+
+========================== ================================= ==================================
+View                       Miss                              Figure
+========================== ================================= ==================================
+``replay_engine.lef``      every pin shape ends in ``{;}``,  546 shapes. The read-back times
+                           a Tcl list quote left by          the models with a copy without
+                           flow/handoff_views.tcl, and the   the braces
+                           LEF reader refuses the file
+                           (ODB-0292)
+both models                the arcs hold none of the         budgeted inputs 10.4 to 57.0 ps
+                           derates that were set when they   optimistic at SS and 5.8 to
+                           were written                      20.9 ps at FF, against -2.3 to
+                                                             +3.2 ps and -1.0 to +1.4 ps
+                                                             without derates
+both models                the output arcs hold the 5 fF     budgeted outputs 0.2 to 10.5 ps
+                           port load of timing_model.sdc,    pessimistic at SS and 0.8 to
+                           and the chip's load adds to it    5.2 ps at FF without derates,
+                                                             against +3.7 ps and +1.4 ps with
+                                                             the load once
+both models                one clock-to-output table per     output hold 6.6 to 31.9 ps
+                           port, from its latest path,       optimistic at SS and 3.8 to
+                           serves hold as well               19.6 ps at FF without derates
+``reg_rdata``, resets      bounds without clock latency      as above
+========================== ================================= ==================================
+
+Apart from the quoting of the LEF, the pin sets of all views agree with
+``replay_engine.v``, and every port has its arcs. The models carry VDD and VSS
+as input pins without arcs. The read-back covers the ``func`` mode only. The
+models are written in that mode, and the ``shift`` constraints time paths that
+they do not hold, so shift timing at the top must come from the block itself.
+The read-back compares the worst slack of each port over both edges and both
+clocks. It does not compare the insertion delays of the models' clock tree
+arcs, the pin sizes or the GDS, and the block's timing is OpenSTA on the
+hand-off SDC, not the sign-off command.
+
 8. Open misses
 ==============
 
