@@ -148,21 +148,29 @@ handoff_readback: $(HANDOFF_VIEWS) $(READBACK_BLOCK)
 # ----------------------------------------------------------------------------
 # Fault
 # ----------------------------------------------------------------------------
-# The check must refuse a set of views with an empty LEF, and the pin order
+# The check must refuse an empty LEF, and a LEF whose pin shapes end in
+# "{;}" as release 1.0's did, each as the only failed view. The pin order
 # must refuse a database in which clk has no pin shape.
 HANDOFF_FAULT = $(BUILD_DIR)/handoff_fault
 
 handoff_fault: $(HANDOFF_VIEWS)
-	@rm -rf $(HANDOFF_FAULT); mkdir -p $(HANDOFF_FAULT)
-	@for view in $(HANDOFF_VIEWS); do \
-	  ln -s $(abspath $$view) $(HANDOFF_FAULT)/; done
-	@rm $(HANDOFF_FAULT)/$(DESIGN_NAME).lef; : > $(HANDOFF_FAULT)/$(DESIGN_NAME).lef
-	@HANDOFF_DIR=$(HANDOFF_FAULT) $(OPENROAD) flow/handoff_check.tcl > $(HANDOFF_FAULT)/check.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|handoff check)' $(HANDOFF_FAULT)/check.log; \
-	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(HANDOFF_FAULT)/check.log)" = 1 ] \
-	     && grep -q '^FAIL $(DESIGN_NAME).lef: empty' $(HANDOFF_FAULT)/check.log; then \
-	    echo "handoff_fault: the empty LEF was refused"; \
-	  else echo "handoff_fault: exit status $$status, the empty LEF was not refused alone"; exit 1; fi
+	@rm -rf $(HANDOFF_FAULT)
+	@for fault in empty quoted; do \
+	  mkdir -p $(HANDOFF_FAULT)/$$fault; \
+	  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF_FAULT)/$$fault/; done; \
+	  rm $(HANDOFF_FAULT)/$$fault/$(DESIGN_NAME).lef; \
+	done
+	@: > $(HANDOFF_FAULT)/empty/$(DESIGN_NAME).lef
+	@sed 's/^\(        RECT .*\) ;$$/\1 {;}/' $(HANDOFF)/$(DESIGN_NAME).lef > $(HANDOFF_FAULT)/quoted/$(DESIGN_NAME).lef
+	@for fault in empty:'empty' quoted:'read_lef refused it'; do \
+	  case=$${fault%%:*}; log=$(HANDOFF_FAULT)/$$case/check.log; \
+	  HANDOFF_DIR=$(HANDOFF_FAULT)/$$case $(OPENROAD) flow/handoff_check.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|handoff check)' $$log | cut -c 1-160; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $$log)" = 1 ] \
+	     && grep -q "^FAIL $(DESIGN_NAME).lef: $${fault#*:}" $$log; then \
+	    echo "handoff_fault: the $$case LEF was refused"; \
+	  else echo "handoff_fault: exit status $$status, the $$case LEF was not refused alone"; exit 1; fi; \
+	done
 	@$(OPENROAD) -python scripts/pin_order.py --odb $(HANDOFF_FINAL).odb \
 	  --out $(HANDOFF_FAULT)/pins.csv --fault-unpin clk > $(HANDOFF_FAULT)/pin_order.log 2>&1; \
 	  status=$$?; grep -E '^(fault|FAIL)' $(HANDOFF_FAULT)/pin_order.log; \

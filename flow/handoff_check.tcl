@@ -96,45 +96,33 @@ check "$design.gds" {
   unset data
 }
 
+# The LEF is read with OpenROAD's own reader, which refuses what a chip's
+# LEF tools would refuse, and its macro is then held to the database.
 check "$design.lef" {
-  set text [view_text $dir/$design.lef]
-  if {![regexp -line "^MACRO $design\$" $text]} { fault "no MACRO $design" }
-  set size [format "SIZE %.3f BY %.3f ;" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
-  if {[string first $size $text] < 0} { fault "no '$size'" }
-  set found [dict create]
-  set obstructions {}
-  set pin ""
-  set section ""
-  foreach line [split $text \n] {
-    if {[regexp {^  PIN (\S+)$} $line - pin]} {
-      set section pin
-      dict set found $pin {use "" shapes 0}
-    } elseif {$line eq "  OBS"} {
-      set section obstruction
-    } elseif {[regexp {^  END } $line] || $line eq "  END"} {
-      set section ""
-    } elseif {$section eq "pin" && [regexp {^\s+USE (\S+) ;} $line - use]} {
-      dict set found $pin use $use
-    } elseif {$section eq "pin" && [regexp {^\s+RECT } $line]} {
-      dict set found $pin shapes [expr {[dict get $found $pin shapes] + 1}]
-    } elseif {$section eq "obstruction" && [regexp {^\s+LAYER (\S+) ;} $line - layer]} {
-      lappend obstructions $layer
-    }
+  view_text $dir/$design.lef
+  if {[catch {read_lef -library $dir/$design.lef} message]} { error "read_lef refused it ($message)" }
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} { error "no MACRO $design" }
+  foreach {side size extent} [list width [$master getWidth] [$die dx] height [$master getHeight] [$die dy]] {
+    if {$size != $extent} { fault "$side [expr {$size / double($dbu)}] um, the die [expr {$extent / double($dbu)}] um" }
   }
-  dict for {name pin_data} $found {
-    if {[dict get $pin_data shapes] == 0} { fault "pin $name has no shape" }
+  set found [dict create]
+  foreach mterm [$master getMTerms] {
+    set shapes 0
+    foreach mpin [$mterm getMPins] { incr shapes [llength [$mpin getGeometry]] }
+    if {$shapes == 0} { fault "pin [$mterm getName] has no shape" }
+    dict set found [$mterm getName] [$mterm getSigType]
   }
   set missing [missing_names $ports $found]
   if {[llength $missing] > 0} { fault "[llength $missing] ports without a PIN: [lrange $missing 0 9]" }
   foreach {name use} {VDD POWER VSS GROUND} {
-    if {![dict exists $found $name] || [dict get $found $name use] ne $use} {
-      fault "$name is not a $use pin"
-    }
+    if {![dict exists $found $name] || [dict get $found $name] ne $use} { fault "$name is not a $use pin" }
   }
+  set obstructions [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     if {$layer ni $obstructions} { fault "no $layer obstruction" }
   }
-  set detail "[dict size $found] pins, obstructions on $obstructions"
+  set detail "read by read_lef, [dict size $found] pins, obstructions on $obstructions"
 }
 
 check "${design}_pins.csv" {

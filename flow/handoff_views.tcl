@@ -99,7 +99,7 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
       puts $lef "      LAYER $layer ;"
       set current $layer
     }
-    puts $lef "        [lrange $shape 1 end]"
+    puts $lef "        [join [lrange $shape 1 end]]"
   }
   puts $lef "    END"
   puts $lef "  END $name"
