@@ -69,13 +69,16 @@ $(HANDOFF)/$(DESIGN_NAME)_pins.csv: $(HANDOFF_FINAL).odb scripts/pin_order.py
 # ----------------------------------------------------------------------------
 # Timing models and constraints by mode
 # ----------------------------------------------------------------------------
-# The models are written without the SDC's driving cells, which
-# write_timing_model would otherwise add to every arc from a port.
-$(HANDOFF)/timing_model.sdc: $(SDC_FILE)
+# The models are written without the SDC's driving cells and port load,
+# which write_timing_model would otherwise add to every arc from or to a
+# port, so that the chip's own drivers and loads count once.
+$(HANDOFF)/timing_model.sdc: $(SDC_FILE) flow/handoff.mk
 	@mkdir -p $(HANDOFF)
-	grep -v '^ *set_driving_cell' $< > $@
-	@test "$$(grep -c '^ *set_driving_cell' $<)" -gt 0 || \
-	  { echo "handoff: no set_driving_cell in $<, so the model SDC is not what it should be"; rm -f $@; exit 1; }
+	grep -v -E '^ *(set_driving_cell|set_load) ' $< > $@
+	@for command in set_driving_cell set_load; do \
+	  test "$$(grep -c "^ *$$command " $<)" -gt 0 || \
+	  { echo "handoff: no $$command in $<, so the model SDC is not what it should be"; rm -f $@; exit 1; }; \
+	done
 
 $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF)/timing_model.sdc flow/handoff.tcl \
                                  flow/common.tcl constraints/automotive.tcl

@@ -8,6 +8,7 @@ set corner $::env(HANDOFF_CORNER)
 set mode   $::env(HANDOFF_MODE)
 set view   $::env(HANDOFF_VIEW)
 set out    $::env(HANDOFF_OUT)
+set design $::env(DESIGN_NAME)
 
 # Corner
 set corner_libs(ss)  SS_LIB_FILES
@@ -16,6 +17,13 @@ set corner_role(ss)  slow
 set corner_role(ff)  fast
 set corner_label(ss) "SS 0.63 V 100 C"
 set corner_label(ff) "FF 0.77 V 0 C"
+
+# Output tables by corner: the latest path for setup at SS, the earliest for
+# hold at FF
+set corner_side(ss)  max
+set corner_side(ff)  min
+set corner_use(ss)   "setup at the chip.\n   Each output has one clock-to-output table, from its latest path, so hold comes from the FF model."
+set corner_use(ff)   "hold at the chip.\n   Each output has one clock-to-output table, from its earliest path, so setup comes from the SS model."
 
 if {![info exists corner_libs($corner)]} {
   utl::error FLW 110 "HANDOFF_CORNER must be ss or ff, not $corner"
@@ -48,32 +56,173 @@ puts [format "handoff: %s %s, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # ----------------------------------------------------------------------------
+# Arc measurement
+# ----------------------------------------------------------------------------
+# Table lines of a model as {line key index values}, key {pin related type table}
+proc model_tables {lines} {
+  set tables {}
+  set number 0
+  foreach line $lines {
+    switch -regexp -matchvar match -- $line {
+      {^\s*pin\("([^"]+)"\)}      { set pin [lindex $match 1] }
+      {^\s*timing\(\)}            { set related ""; set type "" }
+      {^\s*related_pin : "(\S+)"} { set related [lindex $match 1] }
+      {^\s*timing_type : (\w+)}   { set type [lindex $match 1] }
+      {^\s*(\w+)\(\w+\) \{}       { set table [lindex $match 1]; set index {} }
+      {^\s*index_1\("(.+)"\)}     { set index [split [string map {" " ""} [lindex $match 1]] ,] }
+      {^\s*values\("(.+)"\)}      {
+        lappend tables $number [list $pin $related $type $table] $index [split [string map {" " ""} [lindex $match 1]] ,]
+      }
+    }
+    incr number
+  }
+  return $tables
+}
+
+# Worst margin of an input, as write_timing_model takes it: the data delay
+# from the port less the capture clock arrival, plus the check. Every
+# endpoint is visited, because the bounds that ignore clock latency order
+# the paths without it.
+proc input_margin {port rf clock side} {
+  set worst ""
+  foreach end [find_timing_paths -${rf}_from [get_ports $port] -rise_to [get_clocks $clock] -path_delay $side \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    set delay   [expr {[$end data_arrival_time] * 1e12 - [get_property [lindex [get_property $end points] 0] arrival]}]
+    set latency [expr {[[$end target_clk_path] arrival] * 1e12}]
+    set margin  [expr {($side eq "max" ? $delay - $latency : $latency - $delay) + [$end margin] * 1e12}]
+    if {$worst eq "" || $margin > $worst} { set worst $margin }
+  }
+  if {$worst eq ""} { error "no $side path from $port ($rf) to $clock" }
+  return $worst
+}
+
+# Latest or earliest arrival at an output, launched by its clock
+proc output_arrival {port rf side clock} {
+  set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $rf $side]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) } [$path tag] - launch] || $launch ne $clock} {
+    error "no $side $rf arrival at $port from $clock"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Every table of the model measured on the block, outputs on the given side
+# at each load of their index
+proc measure_arcs {tables output_side} {
+  set values [dict create]
+  set loads {}
+  foreach {number key index raw} $tables {
+    lassign $key pin related type table
+    set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+    switch $type {
+      setup_rising - hold_rising {
+        dict set values $key [input_margin $pin $rf $related [expr {$type eq "setup_rising" ? "max" : "min"}]]
+      }
+      min_clock_tree_path - max_clock_tree_path {
+        set side [string range $type 0 2]
+        set arrivals [lmap clock_pin [all_registers -clock [get_clocks $pin] -clock_pins] {
+          get_property $clock_pin arrival_${side}_$rf
+        }]
+        set edge [expr {$rf eq "rise" ? 0 : [get_property [get_clocks $pin] period] / 2.0}]
+        dict set values $key [expr {[tcl::mathfunc::$side {*}$arrivals] - $edge}]
+      }
+      rising_edge {
+        lappend loads {*}$index
+      }
+      default {
+        error "no measurement for $type arcs"
+      }
+    }
+  }
+
+  # Search is not brought up to date by the arrival query, so each load is
+  # followed by a full update.
+  foreach load [lsort -real -unique $loads] {
+    set_load $load [all_outputs]
+    sta::worst_slack -max
+    foreach {number key index raw} $tables {
+      lassign $key pin related type table
+      if {$type ne "rising_edge" || $load ni $index} { continue }
+      set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      if {[string match cell_* $table]} {
+        dict lappend values $key [output_arrival $pin $rf $output_side $related]
+      } else {
+        dict lappend values $key [get_property [get_ports $pin] slew_${output_side}_$rf]
+      }
+    }
+  }
+  set_load 0 [all_outputs]
+  return $values
+}
+
+# ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
 set scratch $out.tmp
 if {$view eq "liberty"} {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $scratch
+  set stream [open $scratch r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set tables [model_tables $lines]
+
+  # write_timing_model drops every set_timing_derate, global, by library
+  # cell or by instance. Each arc is measured again with the derates, and
+  # once more without them, where it must repeat the tool's arc. The
+  # crossings between clk and reg_clk are bounded by max delays, so the
+  # warning of each path search that the clocks share no period is dropped.
+  suppress_message STA 1010
+  set derated [measure_arcs $tables $corner_side($corner)]
+  unset_timing_derate
+  set plain [measure_arcs $tables max]
+
+  set repeat_limit 0.5
+  set repeat 0.0
+  foreach {number key index raw} $tables {
+    set measured [dict get $plain $key]
+    if {[llength $measured] != [llength $raw]} {
+      utl::error FLW 113 "arc $key: [llength $measured] measured values for [llength $raw] in the model"
+    }
+    foreach written $raw value $measured {
+      set repeat [expr {max($repeat, abs($value - $written))}]
+    }
+    set figures [lmap value [dict get $derated $key] { format %.5f $value }]
+    lset lines $number [regsub {values\(".*"\)} [lindex $lines $number] "values(\"[join $figures ,]\")"]
+  }
+  if {$repeat > $repeat_limit} {
+    utl::error FLW 114 [format "measured arcs differ from write_timing_model's by up to %.3f ps, over %.1f ps" $repeat $repeat_limit]
+  }
+  puts [format "handoff: %d tables measured, %.3f ps from write_timing_model without derates" \
+    [expr {[llength $tables] / 4}] $repeat]
+
   source constraints/automotive.tcl
+  set role $corner_role($corner)
   lassign $grade_macro_derate(fakeram_256x64) sram_late sram_early
-  write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $scratch
+  set body [join $lines \n]
   set header [list \
-    "/* $::env(DESIGN_NAME) timing model, $mode mode, $corner_label($corner), automotive derates" \
-    "   and uncertainty as signed off. Written by flow/handoff.tcl from the final database" \
-    "   and its extracted parasitics, with the port driving cells left out." \
-    "   fakeram_256x64 has a typical Liberty view only, which is used at this corner" \
-    "   with its own derates (late $sram_late, early $sram_early). */"]
+    "/* $design timing model, $mode mode, $corner_label($corner), for $corner_use($corner)" \
+    "   The arcs hold the automotive derates of this corner, on cells $grade_cell_late_data($role) late and\
+$grade_cell_early_data($role) early for data" \
+    "   and $grade_cell_late_clock($role) and $grade_cell_early_clock($role) for clocks, on nets\
+$grade_net_late($role) and $grade_net_early($role), and on fakeram_256x64 $sram_late and $sram_early." \
+    "   They hold no clock uncertainty, which the chip applies." \
+    "   Written by flow/handoff.tcl from the final database and its extracted parasitics, without the" \
+    "   port driving cells and loads. write_timing_model drops derates, so every arc was measured again" \
+    [format "   on the block with them. Without derates the measurement repeats the tool's arcs within %.2f ps." $repeat] \
+    "   fakeram_256x64 has a typical Liberty view only, which is used at this corner. */"]
 } else {
   write_sdc -no_timestamp -digits 4 $scratch
+  set stream [open $scratch r]
+  set body [read $stream]
+  close $stream
   set header [list \
-    "# $::env(DESIGN_NAME) constraints, $mode mode, $corner_label($corner) derates." \
+    "# $design constraints, $mode mode, $corner_label($corner) derates." \
     "# Written by flow/handoff.tcl from [file tail $::env(HANDOFF_SDC)] as read by sign-off." \
     "# Times are in ps, capacitances in fF. Port budgets refer to the register" \
     "# clock pin nearest the mean clock arrival (-reference_pin)."]
 }
 
 # Generator header ahead of the tool's own text
-set source [open $scratch r]
-set body [read $source]
-close $source
 set target [open $out w]
 puts $target [join $header \n]
 puts -nonewline $target $body
