@@ -12,8 +12,11 @@ set step   $::env(READBACK_STEP)
 set timing $::env(READBACK_TIMING)
 set sdc    $dir/${design}_${mode}_$corner.sdc
 
-set corner_libs(ss) SS_LIB_FILES
-set corner_libs(ff) FF_LIB_FILES
+# Corner, and the check that a chip team takes from its model
+set corner_libs(ss)  SS_LIB_FILES
+set corner_libs(ff)  FF_LIB_FILES
+set corner_check(ss) setup
+set corner_check(ff) hold
 
 if {![info exists corner_libs($corner)]} {
   utl::error FLW 120 "HANDOFF_CORNER must be ss or ff, not $corner"
@@ -38,11 +41,8 @@ proc read_corner_libs {corner} {
 
 # Worst slack of a port
 proc port_slack {port side} {
-  if {[get_property $port direction] eq "input"} {
-    set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  } else {
-    set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  }
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set ends [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} { return none }
   return [format %.2f [get_property [lindex $ends 0] slack]]
 }
@@ -104,9 +104,8 @@ if {$step eq "block"} {
 # ============================================================================
 # Top with one instance of the views
 # ============================================================================
-set out $::env(READBACK_DIR)
+set out [file normalize $::env(READBACK_DIR)]
 file mkdir $out
-
 set failures 0
 
 proc verdict {check faults detail} {
@@ -135,7 +134,7 @@ proc compare_ports {expected found label} {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist ports
+# Netlist ports and their connections
 # ----------------------------------------------------------------------------
 set netlist [read_text $dir/$design.v]
 set netlist_ports [dict create]
@@ -151,12 +150,9 @@ foreach {line direction high low name} [regexp -all -inline -line $declaration $
     dict set netlist_ports "$name\[$bit\]" $direction
   }
 }
-
-# Ports without a connection
-set connected [dict create]
-dict for {name direction} $netlist_ports {
-  if {[string first "($name)" $netlist] >= 0} { dict set connected $name 1 }
-}
+set unconnected [dict keys [dict filter $netlist_ports script {name direction} {
+  expr {[string first "($name)" $netlist] < 0}
+}]]
 unset netlist
 
 # ----------------------------------------------------------------------------
@@ -176,20 +172,19 @@ foreach line [lrange [split [string trim [read_text $dir/${design}_pins.csv]] \n
 }
 
 # ----------------------------------------------------------------------------
-# Clocks and budgets of the mode
+# Clocks of the mode, block slacks and reference arrivals
 # ----------------------------------------------------------------------------
 set sdc_text [string map [list "\\\n" " "] [read_text $sdc]]
 set clock_ports [lmap {- port} [regexp -all -inline -line {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $sdc_text] {
   set port
 }]
 
-# Block slacks and reference arrivals
 set references   [dict create]
 set block_slacks [dict create]
 foreach line [split [string trim [read_text $timing]] \n] {
   if {[regexp {^reference (\S+) +(\S+) +(\S+) +(\S+)$} $line - clock late early pin]} {
     dict set references $clock [list $late $early $pin]
-  } elseif {[regexp {^port (\S+) +(\S+) +(\S+) +(\S+)$} $line - name direction setup hold]} {
+  } elseif {[regexp {^port (\S+) +\S+ +(\S+) +(\S+)$} $line - name setup hold]} {
     dict set block_slacks $name [list $setup $hold]
   } elseif {![string match "#*" $line]} {
     utl::error FLW 125 "unparsed line in $timing: $line"
@@ -200,34 +195,16 @@ foreach line [split [string trim [read_text $timing]] \n] {
 # Views
 # ============================================================================
 read_lef $::env(TECH_LEF)
-set lef $dir/$design.lef
-set lef_faults {}
-if {[catch {read_lef $lef} message]} {
-  lappend lef_faults "read_lef refused it ($message)"
-  # The LEF of release 1.0 ends every pin RECT in "{;}", a Tcl list quote
-  # left by handoff_views.tcl, and the LEF parser refuses the file. The
-  # models are then read with a copy without those braces, so that their
-  # timing is still compared, and the LEF stays failed.
-  set text [read_text $lef]
-  set quoted [regexp -all -line {^\s+RECT .* \{;\}$} $text]
-  set lef ""
-  if {$quoted > 0} {
-    lappend lef_faults "$quoted pin shapes end in '{;}'"
-    set lef $out/${design}_unquoted.lef
-    set stream [open $lef w]
-    puts -nonewline $stream [regsub -all -line {^(\s+RECT .*) \{;\}$} $text {\1 ;}]
-    close $stream
-    if {[catch {read_lef $lef} message]} { set lef "" }
-  }
-}
-
-set master [expr {$lef eq "" ? "NULL" : [[ord::get_db] findMaster $design]}]
 set lef_ports  [dict create]
 set lef_shapes [dict create]
 set supplies   {}
-if {$master eq "NULL"} {
-  lappend lef_faults "no MACRO $design could be read"
+set master     NULL
+if {[catch {read_lef $dir/$design.lef} message]} {
+  set lef_faults [list "read_lef refused it ($message)"]
+} elseif {[set master [[ord::get_db] findMaster $design]] eq "NULL"} {
+  set lef_faults [list "no MACRO $design"]
 } else {
+  set lef_faults {}
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   foreach mterm [$master getMTerms] {
     set name [$mterm getName]
@@ -247,37 +224,22 @@ if {$master eq "NULL"} {
 
 # Timing model of the corner
 read_corner_libs $corner
-set model_ports  [dict create]
-set model_arcs   [dict create]
-set model_faults {}
-set cell ""
+set model_ports [dict create]
+set model_arcs  [dict create]
+set cell        ""
 if {[catch {read_liberty $dir/${design}_$corner.lib} message]} {
-  lappend model_faults "read_liberty refused it ($message)"
+  set model_faults [list "read_liberty refused it ($message)"]
 } elseif {[llength [set cell [get_lib_cells -quiet ${design}_$corner/$design]]] != 1} {
-  lappend model_faults "no cell $design in library ${design}_$corner"
+  set model_faults [list "no cell $design in library ${design}_$corner"]
   set cell ""
-}
-if {$cell ne ""} {
-  set iterator [$cell liberty_port_iterator]
-  while {[$iterator has_next]} {
-    set port [$iterator next]
-    if {![$port is_bus]} {
-      dict set model_ports [$port name] [sta::liberty_port_direction $port]
-      continue
-    }
-    set members [$port member_iterator]
-    while {[$members has_next]} {
-      set member [$members next]
-      dict set model_ports [$member name] [sta::liberty_port_direction $member]
-    }
-    $members finish
+} else {
+  set model_faults {}
+  foreach port [get_lib_pins -of_objects $cell] {
+    if {![$port is_bus]} { dict set model_ports [get_name $port] [get_property $port direction] }
   }
-  $iterator finish
-
   foreach arc_set [$cell timing_arc_sets] {
-    set from [$arc_set from]
     set role [$arc_set role]
-    if {$from ne "NULL"} { append role " [$from name]" }
+    if {[$arc_set from] ne "NULL"} { append role " [[$arc_set from] name]" }
     dict lappend model_arcs [[$arc_set to] name] $role
   }
 }
@@ -292,11 +254,12 @@ foreach name {VDD VSS} {
 }
 verdict "pins $design.lef" $faults "[dict size $lef_ports] signal pins as in $design.v, supplies $supplies"
 
-set model_signals [dict filter $model_ports script {name direction} {expr {$name ni {VDD VSS}}}]
+# The models list VDD and VSS as plain input pins without arcs.
+set model_signals [dict remove $model_ports VDD VSS]
 set faults [concat $model_faults [compare_ports $netlist_ports $model_signals ${design}_$corner.lib]]
 verdict "pins ${design}_$corner.lib" $faults "[dict size $model_signals] signal pins as in $design.v"
 
-set table_signals [dict filter $table_ports script {name direction} {expr {$name ni {VDD VSS}}}]
+set table_signals [dict remove $table_ports VDD VSS]
 set faults [concat $table_faults [compare_ports $netlist_ports $table_signals ${design}_pins.csv]]
 dict for {name shapes} $table_shapes {
   if {![dict exists $netlist_ports $name] || ![dict exists $lef_shapes $name]} { continue }
@@ -310,15 +273,12 @@ verdict "pins ${design}_pins.csv" $faults \
 # ============================================================================
 # Arcs of every port
 # ============================================================================
-set untimed     {scan_en test_mode}
-set unconnected {}
-set faults      {}
-if {$cell eq ""} { lappend faults "no model read" }
+set untimed {scan_en test_mode}
+set faults  [expr {$cell eq "" ? [list "no model read"] : {}}]
 dict for {name direction} $netlist_ports {
   if {$cell eq "" || $name in $untimed} { continue }
   set arcs [expr {[dict exists $model_arcs $name] ? [dict get $model_arcs $name] : {}}]
-  if {![dict exists $connected $name]} {
-    lappend unconnected $name
+  if {$name in $unconnected} {
     if {[llength $arcs] > 0} { lappend faults "$name has arcs but no connection in $design.v" }
   } elseif {$name in $clock_ports} {
     if {[lsearch -glob $arcs "* clock tree path"] < 0} { lappend faults "$name has no clock tree path" }
@@ -332,9 +292,7 @@ dict for {name direction} $netlist_ports {
 }
 verdict "arcs ${design}_$corner.lib" $faults \
   "every port but $untimed has its arcs, and the [llength $unconnected] ports without a connection have none"
-if {[llength $unconnected] > 0} {
-  puts "handoff readback: no connection in $design.v: [join $unconnected]"
-}
+puts "handoff readback: no connection in $design.v: [join $unconnected]"
 
 # ============================================================================
 # Top netlist and constraints
@@ -354,11 +312,19 @@ close $stream
 # which the top does not have. The model's arcs start and end at the clock
 # port and hold the insertion delay, so that arrival is added to each budget
 # instead, late for -max and early for -min, as the block takes it. Bounds
-# that ignore clock latency get the same shift. The derates are left out,
-# since the header of each model says that its arcs hold them.
+# that ignore clock latency get the same shift, and stay approximate. The
+# derates are left out, since the models hold them.
 set sdc_faults {}
 set derates    0
 set lines      {}
+
+# A bound from a port that ignores clock latency takes no clock uncertainty
+# in the block, but the top's bound to a clock does, so the top's bound is
+# widened by the setup uncertainty of that clock.
+set uncertainty [dict create]
+foreach {- value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup ([-\d.]+) (\S+)$} $sdc_text] {
+  dict set uncertainty $clock $value
+}
 foreach line [split $sdc_text \n] {
   set line [regsub -all {\s+} [string trim $line] " "]
   set command [lindex [split $line] 0]
@@ -378,8 +344,12 @@ foreach line [split $sdc_text \n] {
   } elseif {[regexp {^set_max_delay -ignore_clock_latency -from (\[.*\]) ([-\d.]+)$} $line - objects value]
             && [string first get_clocks $objects] < 0} {
     dict for {clock arrival} $references {
+      if {![dict exists $uncertainty $clock]} {
+        lappend sdc_faults "no setup uncertainty of $clock"
+        continue
+      }
       lappend lines [format "set_max_delay %.4f -from %s -to \[get_clocks {%s}\]" \
-        [expr {$value - [lindex $arrival 1]}] $objects $clock]
+        [expr {$value - [lindex $arrival 1] + [dict get $uncertainty $clock]}] $objects $clock]
     }
   } elseif {[regexp {^set_max_delay -ignore_clock_latency -to (\[.*\]) ([-\d.]+)$} $line - objects value]} {
     dict for {clock arrival} $references {
@@ -399,37 +369,8 @@ set stream [open $out/${top}_${mode}_$corner.sdc w]
 puts $stream [join $lines \n]
 close $stream
 
-# ============================================================================
-# Boundary timing against the block
-# ============================================================================
-set groups {
-  capture        {cap_*}
-  replay_in      {rpl_ready}
-  replay_out     {rpl_valid rpl_data* rpl_last}
-  context_in     {ctx_req ctx_op ctx_guest*}
-  context_out    {ctx_ack ctx_status*}
-  register_in    {reg_req reg_write reg_addr* reg_wdata*}
-  register_out   {reg_ack reg_irq}
-  register_data  {reg_rdata*}
-  resets         {rst_n reg_rst_n}
-  test_in        {{scan_in\[[0-6]\]}}
-  test_out       {{scan_out\[[0-6]\]}}
-  chain7_in      {{scan_in\[7\]}}
-  chain7_out     {{scan_out\[7\]}}
-  test_pins      {scan_en test_mode}
-}
-
-proc port_group {name} {
-  foreach {group patterns} $::groups {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { return $group }
-    }
-  }
-  return other
-}
-
-set faults $sdc_faults
 set linked [expr {$master ne "NULL" && $cell ne "" && [llength $sdc_faults] == 0}]
+set faults $sdc_faults
 if {!$linked} {
   lappend faults "not run, the top cannot be built from the views"
 } elseif {[catch {
@@ -442,80 +383,99 @@ if {!$linked} {
   set linked 0
 }
 
-# Port by port
+# ============================================================================
+# Boundary timing against the block
+# ============================================================================
+# Port groups by interface, with the cause of a known miss
+set groups {
+  capture        {cap_*}                                  {}
+  replay_in      {rpl_ready}                              {}
+  replay_out     {rpl_valid rpl_data* rpl_last}           {}
+  context_in     {ctx_req ctx_op ctx_guest*}              {}
+  context_out    {ctx_ack ctx_status*}                    {}
+  register_in    {reg_req reg_write reg_addr* reg_wdata*} {}
+  register_out   {reg_ack reg_irq}                        {}
+  register_data  {reg_rdata*}                             {bound without clock latency, which the top takes at the reference pin and the model at the hold register}
+  resets         {rst_n reg_rst_n}                        {bound without clock latency, which the top takes at the reference pin and the model at the synchronizers, to endpoints that a model may not hold}
+  test_in        {{scan_in\[[0-6]\]}}                     {}
+  test_out       {{scan_out\[[0-6]\]}}                    {}
+  chain7_in      {{scan_in\[7\]}}                         {}
+  chain7_out     {{scan_out\[7\]}}                        {}
+  test_pins      {scan_en test_mode}                      {}
+  other          {*}                                      {}
+}
+
+proc port_group {name} {
+  foreach {group patterns cause} $::groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return [list $group $cause] }
+    }
+  }
+}
+
+set check     $corner_check($corner)
+set side      [expr {$check eq "setup" ? "max" : "min"}]
 set tolerance $::env(READBACK_TOLERANCE)
 set rows      {}
-set compared  0
+set spreads   [dict create]
 set misses    [dict create]
-set summary   [dict create]
 foreach name [dict keys $netlist_ports] {
   if {!$linked} { break }
   if {$name in $clock_ports} { continue }
-  set group [port_group $name]
   if {![dict exists $block_slacks $name]} {
     lappend faults "$name missing from the block timing"
     continue
   }
-  set row [list $name $group]
-  foreach side {max min} check {setup hold} block [dict get $block_slacks $name] {
-    set model [port_slack [get_ports $name] $side]
-    set difference ""
-    set miss ""
-    if {$model eq "none" && $block ne "none"} {
-      set miss "no path in the model, $block ps in the block"
-    } elseif {$model ne "none" && $block eq "none"} {
-      set miss "$model ps in the model, no path in the block"
-    } elseif {$model ne "none"} {
-      set difference [format %.2f [expr {$model - $block}]]
-      dict lappend summary $group $check $difference
-      incr compared
-      if {abs($difference) > $tolerance} {
-        set miss "$model ps in the model, $block ps in the block, difference $difference ps"
-      }
+  lassign [port_group $name] group cause
+  set block [lindex [dict get $block_slacks $name] [expr {$check eq "setup" ? 0 : 1}]]
+  set model [port_slack [get_ports $name] $side]
+  set difference ""
+  set miss ""
+  if {$model eq "none" && $block ne "none"} {
+    set miss "no path in the model, $block ps in the block"
+  } elseif {$model ne "none" && $block eq "none"} {
+    set miss "$model ps in the model, no path in the block"
+  } elseif {$model ne "none"} {
+    set difference [format %+.2f [expr {$model - $block}]]
+    dict lappend spreads $group $difference
+    if {abs($difference) > $tolerance} {
+      set miss "$model ps in the model, $block ps in the block, difference $difference ps"
     }
-    if {$miss ne ""} {
-      puts "FAIL port $name $check $mode $corner: $miss"
-      dict incr misses $group
-    }
-    lappend row $block $model $difference
   }
-  lappend rows [join $row ,]
+  if {$miss ne ""} {
+    puts "FAIL port $name $check $mode $corner: $miss[expr {$cause eq "" ? "" : ", $cause"}]"
+    dict lappend misses $group $name
+  }
+  lappend rows [join [list $name $group $block $model $difference] ,]
 }
 
 set stream [open $out/${mode}_$corner.csv w]
-puts $stream "port,group,block_setup_ps,model_setup_ps,setup_difference_ps,block_hold_ps,model_hold_ps,hold_difference_ps"
+puts $stream "port,group,block_${check}_ps,model_${check}_ps,difference_ps"
 puts $stream [join $rows \n]
 close $stream
 
 # Groups
-foreach group [concat [dict keys $groups] other] {
-  if {![dict exists $summary $group] && ![dict exists $misses $group]} { continue }
-  set line [format "%-14s" $group]
-  foreach check {setup hold} {
-    set differences [lmap {key value} [expr {[dict exists $summary $group] ? [dict get $summary $group] : {}}] {
-      if {$key ne $check} { continue }
-      set value
-    }]
-    if {[llength $differences] == 0} {
-      append line [format "  %-5s %3d ports %7s to %7s ps" $check 0 - -]
-    } else {
-      append line [format "  %-5s %3d ports %7.2f to %7.2f ps" $check [llength $differences] \
-        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
-    }
-  }
-  set count [expr {[dict exists $misses $group] ? [dict get $misses $group] : 0}]
-  puts "handoff readback: group $line  $count misses"
+set compared 0
+set missed   0
+foreach {group patterns cause} $groups {
+  set differences [expr {[dict exists $spreads $group] ? [dict get $spreads $group] : {}}]
+  set missing [expr {[dict exists $misses $group] ? [llength [dict get $misses $group]] : 0}]
+  if {[llength $differences] == 0 && $missing == 0} { continue }
+  incr compared [llength $differences]
+  incr missed $missing
+  set range [expr {[llength $differences] == 0 ? "-" :
+    [format "%+.2f to %+.2f ps" [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]}]
+  puts [format "handoff readback: group %-14s %s %3d ports %-20s %3d misses" $group $check [llength $differences] $range $missing]
 }
 
-set missed [tcl::mathop::+ 0 {*}[dict values $misses]]
 if {$linked && $compared == 0} {
   lappend faults "no port is timed on both sides"
 }
 if {$missed > 0} {
-  lappend faults "$missed port checks outside $tolerance ps or without a path on one side"
+  lappend faults "$missed ports outside $tolerance ps or without a path on one side"
 }
 verdict "timing $mode $corner" $faults \
-  "$compared port checks within $tolerance ps of the block, $derates derates left to the model"
+  "$compared ports within $tolerance ps of the block in $check, $derates derates left to the model"
 
 if {$failures > 0} {
   puts "handoff readback: $mode $corner, $failures checks failed"
