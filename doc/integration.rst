@@ -256,9 +256,13 @@ database (run F5). No test patterns have been generated.
 
 ``make handoff``, which ``make signoff`` runs after the clock report, writes
 every view from the final routed database of the same run into
-``build/handoff/`` and fails if any view is missing, empty or incomplete
-(``make handoff_fault`` shows the check failing). The views are not kept in
-the repository. They are listed below.
+``build/handoff/``. It fails if any view is missing, empty or incomplete, and
+then reads the views back as one instance (section 7.1). The check reads the
+LEF with OpenROAD's own LEF reader, so that a file that LEF tools refuse fails
+there. ``make handoff_fault`` shows the check refusing an empty LEF and a LEF
+whose pin shapes end in ``{;}``, each as the only failed view, and the pin
+order refusing a database in which ``clk`` has no pin shape. The views are not
+kept in the repository. They are listed below.
 
 =============================== ==================================================
 View                            Content and use
@@ -271,7 +275,7 @@ View                            Content and use
                                 over the outline, so that the chip routes over the
                                 block on M9 between the straps
 ``replay_engine_ss.lib``        timing model of the ``func`` mode at SS with the
-                                automotive derates, OCV and uncertainty
+                                automotive derates in its arcs, for setup
 ``replay_engine_ff.lib``        the same at FF, for hold
 ``replay_engine_func_ss.sdc``   constraints of each mode and corner as the
 and the other three SDCs        sign-off reads them (``func`` and ``shift`` at SS
@@ -294,40 +298,62 @@ and the other three SDCs        sign-off reads them (``func`` and ``shift`` at S
 Each timing model is written in a session with that corner's libraries only,
 because with both loaded the fast view takes the slow clock-to-output and
 hides hold misses at the top. The models are written from a copy of the SDC
-without ``set_driving_cell``, which would otherwise be counted into every
-arc. In the ``func`` models ``scan_en`` and ``test_mode`` have no arcs and
-must be tied to 0. The SRAM ``fakeram_256x64`` has a typical view only, which
-underlies both models with the derates of 1.16 late and 0.90 early, so their
-figures are estimates. No TT model is written.
+without ``set_driving_cell`` and ``set_load``, so that the chip's own drivers
+and loads count once. OpenSTA's ``write_timing_model`` leaves every
+``set_timing_derate`` out of its arcs, whether it is set globally, by library
+cell or by instance, as OpenROAD 26Q2 showed on a one-register test design.
+flow/handoff.tcl therefore times every arc of the written model again on the
+block with the derates of its corner and writes that figure in its place. The
+same timing without derates repeats the tool's arcs within 0.13 ps at both
+corners, and the flow stops if it differs by more than 0.5 ps, as it would if
+a later OpenSTA kept the derates. The derates in the arcs are those of
+constraints/automotive.tcl, listed below.
 
-7.1 Read-back
--------------
+===================================== ====== ======
+Derate                                SS     FF
+===================================== ====== ======
+cells on data paths, late             1.11   1.05
+cells on clock paths, late            1.08   1.08
+cells on data and clock paths, early  0.95   0.95
+nets, late                            1.05   1.05
+nets, early                           0.95   0.95
+``fakeram_256x64``, late              1.16   1.16
+``fakeram_256x64``, early             0.90   0.90
+===================================== ====== ======
 
-After its check, ``make handoff`` reads the views back as a chip team would
-(``make handoff_readback``, flow/handoff_readback.tcl). An otherwise empty top,
-``readback_top``, holds one instance of the block, built from
-``replay_engine.lef`` and the model of one corner. Each corner is read in an
-OpenROAD session of its own, because with both loaded the fast model takes the
-slow delays. The LEF, each model and the pin order table must have the ports
-of ``replay_engine.v`` with their directions, and every row of the table must
-lie on the layer and centre of a LEF pin shape. Every port must have its arcs
-in the models, except ``scan_en`` and ``test_mode``, which are tied to 0 in
-the ``func`` mode, and the 25 inputs that connect to nothing inside the block
-(``reg_addr[1:0]`` and ``reg_wdata[31:9]``). Each port of the top is then
-timed on the ``func`` SDC of its corner, and its worst setup and hold slacks
-are compared with the block's own slacks of the same port on the final
-database with its SPEF. ``make handoff_readback_fault`` shows the read-back
-refusing the SS model with the arcs of ``ctx_req`` removed, and the LEF
-without the ``ctx_req`` pin.
+The arcs hold no clock uncertainty. The chip applies its own, and the block
+was signed off with 35 ps for setup and 8 ps for hold on ``clk`` and with
+150 ps and 8 ps on ``reg_clk``. In the ``func`` models ``scan_en`` and
+``test_mode`` have no arcs and must be tied to 0. The 25 inputs that connect
+to nothing inside the block, ``reg_addr[1:0]`` and ``reg_wdata[31:9]``, have
+no arcs either. VDD and VSS appear in the models as input pins without arcs.
+The SRAM ``fakeram_256x64`` has a typical view only, which underlies both
+models with its own derates, so their figures are estimates. No TT model is
+written.
+
+Every output has one clock-to-output table in each model. The SS model takes
+it from the latest path with the late derates, and the FF model from the
+earliest path with the early derates. The input arcs of both models hold
+setup and hold. A chip team therefore reads the models as listed below.
+
+=========================== ============================ ==========================
+Check at the chip           Model                        Ports
+=========================== ============================ ==========================
+setup                       ``replay_engine_ss.lib``     every timed port
+hold                        ``replay_engine_ff.lib``     every timed port
+hold at SS, setup at FF     neither                      not given by the views
+=========================== ============================ ==========================
+
+These two corners bind every port. On the block's own timing of R9's
+database, every port has at least 16.5 ps more setup slack at FF than at SS
+(415 ports) and at least 35.9 ps more hold slack at SS than at FF (381
+ports).
 
 The budgets of the SDC refer to the clock arrival at a register pin inside the
-block (section 3.1). The top has no such pin, and the model's arcs start at
-its clock port with the insertion delay folded in. The read-back therefore
-adds the reference pin's arrival to each budget, the late arrival to a maximum
-and the early one to a minimum. It shifts the bounds without clock latency,
-on ``reg_rdata`` and the resets, by the same arrival. A chip team that times
-the block with its models must do the same. The arrivals of release 1.0 are
-listed below.
+block (section 3.1). At a top with the model that pin is absent, and the arcs
+start at the clock port with the insertion delay folded in. The chip team adds
+the reference pin's arrival to each budget, the late arrival to a maximum and
+the early one to a minimum. The arrivals of release 1.0 are listed below.
 
 =========== ====== ========== ===========
 Clock       Corner Late (ps)  Early (ps)
@@ -338,93 +364,123 @@ Clock       Corner Late (ps)  Early (ps)
 ``reg_clk`` FF     71.51      60.93
 =========== ====== ========== ===========
 
-The models hold no clock uncertainty, so the top takes it from the SDC, as
-the block does. Their derates are left out at the top, since the header of
-each model says that its arcs hold them.
+``reg_rdata`` and the resets are bounded by maximum delays that ignore clock
+latency (section 3.1). A model cannot carry such a bound, because its arcs
+hold the clock arrival at the register that launches or captures the path. At
+the top, ``reg_rdata`` is bounded from ``clk`` by 1.176 ns plus the late
+reference arrival. Each reset is bounded to each clock by 1.176 ns less the
+early reference arrival of that clock and more its setup uncertainty, because
+the block's bound takes no uncertainty and the top's does. The result differs
+from the block by the difference between the register's own clock arrival and
+the reference pin's, and by any path of the block that ends at a pin without a
+check. Section 7.1 lists the ports where this exceeds the tolerance.
+
+The views of release 1.0 as first written must not be used. Their LEF could
+not be read, and their models held no derates, counted the 5 fF output load of
+the SDC twice and gave hold at the outputs from the latest paths. The views
+that this section describes are regenerated from R9's final database without
+those faults.
+
+7.1 Read-back
+-------------
+
+After its check, ``make handoff`` reads the views back as a chip team would
+(``make handoff_readback``, flow/handoff_readback.tcl). An otherwise empty top,
+``readback_top``, holds one instance of the block, built from
+``replay_engine.lef`` and the model of one corner, each corner in an OpenROAD
+session of its own. The LEF, each model and the pin order table must have the
+ports of ``replay_engine.v`` with their directions, and every row of the table
+must lie on the layer and centre of a LEF pin shape. Every port must have its
+arcs in the models, except ``scan_en``, ``test_mode`` and the 25 unconnected
+inputs, which must have none. Each port of the top is then timed on the
+``func`` SDC of its corner, with the budgets and bounds taken as in section 7,
+and its worst slack is compared with the block's own slack of the same port on
+the final database with its SPEF. The comparison is made in setup at SS and in
+hold at FF, as a chip team reads the models. ``make handoff_readback_fault``
+shows the read-back refusing the SS model with the arcs of ``ctx_req``
+removed, and the LEF without the ``ctx_req`` pin.
 
 A difference is the model's slack less the block's, so a positive difference
-means an optimistic model. The tolerance is 5 ps. It covers what a model of
-this kind loses even when it is written correctly. The models are written
-without driving cells, so every port, the clock port included, is taken at
-zero slew, and the driver at the top sees the model pin's capacitance instead
-of the port net. Timed without derates on both sides and with the output load
-counted once, these losses kept every port with a budget within 3.7 ps of the
-block at SS and 1.4 ps at FF, with the interpolation of the output tables at
-the 5 fF load. The derates need no allowance, because the block takes no
-common-path credit on its port paths, so a model with the derates in its arcs
-repeats the block's figures. The clock arrival in the arcs cancels on every
-budget with a reference pin. It does not cancel on the bounds without clock
-latency, where the arrival at the launching or capturing register differs
-from the reference register's. Without derates this left up to 5.9 ps on
-``reg_rdata`` and up to 32.3 ps on the resets. Such ports are misses like any
-other port outside the tolerance.
+means an optimistic model. The tolerance is 5 ps. It covers what a correct
+model of this kind still loses at the top. The models take every port at zero
+slew and without its driving cell, and at the top the driving cells of the SDC
+drive the model pins instead of the block's port nets. The largest part is the
+clock port. In the block the BUFx8 driving cell of each clock port gives the
+tree an edge of about 15 ps at SS, which slows its first buffers by about
+4 ps, and on ``clk`` it takes 3.0 ps into the clock net against 2.7 ps into
+the model pin at the top. Every output therefore reads 4.4 to 4.6 ps
+optimistic in setup at SS. On the inputs the data port's own driving cell
+enters as well, and they read 1.6 to 4.3 ps. At FF the same causes leave
+-1.4 to +0.1 ps in hold. With the output tables
+read at the 5 fF load of the SDC and the timing repeating the tool within
+0.13 ps, every port with a budget lies within 4.6 ps of the block. A chip
+whose clock reaches the block with a slower edge sees the SS model optimistic
+by a similar amount.
 
-The read-back of run R9's build, the database of release 1.0, fails. The
-results by interface of section 3.1 are listed below, as the range of the
-differences in ps and the number of ports outside the tolerance at each
-corner. The unconnected inputs are not counted. All 415 timed
-ports miss at both corners, in 796 port checks at SS and 794 at FF. The log of
-each corner (``build/handoff/readback/top_func_ss.log`` and
-``top_func_ff.log``) gives every miss as a FAIL line, and ``func_ss.csv`` and
-``func_ff.csv`` beside it give the slacks of every port.
+The views were regenerated from R9's final database by ``make handoff`` on
+R9's build, without running the stages up to the final database again. This
+took 443 s with two OpenROAD sessions of four threads at a time, of which the
+two models took 3 minutes. ``make handoff_fault`` and
+``make handoff_readback_fault`` pass on these views. The read-back fails at
+SS on 19 ports and passes at FF, so ``make handoff`` fails. The results by
+interface of section 3.1 are listed below, as the range of the differences
+and the number of ports outside the tolerance. The unconnected inputs,
+``scan_en`` and ``test_mode`` have no timing on either side, and the bounded
+ports have no hold check. In all, 415 ports are compared in setup at SS and
+381 in hold at FF. The log of each corner
+(``build/handoff/readback/top_func_ss.log`` and ``top_func_ff.log``) gives
+every miss as a FAIL line, and ``func_ss.csv`` and ``func_ff.csv`` beside it
+give the slacks of every port.
 
-========================= ===== ============== ============== ============== ============== ====== ======
-Group                     Ports SS setup       SS hold        FF setup       FF hold        SS     FF
-                                                                                            misses misses
-========================= ===== ============== ============== ============== ============== ====== ======
-capture                   200   +29.4 to +37.0 +24.4 to +28.0 +12.5 to +14.6 +15.2 to +17.3 200    200
-replay in                 1     +57.0          +28.3          +20.9          +17.5          1      1
-replay out                130   +25.3 to +38.3 +47.0 to +65.5 +12.2 to +15.6 +27.4 to +38.0 130    130
-save and restore in       4     +25.8 to +31.2 +24.1 to +26.1 +12.1 to +12.9 +14.9 to +15.8 4      4
-save and restore out      3     +27.3 to +34.1 +47.3 to +67.4 +12.1 to +13.5 +27.0 to +39.3 3      3
-register port in          25    +15.8 to +24.6 +10.4 to +15.7 +5.8 to +8.6   +6.0 to +9.0   25     25
-register port out         2     +14.6 to +16.2 +31.1 to +47.0 +4.3 to +4.5   +17.7 to +23.2 2      2
-register data             32    +24.5 to +31.7 -              +6.0 to +9.7   -              32     32
-resets                    2     -15.0 to -7.3  -              -20.7 to -19.8 -              2      2
-test, chains 0 to 6, in   7     +29.6 to +37.0 +25.2 to +28.3 +12.6 to +15.1 +15.3 to +17.8 7      7
-test, chains 0 to 6, out  7     +30.3 to +83.7 +47.3 to +70.6 +12.1 to +29.2 +25.5 to +38.3 7      7
-test, chain 7, in         1     +16.1          +12.8          +6.9           +7.7           1      1
-test, chain 7, out        1     +48.1          +51.3          +11.7          +26.7          1      1
-========================= ===== ============== ============== ============== ============== ====== ======
+========================= ===== ================== ================== ======
+Group                     Ports SS setup (ps)      FF hold (ps)       Misses
+========================= ===== ================== ================== ======
+capture                   200   +3.11 to +4.31     -0.63 to -0.33     0
+replay in                 1     +3.31              -0.37              0
+replay out                130   +4.36 to +4.52     -1.33 to -1.16     0
+save and restore in       4     +2.94 to +3.09     -0.33 to -0.31     0
+save and restore out      3     +4.39 to +4.43     -1.25 to -1.22     0
+register port in          25    +2.12 to +3.29     -0.36 to +0.03     0
+register port out         2     +4.46              -1.22              0
+register data             32    +3.00 to +7.05     -                  18
+resets                    2     +3.40 to +12.97    -                  1
+test, chains 0 to 6, in   7     +3.08 to +3.15     -0.34 to -0.32     0
+test, chains 0 to 6, out  7     +4.39 to +4.58     -1.39 to -1.20     0
+test, chain 7, in         1     +1.57              +0.14              0
+test, chain 7, out        1     +4.45              -1.26              0
+========================= ===== ================== ================== ======
 
-The misses lie in the views, not in the read-back. Their causes are listed
-below. Each figure was taken on the same build from two further runs outside
-the target, one with the block timed without derates and one with the top also
-timed without its output load.
+Every miss lies on a bound that ignores clock latency. The misses are listed
+below with their causes.
 
-========================== ================================= ==================================
-View                       Miss                              Figure
-========================== ================================= ==================================
-``replay_engine.lef``      every pin shape ends in ``{;}``,  546 shapes. The read-back times
-                           a Tcl list quote left by          the models with a copy without
-                           flow/handoff_views.tcl, and the   the braces
-                           LEF reader refuses the file
-                           (ODB-0292)
-both models                the arcs hold none of the         budgeted inputs 10.4 to 57.0 ps
-                           derates that were set when they   optimistic at SS and 5.8 to
-                           were written                      20.9 ps at FF, against -2.3 to
-                                                             +3.2 ps and -1.0 to +1.4 ps
-                                                             without derates
-both models                the output arcs hold the 5 fF     budgeted outputs 0.2 to 10.5 ps
-                           port load of timing_model.sdc,    pessimistic at SS and 0.8 to
-                           and the chip's load adds to it    5.2 ps at FF without derates,
-                                                             against +3.7 ps and +1.4 ps with
-                                                             the load once
-both models                one clock-to-output table per     output hold 6.6 to 31.9 ps
-                           port, from its latest path,       optimistic at SS and 3.8 to
-                           serves hold as well               19.6 ps at FF without derates
-``reg_rdata``, resets      bounds without clock latency      as above
-========================== ================================= ==================================
+=================================== ============== ==========================================
+Port                                SS setup (ps)  Cause
+=================================== ============== ==========================================
+``reg_rdata`` bits 0 to 3, 5 to 11, +5.02 to +7.05 the hold registers' late clock arrivals
+14, 15, 17, 25 and 29 to 31                        lie 0.5 to 2.6 ps before the reference
+                                                   pin's 301.75 ps, and the zero-slew clock
+                                                   port of the model adds the 4.4 to 4.6 ps
+                                                   of every output
+``rst_n``                           +12.97         the block's worst path under the bound ends
+                                                   at input B of the NAND gate ``_066305_``,
+                                                   which ``test_mode`` at 0 blocks
+                                                   (1,143.61 ps).
+                                                   The model holds only the recovery arcs to
+                                                   the synchronizers (1,156.58 ps at the top)
+=================================== ============== ==========================================
 
-Apart from the quoting of the LEF, the pin sets of all views agree with
-``replay_engine.v``, and every port has its arcs. The models carry VDD and VSS
-as input pins without arcs. The read-back covers the ``func`` mode only. The
-models are written in that mode, and the ``shift`` constraints time paths that
-they do not hold, so shift timing at the top must come from the block itself.
-The read-back compares the worst slack of each port over both edges and both
-clocks. It does not compare the insertion delays of the models' clock tree
-arcs, the pin sizes or the GDS, and the block's timing is OpenSTA on the
-hand-off SDC, not the sign-off command.
+The other 14 bits of ``reg_rdata`` lie within the tolerance, because their
+hold registers see the clock at most 0.3 ps before the reference pin, and
+``reg_rst_n`` lies at +3.40 ps. Apart from these misses, the pin sets of all
+views agree with ``replay_engine.v``, the LEF is read without error, and every
+port has its arcs. The read-back
+covers the ``func`` mode only. The models are written in that mode, and the
+``shift`` constraints time paths that they do not hold, so shift timing at the
+top must come from the block itself. It compares the worst slack of each port
+over both edges and both clocks, and the output tables at the 5 fF load only.
+It does not compare hold at SS or setup at FF, the insertion delays of the
+models' clock tree arcs, the pin sizes or the GDS, and the block's timing is
+OpenSTA on the hand-off SDC, not the sign-off command.
 
 8. Open misses
 ==============
