@@ -186,6 +186,13 @@ clean_place:
 run_script:
 	$(OPENROAD) $(SCRIPT)
 
+# Trial of the trunk layers: the trunk nets of the ECO's routed database
+# routed again alone (TRUNK_REROUTE_LAYERS narrows the router's range);
+# results in build/trunk_reroute, for the clock report. Not in make signoff.
+.PHONY: trunk_reroute
+trunk_reroute: $(BUILD_DIR)/route/9_1_eco.odb scripts/trunk_reroute.tcl
+	$(OPENROAD) scripts/trunk_reroute.tcl
+
 # Placement picture of the final database, cells coloured by unit
 PICTURE_TITLE ?= final placement (build/final/$(DESIGN_NAME).odb)
 

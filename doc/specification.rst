@@ -533,31 +533,12 @@ clock gates keep their ICGx1 size, because the scan flush models only that
 cell. ``reg_clk`` has a tree of its own, four stages from its M7 pin.
 
 Clock nets that drive no register or SRAM clock pin (the trunk and the
-branches, 607 nets with 2,241 pins) are wired on M6 and M7 by the flow
-itself, and the router only routes around them. Leaf nets take the signal
-layers, M2 to M7. Up to routing the clock wires are estimated as M5. The
-detailed router takes a route guide as a region and uses the lower layers
-inside it, so a trunk held to M6 and M7 by its guides alone kept 3,453
-segments off them (run R9).
-
-The trunk stage runs after the clock stage. It gives every trunk pin one via
-stack from the pin to M6. The kit's M3 and M5 tracks never meet, nor do the
-M4 and M6 tracks, so the stack takes one short landing on each of M2 to M5,
-within the pin-access limits below and stretched to the layer's minimum
-area. A stack must clear the power grid by 80 nm on M4 to M7 (the wide-metal
-spacing of 72 nm and a margin) and by 40 nm on M2 and M3, and it must clear
-the stacks and wires of other trunk nets by one track pitch. A trunk cell
-whose pins have no clear stack where it stands is moved to the nearest site,
-within 8 rows and 40 sites, where all of them have one, and every trunk cell
-is then fixed in place. Each net is then planned as a spine with stubs. A
-net taller than wide gets an M7 spine, and each stack top reaches it by an
-M6 stub, or by a step through M7 to a free M6 track where its own is taken.
-A wider net gets an M6 spine, which takes the stack tops on its track
-directly and the others by an M6 jog and an M7 stub. The route stage writes
-that wiring after its repairs, with fixed status, drops the global router's
-guides of those nets, and marks them dont-touch. They stay ordinary signal
-nets, so extraction, the SPEF, sign-off timing and LVS see them with their
-wires.
+branches) are routed on M6 and M7. Leaf nets take the signal layers, M2 to
+M7. Up to routing the clock wires are estimated as M5. The global router does
+not hold every trunk net to M6 and M7 (in run R7, 685 guides of 76 trunk
+nets lay on M2 to M5 away from any pin), so before detailed routing every
+such guide is moved up, a run along x to M6 and one along y to M7, and each
+pin gcell of a trunk net gets a guide stack from M1 to M7.
 
 A trunk segment below M6 counts as pin access only where the kit's via
 stack needs it. On each layer it may be at most one pitch of the layer above
@@ -690,9 +671,8 @@ M1, M2  0.018       row      horizontal  followpins of every row
 M5      0.12 pair   2.7 um   vertical    ten rows, so that no followpin carries its
                                          current more than 1.35 um to a strap. The SRAM
                                          x grid keeps the same pitch (section 8.3)
-M6      0.288 pair  5.3 um   horizontal  one pair in each strip of rows between an SRAM
-                                         row and the core edge, over the SRAM halo rows
-                                         and clear of the two cell rows at the edge
+M6      0.288 pair  5.4 um   horizontal  two M5 pitches, with one pair in each strip of
+                                         rows between an SRAM row and the core edge
 M7      0.544 pair  21.6 um  vertical    sparse, to leave tracks for the clock trunk
 M8      1.6 pair    5.4 um   horizontal  set by the drop in the upper mesh, as derived
                                          below

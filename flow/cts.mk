@@ -92,7 +92,7 @@ CLOCK_REPORT = openroad -exit -no_init -threads $(NUM_THREADS) scripts/clock_rep
 CTS_INPUTS = $(BUILD_DIR)/place/6_place.odb flow/cts.tcl flow/cts.mk $(FLOW_TCL) \
              $(SDC_FILE) constraints/automotive.tcl
 
-cts: $(CTS_DIR)/7_2_trunk.odb
+cts: $(CTS_DIR)/7_cts.odb
 cts_tree: $(CTS_DIR)/7_1_tree.odb
 
 $(CTS_DIR)/7_1_tree.odb: $(CTS_INPUTS)
@@ -101,10 +101,6 @@ $(CTS_DIR)/7_1_tree.odb: $(CTS_INPUTS)
 
 $(CTS_DIR)/7_cts.odb: $(CTS_DIR)/7_1_tree.odb flow/scan_reorder.tcl
 	CTS_STEP=repair $(OPENROAD) -log $(CTS_DIR)/7_cts.log flow/cts.tcl
-
-# Trunk cells on clear stack sites and the trunk nets wired on M6 and M7
-$(CTS_DIR)/7_2_trunk.odb: $(CTS_DIR)/7_cts.odb flow/trunk.tcl $(FLOW_TCL)
-	$(OPENROAD) -log $(CTS_DIR)/7_2_trunk.log flow/trunk.tcl
 
 # On the routed database with its extracted parasitics, as sign-off runs it
 clock_report: $(BUILD_DIR)/final/$(DESIGN_NAME).odb

@@ -136,13 +136,6 @@ if {[llength $changed] == 0} {
   give_way "repair_design changed no cell"
 }
 
-# The trunk cells carry the fixed trunk wiring on their pins.
-foreach inst $changed {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    give_way "the repair resized trunk cell [$inst getName]"
-  }
-}
-
 # A new cell that abuts an untouched one can take that cell's only pin
 # access (DRT-1231 in run E1), so new and resized cells keep one site clear
 # on each side while they are legalized.
@@ -162,7 +155,7 @@ proc mark_instance_nets {dirty_name inst kept_types} {
   upvar $dirty_name dirty
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni $kept_types && ![$net isDoNotTouch]} {
+    if {$net ne "NULL" && [$net getSigType] ni $kept_types} {
       dict set dirty [$net getName] $net
     }
   }
@@ -173,7 +166,7 @@ proc mark_instance_nets {dirty_name inst kept_types} {
 # the only pin access of its neighbour, and the router then stops with
 # DRT-1231 on that untouched pin, so the signal nets of cells within a row
 # and 0.5 um of a changed cell are routed again too. Their clock nets keep
-# the tree's wires, and the dont-touch trunk nets keep their fixed wiring.
+# the tree's wires.
 set dirty [dict create]
 set rows [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -241,7 +234,7 @@ proc unroute_cell {name} {
   if {$inst eq "NULL"} { give_way "DRT-1231 names $name, which is not in the design" }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -68,7 +68,7 @@ SIGNOFF_FLAGS   =
 route_global: $(ROUTE)/8_global_route.odb
 route: $(ROUTE)/9_route.odb
 
-ROUTE_INPUTS = $(CTS)/7_2_trunk.odb flow/route.tcl flow/common.tcl flow/config.mk \
+ROUTE_INPUTS = $(CTS)/7_cts.odb flow/route.tcl flow/common.tcl flow/config.mk \
                $(wildcard flow/clock_layers.tcl) $(SDC_FILE) constraints/automotive.tcl $(ROUTE)/settings
 
 # Records the routing and fill settings, so that a new value reroutes.

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_db $::env(BUILD_DIR)/cts/7_2_trunk.odb
+read_db $::env(BUILD_DIR)/cts/7_cts.odb
 read_kit_corners
 set route $::env(BUILD_DIR)/route
 set reports $route/reports
@@ -108,59 +108,8 @@ if {$overflow > 0} {
   write_db $route/8_global_route_overflow.odb
   utl::error FLW 52 "global route overflows by $overflow, see $congestion"
 }
-# ----------------------------------------------------------------------------
-# Trunk wiring
-# ----------------------------------------------------------------------------
-# The clock stage's trunk wiring is written now, after the repairs, with
-# fixed status. The guides that the global router gave those nets are
-# dropped, so that the detailed router leaves them and routes the other nets
-# around them. A trunk cell that the repairs moved or resized stops the
-# stage, since its stacks would no longer meet its pins.
-set tech  [[ord::get_db] getTech]
-set block [ord::get_db_block]
-set wiring [open $::env(BUILD_DIR)/cts/trunk_wiring.txt]
-set wired 0
-while {[gets $wiring line] >= 0} {
-  lassign $line name spine_layer at taps items
-  set dbnet [$block findNet $name]
-  if {$dbnet eq "NULL"} { utl::error FLW 123 "no trunk net $name in the database" }
-  $dbnet clearGuides
-  set wire [odb::dbWire_create $dbnet]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-
-  $encoder newPath [$tech findLayer $spine_layer] FIXED
-  set junction [dict create]
-  foreach tap $taps {
-    set point [expr {$spine_layer eq "M7" ? [list $at $tap] : [list $tap $at]}]
-    dict set junction $tap [$encoder addPoint {*}$point]
-  }
-
-  foreach item $items {
-    lassign $item tap ops inst_name pin_name master location
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-      utl::error FLW 124 "trunk cell $inst_name is no longer the $master at $location that the wiring of $name was planned for"
-    }
-    $encoder newPath [dict get $junction $tap] FIXED
-    foreach op $ops {
-      if {[lindex $op 0] eq "via"} {
-        $encoder addTechVia [$tech findVia [lindex $op 1]]
-      } else {
-        $encoder addPoint {*}[lrange $op 1 3]
-      }
-    }
-    $encoder addITerm [$inst findITerm $pin_name]
-  }
-  $encoder end
-  $dbnet setDoNotTouch 1
-  incr wired
-}
-close $wiring
-puts "route: $wired trunk nets wired"
-
-# The guides of the trunk nets left to the router are moved up to the trunk
-# layers before detailed route.
+# The trunk guides that the global router left below the trunk layers are
+# moved up before detailed route.
 restrict_trunk_guides
 write_db $route/8_global_route.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} {

@@ -179,7 +179,7 @@ proc trunk_guides {trunks trunk_layers database} {
     if {[llength [[sta::sta_to_db_net $net] getGuides]] > 0} { incr guided }
   }
   if {$guided == 0} {
-    puts "INFO layers: none of the [llength $trunks] trunk nets without a wire in $database is guided, their layers not checked"
+    puts "INFO layers: no clock net of $database is routed or guided, layers not checked"
     return
   }
 
@@ -321,15 +321,10 @@ proc clock_report {} {
   set unrouted {}
   set wired 0
   set trunk_shapes {}
-  set unwired_trunks {}
   foreach net $trunks {
     set dbnet [sta::sta_to_db_net $net]
     set shapes [wire_shapes $dbnet]
-    if {[llength $shapes] == 0} {
-      lappend unrouted [$dbnet getName]
-      lappend unwired_trunks $net
-      continue
-    }
+    if {[llength $shapes] == 0} { lappend unrouted [$dbnet getName]; continue }
     incr wired
     lappend trunk_shapes [list $dbnet $shapes]
   }
@@ -341,16 +336,13 @@ proc clock_report {} {
     incr wired
     lappend leaf_shapes [list $dbnet $shapes]
   }
-  # Before detailed route the trunk nets that the trunk stage wired are
-  # judged on their wires and the others on their guides.
-  if {!$routed} {
-    if {[llength $unwired_trunks] > 0} { trunk_guides $unwired_trunks $trunk_layers $database }
-    if {[llength $trunk_shapes] == 0} { return }
-  } else {
-    verdict [expr {[llength $unrouted] == 0}] "routed clock nets" \
-      "$wired of [expr {[llength $trunks] + [llength $leaves]}] clock nets have wires"
-    foreach name [lrange $unrouted 0 9] { puts "     no wire: $name" }
+  if {$wired == 0 && !$routed} {
+    trunk_guides $trunks $trunk_layers $database
+    return
   }
+  verdict [expr {[llength $unrouted] == 0}] "routed clock nets" \
+    "$wired of [expr {[llength $trunks] + [llength $leaves]}] clock nets have wires"
+  foreach name [lrange $unrouted 0 9] { puts "     no wire: $name" }
 
   # Faults, in this session only
   set faulted ""
@@ -447,7 +439,7 @@ proc clock_report {} {
     }
     incr index
   }
-  verdict [expr {[llength $off_trunk] == 0 && ([llength $trunk_shapes] == [llength $trunks] || !$routed)}] "trunk layers" [format \
+  verdict [expr {[llength $off_trunk] == 0 && [llength $trunk_shapes] == [llength $trunks]}] "trunk layers" [format \
     "%d of %d trunk nets routed, %.1f um of wire, %d segments off %s, %d pin access segments" \
     [llength $trunk_shapes] [llength $trunks] [expr {$trunk_length / double($dbu)}] [llength $off_trunk] \
     [join $trunk_layers /] $access]
