@@ -372,8 +372,8 @@ reference arrival. Each reset is bounded to each clock by 1.176 ns less the
 early reference arrival of that clock and more its setup uncertainty, because
 the block's bound takes no uncertainty and the top's does. The result differs
 from the block by the difference between the register's own clock arrival and
-the reference pin's, and by any path of the block that ends at a pin without a
-check. Section 7.1 lists the ports where this exceeds the tolerance.
+the reference pin's. Section 7.1 lists the ports where this exceeds the
+tolerance.
 
 The views of release 1.0 as first written must not be used. Their LEF could
 not be read, and their models held no derates, counted the 5 fF output load of
@@ -396,9 +396,17 @@ inputs, which must have none. Each port of the top is then timed on the
 ``func`` SDC of its corner, with the budgets and bounds taken as in section 7,
 and its worst slack is compared with the block's own slack of the same port on
 the final database with its SPEF. The comparison is made in setup at SS and in
-hold at FF, as a chip team reads the models. ``make handoff_readback_fault``
-shows the read-back refusing the SS model with the arcs of ``ctx_req``
-removed, and the LEF without the ``ctx_req`` pin.
+hold at FF, as a chip team reads the models. On both sides the worst slack of
+a port is taken over the paths that end at a port or at a pin with a setup,
+hold, recovery or removal check, since a model holds no other end. OpenSTA
+also ends a path at a pin whose fanout a constant of the case analysis
+blocks. In the ``func`` mode input A of the NAND gate ``_066305_`` is held at
+0, and the bound from ``rst_n`` would otherwise be taken at its input B,
+which carries no signal in that mode. The block's worst ``rst_n`` path is
+therefore taken at the recovery checks of the reset synchronizers, where the
+model's arcs end. ``make handoff_readback_fault`` shows the read-back
+refusing the SS model with the arcs of ``ctx_req`` removed, and the LEF
+without the ``ctx_req`` pin.
 
 A difference is the model's slack less the block's, so a positive difference
 means an optimistic model. The tolerance is 5 ps. It covers what a correct
@@ -411,15 +419,21 @@ tree an edge of about 15 ps at SS, which slows its first buffers by about
 the model pin at the top. Every output therefore reads 4.4 to 4.6 ps
 optimistic in setup at SS. On the inputs the data port's own driving cell
 enters as well, and they read 1.6 to 4.3 ps. At FF the same causes leave
--1.4 to +0.1 ps in hold. With the output tables
-read at the 5 fF load of the SDC and the timing repeating the tool within
-0.13 ps, every port with a budget lies within 4.6 ps of the block. A chip
-whose clock reaches the block with a slower edge sees the SS model optimistic
-by a similar amount.
+-1.4 to +0.1 ps in hold. With the output tables read at the 5 fF load of the
+SDC and the timing repeating the tool within 0.13 ps, every port with a
+budget lies within 4.6 ps of the block. A chip whose clock reaches the block
+with a slower edge sees the SS model optimistic by a similar amount.
+
+Models whose clock ports took the slew of the SDC's driving cell, 16.2 ps on
+``clk`` at SS, with the data ports still at zero slew, were also read back on
+the same database. Their outputs lay within 0.5 ps of the block, but their
+inputs read 5.0 to 7.7 ps optimistic and 240 ports missed at SS, because the
+zero-slew clock port had offset the zero-slew data ports. The models are
+therefore written with every port at zero slew.
 
 The views were regenerated from R9's final database by ``make handoff`` on
 R9's build, without running the stages up to the final database again. This
-took 443 s with two OpenROAD sessions of four threads at a time, of which the
+took 445 s with two OpenROAD sessions of four threads at a time, of which the
 two models took 3 minutes. ``make handoff_fault`` and
 ``make handoff_readback_fault`` pass on these views. The read-back fails at
 SS on 19 ports and passes at FF, so ``make handoff`` fails. The results by
@@ -443,15 +457,16 @@ save and restore out      3     +4.39 to +4.43     -1.25 to -1.22     0
 register port in          25    +2.12 to +3.29     -0.36 to +0.03     0
 register port out         2     +4.46              -1.22              0
 register data             32    +3.00 to +7.05     -                  18
-resets                    2     +3.40 to +12.97    -                  1
+resets                    2     -10.37 to +3.40    -                  1
 test, chains 0 to 6, in   7     +3.08 to +3.15     -0.34 to -0.32     0
 test, chains 0 to 6, out  7     +4.39 to +4.58     -1.39 to -1.20     0
 test, chain 7, in         1     +1.57              +0.14              0
 test, chain 7, out        1     +4.45              -1.26              0
 ========================= ===== ================== ================== ======
 
-Every miss lies on a bound that ignores clock latency. The misses are listed
-below with their causes.
+Every miss lies on a bound that ignores clock latency. The ``reg_rdata``
+misses are optimistic and the ``rst_n`` miss is pessimistic. The misses are
+listed below with their causes.
 
 =================================== ============== ==========================================
 Port                                SS setup (ps)  Cause
@@ -461,12 +476,12 @@ Port                                SS setup (ps)  Cause
                                                    pin's 301.75 ps, and the zero-slew clock
                                                    port of the model adds the 4.4 to 4.6 ps
                                                    of every output
-``rst_n``                           +12.97         the block's worst path under the bound ends
-                                                   at input B of the NAND gate ``_066305_``,
-                                                   which ``test_mode`` at 0 blocks
-                                                   (1,143.61 ps).
-                                                   The model holds only the recovery arcs to
-                                                   the synchronizers (1,156.58 ps at the top)
+``rst_n``                           -10.37         the early clock arrival of the reset
+                                                   synchronizers, 239.39 to 239.55 ps, lies
+                                                   12.0 to 12.1 ps before the reference pin's
+                                                   251.52 ps, so the top's bound is tighter
+                                                   than the block's (1,156.58 ps against
+                                                   1,166.95 ps at the recovery checks)
 =================================== ============== ==========================================
 
 The other 14 bits of ``reg_rdata`` lie within the tolerance, because their

@@ -39,12 +39,39 @@ proc read_corner_libs {corner} {
   }
 }
 
-# Worst slack of a port
+# Path end at a port or at a pin with a timing check
+proc checked_end {end} {
+  set pin [get_property $end endpoint]
+  if {[$pin is_top_level_port]} { return 1 }
+  set port [$pin liberty_port]
+  if {$port eq "NULL"} { return 0 }
+  set key "[[$port cell] name]/[$port name]"
+  if {![dict exists $::checked_pins $key]} {
+    dict set ::checked_pins $key 0
+    foreach arc_set [[[$port cell] liberty_cell] timing_arc_sets] {
+      if {[[$arc_set to] name] eq [$port name] && [$arc_set role] in {setup hold recovery removal}} {
+        dict set ::checked_pins $key 1
+      }
+    }
+  }
+  return [dict get $::checked_pins $key]
+}
+set checked_pins [dict create]
+
+# Worst slack of a port over the ends that a timing model can hold. Case
+# analysis makes a pin whose fanout it blocks into a path end without a
+# check, and a bound from a port then times it. Such ends are passed over,
+# first among the worst end of each group and then among every end.
 proc port_slack {port side} {
   set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-  set ends [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} { return none }
-  return [format %.2f [get_property [lindex $ends 0] slack]]
+  foreach count {1 100000} {
+    set ends [find_timing_paths $direction $port -path_delay $side -group_path_count $count -endpoint_path_count 1]
+    foreach end $ends {
+      if {[checked_end $end]} { return [format %.2f [get_property $end slack]] }
+    }
+    if {[llength $ends] == 0} { break }
+  }
+  return none
 }
 
 # ============================================================================
