@@ -110,9 +110,10 @@ S5   medium   The sustained test as written makes  The ordered writes go to regi
 
 The runs from the frozen RTL to the sign-off showed the cases below. Their
 state is that of the closing run R8 and its sign-off run F5, recorded in the
-run record of the closure. The release run R9 (release 1.0, commit f846a74)
-and its sign-off runs F6 and F7 repeated every figure of the table; the
-third attempt at D4 is recorded in the run record of the release.
+run record of the closure. The release runs R9 (release 1.0, commit f846a74)
+and R10 (release 1.1, commit 30f3bbc) and their sign-off runs F6 to F9
+repeated every figure of the table. The third attempt at D4 is recorded in
+the run record of release 1.0, the fourth and case D8 in that of release 1.1.
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
@@ -134,11 +135,14 @@ D3   medium   The routed clock tree had slews over Gate buffers present at most 
               48.7 ps, R7).                        the tree aims at 41.7 ps.
 D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  open, 3,453 segments
               the pin access that the kit's via    are moved to M6 and M7 before        final database; trials   (1,257 um), 3,167 of them
-              stacks need.                         detailed routing. The router takes   T2 and T3                jogs of at most 1 um
-                                                   a guide as a region and uses lower                            beside a pin (R8, R9);
-                                                   layers inside it (T2); held to M6                             three attempts made
+              stacks need.                         detailed routing. The router takes   T2 to T8                 jogs of at most 1 um
+                                                   a guide as a region and uses lower                            beside a pin (R8 to R10);
+                                                   layers inside it (T2); held to M6                             four attempts made
                                                    and M7 it cannot reach the pins
-                                                   (T3).
+                                                   (T3). Trunk wiring written by the
+                                                   flow passed after global routing,
+                                                   but the router routed it again and
+                                                   left five nets open (T5).
 D5   medium   The frozen RTL places 69,533 cells   None within the function. The        cell counts of           met against the corrected
               against the first estimate of about  planned size is corrected to about   synthesis, placement and planned size, 69,533
               48,000, with ``WINDOW`` at its       70,000 cells, with the share and     the final database       placed, 78,941 final
@@ -154,6 +158,12 @@ D7   medium   The slew ECO lost setup in its route The loss was on the ECO's new
               so it gave way.                      The ECO now swaps threshold                                   +6.4 ps by three swaps
                                                    flavours on the extracted route                               (E7)
                                                    when setup is under its margin.
+D8   high     The hand-off LEF of release 1.0      LEF pin shapes are written plainly   ``make handoff``: view   met, LEF read and every
+              could not be read (ODB-0292), its    and the view check reads the LEF     check with OpenROAD's    budgeted port within 5
+              timing models held no derates,       with OpenROAD. The models are        LEF reader, read-back of ps (R10); 19 bounded
+              counted the SDC's output load twice  written without the SDC's load, each the views as one         ports outside at SS,
+              and gave output hold from the latest arc is timed again with the derates, instance                 listed
+              path (read-back on R9's views).      and hold is read from the FF model.
 ==== ======== ==================================== ==================================== ======================== ========================
 
 4. Checks of rows R8 to R10

@@ -15,11 +15,12 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The block is handed off as release 1.0, commit f846a74, from run R9
+only. The block is handed off as release 1.1, commit 30f3bbc, from run R10
 (``make signoff`` of a clean checkout of that commit) and its sign-off runs
-F6 and F7. R9 made the same design as run R8 of commit 9013ecb (equal DEF,
-final netlist and SPEF body), so the figures of R8 and F5 that this document
-gives are R9's and F6's as well.
+F8 and F9. R10 made the same design as release 1.0's run R9 and as run R8
+of commit 9013ecb (equal DEF and final netlist, and a SPEF equal but for its date line), so the figures of R8, R9, F5 and F6
+that this document gives are R10's and F8's as well. Release 1.1 differs
+from release 1.0 in its hand-off views only (section 7).
 
 The block is not signed off. Its open misses are listed in section 8.
 
@@ -345,7 +346,7 @@ hold at SS, setup at FF     neither                      not given by the views
 =========================== ============================ ==========================
 
 These two corners bind every port. On the block's own timing of R9's
-database, every port has at least 16.5 ps more setup slack at FF than at SS
+database (R10's is the same), every port has at least 16.5 ps more setup slack at FF than at SS
 (415 ports) and at least 35.9 ps more hold slack at SS than at FF (381
 ports).
 
@@ -353,7 +354,8 @@ The budgets of the SDC refer to the clock arrival at a register pin inside the
 block (section 3.1). At a top with the model that pin is absent, and the arcs
 start at the clock port with the insertion delay folded in. The chip team adds
 the reference pin's arrival to each budget, the late arrival to a maximum and
-the early one to a minimum. The arrivals of release 1.0 are listed below.
+the early one to a minimum. The arrivals of releases 1.0 and 1.1, whose
+designs are the same, are listed below.
 
 =========== ====== ========== ===========
 Clock       Corner Late (ps)  Early (ps)
@@ -377,8 +379,8 @@ tolerance.
 
 The views of release 1.0 as first written must not be used. Their LEF could
 not be read, and their models held no derates, counted the 5 fF output load of
-the SDC twice and gave hold at the outputs from the latest paths. The views
-that this section describes are regenerated from R9's final database without
+the SDC twice and gave hold at the outputs from the latest paths. Release 1.1
+writes the views that this section describes, from the same design, without
 those faults.
 
 7.1 Read-back
@@ -431,11 +433,12 @@ inputs read 5.0 to 7.7 ps optimistic and 240 ports missed at SS, because the
 zero-slew clock port had offset the zero-slew data ports. The models are
 therefore written with every port at zero slew.
 
-The views were regenerated from R9's final database by ``make handoff`` on
-R9's build, without running the stages up to the final database again. This
-took 445 s with two OpenROAD sessions of four threads at a time, of which the
-two models took 3 minutes. ``make handoff_fault`` and
-``make handoff_readback_fault`` pass on these views. The read-back fails at
+The views of release 1.1 were written and read back by ``make handoff``
+inside run R10 (``make signoff``). The same views regenerated from R9's
+final database on R9's build gave the same read-back to the hundredth of a
+picosecond, in 445 s with two OpenROAD sessions of four threads at a time,
+of which the two models took 3 minutes. ``make handoff_fault`` and
+``make handoff_readback_fault`` pass on R10's views. The read-back fails at
 SS on 19 ports and passes at FF, so ``make handoff`` fails. The results by
 interface of section 3.1 are listed below, as the range of the differences
 and the number of ports outside the tolerance. The unconnected inputs,
@@ -500,20 +503,27 @@ OpenSTA on the hand-off SDC, not the sign-off command.
 8. Open misses
 ==============
 
-The block is handed off from the routed database of run R9 (release 1.0)
+The block is handed off from the routed database of run R10 (release 1.1)
 with the misses below, each listed in the sign-off's pending list with its
-figure. The release run F7 (``signoff run --release``) reports SIGNOFF FAIL
+figure. The release run F9 (``signoff run --release``) reports SIGNOFF FAIL
 on the sustained-capture goal, since a release allows no pending item.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-clock trunk layers   3,453 trunk segments (1,257 um) off  R9   the detailed router takes a guide as
+clock trunk layers   3,453 trunk segments (1,257 um) off  R10  the detailed router takes a guide as
                      M6 and M7, 3,167 of them at most          a region and uses lower layers inside
-                     1 um long beside a pin                    it; three attempts did not close it
-                                                               (runs/r10_release.rst). The clock
+                     1 um long beside a pin                    it, and it routes trunk wiring
+                                                               written before it again; four
+                                                               attempts did not close it
+                                                               (runs/r10_release.rst,
+                                                               runs/r11_release_1_1.rst). The clock
                                                                report's latency, skew and slew pass
-sustained capture    129 writes per 1,000 cycles against  F6   one single-port SRAM per guest and
+read-back at SS      19 of 415 ports outside 5 ps in      R10  bounds that ignore clock latency,
+                     setup: ``reg_rdata`` 18 bits +5.02        held by a model at its register and
+                     to +7.05 ps, ``rst_n`` -10.37 ps          by the top at the clock's reference
+                                                               pin (section 7.1)
+sustained capture    129 writes per 1,000 cycles against  F8   one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
 ==================== ==================================== ==== ======================================

@@ -616,8 +616,14 @@ SRAM clock pin slew             20.6 to 21.2 ps    not read             not read
 ``reg_clk`` skew                18.1 ps            19.5 ps              20.4 ps              -
 =============================== ================== ==================== ==================== ========
 
-The trunk segments that the router leaves off M6 and M7 are listed with the
-other findings of the closure in the design review.
+The release runs R9 and R10 repeat R8's figures. The trunk segments that the
+router leaves off M6 and M7 are listed with the other findings of the
+closure in the design review. Four attempts at them are recorded in the run
+records of releases 1.0 and 1.1. In the fourth, trunk wiring written by the
+flow before detailed routing kept every trunk segment on M6 and M7 after
+global routing, but the detailed router routed that wiring again and left
+five trunk nets open, and the wiring as written broke the kit's
+rectangle-only and end-of-line rules.
 
 7. Power
 ========

@@ -16,62 +16,70 @@ unless stated, with ideal clocks up to placement and the built tree from the
 clock stage on. Hold is the worst hold slack over SS and FF after the clock
 stage's repair. Overflow and DRC are given only for routed runs.
 
-====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
-Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow   DRC   Cells         Record
-====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
-S1     synthesis           1536       -            -            -      -          -     62,615        r01_first_synthesis.rst
-S2     synthesis           1024       -            -            -      -          -     59,741        r01_first_synthesis.rst
-S3     synthesis           1024       -            -            -      -          -     61,321        r04_scan_and_reset.rst
-P1     detailed placement  1024       -173.8       -24.7        -      0 (GR est) -     68,510        r02_first_placement.rst
-P2     detailed placement  1024       -215.1       -41.2        -      -          -     66,828        r02_first_placement.rst
-P3     detailed placement  1024       -211.9       -24.6        -      -          -     67,819        r02_first_placement.rst
-P4     detailed placement  1024       +95.2        0.0          -      -          -     67,785        r02_first_placement.rst
-P5     detailed placement  1024       +55.4        0.0          -      -          -     67,883        r02_first_placement.rst
-P6     detailed placement  1024       +75.1        0.0          -      -          -     70,586        r04_scan_and_reset.rst
-C1     clock tree          1024       +2.6         0.0          +5.9   -          -     74,951        r05_clock_tree.rst
-C2     clock tree          1024       +5.9         0.0          -1.9   -          -     86,763        r05_clock_tree.rst
-P7     detailed placement  1024       +4.3         0.0          -      -          -     69,471        r05_clock_tree.rst
-C3     clock tree          1024       +3.3         0.0          +13.5  -          -     81,431        r05_clock_tree.rst
-C4     clock tree          1024       +2.5         0.0          +13.1  -          -     74,976        r05_clock_tree.rst
-R1     global route        1024       -173.2       -            -4.6   0          -     86,763        r06_first_full_pass.rst
-R2     final, GDS          1024       +16.4        0.0          +0.7   0          0     76,821        r06_first_full_pass.rst
-F1     sign-off of R2      1024       pass         pass         pass   -          0     76,821        r06_first_full_pass.rst
-S4     synthesis           1024       -            -            -      -          -     61,021        r06_first_full_pass.rst
-P8     detailed placement  1024       -60.4        -0.8         -      -          -     69,538        r06_first_full_pass.rst
-B1     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
-B2     bench (sign-off)    1024       -            -            -      -          -     -             r03_bench.rst
-B3     bench (sign-off)    1024       -            -            -      -          -     -             -
-R3     repair after GR     1024       -30.7        -0.9         -      0          -     75,088        r07_frozen_rtl_pass.rst
-E1     ECO on R2           1024       -            -            -      -          -     -             r07_frozen_rtl_pass.rst
-E2     ECO on R2           1024       -27.0        -0.08        +0.6   -          0     79,734 inst.  r07_frozen_rtl_pass.rst
-E3     ECO on R2           1024       -5.3         -0.01        +0.6   -          0     79,734 inst.  r07_frozen_rtl_pass.rst
-R4     final, GDS          1024       +9.1         0.0          +5.4   0          0     77,081        r07_frozen_rtl_pass.rst
-F2     sign-off of R4      1024       pass         pass         pass   -          0     77,081        r07_frozen_rtl_pass.rst
-R5     sign-off, GDS       1024       +9.1         0.0          +5.4   0          0     77,081        r08_clean_signoff.rst
-F3     sign-off of R5      1024       pass         pass         pass   -          0     77,081        r08_clean_signoff.rst
-E4     ECO on R4           1024       -            -            -      -          3,663 -             r08_clean_signoff.rst
-E5     ECO on R4           1024       +3.4         0.0          +6.3   -          0     80,017 inst.  r08_clean_signoff.rst
-G1     grid on F2          1024       -            -            -      -          -     77,081        r08_clean_signoff.rst
-C5     clock tree on R4    1024       +0.6         0.0          +13.9  -          -     77,729 inst.  r08_clean_signoff.rst
-R6     ECO (stopped)       1024       +10.9        0.0          +7.1   0          0     79,677 inst.  r08_clean_signoff.rst
-E6     ECO on R6           1024       -14.6        -0.02        +6.9   -          0     79,993 inst.  r08_clean_signoff.rst
-R7     sign-off, GDS       1024       +13.5        0.0          +2.4   0          0     77,239        r08_clean_signoff.rst
-F4     sign-off of R7      1024       pass         pass         pass   -          2     77,239        r08_clean_signoff.rst
-X1     analysis of R7      1024       -            -            -      -          -     79,861 inst.  r09_closure.rst
-S5     synthesis, hier.    1024       -            -            -      -          -     65,668        r09_closure.rst
-T1     global route on R7  1024       -19.7        -0.13        +11.2  0          -     81,566 inst.  r09_closure.rst
-E7     ECO on R7           1024       +6.4         0.0          +2.6   -          0     80,190 inst.  r09_closure.rst
-G2     grid on R7          1024       -            -            -      -          -     -             r09_closure.rst
-C6     clock tree on R7    1024       +1.1         0.0          +13.9  -          -     77,724 inst.  r09_closure.rst
-B5     bench (sign-off)    1024       -            -            -      -          -     -             r09_closure.rst
-R8     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0     81,563 inst.  r09_closure.rst
-F5     sign-off of R8      1024       pass         pass         pass   -          0     81,563 inst.  r09_closure.rst
-T2     trunks on R8        1024       +4.6         -            +4.4   -          0     81,563 inst.  r10_release.rst
-T3     trunks on R8        1024       -            -            -      -          -     81,563 inst.  r10_release.rst
-R9     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0     81,563 inst.  r10_release.rst
-F6     sign-off of R9      1024       pass         pass         pass   -          0     81,563 inst.  r10_release.rst
-F7     release run on R9   1024       pass         pass         pass   -          0     81,563 inst.  r10_release.rst
-====== =================== ========== ============ ============ ====== ========== ===== ============= ==============================
+====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
+Run    Stage reached       WINDOW     WNS (ps)     TNS (ns)     Hold   Overflow   DRC    Cells         Record
+====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
+S1     synthesis           1536       -            -            -      -          -      62,615        r01_first_synthesis.rst
+S2     synthesis           1024       -            -            -      -          -      59,741        r01_first_synthesis.rst
+S3     synthesis           1024       -            -            -      -          -      61,321        r04_scan_and_reset.rst
+P1     detailed placement  1024       -173.8       -24.7        -      0 (GR est) -      68,510        r02_first_placement.rst
+P2     detailed placement  1024       -215.1       -41.2        -      -          -      66,828        r02_first_placement.rst
+P3     detailed placement  1024       -211.9       -24.6        -      -          -      67,819        r02_first_placement.rst
+P4     detailed placement  1024       +95.2        0.0          -      -          -      67,785        r02_first_placement.rst
+P5     detailed placement  1024       +55.4        0.0          -      -          -      67,883        r02_first_placement.rst
+P6     detailed placement  1024       +75.1        0.0          -      -          -      70,586        r04_scan_and_reset.rst
+C1     clock tree          1024       +2.6         0.0          +5.9   -          -      74,951        r05_clock_tree.rst
+C2     clock tree          1024       +5.9         0.0          -1.9   -          -      86,763        r05_clock_tree.rst
+P7     detailed placement  1024       +4.3         0.0          -      -          -      69,471        r05_clock_tree.rst
+C3     clock tree          1024       +3.3         0.0          +13.5  -          -      81,431        r05_clock_tree.rst
+C4     clock tree          1024       +2.5         0.0          +13.1  -          -      74,976        r05_clock_tree.rst
+R1     global route        1024       -173.2       -            -4.6   0          -      86,763        r06_first_full_pass.rst
+R2     final, GDS          1024       +16.4        0.0          +0.7   0          0      76,821        r06_first_full_pass.rst
+F1     sign-off of R2      1024       pass         pass         pass   -          0      76,821        r06_first_full_pass.rst
+S4     synthesis           1024       -            -            -      -          -      61,021        r06_first_full_pass.rst
+P8     detailed placement  1024       -60.4        -0.8         -      -          -      69,538        r06_first_full_pass.rst
+B1     bench (sign-off)    1024       -            -            -      -          -      -             r03_bench.rst
+B2     bench (sign-off)    1024       -            -            -      -          -      -             r03_bench.rst
+B3     bench (sign-off)    1024       -            -            -      -          -      -             -
+R3     repair after GR     1024       -30.7        -0.9         -      0          -      75,088        r07_frozen_rtl_pass.rst
+E1     ECO on R2           1024       -            -            -      -          -      -             r07_frozen_rtl_pass.rst
+E2     ECO on R2           1024       -27.0        -0.08        +0.6   -          0      79,734 inst.  r07_frozen_rtl_pass.rst
+E3     ECO on R2           1024       -5.3         -0.01        +0.6   -          0      79,734 inst.  r07_frozen_rtl_pass.rst
+R4     final, GDS          1024       +9.1         0.0          +5.4   0          0      77,081        r07_frozen_rtl_pass.rst
+F2     sign-off of R4      1024       pass         pass         pass   -          0      77,081        r07_frozen_rtl_pass.rst
+R5     sign-off, GDS       1024       +9.1         0.0          +5.4   0          0      77,081        r08_clean_signoff.rst
+F3     sign-off of R5      1024       pass         pass         pass   -          0      77,081        r08_clean_signoff.rst
+E4     ECO on R4           1024       -            -            -      -          3,663  -             r08_clean_signoff.rst
+E5     ECO on R4           1024       +3.4         0.0          +6.3   -          0      80,017 inst.  r08_clean_signoff.rst
+G1     grid on F2          1024       -            -            -      -          -      77,081        r08_clean_signoff.rst
+C5     clock tree on R4    1024       +0.6         0.0          +13.9  -          -      77,729 inst.  r08_clean_signoff.rst
+R6     ECO (stopped)       1024       +10.9        0.0          +7.1   0          0      79,677 inst.  r08_clean_signoff.rst
+E6     ECO on R6           1024       -14.6        -0.02        +6.9   -          0      79,993 inst.  r08_clean_signoff.rst
+R7     sign-off, GDS       1024       +13.5        0.0          +2.4   0          0      77,239        r08_clean_signoff.rst
+F4     sign-off of R7      1024       pass         pass         pass   -          2      77,239        r08_clean_signoff.rst
+X1     analysis of R7      1024       -            -            -      -          -      79,861 inst.  r09_closure.rst
+S5     synthesis, hier.    1024       -            -            -      -          -      65,668        r09_closure.rst
+T1     global route on R7  1024       -19.7        -0.13        +11.2  0          -      81,566 inst.  r09_closure.rst
+E7     ECO on R7           1024       +6.4         0.0          +2.6   -          0      80,190 inst.  r09_closure.rst
+G2     grid on R7          1024       -            -            -      -          -      -             r09_closure.rst
+C6     clock tree on R7    1024       +1.1         0.0          +13.9  -          -      77,724 inst.  r09_closure.rst
+B5     bench (sign-off)    1024       -            -            -      -          -      -             r09_closure.rst
+R8     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0      81,563 inst.  r09_closure.rst
+F5     sign-off of R8      1024       pass         pass         pass   -          0      81,563 inst.  r09_closure.rst
+T2     trunks on R8        1024       +4.6         -            +4.4   -          0      81,563 inst.  r10_release.rst
+T3     trunks on R8        1024       -            -            -      -          -      81,563 inst.  r10_release.rst
+R9     sign-off, GDS       1024       +6.4         0.0          +4.3   0          0      81,563 inst.  r10_release.rst
+F6     sign-off of R9      1024       pass         pass         pass   -          0      81,563 inst.  r10_release.rst
+F7     release run on R9   1024       pass         pass         pass   -          0      81,563 inst.  r10_release.rst
+T4     trunk stage on R9   1024       -            -            -      -          -      -             r11_release_1_1.rst
+T5     detailed route      1024       -16.6        -0.11        +8.3   0          17,820 81,434 inst.  r11_release_1_1.rst
+T6     ten trunk nets      1024       -            -            -      -          0      -             r11_release_1_1.rst
+T7     ten obstructed      1024       -            -            -      -          0      -             r11_release_1_1.rst
+T8     obstructed trunk    1024       -            -            -      -          30,350 -             r11_release_1_1.rst
+R10    sign-off, GDS       1024       +6.4         0.0          +4.3   0          0      81,563 inst.  r11_release_1_1.rst
+F8     sign-off of R10     1024       pass         pass         pass   -          0      81,563 inst.  r11_release_1_1.rst
+F9     release run on R10  1024       pass         pass         pass   -          0      81,563 inst.  r11_release_1_1.rst
+====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
 2,633 tap cells, P3 and P4 2,643. Runs P4 and B2 were made at commit 692eafc, P5 at 2ebc70e. The
@@ -149,3 +157,21 @@ byte in its DEF, final netlist and SPEF body. F6 is its sign-off run (SIGNOFF OP
 the sustained-capture goal only) and F7 the release run on the same build
 (``--release``, SIGNOFF FAIL on the same goal, which a release does not
 allow to be pending).
+
+T4 to T8 are trials of the fourth attempt at the trunk layers, all with the
+trunk stage of commit 35d75f1. T4 runs it on R9's clock-tree database with
+the 5.4 um M6 grid. T5 rebuilds R9's netlist from the floorplan with the
+5.3 um grid of commit bbc7d02 and runs the trunk and route stages; its WNS,
+TNS and hold are the route stage's after global routing and repair, and its
+DRC column counts the router's markers after its first pass, where it
+stopped (DRT-0206). T6 and T7 route ten trunk nets and 200 other nets of
+T5's database, T6 with the trunk wiring and T7 with obstructions in its
+place. T8 routes the whole of T5's database with obstructions in place of
+the trunk wiring (0 violations) and then writes the wiring; its DRC column
+is the router's checker on the result, against 342 markers on R9's routed
+database.
+
+R10 is the clean checkout of commit 30f3bbc (release 1.1) taken through the
+whole of make signoff on eight threads, F8 its sign-off run and F9 the
+release run on its build.
+
