@@ -277,6 +277,14 @@ F7     mutants over all modules   26 of 30     26 of 30     -
 F7     control mutants            19 of 20     14 of 20     (same run)
 F7     RTL lines                  1,092/1,095  90%          (same run)
 F7     RTL branches               457/462      90%          (same run)
+F8     mutants over all modules   26 of 30     26 of 30     -
+F8     control mutants            19 of 20     14 of 20     (same run)
+F8     RTL lines                  1,092/1,095  90%          (same run)
+F8     RTL branches               457/462      90%          (same run)
+F9     mutants over all modules   26 of 30     26 of 30     -
+F9     control mutants            19 of 20     14 of 20     (same run)
+F9     RTL lines                  1,092/1,095  90%          (same run)
+F9     RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
 
 F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
@@ -284,7 +292,8 @@ adds the ``lossless`` run; its mutant and coverage figures equal those of M3
 and C3. F6 is the sign-off run of the release run R9 (release 1.0,
 commit f846a74), and F7 the release run (``--release``) on R9's build, in
 which the mutant check judges the design's own bench alone; both give the
-same figures, with the same five survivors.
+same figures, with the same five survivors. F8 and F9 are the same two runs
+for release 1.1 (run R10, commit 30f3bbc), with the same figures.
 
 The survivors of M3 are listed below with the reason each one stays.
 

@@ -265,7 +265,7 @@ Its sign-off run F8 ended as F6 did::
 Setup is +6.4 ps (func, SS) and hold +4.3 ps (FF), the router, DRC and LVS
 checks find nothing, the worst rail drops 1.34%, and the sustained workload
 draws 61.6 mW. The release run F9 and the record of the figures are in
-section 4.5.
+section 4.4.
 
 4.2 Figures against release 1.0
 -------------------------------
@@ -320,7 +320,24 @@ guest 2 and 3 SRAM pins about 70 to 100 um away. The placement regions of
 the closure record would shorten both, but with setup and hold met they
 were not needed.
 
-4.4 Layout
+4.4 Release run F9 and the record
+---------------------------------
+
+After R10 ended, ``signoff run signoff/replay_engine.toml --release`` (F9)
+and ``signoff run signoff/replay_engine.toml --record`` ran side by side on
+R10's build, each with its own output folder, in 25 and 26 minutes while CI
+and the two hand-off fault targets shared the machine. F9 ended::
+
+  SIGNOFF FAIL replay_engine (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+At a release a pending item counts as failed, so the capture goal fails F9
+as it failed F7. Its mutant and coverage figures equal F8's. The record run
+ended SIGNOFF OPEN with 28 checks passed, and runs/signoff.csv came out equal
+byte for byte to the committed file, so it did not change. After R10,
+``make handoff_fault`` and ``make handoff_readback_fault`` passed on its
+views.
+
+4.5 Layout
 ----------
 
 runs/route_layout.png is drawn from R10's final database by
