@@ -37,6 +37,24 @@ proc read_kit_corners {} {
   }
 }
 
+# One corner's libraries alone (ss or ff), for a timing view or report of
+# that corner. With both corners loaded the fast view takes the slow
+# delays.
+proc read_corner_libs {corner} {
+  if {$corner eq "ss"} {
+    set libraries $::env(SS_LIB_FILES)
+  } elseif {$corner eq "ff"} {
+    set libraries $::env(FF_LIB_FILES)
+  } else {
+    utl::error FLW 13 "the corner must be ss or ff, not $corner"
+  }
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  suppress_message STA 1111
+  foreach lib $libraries {
+    read_liberty $lib
+  }
+}
+
 # Nets of the trees from the clock ports, through buffers, inverters and
 # clock gates, as {trunks leaves sinks}. A leaf net has a register or SRAM
 # clock pin among its loads, as the global router counts them, and a sink is

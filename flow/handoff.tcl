@@ -11,8 +11,6 @@ set out    $::env(HANDOFF_OUT)
 set design $::env(DESIGN_NAME)
 
 # Corner
-set corner_libs(ss)  SS_LIB_FILES
-set corner_libs(ff)  FF_LIB_FILES
 set corner_role(ss)  slow
 set corner_role(ff)  fast
 set corner_label(ss) "SS 0.63 V 100 C"
@@ -25,7 +23,7 @@ set corner_side(ff)  min
 set corner_use(ss)   "setup at the chip.\n   Each output has one clock-to-output table, from its latest path, so hold comes from the FF model."
 set corner_use(ff)   "hold at the chip.\n   Each output has one clock-to-output table, from its earliest path, so setup comes from the SS model."
 
-if {![info exists corner_libs($corner)]} {
+if {![info exists corner_label($corner)]} {
   utl::error FLW 110 "HANDOFF_CORNER must be ss or ff, not $corner"
 }
 if {$view ni {liberty sdc}} {
@@ -38,10 +36,7 @@ if {$view ni {liberty sdc}} {
 # One corner per session, since with both loaded the fast model would take
 # the slow corner's delays and lose its hold margins.
 read_db $::env(HANDOFF_DB)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env($corner_libs($corner)) {
-  read_liberty $lib
-}
+read_corner_libs $corner
 
 # The sign-off order: parasitics first, then the constraints, so that the
 # mean clock arrival of the port budgets is taken on the extracted tree.

@@ -13,12 +13,10 @@ set timing $::env(READBACK_TIMING)
 set sdc    $dir/${design}_${mode}_$corner.sdc
 
 # Corner, and the check that a chip team takes from its model
-set corner_libs(ss)  SS_LIB_FILES
-set corner_libs(ff)  FF_LIB_FILES
 set corner_check(ss) setup
 set corner_check(ff) hold
 
-if {![info exists corner_libs($corner)]} {
+if {![info exists corner_check($corner)]} {
   utl::error FLW 120 "HANDOFF_CORNER must be ss or ff, not $corner"
 }
 if {$step ni {block top}} {
@@ -30,13 +28,6 @@ proc read_text {path} {
   set text [read $stream]
   close $stream
   return $text
-}
-
-proc read_corner_libs {corner} {
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach lib $::env($::corner_libs($corner)) {
-    read_liberty $lib
-  }
 }
 
 # Path end at a port or at a pin with a timing check

@@ -14,20 +14,9 @@ foreach file [list $database $spef] {
 
 # One corner in the session: SS for setup, FF for hold
 read_db $database
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-suppress_message STA 1111
-if {$corner eq "ss"} {
-  set libraries $::env(SS_LIB_FILES)
-  set check max
-  set ::env(SIGNOFF_ROLE) slow
-} elseif {$corner eq "ff"} {
-  set libraries $::env(FF_LIB_FILES)
-  set check min
-  set ::env(SIGNOFF_ROLE) fast
-} else {
-  utl::error FLW 131 "WORST_PATHS_CORNER must be ss or ff, not $corner"
-}
-foreach library $libraries { read_liberty $library }
+read_corner_libs $corner
+set check [expr {$corner eq "ss" ? "max" : "min"}]
+set ::env(SIGNOFF_ROLE) [expr {$corner eq "ss" ? "slow" : "fast"}]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_timing_constraints $::env(SDC_FILE)
