@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R10 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.1 is commit 30f3bbc. The block is not signed off.** Run R10, `make signoff` from a clean checkout of 30f3bbc (137 minutes on eight threads), ran to its end untouched and made the same design as release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F8 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F9 (`signoff run signoff/replay_engine.toml --release` on R10's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on 19 ports of its new read-back. The record is runs/r11_release_1_1.rst.
+**Release 1.1 is commit 30f3bbc. The block is not signed off.** Run R10, `make signoff` from a clean checkout of 30f3bbc (137 minutes on eight threads), ran to its end untouched and made the same design as release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F8 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F9 (`signoff run signoff/replay_engine.toml --release` on R10's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on 19 ports of its new read-back. The record is runs/r11_release_1_1.rst. The commits after 30f3bbc add the records and move the reading of one corner's libraries into one proc (commit 1d11302), which gives R10's database the same FF model, read-back and worst paths as before.
 
 Release 1.0 is commit f846a74 (run R9, runs/r10_release.rst). Release 1.1 changes the hand-off and leaves the design as release 1.0 made it:
 
