@@ -41,6 +41,9 @@ module replay_engine_tb;
   localparam int IRQ_PASS_DONE     = 3;
   localparam int IRQ_REFUSED       = 4;
 
+  // class, in-lane offset and data of an SRAM word
+  localparam logic [63:0] WORD_KEY = 64'h00C0_03FF_FFFF_FFFF;
+
   localparam int CHECK_NORMAL = 0;
   localparam int CHECK_STRICT = 1;
   localparam int CHECK_PREFIX = 2;
@@ -1656,6 +1659,131 @@ module replay_engine_tb;
     // other guests untouched
     restore_check(0, CHECK_NORMAL, ST_OK, "ecc guest 0 at the end");
     restore_check(1, CHECK_STRICT, ST_OK, "ecc guest 1 at the end");
+
+    // upsets in the SRAM array
+    for (int lane = 0; lane < 4; lane++) ecc_sweep(lane, lane);
+    ecc_double(1, 0, 7, 30, 1'b0);
+    ecc_double(2, 1, 35, 60, 1'b0);
+    ecc_double(3, 2, 57, 62, 1'b0);
+    ecc_double(0, 3, 55, 63, 1'b0);
+    ecc_double(2, 1, 47, 56, 1'b1);
+  endtask
+
+  function automatic logic [63:0] stored_key(input entry_t e);
+    logic [63:0] word;
+    word = '0;
+    word[31:0] = e.data;
+    word[41:32] = 10'(e.offset / 4);
+    word[55:54] = 2'(e.cls);
+    return word;
+  endfunction
+
+  // Inverts bits of the SRAM word that holds the newest entry at an offset.
+  // Call it only while no capture, pass or restore of the guest runs, so
+  // that the word is at rest.
+  task automatic upset(input int guest, input int offset, input logic [63:0] flip, input string what);
+    int index;
+    int hits;
+    index = -1;
+    foreach (log_q[guest][i]) if (log_q[guest][i].offset == offset) index = i;
+    if (index < 0) fail($sformatf("%s: guest %0d has no entry at offset 0x%03x", what, guest, offset));
+    fakeram_upset::select = WORD_KEY;
+    fakeram_upset::match = stored_key(log_q[guest][index]);
+    fakeram_upset::flip = flip;
+    hits = fakeram_upset::hits;
+    fakeram_upset::strikes++;
+    #0.001;
+    hits = fakeram_upset::hits - hits;
+    if (hits != 1) fail($sformatf("%s: %0d SRAM words hold %s, expected one", what, hits, entry_text(log_q[guest][index])));
+  endtask
+
+  // One write a cycle at descending offsets. A stamp moved by one then
+  // changes the stream order too, since entries of one stamp go by
+  // ascending offset.
+  task automatic write_down(input int guest, input int count);
+    for (int offset = count - 1; offset >= 0; offset--) begin
+      slot(offset % 4, offset, 0, guest, $urandom());
+      commit();
+    end
+    commit();
+    commit();
+  endtask
+
+  // every bit of the word once in one lane, bit b at offset 4b + lane
+  task automatic ecc_sweep(input int guest, input int lane);
+    string what;
+    what = $sformatf("ecc sweep of lane %0d", lane);
+    clear_guest(guest);
+    reg_wr(A_IRQ, 32'h1F);
+    reg_wr(A_ECC_CORR, 0);
+    reg_wr(A_ECC_FATAL, 0);
+    reg_wr(A_DISCARDED, 0);
+    write_down(guest, 256);
+    idle(16);
+    for (int b = 0; b < 64; b++) upset(guest, 4*b + lane, 64'h1 << b, what);
+
+    // restore, then pass, then restore
+    restore_check(guest, CHECK_STRICT, ST_OK, {what, ", restore"});
+    reg_expect(A_ECC_CORR, 64, '1, {what, ", CNT_ECC_CORRECTED after the restore"});
+    compact_now(guest, {what, ", pass"});
+    reg_expect(A_ECC_CORR, 128, '1, {what, ", CNT_ECC_CORRECTED after the pass"});
+    reg_expect(A_DISCARDED, 0, '1, {what, ", CNT_DISCARDED"});
+    restore_check(guest, CHECK_STRICT, ST_OK, {what, ", restore after the pass"});
+    reg_expect(A_ECC_CORR, 128, '1, {what, ", words written back corrected"});
+
+    reg_expect(A_ECC_FATAL, 0, '1, {what, ", CNT_ECC_FATAL"});
+    reg_expect(A_STATUS, 0, 32'hF << 4*guest, {what, ", STATUS"});
+    reg_expect(A_IRQ, (32'h1 << IRQ_CORRECTED) | (32'h1 << IRQ_PASS_DONE), 32'h1F, {what, ", IRQ_STATUS"});
+    check_fill(guest, lane, 64, {what, ", FILL"});
+  endtask
+
+  // two bits of one word in a lane, met by a restore or by a pass
+  task automatic ecc_double(input int guest, input int lane, input int first_bit, input int second_bit,
+                            input bit by_pass);
+    string       what;
+    int          index;
+    int          n;
+    bit          invalid;
+    logic [31:0] passes;
+    logic [31:0] irq;
+
+    what = $sformatf("ecc double, bits %0d and %0d in lane %0d%s", first_bit, second_bit, lane,
+                     by_pass ? " met by a pass" : "");
+    clear_guest(guest);
+    reg_wr(A_IRQ, 32'h1F);
+    reg_wr(A_ECC_CORR, 0);
+    reg_wr(A_ECC_FATAL, 0);
+    write_run(guest, 0, 32, 0, 4);
+    idle(16);
+    upset(guest, 12 + lane, (64'h1 << first_bit) | (64'h1 << second_bit), what);
+
+    if (by_pass) begin
+      reg_rd(A_PASSES, passes);
+      reg_wr(A_COMMAND, 32'h2 | (guest << 4));
+      n = 0;
+      forever begin
+        reg_field(A_STATUS, 4*guest + 1, invalid);
+        if (invalid) break;
+        n++;
+        if (n > 50) fail($sformatf("%s: STATUS.invalid never set", what));
+      end
+      reg_expect(A_PASSES, passes, '1, {what, ", CNT_PASSES"});
+      restore_check(guest, CHECK_NORMAL, ST_ERROR, {what, ", restore refused"});
+      irq = (32'h1 << IRQ_UNCORRECTABLE) | (32'h1 << IRQ_REFUSED);
+    end else begin
+      index = -1;
+      foreach (log_q[guest][i]) if (log_q[guest][i].offset == 12 + lane) index = i;
+      restore_check(guest, CHECK_PREFIX, ST_ERROR, what, index);
+      irq = 32'h1 << IRQ_UNCORRECTABLE;
+    end
+
+    reg_expect(A_STATUS, 32'h2 << 4*guest, 32'hF << 4*guest, {what, ", STATUS.invalid alone"});
+    reg_expect(A_IRQ, irq, 32'h1F, {what, ", IRQ_STATUS"});
+    reg_expect(A_ECC_FATAL, 1, '1, {what, ", CNT_ECC_FATAL"});
+    reg_expect(A_ECC_CORR, 0, '1, {what, ", CNT_ECC_CORRECTED"});
+    save_check(guest, ST_ERROR, {what, ", save"});
+    clear_guest(guest);
+    reg_expect(A_STATUS, 0, 32'hF << 4*guest, {what, ", STATUS after the clear"});
   endtask
 
   // ==========================================================================

@@ -1,6 +1,18 @@
 // ============================================================================
 // fakeram_256x64.sv : behavioural SRAM model for simulation
 // ============================================================================
+
+// Upset requests from a testbench. Each increment of strikes inverts the bits
+// of flip in every stored word whose bits under select equal match, in every
+// instance, and adds the words hit to hits.
+package fakeram_upset;
+  logic [63:0] select;
+  logic [63:0] match;
+  logic [63:0] flip;
+  int          strikes;
+  int          hits;
+endpackage
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -9,6 +21,9 @@ module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in
 );
+
+  // Icarus takes no package-scoped name as an assignment target.
+  import fakeram_upset::*;
 
   logic [63:0] memory [256];
 
@@ -27,6 +42,17 @@ module fakeram_256x64 (
       rd_out <= memory[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // Upsets are found by content, not by instance name, because the flat
+  // netlists of gate-level and mutant simulation rename every instance.
+  always @(strikes) begin
+    for (int address = 0; address < 256; address++) begin
+      if ((memory[address] & select) == match) begin
+        memory[address] <= memory[address] ^ flip;
+        hits = hits + 1;
+      end
     end
   end
 
