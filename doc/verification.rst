@@ -14,7 +14,9 @@ The top-level testbench ``tb/replay_engine_tb.sv`` (top module
 ``replay_engine_tb``) drives the block only at its ports and checks it against
 the interface description. It was written from the interface description and
 the specification, without reference to the RTL of the units. It reads no
-input files, overrides no parameter and writes no file.
+input files, overrides no parameter and writes no file. The one exception to
+the ports is the ``ecc`` run, which also inverts bits of stored words through
+the SRAM model to stand for upsets in the array (section 5.5).
 
 ``clk`` runs at ``+period_ns`` (1.176 ns) and ``reg_clk`` at 5.0 ns with a
 phase offset of 1.37 ns, so that the two clocks drift against each other.
@@ -165,13 +167,16 @@ overflow           lane 0 of guest 1 filled with 256 ordered entries, then a    
                    ``CNT_DROP_FULL``, ``IRQ_STATUS.overflow``, ``reg_irq``, ring
                    kept; save and restore refused with OVERFLOW and no beat,
                    ``IRQ_STATUS.refused``; W1C; clear; empty restore; new writes
-ecc                single error met by a restore (corrected, counted on every    IF 6.4, IF 7
-                   read); single errors in four lanes met by a pass (counted
+ecc                single error met by a restore (corrected, counted on every    IF 5.3, IF 6.4,
+                   read); single errors in four lanes met by a pass (counted     IF 7
                    once, written back); double error met by a restore (cut
                    stream, ERROR, invalid, refused afterwards, compact ignored,
                    clear); double error met by a pass (pass stops, no
                    ``pass_done``, refused, clear); a restore waiting for a pass
-                   that meets a double error (ERROR, no beat, no pass counted)
+                   that meets a double error (ERROR, no beat, no pass counted);
+                   upsets in the SRAM array, every bit of a stored word in
+                   every lane met by a restore, a pass and a second restore,
+                   and five double upsets (section 5.5)
 regport            reset value and access type of every register, address bits   IF 6, IF 8.1, R7
                    1:0 ignored, unlisted addresses, counters and their clear by
                    any write, capture disabled, W1C, ``reg_irq`` within 4
@@ -285,6 +290,10 @@ F9     mutants over all modules   26 of 30     26 of 30     -
 F9     control mutants            19 of 20     14 of 20     (same run)
 F9     RTL lines                  1,092/1,095  90%          (same run)
 F9     RTL branches               457/462      90%          (same run)
+M4     mutants over all modules   27 of 30     26 of 30     323 s
+M4     control mutants            19 of 20     14 of 20     (same run)
+C4     RTL lines                  1,092/1,095  90%          260 s
+C4     RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
 
 F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
@@ -295,7 +304,13 @@ which the mutant check judges the design's own bench alone; both give the
 same figures, with the same five survivors. F8 and F9 are the same two runs
 for release 1.1 (run R10, commit 30f3bbc), with the same figures.
 
-The survivors of M3 are listed below with the reason each one stays.
+M4 and C4 were run on commit 8f8e2e9, whose ``ecc`` run adds the SRAM upsets
+of section 5.5, with the lossless extra bench as before. The RTL and the draw
+are those of M3. The machine was shared with layout jobs during both runs, so
+their times are not comparable with those of M3 and C3. C4 leaves exactly the
+points of section 5.3 unreached.
+
+The survivors of M4 are listed below with the reason each one stays.
 
 ======== ================================================ =================================================
 Mutant   Change                                           Reason
@@ -303,8 +318,6 @@ Mutant   Change                                           Reason
 12       bit 3 of the stamp counter of guest 3 stuck at   stamps skip 8 values in 16 but keep their order;
          1                                                1,024 entries span at most 2,039 stamps, under
                                                           the 2,048 of the comparison
-14       bit 3 of the syndrome stuck at 0 in one          ``ECC_INJECT`` gives only syndromes 3 and 6, and
-         correction compare of lane 1                     no port corrupts any other bit
 16       reset no longer clears the seen bits of lane 1   every pass start flash-clears them first
 30       bit 10 of the pass boundary stuck at 0           survivors are renumbered 1,024 lower; with at
                                                           most 1,024 entries the span stays under 2,048
@@ -316,6 +329,10 @@ Mutant   Change                                           Reason
 These mutants change nothing that the ports can show, but their proofs did
 not finish within the time limit. Mutant 94 of M1 was caught in M2 by the
 round-robin check, and mutant 90 is caught in M3 by the test of section 5.2.
+Mutant 14, a survivor in M3 and in F5 to F9, is caught in M4 by the
+lane 1 sweep of the ``ecc`` run (section 5.5). It had been kept because
+``ECC_INJECT`` gives only syndromes 3 and 6, but an upset in the array can
+give any syndrome.
 
 5.2 Tests for mutant 90 and the uncovered points
 ------------------------------------------------
@@ -402,3 +419,89 @@ request for that one cycle. With the tests of section 5.2 the bench passes 16
 of 16 items (bench run B4, 122 s for the build and twelve runs, 1.3 s of
 simulation), with the figures unchanged (first beat 8, restore 285, burst
 4,000, sustained 129).
+
+5.5 Upsets in the SRAM array
+----------------------------
+
+``ECC_INJECT`` corrupts data bit 0, or bits 0 and 1, of one write, so through
+the ports the decoder of a lane meets only syndromes 3 and 6. The ``ecc`` run
+therefore ends with upsets written into stored words, as an upset in an SRAM
+would leave them. The SRAM model contains a package, ``fakeram_upset``,
+through which the bench inverts chosen bits in every stored word whose class,
+in-lane offset and data (specification, section 2.1) match an entry of the
+bench's log. The run fails unless exactly one word is hit. Upsets are made at
+a falling edge of ``clk`` while no capture, pass or restore of the guest runs.
+
+The word is found by its content and not by a hierarchical path. The
+gate-level and mutant checks simulate flat netlists in which such a path does
+not exist, and the sign-off's design check fails a bench that reaches inside
+the design.
+
+The tests are listed below in the order of the run. Each starts with a clear
+of its guest, with ``IRQ_STATUS`` and the ECC counters cleared.
+
+=============== ======================================== ==============================================
+Test            Upsets                                   Checks
+=============== ======================================== ==============================================
+lane sweep,     256 writes of class 0 to guest l at      restore checked exactly, ``CNT_ECC_CORRECTED``
+one for each    offsets 255 down to 0, one a cycle,      64, then a pass with ``CNT_ECC_CORRECTED`` 128
+lane l          then in lane l bit b of the stored word  and ``CNT_DISCARDED`` 0, then a second restore
+                inverted in the entry at offset 4b + l,  checked exactly with ``CNT_ECC_CORRECTED``
+                for b = 0 to 63                          still 128 (every word written back corrected),
+                                                         ``CNT_ECC_FATAL`` 0, the guest's ``STATUS``
+                                                         bits 0, ``IRQ_STATUS`` corrected and
+                                                         pass_done alone, ``FILL`` 64
+double upset    32 writes at offsets 0 to 31, then two   stream a prefix of the entries before the
+met by a        bits inverted in the entry at offset     upset one, ERROR, ``STATUS.invalid`` alone,
+restore         12 + l, bits 7 and 30 in lane 0 (two     ``IRQ_STATUS.uncorrectable`` alone,
+                data bits), 35 and 60 in lane 1 (offset  ``CNT_ECC_FATAL`` 1, ``CNT_ECC_CORRECTED`` 0,
+                and check bit 3), 57 and 62 in lane 2    save ERROR, the guest's ``STATUS`` bits 0
+                (check bits 0 and 5, whose syndrome 33   after a clear
+                is a data position), 55 and 63 in lane
+                3 (class and overall parity)
+double upset    as above, bits 47 and 56 in lane 1       pass stopped with ``CNT_PASSES`` unchanged,
+met by a pass   (stamp and spare)                        ``STATUS.invalid`` alone, restore refused with
+                                                         no beat, ``IRQ_STATUS.uncorrectable`` and
+                                                         refused, counters, save and clear as above
+=============== ======================================== ==============================================
+
+The sweep writes at descending offsets, so that every entry has its own stamp
+and the entry of the next stamp has a lower offset. A stamp bit that the
+decoder leaves wrong then moves the entry in the stream, which carries no
+stamp. A wrong bit 0 would otherwise go unseen, because it only makes the
+entry share a stamp with a neighbour that it precedes anyway.
+
+Mutant 14 forces syndrome bit 3 to 0 in the lane 1 compare of payload bit 47
+(codeword position 54, stamp bit 5). An upset of stored bit 55 (position 62,
+class bit 1) is then corrected, but stamp bit 5 is inverted as well and the
+entry moves by 32 stamps. M4 catches it in the first restore of the lane 1
+sweep:
+
+.. code-block:: text
+
+   BENCH FAIL ecc: ecc sweep of lane 1, restore, guest 1: entry 30 is offset 0x0dd
+   class 0 data 0xefa7bcf6, expected offset 0x0e1 class 0 data 0xb4d63444
+
+The new checks were also made to fail on purpose, once each, in a build of
+the bench outside the sign-off. The faults planted and the lines printed are
+given in the table below. Neither fault was kept.
+
+=========================================== ==============================================
+Fault                                       BENCH FAIL line (``ecc``, time left out)
+=========================================== ==============================================
+64 corrections expected as 65 after the     ecc sweep of lane 0, CNT_ECC_CORRECTED after
+first restore of a sweep                    the restore: 0x0070 read 0x00000040, expected
+                                            0x00000041 under mask 0xffffffff
+one more single upset in lane 1 after the   ecc sweep of lane 1, words written back
+pass, where the second restore expects no   corrected: 0x0070 read 0x00000081, expected
+correction                                  0x00000080 under mask 0xffffffff
+=========================================== ==============================================
+
+Some upsets show only in the counts. The spare bit (56) is not passed on and
+a pass writes it as 0, and a check bit reaches no output. Their corrections
+are seen only in ``CNT_ECC_CORRECTED``, which is checked per lane and not per
+word.
+
+The upsets lengthen the ``ecc`` run from 4 us to 13 us of simulated time. In
+the bench check of commit 8f8e2e9 (bench run B6, 16 of 16 items, 110 s for the
+build and twelve runs, 1.38 s of simulation) the run takes 0.21 s.
