@@ -505,3 +505,11 @@ word.
 The upsets lengthen the ``ecc`` run from 4 us to 13 us of simulated time. In
 the bench check of commit 8f8e2e9 (bench run B6, 16 of 16 items, 110 s for the
 build and twelve runs, 1.38 s of simulation) the run takes 0.21 s.
+
+The sign-off's gate-level check was not run, because it needs a synthesised
+and a final netlist of this checkout. The ``ecc`` run was instead built
+outside the sign-off on the flat final netlist that the full sign-off run of
+the release 1.1 checkout had simulated in its gate-level check. It passed
+from all ones and from the three random starts of that check, in 6.0 to 6.5 s
+each, where that check's own ``ecc`` runs took 2.7 s. The eight ``ecc`` runs
+of the gate-level check should therefore take about 28 s more.
