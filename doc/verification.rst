@@ -304,7 +304,7 @@ which the mutant check judges the design's own bench alone; both give the
 same figures, with the same five survivors. F8 and F9 are the same two runs
 for release 1.1 (run R10, commit 30f3bbc), with the same figures.
 
-M4 and C4 were run on commit 8f8e2e9, whose ``ecc`` run adds the SRAM upsets
+M4 and C4 were run on commit 12562dd, whose ``ecc`` run adds the SRAM upsets
 of section 5.5, with the lossless extra bench as before. The RTL and the draw
 are those of M3. The machine was shared with layout jobs during both runs, so
 their times are not comparable with those of M3 and C3. C4 leaves exactly the
@@ -503,7 +503,7 @@ are seen only in ``CNT_ECC_CORRECTED``, which is checked per lane and not per
 word.
 
 The upsets lengthen the ``ecc`` run from 4 us to 13 us of simulated time. In
-the bench check of commit 8f8e2e9 (bench run B6, 16 of 16 items, 110 s for the
+the bench check of commit 12562dd (bench run B6, 16 of 16 items, 110 s for the
 build and twelve runs, 1.38 s of simulation) the run takes 0.21 s.
 
 The sign-off's gate-level check was not run, because it needs a synthesised
