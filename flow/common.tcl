@@ -323,6 +323,80 @@ proc report_place_summary {path} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock trunk held during routing
+# ----------------------------------------------------------------------------
+# The detailed router routes a net's wiring again rather than leave it, and
+# a fixed wire type or dont-touch does not stop it. For each route after the
+# trunk stage, the trunk nets (property clock_trunk) are made special nets
+# with their wires copied as special wiring, which the router neither routes
+# nor crosses, and keeps its spacing from. Their guides go, since the router
+# stops on a special net with guides (DRT-0218). Released, they are plain
+# nets with their own wires again, for extraction, timing and LVS.
+proc is_trunk {net} {
+  return [expr {[odb::dbBoolProperty_find $net clock_trunk] ne "NULL"}]
+}
+
+# Shapes of a net's wire as {via_or_layer is_via x0 y0 x1 y1}
+proc wire_boxes {net} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      set owner [expr {[$shape isVia] ? [$shape getTechVia] : [$shape getTechLayer]}]
+      lappend boxes [list $owner [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc wire_shape_count {net} {
+  return [llength [wire_boxes $net]]
+}
+
+proc hold_trunk {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![is_trunk $net]} { continue }
+    if {[$net getWire] eq "NULL"} { utl::error FLW 131 "trunk net [$net getName] has no wire to hold" }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set boxes [wire_boxes $net]
+    foreach item $boxes {
+      lassign $item owner is_via x0 y0 x1 y1
+      if {$owner eq "NULL"} { utl::error FLW 132 "trunk net [$net getName] has a via that is not the kit's own" }
+      if {$is_via} {
+        odb::dbSBox_create $swire $owner [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] NONE
+      } else {
+        odb::dbSBox_create $swire $owner $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    set count [llength $boxes]
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $count]
+  }
+  puts "trunk held: [llength $held] nets as special wiring"
+  return $held
+}
+
+proc release_trunk {held} {
+  set changed {}
+  foreach item $held {
+    lassign $item net count
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    if {[$net getWire] eq "NULL" || [wire_shape_count $net] != $count} { lappend changed [$net getName] }
+  }
+  if {[llength $changed] > 0} {
+    utl::error FLW 133 "the route changed the wiring of [llength $changed] held trunk nets: [lrange $changed 0 4]"
+  }
+  puts "trunk released: [llength $held] nets, wiring unchanged"
+}
+
 # Signal nets with two or more pins and no wire
 proc unrouted_net_count {} {
   set unrouted 0
