@@ -116,8 +116,7 @@ DRC. That has not been tried.
 -------
 
 R9 is ``make signoff NUM_THREADS=8`` in a fresh clone of commit f846a74,
-with its build folder a link to an empty folder under /var/cache, left
-untouched to its end. Trials T2 and T3 shared the machine on six threads
+with an empty build folder, left untouched to its end. Trials T2 and T3 shared the machine on six threads
 for about 80 minutes of it, between global routing and the sign-off run. The stage times come from the dates of each
 stage's products.
 

@@ -237,8 +237,8 @@ release.
 -------
 
 Release 1.1 is commit 30f3bbc. Run R10 is ``make signoff NUM_THREADS=8`` in
-a fresh clone of it at /work/rel11, with its build linked to a folder under
-/var/cache, untouched to its end. It started at 10:55 and took 137
+a fresh clone of that commit with an empty build folder, untouched to its
+end. It started at 10:55 and took 137
 minutes, while trial T8 and its DRC check shared the machine for its first
 hour. Its design is release 1.0's: the DEF and the final netlist are equal
 byte for byte to R9's, and the SPEF differs only in its date line. Its own
