@@ -35,7 +35,7 @@ export TRUNK_ACCESS_LIMITS      = M2 0.064 M3 0.079 M4 0.091 M5 0.114
 # Clearance of a trunk wire to an obstruction along and across its layer
 # (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
 # M4 and M5 the spacing to wide metal
-export TRUNK_ROUTE_ITERATIONS   = 12
+export TRUNK_ROUTE_ITERATIONS   = 20
 export TRUNK_CORRIDOR_MARGINS   = M2 0.031 0.018 M3 0.031 0.018 M4 0.072 0.072 M5 0.072 0.072
 
 # ----------------------------------------------------------------------------

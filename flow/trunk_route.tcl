@@ -61,14 +61,13 @@ foreach dbnet $trunk_nets { dict set is_trunk [$dbnet getName] 1 }
 # ----------------------------------------------------------------------------
 # Other nets held
 # ----------------------------------------------------------------------------
-# The router leaves a net without guides unrouted, so the other nets' guides
-# are kept aside for the trunk route and restored after it. Held as special
-# nets instead, they crashed the router as it wrote its access points back
-# (trial T11, a segmentation fault in dbITerm::setAccessPoint).
+# Special nets are left alone by the router, which stops on a special net
+# with guides (DRT-0218). Their guides are kept aside and restored after.
 set held {}
 set guides {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $is_trunk [$net getName]]} { continue }
+  $net setSpecial
   lappend held $net
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -245,6 +244,7 @@ detailed_route -output_drc $reports/trunk_drc.rpt -drc_report_iter_step 5 -verbo
 set violations [drt::detailed_route_num_drvs]
 
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+foreach net $held { $net clearSpecial }
 foreach item $guides {
   lassign $item net guide_layer via_layer x0 y0 x1 y1 term
   set guide [odb::dbGuide_create $net $guide_layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
