@@ -112,8 +112,10 @@ The runs from the frozen RTL to the sign-off showed the cases below. Their
 state is that of the closing run R8 and its sign-off run F5, recorded in the
 run record of the closure. The release runs R9 (release 1.0, commit f846a74)
 and R10 (release 1.1, commit 30f3bbc) and their sign-off runs F6 to F9
-repeated every figure of the table. The third attempt at D4 is recorded in
-the run record of release 1.0, the fourth and case D8 in that of release 1.1.
+repeated every figure of the table, as did R11 (release 1.2, commit 4097513)
+and its sign-off runs F10 and F11. The third attempt at D4 is recorded in
+the run record of release 1.0, the fourth and case D8 in that of release 1.1,
+and the fifth in that of release 1.2.
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
@@ -134,15 +136,20 @@ D3   medium   The routed clock tree had slews over Gate buffers present at most 
               and one long net's far end (7 pins,  60 um take BUFx16f at least, and                              ps at TT (F5)
               48.7 ps, R7).                        the tree aims at 41.7 ps.
 D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  open, 3,453 segments
-              the pin access that the kit's via    are moved to M6 and M7 before        final database; trials   (1,257 um), 3,167 of them
-              stacks need.                         detailed routing. The router takes   T2 to T8                 jogs of at most 1 um
-                                                   a guide as a region and uses lower                            beside a pin (R8 to R10);
-                                                   layers inside it (T2); held to M6                             four attempts made
+              the pin access that the kit's via    are moved to M6 and M7 before        final database; trials   (1,257 um), 3,167 of
+              stacks need.                         detailed routing. The router takes a T2 to T14                them jogs of at most 1
+                                                   guide as a region and uses lower                              um beside a pin (R8 to
+                                                   layers inside it (T2); held to M6                             R11); five attempts made
                                                    and M7 it cannot reach the pins
                                                    (T3). Trunk wiring written by the
                                                    flow passed after global routing,
-                                                   but the router routed it again and
-                                                   left five nets open (T5).
+                                                   but the router routed it again (T5).
+                                                   Drawn by the router alone in
+                                                   corridors over the pins, the trunk
+                                                   had 9 segments off and 11 markers
+                                                   (T12), but the signal route with the
+                                                   trunk held as special nets stopped
+                                                   the router (T11, T13).
 D5   medium   The frozen RTL places 69,533 cells   None within the function. The        cell counts of           met against the corrected
               against the first estimate of about  planned size is corrected to about   synthesis, placement and planned size, 69,533
               48,000, with ``WINDOW`` at its       70,000 cells, with the share and     the final database       placed, 78,941 final

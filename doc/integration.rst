@@ -15,12 +15,14 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The block is handed off as release 1.1, commit 30f3bbc, from run R10
+only. The block is handed off as release 1.2, commit 4097513, from run R11
 (``make signoff`` of a clean checkout of that commit) and its sign-off runs
-F8 and F9. R10 made the same design as release 1.0's run R9 and as run R8
-of commit 9013ecb (equal DEF and final netlist, and a SPEF equal but for its date line), so the figures of R8, R9, F5 and F6
-that this document gives are R10's and F8's as well. Release 1.1 differs
-from release 1.0 in its hand-off views only (section 7).
+F10 and F11. R11 made the same design as release 1.1's run R10, release
+1.0's run R9 and run R8 of commit 9013ecb (equal DEF and final netlist, and
+a SPEF equal but for its date line), so the figures of R8 to R10 and F5 to
+F8 that this document gives are R11's and F10's as well. Release 1.1 differs
+from release 1.0 in its hand-off views (section 7), and release 1.2 from
+release 1.1 in its testbench only.
 
 The block is not signed off. Its open misses are listed in section 8.
 
@@ -434,7 +436,8 @@ zero-slew clock port had offset the zero-slew data ports. The models are
 therefore written with every port at zero slew.
 
 The views of release 1.1 were written and read back by ``make handoff``
-inside run R10 (``make signoff``). The same views regenerated from R9's
+inside run R10 (``make signoff``), and those of release 1.2 inside run R11,
+with the same read-back. The same views regenerated from R9's
 final database on R9's build gave the same read-back to the hundredth of a
 picosecond, in 445 s with two OpenROAD sessions of four threads at a time,
 of which the two models took 3 minutes. ``make handoff_fault`` and
@@ -503,27 +506,29 @@ OpenSTA on the hand-off SDC, not the sign-off command.
 8. Open misses
 ==============
 
-The block is handed off from the routed database of run R10 (release 1.1)
+The block is handed off from the routed database of run R11 (release 1.2)
 with the misses below, each listed in the sign-off's pending list with its
-figure. The release run F9 (``signoff run --release``) reports SIGNOFF FAIL
+figure. The release run F11 (``signoff run --release``) reports SIGNOFF FAIL
 on the sustained-capture goal, since a release allows no pending item.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-clock trunk layers   3,453 trunk segments (1,257 um) off  R10  the detailed router takes a guide as
+clock trunk layers   3,453 trunk segments (1,257 um) off  R11  the detailed router takes a guide as
                      M6 and M7, 3,167 of them at most          a region and uses lower layers inside
-                     1 um long beside a pin                    it, and it routes trunk wiring
-                                                               written before it again; four
-                                                               attempts did not close it
+                     1 um long beside a pin                    it, routes trunk wiring written
+                                                               before it again, and stops when the
+                                                               trunk it drew is held as special
+                                                               nets; five attempts did not close it
                                                                (runs/r10_release.rst,
-                                                               runs/r11_release_1_1.rst). The clock
+                                                               runs/r11_release_1_1.rst,
+                                                               runs/r12_release_1_2.rst). The clock
                                                                report's latency, skew and slew pass
-read-back at SS      19 of 415 ports outside 5 ps in      R10  bounds that ignore clock latency,
+read-back at SS      19 of 415 ports outside 5 ps in      R11  bounds that ignore clock latency,
                      setup: ``reg_rdata`` 18 bits +5.02        held by a model at its register and
                      to +7.05 ps, ``rst_n`` -10.37 ps          by the top at the clock's reference
                                                                pin (section 7.1)
-sustained capture    129 writes per 1,000 cycles against  F8   one single-port SRAM per guest and
+sustained capture    129 writes per 1,000 cycles against  F10  one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
 ==================== ==================================== ==== ======================================

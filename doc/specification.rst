@@ -616,14 +616,19 @@ SRAM clock pin slew             20.6 to 21.2 ps    not read             not read
 ``reg_clk`` skew                18.1 ps            19.5 ps              20.4 ps              -
 =============================== ================== ==================== ==================== ========
 
-The release runs R9 and R10 repeat R8's figures. The trunk segments that the
-router leaves off M6 and M7 are listed with the other findings of the
-closure in the design review. Four attempts at them are recorded in the run
-records of releases 1.0 and 1.1. In the fourth, trunk wiring written by the
-flow before detailed routing kept every trunk segment on M6 and M7 after
-global routing, but the detailed router routed that wiring again and left
-five trunk nets open, and the wiring as written broke the kit's
-rectangle-only and end-of-line rules.
+The release runs R9, R10 and R11 repeat R8's figures. The trunk segments
+that the router leaves off M6 and M7 are listed with the other findings of
+the closure in the design review. Five attempts at them are recorded in the
+run records of releases 1.0, 1.1 and 1.2. In the fourth, trunk wiring
+written by the flow before detailed routing kept every trunk segment on M6
+and M7 after global routing, but the detailed router routed that wiring
+again and left five trunk nets open, and the wiring as written broke the
+kit's rectangle-only and end-of-line rules. In the fifth, the detailed router
+drew the trunk nets alone, with M2 to M5 closed but for a corridor over each
+trunk pin within the limits above. On a trial of the whole design that trunk
+had 9 segments off M6 and M7 and 11 markers of the router's checker, but the
+router could not route the other nets with the trunk held as special nets,
+so the attempt left the flow unchanged.
 
 7. Power
 ========

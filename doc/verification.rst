@@ -294,6 +294,14 @@ M4     mutants over all modules   27 of 30     26 of 30     323 s
 M4     control mutants            19 of 20     14 of 20     (same run)
 C4     RTL lines                  1,092/1,095  90%          260 s
 C4     RTL branches               457/462      90%          (same run)
+F10    mutants over all modules   27 of 30     26 of 30     -
+F10    control mutants            19 of 20     14 of 20     (same run)
+F10    RTL lines                  1,092/1,095  90%          (same run)
+F10    RTL branches               457/462      90%          (same run)
+F11    mutants over all modules   27 of 30     26 of 30     -
+F11    control mutants            19 of 20     14 of 20     (same run)
+F11    RTL lines                  1,092/1,095  90%          (same run)
+F11    RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
 
 F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
@@ -308,7 +316,11 @@ M4 and C4 were run on commit 12562dd, whose ``ecc`` run adds the SRAM upsets
 of section 5.5, with the lossless extra bench as before. The RTL and the draw
 are those of M3. The machine was shared with layout jobs during both runs, so
 their times are not comparable with those of M3 and C3. C4 leaves exactly the
-points of section 5.3 unreached.
+points of section 5.3 unreached. F10 is the sign-off run of the release run
+R11 (release 1.2, commit 4097513) and F11 the release run on R11's build.
+Both repeat the figures of M4 and C4 (90.0% of all mutants, 95.0% of the
+control mutants, 99.7% of lines and 98.9% of branches), with the four
+survivors of M4.
 
 The survivors of M4 are listed below with the reason each one stays.
 

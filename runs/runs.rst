@@ -79,6 +79,16 @@ T8     obstructed trunk    1024       -            -            -      -        
 R10    sign-off, GDS       1024       +6.4         0.0          +4.3   0          0      81,563 inst.  r11_release_1_1.rst
 F8     sign-off of R10     1024       pass         pass         pass   -          0      81,563 inst.  r11_release_1_1.rst
 F9     release run on R10  1024       pass         pass         pass   -          0      81,563 inst.  r11_release_1_1.rst
+T9     ten trunk nets      1024       -            -            -      -          696    -             r12_release_1_2.rst
+T10    ten in corridors    1024       -            -            -      -          1      -             r12_release_1_2.rst
+T11    trunk alone         1024       -            -            -      -          526    -             r12_release_1_2.rst
+T12    trunk route         1024       -14.5        -0.08        +12.2  0          11     81,435 inst.  r12_release_1_2.rst
+T13    special trunk       1024       -            -            -      -          3,049  -             r12_release_1_2.rst
+T14    obstructed trunk    1024       -            -            -      -          945    81,435 inst.  r12_release_1_2.rst
+R12    global route        1024       -            -            -      -          -      -             r12_release_1_2.rst
+R11    sign-off, GDS       1024       +6.4         0.0          +4.3   0          0      81,563 inst.  r12_release_1_2.rst
+F10    sign-off of R11     1024       pass         pass         pass   -          0      81,563 inst.  r12_release_1_2.rst
+F11    release run on R11  1024       pass         pass         pass   -          0      81,563 inst.  r12_release_1_2.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -175,3 +185,21 @@ R10 is the clean checkout of commit 30f3bbc (release 1.1) taken through the
 whole of make signoff on eight threads, F8 its sign-off run and F9 the
 release run on its build.
 
+T9 to T14 are trials of the fifth attempt at the trunk layers. T9 and T10
+route ten trunk nets of T5's database alone in corridors, T9 around the
+fourth attempt's planned stacks and T10 around stacks from the router's own
+access points; T10's DRC column is the router's checker in a new session
+without obstructions. T11 routes all trunk nets alone on a global route
+without repair, with the other nets held as special nets; its DRC column is
+the router's count after 20 iterations, before it crashed. T12 runs the
+trunk stage, the route stage's global route and repair, and the trunk route
+of commit ca8161e; its WNS, TNS and hold are after global routing and
+repair, and its DRC column is the routed trunk's markers in a new session.
+T13 routes T5's database with its trunk wiring held as special nets (the
+router's count after two passes, then DRT-0300). T14 routes T12's database
+with the routed trunk held as obstructions; its DRC column is the router's
+checker on the whole result in a new session. R12 is a clean checkout of
+commit 7acf2a2, stopped by hand in its global route. R11 is the clean
+checkout of commit 4097513 (release 1.2) taken through the whole of make
+signoff on eight threads, F10 its sign-off run and F11 the release run on
+its build.

@@ -2,53 +2,52 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Final placement of release run R10 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
+![Final placement of release run R11 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.1 is commit 30f3bbc. The block is not signed off.** Run R10, `make signoff` from a clean checkout of 30f3bbc (137 minutes on eight threads), ran to its end untouched and made the same design as release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F8 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F9 (`signoff run signoff/replay_engine.toml --release` on R10's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on 19 ports of its new read-back. The record is runs/r11_release_1_1.rst. The commits after 30f3bbc add the records and move the reading of one corner's libraries into one proc (commit 1d11302), which gives R10's database the same FF model, read-back and worst paths as before.
+**Release 1.2 is commit 4097513. The block is not signed off.** Run R11, `make signoff` from a clean checkout of 4097513 (124 minutes on eight threads), ran to its end untouched and made the same design as release 1.1's run R10 and release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F10 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F11 (`signoff run signoff/replay_engine.toml --release` on R11's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on the same 19 ports of its read-back as in release 1.1. The record is runs/r12_release_1_2.rst.
 
-Release 1.0 is commit f846a74 (run R9, runs/r10_release.rst). Release 1.1 changes the hand-off and leaves the design as release 1.0 made it:
+Release 1.1 is commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changes the testbench and leaves the design as release 1.1 made it:
 
-- The hand-off views are read back as a chip team would read them (`make handoff_readback`, run by `make handoff`): the LEF and each corner's model as one instance in an empty top, checked for pins and arcs and timed against the block's own timing of every port within 5 ps (integration notes, section 7.1).
-- The read-back found four faults in release 1.0's views, and they are fixed: the LEF could not be read (every pin shape ended in `{;}`), the models held no derates, the SDC's output load counted twice, and output hold came from the latest path. Release 1.0's views must not be used.
-- The fourth attempt at the clock trunk layers, trunk wiring written by the flow before the signal route, was made and withdrawn (trials T4 to T8): it passed the clock report after global routing, but the detailed router routed the wiring again and left five trunk nets open.
-- `scripts/worst_paths.tcl` lists the worst setup or hold paths of a routed database with their units and the distance they cross.
+- The bench's `ecc` run upsets the SRAM model's stored words directly: every bit of a stored word in every lane, read back through a restore, a compaction pass and a second restore, and five double-bit upsets (doc/verification.rst, section 5.5). It kills mutant 14, which `ECC_INJECT` could not reach, so 27 of 30 mutants are now killed (M4, F10). The SRAM model (`tb/models/fakeram_256x64.sv`) takes the upsets through a small package, since the bench may not reach inside the design.
+- The fifth attempt at the clock trunk layers, the trunk drawn by the detailed router alone in corridors over its pins, was made and withdrawn (trials T9 to T14, commits 7acf2a2 and ca8161e, withdrawn in 9f1efd0). On a trial of the whole design the routed trunk left 9 segments off M6 and M7 and 11 markers of the router's checker. Holding it as special nets for the signal route crashed or stopped the router (T11, T13). Held as obstructions with its wires detached, it let every other net route to no violation of the router's own count (T14), but the router's checker then found 558 markers between the trunk and the signal wires beside it, so no closing run of that flow was made.
+- The run records of releases 1.0 and 1.1 name where each run was made as a fresh clone of its commit.
 
-Open items of release 1.1, each in signoff/pending:
+Open items of release 1.2, each in signoff/pending:
 
-- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F8, F9). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
-- **Clock trunk layers** (own clock report): 3,453 trunk segments (1,257 um) lie off M6 and M7 beyond the kit's pin-access limits, 3,167 of them jogs of at most 1 um beside a pin (R8 to R10). Four attempts did not close it. The detailed router takes a route guide as a region and uses the lower layers inside it, and it routes a net's wiring again rather than leave it; written as it stood, that wiring also broke the kit's rectangle and end-of-line rules (runs/r11_release_1_1.rst). Insertion delay, skew and clock slew pass.
-- **Hand-off read-back at SS** (own `make handoff`): 19 of 415 ports lie outside the 5 ps tolerance in setup at SS, 18 bits of `reg_rdata` at +5.02 to +7.05 ps and `rst_n` at -10.37 ps. Both are bounds that ignore clock latency, which the model holds at its register and the top at the clock's reference pin. Every budgeted port, and every port at FF, lies within the tolerance.
+- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F10, F11). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
+- **Clock trunk layers** (own clock report): 3,453 trunk segments (1,257 um) lie off M6 and M7 beyond the kit's pin-access limits, 3,167 of them jogs of at most 1 um beside a pin (R8 to R11). Five attempts did not close it; the next step, the fifth attempt's flow with a hold of the routed trunk that the router keeps every rule to, is written down in runs/r12_release_1_2.rst, section 2.8. Insertion delay, skew and clock slew pass.
+- **Hand-off read-back at SS** (own `make handoff`): 19 of 415 ports lie outside the 5 ps tolerance in setup at SS, 18 bits of `reg_rdata` at +5.02 to +7.05 ps and `rst_n` at -10.37 ps (R10, R11). Both are bounds that ignore clock latency, which the model holds at its register and the top at the clock's reference pin. Every budgeted port, and every port at FF, lies within the tolerance.
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Run R10 and its sign-off runs F8 and F9 were made from a clean checkout of commit 30f3bbc, release 1.1, on the frozen RTL; they repeat the figures of R9 and F6 (release 1.0) and of R8 and F5 (commit 9013ecb), which the specification and records also cite. Bench run B4, mutants M3 and coverage C3 (doc/verification.rst) were made at commit 780853e on the frozen RTL, and F5, F6 and F8 repeated the mutant and coverage figures.
+Each figure names its run in runs/runs.rst. Run R11 and its sign-off runs F10 and F11 were made from a clean checkout of commit 4097513, release 1.2, on the frozen RTL; they repeat the layout figures of R10 and F8 (release 1.1), of R9 and F6 (release 1.0) and of R8 and F5 (commit 9013ecb), which the specification and records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F10 repeated the mutant and coverage figures of M4 and C4.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | B4, F8 `bench` | met |
-| Full-guest restore | 300 cycles (goal) | 285 | B4, F8 `bench` | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, F8 `bench` | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | B4, F8; B5 | open, in signoff/pending |
-| Setup at every mode and corner, routed, derates in | 0 | +6.4 ps (func, SS) | F8 `slack` | met |
-| Hold at SS, TT and FF, routed | 0 | +4.3 ps (FF) | F8 `slack` | met |
-| Max transition, data | 90 ps | 85.5 ps worst at SS, none over at SS, TT or FF | F8 `electrical` | met |
-| Clock insertion delay | at most 350 ps, planned 300 | 321.7 ps to `clk` sinks, 111.9 ps to `reg_clk` sinks, skew 53.0 ps (own report) | R10 | met |
-| Clock slew | 45 ps at SS | 42.8 ps (own report at SS); 29.9 ps (sign-off, TT) | R10, F8 `clocks` | met |
-| Clock trunk on M6 and M7 | every segment beyond pin access | 3,453 segments (1,257 um) off M6 and M7, 3,167 of them router jogs of at most 1 um beside a pin | R10, own report | open, in signoff/pending |
-| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.34% | F8 `ir` | met |
-| Power, sustained workload | - | 61.6 mW | F8 `power` | recorded |
-| DRC, LVS, routing | no marker | none | F8 | met |
-| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 69,533 placed, 78,941 in the final database with the tree and repairs, `WINDOW` = 1024, the smallest | R7, R10 | met |
-| SLVT share | at most 35% | 10.86% of 78,941 final cells | R10, floorplan check | met |
-| Starting utilization | 52% | 52.08% at the floorplan | R10, floorplan check | met |
-| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F8 `goals` | met |
-| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R10 | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R10 | met |
-| Bench runs | all pass | 16 of 16 | F8 | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | F8 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F8 | met |
-| Hand-off views | every view written and checked | 15 views, the LEF read by OpenROAD | R10, `make handoff` | met |
-| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 396 of 415 ports, every budgeted one within +1.6 to +4.6 ps, 19 bounded ports outside; hold at FF: all 381 within -1.4 to +0.1 ps | R10, `make handoff` | open, in signoff/pending |
+| First replayed beat after the request | at most 9 cycles | 8 | B4, F10 `bench` | met |
+| Full-guest restore | 300 cycles (goal) | 285 | B4, F10 `bench` | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, F10 `bench` | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | B4, F10; B5 | open, in signoff/pending |
+| Setup at every mode and corner, routed, derates in | 0 | +6.4 ps (func, SS) | F10 `slack` | met |
+| Hold at SS, TT and FF, routed | 0 | +4.3 ps (FF) | F10 `slack` | met |
+| Max transition, data | 90 ps | 85.5 ps worst at SS, none over at SS, TT or FF | F10 `electrical` | met |
+| Clock insertion delay | at most 350 ps, planned 300 | 321.7 ps to `clk` sinks, 111.9 ps to `reg_clk` sinks, skew 53.0 ps (own report) | R11 | met |
+| Clock slew | 45 ps at SS | 42.8 ps (own report at SS); 29.9 ps (sign-off, TT) | R11, F10 `clocks` | met |
+| Clock trunk on M6 and M7 | every segment beyond pin access | 3,453 segments (1,257 um) off M6 and M7, 3,167 of them router jogs of at most 1 um beside a pin | R11, own report | open, in signoff/pending |
+| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.34% | F10 `ir` | met |
+| Power, sustained workload | - | 61.6 mW | F10 `power` | recorded |
+| DRC, LVS, routing | no marker | none | F10 | met |
+| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 69,533 placed, 78,941 in the final database with the tree and repairs, `WINDOW` = 1024, the smallest | R7, R11 | met |
+| SLVT share | at most 35% | 10.86% of 78,941 final cells | R11, floorplan check | met |
+| Starting utilization | 52% | 52.08% at the floorplan | R11, floorplan check | met |
+| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F10 `goals` | met |
+| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R11 | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R11 | met |
+| Bench runs | all pass | 16 of 16 | F10 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | M4, F10 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F10 | met |
+| Hand-off views | every view written and checked | 15 views, the LEF read by OpenROAD | R11, `make handoff` | met |
+| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 396 of 415 ports, every budgeted one within +1.6 to +4.6 ps, 19 bounded ports outside; hold at FF: all 381 within -1.4 to +0.1 ps | R11, `make handoff` | open, in signoff/pending |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
