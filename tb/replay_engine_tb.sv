@@ -842,6 +842,14 @@ module replay_engine_tb;
     return -1;
   endfunction
 
+  // newest entry of a guest at an offset
+  function automatic int newest_index(input int guest, input int offset);
+    int index;
+    index = -1;
+    foreach (log_q[guest][i]) if (log_q[guest][i].offset == offset) index = i;
+    return index;
+  endfunction
+
   // ==========================================================================
   // command helpers
   // ==========================================================================
@@ -1684,8 +1692,7 @@ module replay_engine_tb;
   task automatic upset(input int guest, input int offset, input logic [63:0] flip, input string what);
     int index;
     int hits;
-    index = -1;
-    foreach (log_q[guest][i]) if (log_q[guest][i].offset == offset) index = i;
+    index = newest_index(guest, offset);
     if (index < 0) fail($sformatf("%s: guest %0d has no entry at offset 0x%03x", what, guest, offset));
     fakeram_upset::select = WORD_KEY;
     fakeram_upset::match = stored_key(log_q[guest][index]);
@@ -1771,8 +1778,7 @@ module replay_engine_tb;
       restore_check(guest, CHECK_NORMAL, ST_ERROR, {what, ", restore refused"});
       irq = (32'h1 << IRQ_UNCORRECTABLE) | (32'h1 << IRQ_REFUSED);
     end else begin
-      index = -1;
-      foreach (log_q[guest][i]) if (log_q[guest][i].offset == 12 + lane) index = i;
+      index = newest_index(guest, 12 + lane);
       restore_check(guest, CHECK_PREFIX, ST_ERROR, what, index);
       irq = 32'h1 << IRQ_UNCORRECTABLE;
     end
