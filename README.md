@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R11 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.2 is commit 4097513. The block is not signed off.** Run R11, `make signoff` from a clean checkout of 4097513 (124 minutes on eight threads), ran to its end untouched and made the same design as release 1.1's run R10 and release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F10 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F11 (`signoff run signoff/replay_engine.toml --release` on R11's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on the same 19 ports of its read-back as in release 1.1. The record is runs/r12_release_1_2.rst.
+**Release 1.2 is commit 4097513. The block is not signed off.** Run R11, `make signoff` from a clean checkout of 4097513 (124 minutes on eight threads), ran to its end untouched and made the same design as release 1.1's run R10 and release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F10 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F11 (`signoff run signoff/replay_engine.toml --release` on R11's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on the same 19 ports of its read-back as in release 1.1. The record is runs/r12_release_1_2.rst. The commits after 4097513 add the records and give the bench's lookup of a guest's newest log entry one function (commit a9059b5), with which the bench passes 16 of 16 and the mutant check kills 27 of 30 mutants, 19 of 20 in control, with the same survivors, as before.
 
 Release 1.1 is commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changes the testbench and leaves the design as release 1.1 made it:
 
