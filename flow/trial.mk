@@ -32,11 +32,15 @@ define trial_check_recipe
 	grep -E '^(PASS|FAIL) trunk layers' $(1)/route/clock_report.log
 endef
 
-.PHONY: trial_check $(foreach hold,$(TRIAL_HOLDS),trial_hold_$(hold))
+.PHONY: trial_check trial_markers_fault $(foreach hold,$(TRIAL_HOLDS),trial_hold_$(hold))
+
+# The marker count must refuse a report with a marker that it reads in part.
+trial_markers_fault:
+	TRIAL_MARKERS_FAULT=1 tclsh flow/trial_markers.tcl
 
 trial_check: $(ROUTE)/reports/trial_check_summary.rpt
 
-$(ROUTE)/reports/trial_check_summary.rpt: $(ROUTE)/9_route.odb flow/trial_check.tcl
+$(ROUTE)/reports/trial_check_summary.rpt: $(ROUTE)/9_route.odb flow/trial_check.tcl flow/trial_markers.tcl
 	$(call trial_check_recipe,$(BUILD_DIR))
 
 $(foreach hold,$(TRIAL_HOLDS),trial_hold_$(hold)): trial_hold_%: $(TRIALS)/hold_%/route/reports/trial_check_summary.rpt
@@ -47,7 +51,7 @@ $(TRIALS)/hold_%/route/9_route.odb: $(TRIAL_SOURCE)/route/8_2_trunk.odb flow/det
 	BUILD_DIR=$(TRIALS)/hold_$* TRUNK_HOLD=$* \
 	  $(OPENROAD) -log $(TRIALS)/hold_$*/route/9_route.log flow/detail_route.tcl
 
-$(TRIALS)/hold_%/route/reports/trial_check_summary.rpt: $(TRIALS)/hold_%/route/9_route.odb flow/trial_check.tcl
+$(TRIALS)/hold_%/route/reports/trial_check_summary.rpt: $(TRIALS)/hold_%/route/9_route.odb flow/trial_check.tcl flow/trial_markers.tcl
 	$(call trial_check_recipe,$(TRIALS)/hold_$*)
 
 .PRECIOUS: $(TRIALS)/hold_%/route/9_route.odb

@@ -31,29 +31,8 @@ set trunk [dict create]
 foreach net [$block getNets] {
   if {[is_trunk $net]} { dict set trunk [string map {\\ {}} [$net getName]] 1 }
 }
-set classes [dict create]
-set markers 0
-set parsed 0
-foreach line [split $text "\n"] {
-  if {[regexp {^violation type: (.*)$} $line -> type]} {
-    incr markers
-    set nets {}
-  } elseif {[regexp {^\s*srcs: (.*)$} $line -> srcs]} {
-    set nets {}
-    foreach src $srcs {
-      if {[string match net:* $src]} { lappend nets [string map {\\ {}} [string range $src 4 end]] }
-    }
-  } elseif {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
-    incr parsed
-    set in 0
-    foreach net $nets { if {[dict exists $trunk $net]} { incr in } }
-    set pair [expr {$in == 0 ? "other" : ($in == [llength $nets] ? "trunk-trunk" : "trunk-other")}]
-    dict incr classes "$pair|$type|$layer"
-  }
-}
-if {$parsed != $markers} {
-  utl::error FLW 137 "parsed $parsed of $markers markers in $reports/trial_check.rpt"
-}
+source flow/trial_markers.tcl
+lassign [marker_classes $text $trunk] markers classes
 
 # ----------------------------------------------------------------------------
 # Parasitics of the trunk nets
