@@ -362,14 +362,15 @@ proc wire_shape_count {net} {
 # Clearance that a held trunk shape keeps on its layer, {along across zone}
 # in database units, read from the technology: the end-of-line keep-out
 # (backward, side and forward extents), the end-of-line spacing (space,
-# within, end-to-end) and the corner spacing. "along" runs in the layer's
-# preferred direction. The router keeps wide-metal spacing to an
-# obstruction beside it (on M4 to M7, 72 nm) but neither the keep-out nor
-# the corner spacing (T14), so a held shape is grown along its layer by
-# "along" at both ends. Where a rule reaches farther across than the spacing
-# that the router keeps beside an obstruction (M2 and M3: corner spacing and
-# end-of-line within 20 nm, spacing 18 nm), the shape also grows "across" on
-# each side, over the first "zone" beyond each end.
+# within, end-to-end) and the corner spacing (spacing, within). "along" runs
+# in the layer's preferred direction. The router keeps the spacing of wide
+# metal to an obstruction alongside it, but neither the keep-out nor the
+# corner spacing (T14), nor more than the minimum spacing where the run
+# beside it is short (T17: a signal corner 24 nm from a grown trunk
+# obstruction on the next M5 track). So a held shape grows along its layer
+# by "along" at both ends, and also across by "across" on each side over the
+# first "zone" beyond each end, where a rule reaches farther across than the
+# layer's minimum spacing.
 proc layer_property_value {layer name keyword} {
   set prop [odb::dbStringProperty_find $layer $name]
   if {$prop eq "NULL"} { return 0 }
@@ -394,14 +395,13 @@ proc hold_clearance {layer} {
     set zone  [expr {max($zone, [$rule getEolSpace])}]
   }
   set corner [layer_property_value $layer LEF58_CORNERSPACING SPACING]
-  set along [expr {max($along, $corner)}]
+  set within 0
+  foreach rule [$layer getTechLayerCornerSpacingRules] { set within [expr {max($within, [$rule getWithin])}] }
+  set along [expr {max($along, $corner, $within)}]
   set reach [expr {max($reach, $corner)}]
-  set zone  [expr {max($zone, $corner)}]
-  # Spacing that the router keeps beside an obstruction
-  set kept [$layer getSpacing]
-  if {[$layer hasV55SpacingRules]} { set kept [expr {max($kept, [$layer findV55Spacing 1000000 1000000])}] }
-  set across [expr {max(0, $reach - $kept)}]
-  return [list $along $across [expr {$across > 0 ? min($zone, $along) : 0}]]
+  set zone  [expr {min($along, max($zone, $corner, $within))}]
+  set across [expr {max(0, $reach - [$layer getSpacing])}]
+  return [list $along $across [expr {$across > 0 ? $zone : 0}]]
 }
 
 # Boxes {layer x0 y0 x1 y1 via} of a held trunk net from layer "lowest" up:
