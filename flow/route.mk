@@ -36,8 +36,10 @@ export TRUNK_ACCESS_LIMITS      = M2 0.064 M3 0.079 M4 0.091 M5 0.114
 export TRUNK_ROUTE_ITERATIONS   = 12
 # Clearance of a trunk wire to an obstruction along and across its layer
 # (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
-# M4 and M5 the spacing to wide metal
-export TRUNK_CORRIDOR_MARGINS   = M2 0.031 0.018 M3 0.031 0.018 M4 0.072 0.072 M5 0.072 0.072
+# M4 and M5 the spacing to wide metal, but along M5 the minimum spacing,
+# which is all that the router keeps at a line end: with 0.072 it drew M5
+# landings of 0.132 and 0.148 um in corridors of planned landings (R13)
+export TRUNK_CORRIDOR_MARGINS   = M2 0.031 0.018 M3 0.031 0.018 M4 0.072 0.072 M5 0.024 0.072
 # Layers whose corridor is the planned landing, not stretched to the limit
 export TRUNK_CORRIDOR_UNSTRETCHED = M5
 # How the signal route and the ECO's routes hold the routed trunk
