@@ -115,7 +115,9 @@ and R10 (release 1.1, commit 30f3bbc) and their sign-off runs F6 to F9
 repeated every figure of the table, as did R11 (release 1.2, commit 4097513)
 and its sign-off runs F10 and F11. The third attempt at D4 is recorded in
 the run record of release 1.0, the fourth and case D8 in that of release 1.1,
-and the fifth in that of release 1.2.
+and the fifth in that of release 1.2. The sixth, made after release 1.2 and
+stopped at its trial gate, has a record of its own
+(runs/r13_sixth_trunk_attempt.rst).
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
@@ -137,9 +139,9 @@ D3   medium   The routed clock tree had slews over Gate buffers present at most 
               48.7 ps, R7).                        the tree aims at 41.7 ps.
 D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  open, 3,453 segments
               the pin access that the kit's via    are moved to M6 and M7 before        final database; trials   (1,257 um), 3,167 of
-              stacks need.                         detailed routing. The router takes a T2 to T14                them jogs of at most 1
+              stacks need.                         detailed routing. The router takes a T2 to T20, R13           them jogs of at most 1
                                                    guide as a region and uses lower                              um beside a pin (R8 to
-                                                   layers inside it (T2); held to M6                             R11); five attempts made
+                                                   layers inside it (T2); held to M6                             R11); six attempts made
                                                    and M7 it cannot reach the pins
                                                    (T3). Trunk wiring written by the
                                                    flow passed after global routing,
@@ -149,7 +151,12 @@ D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away fr
                                                    had 9 segments off and 11 markers
                                                    (T12), but the signal route with the
                                                    trunk held as special nets stopped
-                                                   the router (T11, T13).
+                                                   the router (T11, T13). Held as one
+                                                   special net or as grown
+                                                   obstructions, the trunk routed but
+                                                   left trunk-to-signal markers (550,
+                                                   T16; 1, T19, which fails sign-off's
+                                                   routing check, F12).
 D5   medium   The frozen RTL places 69,533 cells   None within the function. The        cell counts of           met against the corrected
               against the first estimate of about  planned size is corrected to about   synthesis, placement and planned size, 69,533
               48,000, with ``WINDOW`` at its       70,000 cells, with the share and     the final database       placed, 78,941 final

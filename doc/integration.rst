@@ -519,11 +519,15 @@ clock trunk layers   3,453 trunk segments (1,257 um) off  R11  the detailed rout
                      1 um long beside a pin                    it, routes trunk wiring written
                                                                before it again, and stops when the
                                                                trunk it drew is held as special
-                                                               nets; five attempts did not close it
+                                                               nets, and keeps neither end-of-line
+                                                               nor corner rules to a held trunk;
+                                                               six attempts did not close it
                                                                (runs/r10_release.rst,
                                                                runs/r11_release_1_1.rst,
-                                                               runs/r12_release_1_2.rst). The clock
-                                                               report's latency, skew and slew pass
+                                                               runs/r12_release_1_2.rst,
+                                                               runs/r13_sixth_trunk_attempt.rst).
+                                                               The clock report's latency, skew and
+                                                               slew pass
 read-back at SS      19 of 415 ports outside 5 ps in      R11  bounds that ignore clock latency,
                      setup: ``reg_rdata`` 18 bits +5.02        held by a model at its register and
                      to +7.05 ps, ``rst_n`` -10.37 ps          by the top at the clock's reference

@@ -89,6 +89,15 @@ R12    global route        1024       -            -            -      -        
 R11    sign-off, GDS       1024       +6.4         0.0          +4.3   0          0      81,563 inst.  r12_release_1_2.rst
 F10    sign-off of R11     1024       pass         pass         pass   -          0      81,563 inst.  r12_release_1_2.rst
 F11    release run on R11  1024       pass         pass         pass   -          0      81,563 inst.  r12_release_1_2.rst
+K1     checker on R11      1024       -            -            -      -          342    -             r13_sixth_trunk_attempt.rst
+T15    grown all round     1024       -            -            -      -          19     -             r13_sixth_trunk_attempt.rst
+T16    special-net hold    1024       -            -            -      -          948    81,435 inst.  r13_sixth_trunk_attempt.rst
+T17    grown along         1024       -            -            -      -          454    81,435 inst.  r13_sixth_trunk_attempt.rst
+T18    grown, end zones    1024       -            -            -      -          432    81,435 inst.  r13_sixth_trunk_attempt.rst
+R13    to signal route     1024       -18.5        -0.07        +12.5  0          472    81,448 inst.  r13_sixth_trunk_attempt.rst
+T19    R13, end zones      1024       -            -            -      -          448    81,448 inst.  r13_sixth_trunk_attempt.rst
+T20    M5 margin           1024       -            -            -      -          122    81,448 inst.  r13_sixth_trunk_attempt.rst
+F12    checks on T19       1024       -8.1         -0.01        +5.4   -          1      -             r13_sixth_trunk_attempt.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -203,3 +212,23 @@ commit 7acf2a2, stopped by hand in its global route. R11 is the clean
 checkout of commit 4097513 (release 1.2) taken through the whole of make
 signoff on eight threads, F10 its sign-off run and F11 the release run on
 its build.
+
+K1, T15 to T20 and R13 belong to the sixth attempt at the trunk layers; their
+DRC column is the router's checker on the whole routed design in a new
+session (``make trial_check`` or ``make trial_hold_<hold>``), except T15's,
+which is the router's own count when it was stopped by hand. K1 reads R11's
+routed database (release 1.2) with that check. T15 to T18 route T12's
+trunk-routed database with the trunk held as obstructions grown all round
+(T15), as one pin-less special net (T16), as obstructions grown along their
+layer (T17) and grown along with end zones (T18, commit 93e7518). R13 is a
+clean checkout of commit 2b83b5e taken by ``make trial_check`` through the
+new trunk stage, global route and repair, trunk route and signal route (T17's
+hold); its WNS, TNS and hold are after global routing and repair. T19 routes
+R13's trunk-routed database with T18's hold, and T20 runs R13's global route
+through the trunk route of commit 355e212 (M5 corridor margin); its DRC
+column is its trunk's own markers, since it was stopped by hand in its
+signal route. F12 is sign-off's DRC, LVS, slack and routing checks
+(``signoff run --only``) on T19's route made final without the ECO; its
+WNS, TNS and hold are sign-off's, and its DRC column is sign-off's routing
+check (1 marker, trunk to signal); the DRC deck and LVS passed. No closing
+run was made.

@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R11 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.2 is commit 4097513. The block is not signed off.** Run R11, `make signoff` from a clean checkout of 4097513 (124 minutes on eight threads), ran to its end untouched and made the same design as release 1.1's run R10 and release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F10 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F11 (`signoff run signoff/replay_engine.toml --release` on R11's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on the same 19 ports of its read-back as in release 1.1. The record is runs/r12_release_1_2.rst. The commits after 4097513 add the records and give the bench's lookup of a guest's newest log entry one function (commit a9059b5), with which the bench passes 16 of 16 and the mutant check kills 27 of 30 mutants, 19 of 20 in control, with the same survivors, as before.
+**Release 1.2 is commit 4097513. The block is not signed off.** Run R11, `make signoff` from a clean checkout of 4097513 (124 minutes on eight threads), ran to its end untouched and made the same design as release 1.1's run R10 and release 1.0's run R9 (equal DEF and final netlist, and a SPEF equal but for its date line). Its sign-off run F10 reports SIGNOFF OPEN with 29 checks passed and one open item, and the release run F11 (`signoff run signoff/replay_engine.toml --release` on R11's build) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending. Setup (+6.4 ps) and hold (+4.3 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations and the floorplan check pass. The clock report fails on its trunk-layer item, and the hand-off fails on the same 19 ports of its read-back as in release 1.1. The record is runs/r12_release_1_2.rst. The commits after 4097513 add the records and give the bench's lookup of a guest's newest log entry one function (commit a9059b5), with which the bench passes 16 of 16 and the mutant check kills 27 of 30 mutants, 19 of 20 in control, with the same survivors, as before. The sixth attempt at the clock trunk layers was then made in the flow (commits 2b83b5e to 355e212), stopped at its trial gate without a closing run, and taken out again (commit 55dcc17), so main builds release 1.2's design; its record is runs/r13_sixth_trunk_attempt.rst.
 
 Release 1.1 is commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changes the testbench and leaves the design as release 1.1 made it:
 
@@ -12,10 +12,12 @@ Release 1.1 is commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.
 - The fifth attempt at the clock trunk layers, the trunk drawn by the detailed router alone in corridors over its pins, was made and withdrawn (trials T9 to T14, commits 7acf2a2 and ca8161e, withdrawn in 9f1efd0). On a trial of the whole design the routed trunk left 9 segments off M6 and M7 and 11 markers of the router's checker. Holding it as special nets for the signal route crashed or stopped the router (T11, T13). Held as obstructions with its wires detached, it let every other net route to no violation of the router's own count (T14), but the router's checker then found 558 markers between the trunk and the signal wires beside it, so no closing run of that flow was made.
 - The run records of releases 1.0 and 1.1 name where each run was made as a fresh clone of its commit.
 
+After release 1.2, the sixth attempt at the clock trunk layers kept the fifth attempt's trunk and changed its hold during the signal route, its trunk stage and its corridors (trials T15 to T20 and run R13, runs/r13_sixth_trunk_attempt.rst). A trunk stage that checks every stack in sessions of its own gave every one of the 2,241 trunk pins a stack, and the trunk route left 3 segments off M6 and M7 (R13). Held as one pin-less special net, the trunk let the other nets route, but the router's checker found 550 markers between the trunk and the signal wires beside it (T16). Held as obstructions grown by the kit's end-of-line and corner rules, it left 1 such marker (T18, T19), but every trial read more checker markers on the whole design than release 1.0's route (448 against 342, T19), with classes on M5 to M7 that it has not. On T19's route made final without the ECO (F12), sign-off's DRC deck and LVS pass, its routing check fails on that one trunk-to-signal marker, and setup misses by 8.1 ps on three endpoints. The marker count misses the attempt's trial gate all the same, so no closing run was made, no release 1.3 exists, and the attempt's flow was taken out again. The trials rebuild from that flow at commit 355e212 with its make targets `trial_check`, `trial_hold_obstruct` and `trial_hold_special` (record, section 2.2).
+
 Open items of release 1.2, each in signoff/pending:
 
 - **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F10, F11). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
-- **Clock trunk layers** (own clock report): 3,453 trunk segments (1,257 um) lie off M6 and M7 beyond the kit's pin-access limits, 3,167 of them jogs of at most 1 um beside a pin (R8 to R11). Five attempts did not close it; the next step, the fifth attempt's flow with a hold of the routed trunk that the router keeps every rule to, is written down in runs/r12_release_1_2.rst, section 2.8. Insertion delay, skew and clock slew pass.
+- **Clock trunk layers** (own clock report): 3,453 trunk segments (1,257 um) lie off M6 and M7 beyond the kit's pin-access limits, 3,167 of them jogs of at most 1 um beside a pin (R8 to R11). Six attempts did not close it; the sixth stopped at its trial gate, and its record (runs/r13_sixth_trunk_attempt.rst, section 7) names what stays open. Insertion delay, skew and clock slew pass.
 - **Hand-off read-back at SS** (own `make handoff`): 19 of 415 ports lie outside the 5 ps tolerance in setup at SS, 18 bits of `reg_rdata` at +5.02 to +7.05 ps and `rst_n` at -10.37 ps (R10, R11). Both are bounds that ignore clock latency, which the model holds at its register and the top at the clock's reference pin. Every budgeted port, and every port at FF, lies within the tolerance.
 
 ## Targets and results
