@@ -347,9 +347,12 @@ has not (counted as type and layer) are those on M6 and M7 (end-of-line
 keep-out, end-of-line spacing, spacing and corner spacing, on the trunk's
 own notches as well as between other nets), corner spacing on M5 (T16 to
 T19) and minimum width on M2 (T16, R13). T18's and T19's one trunk-to-signal
-marker is corner spacing on M3, a signal wire 18 nm beside and 7 nm past a
-trunk via pad, inside the 2 nm end zone that the router should have kept
-18 nm from; why it did not was not found.
+marker is corner spacing on M3 beside a trunk via pad, in a 7 nm high box
+past the pad's end. In T19 the hold had put the pad's end zone there (an
+obstruction 2 nm wider than the pad on each side, 20 nm long), and the
+signal net's M3 shapes as read from the routed database begin 44 nm past
+the pad on the next track, farther than the 20 nm corner spacing; the shape
+that the checker measured was not found, nor why the router placed it.
 
 5. Before and after
 ===================
