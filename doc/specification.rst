@@ -619,23 +619,24 @@ SRAM clock pin slew             20.6 to 21.2 ps    not read             not read
 The release runs R9, R10 and R11 repeat R8's figures. The trunk segments
 that the router leaves off M6 and M7 are listed with the other findings of
 the closure in the design review. Six attempts at them are recorded in the
-run records of releases 1.0, 1.1 and 1.2 and of the sixth attempt. In the fourth, trunk wiring
-written by the flow before detailed routing kept every trunk segment on M6
-and M7 after global routing, but the detailed router routed that wiring
-again and left five trunk nets open, and the wiring as written broke the
-kit's rectangle-only and end-of-line rules. In the fifth, the detailed router
-drew the trunk nets alone, with M2 to M5 closed but for a corridor over each
-trunk pin within the limits above. On a trial of the whole design that trunk
-had 9 segments off M6 and M7 and 11 markers of the router's checker, but the
-router could not route the other nets with the trunk held as special nets,
-so the attempt left the flow unchanged. The sixth kept that trunk, gave
-every trunk pin a stack by checking the stacks at the trunk stage, and held
-the trunk through the signal route as one special net or as obstructions
-grown by the kit's end-of-line and corner rules. The best trial left 3
-segments off M6 and M7 and 1 checker marker between the trunk and a signal
-wire, which sign-off's routing check also fails, and more checker markers on
-the whole design than release 1.0's route (448 against 342), so it stopped
-at its trial gate and the flow stays as release 1.2 has it.
+run records of releases 1.0, 1.1 and 1.2 and of the sixth attempt. In the
+fourth, trunk wiring written by the flow before detailed routing kept every
+trunk segment on M6 and M7 after global routing, but the detailed router
+routed that wiring again and left five trunk nets open, and the wiring as
+written broke the kit's rectangle-only and end-of-line rules. In the fifth,
+the detailed router drew the trunk nets alone, with M2 to M5 closed but for
+a corridor over each trunk pin within the limits above. On a trial of the
+whole design that trunk had 9 segments off M6 and M7 and 11 markers of the
+router's checker, but the router could not route the other nets with the
+trunk held as special nets, so the attempt left the flow unchanged. The
+sixth kept that trunk, gave every trunk pin a stack by checking the stacks
+at the trunk stage, and held the trunk through the signal route as one
+special net or as obstructions grown by the kit's end-of-line and corner
+rules. The best trial left 3 segments off M6 and M7 and 1 checker marker
+between the trunk and a signal wire, which sign-off's routing check also
+fails, and more checker markers on the whole design than release 1.0's route
+(448 against 342), so it stopped at its trial gate and the flow stays as
+release 1.2 has it.
 
 7. Power
 ========

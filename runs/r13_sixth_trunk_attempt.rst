@@ -133,7 +133,8 @@ marker classes were then read again from T16's report.
 3. Runs
 =======
 
-Every trial ran on seven or eight threads. T15 to T18 start from T12's
+Every route of the trials ran on seven or eight threads; K1's check ran on
+two, and F12's checks on the sign-off command's own setting. T15 to T18 start from T12's
 trunk-routed database (fifth attempt, ``8_2_trunk.odb``), which a trial
 driver outside the repository made with the trunk stage and trunk route of
 commit ca8161e; that database itself does not rebuild from committed files,

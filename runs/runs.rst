@@ -216,7 +216,8 @@ its build.
 K1, T15 to T20 and R13 belong to the sixth attempt at the trunk layers; their
 DRC column is the router's checker on the whole routed design in a new
 session (``make trial_check`` or ``make trial_hold_<hold>``), except T15's,
-which is the router's own count when it was stopped by hand. K1 reads R11's
+which is the router's own count when it was stopped by hand, and T20's
+(below). K1 reads R11's
 routed database (release 1.2) with that check. T15 to T18 route T12's
 trunk-routed database with the trunk held as obstructions grown all round
 (T15), as one pin-less special net (T16), as obstructions grown along their

@@ -12,7 +12,7 @@ Release 1.1 is commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.
 - The fifth attempt at the clock trunk layers, the trunk drawn by the detailed router alone in corridors over its pins, was made and withdrawn (trials T9 to T14, commits 7acf2a2 and ca8161e, withdrawn in 9f1efd0). On a trial of the whole design the routed trunk left 9 segments off M6 and M7 and 11 markers of the router's checker. Holding it as special nets for the signal route crashed or stopped the router (T11, T13). Held as obstructions with its wires detached, it let every other net route to no violation of the router's own count (T14), but the router's checker then found 558 markers between the trunk and the signal wires beside it, so no closing run of that flow was made.
 - The run records of releases 1.0 and 1.1 name where each run was made as a fresh clone of its commit.
 
-After release 1.2, the sixth attempt at the clock trunk layers kept the fifth attempt's trunk and changed its hold during the signal route, its trunk stage and its corridors (trials T15 to T20 and run R13, runs/r13_sixth_trunk_attempt.rst). A trunk stage that checks every stack in sessions of its own gave every one of the 2,241 trunk pins a stack, and the trunk route left 3 segments off M6 and M7 (R13). Held as one pin-less special net, the trunk let the other nets route, but the router's checker found 550 markers between the trunk and the signal wires beside it (T16). Held as obstructions grown by the kit's end-of-line and corner rules, it left 1 such marker (T18, T19), but every trial read more checker markers on the whole design than release 1.0's route (448 against 342, T19), with classes on M5 to M7 that it has not. On T19's route made final without the ECO (F12), sign-off's DRC deck and LVS pass, its routing check fails on that one trunk-to-signal marker, and setup misses by 8.1 ps on three endpoints. The marker count misses the attempt's trial gate all the same, so no closing run was made, no release 1.3 exists, and the attempt's flow was taken out again. The trials rebuild from that flow at commit 355e212 with its make targets `trial_check`, `trial_hold_obstruct` and `trial_hold_special` (record, section 2.2).
+After release 1.2, the sixth attempt at the clock trunk layers kept the fifth attempt's trunk and changed its hold during the signal route, its trunk stage and its corridors (trials T15 to T20 and run R13, runs/r13_sixth_trunk_attempt.rst). A trunk stage that checks every stack in sessions of its own gave every one of the 2,241 trunk pins a stack, and the trunk route left 3 segments off M6 and M7 (R13). Held as one pin-less special net, the trunk let the other nets route, but the router's checker found 550 markers between the trunk and the signal wires beside it (T16). Held as obstructions grown by the kit's end-of-line and corner rules, it left 1 such marker (T18, T19), but every trial read more checker markers on the whole design than release 1.0's route (448 against 342, T19), with classes on M5 to M7 that it has not. On T19's route made final without the ECO (F12), sign-off's DRC deck and LVS pass, its routing check fails on that one trunk-to-signal marker, and setup misses by 8.1 ps on three endpoints. The marker count misses the attempt's trial gate all the same, so no closing run was made and no release 1.3 exists. The trials rebuild from that flow at commit 355e212 with its make targets `trial_check`, `trial_hold_obstruct` and `trial_hold_special` (record, section 2.2).
 
 Open items of release 1.2, each in signoff/pending:
 
