@@ -10,6 +10,7 @@ include flow/synth.mk
 -include model/model.mk
 -include flow/cts.mk
 -include flow/route.mk
+-include flow/trial.mk
 -include flow/handoff.mk
 
 OPENROAD   = openroad -exit -no_init -threads $(NUM_THREADS)

@@ -323,6 +323,249 @@ proc report_place_summary {path} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock trunk held during routing
+# ----------------------------------------------------------------------------
+# The detailed router routes a net's wiring again rather than leave it, and
+# a fixed wire type or dont-touch does not stop it. For each route after the
+# trunk route, the trunk nets (property clock_trunk) lose their guides and
+# have their wires detached, so that the router leaves them, and their
+# shapes are held in their place (hold_trunk) as the router's blockage.
+# Made special nets themselves, the trunk nets crashed the router at pin
+# access or stopped it (T11, T13). Released, they are plain nets with their
+# own wires again, for extraction, timing and LVS.
+proc is_trunk {net} {
+  return [expr {[odb::dbBoolProperty_find $net clock_trunk] ne "NULL"}]
+}
+
+# Shapes of a net's wire as {via_or_layer is_via x0 y0 x1 y1}
+proc wire_boxes {net} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      set owner [expr {[$shape isVia] ? [$shape getTechVia] : [$shape getTechLayer]}]
+      lappend boxes [list $owner [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc wire_shape_count {net} {
+  return [llength [wire_boxes $net]]
+}
+
+# Clearance that a held trunk shape keeps on its layer, {along across zone}
+# in database units, read from the technology: the end-of-line keep-out
+# (backward, side and forward extents), the end-of-line spacing (space,
+# within, end-to-end) and the corner spacing (spacing, within). "along" runs
+# in the layer's preferred direction. The router keeps the spacing of wide
+# metal to an obstruction alongside it, but neither the keep-out nor the
+# corner spacing (T14), nor more than the minimum spacing where the run
+# beside it is short (T17: a signal corner 24 nm from a grown trunk
+# obstruction on the next M5 track). So a held shape grows along its layer
+# by "along" at both ends, and also across by "across" on each side over the
+# first "zone" beyond each end, where a rule reaches farther across than the
+# layer's minimum spacing.
+proc layer_property_value {layer name keyword} {
+  set prop [odb::dbStringProperty_find $layer $name]
+  if {$prop eq "NULL"} { return 0 }
+  set text [$prop getValue]
+  if {![regexp "$keyword\\s+(\[0-9.\]+)" $text -> value]} {
+    utl::error FLW 135 "[$layer getName] $name has no $keyword figure: $text"
+  }
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc hold_clearance {layer} {
+  set along 0
+  set reach 0
+  set zone 0
+  foreach rule [$layer getTechLayerEolKeepOutRules] {
+    set along [expr {max($along, [$rule getForwardExt], [$rule getBackwardExt])}]
+    set reach [expr {max($reach, [$rule getSideExt])}]
+  }
+  foreach rule [$layer getTechLayerSpacingEolRules] {
+    set along [expr {max($along, [$rule getEolSpace], [$rule getEndToEndSpace])}]
+    set reach [expr {max($reach, [$rule getEolWithin])}]
+    set zone  [expr {max($zone, [$rule getEolSpace])}]
+  }
+  set corner [layer_property_value $layer LEF58_CORNERSPACING SPACING]
+  set within 0
+  foreach rule [$layer getTechLayerCornerSpacingRules] { set within [expr {max($within, [$rule getWithin])}] }
+  set along [expr {max($along, $corner, $within)}]
+  set reach [expr {max($reach, $corner)}]
+  set zone  [expr {min($along, max($zone, $corner, $within))}]
+  set across [expr {max(0, $reach - [$layer getSpacing])}]
+  return [list $along $across [expr {$across > 0 ? $zone : 0}]]
+}
+
+# Boxes {layer x0 y0 x1 y1 via} of a held trunk net from layer "lowest" up:
+# wire segments and the layers of its vias, but none that lies on the net's
+# own pin shape on its layer. With "whole_vias", a via whose bottom layer is
+# at or above "lowest" stays whole ({via x0 y0 x1 y1 via}); else "via" is NULL.
+proc trunk_hold_boxes {net lowest whole_vias} {
+  set lowest [[[ord::get_db_tech] findLayer $lowest] getNumber]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    foreach g [$iterm getGeometries] {
+      lassign $g layer box
+      lappend pins [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set boxes {}
+  foreach item [wire_boxes $net] {
+    lassign $item owner is_via x0 y0 x1 y1
+    if {$owner eq "NULL"} { utl::error FLW 132 "trunk net [$net getName] has a via that is not the kit's own" }
+    if {$is_via && $whole_vias && [[$owner getBottomLayer] getNumber] >= $lowest} {
+      lappend boxes [list $owner $x0 $y0 $x1 $y1 $owner]
+      continue
+    }
+    set parts {}
+    if {$is_via} {
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      foreach b [$owner getBoxes] {
+        lappend parts [list [$b getTechLayer] [expr {$cx + [$b xMin]}] [expr {$cy + [$b yMin]}] \
+                         [expr {$cx + [$b xMax]}] [expr {$cy + [$b yMax]}]]
+      }
+    } else {
+      lappend parts [list $owner $x0 $y0 $x1 $y1]
+    }
+    foreach part $parts {
+      lassign $part layer a0 b0 a1 b1
+      if {[$layer getNumber] < $lowest} { continue }
+      set on_pin 0
+      foreach p $pins {
+        lassign $p name p0 q0 p1 q1
+        if {$name eq [$layer getName] && $a0 < $p1 && $p0 < $a1 && $b0 < $q1 && $q0 < $b1} { set on_pin 1 }
+      }
+      if {!$on_pin} { lappend boxes [concat $part NULL] }
+    }
+  }
+  return $boxes
+}
+
+# The held trunk, in one of two ways (TRUNK_HOLD):
+#   obstruct: each shape an obstruction grown by its layer's clearance
+#   special:  all shapes copied into one pin-less special net, which the
+#             router keeps its full rule set to, as to the power straps
+# Either way the trunk nets' wires are detached and their guides removed,
+# so that the router neither routes nor sees them as its own nets, and are
+# attached again by release_trunk.
+proc hold_trunk {} {
+  set method [expr {[info exists ::env(TRUNK_HOLD)] ? $::env(TRUNK_HOLD) : "special"}]
+  if {$method ni {obstruct special}} { utl::error FLW 136 "TRUNK_HOLD is $method, not obstruct or special" }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set clearance [dict create]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} { dict set clearance [$layer getName] [hold_clearance $layer] }
+  }
+  set nets {}
+  set shapes 0
+  set made {}
+  if {$method eq "special"} {
+    set hold [odb::dbNet_create $block trunk_hold]
+    $hold setSpecial
+    set swire [odb::dbSWire_create $hold ROUTED]
+    lappend made $hold
+  }
+  foreach net [$block getNets] {
+    if {![is_trunk $net]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { utl::error FLW 131 "trunk net [$net getName] has no wire to hold" }
+    set special [expr {$method eq "special"}]
+    foreach box [trunk_hold_boxes $net [expr {$special ? "M2" : "V1"}] $special] {
+      lassign $box layer x0 y0 x1 y1 via
+      if {$via ne "NULL"} {
+        odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] NONE
+        incr shapes
+        continue
+      }
+      if {$method eq "obstruct"} {
+        set boxes [list [list $x0 $y0 $x1 $y1]]
+        if {[$layer getType] eq "ROUTING"} {
+          lassign [dict get $clearance [$layer getName]] along across zone
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set boxes [list [list [expr {$x0 - $along}] $y0 [expr {$x1 + $along}] $y1]]
+            if {$across > 0} {
+              lappend boxes [list [expr {$x0 - $zone}] [expr {$y0 - $across}] $x0 [expr {$y1 + $across}]] \
+                            [list $x1 [expr {$y0 - $across}] [expr {$x1 + $zone}] [expr {$y1 + $across}]]
+            }
+          } else {
+            set boxes [list [list $x0 [expr {$y0 - $along}] $x1 [expr {$y1 + $along}]]]
+            if {$across > 0} {
+              lappend boxes [list [expr {$x0 - $across}] [expr {$y0 - $zone}] [expr {$x1 + $across}] $y0] \
+                            [list [expr {$x0 - $across}] $y1 [expr {$x1 + $across}] [expr {$y1 + $zone}]]
+            }
+          }
+        }
+        foreach box $boxes {
+          lappend made [odb::dbObstruction_create $block $layer {*}$box]
+        }
+      } else {
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+      incr shapes
+    }
+    set count [wire_shape_count $net]
+    $net clearGuides
+    $wire detach
+    lappend nets [list $net $wire $count]
+  }
+  if {$method eq "obstruct"} {
+    foreach layer [dict keys $clearance] {
+      lassign [dict get $clearance $layer] along across zone
+      puts "trunk hold clearance $layer: along $along, across $across over $zone beyond each end"
+    }
+  }
+  puts "trunk held ($method): [llength $nets] nets, $shapes shapes, wires detached"
+  return [list $method $made $nets]
+}
+
+proc release_trunk {held} {
+  lassign $held method made nets
+  foreach object $made {
+    if {$method eq "obstruct"} { odb::dbObstruction_destroy $object } else { odb::dbNet_destroy $object }
+  }
+  set changed {}
+  foreach item $nets {
+    lassign $item net wire count
+    if {[$net getWire] ne "NULL"} { lappend changed [$net getName]; continue }
+    $wire attach $net
+    if {[wire_shape_count $net] != $count} { lappend changed [$net getName] }
+  }
+  if {[llength $changed] > 0} {
+    utl::error FLW 133 "the route changed the wiring of [llength $changed] held trunk nets: [lrange $changed 0 4]"
+  }
+  puts "trunk released ($method): [llength $nets] nets, wiring unchanged"
+}
+
+# The trunk's cells and nets kept out of a repair (on 1) and given back (on
+# 0): the repair neither resizes, swaps nor moves a trunk cell, nor buffers
+# a trunk net, since the trunk's stacks were routed for its cells as they
+# stand.
+proc protect_trunk {on} {
+  set cells 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![is_trunk $net]} { continue }
+    $net setDoNotTouch $on
+    incr nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch] != $on} { incr cells }
+      $inst setDoNotTouch $on
+    }
+  }
+  puts "trunk [expr {$on ? "protected" : "released"}]: $nets nets, $cells cells"
+}
+
 # Signal nets with two or more pins and no wire
 proc unrouted_net_count {} {
   set unrouted 0

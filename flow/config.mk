@@ -73,12 +73,14 @@ export M9_RESISTANCE       = 8.9e-3
 # (where its pins are) and only this far above and below it, so that the
 # rows between an SRAM and the core edge keep a whole core M6 pair.
 export PDN_SRAM_HALO_Y     = 0.5
-# Core M6 pairs start 2.2 um up and repeat every 5.4 um. In the frozen
-# outline (core top 159.300) this puts VSS at 2.200 and VDD at 2.584 in the
-# rows under the south SRAMs, and VSS at 158.800 and VDD at 158.080 in the
-# rows over the north SRAMs, where pdngen moves the last VDD strap inside the
-# core (read from 3_pdn.odb of run R3).
-export PDN_M6_OFFSET       = 0.184
+# Core M6 pairs sit in the SRAM halo rows of both edge strips, off the two
+# cell rows along each core edge, so that a clock trunk cell there has an M6
+# track within the reach of its via stack. At 5.3 um the VSS straps of the
+# south strip span 3.546 to 3.834 um and those of the north strip 157.246 to
+# 157.534 um, VDD 0.384 um above each, clear of the SRAM grid's cut (0.5 um
+# from an SRAM) and of the cell rows (2.160 to 2.700, 158.760 to 159.300).
+export PDN_M6_PITCH        = 5.3
+export PDN_M6_OFFSET       = 1.530
 
 # ----------------------------------------------------------------------------
 # Placement

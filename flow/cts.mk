@@ -92,7 +92,7 @@ CLOCK_REPORT = openroad -exit -no_init -threads $(NUM_THREADS) scripts/clock_rep
 CTS_INPUTS = $(BUILD_DIR)/place/6_place.odb flow/cts.tcl flow/cts.mk $(FLOW_TCL) \
              $(SDC_FILE) constraints/automotive.tcl
 
-cts: $(CTS_DIR)/7_cts.odb
+cts: $(CTS_DIR)/7_2_trunk.odb
 cts_tree: $(CTS_DIR)/7_1_tree.odb
 
 $(CTS_DIR)/7_1_tree.odb: $(CTS_INPUTS)
@@ -102,6 +102,19 @@ $(CTS_DIR)/7_1_tree.odb: $(CTS_INPUTS)
 $(CTS_DIR)/7_cts.odb: $(CTS_DIR)/7_1_tree.odb flow/scan_reorder.tcl
 	CTS_STEP=repair $(OPENROAD) -log $(CTS_DIR)/7_cts.log flow/cts.tcl
 
+# Trunk cells on sites with a clear via stack from each router access point,
+# then up to three check passes, each in a session of its own, that plan the
+# stacks as the trunk route does and move a cell with a pin left without one.
+# The stage keeps the last pass's count, which the trunk route reads again.
+TRUNK_CHECK_PASSES = 3
+
+$(CTS_DIR)/7_2_trunk.odb: $(CTS_DIR)/7_cts.odb flow/trunk.tcl flow/trunk_stacks.tcl $(FLOW_TCL)
+	TRUNK_PASS=place $(OPENROAD) -log $(CTS_DIR)/7_2_trunk.log flow/trunk.tcl
+	@for pass in $$(seq $(TRUNK_CHECK_PASSES)); do \
+	  TRUNK_PASS=check $(OPENROAD) -log $(CTS_DIR)/7_2_trunk_check$$pass.log flow/trunk.tcl || exit 1; \
+	  if grep -Eq '^pins_without_stack +0$$' $(CTS_DIR)/reports/trunk_check.rpt; then break; fi; \
+	done
+
 # On the routed database with its extracted parasitics, as sign-off runs it
 clock_report: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 	CLOCK_REPORT_DB=$(BUILD_DIR)/final/$(DESIGN_NAME).odb \
@@ -110,8 +123,8 @@ clock_report: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 	  status=$$?; cat $(BUILD_DIR)/final/clock_report.log; exit $$status
 
 # After the clock tree, on placement estimates, without the layer check
-clock_report_cts: $(CTS_DIR)/7_cts.odb
-	CLOCK_REPORT_DB=$(CTS_DIR)/7_cts.odb \
+clock_report_cts: $(CTS_DIR)/7_2_trunk.odb
+	CLOCK_REPORT_DB=$(CTS_DIR)/7_2_trunk.odb \
 	  $(CLOCK_REPORT) > $(CTS_DIR)/clock_report.log 2>&1; \
 	  status=$$?; cat $(CTS_DIR)/clock_report.log; exit $$status
 

@@ -92,6 +92,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 global_route -start_incremental
+protect_trunk 1
 # A repair that stops on a tool error leaves the routed database as it is.
 if {[catch {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
@@ -114,6 +115,7 @@ if {[catch {
 } message]} {
   give_way "the repair stopped: $message"
 }
+protect_trunk 0
 
 # Only new and resized cells may move: the rest are locked while the
 # legalizer runs and released after it.
@@ -136,6 +138,15 @@ if {[llength $changed] == 0} {
   give_way "repair_design changed no cell"
 }
 
+# The trunk's via stacks were routed for its cells as they stand.
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [is_trunk [$iterm getNet]]} {
+      give_way "the repair changed [$inst getName] on trunk net [[$iterm getNet] getName]"
+    }
+  }
+}
+
 # A new cell that abuts an untouched one can take that cell's only pin
 # access (DRT-1231 in run E1), so new and resized cells keep one site clear
 # on each side while they are legalized.
@@ -155,7 +166,7 @@ proc mark_instance_nets {dirty_name inst kept_types} {
   upvar $dirty_name dirty
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni $kept_types} {
+    if {$net ne "NULL" && [$net getSigType] ni $kept_types && ![is_trunk $net]} {
       dict set dirty [$net getName] $net
     }
   }
@@ -166,7 +177,7 @@ proc mark_instance_nets {dirty_name inst kept_types} {
 # the only pin access of its neighbour, and the router then stops with
 # DRT-1231 on that untouched pin, so the signal nets of cells within a row
 # and 0.5 um of a changed cell are routed again too. Their clock nets keep
-# the tree's wires.
+# the tree's wires, and the trunk nets their own.
 set dirty [dict create]
 set rows [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -192,6 +203,7 @@ foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} { continue }
   if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+    if {[is_trunk $net]} { give_way "the repair changed the pins of trunk net $name" }
     dict set dirty $name $net
   }
 }
@@ -234,7 +246,7 @@ proc unroute_cell {name} {
   if {$inst eq "NULL"} { give_way "DRT-1231 names $name, which is not in the design" }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![is_trunk $net] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

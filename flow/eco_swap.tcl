@@ -18,7 +18,9 @@ report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >
 # unless an incremental route is open. The swapped cells' nets lose their
 # wires, and eco_route.tcl routes them again.
 global_route -start_incremental
+protect_trunk 1
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap
+protect_trunk 0
 
 set unrouted [unrouted_net_count]
 puts "eco: [format %.1f [sta::worst_slack -max]] ps setup after the swaps, $unrouted nets to route again"

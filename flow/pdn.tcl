@@ -28,7 +28,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -off
 # the core edge. Without it those rows had only M1 and M2 followpins and
 # 0.2 um M5 stubs, and they dropped 38 mV (5.5%) against 10 to 13 mV in the
 # rest of the core (run F1).
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $::env(PDN_M6_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 
 # M7 straps are kept sparse so that the clock branches have free tracks.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64  -pitch 21.6 -offset 5.0

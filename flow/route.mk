@@ -29,6 +29,21 @@ export ROUTE_MAX_BUFFER_PERCENT = 5
 export ROUTE_MAX_UTILIZATION    = 75
 export ROUTE_MAX_DISPLACEMENT   = 60 60
 
+# Pin-access limits of the clock report (longest landing on each layer of a
+# trunk pin's via stack, in um), which bound the trunk route's corridors
+export TRUNK_ACCESS_LIMITS      = M2 0.064 M3 0.079 M4 0.091 M5 0.114
+# The router's passes on the trunk alone
+export TRUNK_ROUTE_ITERATIONS   = 12
+# Clearance of a trunk wire to an obstruction along and across its layer
+# (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
+# M4 and M5 the spacing to wide metal
+export TRUNK_CORRIDOR_MARGINS   = M2 0.031 0.018 M3 0.031 0.018 M4 0.072 0.072 M5 0.072 0.072
+# Layers whose corridor is the planned landing, not stretched to the limit
+export TRUNK_CORRIDOR_UNSTRETCHED = M5
+# How the signal route and the ECO's routes hold the routed trunk
+# (hold_trunk in flow/common.tcl; trials in flow/trial.mk)
+export TRUNK_HOLD               ?= obstruct
+
 # ----------------------------------------------------------------------------
 # Final views and GDS
 # ----------------------------------------------------------------------------
@@ -68,7 +83,7 @@ SIGNOFF_FLAGS   =
 route_global: $(ROUTE)/8_global_route.odb
 route: $(ROUTE)/9_route.odb
 
-ROUTE_INPUTS = $(CTS)/7_cts.odb flow/route.tcl flow/common.tcl flow/config.mk \
+ROUTE_INPUTS = $(CTS)/7_2_trunk.odb flow/route.tcl flow/common.tcl flow/config.mk \
                $(wildcard flow/clock_layers.tcl) $(SDC_FILE) constraints/automotive.tcl $(ROUTE)/settings
 
 # Records the routing and fill settings, so that a new value reroutes.
@@ -79,12 +94,19 @@ $(ROUTE)/settings: route-settings-always
 
 route-settings-always:
 
-# Global route and repair only, the first half of route.tcl
 $(ROUTE)/8_global_route.odb: $(ROUTE_INPUTS)
-	STOP_AFTER_GLOBAL_ROUTE=1 $(OPENROAD) -log $(ROUTE)/8_global_route.log flow/route.tcl
+	$(OPENROAD) -log $(ROUTE)/8_global_route.log flow/route.tcl
 
-$(ROUTE)/9_route.odb: $(ROUTE_INPUTS)
-	$(OPENROAD) -log $(ROUTE)/9_route.log flow/route.tcl
+# The trunk nets alone, in corridors over their pins, after a session that
+# finds the router's access points
+$(ROUTE)/8_2_trunk.odb: $(ROUTE)/8_global_route.odb flow/trunk_route.tcl flow/trunk_stacks.tcl \
+                        flow/common.tcl flow/config.mk
+	TRUNK_STEP=access $(OPENROAD) -log $(ROUTE)/8_1_access.log flow/trunk_route.tcl
+	TRUNK_STEP=route $(OPENROAD) -log $(ROUTE)/8_2_trunk.log flow/trunk_route.tcl
+	TRUNK_STEP=check $(OPENROAD) -log $(ROUTE)/8_2_trunk_check.log flow/trunk_route.tcl
+
+$(ROUTE)/9_route.odb: $(ROUTE)/8_2_trunk.odb flow/detail_route.tcl flow/common.tcl
+	$(OPENROAD) -log $(ROUTE)/9_route.log flow/detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Slew ECO on the routed database
