@@ -549,21 +549,53 @@ proc release_trunk {held} {
 # The trunk's cells and nets kept out of a repair (on 1) and given back (on
 # 0): the repair neither resizes, swaps nor moves a trunk cell, nor buffers
 # a trunk net, since the trunk's stacks were routed for its cells as they
-# stand.
-proc protect_trunk {on} {
-  set cells 0
+# stand. With "all", every cell with a pin on a trunk net is dont-touch (the
+# threshold swaps, which add no buffer). With "drivers", only the cells whose
+# every signal pin is on a trunk net (the trunk's buffers) are: a dont-touch
+# clock gate stopped repair_design as it buffered the gate's enable net
+# (RSZ-3006 in trial T23), so the other trunk cells (clock gates and any
+# flop on a trunk net) keep their masters on record, and a cell that the
+# repair resized gets its master back when the protection ends.
+proc protect_trunk {on {cells all}} {
+  set count 0
   set nets 0
+  set restored 0
+  if {$on} { set ::trunk_masters [dict create] }
   foreach net [[ord::get_db_block] getNets] {
     if {![is_trunk $net]} { continue }
     $net setDoNotTouch $on
     incr nets
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$inst isDoNotTouch] != $on} { incr cells }
-      $inst setDoNotTouch $on
+      set whole 1
+      if {$cells eq "drivers"} {
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} { continue }
+          if {![is_trunk $other_net]} { set whole 0 }
+        }
+      }
+      if {$whole} {
+        if {[$inst isDoNotTouch] != $on} { incr count }
+        $inst setDoNotTouch $on
+      } elseif {$on} {
+        dict set ::trunk_masters [$inst getName] [[$inst getMaster] getName]
+      }
     }
   }
-  puts "trunk [expr {$on ? "protected" : "released"}]: $nets nets, $cells cells"
+  if {!$on && [info exists ::trunk_masters]} {
+    set db [ord::get_db]
+    dict for {name master} $::trunk_masters {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 142 "trunk cell $name was removed by the repair" }
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+      }
+    }
+    unset ::trunk_masters
+  }
+  puts "trunk [expr {$on ? "protected" : "released"}] ($cells): $nets nets, $count cells dont-touch, $restored masters given back"
 }
 
 # Signal nets with two or more pins and no wire

@@ -92,7 +92,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 global_route -start_incremental
-protect_trunk 1
+protect_trunk 1 drivers
 # A repair that stops on a tool error leaves the routed database as it is.
 if {[catch {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
@@ -115,7 +115,7 @@ if {[catch {
 } message]} {
   give_way "the repair stopped: $message"
 }
-protect_trunk 0
+protect_trunk 0 drivers
 
 # Only new and resized cells may move: the rest are locked while the
 # legalizer runs and released after it.

@@ -34,6 +34,11 @@ export ROUTE_MAX_DISPLACEMENT   = 60 60
 export TRUNK_ACCESS_LIMITS      = M2 0.064 M3 0.079 M4 0.091 M5 0.114
 # The router's passes on the trunk alone
 export TRUNK_ROUTE_ITERATIONS   = 12
+# Rounds of the trunk mend (flow/trunk_mend.tcl) at most
+TRUNK_MEND_ROUNDS               = 3
+# Rounds of the signal mend (flow/signal_mend.tcl) at most, after the signal
+# route and after the ECO
+SIGNAL_MEND_ROUNDS              = 2
 # Clearance of a trunk wire to an obstruction along and across its layer
 # (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
 # M4 and M5 the spacing to wide metal
@@ -100,13 +105,44 @@ $(ROUTE)/8_global_route.odb: $(ROUTE_INPUTS)
 # The trunk nets alone, in corridors over their pins, after a session that
 # finds the router's access points
 $(ROUTE)/8_2_trunk.odb: $(ROUTE)/8_global_route.odb flow/trunk_route.tcl flow/trunk_stacks.tcl \
-                        flow/common.tcl flow/config.mk
+                        flow/trunk_mend.tcl flow/common.tcl flow/config.mk
 	TRUNK_STEP=access $(OPENROAD) -log $(ROUTE)/8_1_access.log flow/trunk_route.tcl
 	TRUNK_STEP=route $(OPENROAD) -log $(ROUTE)/8_2_trunk.log flow/trunk_route.tcl
+	$(call trunk_mend_recipe)
 	TRUNK_STEP=check $(OPENROAD) -log $(ROUTE)/8_2_trunk_check.log flow/trunk_route.tcl
 
-$(ROUTE)/9_route.odb: $(ROUTE)/8_2_trunk.odb flow/detail_route.tcl flow/common.tcl
+# Rounds of flow/trunk_mend.tcl on $(ROUTE)/8_2_trunk.odb, each in a session
+# of its own, until one finds nothing to mend; the database before the
+# first round is kept as 8_2_trunk_unmended.odb.
+define trunk_mend_recipe
+	rm -f $(ROUTE)/reports/trunk_mend.rpt
+	cp $(ROUTE)/8_2_trunk.odb $(ROUTE)/8_2_trunk_unmended.odb
+	@for round in $$(seq $(TRUNK_MEND_ROUNDS)); do \
+	  $(OPENROAD) -log $(ROUTE)/8_2_trunk_mend$$round.log flow/trunk_mend.tcl || exit 1; \
+	  if tail -n 1 $(ROUTE)/reports/trunk_mend.rpt | grep -Eq '^mended_nets +0$$'; then break; fi; \
+	done
+endef
+
+$(ROUTE)/9_route.odb: $(ROUTE)/8_2_trunk.odb flow/detail_route.tcl flow/signal_mend.tcl flow/common.tcl
 	$(OPENROAD) -log $(ROUTE)/9_route.log flow/detail_route.tcl
+	$(call signal_mend_recipe,$(ROUTE)/9_route.odb,9_route)
+
+# Rounds of flow/signal_mend.tcl on a routed database $(1): the router's
+# checker, and while it finds a marker between the trunk and another net,
+# that net routed again; each step in a session of its own, logs named
+# $(2)_mend_*. The database before the first route is kept as
+# $(2)_unmended.odb. The last check's count stands in
+# reports/$(2)_signal_mend.rpt.
+define signal_mend_recipe
+	rm -f $(dir $(1))reports/$(2)_signal_mend.rpt
+	@for round in $$(seq $(SIGNAL_MEND_ROUNDS)); do \
+	  MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=check $(OPENROAD) -log $(dir $(1))$(2)_mend_check$$round.log flow/signal_mend.tcl || exit 1; \
+	  if tail -n 1 $(dir $(1))reports/$(2)_signal_mend.rpt | grep -Eq '^trunk_signal_markers +0$$'; then exit 0; fi; \
+	  if [ $$round -eq 1 ]; then cp $(1) $(dir $(1))$(2)_unmended.odb; fi; \
+	  MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=route $(OPENROAD) -log $(dir $(1))$(2)_mend_route$$round.log flow/signal_mend.tcl || exit 1; \
+	done; \
+	MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=check $(OPENROAD) -log $(dir $(1))$(2)_mend_check_last.log flow/signal_mend.tcl
+endef
 
 # ----------------------------------------------------------------------------
 # Slew ECO on the routed database
@@ -121,8 +157,10 @@ export ECO_ROUTE_ATTEMPTS = 6
 
 eco: $(ROUTE)/9_1_eco.odb
 
-$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/common.tcl
+$(ROUTE)/9_1_eco.odb: $(ROUTE)/9_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl \
+                      flow/signal_mend.tcl flow/common.tcl
 	$(OPENROAD) -log $(ROUTE)/9_1_eco.log flow/eco.tcl
+	$(call signal_mend_recipe,$(ROUTE)/9_1_eco.odb,9_1_eco)
 
 # ----------------------------------------------------------------------------
 # Final views and GDS

@@ -10,6 +10,15 @@
 #                              obstructions (TRUNK_HOLD=obstruct)
 #   make trial_hold_special    signal route with the trunk held as one
 #                              pin-less special net (TRUNK_HOLD=special)
+#   make trial_gate            the trial gate on this build's route after the
+#                              ECO, written as the final stage writes it
+#                              ($(FINAL)/$(DESIGN_NAME).odb, made first if need
+#                              be): sign-off's own routing check on this build
+#                              (signoff run -D build=$(BUILD_DIR) --only
+#                              routing, and --only slack, each with its own
+#                              --out), the clock report, and the trial check
+#                              (checker markers as a figure, unrouted nets,
+#                              trunk nets with R and C in a SPEF) on it
 #
 # A hold trial has a build folder of its own under $(TRIALS) and starts from
 # the trunk route's database of $(TRIAL_SOURCE) (by default this build). It
@@ -32,7 +41,30 @@ define trial_check_recipe
 	grep -E '^(PASS|FAIL) trunk layers' $(1)/route/clock_report.log
 endef
 
-.PHONY: trial_check trial_markers_fault $(foreach hold,$(TRIAL_HOLDS),trial_hold_$(hold))
+.PHONY: trial_check trial_gate trial_markers_fault $(foreach hold,$(TRIAL_HOLDS),trial_hold_$(hold))
+
+TRIAL_GATE = $(BUILD_DIR)/trial_gate
+
+# Each part runs even when an earlier one fails; the gate's lines are
+# gathered in $(TRIAL_GATE)/gate.txt, and the target fails if any part fails.
+trial_gate: $(FINAL)/$(DESIGN_NAME).odb
+	@mkdir -p $(TRIAL_GATE)
+	@failed=""; \
+	$(MAKE) --no-print-directory clock_report > $(TRIAL_GATE)/clock_report.log 2>&1 || failed="$$failed clock_report"; \
+	signoff run signoff/replay_engine.toml -D build=$(BUILD_DIR) --only routing --out $(TRIAL_GATE)/routing \
+	  > $(TRIAL_GATE)/routing.log 2>&1 || failed="$$failed routing"; \
+	signoff run signoff/replay_engine.toml -D build=$(BUILD_DIR) --only slack --out $(TRIAL_GATE)/slack \
+	  > $(TRIAL_GATE)/slack.log 2>&1 || failed="$$failed slack"; \
+	TRIAL_DB=$(FINAL)/$(DESIGN_NAME).odb TRIAL_OUT=$(TRIAL_GATE) \
+	  $(OPENROAD) -log $(TRIAL_GATE)/trial_check.log flow/trial_check.tcl > /dev/null 2>&1 || failed="$$failed trial_check"; \
+	{ grep -E '^(PASS|FAIL) ' $(TRIAL_GATE)/clock_report.log; \
+	  grep -E '^ *(PASS|FAIL) |SIGNOFF|fail |figures' $(TRIAL_GATE)/routing.log $(TRIAL_GATE)/slack.log; \
+	  grep -E '^(checker_markers|trunk_nets|trunk_nets_with_rc_in_spef|unrouted_nets) ' \
+	    $(TRIAL_GATE)/reports/trial_check_summary.rpt; \
+	  grep -E '^trunk-other ' $(TRIAL_GATE)/reports/trial_check_summary.rpt; } > $(TRIAL_GATE)/gate.txt; \
+	cat $(TRIAL_GATE)/gate.txt; \
+	if [ -n "$$failed" ]; then echo "trial_gate: failed:$$failed"; exit 1; fi; \
+	echo "trial_gate: every part passed"
 
 # The marker count must refuse a report with a marker that it reads in part.
 trial_markers_fault:

@@ -10,9 +10,14 @@
 
 source flow/common.tcl
 
+# TRIAL_DB (default: the build's detailed route) is read; the reports and
+# the SPEF go to TRIAL_OUT (default: the build's route folder).
 set route $::env(BUILD_DIR)/route
+set database [expr {[info exists ::env(TRIAL_DB)] ? $::env(TRIAL_DB) : "$route/9_route.odb"}]
+if {[info exists ::env(TRIAL_OUT)]} { set route $::env(TRIAL_OUT) }
 set reports $route/reports
-read_db $route/9_route.odb
+file mkdir $reports
+read_db $database
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set_thread_count $::env(NUM_THREADS)

@@ -378,3 +378,106 @@ proc plan_pin {iterm} {
   set text [expr {$status eq "elsewhere" ? "$pin (no clear stack from [lrange $start 1 2])" : $pin}]
   return [list $status $text $chosen $owner]
 }
+
+# ----------------------------------------------------------------------------
+# Obstructions
+# ----------------------------------------------------------------------------
+# Each layer of holes ({layer {box ...}}) is closed over the die but for its
+# holes, in bands one row pair tall, each cut at the holes' edges. Returns
+# the obstructions made.
+proc close_layers {holes} {
+  set block $::block
+  set die [$block getDieArea]
+  set die_x0 [$die xMin]; set die_y0 [$die yMin]; set die_x1 [$die xMax]; set die_y1 [$die yMax]
+  set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set made {}
+  dict for {name boxes} $holes {
+    set by_band [dict create]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      for {set index [expr {($y0 - $die_y0) / $band}]} {$index <= ($y1 - $die_y0) / $band} {incr index} {
+        dict lappend by_band $index $box
+      }
+    }
+    for {set index 0} {$die_y0 + $index * $band < $die_y1} {incr index} {
+      set band_y0 [expr {$die_y0 + $index * $band}]
+      set band_y1 [expr {min($die_y1, $band_y0 + $band)}]
+      set here [expr {[dict exists $by_band $index] ? [dict get $by_band $index] : {}}]
+      set cuts [list $band_y0 $band_y1]
+      foreach box $here {
+        foreach y [list [lindex $box 1] [lindex $box 3]] {
+          if {$y > $band_y0 && $y < $band_y1} { lappend cuts $y }
+        }
+      }
+      set cuts [lsort -integer -unique $cuts]
+      foreach y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
+        set spans {}
+        foreach box $here {
+          lassign $box a0 b0 a1 b1
+          if {$b0 <= $y0 && $b1 >= $y1} { lappend spans [list $a0 $a1] }
+        }
+        set x $die_x0
+        foreach span [lsort -integer -index 0 $spans] {
+          lassign $span a0 a1
+          if {$a0 > $x} {
+            lappend made [odb::dbObstruction_create $block $::layer($name) $x $y0 $a0 $y1]
+          }
+          set x [expr {max($x, $a1)}]
+        }
+        if {$x < $die_x1} {
+          lappend made [odb::dbObstruction_create $block $::layer($name) $x $y0 $die_x1 $y1]
+        }
+      }
+    }
+  }
+  return $made
+}
+
+# Pin shapes on the corridor layers stay open, those of the held nets too,
+# since an obstruction over a pin of a net counts as a short. Returns holes
+# {layer {box ...}}.
+proc pin_holes {} {
+  set holes [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} { continue }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry shape_layer rect
+        set name [$shape_layer getName]
+        if {![info exists ::limit($name)]} { continue }
+        dict lappend holes $name [grown $name [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+      }
+    }
+  }
+  return $holes
+}
+
+# Plans a stack for each pin of the nets and adds its corridors to holes;
+# a pin without a stack leaves the corridor layers open over it, within the
+# reach of a stack. Returns {holes planned elsewhere failed}.
+proc plan_nets {nets holes} {
+  set planned 0
+  set failed {}
+  set elsewhere {}
+  foreach dbnet $nets {
+    foreach iterm [$dbnet getITerms] {
+      lassign [plan_pin $iterm] status pin stack
+      if {$status eq "elsewhere"} { lappend elsewhere $pin }
+      if {$status eq "failed"} {
+        # The clock report judges what the router draws there.
+        lappend failed $pin
+        set box [$iterm getBBox]
+        foreach name [dict keys $::reach] {
+          set grow [expr {[dict get $::reach $name] + $::limit($name)}]
+          dict lappend holes $name [grown $name [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                                                     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]]
+        }
+        continue
+      }
+      foreach {name box} [stack_corridors $stack] { dict lappend holes $name $box }
+      incr planned
+    }
+  }
+  return [list $holes $planned $elsewhere $failed]
+}

@@ -12,9 +12,14 @@ patience = 3
 # Views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/replay_engine.v"
-odb   = "build/final/replay_engine.odb"
-gds   = "build/final/replay_engine.gds"
+synth = "$build/synth/replay_engine.v"
+odb   = "$build/final/replay_engine.odb"
+gds   = "$build/final/replay_engine.gds"
+
+# The build folder; a trial judges its own with -D build=FOLDER
+# (make trial_gate in flow/trial.mk).
+[vars]
+build = "build"
 
 # ----------------------------------------------------------------------------
 # Routing layers

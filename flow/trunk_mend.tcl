@@ -1,0 +1,177 @@
+# ============================================================================
+# trunk_mend.tcl : routed trunk nets whose stack left its planned track
+# ============================================================================
+# One round, in a session of its own (the router reads the design once a
+# session). The trunk route's database ($route/8_2_trunk.odb) is read and
+# every trunk net with a segment below M6 that is not a pin's stack landing
+# within the clock report's pin-access limits is found. In R13 there were
+# three, M5 landings of 0.132 to 0.148 um: another trunk net's M6 wire had
+# been routed over the M6 track that the stack's plan chose for its M5-M6
+# via, so the router put that via one or two M6 tracks farther. Those nets
+# lose their wires and are planned and routed again alone, with the rest of
+# the trunk held (hold_trunk) and its routed shapes counted as obstacles by
+# the plan, so that no stack is planned under another net's wire. With no
+# such net the database is left as it is. Writes a summary line
+# "mended_nets N" (N = 0 when nothing was found) to $reports/trunk_mend.rpt.
+
+source flow/common.tcl
+
+set route $::env(BUILD_DIR)/route
+set reports $route/reports
+file mkdir $reports
+read_db $route/8_2_trunk.odb
+read_kit_libs
+route_setup
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Segments off the trunk layers
+# ----------------------------------------------------------------------------
+# The clock report's rule: a segment below M6 is a pin's stack landing if it
+# is no longer than its layer's limit and lies within the sum of the limits
+# of the layers below it from one of the net's pins (x and y gaps added).
+set reach_at [dict create]
+set sum 0
+foreach {name length} $::env(TRUNK_ACCESS_LIMITS) {
+  dict set limit_at $name [expr {round($length * $dbu)}]
+  dict set reach_at $name $sum
+  set sum [expr {$sum + round($length * $dbu)}]
+}
+set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
+
+proc off_segments {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set off {}
+  foreach item [wire_boxes $net] {
+    lassign $item owner is_via x0 y0 x1 y1
+    if {$is_via} { continue }
+    set name [$owner getName]
+    if {$name in $::trunk_layers} { continue }
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    set nearest ""
+    foreach pin $pins {
+      lassign $pin a0 b0 a1 b1
+      set gap [expr {max(0, $a0 - $x1, $x0 - $a1) + max(0, $b0 - $y1, $y0 - $b1)}]
+      if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+    }
+    if {[dict exists $::limit_at $name] && $length <= [dict get $::limit_at $name] \
+          && $nearest <= [dict get $::reach_at $name]} { continue }
+    lappend off [list $name $x0 $y0 $x1 $y1 $length $nearest]
+  }
+  return $off
+}
+
+set trunk_nets {}
+set mend {}
+foreach net [$block getNets] {
+  if {![is_trunk $net]} { continue }
+  lappend trunk_nets $net
+  set off [off_segments $net]
+  if {[llength $off] == 0} { continue }
+  lappend mend $net
+  foreach item $off {
+    lassign $item name x0 y0 x1 y1 length nearest
+    puts [format "trunk mend: %s on %s, %.3f um, %.3f um from a pin, at (%.3f %.3f)" [$net getName] $name \
+      [expr {$length / double($dbu)}] [expr {$nearest / double($dbu)}] \
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+  }
+}
+set summary [open $reports/trunk_mend.rpt a]
+summary_line $summary mended_nets [llength $mend]
+close $summary
+if {[llength $mend] == 0} {
+  puts "trunk mend: every trunk segment below [join $trunk_layers /] is a pin's stack landing"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# The nets to mend, unrouted; the rest of the trunk held
+# ----------------------------------------------------------------------------
+source flow/trunk_stacks.tcl
+
+# The held trunk's routed shapes are obstacles to the new stacks, the M6
+# wires among them.
+set mend_names [lmap net $mend {$net getName}]
+foreach net $trunk_nets {
+  if {[$net getName] in $mend_names} { continue }
+  foreach item [wire_boxes $net] {
+    lassign $item owner is_via x0 y0 x1 y1
+    set parts {}
+    if {$is_via} {
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      foreach b [$owner getBoxes] {
+        if {[[$b getTechLayer] getType] ne "ROUTING"} { continue }
+        lappend parts [list [[$b getTechLayer] getName] [expr {$cx + [$b xMin]}] [expr {$cy + [$b yMin]}] \
+                         [expr {$cx + [$b xMax]}] [expr {$cy + [$b yMax]}]]
+      }
+    } else {
+      lappend parts [list [$owner getName] $x0 $y0 $x1 $y1]
+    }
+    foreach part $parts {
+      lassign $part name a0 b0 a1 b1
+      if {$name in {M2 M3 M4 M5 M6 M7}} { add_shape $name [list $a0 $b0 $a1 $b1] [$net getName] trunk }
+    }
+  }
+}
+
+foreach net $mend {
+  odb::dbWire_destroy [$net getWire]
+  odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_trunk]
+}
+set held_trunk [hold_trunk]
+
+# The other signal nets lose their guides for the route, as in the trunk
+# route, and get them back after it.
+set guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $mend} { continue }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+}
+set left 0
+foreach net [$block getNets] { incr left [llength [$net getGuides]] }
+puts "trunk mend: [llength $guides] guides of other nets kept aside, $left guides left for the route"
+
+set holes [pin_holes]
+lassign [plan_nets $mend $holes] holes planned elsewhere failed
+puts "trunk mend: [llength $mend] nets, $planned stacks planned, [llength $elsewhere] of them away from the access point, [llength $failed] pins left open"
+foreach pin [lrange $elsewhere 0 19] { puts "  stack away from the access point: $pin" }
+foreach pin [lrange $failed 0 19] { puts "  left open: $pin" }
+set closed [close_layers $holes]
+
+# ----------------------------------------------------------------------------
+# Route, release and write
+# ----------------------------------------------------------------------------
+set_thread_count $::env(NUM_THREADS)
+detailed_route -output_drc $reports/trunk_mend_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(TRUNK_ROUTE_ITERATIONS)
+foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
+release_trunk $held_trunk
+foreach item $guides {
+  lassign $item net guide_layer via_layer x0 y0 x1 y1 term
+  set guide [odb::dbGuide_create $net $guide_layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+  if {$term} { $guide setIsConnectedToTerm 1 }
+}
+set unrouted 0
+foreach net $mend {
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+  odb::dbBoolProperty_create $net clock_trunk 1
+}
+if {$unrouted > 0} {
+  utl::error FLW 137 "trunk mend: $unrouted of [llength $mend] nets without a wire"
+}
+set still 0
+foreach net $mend { incr still [llength [off_segments $net]] }
+puts "trunk mend: [llength $mend] nets routed again, $still segments still off [join $trunk_layers /]"
+write_db $route/8_2_trunk.odb
