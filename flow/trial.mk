@@ -47,10 +47,14 @@ TRIAL_GATE = $(BUILD_DIR)/trial_gate
 
 # Each part runs even when an earlier one fails; the gate's lines are
 # gathered in $(TRIAL_GATE)/gate.txt, and the target fails if any part fails.
+# No part calls make again: a sub-make gets no -o from the command line and
+# remade the earlier stages of a trial folder whose databases had been
+# copied in (trial T23's first gate).
 trial_gate: $(FINAL)/$(DESIGN_NAME).odb
 	@mkdir -p $(TRIAL_GATE)
 	@failed=""; \
-	$(MAKE) --no-print-directory clock_report > $(TRIAL_GATE)/clock_report.log 2>&1 || failed="$$failed clock_report"; \
+	CLOCK_REPORT_DB=$(FINAL)/$(DESIGN_NAME).odb CLOCK_REPORT_SPEF=$(FINAL)/$(DESIGN_NAME).spef \
+	  CLOCK_REPORT_ROUTED=1 $(CLOCK_REPORT) > $(TRIAL_GATE)/clock_report.log 2>&1 || failed="$$failed clock_report"; \
 	signoff run signoff/replay_engine.toml -D build=$(BUILD_DIR) --only routing --out $(TRIAL_GATE)/routing \
 	  > $(TRIAL_GATE)/routing.log 2>&1 || failed="$$failed routing"; \
 	signoff run signoff/replay_engine.toml -D build=$(BUILD_DIR) --only slack --out $(TRIAL_GATE)/slack \
