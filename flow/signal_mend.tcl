@@ -17,11 +17,11 @@
 #                    MEND_DB is written again.
 #
 # The one trunk-to-signal marker that the held route of T18 and T19 left is
-# of this kind: a corner-spacing marker on M3 between a trunk via pad and a
-# signal net's minimum-area patches below its own via (RECT shapes of the
-# router's wiring, which the router adds after its spacing search and does
-# not hold against obstructions). The signal net alone, routed again away
-# from the spot, does not need the patch there.
+# of this kind: a corner-spacing marker on M3 between a trunk via pad and
+# patches of a short signal wire below its own via (RECT shapes of the
+# router's wiring, which came closer to the hold's obstruction than the
+# router keeps its wire segments). The signal net alone, routed again with
+# the spot closed, cleared it in T22 and T24.
 
 source flow/common.tcl
 

@@ -5,9 +5,9 @@
 # session). The trunk route's database ($route/8_2_trunk.odb) is read and
 # every trunk net with a segment below M6 that is not a pin's stack landing
 # within the clock report's pin-access limits is found. In R13 there were
-# three, M5 landings of 0.132 to 0.148 um: another trunk net's M6 wire had
-# been routed over the M6 track that the stack's plan chose for its M5-M6
-# via, so the router put that via one or two M6 tracks farther. Those nets
+# three, M5 landings of 0.132 to 0.148 um, each M5-M6 via two M6 tracks from
+# the one nearest its M4-M5 via; for two of them another trunk net's M6 wire
+# runs along that nearest track (the third's cause was not found). Those nets
 # lose their wires and are planned and routed again alone, with the rest of
 # the trunk held (hold_trunk) and its routed shapes counted as obstacles by
 # the plan, so that no stack is planned under another net's wire. With no
