@@ -117,7 +117,13 @@ and its sign-off runs F10 and F11. The third attempt at D4 is recorded in
 the run record of release 1.0, the fourth and case D8 in that of release 1.1,
 and the fifth in that of release 1.2. The sixth, made after release 1.2 and
 stopped at its trial gate, has a record of its own
-(runs/r13_sixth_trunk_attempt.rst).
+(runs/r13_sixth_trunk_attempt.rst), and so has the seventh, which closed D4
+in release 1.3 (run R14, commit c0dc0c9, and its sign-off run F13;
+runs/r14_seventh_trunk_attempt.rst). R14 changes the route from the trunk
+on, so the figures of D1 and D3 in the table are R8's, which R14 does not
+repeat: on R14 no data pin is over 90 ps at any corner (worst 82.9 ps at
+SS, F13), and the worst clock slew is 39.2 ps (own report) and 26.4 ps at TT
+(F13).
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
@@ -137,26 +143,24 @@ D3   medium   The routed clock tree had slews over Gate buffers present at most 
               45 ps at SS on clock gate outputs    to the ICGx1 gates, tree nets over   final database           over (R8); sign-off 29.9
               and one long net's far end (7 pins,  60 um take BUFx16f at least, and                              ps at TT (F5)
               48.7 ps, R7).                        the tree aims at 41.7 ps.
-D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  open, 3,453 segments
-              the pin access that the kit's via    are moved to M6 and M7 before        final database; trials   (1,257 um), 3,167 of
-              stacks need.                         detailed routing. The router takes a T2 to T20, R13           them jogs of at most 1
-                                                   guide as a region and uses lower                              um beside a pin (R8 to
-                                                   layers inside it (T2); held to M6                             R11); six attempts made
-                                                   and M7 it cannot reach the pins
+D4   medium   Trunk nets leave M6 and M7 beyond    Trunk guides below M6 away from pins own clock report on the  met in release 1.3: 0
+              the pin access that the kit's via    are moved to M6 and M7 before        final database; sign-off segments off M6 and M7
+              stacks need.                         detailed routing. The router takes a ``routing``; trials T2   (R14), against 3,453
+                                                   guide as a region and uses lower     to T24, R13, R14         (1,257 um) in R8 to
+                                                   layers inside it (T2); held to M6                             R11; routing check 0
+                                                   and M7 it cannot reach the pins                               violations (F13)
                                                    (T3). Trunk wiring written by the
                                                    flow passed after global routing,
                                                    but the router routed it again (T5).
-                                                   Drawn by the router alone in
-                                                   corridors over the pins, the trunk
-                                                   had 9 segments off and 11 markers
-                                                   (T12), but the signal route with the
-                                                   trunk held as special nets stopped
-                                                   the router (T11, T13). Held as one
-                                                   special net or as grown
-                                                   obstructions, the trunk routed but
-                                                   left trunk-to-signal markers (550,
-                                                   T16; 1, T19, which fails sign-off's
-                                                   routing check, F12).
+                                                   The router now draws the trunk alone
+                                                   in corridors over the pins (T12),
+                                                   routes again alone each trunk net
+                                                   with a stack landing over the limit
+                                                   (T21), holds it as grown
+                                                   obstructions through the signal
+                                                   route and the ECO (T18), and routes
+                                                   again a signal net that its checker
+                                                   finds beside the trunk (T22, T24).
 D5   medium   The frozen RTL places 69,533 cells   None within the function. The        cell counts of           met against the corrected
               against the first estimate of about  planned size is corrected to about   synthesis, placement and planned size, 69,533
               48,000, with ``WINDOW`` at its       70,000 cells, with the share and     the final database       placed, 78,941 final

@@ -15,14 +15,23 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The block is handed off as release 1.2, commit 4097513, from run R11
+only. The block is handed off as release 1.3, commit c0dc0c9, from run R14
 (``make signoff`` of a clean checkout of that commit) and its sign-off runs
-F10 and F11. R11 made the same design as release 1.1's run R10, release
-1.0's run R9 and run R8 of commit 9013ecb (equal DEF and final netlist, and
-a SPEF equal but for its date line), so the figures of R8 to R10 and F5 to
-F8 that this document gives are R11's and F10's as well. Release 1.1 differs
-from release 1.0 in its hand-off views (section 7), and release 1.2 from
-release 1.1 in its testbench only.
+F13 and F14. Releases 1.0 to 1.2 (runs R8 to R11, commit 9013ecb to
+4097513) made one design; release 1.3 keeps its RTL, floorplan, placement
+and clock tree and routes it again from the clock trunk on, so that every
+trunk segment lies on M6 and M7 beyond its pin's via stack
+(runs/r14_seventh_trunk_attempt.rst). Figures that this document gives from
+runs R8 to R11 and F5 to F11 are of the earlier design where they are not
+R14's or F13's; those that the route changes (timing, clocks, drop, power,
+read-back) are given for R14 and F13.
+
+A chip router meets the block's abstract (``replay_engine.lef``) obstructed
+over the whole die on M1 to M8, with the block's supply pins on M8 and M9:
+only M9 is open over the block, between its supply straps. Inside, the
+clock trunk runs on M6 and M7 and leaves them only in each pin's via stack
+(at most 0.114 um on M5, section 3.2), and signals use M2 to M7, so the
+obstruction covers what the block draws.
 
 The block is not signed off. Its open misses are listed in section 8.
 
@@ -103,10 +112,16 @@ derates, on the final database and its extracted parasitics.
 ==================== ======= ================== ======== =======
 Clock                Sinks   Insertion delay    Skew     Limit
 ==================== ======= ================== ======== =======
-``clk``              10,684  268.8 to 321.7 ps  53.0 ps  350 ps
-``clk``, SRAM pins   16      288.0 to 316.9 ps  -        350 ps
-``reg_clk``          33      91.5 to 111.9 ps   20.4 ps  350 ps
+``clk``              10,684  269.3 to 322.6 ps  53.2 ps  350 ps
+``clk``, SRAM pins   16      289.5 to 319.8 ps  -        350 ps
+``reg_clk``          33      92.1 to 111.7 ps   19.6 ps  350 ps
 ==================== ======= ================== ======== =======
+
+These are run R14's (release 1.3). Its worst clock slew is 39.2 ps at SS
+(limit 45 ps), the sign-off's 26.4 ps at TT, and the port skew that the
+sign-off reads at SS 20.1 ps for ``clk`` and 13.6 ps for ``reg_clk``. All
+607 trunk nets lie on M6 and M7 beyond their pins' via stacks (17,303.5 um,
+0 segments off; release 1.2: 3,453 segments off).
 
 4. Resets
 =========
@@ -145,10 +160,10 @@ adds to it. The figures are listed below.
 ================================ ======================== =====
 Figure                           Value                    Run
 ================================ ======================== =====
-static drop, VDD                 1.27% (8.9 mV at 0.7 V)  F5
-static drop, VSS                 1.34% (9.4 mV)           F5
+static drop, VDD                 1.28% (8.9 mV at 0.7 V)  F13
+static drop, VSS                 1.34% (9.4 mV)           F13
 limit, each rail                 2%                       -
-block power, sustained workload  61.6 mW                  F5
+block power, sustained workload  61.56 mW                 F13
 SRAM power in the analysis       2.42 mW each             F5
 ================================ ======================== =====
 
@@ -436,13 +451,14 @@ zero-slew clock port had offset the zero-slew data ports. The models are
 therefore written with every port at zero slew.
 
 The views of release 1.1 were written and read back by ``make handoff``
-inside run R10 (``make signoff``), and those of release 1.2 inside run R11,
-with the same read-back. The same views regenerated from R9's
+inside run R10 (``make signoff``), those of release 1.2 inside run R11, and
+those of release 1.3 inside run R14. The same views regenerated from R9's
 final database on R9's build gave the same read-back to the hundredth of a
 picosecond, in 445 s with two OpenROAD sessions of four threads at a time,
 of which the two models took 3 minutes. ``make handoff_fault`` and
-``make handoff_readback_fault`` pass on R10's views. The read-back fails at
-SS on 19 ports and passes at FF, so ``make handoff`` fails. The results by
+``make handoff_readback_fault`` pass on R10's views. On R14's views the
+read-back fails at SS on 2 ports (19 on R10's and R11's) and passes at FF,
+so ``make handoff`` fails. R14's results by
 interface of section 3.1 are listed below, as the range of the differences
 and the number of ports outside the tolerance. The unconnected inputs,
 ``scan_en`` and ``test_mode`` have no timing on either side, and the bounded
@@ -455,44 +471,42 @@ give the slacks of every port.
 ========================= ===== ================== ================== ======
 Group                     Ports SS setup (ps)      FF hold (ps)       Misses
 ========================= ===== ================== ================== ======
-capture                   200   +3.11 to +4.31     -0.63 to -0.33     0
-replay in                 1     +3.31              -0.37              0
-replay out                130   +4.36 to +4.52     -1.33 to -1.16     0
-save and restore in       4     +2.94 to +3.09     -0.33 to -0.31     0
-save and restore out      3     +4.39 to +4.43     -1.25 to -1.22     0
-register port in          25    +2.12 to +3.29     -0.36 to +0.03     0
-register port out         2     +4.46              -1.22              0
-register data             32    +3.00 to +7.05     -                  18
-resets                    2     -10.37 to +3.40    -                  1
-test, chains 0 to 6, in   7     +3.08 to +3.15     -0.34 to -0.32     0
-test, chains 0 to 6, out  7     +4.39 to +4.58     -1.39 to -1.20     0
-test, chain 7, in         1     +1.57              +0.14              0
-test, chain 7, out        1     +4.45              -1.26              0
+capture                   200   +3.19 to +4.33     -0.65 to -0.36     0
+replay in                 1     +3.30              -0.36              0
+replay out                130   +4.35 to +4.53     -1.32 to -1.15     0
+save and restore in       4     +2.95 to +3.10     -0.33              0
+save and restore out      3     +4.39 to +4.42     -1.24 to -1.21     0
+register port in          25    +2.15 to +3.30     -0.38 to +0.02     0
+register port out         2     +4.44 to +4.47     -1.25 to -1.22     0
+register data             32    -1.36 to +3.19     -                  0
+resets                    2     -10.77 to +5.59    -                  2
+test, chains 0 to 6, in   7     +3.08 to +3.15     -0.35 to -0.33     0
+test, chains 0 to 6, out  7     +4.39 to +4.58     -1.38 to -1.19     0
+test, chain 7, in         1     +1.60              +0.11              0
+test, chain 7, out        1     +4.43              -1.24              0
 ========================= ===== ================== ================== ======
 
-Every miss lies on a bound that ignores clock latency. The ``reg_rdata``
-misses are optimistic and the ``rst_n`` miss is pessimistic. The misses are
-listed below with their causes.
+Every miss lies on a bound that ignores clock latency (``set_max_delay
+-ignore_clock_latency`` on both resets), which the top takes at the clock's
+reference pin and the model at the reset synchronizers. The ``rst_n`` miss is
+pessimistic and the ``reg_rst_n`` miss optimistic. The misses of R14 are
+listed below.
 
 =================================== ============== ==========================================
-Port                                SS setup (ps)  Cause
+Port                                SS setup (ps)  Figures (model against block)
 =================================== ============== ==========================================
-``reg_rdata`` bits 0 to 3, 5 to 11, +5.02 to +7.05 the hold registers' late clock arrivals
-14, 15, 17, 25 and 29 to 31                        lie 0.5 to 2.6 ps before the reference
-                                                   pin's 301.75 ps, and the zero-slew clock
-                                                   port of the model adds the 4.4 to 4.6 ps
-                                                   of every output
-``rst_n``                           -10.37         the early clock arrival of the reset
-                                                   synchronizers, 239.39 to 239.55 ps, lies
-                                                   12.0 to 12.1 ps before the reference pin's
-                                                   251.52 ps, so the top's bound is tighter
-                                                   than the block's (1,156.58 ps against
-                                                   1,166.95 ps at the recovery checks)
+``rst_n``                           -10.77         1,156.07 ps in the model against 1,166.84
+                                                   ps in the block at the recovery checks, so
+                                                   the top's bound is tighter than the
+                                                   block's (R11: -10.37 ps)
+``reg_rst_n``                       +5.59          1,105.88 ps in the model against 1,100.29
+                                                   ps in the block (R11: +3.40 ps, within)
 =================================== ============== ==========================================
 
-The other 14 bits of ``reg_rdata`` lie within the tolerance, because their
-hold registers see the clock at most 0.3 ps before the reference pin, and
-``reg_rst_n`` lies at +3.40 ps. Apart from these misses, the pin sets of all
+All 32 bits of ``reg_rdata``, 18 of which lay outside on R11's views (+5.02
+to +7.05 ps, the hold registers' late clock arrivals a little before the
+reference pin's), lie within the tolerance on R14's (-1.36 to +3.19 ps).
+Apart from these misses, the pin sets of all
 views agree with ``replay_engine.v``, the LEF is read without error, and every
 port has its arcs. The read-back
 covers the ``func`` mode only. The models are written in that mode, and the
@@ -506,33 +520,20 @@ OpenSTA on the hand-off SDC, not the sign-off command.
 8. Open misses
 ==============
 
-The block is handed off from the routed database of run R11 (release 1.2)
+The block is handed off from the routed database of run R14 (release 1.3)
 with the misses below, each listed in the sign-off's pending list with its
-figure. The release run F11 (``signoff run --release``) reports SIGNOFF FAIL
-on the sustained-capture goal, since a release allows no pending item.
+figure. The release run F14 (``signoff run --release``) reports SIGNOFF FAIL on the sustained-capture goal, since a release allows no pending item.
+The clock trunk layers, a miss of releases 1.0 to 1.2 (3,453 segments off
+M6 and M7), are met in release 1.3 (section 3.2).
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-clock trunk layers   3,453 trunk segments (1,257 um) off  R11  the detailed router takes a guide as
-                     M6 and M7, 3,167 of them at most          a region and uses lower layers inside
-                     1 um long beside a pin                    it, routes trunk wiring written
-                                                               before it again, and stops when the
-                                                               trunk it drew is held as special
-                                                               nets, and keeps neither end-of-line
-                                                               nor corner rules to a held trunk;
-                                                               six attempts did not close it
-                                                               (runs/r10_release.rst,
-                                                               runs/r11_release_1_1.rst,
-                                                               runs/r12_release_1_2.rst,
-                                                               runs/r13_sixth_trunk_attempt.rst).
-                                                               The clock report's latency, skew and
-                                                               slew pass
-read-back at SS      19 of 415 ports outside 5 ps in      R11  bounds that ignore clock latency,
-                     setup: ``reg_rdata`` 18 bits +5.02        held by a model at its register and
-                     to +7.05 ps, ``rst_n`` -10.37 ps          by the top at the clock's reference
+read-back at SS      2 of 415 ports outside 5 ps in       R14  bounds that ignore clock latency,
+                     setup: ``rst_n`` -10.77 ps,               held by a model at its register and
+                     ``reg_rst_n`` +5.59 ps                    by the top at the clock's reference
                                                                pin (section 7.1)
-sustained capture    129 writes per 1,000 cycles against  F10  one single-port SRAM per guest and
+sustained capture    129 writes per 1,000 cycles against  F13  one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
 ==================== ==================================== ==== ======================================

@@ -533,12 +533,30 @@ clock gates keep their ICGx1 size, because the scan flush models only that
 cell. ``reg_clk`` has a tree of its own, four stages from its M7 pin.
 
 Clock nets that drive no register or SRAM clock pin (the trunk and the
-branches) are routed on M6 and M7. Leaf nets take the signal layers, M2 to
-M7. Up to routing the clock wires are estimated as M5. The global router does
-not hold every trunk net to M6 and M7 (in run R7, 685 guides of 76 trunk
-nets lay on M2 to M5 away from any pin), so before detailed routing every
-such guide is moved up, a run along x to M6 and one along y to M7, and each
-pin gcell of a trunk net gets a guide stack from M1 to M7.
+branches) are routed on M6 and M7, each of their pins through one via stack
+from M1 to M6. Leaf nets take the signal layers, M2 to M7. Up to routing the
+clock wires are estimated as M5. The global router does not hold every trunk
+net to M6 and M7 (in run R7, 685 guides of 76 trunk nets lay on M2 to M5
+away from any pin), so its guides below M6 away from a pin are moved up. Since
+release 1.3 (run R14) the trunk is routed before every other net:
+
+* after the tree, a trunk stage puts each trunk cell on a site where every
+  pin has a clear via stack from the router's access point to M6, and check
+  passes, each in a session of its own, plan the stacks and move a cell with
+  a pin left without one;
+* the trunk route closes M2 to M5 but for a corridor over each planned
+  stack and routes the trunk nets alone;
+* a trunk mend routes again, alone, each trunk net with a stack landing
+  over the pin-access limits below (in R14 three M5 landings, two of them
+  beside another trunk net's M6 wire on the planned M6 track), with the rest
+  of the trunk held and known to the plan;
+* the signal route and the ECO's routes hold the routed trunk as
+  obstructions grown by the kit's end-of-line and corner rules, and a
+  signal mend after each routes again any signal net that the router's
+  checker finds beside the trunk, with the trunk held and the marker's spot
+  closed;
+* the ECO's repairs keep the trunk's buffers and nets dont-touch, and its
+  threshold swaps every trunk cell.
 
 A trunk segment below M6 counts as pin access only where the kit's via
 stack needs it. On each layer it may be at most one pitch of the layer above
@@ -616,27 +634,25 @@ SRAM clock pin slew             20.6 to 21.2 ps    not read             not read
 ``reg_clk`` skew                18.1 ps            19.5 ps              20.4 ps              -
 =============================== ================== ==================== ==================== ========
 
-The release runs R9, R10 and R11 repeat R8's figures. The trunk segments
-that the router leaves off M6 and M7 are listed with the other findings of
-the closure in the design review. Six attempts at them are recorded in the
-run records of releases 1.0, 1.1 and 1.2 and of the sixth attempt. In the
-fourth, trunk wiring written by the flow before detailed routing kept every
-trunk segment on M6 and M7 after global routing, but the detailed router
-routed that wiring again and left five trunk nets open, and the wiring as
-written broke the kit's rectangle-only and end-of-line rules. In the fifth,
-the detailed router drew the trunk nets alone, with M2 to M5 closed but for
-a corridor over each trunk pin within the limits above. On a trial of the
-whole design that trunk had 9 segments off M6 and M7 and 11 markers of the
-router's checker, but the router could not route the other nets with the
-trunk held as special nets, so the attempt left the flow unchanged. The
-sixth kept that trunk, gave every trunk pin a stack by checking the stacks
-at the trunk stage, and held the trunk through the signal route as one
-special net or as obstructions grown by the kit's end-of-line and corner
-rules. The best trial left 3 segments off M6 and M7 and 1 checker marker
-between the trunk and a signal wire, which sign-off's routing check also
-fails, and more checker markers on the whole design than release 1.0's route
-(448 against 342), so it stopped at its trial gate and the flow stays as
-release 1.2 has it.
+The release runs R9, R10 and R11 repeat R8's figures, with 3,453 trunk
+segments off M6 and M7. Six attempts at them are recorded in the run
+records of releases 1.0, 1.1 and 1.2 and of the sixth attempt; the seventh
+(runs/r14_seventh_trunk_attempt.rst) closed them with the flow above. Its
+release run R14, on the final database with its extracted parasitics at SS:
+
+=============================== ==================== ========
+Figure                          Run R14              Limit
+=============================== ==================== ========
+``clk`` insertion delay         269.3 to 322.6 ps    350 ps
+``clk`` skew                    53.2 ps              -
+SRAM clock pins                 289.5 to 319.8 ps    350 ps
+worst clock slew                39.2 ps              45 ps
+``reg_clk`` insertion delay     92.1 to 111.7 ps     350 ps
+``reg_clk`` skew                19.6 ps              -
+trunk segments off M6 and M7    0 (607 trunk nets,   0
+                                17,303.5 um)
+trunk pin-access segments       8,746                -
+=============================== ==================== ========
 
 7. Power
 ========

@@ -355,6 +355,16 @@ signal net's M3 shapes as read from the routed database begin 44 nm past
 the pad on the next track, farther than the 20 nm corner spacing; the shape
 that the checker measured was not found, nor why the router placed it.
 
+The marker items of this gate counted markers that sign-off's routing
+check leaves out. The bare checker reports false markers at its tiles'
+edges, which sign-off's routing check drops (``signoff help layout``,
+section routing): on R11's route the checker gives 342 markers (K1) and
+sign-off's routing check passed clean (F10), and on T19's route the checker
+gives 448 markers and sign-off's routing check names exactly one, the
+trunk-to-signal corner marker (F12). The seventh attempt
+(runs/r14_seventh_trunk_attempt.rst) gates its trials on sign-off's own
+routing check instead, and keeps the checker's count as a figure only.
+
 5. Before and after
 ===================
 

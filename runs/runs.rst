@@ -98,6 +98,13 @@ R13    to signal route     1024       -18.5        -0.07        +12.5  0        
 T19    R13, end zones      1024       -            -            -      -          448    81,448 inst.  r13_sixth_trunk_attempt.rst
 T20    M5 margin           1024       -            -            -      -          122    81,448 inst.  r13_sixth_trunk_attempt.rst
 F12    checks on T19       1024       -8.1         -0.01        +5.4   -          1      -             r13_sixth_trunk_attempt.rst
+T21    trunk mend on R13   1024       -            -            -      -          6      -             r14_seventh_trunk_attempt.rst
+T22    signal mend on T19  1024       -            -            -      -          449    81,448 inst.  r14_seventh_trunk_attempt.rst
+T23    ECO, mends on T19   1024       +7.3         0.0          +5.4   -          0      81,517 inst.  r14_seventh_trunk_attempt.rst
+T24    trial gate          1024       +7.0         0.0          +5.1   0          0      81,516 inst.  r14_seventh_trunk_attempt.rst
+R14    sign-off, GDS       1024       +7.0         0.0          +5.1   0          0      81,516 inst.  r14_seventh_trunk_attempt.rst
+F13    sign-off of R14     1024       pass         pass         pass   -          0      81,516 inst.  r14_seventh_trunk_attempt.rst
+F14    release run on R14  1024       pass         pass         pass   -          0      81,516 inst.  r14_seventh_trunk_attempt.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -233,3 +240,19 @@ signal route. F12 is sign-off's DRC, LVS, slack and routing checks
 WNS, TNS and hold are sign-off's, and its DRC column is sign-off's routing
 check (1 marker, trunk to signal); the DRC deck and LVS passed. No closing
 run was made.
+
+T21 to T24, R14 and F13 and F14 belong to the seventh attempt at the trunk
+layers (commit c0dc0c9). T21 runs the trunk mend on R13's trunk-routed
+database; its DRC column is the routed trunk's own markers of the router's
+checker in a new session (R13's six, on two nets). T22 runs the signal mend
+on T19's route; its DRC column is the router's checker on the whole design
+after the mend (0 markers between the trunk and another net). T23 runs the
+ECO and the signal mend on T19's route and then ``make trial_gate``; T24 is
+a fresh clone of c0dc0c9 on R13's databases up to the trunk route and
+T21's mended trunk, through the signal route, the mends, the ECO and
+``make trial_gate``. Their WNS, TNS and hold are sign-off's slack check on
+the trial's final database, and their DRC column is sign-off's routing
+check (0 violations). R14 is the clean checkout of commit c0dc0c9 taken
+through the whole of make signoff on eight threads (release 1.3), F13 its
+sign-off run and F14 the release run on its build; a record run
+(``--record``) was made beside F14.
