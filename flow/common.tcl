@@ -598,6 +598,42 @@ proc protect_trunk {on {cells all}} {
   puts "trunk [expr {$on ? "protected" : "released"}] ($cells): $nets nets, $count cells dont-touch, $restored masters given back"
 }
 
+# Detailed route of the whole design with the trunk held (hold_trunk) and
+# released after it; returns the router's own count of violations.
+proc held_detailed_route {drc_report} {
+  set held [hold_trunk]
+  set_thread_count $::env(NUM_THREADS)
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  release_trunk $held
+  return $violations
+}
+
+# Guides of the signal nets that skip does not name ({net ...}: those that a
+# route leaves to itself), taken off and returned as a list for
+# restore_guides. The router leaves a net without guides unrouted.
+proc set_aside_guides {skip} {
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $skip [$net getName]]} { continue }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+  }
+  return $guides
+}
+
+proc restore_guides {guides} {
+  foreach item $guides {
+    lassign $item net guide_layer via_layer x0 y0 x1 y1 term
+    set guide [odb::dbGuide_create $net $guide_layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    if {$term} { $guide setIsConnectedToTerm 1 }
+  }
+}
+
 # Signal nets with two or more pins and no wire
 proc unrouted_net_count {} {
   set unrouted 0

@@ -11,11 +11,7 @@ read_db $route/8_2_trunk.odb
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set held [hold_trunk]
-set_thread_count $::env(NUM_THREADS)
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-release_trunk $held
+set violations [held_detailed_route $reports/route_drc.rpt]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -129,25 +129,15 @@ set held_trunk [hold_trunk]
 
 # The other signal nets lose their guides for the route, as in the trunk
 # route, and get them back after it.
-set guides {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $mend} { continue }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-}
+set skip [dict create]
+foreach net $mend { dict set skip [$net getName] 1 }
+set guides [set_aside_guides $skip]
 set left 0
 foreach net [$block getNets] { incr left [llength [$net getGuides]] }
 puts "trunk mend: [llength $guides] guides of other nets kept aside, $left guides left for the route"
 
 set holes [pin_holes]
-lassign [plan_nets $mend $holes] holes planned elsewhere failed
-puts "trunk mend: [llength $mend] nets, $planned stacks planned, [llength $elsewhere] of them away from the access point, [llength $failed] pins left open"
-foreach pin [lrange $elsewhere 0 19] { puts "  stack away from the access point: $pin" }
-foreach pin [lrange $failed 0 19] { puts "  left open: $pin" }
+lassign [plan_nets $mend $holes "trunk mend"] holes planned elsewhere failed
 set closed [close_layers $holes]
 
 # ----------------------------------------------------------------------------
@@ -158,11 +148,7 @@ detailed_route -output_drc $reports/trunk_mend_drc.rpt -verbose 1 \
   -droute_end_iter $::env(TRUNK_ROUTE_ITERATIONS)
 foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
 release_trunk $held_trunk
-foreach item $guides {
-  lassign $item net guide_layer via_layer x0 y0 x1 y1 term
-  set guide [odb::dbGuide_create $net $guide_layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-  if {$term} { $guide setIsConnectedToTerm 1 }
-}
+restore_guides $guides
 set unrouted 0
 foreach net $mend {
   if {[$net getWire] eq "NULL"} { incr unrouted }

@@ -65,19 +65,13 @@ foreach dbnet $trunk_nets { dict set is_trunk [$dbnet getName] 1 }
 # are kept aside for the trunk route and restored after it. Held as special
 # nets instead, they crashed the router as it wrote its access points back
 # (trial T11, a segmentation fault in dbITerm::setAccessPoint).
-set held {}
-set guides {}
+set held 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $is_trunk [$net getName]]} { continue }
-  lappend held $net
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
+  incr held
 }
-puts "trunk route: [llength $trunk_nets] trunk nets, [llength $held] other nets held"
+set guides [set_aside_guides $is_trunk]
+puts "trunk route: [llength $trunk_nets] trunk nets, $held other nets held"
 
 # ----------------------------------------------------------------------------
 # Pin corridors
@@ -91,10 +85,7 @@ puts "trunk route: [llength $trunk_nets] trunk nets, [llength $held] other nets 
 source flow/trunk_stacks.tcl
 
 set holes [pin_holes]
-lassign [plan_nets $trunk_nets $holes] holes planned elsewhere failed
-puts "trunk route: $planned stacks planned, [llength $elsewhere] of them away from the access point, [llength $failed] pins left open"
-foreach pin [lrange $elsewhere 0 19] { puts "  stack away from the access point: $pin" }
-foreach pin [lrange $failed 0 19] { puts "  left open: $pin" }
+lassign [plan_nets $trunk_nets $holes "trunk route"] holes planned elsewhere failed
 
 # ----------------------------------------------------------------------------
 # Obstructions
@@ -117,11 +108,7 @@ detailed_route -output_drc $reports/trunk_drc.rpt -drc_report_iter_step 5 -verbo
 set violations [drt::detailed_route_num_drvs]
 
 foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
-foreach item $guides {
-  lassign $item net guide_layer via_layer x0 y0 x1 y1 term
-  set guide [odb::dbGuide_create $net $guide_layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-  if {$term} { $guide setIsConnectedToTerm 1 }
-}
+restore_guides $guides
 
 # The later routes hold every net so marked as fixed wiring.
 set unrouted 0

@@ -455,8 +455,9 @@ proc pin_holes {} {
 
 # Plans a stack for each pin of the nets and adds its corridors to holes;
 # a pin without a stack leaves the corridor layers open over it, within the
-# reach of a stack. Returns {holes planned elsewhere failed}.
-proc plan_nets {nets holes} {
+# reach of a stack. Prints the count under label. Returns {holes planned
+# elsewhere failed}.
+proc plan_nets {nets holes label} {
   set planned 0
   set failed {}
   set elsewhere {}
@@ -479,5 +480,8 @@ proc plan_nets {nets holes} {
       incr planned
     }
   }
+  puts "$label: [llength $nets] nets, $planned stacks planned, [llength $elsewhere] of them away from the access point, [llength $failed] pins left open"
+  foreach pin [lrange $elsewhere 0 19] { puts "  stack away from the access point: $pin" }
+  foreach pin [lrange $failed 0 19] { puts "  left open: $pin" }
   return [list $holes $planned $elsewhere $failed]
 }
