@@ -167,7 +167,11 @@ start from databases of the sixth attempt's clean-checkout run R13 (fresh
 clone of 2b83b5e, whose stages up to the trunk route are those of c0dc0c9);
 R14 is the closing run, a fresh clone of c0dc0c9, and T24 a fresh clone of
 c0dc0c9 that takes R13's stages up to the trunk route and T21's mended
-trunk. Thread counts are given with each run.
+trunk. T21 and T22 ran the mend scripts one step at a time by ``make
+run_script`` with make's environment, as the recipes of ``flow/route.mk``
+run them in rounds; T23 and T24 ran make targets (``make
+<folder>/route/9_1_eco.odb`` and ``make trial_gate``). Thread counts are
+given with each run.
 
 3.1 T21: the trunk mend on R13's trunk route
 --------------------------------------------
@@ -199,7 +203,7 @@ parasitics::
 (its "routed clock nets" item fails there because the leaf nets are not
 routed before the signal route, as expected on that database).
 
-An earlier start of T21 was stopped by me after a minute to add the count
+An earlier start of T21 was stopped by hand after a minute to add the count
 of guides left for the route; it had not reached the router.
 
 3.2 T22: the signal mend on T19's route
@@ -279,7 +283,8 @@ T21 mends; T24 joins the two.
 T23's first gate called the clock report through a sub-make, which gets no
 ``-o`` from make's command line and began to remake the trial folder's
 earlier stages, linked to R13's folder: it rebuilt R13's floorplan,
-placement and clock-tree databases (at four threads) before I stopped it.
+placement and clock-tree databases (at four threads) before it was stopped
+by hand.
 R13's record had been written from them before; its route folder, from
 which T21 to T23 start, was not touched, and T24 had copied R13's folder
 before. Commit 0087a92 calls the clock report directly.
@@ -297,9 +302,9 @@ contents were not touched.) So T24 is the flow of c0dc0c9 from the signal
 route on, on R13's placement, tree and global route and on the mended trunk
 of T21 (0 segments off M6 and M7).
 
-Signal route (section 2 of runs/r13_sixth_trunk_attempt.rst's hold, T18's
-end zones): no violation of the router's count in 28 passes (33,314 to 0),
-no net open. The signal mend then::
+Signal route (with T18's hold, the end zones of commit 93e7518): no
+violation of the router's count in 28 passes (33,314 to 0), no net open.
+The signal mend then::
 
   signal mend: 441 checker markers, 1 between the trunk and another net
   signal mend: u_regs.g_counter\[3\].u_gate.gate_open routed again, M3 closed over 17.987 149.914 18.067 149.983
@@ -570,3 +575,32 @@ release 1.2's commit); runs/r13_route_layout.png stays R13's.
   made; T23's first gate rebuilt R13's earlier databases in place before it
   was stopped (section 3.3). T24's input dates were set by hand, not its
   contents (section 3.4).
+
+9. Main after the release
+=========================
+
+Commits after c0dc0c9 change the records, two comments of the mend scripts
+(aab0d08), the trial gate's call of the clock report (0087a92), and, in
+17d4bd9, code that the attempt had written twice, as the duplicates listing
+showed: the guides set aside and restored around the trunk route and the
+trunk mend (``set_aside_guides``, ``restore_guides``), the held detailed
+route of the signal route and the ECO route (``held_detailed_route``), and
+the plan's count, which ``plan_nets`` now prints (with the net count on the
+trunk route's line too). To see that main still builds release 1.3's
+design, a fresh clone of 17d4bd9 ran, on the databases of T24's folder:
+
+* the trunk route (eight threads) on R13's ``8_1_access.odb``: its
+  ``8_2_trunk.odb`` is equal byte for byte to R13's (commit 2b83b5e, eight
+  threads). R14's, from the same input and thread count, differs from both
+  in 3,633 bytes at one place of the file, so the database file itself is
+  not always repeated exactly; its figures are (section 3.5);
+* two rounds of the trunk mend (eight threads) on that database: the same
+  three nets, 11 stacks, 0 segments left, and a database equal byte for
+  byte to T21's (commit c0dc0c9, four threads);
+* the signal route (``flow/detail_route.tcl`` with ``held_detailed_route``,
+  seven threads) on T24's mended trunk: 28 passes to no violation, and a
+  ``9_route.odb`` equal byte for byte to T24's before its signal mend
+  (``9_route_unmended.odb``, commit c0dc0c9, seven threads).
+
+The ECO route (``flow/eco_route.tcl``) with ``held_detailed_route`` was not
+run again.
