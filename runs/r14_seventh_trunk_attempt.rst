@@ -350,7 +350,7 @@ spacing and spacing, and the minimum-width marker on M3 of
 
 R14 is ``make signoff NUM_THREADS=8`` in a fresh clone of commit c0dc0c9
 with an empty build folder, untouched to its end: 9,852 s (164 minutes),
-started at 00:54 of the session, while T23, T24 and a CI run shared the
+started at 00:54 UTC, while T23, T24 and a CI run shared the
 machine at times. Up to the trunk route its databases equal R13's in size
 (placement, clock tree and trunk stage), and its synthesis netlist equals
 R13's byte for byte. Its trunk route and mend repeat T21's::
@@ -455,11 +455,11 @@ sign-off's slack check (setup, hold at SS, FF)   PASS, +7.3,  PASS, +7.0,
 checker markers (figure, not a gate)             456          441
 ================================================ ============ ===========
 
-T24 meets every item of the gate, at 02:48 of the session. The closing run
-R14 had been started at 00:54, from a fresh clone of the same commit, before
-the gate was read (section 3.5), so as to end within the session; its
-verdict counts only because T24 met the gate, and it is the only closing
-run of the attempt.
+T24 met every item of the gate at 02:48 UTC. The closing run R14 had been
+started at 00:54 UTC, from a fresh clone of the same commit, before the gate
+was read (section 3.5), so as to end within the session; it reached its
+ECO after 02:48 and ended at 03:38 UTC. Its verdict counts only because T24
+met the gate, and it is the only closing run of the attempt.
 
 5. Before and after
 ===================
