@@ -610,12 +610,15 @@ proc held_detailed_route {drc_report} {
 }
 
 # Guides of the signal nets that skip does not name ({net ...}: those that a
-# route leaves to itself), taken off and returned as a list for
-# restore_guides. The router leaves a net without guides unrouted.
+# route leaves to itself), taken off; returns {guides nets}, the guides as a
+# list for restore_guides and the count of nets set aside. The router leaves
+# a net without guides unrouted.
 proc set_aside_guides {skip} {
   set guides {}
+  set nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $skip [$net getName]]} { continue }
+    incr nets
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
@@ -623,7 +626,7 @@ proc set_aside_guides {skip} {
     }
     $net clearGuides
   }
-  return $guides
+  return [list $guides $nets]
 }
 
 proc restore_guides {guides} {

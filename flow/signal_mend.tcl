@@ -50,34 +50,23 @@ if {$::env(MEND_STEP) eq "check"} {
   set file [open $report]
   set text [read $file]
   close $file
-  set markers 0
-  set parsed 0
+  source flow/trial_markers.tcl
+  if {[catch {read_markers $text} all]} { error "$report: $all" }
+  set markers [llength $all]
   set found {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^violation type: (.*)$} $line]} {
-      incr markers
-      set nets {}
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> srcs]} {
-      set nets {}
-      foreach src [regexp -all -inline {\S+} $srcs] {
-        if {[string match net:* $src]} { lappend nets [string map {\\ {}} [string range $src 4 end]] }
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
-                 -> x0 y0 x1 y1 layer]} {
-      incr parsed
-      set trunk 0
-      set others {}
-      foreach name $nets {
-        if {![dict exists $by_name $name]} { error "the checker names net $name, which the database has not" }
-        if {[is_trunk [dict get $by_name $name]]} { incr trunk } else { lappend others $name }
-      }
-      if {$trunk == 0 || [llength $others] == 0} { continue }
-      foreach name $others {
-        lappend found [list [[dict get $by_name $name] getName] $layer $x0 $y0 $x1 $y1]
-      }
+  foreach marker $all {
+    lassign $marker type nets layer x0 y0 x1 y1
+    set trunk 0
+    set others {}
+    foreach name $nets {
+      if {![dict exists $by_name $name]} { error "the checker names net $name, which the database has not" }
+      if {[is_trunk [dict get $by_name $name]]} { incr trunk } else { lappend others $name }
+    }
+    if {$trunk == 0 || [llength $others] == 0} { continue }
+    foreach name $others {
+      lappend found [list [[dict get $by_name $name] getName] $layer $x0 $y0 $x1 $y1]
     }
   }
-  if {$parsed != $markers} { error "read $parsed of $markers markers of $report whole" }
   set file [open $list_path w]
   foreach item $found { puts $file $item }
   close $file

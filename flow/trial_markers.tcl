@@ -1,17 +1,16 @@
 # ============================================================================
 # trial_markers.tcl : the router checker's markers by class
 # ============================================================================
-# Sourced by trial_check.tcl, and run alone on a report with a marker that
-# has no layer (make trial_markers_fault), which must stop it.
+# Sourced by trial_check.tcl and signal_mend.tcl, and run alone on a report
+# with a marker that has no layer (make trial_markers_fault), which must stop
+# it.
 
-# Counts the markers of a checker report by the nets that they join (trunk
-# to trunk, trunk to another net, neither) and by type and layer. trunk is a
-# dict of trunk net names without escapes. Returns {markers classes}, classes
-# a dict of "pair|type|layer" to count. Every marker must be read whole.
-proc marker_classes {text trunk} {
-  set classes [dict create]
+# The markers of a checker report, each as {type nets layer x0 y0 x1 y1}
+# with the net names without their escapes and the box in um. Every marker
+# must be read whole.
+proc read_markers {text} {
+  set found {}
   set markers 0
-  set parsed 0
   set nets {}
   foreach line [split $text "\n"] {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
@@ -19,21 +18,35 @@ proc marker_classes {text trunk} {
       set nets {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> srcs]} {
       set nets {}
-      foreach src $srcs {
+      foreach src [regexp -all -inline {\S+} $srcs] {
         if {[string match net:* $src]} { lappend nets [string map {\\ {}} [string range $src 4 end]] }
       }
-    } elseif {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
-      incr parsed
-      set in 0
-      foreach net $nets { if {[dict exists $trunk $net]} { incr in } }
-      set pair [expr {$in == 0 ? "other" : ($in == [llength $nets] ? "trunk-trunk" : "trunk-other")}]
-      dict incr classes "$pair|$type|$layer"
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x0 y0 x1 y1 layer]} {
+      lappend found [list $type $nets $layer $x0 $y0 $x1 $y1]
     }
   }
-  if {$parsed != $markers} {
-    error "read $parsed of $markers markers whole"
+  if {[llength $found] != $markers} {
+    error "read [llength $found] of $markers markers whole"
   }
-  return [list $markers $classes]
+  return $found
+}
+
+# Counts the markers of a checker report by the nets that they join (trunk
+# to trunk, trunk to another net, neither) and by type and layer. trunk is a
+# dict of trunk net names without escapes. Returns {markers classes}, classes
+# a dict of "pair|type|layer" to count.
+proc marker_classes {text trunk} {
+  set classes [dict create]
+  set markers [read_markers $text]
+  foreach marker $markers {
+    lassign $marker type nets layer
+    set in 0
+    foreach net $nets { if {[dict exists $trunk $net]} { incr in } }
+    set pair [expr {$in == 0 ? "other" : ($in == [llength $nets] ? "trunk-trunk" : "trunk-other")}]
+    dict incr classes "$pair|$type|$layer"
+  }
+  return [list [llength $markers] $classes]
 }
 
 if {[info exists ::env(TRIAL_MARKERS_FAULT)]} {

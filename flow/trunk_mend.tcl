@@ -100,24 +100,10 @@ source flow/trunk_stacks.tcl
 set mend_names [lmap net $mend {$net getName}]
 foreach net $trunk_nets {
   if {[$net getName] in $mend_names} { continue }
-  foreach item [wire_boxes $net] {
-    lassign $item owner is_via x0 y0 x1 y1
-    set parts {}
-    if {$is_via} {
-      set cx [expr {($x0 + $x1) / 2}]
-      set cy [expr {($y0 + $y1) / 2}]
-      foreach b [$owner getBoxes] {
-        if {[[$b getTechLayer] getType] ne "ROUTING"} { continue }
-        lappend parts [list [[$b getTechLayer] getName] [expr {$cx + [$b xMin]}] [expr {$cy + [$b yMin]}] \
-                         [expr {$cx + [$b xMax]}] [expr {$cy + [$b yMax]}]]
-      }
-    } else {
-      lappend parts [list [$owner getName] $x0 $y0 $x1 $y1]
-    }
-    foreach part $parts {
-      lassign $part name a0 b0 a1 b1
-      if {$name in {M2 M3 M4 M5 M6 M7}} { add_shape $name [list $a0 $b0 $a1 $b1] [$net getName] trunk }
-    }
+  foreach box [trunk_hold_boxes $net M2 0] {
+    lassign $box layer a0 b0 a1 b1
+    set name [$layer getName]
+    if {$name in {M2 M3 M4 M5 M6 M7}} { add_shape $name [list $a0 $b0 $a1 $b1] [$net getName] trunk }
   }
 }
 
@@ -131,7 +117,7 @@ set held_trunk [hold_trunk]
 # route, and get them back after it.
 set skip [dict create]
 foreach net $mend { dict set skip [$net getName] 1 }
-set guides [set_aside_guides $skip]
+set guides [lindex [set_aside_guides $skip] 0]
 set left 0
 foreach net [$block getNets] { incr left [llength [$net getGuides]] }
 puts "trunk mend: [llength $guides] guides of other nets kept aside, $left guides left for the route"

@@ -65,12 +65,7 @@ foreach dbnet $trunk_nets { dict set is_trunk [$dbnet getName] 1 }
 # are kept aside for the trunk route and restored after it. Held as special
 # nets instead, they crashed the router as it wrote its access points back
 # (trial T11, a segmentation fault in dbITerm::setAccessPoint).
-set held 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $is_trunk [$net getName]]} { continue }
-  incr held
-}
-set guides [set_aside_guides $is_trunk]
+lassign [set_aside_guides $is_trunk] guides held
 puts "trunk route: [llength $trunk_nets] trunk nets, $held other nets held"
 
 # ----------------------------------------------------------------------------
