@@ -101,8 +101,8 @@ set mend_names [lmap net $mend {$net getName}]
 foreach net $trunk_nets {
   if {[$net getName] in $mend_names} { continue }
   foreach box [trunk_hold_boxes $net M2 0] {
-    lassign $box layer a0 b0 a1 b1
-    set name [$layer getName]
+    lassign $box box_layer a0 b0 a1 b1
+    set name [$box_layer getName]
     if {$name in {M2 M3 M4 M5 M6 M7}} { add_shape $name [list $a0 $b0 $a1 $b1] [$net getName] trunk }
   }
 }
