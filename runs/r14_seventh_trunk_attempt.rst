@@ -602,5 +602,30 @@ design, a fresh clone of 17d4bd9 ran, on the databases of T24's folder:
   ``9_route.odb`` equal byte for byte to T24's before its signal mend
   (``9_route_unmended.odb``, commit c0dc0c9, seven threads).
 
-The ECO route (``flow/eco_route.tcl``) with ``held_detailed_route`` was not
-run again.
+These are run V1. The ECO route (``flow/eco_route.tcl``) with
+``held_detailed_route`` was not run again.
+
+A review of the whole change then found three more places where the attempt
+had written again what the project had: the signal mend parsed the
+checker's report as ``flow/trial_markers.tcl`` already did, the trunk mend
+expanded the held trunk's vias as ``trunk_hold_boxes`` already did, and the
+trunk route walked the nets twice to count those whose guides it set
+aside. Commit 72b2428 makes the signal mend and ``marker_classes`` use one
+parser (``read_markers``, which refuses a marker read in part as before:
+``make trial_markers_fault`` printed "refused: read 1 of 2 markers whole"),
+the trunk mend use ``trunk_hold_boxes``, and ``set_aside_guides`` count its
+nets. Run V2, fresh clones of 72b2428 and e1832cf:
+
+* the trunk route (eight threads) on R13's ``8_1_access.odb``: equal byte
+  for byte to R13's database again;
+* the trunk mend of 72b2428 stopped at once: its new loop named a variable
+  ``layer``, which is an array of ``flow/trunk_stacks.tcl``
+  (``can't set "layer": variable is array``). Commit e1832cf renames it;
+  its two mend rounds (eight threads) gave the same three nets and 11 stacks
+  and a database equal byte for byte to T21's;
+* the signal mend's check (four threads) on T19's route: 448 markers, 1
+  between the trunk and another net, the same line as T22's; on T24's final
+  database: 441 markers, 0 between the trunk and another net.
+
+CI passed on a fresh clone of 72b2428 with an empty HOME, 14 steps in 826
+s (it runs none of these scripts).

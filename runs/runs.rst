@@ -105,6 +105,8 @@ T24    trial gate          1024       +7.0         0.0          +5.1   0        
 R14    sign-off, GDS       1024       +7.0         0.0          +5.1   0          0      81,516 inst.  r14_seventh_trunk_attempt.rst
 F13    sign-off of R14     1024       pass         pass         pass   -          0      81,516 inst.  r14_seventh_trunk_attempt.rst
 F14    release run on R14  1024       pass         pass         pass   -          0      81,516 inst.  r14_seventh_trunk_attempt.rst
+V1     check of 17d4bd9    1024       -            -            -      -          0      81,448 inst.  r14_seventh_trunk_attempt.rst
+V2     check of e1832cf    1024       -            -            -      -          1      81,448 inst.  r14_seventh_trunk_attempt.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -255,4 +257,8 @@ the trial's final database, and their DRC column is sign-off's routing
 check (0 violations). R14 is the clean checkout of commit c0dc0c9 taken
 through the whole of make signoff on eight threads (release 1.3), F13 its
 sign-off run and F14 the release run on its build; a record run
-(``--record``) was made beside F14.
+(``--record``) was made beside F14. V1 and V2 rerun the route stages of the
+commits after the release on the attempt's databases, to show that main
+still builds release 1.3's design (record, section 9); V1's DRC column is
+the router's count of its signal route, V2's the signal mend's count of
+trunk-to-signal markers on T19's route (T22's figure again).
