@@ -8,6 +8,7 @@ module log_bank
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               fifo_valid,
   input  fifo_word_t                         fifo_word,
   input  logic [3:0]                         fifo_level,
@@ -108,9 +109,18 @@ module log_bank
   // --------------------------------------------------------------------------
   // SRAM input registers and macros
   // --------------------------------------------------------------------------
+  // The kit's SRAM model charges its clock energy at every edge, accessed or
+  // not, so each SRAM is clocked through a gate that opens only in the
+  // cycles in which it is accessed. The gate's enable is sram_ce itself,
+  // which is registered and therefore stable across the low phase in which
+  // the gate's latch takes it. The SRAM's input registers load only in the
+  // cycle before an access, through a gate of their own, and otherwise hold.
   logic [GUESTS-1:0]             capture_select;
   logic [GUESTS-1:0]             survivor_select;
   logic [GUESTS-1:0]             read_select;
+  logic [GUESTS-1:0]             access_select;
+  logic [GUESTS-1:0]             input_clk;
+  logic [GUESTS-1:0]             sram_clk;
   logic [GUESTS-1:0]             sram_ce;
   logic [GUESTS-1:0]             sram_we;
   logic [GUESTS-1:0][ADDR_W-1:0] sram_addr;
@@ -121,24 +131,41 @@ module log_bank
     assign capture_select[g]  = capture_grant & (capture_guest == 2'(g));
     assign survivor_select[g] = sw_grant & (sw_guest == 2'(g));
     assign read_select[g]     = rd_grant & (rd_guest == 2'(g));
+    assign access_select[g]   = capture_select[g] | survivor_select[g] | read_select[g];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         sram_ce[g] <= 1'b0;
       end else begin
-        sram_ce[g] <= capture_select[g] | survivor_select[g] | read_select[g];
+        sram_ce[g] <= access_select[g];
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_input_gate (
+      .clk     (clk),
+      .enable  (access_select[g]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (input_clk[g])
+    );
+
+    always_ff @(posedge input_clk[g]) begin
       sram_we[g]    <= capture_select[g] | survivor_select[g];
       sram_addr[g]  <= read_select[g]     ? rd_addr :
                        survivor_select[g] ? sw_addr : head_ptr[g][ADDR_W-1:0];
       sram_wdata[g] <= survivor_select[g] ? survivor_code : capture_code;
     end
 
+    clock_gate u_sram_gate (
+      .clk     (clk),
+      .enable  (sram_ce[g]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (sram_clk[g])
+    );
+
     sram_256x64 u_sram (
-      .clk   (clk),
+      .clk   (sram_clk[g]),
       .ce    (sram_ce[g]),
       .we    (sram_we[g]),
       .addr  (sram_addr[g]),
@@ -177,8 +204,24 @@ module log_bank
   end
 
   // Guest mux as AND-OR on the one-hot select, so rd_out of an SRAM that
-  // was not read never reaches the register.
-  always_ff @(posedge clk) begin
+  // was not read never reaches the register. The register loads only in
+  // the cycle after a read, through a gate, and otherwise holds the last
+  // word read; rsp_valid marks the cycles in which it is new.
+  logic read_returned;
+  logic muxed_clk;
+  logic rsp_clk;
+
+  assign read_returned = |sampled_select;
+
+  clock_gate u_muxed_gate (
+    .clk     (clk),
+    .enable  (read_returned),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (muxed_clk)
+  );
+
+  always_ff @(posedge muxed_clk) begin
     muxed_word <= ({WORD_W{sampled_select[0]}} & sram_rdata[0]) |
                   ({WORD_W{sampled_select[1]}} & sram_rdata[1]) |
                   ({WORD_W{sampled_select[2]}} & sram_rdata[2]) |
@@ -215,9 +258,21 @@ module log_bank
   logic unused_spare;
   assign unused_spare = corrected[56];
 
-  always_ff @(posedge clk) begin
+  // The response entry loads only with a valid word, through a gate.
+  clock_gate u_rsp_gate (
+    .clk     (clk),
+    .enable  (muxed_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
     rsp_entry <= corrected[55:0];
-    rsp_tag   <= muxed_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_tag <= muxed_tag;
   end
 
 endmodule

@@ -256,6 +256,7 @@ module replay_engine
     log_bank #(.LANE(lane)) u_bank (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .fifo_valid      (fifo_valid[lane]),
       .fifo_word       (fifo_word[lane]),
       .fifo_level      (fifo_level[lane]),
