@@ -44,6 +44,11 @@ export SDC_FILE       ?= constraints/$(DESIGN_NAME).sdc
 export CORE_UTILIZATION  = 52
 export DIE_ASPECT        = 1.5
 export CORE_MARGIN       = 2.16
+
+# Outline fixed at RTL freeze (582 rows, 4,405 sites). A later netlist keeps
+# it, and the utilization it gives is checked against CORE_UTILIZATION.
+export CORE_ROWS         = 582
+export CORE_SITES        = 4405
 export SITE              = asap7sc7p5t
 
 export SRAM_MASTER       = fakeram_256x64

@@ -41,9 +41,21 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
+set rows  [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+set sites [expr {round(($aspect * ($rows * $row_height + 2.0 * $margin) - 2.0 * $margin) / $site_width)}]
+
+# Frozen outline
+# A netlist after the freeze keeps the frozen rows and sites, so that the
+# outline does not move with a few cells more or less.
+puts "floorplan: the netlist alone gives $rows rows of $sites sites"
+if {$::env(CORE_ROWS) ne "" && $::env(CORE_SITES) ne ""} {
+  set rows  $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  puts "floorplan: frozen outline of $rows rows of $sites sites kept"
+}
+set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
-set core_width  [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
+set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 
 set core_x0 $margin
@@ -56,7 +68,8 @@ initialize_floorplan -site $::env(SITE) \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(MAKE_TRACKS)
 
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.1f um2" $cell_area $sram_area [expr {$core_width * $core_height}]]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.1f um2, utilization %.2f%%" $cell_area $sram_area \
+  [expr {$core_width * $core_height}] [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: die %.3f x %.3f um, core (%.3f %.3f) (%.3f %.3f)" $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
 
 # ----------------------------------------------------------------------------
