@@ -383,7 +383,7 @@ proc is_register_clock {iterm} {
 set clk_net [[$block findBTerm clk] getNet]
 set sram_master [$db findMaster $::env(SRAM_MASTER)]
 set srams {}
-set gates {}
+set all_gates {}
 set registers {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
@@ -391,14 +391,44 @@ foreach iterm [$clk_net getITerms] {
   if {$master eq $sram_master} {
     lappend srams $inst
   } elseif {[string match ICG* [$master getName]]} {
-    lappend gates $inst
+    lappend all_gates $inst
   } elseif {[is_register_clock $iterm]} {
     lappend registers $iterm
   } else {
     utl::error FLW 67 "clk reaches [$inst getName] ([$master getName])"
   }
 }
-puts "cts: clk drives [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs"
+
+# SRAM gates
+# A gate that drives an SRAM drives nothing else. It becomes part of that
+# SRAM's leaf, and the other gates get branches of their own.
+set sram_gates [dict create]
+set gates {}
+set gate_of [dict create]
+foreach gate $all_gates {
+  set macros {}
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {[[$iterm getInst] getMaster] eq $sram_master} {
+      lappend macros [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $macros] == 0} {
+    lappend gates $gate
+    foreach inst $loads { dict set gate_of [$inst getName] [$gate getName] }
+    continue
+  }
+  if {[llength $macros] > 1 || [llength $loads] > 0} {
+    utl::error FLW 87 "[$gate getName] drives an SRAM and [expr {[llength $macros] + [llength $loads] - 1}] other loads"
+  }
+  lappend srams [lindex $macros 0]
+  dict set sram_gates [[lindex $macros 0] getName] $gate
+}
+puts "cts: clk drives [llength $registers] registers, [llength $gates] register clock gates,\
+  [dict size $sram_gates] SRAM clock gates, [llength $srams] SRAMs"
 
 # ----------------------------------------------------------------------------
 # Gated branches
@@ -407,7 +437,7 @@ puts "cts: clk drives [llength $registers] registers, [llength $gates] clock gat
 # by one gate buffer. The gate output is weak (43 ps of slew into one
 # BUFx24), so the gate buffer is the smallest that carries its load. A gate
 # counts as CTS_GATE_STAGES buffer stages when it joins the tree above.
-set gate_elements {}
+set gate_elements [dict create]
 foreach gate $gates {
   set gclk [[$gate findITerm GCLK] getNet]
   set loads {}
@@ -427,7 +457,7 @@ foreach gate $gates {
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $gate setLocation {*}[snap_location [$gate getMaster] $x $y]
   set top [build_tree $loads $gate_buffers $gate_load [centre $gate]]
-  lappend gate_elements [element [$gate findITerm CLK] [expr {[lindex $top 4] + $::env(CTS_GATE_STAGES)}]]
+  dict set gate_elements [$gate getName] [element [$gate findITerm CLK] [expr {[lindex $top 4] + $::env(CTS_GATE_STAGES)}]]
 }
 puts "cts: [llength $gates] gated branches, $buffer_count buffers"
 
@@ -435,22 +465,47 @@ puts "cts: [llength $gates] gated branches, $buffer_count buffers"
 # SRAM leaves
 # ----------------------------------------------------------------------------
 # Each SRAM gets a leaf buffer in the rows between its clock pin and the
-# core edge. That leaf and the SRAM's ungated input registers form one
+# core edge, and its clock gate, if it has one, stands beside that leaf. The
+# leaf and the SRAM's input registers, or their gate's branch, form one
 # subtree, so that the SRAM and the registers that drive its address, data
 # and enables share their clock path down to the subtree's root.
 set sram_leaf_master [$db findMaster $::env(CTS_SRAM_BUFFER)]
 set claimed [dict create]
+set apart [dict create]
+
+# An input gate whose registers lie far apart has a deep branch, which in
+# the SRAM's subtree would add a stage to the whole tree (lane 0's input
+# registers spread over 106 um). Such a gate stays a branch of its own
+# region, and the SRAM's pins get the hold repair that the skew needs. The
+# bound is one stage more than the gated SRAM's own branch.
+set input_depth [expr {2 + $::env(CTS_GATE_STAGES) + 1}]
 set sram_elements {}
 foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
   set name [$sram getName]
   set cell [get_cells $name]
   set inputs {}
+  set input_gates 0
   foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
     if {[get_property $pin is_register_clock]} { continue }
     foreach start [get_fanin -to $pin -startpoints_only -only_cells -flat] {
       set inst [sta::sta_to_db_inst $start]
       set clock_pin [$inst findITerm CLK]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clk_net} { continue }
+      if {$clock_pin eq "NULL"} { continue }
+      if {[dict exists $gate_of [$inst getName]]} {
+        set gate [dict get $gate_of [$inst getName]]
+        if {[dict exists $claimed $gate] || [dict exists $apart $gate]} { continue }
+        set item [dict get $gate_elements $gate]
+        if {[lindex $item 4] > $input_depth} {
+          dict set apart $gate $name
+          puts [format "cts: %s stays a branch of its own, %d stages deep" $gate [lindex $item 4]]
+          continue
+        }
+        dict set claimed $gate $name
+        lappend inputs $item
+        incr input_gates
+        continue
+      }
+      if {[$clock_pin getNet] ne $clk_net} { continue }
       if {[dict exists $claimed [$inst getName]]} { continue }
       dict set claimed [$inst getName] $name
       lappend inputs [element $clock_pin 0]
@@ -472,10 +527,30 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     utl::warn FLW 69 "no row between $name and the core edge, its leaf goes to the channel mouth"
     set y [expr {$north ? [$box yMin] - $halo - $height : [$box yMax] + $halo + $height}]
   }
-  puts [format "cts: %s leaf %.1f um from its pin, with %d input registers" $name \
-    [expr {abs($y - [$pin_box yCenter]) / double($dbu)}] [llength $inputs]]
+  puts [format "cts: %s leaf %.1f um from its pin, with %d input registers and %d input gates" $name \
+    [expr {abs($y - [$pin_box yCenter]) / double($dbu)}] [expr {[llength $inputs] - $input_gates}] $input_gates]
+
   set leaf [add_buffer $::env(CTS_SRAM_BUFFER) [$pin_box xCenter] $y [list [$sram findITerm clk]]]
-  lappend inputs [element [$leaf findITerm A] 1]
+  if {![dict exists $sram_gates $name]} {
+    lappend inputs [element [$leaf findITerm A] 1]
+    lappend sram_elements [build_tree $inputs]
+    continue
+  }
+
+  # A gated SRAM's leaf is driven through a gate buffer, since the gate's
+  # output is weak, as in the gated branches. Gate buffer and gate stand in
+  # the leaf's row over the SRAM, which leaves the channel mouth to the
+  # leaf of the SRAM across the channel.
+  set gate [dict get $sram_gates $name]
+  set side [expr {[$pin_box xCenter] < ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set step [expr {[[$leaf getMaster] getWidth] + $site_width}]
+  set x [expr {[$pin_box xCenter] + $side * $step}]
+  set gate_buffer [add_buffer [pick_buffer [pin_cap [$leaf findITerm A]] $gate_buffers $gate_load] \
+    $x $y [list [$leaf findITerm A]]]
+  set x [expr {$x + $side * $step}]
+  $gate setLocation {*}[snap_location [$gate getMaster] {*}[clear_point [$gate getMaster] $x $y]]
+  $gate setPlacementStatus PLACED
+  lappend inputs [element [$gate findITerm CLK] [expr {2 + $::env(CTS_GATE_STAGES)}]]
   lappend sram_elements [build_tree $inputs]
 }
 
@@ -483,6 +558,10 @@ set free {}
 foreach iterm $registers {
   if {[dict exists $claimed [[$iterm getInst] getName]]} { continue }
   lappend free [element $iterm 0]
+}
+set branches {}
+dict for {gate item} $gate_elements {
+  if {![dict exists $claimed $gate]} { lappend branches $item }
 }
 
 # ----------------------------------------------------------------------------
@@ -535,7 +614,7 @@ proc row_of {y rows} {
 }
 
 set regions [dict create]
-foreach item [concat $free $gate_elements $sram_elements] {
+foreach item [concat $free $branches $sram_elements] {
   set column [column_of [lindex $item 1]]
   set row [row_of [lindex $item 2] [lindex $columns $column 3]]
   dict lappend regions [list $column $row] $item
@@ -545,7 +624,10 @@ set roots {}
 foreach key [lsort [dict keys $regions]] {
   set root [build_tree [dict get $regions $key]]
   lappend roots [list $key $root]
-  puts [format "cts: region %s, %d inputs, %d stages" $key [llength [dict get $regions $key]] [lindex $root 4]]
+  set depths [dict create]
+  foreach item [dict get $regions $key] { dict incr depths [lindex $item 4] }
+  puts [format "cts: region %s, %d inputs by depth {%s}, %d stages" $key [llength [dict get $regions $key]] \
+    [lsort -stride 2 -integer -index 0 $depths] [lindex $root 4]]
 }
 set depth [tcl::mathfunc::max {*}[lmap item $roots {lindex $item 1 4}]]
 
