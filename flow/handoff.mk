@@ -71,7 +71,9 @@ $(HANDOFF)/$(DESIGN_NAME)_pins.csv: $(HANDOFF_FINAL).odb scripts/pin_order.py
 # ----------------------------------------------------------------------------
 # The models are written without the SDC's driving cells and port load,
 # which write_timing_model would otherwise add to every arc from or to a
-# port, so that the chip's own drivers and loads count once.
+# port, so that the chip's own drivers and loads count once. The arcs under
+# bounds that ignore clock latency are taken at the reference pins of the
+# func SDC of the same corner, where the chip converts those bounds.
 $(HANDOFF)/timing_model.sdc: $(SDC_FILE) flow/handoff.mk
 	@mkdir -p $(HANDOFF)
 	grep -v -E '^ *(set_driving_cell|set_load) ' $< > $@
@@ -80,11 +82,11 @@ $(HANDOFF)/timing_model.sdc: $(SDC_FILE) flow/handoff.mk
 	  { echo "handoff: no $$command in $<, so the model SDC is not what it should be"; rm -f $@; exit 1; }; \
 	done
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF)/timing_model.sdc flow/handoff.tcl \
-                                 flow/common.tcl constraints/automotive.tcl
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF)/timing_model.sdc $(HANDOFF)/$(DESIGN_NAME)_func_%.sdc \
+                                 flow/handoff.tcl flow/common.tcl constraints/automotive.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_VIEW=liberty HANDOFF_SDC=$(HANDOFF)/timing_model.sdc \
-	HANDOFF_OUT=$@ $(HANDOFF_TIMING)
+	HANDOFF_REFERENCE_SDC=$(HANDOFF)/$(DESIGN_NAME)_func_$*.sdc HANDOFF_OUT=$@ $(HANDOFF_TIMING)
 
 # Stem MODE_CORNER, for example func_ss
 $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_FINAL).odb $(SDC_FILE) flow/handoff.tcl \
@@ -160,7 +162,7 @@ handoff_fault: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_FAULT)
 	@for fault in empty quoted; do \
 	  mkdir -p $(HANDOFF_FAULT)/$$fault; \
-	  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF_FAULT)/$$fault/; done; \
+	  for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(HANDOFF_FAULT)/$$fault/; done; \
 	  rm $(HANDOFF_FAULT)/$$fault/$(DESIGN_NAME).lef; \
 	done
 	@: > $(HANDOFF_FAULT)/empty/$(DESIGN_NAME).lef
@@ -191,7 +193,7 @@ handoff_readback_fault: $(HANDOFF_VIEWS) $(READBACK)/block_func_ss.txt
 	@rm -rf $(READBACK_FAULT)
 	@for fault in model lef; do \
 	  mkdir -p $(READBACK_FAULT)/$$fault; \
-	  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(READBACK_FAULT)/$$fault/; done; \
+	  for view in $(abspath $(HANDOFF_VIEWS)); do ln -s $$view $(READBACK_FAULT)/$$fault/; done; \
 	done
 	@rm $(READBACK_FAULT)/model/$(DESIGN_NAME)_ss.lib
 	@awk '/^    pin\("$(READBACK_FAULT_PORT)"\) \{/ { pin = 1 } \

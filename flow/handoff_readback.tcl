@@ -330,8 +330,10 @@ close $stream
 # which the top does not have. The model's arcs start and end at the clock
 # port and hold the insertion delay, so that arrival is added to each budget
 # instead, late for -max and early for -min, as the block takes it. Bounds
-# that ignore clock latency get the same shift, and stay approximate. The
-# derates are left out, since the models hold them.
+# that ignore clock latency get the same shift, and the models hold the
+# arcs under them at the same reference pin, not at their registers, so
+# they repeat the block's bounds. The derates are left out, since the
+# models hold them.
 set sdc_faults {}
 set derates    0
 set lines      {}
@@ -413,8 +415,8 @@ set groups {
   context_out    {ctx_ack ctx_status*}                    {}
   register_in    {reg_req reg_write reg_addr* reg_wdata*} {}
   register_out   {reg_ack reg_irq}                        {}
-  register_data  {reg_rdata*}                             {bound without clock latency, which the top takes at the reference pin and the model at the hold register}
-  resets         {rst_n reg_rst_n}                        {bound without clock latency, which the top takes at the reference pin and the model at the synchronizers, to endpoints that a model may not hold}
+  register_data  {reg_rdata*}                             {}
+  resets         {rst_n reg_rst_n}                        {}
   test_in        {{scan_in\[[0-6]\]}}                     {}
   test_out       {{scan_out\[[0-6]\]}}                    {}
   chain7_in      {{scan_in\[7\]}}                         {}
