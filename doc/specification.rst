@@ -522,15 +522,19 @@ leaf clusters    same cells                      at most 20 registers, 20 fF and
                                                  perimeter, clustered by location
 gate buffers     BUFx8, BUFx10, BUFx12 by load   one atop the registers of each clock gate;
                  (at most 1.25 fF input)         the gate is moved to their centre
-SRAM leaves      BUFx16f, one for each SRAM      2.6 um from the SRAM clock pin, in the rows
-                                                 between the pin and the core edge
+SRAM leaves      BUFx16f, one for each SRAM,     2.6 um from the SRAM clock pin, in the rows
+                 behind the SRAM's clock gate    between the pin and the core edge; gate
+                 and a gate buffer               buffer and gate beside it over the SRAM
 ================ =============================== =============================================
 
-Each SRAM leaf and the SRAM's ungated input registers (73 for each
-SRAM) share one subtree, so the SRAM and the registers that drive its
-address, data and enables share their clock path down to that subtree. The
-clock gates keep their ICGx1 size, because the scan flush models only that
-cell. ``reg_clk`` has a tree of its own, four stages from its M7 pin.
+Each SRAM is clocked through a clock gate of its own (section 7.1), which
+drives the SRAM leaf through a gate buffer and so counts the same three
+stages as a gate with its registers. The SRAM's gate, the gate of its 73
+input registers with their branch, and its chip-enable register share one
+subtree, so the SRAM and the registers that drive its address, data and
+enables share their clock path down to that subtree. The clock gates keep
+their ICGx1 size, because the scan flush models only that cell. ``reg_clk``
+has a tree of its own, four stages from its M7 pin.
 
 Clock nets that drive no register or SRAM clock pin (the trunk and the
 branches) are routed on M6 and M7, each of their pins through one via stack
@@ -657,19 +661,20 @@ trunk pin-access segments       8,746                -
 7. Power
 ========
 
-7.1 SRAM power for the drop analysis
-------------------------------------
+7.1 SRAM power and clock gating
+-------------------------------
 
-For the static drop analysis every SRAM counts 2.0 mW in all, as if it were
-accessed in every cycle at 850 MHz. The power analysis takes an SRAM's power
-from the kit's Liberty model of ``fakeram_256x64`` and adds ``power.macro_mw``
-to each instance, so the adder is 2.0 mW less the Liberty power at one access
-a cycle.
-
-The Liberty power at one access a cycle is made up as listed below. The model
-is characterised at 0.7 V and 25 C only, and is used unscaled at every corner.
-The address and data inputs are taken at 0.5 transitions a cycle, the write
-enable likewise, and the chip enable is held high.
+The kit's Liberty model of ``fakeram_256x64`` charges its clock pin at every
+edge, whether the SRAM is accessed or not. Each SRAM therefore takes its
+clock through a clock gate of its own, whose enable is the registered chip
+enable, so that it sees a clock edge only in the cycles in which it is
+accessed. Its 73 input registers load through a second gate only in the
+cycle before an access, and the lane's read word and response entry load
+only after a read. The Liberty power of one SRAM at one access a cycle is
+made up as listed below. The model is characterised at 0.7 V and 25 C only,
+and is used unscaled at every corner. The address and data inputs are taken
+at 0.5 transitions a cycle, the write enable likewise, and the chip enable
+is held high.
 
 =================== ================================== ================
 Part                Liberty value                      At 850 MHz
@@ -681,15 +686,45 @@ leakage             128.9 uW                           0.129 mW
 total                                                  2.422 mW
 =================== ================================== ================
 
-The adder would therefore be 2.0 - 2.422 = -0.42 mW per SRAM. It is negative
-because the model charges the clock pin at every edge whether the SRAM is
-accessed or not, and the clock of every SRAM runs in every cycle. The
-sign-off's power and drop checks take only a positive adder, so none is
-given, and each SRAM counts its Liberty power of 2.42 mW, 21% above the
-2.0 mW figure. The drop figure therefore errs on the high side.
-The power analysis gives no internal power to the address and
-data pins, because their tables are declared on the bus and not on its bits.
-Counted per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.
+The power analysis gives no internal power to the address and data pins,
+because their tables are declared on the bus and not on its bits. Counted
+per bit, 72 inputs at 0.5 transitions a cycle would add 0.40 mW.
+
+In release 1.3 every SRAM was clocked in every cycle, and the 16 SRAMs took
+38.75 mW of the block's 61.56 mW in the sustained workload (run F13). In
+that workload one guest captures and compacts, so only that guest's SRAM in
+each lane is accessed. In the bench's sustained run on the RTL (8,882 cycles
+of ``clk``), the four SRAMs of guest 0 are accessed in 7,407, 7,342, 7,305
+and 7,390 cycles, 82.2% to 83.4%, and the other twelve in none. The
+expected power of the gated design is derived below from these counts and
+from the parts of run F13's instance power that the change touches.
+
+=================================== ============ ============ ========================================
+Part                                Release 1.3  Expected     Derivation
+=================================== ============ ============ ========================================
+SRAM clock pins                     36.63 mW     7.58 mW      2.287 mW x (3.315 accessed SRAM-cycles
+                                                              a cycle)
+SRAM leakage and pins               2.12 mW      2.12 mW      unchanged
+SRAM input registers (1,152)        1.66 mW      0.40 mW      loaded in 20.7% of their cycles, with
+                                                              the gates' own power
+read word and response entry (480)  0.72 mW      0.35 mW      loaded in 41% of cycles
+clock tree                          7.04 mW      6.5 mW       the 58 leaf buffers of the input
+                                                              registers stop with their gates
+rest of the block                   13.39 mW     13.39 mW     unchanged
+total                               61.56 mW     about 30 mW  target at most 40 mW
+=================================== ============ ============ ========================================
+
+For the static drop analysis every SRAM must count at least 2.0 mW, as if
+it were accessed in every cycle at 850 MHz. An idle, gated SRAM books only
+its leakage of 0.129 mW, so the power analysis adds ``power.macro_mw`` of
+2.0 - 0.129 = 1.871 mW to every SRAM instance
+(``signoff/sram_power_drop.toml``). An idle SRAM then counts 2.0 mW and an
+accessed one its own power plus 1.871 mW, so the drop analysis counts about
+29.9 mW more than the block draws. The sign-off's power figure includes the
+adder. The block's own draw comes from the same power check without it
+(``signoff run signoff/replay_engine.toml --only power -D sram_power=draw``
+with an output folder of its own), and both figures are listed in the run
+records and the integration notes.
 
 7.2 Power grid and drop budget
 ------------------------------

@@ -77,6 +77,7 @@ STREAM_GDS = $(PYTHON) flow/stream_gds.py --top $(DESIGN_NAME) --tech $(KLAYOUT_
 SIGNOFF_SCRIPTS = scan_flush reset_sim reset_sim_netlist clock_report check_floorplan handoff
 SIGNOFF_SCRIPT_VARS = SCAN_FLUSH_ODB=$(FINAL)/$(DESIGN_NAME).odb CHECK_DB=$(FINAL)/$(DESIGN_NAME).odb
 SIGNOFF_OUT     = $(BUILD_DIR)/signoff/full
+SIGNOFF_DRAW    = $(BUILD_DIR)/signoff/draw
 SIGNOFF_LOGS    = $(BUILD_DIR)/signoff/logs
 SIGNOFF_FLAGS   =
 
@@ -196,7 +197,8 @@ gds_fault: $(FINAL)/$(DESIGN_NAME).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every script runs even when an earlier one fails. The target fails at the
-# end if any of them, or the sign-off run, failed.
+# end if any of them, or the sign-off run, failed. The block's own draw is
+# the power check again without the SRAM adder of the drop analysis.
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
@@ -213,6 +215,13 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).gds
 	  echo "FAIL signoff run, log $(SIGNOFF_LOGS)/signoff.log"; failed="$$failed signoff_run"; \
 	fi; \
 	tail -n 20 $(SIGNOFF_LOGS)/signoff.log; \
+	if signoff run signoff/replay_engine.toml $(SIGNOFF_FLAGS) --only power -D sram_power=draw --out $(SIGNOFF_DRAW) \
+	     > $(SIGNOFF_LOGS)/signoff_draw.log 2>&1; then \
+	  echo "PASS signoff power without the SRAM adder, report $(SIGNOFF_DRAW)"; \
+	else \
+	  echo "FAIL signoff power without the SRAM adder, log $(SIGNOFF_LOGS)/signoff_draw.log"; failed="$$failed signoff_draw"; \
+	fi; \
+	grep -E '^(PASS|FAIL) +power|^figures' $(SIGNOFF_LOGS)/signoff_draw.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every script and the sign-off run passed"
 

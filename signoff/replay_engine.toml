@@ -2,7 +2,8 @@
 # replay_engine.toml : sign-off configuration of replay_engine
 # ============================================================================
 
-include = ["signoff/replay_engine.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/replay_engine.limits.toml", "signoff/power_sources.toml",
+           "signoff/sram_power_$sram_power.toml"]
 design  = "design.json"
 
 # About 80,000 cells flat: every tool gets three times its usual time-out.
@@ -17,9 +18,12 @@ odb   = "$build/final/replay_engine.odb"
 gds   = "$build/final/replay_engine.gds"
 
 # The build folder; a trial judges its own with -D build=FOLDER
-# (make trial_gate in flow/trial.mk).
+# (make trial_gate in flow/trial.mk). The SRAM power for the drop analysis
+# comes from signoff/sram_power_drop.toml; -D sram_power=draw leaves it out
+# for the block's own draw.
 [vars]
-build = "build"
+build      = "build"
+sram_power = "drop"
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -95,10 +99,6 @@ reason = "flops are swapped to scan flops and stitched after placement, and the 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Each SRAM was to count 2.0 mW for the drop analysis, but its Liberty model
-# already books 2.42 mW with the clock running every cycle, and the sign-off
-# takes only a positive adder. No adder is given, so each SRAM counts its
-# Liberty 2.42 mW (specification, section 7.1).
 [power]
 workload = "test=sustained"
 
@@ -112,6 +112,14 @@ top       = "replay_engine_tb"
 files     = ["tb/replay_engine_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=lossless"]
+
+# SRAM clock gating, seen at the SRAM models' pins: no edge while idle, none
+# without an access, exact access counts for known traffic, data after idle.
+[[extra_bench]]
+top       = "replay_engine_gating_tb"
+files     = ["tb/replay_engine_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=gating"]
 
 # ----------------------------------------------------------------------------
 # Own faults
