@@ -649,8 +649,23 @@ for {set first 0} {$first < [llength $columns]} {incr first $per_run} {
     if {$column < $first || $column >= $first + $per_run} { continue }
     # Padding stands halfway between the region root and the trunk, which
     # shortens the tap net.
-    lassign [lindex $item 1] - x y
-    lappend loads [pad_to_depth [lindex $item 1] $depth [list $x [expr {($y + $mid_y) / 2}]]]
+    lassign [lindex $item 1] iterm x y
+    set root [lindex $item 1]
+
+    # Far roots of the deepest regions
+    # A root of the deepest depth gets no pad. Where it lies more than half a
+    # branch span from the trunk it moves halfway to it instead, as a pad
+    # would stand: the SRAM subtrees put two such roots at the core edges,
+    # 78 um from their tap, which read 63.0 ps at global route.
+    if {[lindex $root 4] == $depth && abs($y - $mid_y) > $::env(CTS_BRANCH_SPAN) * $dbu / 2} {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      $inst setLocation {*}[snap_location $master {*}[clear_point $master $x [expr {($y + $mid_y) / 2}]]]
+      set root [element $iterm $depth]
+      puts [format "cts: region %s root %s moved from %.1f to %.1f um off the trunk line" [lindex $item 0] \
+        [$inst getName] [expr {abs($y - $mid_y) / double($dbu)}] [expr {abs([lindex $root 2] - $mid_y) / double($dbu)}]]
+    }
+    lappend loads [pad_to_depth $root $depth [list $x [expr {($y + $mid_y) / 2}]]]
   }
   if {[llength $loads] == 0} { continue }
   # A tap stands midway between its northmost and southmost loads. On the
