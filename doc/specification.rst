@@ -532,7 +532,15 @@ drives the SRAM leaf through a gate buffer and so counts the same three
 stages as a gate with its registers. The SRAM's gate, the gate of its 73
 input registers with their branch, and its chip-enable register share one
 subtree, so the SRAM and the registers that drive its address, data and
-enables share their clock path down to that subtree. The clock gates keep
+enables share their clock path down to that subtree. An input gate whose
+branch is more than one stage deeper than the SRAM's own stays a branch of
+its region instead, since in the subtree it would add a stage to the whole
+tree. That holds for lane 0's guests 2 and 3, whose input registers are
+placed over about 106 by 54 um. The gated SRAM subtrees are the deepest
+inputs of their regions, so the roots of two regions of the column between
+lane 0's guests 0 and 1 stand at the core edges and get no pad. A root of
+the deepest depth more than half a branch span from the trunk line
+therefore moves halfway to it, where a pad would stand. The clock gates keep
 their ICGx1 size, because the scan flush models only that cell. ``reg_clk``
 has a tree of its own, four stages from its M7 pin.
 

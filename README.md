@@ -91,7 +91,8 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make clock_report_global` | the clock report on the global route's guides and parasitics |
 | `make trial_gate` | the seventh attempt's trial gate on a build folder (`BUILD_DIR`): its ECO route written final, then the clock report, sign-off's routing and slack checks on that folder (`-D build`) and the trial check, gathered in `<folder>/trial_gate/gate.txt`; not part of `make signoff` |
 | `make trial_check`, `make trial_hold_obstruct`, `make trial_hold_special`, `make trial_markers_fault` | the sixth attempt's trials (runs/r13_sixth_trunk_attempt.rst, section 2.2): the router's checker by marker class on a detailed route, the two holds of the trunk, and the marker count's fault case |
-| `make signoff` | everything from synthesis to GDS, the project's own scripts, the hand-off views and the sign-off command in full |
+| `make signoff` | everything from synthesis to GDS, the project's own scripts, the hand-off views and the sign-off command in full (`build/signoff/full`), then the sign-off's power check without the SRAM adder of the drop analysis, which gives the block's own draw (`build/signoff/draw`) |
+| `python3 scripts/power_groups.py build/signoff/full/power/instances.tsv` | sign-off's instance power summed by group: SRAM clock pins, other SRAM pins, SRAM input registers, other sequential cells, clock tree, combinational cells and leakage |
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make clock_report_layer_fault`, `make clock_report_pin_access_fault`, `make scan_reorder_fault`, `make handoff_fault`, `make handoff_readback_fault` | fault cases that each check must refuse |
 | `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
