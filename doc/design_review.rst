@@ -222,3 +222,101 @@ other SRAM pins and SE   10           6
 other cells              4,433        2,565
 total                    14,758       4,293
 ======================== ============ ============
+
+5. Review of the SRAM clock gating
+==================================
+
+Release 1.4 gates the clock of each SRAM and of its input registers, and
+the lane's read word and response entry (specification, section 7.1). The
+change alters the clocking, so it was reviewed as the plan was: against the
+requirements, the specification and the change only, with each case worked
+cycle by cycle. The reviewer compared the released and the gated log_bank
+side by side in Icarus (five runs of 200,000 cycles with resets, upsets,
+injections and one run with ``scan_en`` toggling) and the released and
+gated block in Verilator (ten runs of 1,000,000 cycles with saves, restores,
+compaction and register writes), and found no difference at any output. The
+Verilator runs are two-state, so they compare values and not unknowns. The
+findings are listed below, cases without a fault included, with their state
+in the first closing run R16, its sign-off run F16 and mutant run M6
+(runs/r16_power_recovery.rst). R16 itself missed the data slew limit on 15
+pins, in the two rows under lane 3's SRAMs, which the hold buffers of case
+G8 and the SRAMs' input registers fill (record, section 7). No case of the
+review foresaw that miss.
+
+==== ======== ==================================== ==================================== ======================== ========================
+ID   Severity Failing case                         Fix or reason for none               Covered by               State
+==== ======== ==================================== ==================================== ======================== ========================
+G1   none     Scan shift and test mode. With       None. Writes in shift and capture    own scan flush           met, R16
+              ``scan_en`` high every new gate      are those of release 1.3.
+              passes the clock, so an SRAM is
+              written with shift data whenever
+              its enable and write enable both
+              shift to 1, as in release 1.3. In
+              capture the SRAM is clocked only
+              with its loaded enable high.
+G2   none     Reset. The gates are held open in    None.                                own four-state reset     met, R16
+              reset, so the SRAM is clocked with                                        simulation, RTL and
+              its enable low from the first edge.                                       netlist
+              The read word and response entry
+              are known after three reset edges,
+              within the minimum reset.
+G3   none     First access after a long idle       None.                                gating bench             met, M6 and F16
+              stretch. The input gate's latch                                           (idle, then read back)
+              takes the grant in the low phase,
+              the registers load at the next
+              edge, and the SRAM gate passes the
+              edge after that with the registered
+              enable.
+G4   low      Read data held by a gated SRAM. No   None in the design. The model's      review runs only; no     open, listed as a
+              stale word is used, but an idle      unknown output is a simulation aid,  check of the project     weakness
+              SRAM gets no edge, so the model's    and the bench compares the data.
+              read data no longer turns unknown
+              after an idle cycle. A mutant that
+              samples one cycle early gave a known
+              wrong entry in 4,502 of 11,820
+              responses, against 1,708 before, and
+              is caught only by a data check.
+G5   none     Read word and response entry hold    None.                                bench, 16 of 16          met, 16 of 16 (F16)
+              while no read returns. Every reader
+              qualifies them with the valid flags.
+G6   none     Upset injection. The injected write  None.                                bench ``ecc``,           met, 16 of 16 (F16)
+              and ``inject_done`` still coincide,                                       ``upset``
+              and the model's strikes act without
+              a clock.
+G7   none     Capture and compaction of one guest  None.                                bench ``compaction``,    met, 16 of 16 (F16)
+              while another is restored. The three                                      ``sustained``
+              selects of one SRAM are exclusive,
+              and a read followed by a write to
+              the same SRAM returns the read word
+              before the write.
+G8   medium   Hold at the SRAM pins. The input     The clock tree puts the SRAM's gate, hold at FF in sign-off   met, +6.0 ps (F16)
+              registers and the SRAM now sit       the input gate and the enable        ``slack``; own clock
+              behind two gates. Apart, their       register in one subtree. Lane 0's    report
+              skew must be bought with hold        guests 2 and 3, whose input
+              buffers on 74 pins of each SRAM.     registers lie 106 um apart, keep
+                                                   their input gates as branches of
+                                                   their own, since in the subtree they
+                                                   added a stage to the whole tree.
+G9   medium   Clock slew at the gated SRAM leaf.   The gate drives the BUFx16f leaf     own clock report         met, 38.7 ps (R16)
+              An ICGx1 driving the leaf's 2.18 fF  through a gate buffer of at most
+              input reads 42.8 ps at SS before     1.25 fF, and the SRAM's branch
+              routing, over the 41.7 ps aim.       counts three stages, as a gate with
+                                                   its registers does, so the stage
+                                                   count stays at ten.
+G10  low      Setup of the input gate's enable.    None needed if the placed slack      sign-off ``slack``       met, +8.5 ps (R16)
+              The enable is the combinational      holds.
+              grant, and the gate's latch needs
+              it about 85 to 95 ps earlier at SS
+              than the released endpoints did.
+G11  medium   Drop analysis. A gated SRAM books    ``power.macro_mw`` of 1.871 mW for   sign-off ``power`` and   met, 1.30% (F16)
+              less than the 2.0 mW per SRAM that   each SRAM, so that an idle one       ``ir``
+              the requirements fix for the drop    counts 2.0 mW; the block's own draw
+              analysis.                            comes from the same check without
+                                                   the adder.
+G12  low      Mutants that hold a new enable at 1  The sign-off sets aside a mutant     sign-off ``mutants``;    met, 19 of 20 (M6)
+              give release 1.3's behaviour, which  that a proof shows changes no        gating bench
+              no output shows.                     output. The one that survived, an
+                                                   SRAM read in every cycle, is caught
+                                                   by a new bench that counts SRAM
+                                                   clock edges and accesses.
+==== ======== ==================================== ==================================== ======================== ========================

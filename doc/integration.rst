@@ -167,6 +167,25 @@ block power, sustained workload  61.56 mW                 F13
 SRAM power in the analysis       2.42 mW each             F5
 ================================ ======================== =====
 
+The candidate for release 1.4 on main clocks each SRAM only when it is
+accessed (specification, section 7.1). An idle SRAM then books only its
+leakage, so for the drop analysis every SRAM gets an adder of 1.871 mW
+(``signoff/sram_power_drop.toml``), which brings an idle one to the 2.0 mW
+of the specification. The drop is the sign-off's static analysis with ideal
+supplies at the 15 VDD and 16 VSS feed points of section 5.1, on the power
+of the sustained workload with the adder. The block's own draw is the same
+power check without the adder. The candidate's first closing run R16, which
+missed the data slew limit and is not a release, gives the figures below.
+
+================================ ======================== =====
+Figure                           Value                    Run
+================================ ======================== =====
+block power, sustained workload  26.61 mW                 F17
+power in the drop analysis       56.55 mW, adder included F16
+static drop, VDD                 1.30% (9.1 mV at 0.7 V)  F16
+static drop, VSS                 1.27% (8.9 mV)           F16
+================================ ======================== =====
+
 5.1 Bump sites
 --------------
 
@@ -384,15 +403,23 @@ Clock       Corner Late (ps)  Early (ps)
 =========== ====== ========== ===========
 
 ``reg_rdata`` and the resets are bounded by maximum delays that ignore clock
-latency (section 3.1). A model cannot carry such a bound, because its arcs
-hold the clock arrival at the register that launches or captures the path. At
-the top, ``reg_rdata`` is bounded from ``clk`` by 1.176 ns plus the late
-reference arrival. Each reset is bounded to each clock by 1.176 ns less the
-early reference arrival of that clock and more its setup uncertainty, because
-the block's bound takes no uncertainty and the top's does. The result differs
-from the block by the difference between the register's own clock arrival and
-the reference pin's. Section 7.1 lists the ports where this exceeds the
-tolerance.
+latency (section 3.1). At the top, ``reg_rdata`` is bounded from ``clk`` by
+1.176 ns plus the late reference arrival, and each reset to each clock by
+1.176 ns less the early reference arrival of that clock and more its setup
+uncertainty, because the block's bound takes no uncertainty and the top's
+does. ``write_timing_model`` would put into these arcs the clock arrival at
+the register that launches or captures the path, and the top's bound would
+then differ from the block's by the difference between that arrival and the
+reference pin's. In release 1.3 that gave the read-back misses of ``rst_n``
+(-10.77 ps), whose synchronizers are clocked 12.6 ps before the reference
+pin, and of ``reg_rst_n`` (+5.59 ps), whose ``clk`` synchronizer is clocked
+3.6 ps after it. Since release 1.4, flow/handoff.tcl measures the arcs under
+such bounds (the reset setup arcs and the ``reg_rdata`` clock-to-output
+tables of the SS model) at the reference pin's arrival, read from the
+``func`` SDC of the same corner, so that the top's converted bound repeats
+the block's. A chip that times the reset release against the register
+clocks themselves is off by the same 12.6 and 3.6 ps. Hold arcs and the FF
+model are not changed.
 
 The views of release 1.0 as first written must not be used. Their LEF could
 not be read, and their models held no derates, counted the 5 fF output load of
@@ -517,6 +544,15 @@ It does not compare hold at SS or setup at FF, the insertion delays of the
 models' clock tree arcs, the pin sizes or the GDS, and the block's timing is
 OpenSTA on the hand-off SDC, not the sign-off command.
 
+The read-back of section 7.1 uses the model writer of commit e298ab5, which
+takes the arcs under latency-free bounds at the reference pin (section 7).
+With it, R14's final database gives every port at SS within +1.60 to
++4.72 ps of the block (``rst_n`` +1.73 ps, ``reg_rst_n`` +2.03 ps) and hold
+at FF unchanged (run H1, the views written again outside R14's build), and
+``make handoff`` passes in R16: +1.81 to +4.53 ps at SS on 415 ports and
+-1.35 to +0.10 ps at FF on 381. The views handed off with release 1.3 are
+R14's own, with the two misses above.
+
 8. Open misses
 ==============
 
@@ -524,7 +560,9 @@ The block is handed off from the routed database of run R14 (release 1.3)
 with the misses below, each listed in the sign-off's pending list with its
 figure. The release run F14 (``signoff run --release``) reports SIGNOFF FAIL on the sustained-capture goal, since a release allows no pending item.
 The clock trunk layers, a miss of releases 1.0 to 1.2 (3,453 segments off
-M6 and M7), are met in release 1.3 (section 3.2).
+M6 and M7), are met in release 1.3 (section 3.2). The candidate for release
+1.4 on main has not closed: its run R16 reads 15 data pins over the 90 ps
+slew limit at SS (106.0 ps worst, runs/r16_power_recovery.rst).
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause

@@ -302,6 +302,14 @@ F11    mutants over all modules   27 of 30     26 of 30     -
 F11    control mutants            19 of 20     14 of 20     (same run)
 F11    RTL lines                  1,092/1,095  90%          (same run)
 F11    RTL branches               457/462      90%          (same run)
+M5     mutants over all modules   27 of 30     26 of 30     199 s
+M5     control mutants            18 of 20     14 of 20     (same run)
+C5     RTL lines                  1,093/1,096  90%          193 s
+C5     RTL branches               457/462      90%          (same run)
+M6     mutants over all modules   27 of 30     26 of 30     222 s
+M6     control mutants            19 of 20     14 of 20     (same run)
+C6     RTL lines                  1,093/1,096  90%          215 s
+C6     RTL branches               457/462      90%          (same run)
 ====== ========================== ============ ============ ===========
 
 F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
@@ -321,6 +329,17 @@ R11 (release 1.2, commit 4097513) and F11 the release run on R11's build.
 Both repeat the figures of M4 and C4 (90.0% of all mutants, 95.0% of the
 control mutants, 99.7% of lines and 98.9% of branches), with the four
 survivors of M4.
+
+M5 and C5 were run on the gated RTL of release 1.4 (commit 94784d9, with
+the bench unchanged), and M6 and C6 on the same RTL with the gating bench of
+section 5.6 as a second extra bench (commit 1bea730). The draw of the
+unchanged modules is that of M4. M5 left a new control survivor, mutant 98,
+the access select of one guest's SRAM held at 1, which makes that SRAM read
+in every cycle without any change at the ports. The gating bench catches it
+in M6, where the design's own bench alone still gives 18 of 20 control
+mutants, which is the figure that binds at a release. Two mutants were
+replaced as proved equivalent in both runs, one of them a clock gate's test
+pin held at 1.
 
 The survivors of M4 are listed below with the reason each one stays.
 
@@ -525,3 +544,38 @@ the release 1.1 checkout had simulated in its gate-level check. It passed
 from all ones and from the three random starts of that check, in 6.0 to 6.5 s
 each, where that check's own ``ecc`` runs took 2.7 s. The eight ``ecc`` runs
 of the gate-level check should therefore take about 28 s more.
+
+5.6 SRAM clock gating
+---------------------
+
+Release 1.4 clocks each SRAM only in the cycles in which it is accessed
+(specification, section 7.1). The main bench checks function only, and an
+SRAM clocked or accessed without need changes nothing at the ports, so
+tb/replay_engine_gating_tb.sv is a second extra bench of the same top. It
+observes every SRAM model through a ``bind`` to ``fakeram_256x64``, never
+through instance names, because the flat netlists of the mutant and
+gate-level checks rename every instance. Each SRAM is identified by the
+guest and lane tags that the bench writes into the data field. The checks
+are listed below.
+
+===== ============================================================ ==========================================
+Check Requirement                                                  Traffic
+===== ============================================================ ==========================================
+1     no SRAM clock edge                                           300 cycles after reset, three idle stretches
+                                                                   of 1,200 cycles, 300 cycles at the end
+2     no SRAM clock edge with the chip enable low                  whole run, with a compaction pass of guest
+                                                                   3 paused by a restore of guest 1 and
+                                                                   capture writes of guest 0
+3     accesses and edges equal to the writes and reads made, and   one write to every SRAM, 61 writes of guest
+      no SRAM of another guest clocked                             1 and 7 of guest 2, a restore of each fill
+4     correct data at the first access after 1,200 idle cycles     a restore, and a write then a restore
+5     SRAM input pins change only at the edge before an access     whole run
+===== ============================================================ ==========================================
+
+The bench runs for 7 us of simulated time in about 0.1 s. On scratch copies
+of log_bank it fails on the access select of guest 2 held at 1 (checks 1
+and 3), the SRAM gate's enable held at 1 and the SRAM clocked by the ungated
+``clk`` (checks 1 to 3 each), and the input gate's enable held at 1 (check
+5 only). It passes on the synthesised netlist and from random initial
+values. Icarus 13 has no ``bind``, so under Icarus the bench stops with no
+SRAM monitored instead of passing unchecked.

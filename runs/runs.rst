@@ -107,6 +107,15 @@ F13    sign-off of R14     1024       pass         pass         pass   -        
 F14    release run on R14  1024       pass         pass         pass   -          0      81,516 inst.  r14_seventh_trunk_attempt.rst
 V1     check of 17d4bd9    1024       -            -            -      -          0      81,448 inst.  r14_seventh_trunk_attempt.rst
 V2     check of e1832cf    1024       -            -            -      -          1      81,448 inst.  r14_seventh_trunk_attempt.rst
+H1     hand-off on R14     1024       -            -            -      -          -      -             r16_power_recovery.rst
+T25    clock tree, gated   1024       -            -            -      -          -      -             r16_power_recovery.rst
+T26    global route        1024       -33.3        -            +5.2   0          -      -             r16_power_recovery.rst
+R15    stopped at trunk    1024       -            -            -      -          -      -             r16_power_recovery.rst
+T27    global route        1024       -28.1        -            +5.6   0          -      -             r16_power_recovery.rst
+R16    sign-off, GDS       1024       +7.1         0.0          +6.0   0          0      79,342 inst.  r16_power_recovery.rst
+F16    sign-off of R16     1024       pass         pass         pass   -          0      79,342 inst.  r16_power_recovery.rst
+F17    power of R16        1024       -            -            -      -          -      -             r16_power_recovery.rst
+T28    ECO round 2 on R16  1024       +7.1         0.0          +5.7   -          -      -             r16_power_recovery.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -262,3 +271,17 @@ commits after the release on the attempt's databases, to show that main
 still builds release 1.3's design (record, section 9); V1's DRC column is
 the router's count of its signal route, V2's the signal mend's count of
 trunk-to-signal markers on T19's route (T22's figure again).
+
+H1 to R16 belong to the power recovery of release 1.4 on the gated RTL
+(runs/r16_power_recovery.rst). H1 writes and reads back the hand-off views
+of R14's final database with the fixed model writer. T25 takes the gated
+netlist from synthesis to the clock tree in the project's build folder, and
+T26 and T27 take its placement through the tree and global route in trial
+folders, with the WNS at global route before its repair; their hold column
+is the worst hold slack at global route before its repair. R15 is a clean
+checkout of commit 1bea730, stopped at its trunk stage once T26 showed the
+clock slew miss. R16 is the clean checkout of commit db9f035 taken through
+the whole of make signoff on eight threads, F16 its sign-off run (SIGNOFF
+FAIL on ``electrical`` and ``record``) and F17 its power check without the
+SRAM adder. T28 runs a second ECO round on R16's ECO result, with WNS and hold
+from the ECO's own summary after its route (6 slew misses, worst 179.6 ps).

@@ -61,11 +61,11 @@ def main():
     for folder in args.folders:
         count, windows, boxes = window_boxes(folder, args.size)
         if len(boxes) != count:
-            sys.exit(f"drc_windows: {count} windows in {folder} map to {len(boxes)} grid places")
+            print(f"{folder}: {count} windows map to {len(boxes)} grid places, so the count below is low")
         new = len(boxes - union)
         union |= boxes
         print(f"{folder}: {count} windows, {new} not in an earlier draw, {len(union)} in all")
-    print(f"covered {len(union)} of {windows} windows ({100.0 * len(union) / windows:.1f}%)")
+    print(f"covered at least {len(union)} of {windows} windows ({100.0 * len(union) / windows:.1f}%)")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,9 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R14 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.3 is commit c0dc0c9. The block is not signed off.** Run R14, `make signoff` from a clean checkout of c0dc0c9 (164 minutes on eight threads), ran to its end untouched. Its sign-off run F13 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal (the lock check was not applicable in that clone only because no locked copy lay beside it). The release run F14 (`signoff run signoff/replay_engine.toml --release -D build=<R14's build>` from this checkout) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending, as release 1.2's did. Setup (+7.0 ps) and hold (+5.1 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and now the clock report pass: every trunk segment lies on M6 and M7 beyond its pin's via stack (0 segments off, against 3,453 in release 1.2). The hand-off fails on 2 ports of its read-back at SS (19 in release 1.2). The record is runs/r14_seventh_trunk_attempt.rst. The commits after c0dc0c9 add the records and share code that the attempt had written twice (commit 17d4bd9); on a fresh clone of 17d4bd9 the trunk route, the trunk mend and the signal route gave databases equal byte for byte to those of the attempt's runs, so main builds release 1.3's design; a review after that shared two more pieces of code (commits 72b2428 and e1832cf), checked the same way (record, section 9, runs V1 and V2).
+**Release 1.3 is commit c0dc0c9, and it stays the release. The block is not signed off.** Main holds the candidate for release 1.4, a power recovery on the same targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, for the SRAM model's clock energy). Its first closing run R16 (`make signoff` on a clean checkout of commit db9f035) draws 26.61 mW in the sustained workload against 61.56 mW in release 1.3 (target 40 mW) and passes the hand-off read-back, but its sign-off run F16 fails on the data slew limit at 15 pins (106.0 ps against 90 ps at SS), so no release was made. The misses lie where the two placement rows under lane 3's SRAMs are full, and a second ECO round on R16's result (trial T28) did not clear them; a second closing run has not been made. The record is runs/r16_power_recovery.rst, and the candidate's figures are listed below the target table.
+
+For release 1.3, run R14, `make signoff` from a clean checkout of c0dc0c9 (164 minutes on eight threads), ran to its end untouched. Its sign-off run F13 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal (the lock check was not applicable in that clone only because no locked copy lay beside it). The release run F14 (`signoff run signoff/replay_engine.toml --release -D build=<R14's build>` from this checkout) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending, as release 1.2's did. Setup (+7.0 ps) and hold (+5.1 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and now the clock report pass: every trunk segment lies on M6 and M7 beyond its pin's via stack (0 segments off, against 3,453 in release 1.2). The hand-off fails on 2 ports of its read-back at SS (19 in release 1.2). The record is runs/r14_seventh_trunk_attempt.rst. The commits after c0dc0c9 add the records and share code that the attempt had written twice (commit 17d4bd9); on a fresh clone of 17d4bd9 the trunk route, the trunk mend and the signal route gave databases equal byte for byte to those of the attempt's runs, so main builds release 1.3's design; a review after that shared two more pieces of code (commits 72b2428 and e1832cf), checked the same way (record, section 9, runs V1 and V2).
 
 Release 1.3 changes the clock-tree, route and ECO stages and leaves the RTL and the bench as release 1.2 has them:
 
@@ -16,10 +18,10 @@ Release 1.3 changes the clock-tree, route and ECO stages and leaves the RTL and 
 
 Release 1.2 is commit 4097513 (run R11, runs/r12_release_1_2.rst), release 1.1 commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changed the testbench only; releases 1.0 to 1.2 made the same design, and their clock trunks left 3,453 segments off M6 and M7. Six attempts at the trunk layers came before the seventh: trunk buffer placement (R5 to R7), guides held to M6 and M7 (R8), the trunk routed again alone (T2, T3), trunk wiring written by the flow (T4 to T8), the trunk drawn in corridors (T9 to T14), and that trunk checked at the trunk stage and held through the signal route (T15 to T20, R13), which stopped at a trial gate that counted the bare checker's markers, false ones included.
 
-Open items of release 1.3, each in signoff/pending:
+Open items of release 1.3 (the release 1.4 candidate also misses the data slew limit in R16, as above):
 
 - **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F13, F14). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
-- **Hand-off read-back at SS** (own `make handoff`): 2 of 415 ports lie outside the 5 ps tolerance in setup at SS, `rst_n` at -10.77 ps and `reg_rst_n` at +5.59 ps (R14). Both are bounds that ignore clock latency, which the model holds at its register and the top at the clock's reference pin. Every budgeted port, and every port at FF, lies within the tolerance.
+- **Hand-off read-back at SS** (own `make handoff`): 2 of 415 ports lay outside the 5 ps tolerance in setup at SS on release 1.3's views, `rst_n` at -10.77 ps and `reg_rst_n` at +5.59 ps (R14). Both are bounds that ignore clock latency, which `write_timing_model` held at the register and the top at the clock's reference pin. Since commit e298ab5 the models take those arcs at the reference pin: R14's database then reads every port within +1.60 to +4.72 ps (run H1), and `make handoff` passes in the closing run R16 (415 of 415 ports at SS, 381 of 381 at FF), so the row left signoff/pending. Release 1.3's own views keep the two misses.
 
 ## Targets and results
 
@@ -50,7 +52,23 @@ Each figure names its run in runs/runs.rst. Run R14 and its sign-off runs F13 an
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | M4, F13 | met |
 | Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F13 | met |
 | Hand-off views | every view written and checked | 15 views, the LEF read by OpenROAD | R14, `make handoff` | met |
-| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 413 of 415 ports, every budgeted one within +1.6 to +4.6 ps, 2 bounded ports outside (`rst_n`, `reg_rst_n`); hold at FF: all 381 within -1.4 to +0.1 ps | R14, `make handoff` | open, in signoff/pending |
+| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 413 of 415 ports, every budgeted one within +1.6 to +4.6 ps, 2 bounded ports outside (`rst_n`, `reg_rst_n`); hold at FF: all 381 within -1.4 to +0.1 ps | R14, `make handoff` | missed in release 1.3; met in R16 with the model writer of commit e298ab5 |
+
+The release 1.4 candidate's first closing run R16 (commit db9f035, sign-off runs F16 and F17) changes the figures below; every other row of the table holds in R16 as in R14 (routing, DRC and LVS clean, both rails under 2%, scan and reset simulations pass, outline and utilization as frozen).
+
+| Target | Limit | R14 (release 1.3) | R16 (candidate) | State in R16 |
+|---|---|---|---|---|
+| Power, sustained workload, block's own draw | at most 40 mW | 61.56 mW | 26.61 mW (F17; expected about 30 mW) | met |
+| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 61.56 mW | 56.55 mW (F16) | recorded |
+| Static IR drop per rail | at most 2% | 1.28%, 1.34% | 1.30%, 1.27% (F16) | met |
+| Setup, hold, all modes and corners | 0 | +7.0 ps, +5.1 ps | +7.1 ps, +6.0 ps (F16) | met |
+| Max transition, data | 90 ps | 82.9 ps | 106.0 ps at SS on 15 pins (F16) | missed |
+| Clock insertion delay, flops and SRAM pins | at most 350 ps | 322.6 ps, SRAM pins 289.5 to 319.8 ps | 344.8 ps, SRAM pins 284.4 to 319.6 ps | met |
+| Clock skew and slew | 45 ps slew | 53.2 ps, 39.2 ps | 71.7 ps, 38.7 ps | met |
+| Clock trunk on M6 and M7 | 0 segments off | 0 | 0 (15,947.0 um, 8,917 pin-access segments) | met |
+| Final cells, SLVT share | 96,000, 35% | 78,894, 10.97% | 76,720, 11.15% | met |
+| Hand-off read-back | every port within 5 ps | 413 of 415 at SS | 415 of 415 at SS, 381 of 381 at FF | met |
+| Mutants, coverage | 26 of 30, 14 of 20, 90% | 27, 19, 99.7%, 98.9% | 27, 18 (19 with the gating bench), 99.7%, 98.9% | met |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
@@ -96,7 +114,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make clock_report_layer_fault`, `make clock_report_pin_access_fault`, `make scan_reorder_fault`, `make handoff_fault`, `make handoff_readback_fault` | fault cases that each check must refuse |
 | `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
-The test command is `bash .ci/run`. It synthesizes and places the design and runs the reset simulation, the scan stitch, the floorplan check, the scan flush and the fault case of each. It also runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the global placement (`--early build/place/5_global.odb`). Steps that do not depend on one another run side by side. The scan flush and the early sign-off read the global placement while legalization goes on, and the floorplan checks read the legalized database, because global placement leaves cells in the SRAM keep-outs. It took 979 s on eight threads on a fresh clone of commit e1ae891 with an empty HOME on an otherwise idle machine, and 1,109 s on a fresh clone of commit 2932180 (release records) on an otherwise idle machine, within the 20-minute aim, and 1,398 s on a fresh clone of commit 7f1daea while run R8 shared the machine. On a fresh clone of commit f38eff3 (release 1.1 records) with an empty HOME it passed all 14 steps in 1,903 s, while the release and record runs of the sign-off command shared the machine. On a fresh clone of commit bb2596d with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,019 s. On a fresh clone of commit 9f1efd0 (release 1.2's code, before its records) with an empty HOME it passed all 14 steps in 920 s, while a router-checker run of trial T14 shared the machine for its first nine minutes. On a fresh clone of commit afdd1f2 (release 1.2's records and the bench commit after it) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,038 s. On a fresh clone of commit 61b04d2 (the sixth trunk attempt's record, with the attempt's flow taken out again) with an empty HOME on an otherwise idle machine it passed all 14 steps in 854 s. On a fresh clone of commit 0087a92 (release 1.3's flow and the trial gate's fix, before the release records) with an empty HOME it passed all 14 steps in 840 s, while the closing run R14 shared the machine. On a fresh clone of commit 17d4bd9 (the procedures shared after the release) with an empty HOME it passed all 14 steps in 795 s, while a detailed route that checks that commit shared the machine. On a fresh clone of commit 72b2428 (one report parser for the trial check and the signal mend) with an empty HOME it passed all 14 steps in 826 s, while a trunk route that checks that commit shared the machine. Placement takes most of it, and global placement alone 918 to 976 s on a loaded machine, so the time follows the machine's load (placement took 790 s in the first run and 1,174 s in the second).
+The test command is `bash .ci/run`. It synthesizes and places the design and runs the reset simulation, the scan stitch, the floorplan check, the scan flush and the fault case of each. It also runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the global placement (`--early build/place/5_global.odb`). Steps that do not depend on one another run side by side. The scan flush and the early sign-off read the global placement while legalization goes on, and the floorplan checks read the legalized database, because global placement leaves cells in the SRAM keep-outs. It took 979 s on eight threads on a fresh clone of commit e1ae891 with an empty HOME on an otherwise idle machine, and 1,109 s on a fresh clone of commit 2932180 (release records) on an otherwise idle machine, within the 20-minute aim, and 1,398 s on a fresh clone of commit 7f1daea while run R8 shared the machine. On a fresh clone of commit f38eff3 (release 1.1 records) with an empty HOME it passed all 14 steps in 1,903 s, while the release and record runs of the sign-off command shared the machine. On a fresh clone of commit bb2596d with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,019 s. On a fresh clone of commit 9f1efd0 (release 1.2's code, before its records) with an empty HOME it passed all 14 steps in 920 s, while a router-checker run of trial T14 shared the machine for its first nine minutes. On a fresh clone of commit afdd1f2 (release 1.2's records and the bench commit after it) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,038 s. On a fresh clone of commit 61b04d2 (the sixth trunk attempt's record, with the attempt's flow taken out again) with an empty HOME on an otherwise idle machine it passed all 14 steps in 854 s. On a fresh clone of commit 0087a92 (release 1.3's flow and the trial gate's fix, before the release records) with an empty HOME it passed all 14 steps in 840 s, while the closing run R14 shared the machine. On a fresh clone of commit 17d4bd9 (the procedures shared after the release) with an empty HOME it passed all 14 steps in 795 s, while a detailed route that checks that commit shared the machine. On a fresh clone of commit 72b2428 (one report parser for the trial check and the signal mend) with an empty HOME it passed all 14 steps in 826 s, while a trunk route that checks that commit shared the machine. On a fresh clone of commit db9f035 (the release 1.4 candidate of closing run R16) with an empty HOME it passed all 14 steps in 880 s, while R16 shared the machine. Placement takes most of it, and global placement alone 918 to 976 s on a loaded machine, so the time follows the machine's load (placement took 790 s in the first run and 1,174 s in the second).
 
 The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for the reset simulation, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
