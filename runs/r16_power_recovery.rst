@@ -255,8 +255,13 @@ edge (about 59 um2 of sites) hold 45.6 um2 of cells in R16 against
 against 11, and 24 clock tree cells and gates against 10. The hold buffers
 sit on the SRAM pins, whose clock now comes through the SRAM's own gate
 branch while the input registers are clocked through theirs, and the
-placer put more of lane 3's input registers into those rows. Neither
-difference was taken further in this attempt.
+placer put more of lane 3's input registers into those rows. At FF, on
+R16's final database and SPEF, every SRAM's clock pin is clocked 20 to 36 ps
+after the latest of its write data registers (lane 3: SRAM pins 197.6 to
+200.9 ps, their registers 162.8 to 178.2 ps), so each of those pins needs
+that much hold delay on top of the SRAM's own 50 ps. Release 1.3's skew at
+the same pins was not measured. Neither difference was taken further in
+this attempt.
 
 Two trials of the ECO were made on R16's databases. In the first (T28,
 first start) the ECO timed the moved cells' nets again after its
