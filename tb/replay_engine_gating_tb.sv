@@ -770,17 +770,23 @@ module replay_engine_gating_tb;
     $display("%s: %0d writes offered, %0d SRAM writes", what, count, sram_writes);
   endtask
 
+  // idle stretch without an SRAM edge
+  task automatic quiet_stretch(input int cycles, input string what);
+    counts_t start;
+    counts_t stop;
+
+    take(start);
+    idle(cycles);
+    take(stop);
+    expect_quiet(start, stop, $sformatf("%s, %0d idle cycles", what, cycles));
+  endtask
+
   // restore after long idle
   task automatic restore_after_idle(input int guest, input string what);
     counts_t start;
-    counts_t stop;
     int      lane_count [LANES];
 
-    // idle stretch
-    take(start);
-    idle(LONG_IDLE);
-    take(stop);
-    expect_quiet(start, stop, $sformatf("%s, %0d idle cycles", what, LONG_IDLE));
+    quiet_stretch(LONG_IDLE, what);
 
     // restore as first access
     take(start);
@@ -793,14 +799,9 @@ module replay_engine_gating_tb;
   // write after long idle
   task automatic write_after_idle(input int guest, input int offset, input string what);
     counts_t start;
-    counts_t stop;
     int      lane_count [LANES];
 
-    // idle stretch
-    take(start);
-    idle(LONG_IDLE);
-    take(stop);
-    expect_quiet(start, stop, $sformatf("%s, %0d idle cycles", what, LONG_IDLE));
+    quiet_stretch(LONG_IDLE, what);
 
     // write as first access
     take(start);
@@ -874,7 +875,6 @@ module replay_engine_gating_tb;
   initial begin
     counts_t after_reset;
     counts_t quiet_end;
-    counts_t start;
     int      failed_count;
     string   failed_list;
 
@@ -940,10 +940,7 @@ module replay_engine_gating_tb;
     expect_own_writes();
 
     // quiet at the end
-    take(start);
-    idle(QUIET_CYCLES);
-    take(quiet_end);
-    expect_quiet(start, quiet_end, "after traffic");
+    quiet_stretch(QUIET_CYCLES, "after traffic");
     expect_no_idle_edge(after_reset, "whole run after reset");
     expect_no_stray_load("whole run after reset");
 
