@@ -293,10 +293,10 @@ output folder of its own, gave the results below.
 Draw    Windows      Judged markers            Stock markers
 ======= ============ ========================= ===============
 default 85           0 (F16 PASS)              74,794
-seed 1  85           0 (PASS, 939 s)           73,269
-seed 2  85           0 (PASS, 949 s)           73,757
-seed 3  85           0 (PASS, 939 s)           75,169
-seed 4  85           0 (PASS, 937 s)           72,821
+seed 1  85           0 (F18 PASS, 939 s)       73,269
+seed 2  85           0 (F19 PASS, 949 s)       73,757
+seed 3  85           0 (F20 PASS, 939 s)       75,169
+seed 4  85           0 (F21 PASS, 937 s)       72,821
 ======= ============ ========================= ===============
 
 The draws overlap. ``scripts/drc_windows.py`` places each window on the
@@ -318,7 +318,9 @@ does not judge.
 * The insertion delay at the gated input registers (344.8 ps) lies 5.2 ps
   under the limit, where release 1.3 kept 27.4 ps.
 * ``record`` fails in F16 because runs/signoff.csv holds release 1.3's
-  figures. It is rewritten only with a release.
+  figures. It is rewritten only with a release. Both F16 failures stand in
+  signoff/pending with their figures; a sign-off run on R16's build with
+  ``--only electrical,record`` reads both as OPEN under those rows.
 * The sustained-capture goal stays open (129 against 2,000).
 * The worst hold path reads +0.4 ps in the project's script and +6.0 ps in
   the sign-off. The difference was not examined.

@@ -116,6 +116,10 @@ R16    sign-off, GDS       1024       +7.1         0.0          +6.0   0        
 F16    sign-off of R16     1024       pass         pass         pass   -          0      79,342 inst.  r16_power_recovery.rst
 F17    power of R16        1024       -            -            -      -          -      -             r16_power_recovery.rst
 T28    ECO round 2 on R16  1024       +7.1         0.0          +5.7   -          -      -             r16_power_recovery.rst
+F18    DRC seed 1 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
+F19    DRC seed 2 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
+F20    DRC seed 3 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
+F21    DRC seed 4 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -285,3 +289,5 @@ the whole of make signoff on eight threads, F16 its sign-off run (SIGNOFF
 FAIL on ``electrical`` and ``record``) and F17 its power check without the
 SRAM adder. T28 runs a second ECO round on R16's ECO result, with WNS and hold
 from the ECO's own summary after its route (6 slew misses, worst 179.6 ps).
+F18 to F21 are the sign-off's DRC on R16's build with seeds 1 to 4, 85
+windows each, with the judged markers in the DRC column.

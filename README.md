@@ -18,7 +18,7 @@ Release 1.3 changes the clock-tree, route and ECO stages and leaves the RTL and 
 
 Release 1.2 is commit 4097513 (run R11, runs/r12_release_1_2.rst), release 1.1 commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changed the testbench only; releases 1.0 to 1.2 made the same design, and their clock trunks left 3,453 segments off M6 and M7. Six attempts at the trunk layers came before the seventh: trunk buffer placement (R5 to R7), guides held to M6 and M7 (R8), the trunk routed again alone (T2, T3), trunk wiring written by the flow (T4 to T8), the trunk drawn in corridors (T9 to T14), and that trunk checked at the trunk stage and held through the signal route (T15 to T20, R13), which stopped at a trial gate that counted the bare checker's markers, false ones included.
 
-Open items of release 1.3 (the release 1.4 candidate also misses the data slew limit in R16, as above):
+Open items of release 1.3 (the release 1.4 candidate on main also misses the data slew limit in R16, as above, and its figures differ from release 1.3's record; both stand in signoff/pending with their figures):
 
 - **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F13, F14). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
 - **Hand-off read-back at SS** (own `make handoff`): 2 of 415 ports lay outside the 5 ps tolerance in setup at SS on release 1.3's views, `rst_n` at -10.77 ps and `reg_rst_n` at +5.59 ps (R14). Both are bounds that ignore clock latency, which `write_timing_model` held at the register and the top at the clock's reference pin. Since commit e298ab5 the models take those arcs at the reference pin: R14's database then reads every port within +1.60 to +4.72 ps (run H1), and `make handoff` passes in the closing run R16 (415 of 415 ports at SS, 381 of 381 at FF), so the row left signoff/pending. Release 1.3's own views keep the two misses.
