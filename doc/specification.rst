@@ -535,8 +535,20 @@ subtree, so the SRAM and the registers that drive its address, data and
 enables share their clock path down to that subtree. An input gate whose
 branch is more than one stage deeper than the SRAM's own stays a branch of
 its region instead, since in the subtree it would add a stage to the whole
-tree. That holds for lane 0's guests 2 and 3, whose input registers are
-placed over about 106 by 54 um. The gated SRAM subtrees are the deepest
+tree. Which gates those are follows the placement: lane 0's guests 2 and 3,
+whose input registers are placed over about 106 by 54 um, in run R16, and
+lane 1's guest 1 in trial T36. Where the input gate's branch is one stage
+deeper than the SRAM's own and the input gate stands within half a branch
+span (50 um) of the SRAM's gate, the SRAM's gate joins the subtree at the
+input gate's depth instead of behind a pad buffer. Padded, the SRAM was
+clocked a stage after its write data registers (run R16 at FF: 20 to 36 ps
+after them), and its pins needed that much hold delay on top of the SRAM's
+own 50 ps. Farther apart, the two would share one long net at the top of
+the subtree (trial T32, within a full branch span: 361.9 ps of insertion
+delay at lane 0's guest 2 input registers at global route), so such an
+SRAM keeps its pad. In trial T36 the SRAMs of lane 0's and lane 2's guest 0
+join so, and the tree's hold repair adds 3,475 buffers, against 3,631 with
+every SRAM padded (trial T37). The gated SRAM subtrees are the deepest
 inputs of their regions, so the roots of two regions of the column between
 lane 0's guests 0 and 1 stand at the core edges and get no pad. A root of
 the deepest depth more than half a branch span from the trunk line
@@ -824,6 +836,24 @@ The ten rows leave two rows clear of the halo along each edge. Each SRAM's
 leaf clock buffer stands there, beside the clock pin at the outer end of its
 pin channel. With nine rows, the single row left above the north SRAMs gets
 no M6 power strap and the power grid fails.
+
+Those two rows are the only sites beside the outer SRAM pins, since the pin
+channels are closed over the full SRAM height. Placement therefore puts a
+soft blockage over the south edge strip, from the west end of the westmost
+SRAM halo to the east end of the eastmost one, so that the global placer
+leaves its rows to the cells that only they can take: the SRAM leaves and
+gates of the clock tree, and the hold buffers and repeaters at the SRAM pins.
+The legalizer, the tree and the repairs ignore soft blockages, and the
+blockage stays in the databases. Without it (run R16) the placer filled
+26.7 of the 59.4 um2 of sites under lanes 2 and 3 east of x = 130 um with
+input registers and their logic, the ECO's repeaters then moved up to
+36.4 um along the full rows, and 15 write data pins read over the data slew
+limit. With it the same rows held 1.1 um2 after placement in trial T36. The
+north strip stays open: with both strips blocked (trials T33 and T35), the
+tree's region 1 0 took a seventh stage and the tree an eleventh, with
+379.9 ps of insertion delay at global route, against ten stages with the
+south strip alone (trial T36). Which placement change added the stage was
+not traced.
 
 ``clk`` enters at the middle of the west edge on M6 and ``reg_clk`` on the
 north edge on M7, the layers of the clock trunk. The floorplan check holds

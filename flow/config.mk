@@ -55,6 +55,8 @@ export SRAM_MASTER       = fakeram_256x64
 export SRAM_HALO         = 2.0
 export SRAM_CHANNEL      = 10.0
 export SRAM_EDGE_ROWS    = 10
+# Edge strips under a soft blockage at global placement (flow/place.tcl)
+export SOFT_EDGE_STRIPS  = south
 export SRAM_X_PITCH      = 2.7
 export SRAM_X_PHASE      = 1.62
 export WEST_STRIP_MIN    = 30.0

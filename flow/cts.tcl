@@ -550,7 +550,41 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set x [expr {$x + $side * $step}]
   $gate setLocation {*}[snap_location [$gate getMaster] {*}[clear_point [$gate getMaster] $x $y]]
   $gate setPlacementStatus PLACED
-  lappend inputs [element [$gate findITerm CLK] [expr {2 + $::env(CTS_GATE_STAGES)}]]
+
+  # The gated SRAM joins its subtree at its input gate's depth where that
+  # gate's branch is deeper than the SRAM's own, rather than being padded
+  # down to it. A pad there clocked the SRAM a stage after its write data
+  # registers (run R16, lane 3 guest 1 at FF: pin 197.6 ps, registers
+  # 168.2 ps), and every one of its pins then needed that much hold delay
+  # on top of the SRAM's 50 ps; the hold buffers filled the rows under the
+  # south SRAMs. Joined at the input gate's depth, the SRAM is clocked about
+  # a stage earlier, which moves that much from the hold of its pins to
+  # their setup (at SS on the tree's estimates the earliest SRAM pin reads
+  # 282.0 ps in trial T36, against 296.3 ps with every SRAM padded in trial
+  # T37, and the tree's hold repair adds 3,475 buffers against 3,631).
+  # An input gate more than half a branch span from the SRAM's gate, the
+  # reach at which a far singleton's pad steps toward the others, is left to
+  # the pad as before: joined at once, the two share one long net at the
+  # subtree's top. Joined within a full branch span (trial T32), lane 0's
+  # guest 2, whose input gate stood 82.9 um from its SRAM's gate, had its
+  # input registers at 361.9 ps of insertion delay at global route, and lane
+  # 2's guest 3 (trial T29, joined at any distance) added a stage to the
+  # whole tree.
+  set depth [expr {2 + $::env(CTS_GATE_STAGES)}]
+  lassign [centre $gate] gate_x gate_y
+  foreach item $inputs {
+    if {[lindex $item 4] <= $depth} { continue }
+    set apart_um [expr {(abs([lindex $item 1] - $gate_x) + abs([lindex $item 2] - $gate_y)) / double($dbu)}]
+    if {$apart_um > $::env(CTS_BRANCH_SPAN) / 2.0} {
+      puts [format "cts: %s keeps its pad, its input gate %.1f um away" $name $apart_um]
+      continue
+    }
+    set depth [lindex $item 4]
+  }
+  if {$depth > 2 + $::env(CTS_GATE_STAGES)} {
+    puts [format "cts: %s joins its subtree at depth %d, with its input gate" $name $depth]
+  }
+  lappend inputs [element [$gate findITerm CLK] $depth]
   lappend sram_elements [build_tree $inputs]
 }
 

@@ -31,6 +31,56 @@ foreach tie_pin $::env(TIE_PINS) {
   repair_tie_fanout -separation 1.0 $tie_pin
 }
 
+# The two cell rows between the south SRAM row's halo and the core edge are
+# left to the cells that only they can take: the SRAM leaves and gates of the
+# clock tree, and the hold buffers and repeaters at the SRAM pins. A soft
+# blockage keeps the global placer out of them; the legalizer, the tree and
+# the repairs ignore soft blockages. Left open, the placer filled the rows
+# under lane 3's SRAMs with input registers and their logic (run R16: 26.7
+# of 59.4 um2 at placement, 45.6 after the ECO), and the ECO's repeaters
+# were then moved up to 36.4 um along them, past the data slew limit.
+# SOFT_EDGE_STRIPS names the edges. The north strip stays open: with both
+# blocked (trials T33 and T35), the tree got an eleventh stage, from a
+# seventh in its region 1 0, and 379.9 ps of insertion delay at global
+# route, against ten stages with the south strip alone (trial T36).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set strip_max [expr {$::env(SRAM_EDGE_ROWS) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set strips [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} { continue }
+  set box [$inst getBBox]
+  foreach {edge y0 y1} [list south [$core yMin] [expr {[$box yMin] - $halo}] \
+                             north [expr {[$box yMax] + $halo}] [$core yMax]] {
+    if {$edge ni $::env(SOFT_EDGE_STRIPS)} { continue }
+    if {$y1 <= $y0 || $y1 - $y0 >= $strip_max} { continue }
+    set key [list $edge $y0 $y1]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    if {[dict exists $strips $key]} {
+      lassign [dict get $strips $key] a b
+      set x0 [expr {min($x0, $a)}]
+      set x1 [expr {max($x1, $b)}]
+    }
+    dict set strips $key [list $x0 $x1]
+  }
+}
+dict for {key xs} $strips {
+  lassign $key edge y0 y1
+  lassign $xs x0 x1
+  set x0 [expr {max($x0, [$core xMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  puts [format "place: soft blockage over the %s edge strip, %.2f to %.2f um by %.3f to %.3f um" \
+    $edge [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+if {[dict size $strips] == 0} {
+  utl::error FLW 143 "no edge strip of $::env(SOFT_EDGE_STRIPS) found between an SRAM row and the core edge"
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
