@@ -241,7 +241,12 @@ in the first closing run R16, its sign-off run F16 and mutant run M6
 (runs/r16_power_recovery.rst). R16 itself missed the data slew limit on 15
 pins, in the two rows under lane 3's SRAMs, which the hold buffers of case
 G8 and the SRAMs' input registers fill (record, section 7). No case of the
-review foresaw that miss.
+review foresaw that miss. The second closing run R17 (commit d9e9507,
+runs/r17_second_closing_run.rst) cleared it with a soft blockage over the
+south edge strip and the join of case G8's SRAM gates at their input gate's
+depth, and missed the clock slew limit at two input gates' top nets
+(51.7 ps), the trunk layers (4 segments) and one short between trunk nets;
+no case of the review foresaw those either.
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
@@ -289,14 +294,20 @@ G7   none     Capture and compaction of one guest  None.                        
               and a read followed by a write to
               the same SRAM returns the read word
               before the write.
-G8   medium   Hold at the SRAM pins. The input     The clock tree puts the SRAM's gate, hold at FF in sign-off   met, +6.0 ps (F16)
-              registers and the SRAM now sit       the input gate and the enable        ``slack``; own clock
+G8   medium   Hold at the SRAM pins. The input     The clock tree puts the SRAM's gate, hold at FF in sign-off   met, +6.0 ps (F16),
+              registers and the SRAM now sit       the input gate and the enable        ``slack``; own clock     +5.8 ps (F22)
               behind two gates. Apart, their       register in one subtree. Lane 0's    report
               skew must be bought with hold        guests 2 and 3, whose input
               buffers on 74 pins of each SRAM.     registers lie 106 um apart, keep
                                                    their input gates as branches of
                                                    their own, since in the subtree they
                                                    added a stage to the whole tree.
+                                                   Since commit d9e9507 an SRAM gate
+                                                   within 50 um of its input gate joins
+                                                   the subtree at that gate's depth
+                                                   instead of behind a pad (R16: SRAM
+                                                   pins 20 to 36 ps after their write
+                                                   data registers at FF).
 G9   medium   Clock slew at the gated SRAM leaf.   The gate drives the BUFx16f leaf     own clock report         met, 38.7 ps (R16)
               An ICGx1 driving the leaf's 2.18 fF  through a gate buffer of at most
               input reads 42.8 ps at SS before     1.25 fF, and the SRAM's branch

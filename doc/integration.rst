@@ -561,8 +561,14 @@ with the misses below, each listed in the sign-off's pending list with its
 figure. The release run F14 (``signoff run --release``) reports SIGNOFF FAIL on the sustained-capture goal, since a release allows no pending item.
 The clock trunk layers, a miss of releases 1.0 to 1.2 (3,453 segments off
 M6 and M7), are met in release 1.3 (section 3.2). The candidate for release
-1.4 on main has not closed: its run R16 reads 15 data pins over the 90 ps
-slew limit at SS (106.0 ps worst, runs/r16_power_recovery.rst).
+1.4 on main has not closed: its run R16 read 15 data pins over the 90 ps
+slew limit at SS (106.0 ps worst, runs/r16_power_recovery.rst), and its
+run R17 (commit d9e9507) met that limit but read 51.7 ps of clock slew at
+two input gates' top nets, 4 trunk segments off M6 and M7 and one short on
+M6 between two trunk nets (runs/r17_second_closing_run.rst). R17's power
+(26.68 mW block's own draw, 56.62 mW in the drop analysis, drops of 1.31%
+and 1.26%), read-back (415 and 381 ports within 5 ps) and clock figures are
+in that record.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause

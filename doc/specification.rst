@@ -527,6 +527,16 @@ SRAM leaves      BUFx16f, one for each SRAM,     2.6 um from the SRAM clock pin,
                  and a gate buffer               buffer and gate beside it over the SRAM
 ================ =============================== =============================================
 
+A gate buffer whose top net reaches more than 60 um moves with its gate to
+the point nearest to the farthest of the net's loads, since a gate buffer
+may present no more than 1.25 fF to the gate and so is never the BUFx16f
+that the tree puts on a net over 60 um. Where the net still reaches farther
+from there, the gate buffer drives a BUFx16f at that point, one stage more.
+Driven from one end, the top nets of lane 1 guest 1's and lane 0 guest 3's
+input gates read 51.7 and 47.0 ps of clock slew at their far loads in run
+R17; in trial T40 the first is driven from its middle and the second
+through a BUFx16f, and the tree keeps ten stages.
+
 Each SRAM is clocked through a clock gate of its own (section 7.1), which
 drives the SRAM leaf through a gate buffer and so counts the same three
 stages as a gate with its registers. The SRAM's gate, the gate of its 73
@@ -567,7 +577,10 @@ release 1.3 (run R14) the trunk is routed before every other net:
 * after the tree, a trunk stage puts each trunk cell on a site where every
   pin has a clear via stack from the router's access point to M6, and check
   passes, each in a session of its own, plan the stacks and move a cell with
-  a pin left without one;
+  a pin left without one to a site where each of its pins has a stack clear
+  of the corridors of its net's other pins (run R17, before that rule: one
+  buffer 0.8 um from its driver moved back beside it in all three passes,
+  and its nets left 4 segments off M6 and M7);
 * the trunk route closes M2 to M5 but for a corridor over each planned
   stack and routes the trunk nets alone;
 * a trunk mend routes again, alone, each trunk net with a stack landing

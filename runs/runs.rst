@@ -120,6 +120,23 @@ F18    DRC seed 1 on R16   1024       -            -            -      -        
 F19    DRC seed 2 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
 F20    DRC seed 3 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
 F21    DRC seed 4 on R16   1024       -            -            -      -          0      -             r16_power_recovery.rst
+T29    global route        1024       -            -            -      0          -      -             r17_second_closing_run.rst
+T30    placement, tree     1024       +3.1         -            -      -          -      -             r17_second_closing_run.rst
+T31    clock tree          1024       -            -            -      -          -      -             r17_second_closing_run.rst
+T32    global route        1024       -29.2        -            -      0          -      80,341 inst.  r17_second_closing_run.rst
+T33    placement           1024       +3.1         0.0          -      -          -      -             r17_second_closing_run.rst
+T34    stopped at repair   1024       -33.3        -            +3.6   0          -      -             r17_second_closing_run.rst
+T35    global route        1024       -24.1        -            +3.8   0          -      80,842 inst.  r17_second_closing_run.rst
+T36    global route        1024       -32.8        -            +3.7   0          -      80,295 inst.  r17_second_closing_run.rst
+T37    clock tree          1024       -            -            -      -          -      -             r17_second_closing_run.rst
+T38    global route        1024       -19.0        -            +3.4   0          -      80,297 inst.  r17_second_closing_run.rst
+T39    trunk stage         1024       -            -            -      -          -      -             r17_second_closing_run.rst
+T40    trunk route         1024       -23.1        -            +1.5   0          -      80,314 inst.  r17_second_closing_run.rst
+T41    trunk mend on R17   1024       -            -            -      -          -      -             r17_second_closing_run.rst
+R17    sign-off, GDS       1024       +8.9         0.0          +5.8   0          1      80,361 inst.  r17_second_closing_run.rst
+F22    sign-off of R17     1024       pass         pass         pass   -          1      80,361 inst.  r17_second_closing_run.rst
+F23    power of R17        1024       -            -            -      -          -      -             r17_second_closing_run.rst
+F24    checks on R17       1024       -            -            -      -          1      -             r17_second_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -291,3 +308,17 @@ SRAM adder. T28 runs a second ECO round on R16's ECO result, with WNS and hold
 from the ECO's own summary after its route (6 slew misses, worst 179.6 ps).
 F18 to F21 are the sign-off's DRC on R16's build with seeds 1 to 4, 85
 windows each, with the judged markers in the DRC column.
+
+T29 to T41 and R17 belong to the second closing run of release 1.4
+(runs/r17_second_closing_run.rst). T29 to T32 were made on a machine that
+was later replaced, and their figures are those read from their logs at the
+time. WNS and hold of the trials that reached global route are the global
+route's before its repair, as for T26 and T27; T30 and T33 give the
+placement's WNS. T39 is the trunk stage's check passes on T38's tree, T40
+the trunk route on T40's own tree, and T41 a trunk mend on R17's trunk
+database. R17 is the clean checkout of commit d9e9507 taken through the
+whole of make signoff on eight threads, F22 its sign-off run (SIGNOFF FAIL
+on ``routing``, ``lvs`` and ``electrical``), F23 its power check without the
+SRAM adder, and F24 the sign-off's routing, LVS, electrical and record
+checks on R17's build with the pending list that R17 left; R17's DRC column
+counts the one short between trunk nets.
