@@ -71,6 +71,28 @@ proc wire_length {count dx dy} {
   return [expr {max($dx + $dy, 0.75 * sqrt($count * $dx * $dy) + 0.5 * ($dx + $dy))}]
 }
 
+# Farthest Manhattan distance from a point to the loads of a driver's net
+proc net_reach {out at} {
+  lassign $at x y
+  set reach 0
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lassign [centre [$iterm getInst]] load_x load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $reach
+}
+
+# Point whose farthest Manhattan distance to the given points is least: the
+# centre of their bounds in the coordinates x + y and x - y
+proc minimax_point {points} {
+  set us [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set vs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+  return [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+}
+
 proc group_load {elements} {
   set xs [lmap item $elements {lindex $item 1}]
   set ys [lmap item $elements {lindex $item 2}]
@@ -457,7 +479,44 @@ foreach gate $gates {
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $gate setLocation {*}[snap_location [$gate getMaster] $x $y]
   set top [build_tree $loads $gate_buffers $gate_load [centre $gate]]
-  dict set gate_elements [$gate getName] [element [$gate findITerm CLK] [expr {[lindex $top 4] + $::env(CTS_GATE_STAGES)}]]
+
+  # A gate buffer is never a long-wire buffer (CTS_GATE_INPUT_CAP), so a top
+  # net that reaches more than CTS_LONG_WIRE from it is driven from its
+  # middle instead: gate buffer and gate move to the point nearest to the
+  # farthest of the net's loads. Where the net still reaches farther from
+  # there, the gate buffer drives a CTS_LONG_WIRE_BUFFER at that point, one
+  # stage more. From the centre of its registers, lane 1 guest 1's input gate
+  # drove its top net (91.7 um wide) from the east end through a BUFx12, and
+  # lane 0 guest 3's reached 70 um: 51.7 and 47.0 ps of slew at their far
+  # loads in run R17. In trial T40 the first reaches 46.3 um from its moved
+  # BUFx12 and the second 61.5 um from a BUFx16f, and the tree keeps ten
+  # stages.
+  set depth [lindex $top 4]
+  set gate_buffer [[lindex $top 0] getInst]
+  set reach [net_reach [$gate_buffer findITerm Y] [centre $gate_buffer]]
+  if {$reach > $long_wire * $dbu} {
+    set out [$gate_buffer findITerm Y]
+    set iterms [lmap iterm [[$out getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set iterm
+    }]
+    lassign [minimax_point [lmap iterm $iterms {centre [$iterm getInst]}]] x y
+    set master [$gate_buffer getMaster]
+    lassign [snap_location $master {*}[clear_point $master $x $y]] x y
+    $gate_buffer setLocation $x $y
+    $gate setLocation {*}[snap_location [$gate getMaster] $x $y]
+    set after [net_reach $out [centre $gate_buffer]]
+    set note ""
+    if {$after > $long_wire * $dbu} {
+      set long [add_buffer $::env(CTS_LONG_WIRE_BUFFER) $x $y $iterms]
+      incr depth
+      set after [net_reach [$long findITerm Y] [centre $long]]
+      set note ", through a $::env(CTS_LONG_WIRE_BUFFER)"
+    }
+    puts [format "cts: %s moves to the middle of its top net, which reached %.1f um and now %.1f um%s" \
+      [$gate getName] [expr {$reach / double($dbu)}] [expr {$after / double($dbu)}] $note]
+  }
+  dict set gate_elements [$gate getName] [element [$gate findITerm CLK] [expr {$depth + $::env(CTS_GATE_STAGES)}]]
 }
 puts "cts: [llength $gates] gated branches, $buffer_count buffers"
 

@@ -154,24 +154,41 @@ proc unreserve {iterms} {
     dict unset ::reserved $iterm
   }
 }
+# In a check pass a stack must also keep its corridors clear of those of its
+# net's other pins, as the check's own planning demands: a cell moved by the
+# stacks alone came back beside its net's driver, and its pin was left
+# without a stack after the last pass (R17: clkbuf_tree_25/A, 0.8 um from
+# the gate buffer that drives it, in all three passes).
 proc reserve_cell {name} {
   set done {}
   set by_iterm [dict create]
+  set corridors {}
   foreach iterm [dict get $::trunk_insts $name] {
     set owner [[$iterm getNet] getName]
     foreach start [predicted_starts $iterm] {
-      set stacks [pin_stacks $iterm $owner 1 [expr {$start eq "" ? {} : [list $start]}]]
-      if {[llength $stacks] == 0} {
+      set given [expr {$start eq "" ? {} : [list $start]}]
+      set stack ""
+      if {$::pass eq "check"} {
+        foreach candidate [pin_stacks $iterm $owner 12 $given] {
+          if {[corridors_clear $owner $candidate]} { set stack $candidate; break }
+        }
+      } else {
+        set stack [lindex [pin_stacks $iterm $owner 1 $given] 0]
+      }
+      if {$stack eq ""} {
         unreserve_stacks $done
         return 0
       }
-      set stack [lindex $stacks 0]
       foreach {layer_name box} [lindex $stack 3] { add_shape $layer_name $box $owner trunk }
       lappend done [list $owner $stack]
       dict lappend by_iterm $iterm [list $owner $stack]
+      if {$::pass eq "check"} { lappend corridors $owner [stack_corridors $stack] }
     }
   }
   dict for {iterm items} $by_iterm { dict set ::reserved $iterm $items }
+  foreach {net boxes} $corridors {
+    foreach {layer_name box} $boxes { dict lappend ::own_corridors $net $layer_name $box }
+  }
   return 1
 }
 
@@ -224,6 +241,7 @@ if {$pass eq "place"} {
   # Stacks planned pin by pin in the trunk route's order
   set by_cell [dict create]
   set failing [dict create]
+  set cell_corridors [dict create]
   foreach dbnet $trunk_nets {
     foreach iterm [$dbnet getITerms] {
       set name [[$iterm getInst] getName]
@@ -233,6 +251,26 @@ if {$pass eq "place"} {
         dict set failing $name 1
       } else {
         dict lappend by_cell $name [list $owner $stack]
+        dict lappend cell_corridors $name [list [$dbnet getName] [stack_corridors $stack]]
+      }
+    }
+  }
+  # A failing cell gives up its planned stacks and their corridors before it
+  # moves.
+  foreach name [dict keys $failing] {
+    if {[dict exists $cell_corridors $name]} {
+      foreach item [dict get $cell_corridors $name] {
+        lassign $item net boxes
+        set kept [dict get $own_corridors $net]
+        foreach {layer_name box} $boxes {
+          for {set index 0} {$index < [llength $kept]} {incr index 2} {
+            if {[lindex $kept $index] eq $layer_name && [lindex $kept $index+1] eq $box} {
+              set kept [lreplace $kept $index $index+1]
+              break
+            }
+          }
+        }
+        dict set own_corridors $net $kept
       }
     }
   }

@@ -335,6 +335,18 @@ proc boxes_meet {a b} {
   return [expr {$a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1}]
 }
 
+# Whether a stack's corridors keep clear of those kept for other pins of its
+# net
+proc corridors_clear {net stack} {
+  if {![dict exists $::own_corridors $net]} { return 1 }
+  foreach {name box} [stack_corridors $stack] {
+    foreach {other corridor} [dict get $::own_corridors $net] {
+      if {$other eq $name && [boxes_meet $box $corridor]} { return 0 }
+    }
+  }
+  return 1
+}
+
 # One stack for a pin from the router's preferred access point, else from
 # any other point of the pin. A stack whose corridor meets a corridor of
 # another pin of the same net is not taken: the router would join the two
@@ -359,15 +371,7 @@ proc plan_pin {iterm} {
   set chosen {}
   foreach given [list [list $start] {}] {
     foreach stack [pin_stacks $iterm $owner 12 $given] {
-      set clear 1
-      if {[dict exists $::own_corridors $net]} {
-        foreach {name box} [stack_corridors $stack] {
-          foreach {other corridor} [dict get $::own_corridors $net] {
-            if {$other eq $name && [boxes_meet $box $corridor]} { set clear 0 }
-          }
-        }
-      }
-      if {$clear} { set chosen $stack; break }
+      if {[corridors_clear $net $stack]} { set chosen $stack; break }
     }
     if {$chosen ne ""} { break }
     set status elsewhere
