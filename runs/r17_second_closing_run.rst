@@ -138,7 +138,9 @@ T40    T38 with a BUFx16f stage where a moved top   lane 1 guest 1's top net 46.
                                                     open, but three mend rounds left 2
                                                     segments off M6 and M7 at pins of two
                                                     gated branches (``place_clk`` of lane 0's
-                                                    reader and of ``u_packet.g_place[9]``)
+                                                    reader and of ``u_packet.g_place[9]``);
+                                                    the checker's 18 markers on the routed
+                                                    trunk hold no short
 T41    trunk mend of shorts between trunk nets,     the short and the three nets of section
        on R17's trunk database                      4.2 taken; FLW 137, 2 of 5 nets without
                                                     a wire; not kept
@@ -385,7 +387,9 @@ compares the wire length alone; in the full run F22 it fails on
   to the trunk route (T39, T40), not through a detailed route, an ECO or a
   sign-off run. T40's trunk route still left 2 segments off M6 and M7 after
   three mend rounds, on two other nets, so main's flow is not yet ready for
-  the last closing run; the cause of those two was not examined. The short between trunk nets has no fix: the mend of T41
+  the last closing run; the cause of those two was not examined. T40's
+  trunk checker found no short, so R17's short came with R17's tree; no
+  step of the flow yet mends one. The short between trunk nets has no fix: the mend of T41
   left its nets unrouted, and its cause was not found.
 * The insertion delay at lane 0 guest 2's input registers (346.3 ps) lies
   3.7 ps under the limit.
