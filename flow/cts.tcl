@@ -493,9 +493,9 @@ foreach gate $gates {
   # stages.
   set depth [lindex $top 4]
   set gate_buffer [[lindex $top 0] getInst]
-  set reach [net_reach [$gate_buffer findITerm Y] [centre $gate_buffer]]
+  set out [$gate_buffer findITerm Y]
+  set reach [net_reach $out [centre $gate_buffer]]
   if {$reach > $long_wire * $dbu} {
-    set out [$gate_buffer findITerm Y]
     set iterms [lmap iterm [[$out getNet] getITerms] {
       if {[$iterm isOutputSignal]} { continue }
       set iterm

@@ -154,6 +154,7 @@ proc unreserve {iterms} {
     dict unset ::reserved $iterm
   }
 }
+
 # In a check pass a stack must also keep its corridors clear of those of its
 # net's other pins, as the check's own planning demands: a cell moved by the
 # stacks alone came back beside its net's driver, and its pin was left
@@ -256,22 +257,13 @@ if {$pass eq "place"} {
     }
   }
   # A failing cell gives up its planned stacks and their corridors before it
-  # moves.
-  foreach name [dict keys $failing] {
-    if {[dict exists $cell_corridors $name]} {
-      foreach item [dict get $cell_corridors $name] {
-        lassign $item net boxes
-        set kept [dict get $own_corridors $net]
-        foreach {layer_name box} $boxes {
-          for {set index 0} {$index < [llength $kept]} {incr index 2} {
-            if {[lindex $kept $index] eq $layer_name && [lindex $kept $index+1] eq $box} {
-              set kept [lreplace $kept $index $index+1]
-              break
-            }
-          }
-        }
-        dict set own_corridors $net $kept
-      }
+  # moves: the corridors kept are those of the other cells' planned pins.
+  set own_corridors [dict create]
+  dict for {name items} $cell_corridors {
+    if {[dict exists $failing $name]} { continue }
+    foreach item $items {
+      lassign $item net boxes
+      dict lappend own_corridors $net {*}$boxes
     }
   }
   foreach name [dict keys $failing] {
