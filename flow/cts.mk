@@ -45,6 +45,9 @@ export CTS_GATE_BUFFERS      = BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASA
 export CTS_GATE_BUFFER_LOADS = 6 16
 export CTS_GATE_INPUT_CAP    = 1.25
 export CTS_GATE_STAGES       = 1
+# Least distance in x or in y between register clock gates, in um
+# (flow/cts.tcl, gates apart)
+export CTS_GATE_APART        = 3
 
 # Clock sinks other than clock gates and SRAMs
 export CTS_REGISTER_CELLS    = ^(DFF|SDF|DHL|DLL)
@@ -56,6 +59,9 @@ export CTS_LEAF_SPAN         = 30
 export CTS_BRANCH_LOADS      = 8
 export CTS_BRANCH_LOAD       = 26
 export CTS_BRANCH_SPAN       = 100
+# A root of the deepest regions farther than this (um) from the trunk line
+# moves halfway to it (flow/cts.tcl, far roots)
+export CTS_ROOT_OFF_TRUNK    = 25
 
 # Regions, trunk taps and trunk repeater spacing in um
 export CTS_WEST_COLUMNS      = 2

@@ -453,6 +453,55 @@ puts "cts: clk drives [llength $registers] registers, [llength $gates] register 
   [dict size $sram_gates] SRAM clock gates, [llength $srams] SRAMs"
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# One column per SRAM pin channel, bounded halfway between channels, and
+# CTS_WEST_COLUMNS columns over the west strip. Channel columns are cut in
+# two at the core middle, west columns in CTS_WEST_ROWS.
+set pin_xs [lsort -integer [lmap sram $srams {[[$sram findITerm clk] getBBox] xCenter}]]
+set channels {}
+set first [lindex $pin_xs 0]
+set last $first
+foreach x [lrange $pin_xs 1 end] {
+  if {$x - $last > 2 * $::env(SRAM_CHANNEL) * $dbu} {
+    lappend channels [expr {($first + $last) / 2}]
+    set first $x
+  }
+  set last $x
+}
+lappend channels [expr {($first + $last) / 2}]
+set strip_end [expr {[tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]] - $halo}]
+set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+set columns {}
+set west_width [expr {($strip_end - [$core xMin]) / double($::env(CTS_WEST_COLUMNS))}]
+for {set i 0} {$i < $::env(CTS_WEST_COLUMNS)} {incr i} {
+  set x0 [expr {round([$core xMin] + $i * $west_width)}]
+  set x1 [expr {round([$core xMin] + ($i + 1) * $west_width)}]
+  lappend columns [list $x0 $x1 [expr {($x0 + $x1) / 2}] $::env(CTS_WEST_ROWS)]
+}
+set x0 $strip_end
+foreach channel $channels next [lrange $channels 1 end] {
+  set x1 [expr {$next eq "" ? [$core xMax] : ($channel + $next) / 2}]
+  lappend columns [list $x0 $x1 $channel 2]
+  set x0 $x1
+}
+
+proc column_of {x} {
+  set index 0
+  foreach column $::columns {
+    if {$x < [lindex $column 1]} { return $index }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+proc row_of {y rows} {
+  set height [expr {([$::core yMax] - [$::core yMin]) / double($rows)}]
+  return [expr {min($rows - 1, max(0, int(($y - [$::core yMin]) / $height)))}]
+}
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 # Each clock gate drives its registers through a tree of their own, topped
@@ -460,6 +509,54 @@ puts "cts: clk drives [llength $registers] registers, [llength $gates] register 
 # BUFx24), so the gate buffer is the smallest that carries its load. A gate
 # counts as CTS_GATE_STAGES buffer stages when it joins the tree above.
 set gate_elements [dict create]
+
+# Gates apart
+# Gates whose registers share a region have nearly one centre, and each
+# brings its gate buffer there: in trial T40 the twenty gates of the packet
+# places stood within 6 by 3 um, with 15 trunk pins of other nets within
+# 1 um of one pin, and five gates of one lane's deep reader within 2 um.
+# There the trunk mend found no clear stack for a pin, which left two trunk
+# segments off M6/M7 (T40), and the trunk route left a short between two
+# trunk nets (run R17, same reader cluster). A gate therefore takes the
+# point nearest to its centre, on a grid of CTS_GATE_APART um around it,
+# that lies at least that far in x or in y from every gate placed before it,
+# clear of the blocked areas and in the same region (below) as the centre.
+# Moved across a region's edge, gates changed the regions' depths and gave
+# the clock tree an eleventh stage (trial T42).
+set gate_points {}
+set moved_apart 0
+proc apart_point {master x y} {
+  set apart [expr {round($::env(CTS_GATE_APART) * $::dbu)}]
+  set half_width  [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  for {set distance 0} {$distance <= 16} {incr distance} {
+    for {set i -$distance} {$i <= $distance} {incr i} {
+      set rest [expr {$distance - abs($i)}]
+      foreach j [lsort -unique -integer [list -$rest $rest]] {
+        set px [expr {$x + $i * $apart}]
+        set py [expr {$y + $j * $apart}]
+        if {$px - $half_width < [$::core xMin] || $px + $half_width > [$::core xMax]
+            || $py - $half_height < [$::core yMin] || $py + $half_height > [$::core yMax]} { continue }
+        if {[blocked_box $px $py $half_width $half_height] ne ""} { continue }
+        set column [column_of $px]
+        if {$column != [column_of $x]} { continue }
+        set rows [lindex $::columns $column 3]
+        if {[row_of $py $rows] != [row_of $y $rows]} { continue }
+        set clear 1
+        foreach point $::gate_points {
+          lassign $point gx gy
+          if {abs($gx - $px) < $apart && abs($gy - $py) < $apart} { set clear 0; break }
+        }
+        if {!$clear} { continue }
+        if {$distance > 0} { incr ::moved_apart }
+        return [list $px $py]
+      }
+    }
+  }
+  utl::warn FLW 144 "no point apart from the other gates within 16 steps of its centre"
+  return [list $x $y]
+}
+
 foreach gate $gates {
   set gclk [[$gate findITerm GCLK] getNet]
   set loads {}
@@ -472,11 +569,13 @@ foreach gate $gates {
   }
 
   # The gate moves to the centre of its registers, so that its gate buffer
-  # sits amid the leaves. Legalization follows in the repair step.
+  # sits amid the leaves, on the nearest point apart from the gates placed
+  # before it (apart_point). Legalization follows in the repair step.
   set xs [lmap item $loads {lindex $item 1}]
   set ys [lmap item $loads {lindex $item 2}]
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [apart_point [$gate getMaster] $x $y] x y
   $gate setLocation {*}[snap_location [$gate getMaster] $x $y]
   set top [build_tree $loads $gate_buffers $gate_load [centre $gate]]
 
@@ -500,7 +599,7 @@ foreach gate $gates {
       if {[$iterm isOutputSignal]} { continue }
       set iterm
     }]
-    lassign [minimax_point [lmap iterm $iterms {centre [$iterm getInst]}]] x y
+    lassign [apart_point [$gate getMaster] {*}[minimax_point [lmap iterm $iterms {centre [$iterm getInst]}]]] x y
     set master [$gate_buffer getMaster]
     lassign [snap_location $master {*}[clear_point $master $x $y]] x y
     $gate_buffer setLocation $x $y
@@ -516,9 +615,10 @@ foreach gate $gates {
     puts [format "cts: %s moves to the middle of its top net, which reached %.1f um and now %.1f um%s" \
       [$gate getName] [expr {$reach / double($dbu)}] [expr {$after / double($dbu)}] $note]
   }
+  lappend gate_points [list $x $y]
   dict set gate_elements [$gate getName] [element [$gate findITerm CLK] [expr {$depth + $::env(CTS_GATE_STAGES)}]]
 }
-puts "cts: [llength $gates] gated branches, $buffer_count buffers"
+puts "cts: [llength $gates] gated branches, $buffer_count buffers, $moved_apart gates moved apart"
 
 # ----------------------------------------------------------------------------
 # SRAM leaves
@@ -657,55 +757,7 @@ dict for {gate item} $gate_elements {
   if {![dict exists $claimed $gate]} { lappend branches $item }
 }
 
-# ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-# One column per SRAM pin channel, bounded halfway between channels, and
-# CTS_WEST_COLUMNS columns over the west strip. Channel columns are cut in
-# two at the core middle, west columns in CTS_WEST_ROWS.
-set pin_xs [lsort -integer [lmap sram $srams {[[$sram findITerm clk] getBBox] xCenter}]]
-set channels {}
-set first [lindex $pin_xs 0]
-set last $first
-foreach x [lrange $pin_xs 1 end] {
-  if {$x - $last > 2 * $::env(SRAM_CHANNEL) * $dbu} {
-    lappend channels [expr {($first + $last) / 2}]
-    set first $x
-  }
-  set last $x
-}
-lappend channels [expr {($first + $last) / 2}]
-set strip_end [expr {[tcl::mathfunc::min {*}[lmap sram $srams {[$sram getBBox] xMin}]] - $halo}]
-set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
-
-set columns {}
-set west_width [expr {($strip_end - [$core xMin]) / double($::env(CTS_WEST_COLUMNS))}]
-for {set i 0} {$i < $::env(CTS_WEST_COLUMNS)} {incr i} {
-  set x0 [expr {round([$core xMin] + $i * $west_width)}]
-  set x1 [expr {round([$core xMin] + ($i + 1) * $west_width)}]
-  lappend columns [list $x0 $x1 [expr {($x0 + $x1) / 2}] $::env(CTS_WEST_ROWS)]
-}
-set x0 $strip_end
-foreach channel $channels next [lrange $channels 1 end] {
-  set x1 [expr {$next eq "" ? [$core xMax] : ($channel + $next) / 2}]
-  lappend columns [list $x0 $x1 $channel 2]
-  set x0 $x1
-}
-
-proc column_of {x} {
-  set index 0
-  foreach column $::columns {
-    if {$x < [lindex $column 1]} { return $index }
-    incr index
-  }
-  return [expr {$index - 1}]
-}
-
-proc row_of {y rows} {
-  set height [expr {([$::core yMax] - [$::core yMin]) / double($rows)}]
-  return [expr {min($rows - 1, max(0, int(($y - [$::core yMin]) / $height)))}]
-}
-
+# Each input joins the region (Regions, above) in which it stands.
 set regions [dict create]
 foreach item [concat $free $branches $sram_elements] {
   set column [column_of [lindex $item 1]]
@@ -746,11 +798,15 @@ for {set first 0} {$first < [llength $columns]} {incr first $per_run} {
     set root [lindex $item 1]
 
     # Far roots of the deepest regions
-    # A root of the deepest depth gets no pad. Where it lies more than half a
-    # branch span from the trunk it moves halfway to it instead, as a pad
-    # would stand: the SRAM subtrees put two such roots at the core edges,
-    # 78 um from their tap, which read 63.0 ps at global route.
-    if {[lindex $root 4] == $depth && abs($y - $mid_y) > $::env(CTS_BRANCH_SPAN) * $dbu / 2} {
+    # A root of the deepest depth gets no pad. Where it lies more than
+    # CTS_ROOT_OFF_TRUNK from the trunk it moves halfway to it instead, as a
+    # pad would stand: the SRAM subtrees put two such roots at the core
+    # edges, 78 um from their tap, which read 63.0 ps at global route. At
+    # half a branch span (50 um), three roots 47 to 48 um off the trunk line
+    # stayed in trial T42, and the west tap net, 95 um from its north to its
+    # south load, read 43.6 ps at global route (run R17's worst clock net
+    # read 46.3 ps at global route and 51.7 ps once routed).
+    if {[lindex $root 4] == $depth && abs($y - $mid_y) > $::env(CTS_ROOT_OFF_TRUNK) * $dbu} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       $inst setLocation {*}[snap_location $master {*}[clear_point $master $x [expr {($y + $mid_y) / 2}]]]

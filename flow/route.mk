@@ -36,6 +36,9 @@ export TRUNK_ACCESS_LIMITS      = M2 0.064 M3 0.079 M4 0.091 M5 0.114
 export TRUNK_ROUTE_ITERATIONS   = 12
 # Rounds of the trunk mend (flow/trunk_mend.tcl) at most
 TRUNK_MEND_ROUNDS               = 3
+# Times a mend round widens its nets by the held nets around a pin left
+# without a clear stack
+export TRUNK_MEND_WIDEN         = 2
 # Rounds of the signal mend (flow/signal_mend.tcl) at most, after the signal
 # route and after the ECO
 SIGNAL_MEND_ROUNDS              = 2
@@ -45,6 +48,9 @@ SIGNAL_MEND_ROUNDS              = 2
 export TRUNK_CORRIDOR_MARGINS   = M2 0.031 0.018 M3 0.031 0.018 M4 0.072 0.072 M5 0.072 0.072
 # Layers whose corridor is the planned landing, not stretched to the limit
 export TRUNK_CORRIDOR_UNSTRETCHED = M5
+# Least distance (um) along an M6 track between a stack's M6 pad and another
+# stack's pad or trunk wire on the same track (flow/trunk_stacks.tcl)
+export TRUNK_PAD_APART          = 0.5
 # How the signal route and the ECO's routes hold the routed trunk
 # (hold_trunk in flow/common.tcl; trials in flow/trial.mk)
 export TRUNK_HOLD               ?= obstruct
@@ -112,15 +118,18 @@ $(ROUTE)/8_2_trunk.odb: $(ROUTE)/8_global_route.odb flow/trunk_route.tcl flow/tr
 	$(call trunk_mend_recipe)
 	TRUNK_STEP=check $(OPENROAD) -log $(ROUTE)/8_2_trunk_check.log flow/trunk_route.tcl
 
-# Rounds of flow/trunk_mend.tcl on $(ROUTE)/8_2_trunk.odb, each in a session
-# of its own, until one finds nothing to mend; the database before the
-# first round is kept as 8_2_trunk_unmended.odb.
+# Rounds of flow/trunk_mend.tcl on $(ROUTE)/8_2_trunk.odb, each after the
+# router's checker on the database as it stands and each in a session of its
+# own, until one finds nothing to mend or leaves a net unrouted (then its
+# database is not written); the database before the first round is kept as
+# 8_2_trunk_unmended.odb.
 define trunk_mend_recipe
 	rm -f $(ROUTE)/reports/trunk_mend.rpt
 	cp $(ROUTE)/8_2_trunk.odb $(ROUTE)/8_2_trunk_unmended.odb
 	@for round in $$(seq $(TRUNK_MEND_ROUNDS)); do \
+	  TRUNK_STEP=mend_check $(OPENROAD) -log $(ROUTE)/8_2_trunk_mend_check$$round.log flow/trunk_route.tcl || exit 1; \
 	  $(OPENROAD) -log $(ROUTE)/8_2_trunk_mend$$round.log flow/trunk_mend.tcl || exit 1; \
-	  if tail -n 1 $(ROUTE)/reports/trunk_mend.rpt | grep -Eq '^mended_nets +0$$'; then break; fi; \
+	  if tail -n 1 $(ROUTE)/reports/trunk_mend.rpt | grep -Eq '^(mended_nets +0|unrouted_nets +[0-9]+)$$'; then break; fi; \
 	done
 endef
 

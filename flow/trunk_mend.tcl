@@ -4,16 +4,23 @@
 # One round, in a session of its own (the router reads the design once a
 # session). The trunk route's database ($route/8_2_trunk.odb) is read and
 # every trunk net with a segment below M6 that is not a pin's stack landing
-# within the clock report's pin-access limits is found. In R13 there were
-# three, M5 landings of 0.132 to 0.148 um, each M5-M6 via two M6 tracks from
-# the one nearest its M4-M5 via; for two of them another trunk net's M6 wire
-# runs along that nearest track (the third's cause was not found). Those nets
-# lose their wires and are planned and routed again alone, with the rest of
-# the trunk held (hold_trunk) and its routed shapes counted as obstacles by
-# the plan, so that no stack is planned under another net's wire. With no
-# such net the database is left as it is. Writes a summary line
+# within the clock report's pin-access limits is found, and so is every
+# pair of trunk nets in a short, and every trunk net in a marker with a
+# supply net, in the router checker's report of this database
+# ($reports/trunk_mend_check.rpt, written by the session before).
+# In R13 there were three such segments, M5 landings of 0.132 to 0.148 um,
+# each M5-M6 via two M6 tracks from the one nearest its M4-M5 via; for two
+# of them another trunk net's M6 wire runs along that nearest track (the
+# third's cause was not found). In R17 the trunk route left one short on M6
+# between two trunk nets. Those nets lose their wires and are planned and
+# routed again alone, with the rest of the trunk held (hold_trunk) and its
+# routed shapes counted as obstacles by the plan, so that no stack is
+# planned under another net's wire. Where the held shapes leave a pin of
+# such a net without a clear stack (trial T40: two pins in a cluster of five
+# clock gates, whose off segments three rounds could not mend), the held
+# nets with a shape within reach of that pin are routed again with it. With
+# no such net the database is left as it is. Writes a summary line
 # "mended_nets N" (N = 0 when nothing was found) to $reports/trunk_mend.rpt.
-
 source flow/common.tcl
 
 set route $::env(BUILD_DIR)/route
@@ -82,6 +89,48 @@ foreach net [$block getNets] {
       [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
   }
 }
+
+# Shorts between trunk nets, from the checker's report of this database
+set check_report $reports/trunk_mend_check.rpt
+if {![file exists $check_report]} { utl::error FLW 145 "trunk mend: no checker report $check_report" }
+set file [open $check_report]
+set text [read $file]
+close $file
+set shorts 0
+set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text]
+if {[llength $markers] / 4 != [regexp -all {violation type} $text]} {
+  utl::error FLW 146 "trunk mend: [regexp -all {violation type} $text] markers in $check_report, [expr {[llength $markers] / 4}] read"
+}
+set to_power 0
+foreach {- type sources box} $markers {
+  set names {}
+  set power 0
+  foreach source [split [string trim $sources] " "] {
+    if {![regexp {^net:(.*)$} $source - name]} { continue }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    if {[$net getSigType] in {POWER GROUND}} { set power 1 }
+    if {[is_trunk $net]} { lappend names $name }
+  }
+  # A short between trunk nets, or any marker between a trunk net and a
+  # supply net: in trial T42 both mends rerouted a stack one M5 track
+  # toward a VDD strap within its corridor (Metal Spacing, 0.048 um).
+  if {$power && [llength $names] > 0} {
+    incr to_power
+    set what "in a marker ($type) with a supply net"
+  } elseif {$type eq "Short" && [llength $names] >= 2} {
+    incr shorts
+    set what "in a short with another trunk net"
+  } else {
+    continue
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    puts "trunk mend: $name $what, $box"
+    if {$net ni $mend} { lappend mend $net }
+  }
+}
+puts "trunk mend: $shorts shorts between trunk nets and $to_power markers between a trunk net and a supply net in $check_report"
 set summary [open $reports/trunk_mend.rpt a]
 summary_line $summary mended_nets [llength $mend]
 close $summary
@@ -96,20 +145,80 @@ if {[llength $mend] == 0} {
 source flow/trunk_stacks.tcl
 
 # The held trunk's routed shapes are obstacles to the new stacks, the M6
-# wires among them.
-set mend_names [lmap net $mend {$net getName}]
+# wires among them. A trial plan finds the pins that they leave without a
+# clear stack; the held nets with a shape within reach of such a pin join
+# the nets to mend, and the trial is made again, at most
+# TRUNK_MEND_WIDEN times. The plan's own state is set back after each trial.
+set held_boxes [dict create]
 foreach net $trunk_nets {
-  if {[$net getName] in $mend_names} { continue }
+  set boxes {}
   foreach box [trunk_hold_boxes $net M2 0] {
     lassign $box box_layer a0 b0 a1 b1
     set name [$box_layer getName]
-    if {$name in {M2 M3 M4 M5 M6 M7}} { add_shape $name [list $a0 $b0 $a1 $b1] [$net getName] trunk }
+    if {$name in {M2 M3 M4 M5 M6 M7}} { lappend boxes [list $name $a0 $b0 $a1 $b1] }
+  }
+  dict set held_boxes [$net getName] $boxes
+}
+set base_shapes [array get shapes]
+proc hold_shapes {mend} {
+  array unset ::shapes
+  array set ::shapes $::base_shapes
+  set ::own_corridors [dict create]
+  set names [lmap net $mend {$net getName}]
+  dict for {name boxes} $::held_boxes {
+    if {$name in $names} { continue }
+    foreach box $boxes { add_shape [lindex $box 0] [lrange $box 1 4] $name trunk }
   }
 }
+# Stacks reach about 0.2 um from their pin (pin_stacks); the search looks
+# twice as far.
+set blocker_reach [expr {round(0.4 * $dbu)}]
+for {set widen 0} {$widen <= $::env(TRUNK_MEND_WIDEN)} {incr widen} {
+  hold_shapes $mend
+  set open {}
+  foreach net $mend {
+    foreach iterm [$net getITerms] {
+      if {[lindex [plan_pin $iterm] 0] eq "failed"} { lappend open $iterm }
+    }
+  }
+  if {[llength $open] == 0 || $widen == $::env(TRUNK_MEND_WIDEN)} { break }
+  set added {}
+  foreach iterm $open {
+    set pin [$iterm getBBox]
+    set x0 [expr {[$pin xMin] - $blocker_reach}]; set y0 [expr {[$pin yMin] - $blocker_reach}]
+    set x1 [expr {[$pin xMax] + $blocker_reach}]; set y1 [expr {[$pin yMax] + $blocker_reach}]
+    foreach net $trunk_nets {
+      if {$net in $mend || $net in $added} { continue }
+      foreach box [dict get $held_boxes [$net getName]] {
+        lassign $box name a0 b0 a1 b1
+        if {$a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1} { lappend added $net; break }
+      }
+    }
+  }
+  if {[llength $added] == 0} { break }
+  puts "trunk mend: [llength $open] pins without a clear stack, so [llength $added] held nets join: [lmap net $added {$net getName}]"
+  set mend [concat $mend $added]
+}
+hold_shapes $mend
+set mend_names [lmap net $mend {$net getName}]
 
 foreach net $mend {
   odb::dbWire_destroy [$net getWire]
   odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_trunk]
+}
+
+# hold_trunk takes the held nets' guides, which they get back after the
+# route, so that a later round can route them again: on run R17's trunk
+# database after its three rounds, the nets of the short had lost their
+# guides as held nets and the router left them without a wire (trial T41).
+set trunk_guides {}
+foreach net $trunk_nets {
+  if {$net in $mend} { continue }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend trunk_guides [list $net [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
 }
 set held_trunk [hold_trunk]
 
@@ -135,13 +244,21 @@ detailed_route -output_drc $reports/trunk_mend_drc.rpt -verbose 1 \
 foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
 release_trunk $held_trunk
 restore_guides $guides
+restore_guides $trunk_guides
 set unrouted 0
 foreach net $mend {
   if {[$net getWire] eq "NULL"} { incr unrouted }
   odb::dbBoolProperty_create $net clock_trunk 1
 }
+# A round that leaves a net without a wire is not written: the database of
+# the round before stands, and the summary line "unrouted_nets N" stops the
+# rounds.
 if {$unrouted > 0} {
-  utl::error FLW 137 "trunk mend: $unrouted of [llength $mend] nets without a wire"
+  utl::warn FLW 137 "trunk mend: $unrouted of [llength $mend] nets without a wire, the database is left as it was"
+  set summary [open $reports/trunk_mend.rpt a]
+  summary_line $summary unrouted_nets $unrouted
+  close $summary
+  exit
 }
 set still 0
 foreach net $mend { incr still [llength [off_segments $net]] }

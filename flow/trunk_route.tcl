@@ -23,6 +23,24 @@ if {$::env(TRUNK_STEP) eq "access"} {
 }
 
 # ----------------------------------------------------------------------------
+# Checker report for a mend round
+# ----------------------------------------------------------------------------
+# The router's checker on the trunk database as it stands before a round of
+# flow/trunk_mend.tcl, which reads the shorts between trunk nets from it.
+if {$::env(TRUNK_STEP) eq "mend_check"} {
+  read_db $route/8_2_trunk.odb
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set_thread_count $::env(NUM_THREADS)
+  file delete $reports/trunk_mend_check.rpt
+  drt::check_drc_cmd $reports/trunk_mend_check.rpt [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
+  if {![file exists $reports/trunk_mend_check.rpt]} {
+    utl::error FLW 147 "the checker wrote no report $reports/trunk_mend_check.rpt"
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Trunk markers
 # ----------------------------------------------------------------------------
 # The routed trunk, read without obstructions, as the router's checker sees
