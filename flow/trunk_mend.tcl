@@ -5,9 +5,8 @@
 # session). The trunk route's database ($route/8_2_trunk.odb) is read and
 # every trunk net with a segment below M6 that is not a pin's stack landing
 # within the clock report's pin-access limits is found, and so is every
-# pair of trunk nets in a short, and every trunk net in a marker with a
-# supply net, in the router checker's report of this database
-# ($reports/trunk_mend_check.rpt, written by the session before).
+# pair of trunk nets in a short in the router checker's report of this
+# database ($reports/trunk_mend_check.rpt, written by the session before).
 # In R13 there were three such segments, M5 landings of 0.132 to 0.148 um,
 # each M5-M6 via two M6 tracks from the one nearest its M4-M5 via; for two
 # of them another trunk net's M6 wire runs along that nearest track (the
@@ -101,36 +100,23 @@ set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\
 if {[llength $markers] / 4 != [regexp -all {violation type} $text]} {
   utl::error FLW 146 "trunk mend: [regexp -all {violation type} $text] markers in $check_report, [expr {[llength $markers] / 4}] read"
 }
-set to_power 0
 foreach {- type sources box} $markers {
+  if {$type ne "Short"} { continue }
   set names {}
-  set power 0
   foreach source [split [string trim $sources] " "] {
     if {![regexp {^net:(.*)$} $source - name]} { continue }
     set net [$block findNet $name]
-    if {$net eq "NULL"} { continue }
-    if {[$net getSigType] in {POWER GROUND}} { set power 1 }
-    if {[is_trunk $net]} { lappend names $name }
+    if {$net ne "NULL" && [is_trunk $net]} { lappend names $name }
   }
-  # A short between trunk nets, or any marker between a trunk net and a
-  # supply net: in trial T42 both mends rerouted a stack one M5 track
-  # toward a VDD strap within its corridor (Metal Spacing, 0.048 um).
-  if {$power && [llength $names] > 0} {
-    incr to_power
-    set what "in a marker ($type) with a supply net"
-  } elseif {$type eq "Short" && [llength $names] >= 2} {
-    incr shorts
-    set what "in a short with another trunk net"
-  } else {
-    continue
-  }
+  if {[llength $names] < 2} { continue }
+  incr shorts
   foreach name $names {
     set net [$block findNet $name]
-    puts "trunk mend: $name $what, $box"
+    puts "trunk mend: $name in a short with another trunk net, $box"
     if {$net ni $mend} { lappend mend $net }
   }
 }
-puts "trunk mend: $shorts shorts between trunk nets and $to_power markers between a trunk net and a supply net in $check_report"
+puts "trunk mend: $shorts shorts between trunk nets in $check_report"
 set summary [open $reports/trunk_mend.rpt a]
 summary_line $summary mended_nets [llength $mend]
 close $summary

@@ -331,42 +331,9 @@ proc stack_corridors {stack} {
   foreach {name box} [lindex $stack 3] {
     if {![info exists ::limit($name)]} { continue }
     set length [expr {$name in $::env(TRUNK_CORRIDOR_UNSTRETCHED) ? 0 : $::limit($name)}]
-    lappend corridors $name [clear_of_power $name [grown $name $box $length] $box]
+    lappend corridors $name [grown $name $box $length]
   }
   return $corridors
-}
-
-# A corridor cut back, on each side that faces a power shape of its layer,
-# to that shape's clearance (the landing itself already keeps it). The
-# margins let the router take the next track, and the router does not keep
-# the spacing of wide metal to a narrow piece of obstruction: in trial T42
-# both trunk mends drew an M5 landing one track nearer to a 0.12 um VDD
-# strap than planned, 0.048 um from it (a Metal Spacing marker).
-proc clear_of_power {name box landing} {
-  lassign $box x0 y0 x1 y1
-  lassign $landing l0 m0 l1 m1
-  set gap $::clearance(power,$name)
-  for {set bx [expr {($x0 - $gap) / $::bin}]} {$bx <= ($x1 + $gap) / $::bin} {incr bx} {
-    for {set by [expr {($y0 - $gap) / $::bin}]} {$by <= ($y1 + $gap) / $::bin} {incr by} {
-      if {![info exists ::shapes($name,$bx,$by)]} { continue }
-      foreach shape $::shapes($name,$bx,$by) {
-        lassign $shape a0 b0 a1 b1 other kind
-        if {$kind ne "power"} { continue }
-        if {$a0 - $x1 >= $gap || $x0 - $a1 >= $gap || $b0 - $y1 >= $gap || $y0 - $b1 >= $gap} { continue }
-        # The side of the landing that the shape lies beyond, the farthest
-        set sides [list [expr {$l0 - $a1}] west [expr {$a0 - $l1}] east \
-                        [expr {$m0 - $b1}] south [expr {$b0 - $m1}] north]
-        set side [lindex [lsort -stride 2 -index 0 -integer -decreasing $sides] 1]
-        switch $side {
-          west  { set x0 [expr {max($x0, min($l0, $a1 + $gap))}] }
-          east  { set x1 [expr {min($x1, max($l1, $a0 - $gap))}] }
-          south { set y0 [expr {max($y0, min($m0, $b1 + $gap))}] }
-          north { set y1 [expr {min($y1, max($m1, $b0 - $gap))}] }
-        }
-      }
-    }
-  }
-  return [list $x0 $y0 $x1 $y1]
 }
 
 proc boxes_meet {a b} {
