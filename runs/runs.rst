@@ -137,6 +137,24 @@ R17    sign-off, GDS       1024       +8.9         0.0          +5.8   0        
 F22    sign-off of R17     1024       pass         pass         pass   -          1      80,361 inst.  r17_second_closing_run.rst
 F23    power of R17        1024       -            -            -      -          -      -             r17_second_closing_run.rst
 F24    checks on R17       1024       -            -            -      -          1      -             r17_second_closing_run.rst
+T42    final, old mend     1024       +6.7         0.0          +5.9   0          -      80,574 inst.  r18_third_closing_run.rst
+T43    global route        1024       -20.0        -            +10.8  0          -      80,241 inst.  r18_third_closing_run.rst
+T44    final               1024       +6.5         0.0          +4.7   0          0      80,314 inst.  r18_third_closing_run.rst
+T45    clock tree          1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T46    stopped at mend     1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T47    trunk mend on T40   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T48    trunk mend on R17   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T49    trunk mend on R17   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T50    trunk mend on T42   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T51    trunk mend on T50   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T52    trunk mend on T50   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+F25    checks on T44       1024       pass         pass         pass   -          0      80,314 inst.  r18_third_closing_run.rst
+F26    DRC seed 1 on T44   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F27    DRC seed 2 on T44   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F28    DRC seed 3 on T44   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F29    DRC seed 4 on T44   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F30    power of T44        1024       -            -            -      -          -      -             r18_third_closing_run.rst
+H2     hand-off on T44     1024       -            -            -      -          -      -             r18_third_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -322,3 +340,15 @@ on ``routing``, ``lvs`` and ``electrical``), F23 its power check without the
 SRAM adder, and F24 the sign-off's routing, LVS, electrical and record
 checks on R17's build with the pending list that R17 left; R17's DRC column
 counts the one short between trunk nets.
+
+T42 to T52 prepare the third closing run of release 1.4
+(runs/r18_third_closing_run.rst); all start from R17's placement. T42 and
+T44 ran to the final database on eight threads, and their WNS and hold are
+their final stage's own summary; T43's WNS is its global route's before
+the repair and its hold the one after it. T45 built the tree alone, T46
+stopped in its first trunk mend, and T47 to T52 are rounds of the trunk
+mend alone on the trunk databases named. F25 is the sign-off's layout,
+decks and timing groups on T44's build (``-D build=``), F26 to F29 its DRC
+with seeds 1 to 4, F30 its power without the SRAM adder, and H2
+``make handoff`` on T44's build. T44 is the flow of commit 1421f3e; it is a
+trial, not a closing run.

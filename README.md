@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R14 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.3 is commit c0dc0c9, and it stays the release. The block is not signed off.** Main holds the candidate for release 1.4, a power recovery on the same targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, for the SRAM model's clock energy). Its first closing run R16 (commit db9f035) drew 26.61 mW in the sustained workload against 61.56 mW in release 1.3 (target 40 mW) but missed the data slew limit on 15 pins in the rows under lane 3's SRAMs (runs/r16_power_recovery.rst). The second closing run R17 (`make signoff` on a clean checkout of commit d9e9507, with a soft blockage over the south edge strip and gated SRAMs joined to their subtrees at their input gate's depth) cleared that miss (85.8 ps worst at SS, none over) and draws 26.68 mW, with setup +8.9 ps, hold +5.8 ps and the hand-off read-back met, but it misses three other targets: the own clock report reads 51.7 ps of clock slew at two input gates' top nets (limit 45 ps) and 4 trunk segments off M6 and M7, and sign-off's routing and LVS checks (F22) find one short on M6 between two trunk nets left by the trunk route. No release was made. The record is runs/r17_second_closing_run.rst; R16 and R17 are two of the three closing runs that the power recovery allows, so one is left. Main's flow now holds fixes for R17's clock slew and trunk-stack misses (trials T38 to T40: clock report passing at global route, no trunk pin without a stack), but its trunk route in T40 still left 2 segments off M6 and M7 and the short has no fix yet, so the last closing run has not been started. The candidate's figures are listed below the target table.
+**Release 1.3 is commit c0dc0c9, and it stays the release. The block is not signed off.** Main holds the candidate for release 1.4, a power recovery on the same targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, for the SRAM model's clock energy). Its first closing run R16 (commit db9f035) drew 26.61 mW in the sustained workload against 61.56 mW in release 1.3 (target 40 mW) but missed the data slew limit on 15 pins in the rows under lane 3's SRAMs (runs/r16_power_recovery.rst). The second closing run R17 (`make signoff` on a clean checkout of commit d9e9507, with a soft blockage over the south edge strip and gated SRAMs joined to their subtrees at their input gate's depth) cleared that miss (85.8 ps worst at SS, none over) and draws 26.68 mW, with setup +8.9 ps, hold +5.8 ps and the hand-off read-back met, but it misses three other targets: the own clock report reads 51.7 ps of clock slew at two input gates' top nets (limit 45 ps) and 4 trunk segments off M6 and M7, and sign-off's routing and LVS checks (F22) find one short on M6 between two trunk nets left by the trunk route. No release was made. The record is runs/r17_second_closing_run.rst; R16 and R17 are two of the three closing runs that the power recovery allows, so one is left. Main's flow now holds fixes for all three (commits 99b04a1, bfab990 and 1421f3e, runs/r18_third_closing_run.rst): clock gates whose registers share a region stand apart, far region roots move towards the trunk, stacks keep their M6 pads apart, and the trunk mend also takes shorts between trunk nets and the held nets around a pin that it cannot plan. Trial T44 took that flow from R17's placement to the final database on eight threads and met every target that it measured (clock slew 40.7 ps, insertion delay 329.1 ps, 0 trunk segments off M6 and M7, sign-off routing, LVS, DRC in five draws, timing, power 26.71 mW and IR, hand-off read-back), but it is a trial, not a closing run. The third and last closing run R18 has not been started yet. The candidate's figures are listed below the target table.
 
 For release 1.3, run R14, `make signoff` from a clean checkout of c0dc0c9 (164 minutes on eight threads), ran to its end untouched. Its sign-off run F13 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal (the lock check was not applicable in that clone only because no locked copy lay beside it). The release run F14 (`signoff run signoff/replay_engine.toml --release -D build=<R14's build>` from this checkout) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending, as release 1.2's did. Setup (+7.0 ps) and hold (+5.1 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and now the clock report pass: every trunk segment lies on M6 and M7 beyond its pin's via stack (0 segments off, against 3,453 in release 1.2). The hand-off fails on 2 ports of its read-back at SS (19 in release 1.2). The record is runs/r14_seventh_trunk_attempt.rst. The commits after c0dc0c9 add the records and share code that the attempt had written twice (commit 17d4bd9); on a fresh clone of 17d4bd9 the trunk route, the trunk mend and the signal route gave databases equal byte for byte to those of the attempt's runs, so main built release 1.3's design until the power recovery's RTL change (commit 94784d9; release 1.3 is rebuilt from c0dc0c9); a review after that shared two more pieces of code (commits 72b2428 and e1832cf), checked the same way (record, section 9, runs V1 and V2).
 
@@ -54,22 +54,22 @@ Each figure names its run in runs/runs.rst. Run R14 and its sign-off runs F13 an
 | Hand-off views | every view written and checked | 15 views, the LEF read by OpenROAD | R14, `make handoff` | met |
 | Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 413 of 415 ports, every budgeted one within +1.6 to +4.6 ps, 2 bounded ports outside (`rst_n`, `reg_rst_n`); hold at FF: all 381 within -1.4 to +0.1 ps | R14, `make handoff` | missed in release 1.3; met in R16 with the model writer of commit e298ab5 |
 
-The release 1.4 candidate's closing runs R16 (commit db9f035, sign-off runs F16 and F17) and R17 (commit d9e9507, F22 and F23) change the figures below; every other row of the table holds in both as in R14 (DRC clean, both rails under 2%, scan and reset simulations pass, outline and utilization as frozen).
+The release 1.4 candidate's closing runs R16 (commit db9f035, sign-off runs F16 and F17) and R17 (commit d9e9507, F22 and F23) change the figures below; every other row of the table holds in both as in R14 (DRC clean, both rails under 2%, scan and reset simulations pass, outline and utilization as frozen). Trial T44 (the flow of commit 1421f3e on R17's placement; sign-off's layout, decks and timing groups F25, DRC seeds F26 to F29, power without the SRAM adder F30, `make handoff` H2) is listed beside them; it is not a closing run, and the function and logic groups were not run on it.
 
-| Target | Limit | R14 (release 1.3) | R16 | R17 | State in R17 |
-|---|---|---|---|---|---|
-| Power, sustained workload, block's own draw | at most 40 mW | 61.56 mW | 26.61 mW (F17; expected about 30 mW) | 26.68 mW (F23) | met |
-| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 61.56 mW | 56.55 mW (F16) | 56.62 mW (F22) | recorded |
-| Static IR drop per rail | at most 2% | 1.28%, 1.34% | 1.30%, 1.27% | 1.31%, 1.26% (F22) | met |
-| Setup, hold, all modes and corners | 0 | +7.0 ps, +5.1 ps | +7.1 ps, +6.0 ps | +8.9 ps, +5.8 ps (F22) | met |
-| Max transition, data | 90 ps | 82.9 ps | 106.0 ps at SS on 15 pins | 85.8 ps at SS, none over (F22) | met |
-| Clock insertion delay, flops and SRAM pins | at most 350 ps | 322.6 ps, SRAM pins 289.5 to 319.8 ps | 344.8 ps, 284.4 to 319.6 ps | 346.3 ps, 276.3 to 329.1 ps (own report) | met |
-| Clock skew and slew | 45 ps slew | 53.2 ps, 39.2 ps | 71.7 ps, 38.7 ps | 70.0 ps, 51.7 ps on 2 pins (own report) | missed |
-| Clock trunk on M6 and M7 | 0 segments off | 0 | 0 | 4 (15,993.3 um, 8,876 pin-access segments) | missed |
-| Routing and LVS | clean | clean | clean | 1 short on M6 between two trunk nets (F22) | missed |
-| Final cells, SLVT share | 96,000, 35% | 78,894, 10.97% | 76,720, 11.15% | 77,739, 11.11% | met |
-| Hand-off read-back | every port within 5 ps | 413 of 415 at SS | 415 of 415 at SS, 381 of 381 at FF | 415 of 415 at SS, 381 of 381 at FF | met |
-| Mutants, coverage | 26 of 30, 14 of 20, 90% | 27, 19, 99.7%, 98.9% | 27, 18 (19 with the gating bench), 99.7%, 98.9% | 27, 19, 99.7%, 98.9% (F22) | met |
+| Target | Limit | R14 (release 1.3) | R16 | R17 | T44 (trial) | State in R17 |
+|---|---|---|---|---|---|---|
+| Power, sustained workload, block's own draw | at most 40 mW | 61.56 mW | 26.61 mW (F17; expected about 30 mW) | 26.68 mW (F23) | 26.71 mW (F30) | met |
+| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 61.56 mW | 56.55 mW (F16) | 56.62 mW (F22) | 56.64 mW (F25) | recorded |
+| Static IR drop per rail | at most 2% | 1.28%, 1.34% | 1.30%, 1.27% | 1.31%, 1.26% (F22) | 1.31%, 1.26% (F25) | met |
+| Setup, hold, all modes and corners | 0 | +7.0 ps, +5.1 ps | +7.1 ps, +6.0 ps | +8.9 ps, +5.8 ps (F22) | +6.5 ps, +4.7 ps (F25) | met |
+| Max transition, data | 90 ps | 82.9 ps | 106.0 ps at SS on 15 pins | 85.8 ps at SS, none over (F22) | 81.9 ps at SS, none over (F25) | met |
+| Clock insertion delay, flops and SRAM pins | at most 350 ps | 322.6 ps, SRAM pins 289.5 to 319.8 ps | 344.8 ps, 284.4 to 319.6 ps | 346.3 ps, 276.3 to 329.1 ps (own report) | 329.1 ps, 274.0 to 315.3 ps (own report) | met |
+| Clock skew and slew | 45 ps slew | 53.2 ps, 39.2 ps | 71.7 ps, 38.7 ps | 70.0 ps, 51.7 ps on 2 pins (own report) | 55.1 ps, 40.7 ps (own report) | missed |
+| Clock trunk on M6 and M7 | 0 segments off | 0 | 0 | 4 (15,993.3 um, 8,876 pin-access segments) | 0 (16,107.5 um, 8,894 pin-access segments) | missed |
+| Routing and LVS | clean | clean | clean | 1 short on M6 between two trunk nets (F22) | clean (F25) | missed |
+| Final cells, SLVT share | 96,000, 35% | 78,894, 10.97% | 76,720, 11.15% | 77,739, 11.11% | 77,670, 11.11% | met |
+| Hand-off read-back | every port within 5 ps | 413 of 415 at SS | 415 of 415 at SS, 381 of 381 at FF | 415 of 415 at SS, 381 of 381 at FF | 415 of 415 at SS, 381 of 381 at FF (H2) | met |
+| Mutants, coverage | 26 of 30, 14 of 20, 90% | 27, 19, 99.7%, 98.9% | 27, 18 (19 with the gating bench), 99.7%, 98.9% | 27, 19, 99.7%, 98.9% (F22) | not run (RTL and bench as in R17) | met |
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
@@ -99,7 +99,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make cts` | clock trees and the post-tree scan reorder and repair, `build/cts/7_cts.odb` |
 | `make clock_report` | insertion delay, skew, clock slew and trunk layers on the final database with its SPEF |
 | `make cts` (second part) | trunk stage: trunk cells on sites with a clear via stack from each router access point, then check passes that plan every stack, `build/cts/7_2_trunk.odb` |
-| `make route` | global route and repair, the trunk route in corridors over its pins with the trunk mend (`flow/trunk_route.tcl`, `flow/trunk_mend.tcl`, `build/route/8_2_trunk.odb`), then the signal route around the held trunk with the signal mend (`flow/detail_route.tcl`, `flow/signal_mend.tcl`), `build/route/9_route.odb` |
+| `make route` | global route and repair, the trunk route in corridors over its pins with the trunk mend (`flow/trunk_route.tcl`, `flow/trunk_mend.tcl`, `build/route/8_2_trunk.odb`; each mend round follows a session of the router's checker and takes the nets with segments off M6 and M7 and those in a short with another trunk net), then the signal route around the held trunk with the signal mend (`flow/detail_route.tcl`, `flow/signal_mend.tcl`), `build/route/9_route.odb` |
 | `make eco` | slew ECO on the extracted route, `build/route/9_1_eco.odb`, the trunk's buffers and nets kept out of its repairs and the trunk held in its routes, each detailed-route attempt in a session of its own (`flow/eco_route.tcl`), then threshold swaps for setup on the extracted route when it is under its margin (`flow/eco_swap.tcl`); it passes the routed database through when the repair or the router cannot finish or timing fails after it; then the signal mend |
 | `make final` and `make gds` | fillers, final database, DEF, netlist and SPEF, then the GDS, in `build/final` |
 | `make handoff` | hand-off views of the final database in `build/handoff` (database, GDS, LEF abstract, SS and FF Liberty, SDC by mode and corner, netlists, SPEF, pin order, set-up and clock reports), each checked, then read back (`make handoff_readback`); not committed |
