@@ -179,12 +179,35 @@ fall on one grid place, so the count is low by up to three. No draw found
 a marker in a judged rule. The stock markers lie in the 14 or 15 rules
 that stock blocks break too, which the sign-off does not judge.
 
+Whether R18 repeats T44
+-----------------------
+
+CI on a fresh clone of commit 65353e3 (14 of 14 steps, 1,014 s, empty
+HOME) placed the design into a database equal byte for byte to R17's
+placement, the one that T44 started from. The same clone then ran
+``make route_global NUM_THREADS=8`` alone on the machine (T54): its tree
+equals T44's byte for byte, but the tree's repair step mirrored 27,172
+instances in its last detailed placement where T44's mirrored 27,171, and
+from there the databases differ (HPWL 538,444.3 against 538,444.0 um).
+The repair step made again on T44's tree in a trial folder (T53, beside
+T54 alone) wrote a database equal to T54's. T44's repair step had run
+beside T42, T43 and T50, so the step seems to depend on something besides
+its inputs and thread count; its cause was not found. R18 will therefore not repeat T44 byte for byte
+from the tree's repair on, and T44 shows the flow's result on a nearly
+equal database, not R18's. T54's trunk stage moved 499 cells and left no
+pin without a stack, as T44's did; its global route reads
+the same figures as T44's (overflow 0, WNS -19.1 ps before the repair and
+-4.1 ps after, hold +9.6 ps, 8 slew misses for the ECO, 80,251 instances)
+and so does the clock report on it (insertion delay 336.5 ps, SRAM pins
+277.9 to 327.9 ps, skew 58.6 ps, clock slew 39.9 ps at
+``clkbuf_tree_1056/A``). T54 went no further than global route.
+
 4. Misses, weaknesses and what was not run
 ==========================================
 
-* R18 has not been run. T44 predicts it only as far as the flow repeats at
-  a fixed thread count, and its synthesis and placement were R17's, not
-  made again.
+* R18 has not been run. T44 predicts it only as far as the flow repeats:
+  the tree's repair step gave a database one mirrored instance apart from
+  T44's when made again (T53, T54), for a cause not found.
 * The widening mend was seen to clear every leftover on T42's and T44's
   trunks, but not in the denser clusters of T40 (1 segment left) and R17
   (the short and 4 segments left, T49). The gates apart make those
@@ -200,6 +223,6 @@ that stock blocks break too, which the sign-off does not judge.
 * The sign-off's routing check draws its own tiles and the DRC deck 85 of
   425 windows per draw; the five DRC draws of T44 cover the windows counted
   above, not the whole die.
-* T43 and T45 went no further than global route and the tree; T46 stopped
-  in its first trunk mend; T47 to T52 are mend rounds alone, without the
-  later stages.
+* T43 and T54 went no further than global route, T45 than the tree and T53
+  than the tree's repair; T46 stopped in its first trunk mend; T47 to T52
+  are mend rounds alone, without the later stages.

@@ -155,6 +155,8 @@ F28    DRC seed 3 on T44   1024       -            -            -      -        
 F29    DRC seed 4 on T44   1024       -            -            -      -          0      -             r18_third_closing_run.rst
 F30    power of T44        1024       -            -            -      -          -      -             r18_third_closing_run.rst
 H2     hand-off on T44     1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T53    tree repair again   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T54    global route        1024       -19.1        -            +9.6   0          -      80,251 inst.  r18_third_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -351,4 +353,6 @@ mend alone on the trunk databases named. F25 is the sign-off's layout,
 decks and timing groups on T44's build (``-D build=``), F26 to F29 its DRC
 with seeds 1 to 4, F30 its power without the SRAM adder, and H2
 ``make handoff`` on T44's build. T44 is the flow of commit 1421f3e; it is a
-trial, not a closing run.
+trial, not a closing run. T53 made the tree's repair step again on T44's
+tree, and T54 is the CI clone of commit 65353e3 taken on to global route on
+eight threads (WNS before the repair, hold after it).
