@@ -548,7 +548,6 @@ proc apart_point {master x y} {
           if {abs($gx - $px) < $apart && abs($gy - $py) < $apart} { set clear 0; break }
         }
         if {!$clear} { continue }
-        if {$distance > 0} { incr ::moved_apart }
         return [list $px $py]
       }
     }
@@ -575,7 +574,10 @@ foreach gate $gates {
   set ys [lmap item $loads {lindex $item 2}]
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [apart_point [$gate getMaster] $x $y] x y
+  lassign [apart_point [$gate getMaster] $x $y] apart_x apart_y
+  if {$apart_x != $x || $apart_y != $y} { incr moved_apart }
+  set x $apart_x
+  set y $apart_y
   $gate setLocation {*}[snap_location [$gate getMaster] $x $y]
   set top [build_tree $loads $gate_buffers $gate_load [centre $gate]]
 

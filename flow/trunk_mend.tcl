@@ -89,30 +89,32 @@ foreach net [$block getNets] {
   }
 }
 
-# Shorts between trunk nets, from the checker's report of this database
+# Shorts between trunk nets, from the checker's report of this database,
+# read by read_markers (flow/trial_markers.tcl), which gives the net names
+# without their escapes, as the checker writes them
 set check_report $reports/trunk_mend_check.rpt
 if {![file exists $check_report]} { utl::error FLW 145 "trunk mend: no checker report $check_report" }
 set file [open $check_report]
 set text [read $file]
 close $file
+source flow/trial_markers.tcl
+if {[catch {read_markers $text} markers]} { utl::error FLW 146 "trunk mend: $check_report: $markers" }
+set by_name [dict create]
+foreach net [$block getNets] { dict set by_name [string map {\\ {}} [$net getName]] $net }
 set shorts 0
-set markers [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text]
-if {[llength $markers] / 4 != [regexp -all {violation type} $text]} {
-  utl::error FLW 146 "trunk mend: [regexp -all {violation type} $text] markers in $check_report, [expr {[llength $markers] / 4}] read"
-}
-foreach {- type sources box} $markers {
+foreach marker $markers {
+  lassign $marker type names marker_layer x0 y0 x1 y1
   if {$type ne "Short"} { continue }
-  set names {}
-  foreach source [split [string trim $sources] " "] {
-    if {![regexp {^net:(.*)$} $source - name]} { continue }
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [is_trunk $net]} { lappend names $name }
-  }
-  if {[llength $names] < 2} { continue }
-  incr shorts
+  set nets {}
   foreach name $names {
-    set net [$block findNet $name]
-    puts "trunk mend: $name in a short with another trunk net, $box"
+    if {![dict exists $by_name $name]} { utl::error FLW 146 "trunk mend: the checker names net $name, which the database has not" }
+    set net [dict get $by_name $name]
+    if {[is_trunk $net]} { lappend nets $net }
+  }
+  if {[llength $nets] < 2} { continue }
+  incr shorts
+  foreach net $nets {
+    puts "trunk mend: [$net getName] in a short with another trunk net, $marker_layer ($x0 $y0) - ($x1 $y1)"
     if {$net ni $mend} { lappend mend $net }
   }
 }
@@ -193,26 +195,16 @@ foreach net $mend {
   odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_trunk]
 }
 
-# hold_trunk takes the held nets' guides, which they get back after the
-# route, so that a later round can route them again: on run R17's trunk
-# database after its three rounds, the nets of the short had lost their
-# guides as held nets and the router left them without a wire (trial T41).
-set trunk_guides {}
-foreach net $trunk_nets {
-  if {$net in $mend} { continue }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend trunk_guides [list $net [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
-  }
-}
-set held_trunk [hold_trunk]
-
-# The other signal nets lose their guides for the route, as in the trunk
-# route, and get them back after it.
+# Every other net, held trunk nets among them, loses its guides for the
+# route, as in the trunk route, and gets them back after it. Set aside
+# before hold_trunk, which would drop the held nets' guides, so that a later
+# round can route such a net again: on run R17's trunk database after its
+# three rounds, the nets of the short had lost their guides as held nets and
+# the router left them without a wire (trials T41 and T48).
 set skip [dict create]
 foreach net $mend { dict set skip [$net getName] 1 }
 set guides [lindex [set_aside_guides $skip] 0]
+set held_trunk [hold_trunk]
 set left 0
 foreach net [$block getNets] { incr left [llength [$net getGuides]] }
 puts "trunk mend: [llength $guides] guides of other nets kept aside, $left guides left for the route"
@@ -230,7 +222,6 @@ detailed_route -output_drc $reports/trunk_mend_drc.rpt -verbose 1 \
 foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
 release_trunk $held_trunk
 restore_guides $guides
-restore_guides $trunk_guides
 set unrouted 0
 foreach net $mend {
   if {[$net getWire] eq "NULL"} { incr unrouted }

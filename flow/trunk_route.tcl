@@ -23,36 +23,25 @@ if {$::env(TRUNK_STEP) eq "access"} {
 }
 
 # ----------------------------------------------------------------------------
-# Checker report for a mend round
-# ----------------------------------------------------------------------------
-# The router's checker on the trunk database as it stands before a round of
-# flow/trunk_mend.tcl, which reads the shorts between trunk nets from it.
-if {$::env(TRUNK_STEP) eq "mend_check"} {
-  read_db $route/8_2_trunk.odb
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set_thread_count $::env(NUM_THREADS)
-  file delete $reports/trunk_mend_check.rpt
-  drt::check_drc_cmd $reports/trunk_mend_check.rpt [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
-  if {![file exists $reports/trunk_mend_check.rpt]} {
-    utl::error FLW 147 "the checker wrote no report $reports/trunk_mend_check.rpt"
-  }
-  exit
-}
-
-# ----------------------------------------------------------------------------
 # Trunk markers
 # ----------------------------------------------------------------------------
 # The routed trunk, read without obstructions, as the router's checker sees
-# it. Markers are recorded and left to the detailed route's count and the
-# sign-off's DRC, since the held trunk is not routed again.
-if {$::env(TRUNK_STEP) eq "check"} {
+# it. TRUNK_STEP=mend_check writes the report that a round of
+# flow/trunk_mend.tcl reads its shorts from, on the database as it stands
+# before the round. TRUNK_STEP=check, after the last round, records the
+# markers; they are left to the detailed route's count and the sign-off's
+# DRC, since the held trunk is not routed again.
+if {$::env(TRUNK_STEP) in {check mend_check}} {
+  set report $reports/[expr {$::env(TRUNK_STEP) eq "check" ? "trunk_check.rpt" : "trunk_mend_check.rpt"}]
   read_db $route/8_2_trunk.odb
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set_thread_count $::env(NUM_THREADS)
-  drt::check_drc_cmd $reports/trunk_check.rpt [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
-  set file [open $reports/trunk_check.rpt]
+  file delete $report
+  drt::check_drc_cmd $report [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
+  if {![file exists $report]} { utl::error FLW 147 "the checker wrote no report $report" }
+  if {$::env(TRUNK_STEP) eq "mend_check"} { exit }
+  set file [open $report]
   set markers [regexp -all {violation type} [read $file]]
   close $file
   set summary [open $reports/trunk_route.rpt a]
@@ -60,7 +49,7 @@ if {$::env(TRUNK_STEP) eq "check"} {
   close $summary
   puts [exec cat $reports/trunk_route.rpt]
   if {$markers > 0} {
-    utl::warn FLW 134 "$markers markers on the routed trunk, see $reports/trunk_check.rpt"
+    utl::warn FLW 134 "$markers markers on the routed trunk, see $report"
   }
   exit
 }
