@@ -202,6 +202,27 @@ and so does the clock report on it (insertion delay 336.5 ps, SRAM pins
 277.9 to 327.9 ps, skew 58.6 ps, clock slew 39.9 ps at
 ``clkbuf_tree_1056/A``). T54 went no further than global route.
 
+After the review
+----------------
+
+Commit 8ecc939 rewrites three parts of the new code after a review of the
+change: the trunk mend reads the checker's report with ``read_markers``
+(``flow/trial_markers.tcl``) instead of a parser of its own, it sets aside
+every other net's guides before ``hold_trunk`` instead of copying the held
+nets' guides itself, and the trunk route's two checker steps share one
+block. T55 and T56 are mend rounds of that commit (``TRUNK_STEP=mend_check``
+and ``flow/trunk_mend.tcl`` in turn, as the recipe runs them). On T44's
+unmended trunk (T55, eight threads) the first round gives T44's figures (7
+nets, 31 stacks, 2 away from the access point, 0 pins left open, 0
+segments off, 328 guides left for the route), the second finds nothing, and
+the checker after them finds 32 markers of the same types as T44's, none
+between two nets; the database is not equal byte for byte to T44's. On
+T42's unmended trunk (T56) the first round reads the short between
+``clknet_tree_1391`` and ``g_lane[1].u_reader.u_window_gate.gclk`` from the
+report, routes 16 nets again with 0 segments off, and the second finds no
+short and nothing to mend. The tree of that commit on R17's placement is
+equal byte for byte to T44's.
+
 4. Misses, weaknesses and what was not run
 ==========================================
 

@@ -157,6 +157,8 @@ F30    power of T44        1024       -            -            -      -        
 H2     hand-off on T44     1024       -            -            -      -          -      -             r18_third_closing_run.rst
 T53    tree repair again   1024       -            -            -      -          -      -             r18_third_closing_run.rst
 T54    global route        1024       -19.1        -            +9.6   0          -      80,251 inst.  r18_third_closing_run.rst
+T55    trunk mend on T44   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+T56    trunk mend on T42   1024       -            -            -      -          -      -             r18_third_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -355,4 +357,6 @@ with seeds 1 to 4, F30 its power without the SRAM adder, and H2
 ``make handoff`` on T44's build. T44 is the flow of commit 1421f3e; it is a
 trial, not a closing run. T53 made the tree's repair step again on T44's
 tree, and T54 is the CI clone of commit 65353e3 taken on to global route on
-eight threads (WNS before the repair, hold after it).
+eight threads (WNS before the repair, hold after it). T55 and T56 are
+rounds of the trunk mend of commit 8ecc939 on T44's and T42's unmended
+trunks.

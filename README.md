@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R14 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.3 is commit c0dc0c9, and it stays the release. The block is not signed off.** Main holds the candidate for release 1.4, a power recovery on the same targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, for the SRAM model's clock energy). Its first closing run R16 (commit db9f035) drew 26.61 mW in the sustained workload against 61.56 mW in release 1.3 (target 40 mW) but missed the data slew limit on 15 pins in the rows under lane 3's SRAMs (runs/r16_power_recovery.rst). The second closing run R17 (`make signoff` on a clean checkout of commit d9e9507, with a soft blockage over the south edge strip and gated SRAMs joined to their subtrees at their input gate's depth) cleared that miss (85.8 ps worst at SS, none over) and draws 26.68 mW, with setup +8.9 ps, hold +5.8 ps and the hand-off read-back met, but it misses three other targets: the own clock report reads 51.7 ps of clock slew at two input gates' top nets (limit 45 ps) and 4 trunk segments off M6 and M7, and sign-off's routing and LVS checks (F22) find one short on M6 between two trunk nets left by the trunk route. No release was made. The record is runs/r17_second_closing_run.rst; R16 and R17 are two of the three closing runs that the power recovery allows, so one is left. Main's flow now holds fixes for all three (commits 99b04a1, bfab990 and 1421f3e, runs/r18_third_closing_run.rst): clock gates whose registers share a region stand apart, far region roots move towards the trunk, stacks keep their M6 pads apart, and the trunk mend also takes shorts between trunk nets and the held nets around a pin that it cannot plan. Trial T44 took that flow from R17's placement to the final database on eight threads and met every target that it measured (clock slew 40.7 ps, insertion delay 329.1 ps, 0 trunk segments off M6 and M7, sign-off routing, LVS, DRC in five draws, timing, power 26.71 mW and IR, hand-off read-back), but it is a trial, not a closing run. A fresh clone rebuilt to global route (T54) repeats T44's placement and tree byte for byte and its global route's figures, but its tree repair mirrored one instance more, so R18 will not repeat T44 exactly. The third and last closing run R18 has not been started yet. The candidate's figures are listed below the target table.
+**Release 1.3 is commit c0dc0c9, and it stays the release. The block is not signed off.** Main holds the candidate for release 1.4, a power recovery on the same targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, for the SRAM model's clock energy). Its first closing run R16 (commit db9f035) drew 26.61 mW in the sustained workload against 61.56 mW in release 1.3 (target 40 mW) but missed the data slew limit on 15 pins in the rows under lane 3's SRAMs (runs/r16_power_recovery.rst). The second closing run R17 (`make signoff` on a clean checkout of commit d9e9507, with a soft blockage over the south edge strip and gated SRAMs joined to their subtrees at their input gate's depth) cleared that miss (85.8 ps worst at SS, none over) and draws 26.68 mW, with setup +8.9 ps, hold +5.8 ps and the hand-off read-back met, but it misses three other targets: the own clock report reads 51.7 ps of clock slew at two input gates' top nets (limit 45 ps) and 4 trunk segments off M6 and M7, and sign-off's routing and LVS checks (F22) find one short on M6 between two trunk nets left by the trunk route. No release was made. The record is runs/r17_second_closing_run.rst; R16 and R17 are two of the three closing runs that the power recovery allows, so one is left. Main's flow now holds fixes for all three (commits 99b04a1, bfab990 and 1421f3e, runs/r18_third_closing_run.rst): clock gates whose registers share a region stand apart, far region roots move towards the trunk, stacks keep their M6 pads apart, and the trunk mend also takes shorts between trunk nets and the held nets around a pin that it cannot plan. Trial T44 took that flow (commit 8ecc939 then rewrote parts of the trunk mend without changing its result on T44's trunk, trial T55) from R17's placement to the final database on eight threads and met every target that it measured (clock slew 40.7 ps, insertion delay 329.1 ps, 0 trunk segments off M6 and M7, sign-off routing, LVS, DRC in five draws, timing, power 26.71 mW and IR, hand-off read-back), but it is a trial, not a closing run. A fresh clone rebuilt to global route (T54) repeats T44's placement and tree byte for byte and its global route's figures, but its tree repair mirrored one instance more, so R18 will not repeat T44 exactly. The third and last closing run R18 has not been started yet. The candidate's figures are listed below the target table.
 
 For release 1.3, run R14, `make signoff` from a clean checkout of c0dc0c9 (164 minutes on eight threads), ran to its end untouched. Its sign-off run F13 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal (the lock check was not applicable in that clone only because no locked copy lay beside it). The release run F14 (`signoff run signoff/replay_engine.toml --release -D build=<R14's build>` from this checkout) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending, as release 1.2's did. Setup (+7.0 ps) and hold (+5.1 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and now the clock report pass: every trunk segment lies on M6 and M7 beyond its pin's via stack (0 segments off, against 3,453 in release 1.2). The hand-off fails on 2 ports of its read-back at SS (19 in release 1.2). The record is runs/r14_seventh_trunk_attempt.rst. The commits after c0dc0c9 add the records and share code that the attempt had written twice (commit 17d4bd9); on a fresh clone of 17d4bd9 the trunk route, the trunk mend and the signal route gave databases equal byte for byte to those of the attempt's runs, so main built release 1.3's design until the power recovery's RTL change (commit 94784d9; release 1.3 is rebuilt from c0dc0c9); a review after that shared two more pieces of code (commits 72b2428 and e1832cf), checked the same way (record, section 9, runs V1 and V2).
 
