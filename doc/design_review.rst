@@ -246,12 +246,15 @@ runs/r17_second_closing_run.rst) cleared it with a soft blockage over the
 south edge strip and the join of case G8's SRAM gates at their input gate's
 depth, and missed the clock slew limit at two input gates' top nets
 (51.7 ps), the trunk layers (4 segments) and one short between trunk nets;
-no case of the review foresaw those either.
+no case of the review foresaw those either. The third closing run R18 (commit
+600d30d, runs/r18_third_closing_run.rst), release 1.4, met every target
+of the power recovery; the states below give its figures beside the
+earlier runs'.
 
 ==== ======== ==================================== ==================================== ======================== ========================
 ID   Severity Failing case                         Fix or reason for none               Covered by               State
 ==== ======== ==================================== ==================================== ======================== ========================
-G1   none     Scan shift and test mode. With       None. Writes in shift and capture    own scan flush           met, R16
+G1   none     Scan shift and test mode. With       None. Writes in shift and capture    own scan flush           met, R16 and R18
               ``scan_en`` high every new gate      are those of release 1.3.
               passes the clock, so an SRAM is
               written with shift data whenever
@@ -259,13 +262,13 @@ G1   none     Scan shift and test mode. With       None. Writes in shift and cap
               shift to 1, as in release 1.3. In
               capture the SRAM is clocked only
               with its loaded enable high.
-G2   none     Reset. The gates are held open in    None.                                own four-state reset     met, R16
+G2   none     Reset. The gates are held open in    None.                                own four-state reset     met, R16 and R18
               reset, so the SRAM is clocked with                                        simulation, RTL and
               its enable low from the first edge.                                       netlist
               The read word and response entry
               are known after three reset edges,
               within the minimum reset.
-G3   none     First access after a long idle       None.                                gating bench             met, M6 and F16
+G3   none     First access after a long idle       None.                                gating bench             met, M6, F16 and F31
               stretch. The input gate's latch                                           (idle, then read back)
               takes the grant in the low phase,
               the registers load at the next
@@ -281,22 +284,22 @@ G4   low      Read data held by a gated SRAM. No   None in the design. The model
               wrong entry in 4,502 of 11,820
               responses, against 1,708 before, and
               is caught only by a data check.
-G5   none     Read word and response entry hold    None.                                bench, 16 of 16          met, 16 of 16 (F16)
-              while no read returns. Every reader
+G5   none     Read word and response entry hold    None.                                bench, 16 of 16          met, 16 of 16 (F16,
+              while no read returns. Every reader                                                                F31)
               qualifies them with the valid flags.
-G6   none     Upset injection. The injected write  None.                                bench ``ecc``,           met, 16 of 16 (F16)
-              and ``inject_done`` still coincide,                                       ``upset``
+G6   none     Upset injection. The injected write  None.                                bench ``ecc``,           met, 16 of 16 (F16,
+              and ``inject_done`` still coincide,                                       ``upset``                F31)
               and the model's strikes act without
               a clock.
-G7   none     Capture and compaction of one guest  None.                                bench ``compaction``,    met, 16 of 16 (F16)
-              while another is restored. The three                                      ``sustained``
+G7   none     Capture and compaction of one guest  None.                                bench ``compaction``,    met, 16 of 16 (F16,
+              while another is restored. The three                                      ``sustained``            F31)
               selects of one SRAM are exclusive,
               and a read followed by a write to
               the same SRAM returns the read word
               before the write.
 G8   medium   Hold at the SRAM pins. The input     The clock tree puts the SRAM's gate, hold at FF in sign-off   met, +6.0 ps (F16),
-              registers and the SRAM now sit       the input gate and the enable        ``slack``; own clock     +5.8 ps (F22)
-              behind two gates. Apart, their       register in one subtree. Lane 0's    report
+              registers and the SRAM now sit       the input gate and the enable        ``slack``; own clock     +5.8 ps (F22),
+              behind two gates. Apart, their       register in one subtree. Lane 0's    report                   +4.7 ps (F31)
               skew must be bought with hold        guests 2 and 3, whose input
               buffers on 74 pins of each SRAM.     registers lie 106 um apart, keep
                                                    their input gates as branches of
@@ -308,24 +311,24 @@ G8   medium   Hold at the SRAM pins. The input     The clock tree puts the SRAM'
                                                    instead of behind a pad (R16: SRAM
                                                    pins 20 to 36 ps after their write
                                                    data registers at FF).
-G9   medium   Clock slew at the gated SRAM leaf.   The gate drives the BUFx16f leaf     own clock report         met, 38.7 ps (R16)
-              An ICGx1 driving the leaf's 2.18 fF  through a gate buffer of at most
+G9   medium   Clock slew at the gated SRAM leaf.   The gate drives the BUFx16f leaf     own clock report         met, 38.7 ps (R16),
+              An ICGx1 driving the leaf's 2.18 fF  through a gate buffer of at most                              40.7 ps (R18)
               input reads 42.8 ps at SS before     1.25 fF, and the SRAM's branch
               routing, over the 41.7 ps aim.       counts three stages, as a gate with
                                                    its registers does, so the stage
                                                    count stays at ten.
-G10  low      Setup of the input gate's enable.    None needed if the placed slack      sign-off ``slack``       met, +8.5 ps (R16)
-              The enable is the combinational      holds.
-              grant, and the gate's latch needs
-              it about 85 to 95 ps earlier at SS
+G10  low      Setup of the input gate's enable.    None needed if the placed slack      sign-off ``slack``       met, +8.5 ps (R16);
+              The enable is the combinational      holds.                                                        R18: at least +7.1 ps,
+              grant, and the gate's latch needs                                                                  not among the five
+              it about 85 to 95 ps earlier at SS                                                                 worst paths
               than the released endpoints did.
-G11  medium   Drop analysis. A gated SRAM books    ``power.macro_mw`` of 1.871 mW for   sign-off ``power`` and   met, 1.30% (F16)
-              less than the 2.0 mW per SRAM that   each SRAM, so that an idle one       ``ir``
+G11  medium   Drop analysis. A gated SRAM books    ``power.macro_mw`` of 1.871 mW for   sign-off ``power`` and   met, 1.30% (F16),
+              less than the 2.0 mW per SRAM that   each SRAM, so that an idle one       ``ir``                   1.31% (F31)
               the requirements fix for the drop    counts 2.0 mW; the block's own draw
               analysis.                            comes from the same check without
                                                    the adder.
-G12  low      Mutants that hold a new enable at 1  The sign-off sets aside a mutant     sign-off ``mutants``;    met, 19 of 20 (M6)
-              give release 1.3's behaviour, which  that a proof shows changes no        gating bench
+G12  low      Mutants that hold a new enable at 1  The sign-off sets aside a mutant     sign-off ``mutants``;    met, 19 of 20 (M6,
+              give release 1.3's behaviour, which  that a proof shows changes no        gating bench             F31)
               no output shows.                     output. The one that survived, an
                                                    SRAM read in every cycle, is caught
                                                    by a new bench that counts SRAM

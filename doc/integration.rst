@@ -15,16 +15,20 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The block is handed off as release 1.3, commit c0dc0c9, from run R14
+only. The block is handed off as release 1.4, commit 600d30d, from run R18
 (``make signoff`` of a clean checkout of that commit) and its sign-off runs
-F13 and F14. Releases 1.0 to 1.2 (runs R8 to R11, commit 9013ecb to
-4097513) made one design; release 1.3 keeps its RTL, floorplan, placement
-and clock tree and routes it again from the clock trunk on, so that every
-trunk segment lies on M6 and M7 beyond its pin's via stack
+F31 to F39 (runs/r18_third_closing_run.rst). Release 1.4 is a power
+recovery: each SRAM is clocked through a clock gate of its own only in the
+cycles in which it is accessed, and its input registers load only before an
+access (specification, section 7.1); the block is placed, clocked and
+routed again on the same outline, pins and grid. Release 1.3 (commit
+c0dc0c9, run R14) kept the RTL of releases 1.0 to 1.2 (runs R8 to R11,
+commit 9013ecb to 4097513) and routed it again from the clock trunk on, so
+that every trunk segment lies on M6 and M7 beyond its pin's via stack
 (runs/r14_seventh_trunk_attempt.rst). Figures that this document gives from
-runs R8 to R11 and F5 to F11 are of the earlier design where they are not
-R14's or F13's; those that the route changes (timing, clocks, drop, power,
-read-back) are given for R14 and F13.
+earlier runs are named by their run; those that release 1.4 changes
+(timing, clocks, drop, power, read-back) are given for R18 and its sign-off
+runs.
 
 A chip router meets the block's abstract (``replay_engine.lef``) obstructed
 over the whole die on M1 to M8, with the block's supply pins on M8 and M9:
@@ -112,16 +116,19 @@ derates, on the final database and its extracted parasitics.
 ==================== ======= ================== ======== =======
 Clock                Sinks   Insertion delay    Skew     Limit
 ==================== ======= ================== ======== =======
-``clk``              10,684  269.3 to 322.6 ps  53.2 ps  350 ps
-``clk``, SRAM pins   16      289.5 to 319.8 ps  -        350 ps
-``reg_clk``          33      92.1 to 111.7 ps   19.6 ps  350 ps
+``clk``              10,684  274.0 to 329.1 ps  55.1 ps  350 ps
+``clk``, SRAM pins   16      274.0 to 315.3 ps  -        350 ps
+``reg_clk``          33      100.2 to 111.3 ps  11.1 ps  350 ps
 ==================== ======= ================== ======== =======
 
-These are run R14's (release 1.3). Its worst clock slew is 39.2 ps at SS
-(limit 45 ps), the sign-off's 26.4 ps at TT, and the port skew that the
-sign-off reads at SS 20.1 ps for ``clk`` and 13.6 ps for ``reg_clk``. All
-607 trunk nets lie on M6 and M7 beyond their pins' via stacks (17,303.5 um,
-0 segments off; release 1.2: 3,453 segments off).
+These are run R18's (release 1.4); the ``clk`` sinks count the 16 SRAM
+clock pins, which now lie behind their own clock gates, and the earliest
+sink is an SRAM clock pin. Its worst clock slew is 40.7 ps at SS (limit
+45 ps), the sign-off's 26.6 ps at TT, and the port skew that the sign-off
+reads at SS 23.5 ps for ``clk`` and 6.6 ps for ``reg_clk`` (F31). All 642
+trunk nets lie on M6 and M7 beyond their pins' via stacks (16,107.5 um, 0
+segments off). Release 1.3 (R14) read 269.3 to 322.6 ps for ``clk``, 289.5
+to 319.8 ps at the SRAM pins, 53.2 ps of skew and 39.2 ps of clock slew.
 
 4. Resets
 =========
@@ -151,40 +158,46 @@ Reset         Domain            Minimum length    Clocks running  After release
 ========
 
 The block is fed from the chip's bumps on its M9 straps, and M8 spreads the
-current across it. For the drop analysis every SRAM counts the 2.42 mW of
-its Liberty model with its clock running every cycle, which covers the 2.0 mW
-that the specification asks for (specification, section 7.1). The static drop
-limit of 2% per rail is the block's whole share, and the chip's own grid drop
-adds to it. The figures are listed below.
+current across it. Since release 1.4 each SRAM is clocked only when it is
+accessed (specification, section 7.1), so an idle SRAM books only its
+leakage. For the drop analysis every SRAM therefore gets an adder of
+1.871 mW (``power.macro_mw`` in ``signoff/sram_power_drop.toml``), which
+brings an idle one to the 2.0 mW that the specification asks for and an
+accessed one to its own power plus the adder. The drop is the sign-off's
+static analysis with ideal supplies at the 15 VDD and 16 VSS feed points of
+section 5.1, on the power of the sustained workload with the adder. The
+block's own draw is the same power check without the adder
+(``signoff run signoff/replay_engine.toml --only power -D sram_power=draw``,
+which ``make signoff`` runs into ``build/signoff/draw``); a chip's power
+budget takes that figure, and its grid analysis the figure with the adder.
+The static drop limit of 2% per rail is the block's whole share, and the
+chip's own grid drop adds to it. The figures of release 1.4 are listed
+below, with release 1.3's.
 
-================================ ======================== =====
-Figure                           Value                    Run
-================================ ======================== =====
-static drop, VDD                 1.28% (8.9 mV at 0.7 V)  F13
-static drop, VSS                 1.34% (9.4 mV)           F13
-limit, each rail                 2%                       -
-block power, sustained workload  61.56 mW                 F13
-SRAM power in the analysis       2.42 mW each             F5
-================================ ======================== =====
+================================ ======================== ======================= =====
+Figure                           Release 1.4 (R18)        Release 1.3 (R14)       Runs
+================================ ======================== ======================= =====
+block power, sustained workload  26.71 mW                 61.56 mW                F32,
+                                                                                  F13
+power in the drop analysis       56.64 mW, adder included 61.56 mW, no adder      F31,
+                                                                                  F13
+static drop, VDD                 1.31% (9.14 mV at 0.7 V) 1.28% (8.9 mV)          F31,
+                                                                                  F13
+static drop, VSS                 1.26% (8.84 mV)          1.34% (9.4 mV)          F31,
+                                                                                  F13
+limit, each rail                 2%                       2%                      -
+SRAM power in the drop analysis  at least 2.0 mW each     2.42 mW each            F31,
+                                                                                  F5
+================================ ======================== ======================= =====
 
-The candidate for release 1.4 on main clocks each SRAM only when it is
-accessed (specification, section 7.1). An idle SRAM then books only its
-leakage, so for the drop analysis every SRAM gets an adder of 1.871 mW
-(``signoff/sram_power_drop.toml``), which brings an idle one to the 2.0 mW
-of the specification. The drop is the sign-off's static analysis with ideal
-supplies at the 15 VDD and 16 VSS feed points of section 5.1, on the power
-of the sustained workload with the adder. The block's own draw is the same
-power check without the adder. The candidate's first closing run R16, which
-missed the data slew limit and is not a release, gives the figures below.
-
-================================ ======================== =====
-Figure                           Value                    Run
-================================ ======================== =====
-block power, sustained workload  26.61 mW                 F17
-power in the drop analysis       56.55 mW, adder included F16
-static drop, VDD                 1.30% (9.1 mV at 0.7 V)  F16
-static drop, VSS                 1.27% (8.9 mV)           F16
-================================ ======================== =====
+Of the 26.71 mW, 7.72 mW are the clock pins of the accessed SRAMs (36.63 mW
+in release 1.3, with every SRAM clocked in every cycle), 4.80 mW the clock
+tree and 2.30 mW leakage (``scripts/power_groups.py`` on F32's instance
+power; runs/r18_third_closing_run.rst, section 5). The workload keeps one
+guest capturing and compacting, so four SRAMs are accessed; a chip that
+accesses more guests at once draws up to 2.29 mW more for each further SRAM
+clocked in every cycle. The SRAM model is characterised at 0.7 V and 25 C
+only and is used unscaled, so the SRAM figures are estimates.
 
 5.1 Bump sites
 --------------
@@ -228,7 +241,8 @@ order ``test_mode``, ``scan_en``, ``scan_in[7]`` to ``scan_in[0]`` and
 6.1 Chains
 ----------
 
-The chains of run R7 are listed below. Run R8 has the same chains.
+The chains of run R7 are listed below. Runs R8 and R18 (release 1.4) have
+chains of the same lengths and polarities.
 
 ======= =========== ======== ===================
 Chain   Clock       Length   ``scan_out`` gives
@@ -478,8 +492,9 @@ zero-slew clock port had offset the zero-slew data ports. The models are
 therefore written with every port at zero slew.
 
 The views of release 1.1 were written and read back by ``make handoff``
-inside run R10 (``make signoff``), those of release 1.2 inside run R11, and
-those of release 1.3 inside run R14. The same views regenerated from R9's
+inside run R10 (``make signoff``), those of release 1.2 inside run R11,
+those of release 1.3 inside run R14, and those of release 1.4 inside run
+R18. The same views regenerated from R9's
 final database on R9's build gave the same read-back to the hundredth of a
 picosecond, in 445 s with two OpenROAD sessions of four threads at a time,
 of which the two models took 3 minutes. ``make handoff_fault`` and
@@ -550,34 +565,31 @@ With it, R14's final database gives every port at SS within +1.60 to
 +4.72 ps of the block (``rst_n`` +1.73 ps, ``reg_rst_n`` +2.03 ps) and hold
 at FF unchanged (run H1, the views written again outside R14's build), and
 ``make handoff`` passes in R16: +1.81 to +4.53 ps at SS on 415 ports and
--1.35 to +0.10 ps at FF on 381. The views handed off with release 1.3 are
-R14's own, with the two misses above.
+-1.35 to +0.10 ps at FF on 381. In release 1.4's run R18 it passes with
+every port at SS within +1.79 to +4.52 ps of the block (``rst_n`` and
+``reg_rst_n`` +1.79 to +1.91 ps, ``reg_rdata`` +4.38 to +4.52 ps) and every
+port at FF within -1.32 to +0.11 ps. The views handed off with release 1.4
+are R18's. Release 1.3's views, R14's own, keep the two misses above.
 
 8. Open misses
 ==============
 
-The block is handed off from the routed database of run R14 (release 1.3)
-with the misses below, each listed in the sign-off's pending list with its
-figure. The release run F14 (``signoff run --release``) reports SIGNOFF FAIL on the sustained-capture goal, since a release allows no pending item.
-The clock trunk layers, a miss of releases 1.0 to 1.2 (3,453 segments off
-M6 and M7), are met in release 1.3 (section 3.2). The candidate for release
-1.4 on main has not closed: its run R16 read 15 data pins over the 90 ps
-slew limit at SS (106.0 ps worst, runs/r16_power_recovery.rst), and its
-run R17 (commit d9e9507) met that limit but read 51.7 ps of clock slew at
-two input gates' top nets, 4 trunk segments off M6 and M7 and one short on
-M6 between two trunk nets (runs/r17_second_closing_run.rst). R17's power
-(26.68 mW block's own draw, 56.62 mW in the drop analysis, drops of 1.31%
-and 1.26%), read-back (415 and 381 ports within 5 ps) and clock figures are
-in that record.
+The block is handed off from the routed database of run R18 (release 1.4)
+with the miss below, listed in the sign-off's pending list with its
+figure. The release runs F33 and F39 (``signoff run --release``) report
+SIGNOFF FAIL on the sustained-capture goal, since a release allows no
+pending item; F33 also fails the record check, because it ran before the
+record run F34 wrote R18's figures (runs/r18_third_closing_run.rst,
+section 9). The clock trunk layers, a miss of releases 1.0 to 1.2 (3,453
+segments off M6 and M7), are met since release 1.3 (section 3.2), and the
+read-back at SS, a miss of release 1.3 (``rst_n`` -10.77 ps and
+``reg_rst_n`` +5.59 ps, bounds that ignore clock latency), is met in
+release 1.4 (section 7.1).
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-read-back at SS      2 of 415 ports outside 5 ps in       R14  bounds that ignore clock latency,
-                     setup: ``rst_n`` -10.77 ps,               held by a model at its register and
-                     ``reg_rst_n`` +5.59 ps                    by the top at the clock's reference
-                                                               pin (section 7.1)
-sustained capture    129 writes per 1,000 cycles against  F13  one single-port SRAM per guest and
+sustained capture    129 writes per 1,000 cycles against  F31  one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
 ==================== ==================================== ==== ======================================

@@ -521,7 +521,9 @@ branches         BUFx12f to 20 fF, BUFx16f to    at most 8 loads, 26 fF and 100 
 leaf clusters    same cells                      at most 20 registers, 20 fF and 30 um half
                                                  perimeter, clustered by location
 gate buffers     BUFx8, BUFx10, BUFx12 by load   one atop the registers of each clock gate;
-                 (at most 1.25 fF input)         the gate is moved to their centre
+                 (at most 1.25 fF input)         the gate is moved to their centre, or to
+                                                 the nearest point 3 um clear of the gates
+                                                 placed before it in the same region
 SRAM leaves      BUFx16f, one for each SRAM,     2.6 um from the SRAM clock pin, in the rows
                  behind the SRAM's clock gate    between the pin and the core edge; gate
                  and a gate buffer               buffer and gate beside it over the SRAM
@@ -535,7 +537,9 @@ from there, the gate buffer drives a BUFx16f at that point, one stage more.
 Driven from one end, the top nets of lane 1 guest 1's and lane 0 guest 3's
 input gates read 51.7 and 47.0 ps of clock slew at their far loads in run
 R17; in trial T40 the first is driven from its middle and the second
-through a BUFx16f, and the tree keeps ten stages.
+through a BUFx16f, and the tree keeps ten stages. In run R18, with the
+gates apart and the far roots moved as described below, the second reads
+40.7 ps at its far load, the worst clock pin of the block.
 
 Each SRAM is clocked through a clock gate of its own (section 7.1), which
 drives the SRAM leaf through a gate buffer and so counts the same three
@@ -561,8 +565,28 @@ join so, and the tree's hold repair adds 3,475 buffers, against 3,631 with
 every SRAM padded (trial T37). The gated SRAM subtrees are the deepest
 inputs of their regions, so the roots of two regions of the column between
 lane 0's guests 0 and 1 stand at the core edges and get no pad. A root of
-the deepest depth more than half a branch span from the trunk line
-therefore moves halfway to it, where a pad would stand. The clock gates keep
+the deepest depth more than 25 um from the trunk line therefore moves
+halfway to it, where a pad would stand. From half a branch span (50 um),
+three roots 47 to 48 um off the trunk line stayed where they were in trial
+T42, and the west tap net, 95 um from its north to its south load, read
+43.6 ps at global route (run R17's worst clock net read 46.3 ps at global
+route and 51.7 ps once routed).
+
+A clock gate moves with its gate buffer to the centre of its registers.
+Gates whose registers share a region therefore met within a few um: in
+trial T40 the twenty gates of the packet places stood within 6 by 3 um,
+with 15 trunk pins of other nets within 1 um of one pin, and five gates of
+one lane's deep reader within 2 um. There a pin found no via stack clear of
+the other nets' shapes, and the trunk route left segments off M6 and M7
+(T40) and a short between two trunk nets (run R17). A gate therefore takes
+the point nearest to its centre, on a 3 um grid around it, that lies at
+least 3 um in x or in y from every gate placed before it, clear of the
+blocked areas and in the same region as the centre. Gates moved across a
+region's edge changed the regions' depths and gave the tree an eleventh
+stage (trial T42). In run R18, whose tree equals trial T44's byte for
+byte, 127 of 206 gates moved, one of them (lane 0 guest 2's input gate) by
+24 um, where other gates and the SRAM halos left no nearer point in its
+region. The clock gates keep
 their ICGx1 size, because the scan flush models only that cell. ``reg_clk``
 has a tree of its own, four stages from its M7 pin.
 
@@ -580,13 +604,23 @@ release 1.3 (run R14) the trunk is routed before every other net:
   a pin left without one to a site where each of its pins has a stack clear
   of the corridors of its net's other pins (run R17, before that rule: one
   buffer 0.8 um from its driver moved back beside it in all three passes,
-  and its nets left 4 segments off M6 and M7);
+  and its nets left 4 segments off M6 and M7); a stack's M6 pad keeps
+  0.5 um along its M6 track from other trunk shapes, since each net's M6
+  wire leaves its pad along that track (trial T42, before that rule: one
+  net's M6 wire ran through the pad of another net's stack 0.19 um away, a
+  short that the route's iterations left);
 * the trunk route closes M2 to M5 but for a corridor over each planned
   stack and routes the trunk nets alone;
 * a trunk mend routes again, alone, each trunk net with a stack landing
   over the pin-access limits below (in R14 three M5 landings, two of them
-  beside another trunk net's M6 wire on the planned M6 track), with the rest
-  of the trunk held and known to the plan;
+  beside another trunk net's M6 wire on the planned M6 track) and each pair
+  of trunk nets in a short that the router's checker reports, with the rest
+  of the trunk held and known to the plan; where the held shapes leave a
+  pin of such a net without a clear stack, the held nets with a shape
+  within reach of that pin are routed again with it (trial T40: two pins
+  in a cluster of five clock gates that three rounds could not mend), and
+  the held nets get back the guides that holding them removed (trial T41:
+  two nets left without a wire);
 * the signal route and the ECO's routes hold the routed trunk as
   obstructions grown by the kit's end-of-line and corner rules, and a
   signal mend after each routes again any signal net that the router's
@@ -691,6 +725,29 @@ trunk segments off M6 and M7    0 (607 trunk nets,   0
 trunk pin-access segments       8,746                -
 =============================== ==================== ========
 
+Release 1.4 clocks each SRAM through a gate of its own (section 7.1) and
+builds the tree with the gate placement, far-root and trunk rules above.
+Its release run R18, on the final database with its extracted parasitics
+at SS (runs/r18_third_closing_run.rst, section 4):
+
+=============================== ==================== ========
+Figure                          Run R18              Limit
+=============================== ==================== ========
+``clk`` insertion delay         274.0 to 329.1 ps    350 ps
+``clk`` skew                    55.1 ps              -
+SRAM clock pins                 274.0 to 315.3 ps    350 ps
+worst clock slew                40.7 ps              45 ps
+``reg_clk`` insertion delay     100.2 to 111.3 ps    350 ps
+``reg_clk`` skew                11.1 ps              -
+trunk segments off M6 and M7    0 (642 trunk nets,   0
+                                16,107.5 um)
+trunk pin-access segments       8,894                -
+=============================== ==================== ========
+
+The latest ``clk`` sink is an input register of lane 2's SRAMs, behind its
+input gate, and the worst clock slew is at the far load of lane 0 guest 3's
+input gate's top net, 45 um from its BUFx12 gate buffer.
+
 7. Power
 ========
 
@@ -747,6 +804,31 @@ rest of the block                   13.39 mW     13.39 mW     unchanged
 total                               61.56 mW     about 30 mW  target at most 40 mW
 =================================== ============ ============ ========================================
 
+Release 1.4's run R18 measured 26.71 mW (sign-off run F32, the power check
+without the adder below; runs/r18_third_closing_run.rst, section 5), about
+3 mW under the estimate. Its groups, summed by ``scripts/power_groups.py``
+from the instance power, are set against the estimate below. The groups
+are not cut exactly as the estimate's parts: the read word and response
+entry fall under other sequential cells, and the clock gates of the input
+registers under the input registers.
+
+=================================== ============ ============
+Group                               Expected     R18
+=================================== ============ ============
+SRAM clock pins                     7.58 mW      7.72 mW
+SRAM other pins                     -            0.06 mW
+SRAM input registers and gates      0.40 mW      0.49 mW
+other sequential cells              -            4.59 mW
+clock tree                          6.5 mW       4.80 mW
+combinational cells                 -            6.75 mW
+leakage, every cell and SRAM        -            2.30 mW
+total                               about 30 mW  26.71 mW
+=================================== ============ ============
+
+The clock tree (4.80 mW against 6.5 mW) and the combinational cells (6.75
+mW against 8.94 mW in release 1.3, which the estimate kept) account for
+most of the difference.
+
 For the static drop analysis every SRAM must count at least 2.0 mW, as if
 it were accessed in every cycle at 850 MHz. An idle, gated SRAM books only
 its leakage of 0.129 mW, so the power analysis adds ``power.macro_mw`` of
@@ -796,6 +878,8 @@ Grid                               VDD              VSS              Run
 M8 10.8 um, edge rows without M6   38.2 mV (5.46%)  22.9 mV (3.28%)  F1
 M8 10.8 um                         17.0 mV (2.43%)  13.0 mV (1.85%)  F2
 M8 5.4 um                          8.9 mV (1.27%)   9.4 mV (1.34%)   F4
+M8 5.4 um, release 1.4 with the    9.1 mV (1.31%)   8.8 mV (1.26%)   F31
+SRAM adder (56.64 mW)
 ================================== ================ ================ =====
 
 With M8 at 5.4 um, 5.1 mV of the 14 mV budget is left on VDD and 4.6 mV on

@@ -159,6 +159,16 @@ T53    tree repair again   1024       -            -            -      -        
 T54    global route        1024       -19.1        -            +9.6   0          -      80,251 inst.  r18_third_closing_run.rst
 T55    trunk mend on T44   1024       -            -            -      -          -      -             r18_third_closing_run.rst
 T56    trunk mend on T42   1024       -            -            -      -          -      -             r18_third_closing_run.rst
+R18    sign-off, GDS       1024       +6.5         0.0          +4.7   0          0      80,314 inst.  r18_third_closing_run.rst
+F31    sign-off of R18     1024       pass         pass         pass   -          0      80,314 inst.  r18_third_closing_run.rst
+F32    power of R18        1024       -            -            -      -          -      -             r18_third_closing_run.rst
+F33    release run on R18  1024       pass         pass         pass   -          0      80,314 inst.  r18_third_closing_run.rst
+F34    record run on R18   1024       pass         pass         pass   -          0      80,314 inst.  r18_third_closing_run.rst
+F35    DRC seed 1 on R18   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F36    DRC seed 2 on R18   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F37    DRC seed 3 on R18   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F38    DRC seed 4 on R18   1024       -            -            -      -          0      -             r18_third_closing_run.rst
+F39    release run, record 1024       pass         pass         pass   -          0      80,314 inst.  r18_third_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -359,4 +369,13 @@ trial, not a closing run. T53 made the tree's repair step again on T44's
 tree, and T54 is the CI clone of commit 65353e3 taken on to global route on
 eight threads (WNS before the repair, hold after it). T55 and T56 are
 rounds of the trunk mend of commit 8ecc939 on T44's and T42's unmended
-trunks.
+trunks. R18 is the clean checkout of commit 600d30d taken through the whole
+of make signoff on eight threads (release 1.4), F31 its sign-off run
+(SIGNOFF OPEN on the sustained-capture goal and the record of release 1.3's
+figures) and F32 its power check without the SRAM adder. F33 is the release
+run (``--release``) on R18's build from a clone of the same commit, F34 the
+record run (``--record``) beside it in a clone of its own, and F39 the
+release run again with the figures of F34 in runs/signoff.csv and without
+the record's pending row, the state of the release records. F35 to F38 are
+the sign-off's DRC on R18's build with seeds 1 to 4, 85 windows each, with
+the judged markers in the DRC column.

@@ -2,13 +2,31 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Final placement of release run R14 without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
+![Final placement of release run R18 (release 1.4) without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.3 is commit c0dc0c9, and it stays the release. The block is not signed off.** Main holds the candidate for release 1.4, a power recovery on the same targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, for the SRAM model's clock energy). Its first closing run R16 (commit db9f035) drew 26.61 mW in the sustained workload against 61.56 mW in release 1.3 (target 40 mW) but missed the data slew limit on 15 pins in the rows under lane 3's SRAMs (runs/r16_power_recovery.rst). The second closing run R17 (`make signoff` on a clean checkout of commit d9e9507, with a soft blockage over the south edge strip and gated SRAMs joined to their subtrees at their input gate's depth) cleared that miss (85.8 ps worst at SS, none over) and draws 26.68 mW, with setup +8.9 ps, hold +5.8 ps and the hand-off read-back met, but it misses three other targets: the own clock report reads 51.7 ps of clock slew at two input gates' top nets (limit 45 ps) and 4 trunk segments off M6 and M7, and sign-off's routing and LVS checks (F22) find one short on M6 between two trunk nets left by the trunk route. No release was made. The record is runs/r17_second_closing_run.rst; R16 and R17 are two of the three closing runs that the power recovery allows, so one is left. Main's flow now holds fixes for all three (commits 99b04a1, bfab990 and 1421f3e, runs/r18_third_closing_run.rst): clock gates whose registers share a region stand apart, far region roots move towards the trunk, stacks keep their M6 pads apart, and the trunk mend also takes shorts between trunk nets and the held nets around a pin that it cannot plan. Trial T44 took that flow (commit 8ecc939 then rewrote parts of the trunk mend without changing its result on T44's trunk, trial T55) from R17's placement to the final database on eight threads and met every target that it measured (clock slew 40.7 ps, insertion delay 329.1 ps, 0 trunk segments off M6 and M7, sign-off routing, LVS, DRC in five draws, timing, power 26.71 mW and IR, hand-off read-back), but it is a trial, not a closing run. A fresh clone rebuilt to global route (T54) repeats T44's placement and tree byte for byte and its global route's figures, but its tree repair mirrored one instance more, so R18 will not repeat T44 exactly. The third and last closing run R18 has not been started yet. The candidate's figures are listed below the target table.
+**Release 1.4 is commit 600d30d (run R18). The block is not signed off:** the release run fails on the sustained-capture goal alone, as releases 1.2 and 1.3 did. Release 1.4 is a power recovery on release 1.3's targets. Each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, made because the kit's SRAM model charges its clock pin at every edge; specification, section 7.1). The block draws 26.71 mW in the sustained workload (F32), against 61.56 mW in release 1.3 and the target of 40 mW; every other target of release 1.3 holds. The record is runs/r18_third_closing_run.rst.
 
-For release 1.3, run R14, `make signoff` from a clean checkout of c0dc0c9 (164 minutes on eight threads), ran to its end untouched. Its sign-off run F13 reports SIGNOFF OPEN with 28 checks passed and one open item, the sustained-capture goal (the lock check was not applicable in that clone only because no locked copy lay beside it). The release run F14 (`signoff run signoff/replay_engine.toml --release -D build=<R14's build>` from this checkout) reports **SIGNOFF FAIL** with 29 checks passed and the goals check failed, because a release allows nothing to be pending, as release 1.2's did. Setup (+7.0 ps) and hold (+5.1 ps) are met in both modes at SS, TT and FF, no data pin is over the 90 ps slew limit at any corner, routing, DRC and LVS are clean, and both rails drop under 2%. Of the project's own scripts, the scan flush, both reset simulations, the floorplan check and now the clock report pass: every trunk segment lies on M6 and M7 beyond its pin's via stack (0 segments off, against 3,453 in release 1.2). The hand-off fails on 2 ports of its read-back at SS (19 in release 1.2). The record is runs/r14_seventh_trunk_attempt.rst. The commits after c0dc0c9 add the records and share code that the attempt had written twice (commit 17d4bd9); on a fresh clone of 17d4bd9 the trunk route, the trunk mend and the signal route gave databases equal byte for byte to those of the attempt's runs, so main built release 1.3's design until the power recovery's RTL change (commit 94784d9; release 1.3 is rebuilt from c0dc0c9); a review after that shared two more pieces of code (commits 72b2428 and e1832cf), checked the same way (record, section 9, runs V1 and V2).
+R18 is `make signoff NUM_THREADS=8` on a clean checkout of 600d30d, run untouched to its end in 10,098 s. It was the third and last closing run that the power recovery allowed: R16 (commit db9f035, runs/r16_power_recovery.rst) missed the data slew limit on 15 pins, and R17 (commit d9e9507, runs/r17_second_closing_run.rst) missed the clock slew limit, the trunk layers and routing with one short between two trunk nets. R18's sign-off run F31 reports SIGNOFF OPEN with 28 checks passed, the lock check among them, and two open items: the sustained-capture goal, and the record, because runs/signoff.csv still held release 1.3's figures. The project's own scripts all pass: scan flush, both reset simulations, clock report, floorplan check, and the hand-off views with their read-back.
 
-Release 1.3 changes the clock-tree, route and ECO stages and leaves the RTL and the bench as release 1.2 has them:
+- Timing: setup +6.5 ps and hold +4.7 ps in both modes at SS, TT and FF.
+- Data slew: 81.9 ps worst at SS, no pin over 90 ps at any corner.
+- Clock: insertion delay at most 329.1 ps to the flops and 274.0 to 315.3 ps to the SRAM clock pins, clock slew 40.7 ps at SS, 0 trunk segments off M6 and M7.
+- Drop: 1.31% on VDD and 1.26% on VSS, with every SRAM counted at 2.0 mW at least.
+- Routing, LVS and DRC are clean; DRC found no judged marker in five draws covering at least 207 of the die's 425 windows.
+- Hand-off read-back: 415 of 415 ports within 5 ps at SS and 381 of 381 at FF.
+
+The release run F33 (`signoff run signoff/replay_engine.toml --release -D build=<R18's build>`, from a clone of 600d30d) reports **SIGNOFF FAIL** with 28 checks passed: it fails on the sustained-capture goal, because a release allows nothing to be pending, and on the record, because runs/signoff.csv still held release 1.3's figures. The record run F34 (`--record`) wrote R18's figures to runs/signoff.csv, and the record's pending row was removed. The release run made again in that state, F39, reports **SIGNOFF FAIL** with 29 checks passed and the goals check alone failed, as release 1.3's F14 did.
+
+Release 1.4 changes since release 1.3 (commit c0dc0c9):
+
+- RTL (commit 94784d9): a clock gate behind the `clock_gate` wrapper for each SRAM, opened by its registered chip enable. A second gate for each SRAM's 73 input registers, so that they load only before an access. The lane's read word and response entry load only after a read. A design review of the change (doc/design_review.rst, section 5, cases G1 to G12), and a bench of its own that counts SRAM clock edges and accesses (tb/replay_engine_gating_tb.sv). The locked bench is unchanged.
+- Clock tree (flow/cts.tcl): the SRAM's gate, its input gate and its enable register share one subtree. A gated SRAM within 50 um of its input gate joins at that gate's depth. Far roots of the deepest regions move halfway to the trunk beyond 25 um. Clock gates whose registers share a region stand 3 um apart. A gate buffer whose top net reaches over 60 um moves with its gate towards the farthest load, and drives a BUFx16f there where the net still reaches farther.
+- Placement: a soft blockage keeps the global placer out of the south edge strip. In R16 the full rows there left the ECO's repeaters no room.
+- Trunk stage and mend: a moved cell must find stacks clear of its net's other corridors, and stacks keep their M6 pads 0.5 um apart along a track. The trunk mend reads the router's checker first, takes shorts between trunk nets, widens to the held nets around a pin that it cannot plan, and gives the held nets back their guides.
+- Drop analysis: an adder of 1.871 mW for each SRAM (`signoff/sram_power_drop.toml`), so that an idle, gated SRAM still counts 2.0 mW. The block's own draw comes from the same power check without it (`-D sram_power=draw`); both figures are listed.
+- Hand-off: the timing models take the arcs under latency-free bounds at the clock's reference pin (commit e298ab5). The read-back then meets the 5 ps tolerance on every port, which release 1.3 missed on `rst_n` and `reg_rst_n`.
+
+Release 1.3 is commit c0dc0c9 (run R14, runs/r14_seventh_trunk_attempt.rst). R14, `make signoff` from a clean checkout of c0dc0c9 (164 minutes on eight threads), gave SIGNOFF OPEN on the sustained-capture goal, and its release run F14 SIGNOFF FAIL on that goal alone. It met setup (+7.0 ps), hold (+5.1 ps), data slew, routing, DRC, LVS, drop and the clock report, with every trunk segment on M6 and M7 (3,453 segments off in release 1.2). Its hand-off read-back missed on 2 ports at SS. Release 1.3 changed the clock-tree, route and ECO stages and left the RTL and the bench as release 1.2 had them:
 
 - The clock trunk is drawn by the detailed router alone in corridors over its pins, after a trunk stage that plans every pin's via stack to M6 and moves a cell with a pin left without one (the fifth and sixth attempts' flow, runs/r12_release_1_2.rst and runs/r13_sixth_trunk_attempt.rst). The signal route and the ECO's routes hold the routed trunk as obstructions grown by the kit's end-of-line and corner rules.
 - A trunk mend routes again, alone, each trunk net whose via stack landing on M5 came out over the pin-access limit, with the rest of the trunk held and known to the plan (three nets in R14; for two of them another trunk net's M6 wire lay along the planned M6 track).
@@ -18,58 +36,45 @@ Release 1.3 changes the clock-tree, route and ECO stages and leaves the RTL and 
 
 Release 1.2 is commit 4097513 (run R11, runs/r12_release_1_2.rst), release 1.1 commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changed the testbench only; releases 1.0 to 1.2 made the same design, and their clock trunks left 3,453 segments off M6 and M7. Six attempts at the trunk layers came before the seventh: trunk buffer placement (R5 to R7), guides held to M6 and M7 (R8), the trunk routed again alone (T2, T3), trunk wiring written by the flow (T4 to T8), the trunk drawn in corridors (T9 to T14), and that trunk checked at the trunk stage and held through the signal route (T15 to T20, R13), which stopped at a trial gate that counted the bare checker's markers, false ones included.
 
-Open items of release 1.3 (the release 1.4 candidate on main also has R17's short between two trunk nets, as above, and its figures differ from release 1.3's record; both stand in signoff/pending with their figures, and the clock slew and trunk-layer misses of R17 are the own clock report's, listed in R17's record):
+Open item of release 1.4:
 
-- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F13, F14). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
-- **Hand-off read-back at SS** (own `make handoff`): 2 of 415 ports lay outside the 5 ps tolerance in setup at SS on release 1.3's views, `rst_n` at -10.77 ps and `reg_rst_n` at +5.59 ps (R14). Both are bounds that ignore clock latency, which `write_timing_model` held at the register and the top at the clock's reference pin. Since commit e298ab5 the models take those arcs at the reference pin: R14's database then reads every port within +1.60 to +4.72 ps (run H1), and `make handoff` passes in the closing run R16 (415 of 415 ports at SS, 381 of 381 at FF), so the row left signoff/pending. Release 1.3's own views keep the two misses.
+- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F31, F33, F39). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
+
+Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps, R14); release 1.4's views meet the tolerance on every port (model writer of commit e298ab5).
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Run R14 and its sign-off runs F13 and F14 were made from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite; R14's layout differs from it from the trunk route on. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F10 and F13 repeated the mutant and coverage figures of M4 and C4.
+Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4; R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | B4, F13 `bench` | met |
-| Full-guest restore | 300 cycles (goal) | 285 | B4, F13 `bench` | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | B4, F13 `bench` | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | B4, F13; B5 | open, in signoff/pending |
-| Setup at every mode and corner, routed, derates in | 0 | +7.0 ps (func, SS) | F13 `slack` | met |
-| Hold at SS, TT and FF, routed | 0 | +5.1 ps (FF) | F13 `slack` | met |
-| Max transition, data | 90 ps | 82.9 ps worst at SS, none over at SS, TT or FF | F13 `electrical` | met |
-| Clock insertion delay | at most 350 ps, planned 300 | 322.6 ps to `clk` sinks, 111.7 ps to `reg_clk` sinks, skew 53.2 ps (own report) | R14 | met |
-| Clock slew | 45 ps at SS | 39.2 ps (own report at SS); 26.4 ps (sign-off, TT) | R14, F13 `clocks` | met |
-| Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7; 17,303.5 um of trunk wire, 8,746 pin-access segments (release 1.2: 3,453 segments off) | R14, own report | met |
-| Static IR drop per rail | at most 2% | VDD 1.28%, VSS 1.34% | F13 `ir` | met |
-| Power, sustained workload | - | 61.56 mW | F13 `power` | recorded |
-| DRC, LVS, routing | no marker | none | F13 | met |
-| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 69,533 placed, 78,894 in the final database with the tree and repairs, `WINDOW` = 1024, the smallest | R7, R14 | met |
-| SLVT share | at most 35% | 10.97% of 78,894 final cells | R14, floorplan check | met |
-| Starting utilization | 52% | 52.08% at the floorplan | R14, floorplan check | met |
-| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F13 `goals` | met |
-| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R14 | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R14 | met |
-| Bench runs | all pass | 16 of 16 | F13 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | M4, F13 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F13 | met |
-| Hand-off views | every view written and checked | 15 views, the LEF read by OpenROAD | R14, `make handoff` | met |
-| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 413 of 415 ports, every budgeted one within +1.6 to +4.6 ps, 2 bounded ports outside (`rst_n`, `reg_rst_n`); hold at FF: all 381 within -1.4 to +0.1 ps | R14, `make handoff` | missed in release 1.3; met in R16 with the model writer of commit e298ab5 |
+| Target | Limit | Release 1.4 (R18) | Run | Release 1.3 (R14) | State |
+|---|---|---|---|---|---|
+| First replayed beat after the request | at most 9 cycles | 8 | F31 `bench` | 8 | met |
+| Full-guest restore | 300 cycles (goal) | 285 | F31 `bench` | 285 | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | F31 `bench` | 4,000 | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | F31, F39; B5 | 129 | open, in signoff/pending |
+| Power, sustained workload, block's own draw | at most 40 mW | 26.71 mW (specification's estimate about 30 mW) | F32 `power` | 61.56 mW | met |
+| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 56.64 mW | F31 `power` | 61.56 mW (no adder) | recorded |
+| Setup at every mode and corner, routed, derates in | 0 | +6.5 ps (func, SS) | F31 `slack` | +7.0 ps | met |
+| Hold at SS, TT and FF, routed | 0 | +4.7 ps (FF, both modes) | F31 `slack` | +5.1 ps | met |
+| Max transition, data | 90 ps | 81.9 ps worst at SS, none over at SS, TT or FF | F31 `electrical` | 82.9 ps | met |
+| Clock insertion delay | at most 350 ps, planned 300 | 274.0 to 329.1 ps to `clk` sinks, SRAM clock pins 274.0 to 315.3 ps, 111.3 ps to `reg_clk` sinks, skew 55.1 ps (own report) | R18 | 322.6 ps, SRAM pins 289.5 to 319.8 ps, skew 53.2 ps | met |
+| Clock slew | 45 ps at SS | 40.7 ps (own report at SS); 26.6 ps (sign-off, TT) | R18, F31 `clocks` | 39.2 ps, 26.4 ps | met |
+| Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7; 16,107.5 um of trunk wire, 8,894 pin-access segments | R18, own report | 0 (17,303.5 um) | met |
+| Static IR drop per rail | at most 2% | VDD 1.31%, VSS 1.26%, every SRAM at 2.0 mW at least | F31 `ir` | 1.28%, 1.34% | met |
+| DRC, LVS, routing | no marker | none; DRC in five draws over at least 207 of 425 windows | F31, F35 to F38 | none (one draw) | met |
+| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 77,670 in the final database with the tree and repairs, `WINDOW` = 1024 | R18 | 78,894 | met |
+| SLVT share | at most 35% | 11.11% of 77,670 final cells | R18, floorplan check | 10.97% | met |
+| Starting utilization | 52% | 52.03% at the floorplan | R18, floorplan check | 52.08% | met |
+| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F31 `goals` | same | met |
+| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R18 | 8 chains, 10,697 flops | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R18 | pass | met |
+| Bench runs | all pass | 16 of 16 with the locked bench | F31 | 16 of 16 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | F31 | 27, 19 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F31 | 99.7%, 98.9% | met |
+| Hand-off views | every view written and checked | every view, the LEF read by OpenROAD | R18, `make handoff` | R14 | met |
+| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 415 of 415 ports within +1.79 to +4.52 ps; hold at FF: 381 of 381 within -1.32 to +0.11 ps | R18, `make handoff` | 413 of 415 at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps) | met |
 
-The release 1.4 candidate's closing runs R16 (commit db9f035, sign-off runs F16 and F17) and R17 (commit d9e9507, F22 and F23) change the figures below; every other row of the table holds in both as in R14 (DRC clean, both rails under 2%, scan and reset simulations pass, outline and utilization as frozen). Trial T44 (the flow of commit 1421f3e on R17's placement; sign-off's layout, decks and timing groups F25, DRC seeds F26 to F29, power without the SRAM adder F30, `make handoff` H2) is listed beside them; it is not a closing run, and the function and logic groups were not run on it.
-
-| Target | Limit | R14 (release 1.3) | R16 | R17 | T44 (trial) | State in R17 |
-|---|---|---|---|---|---|---|
-| Power, sustained workload, block's own draw | at most 40 mW | 61.56 mW | 26.61 mW (F17; expected about 30 mW) | 26.68 mW (F23) | 26.71 mW (F30) | met |
-| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 61.56 mW | 56.55 mW (F16) | 56.62 mW (F22) | 56.64 mW (F25) | recorded |
-| Static IR drop per rail | at most 2% | 1.28%, 1.34% | 1.30%, 1.27% | 1.31%, 1.26% (F22) | 1.31%, 1.26% (F25) | met |
-| Setup, hold, all modes and corners | 0 | +7.0 ps, +5.1 ps | +7.1 ps, +6.0 ps | +8.9 ps, +5.8 ps (F22) | +6.5 ps, +4.7 ps (F25) | met |
-| Max transition, data | 90 ps | 82.9 ps | 106.0 ps at SS on 15 pins | 85.8 ps at SS, none over (F22) | 81.9 ps at SS, none over (F25) | met |
-| Clock insertion delay, flops and SRAM pins | at most 350 ps | 322.6 ps, SRAM pins 289.5 to 319.8 ps | 344.8 ps, 284.4 to 319.6 ps | 346.3 ps, 276.3 to 329.1 ps (own report) | 329.1 ps, 274.0 to 315.3 ps (own report) | met |
-| Clock skew and slew | 45 ps slew | 53.2 ps, 39.2 ps | 71.7 ps, 38.7 ps | 70.0 ps, 51.7 ps on 2 pins (own report) | 55.1 ps, 40.7 ps (own report) | missed |
-| Clock trunk on M6 and M7 | 0 segments off | 0 | 0 | 4 (15,993.3 um, 8,876 pin-access segments) | 0 (16,107.5 um, 8,894 pin-access segments) | missed |
-| Routing and LVS | clean | clean | clean | 1 short on M6 between two trunk nets (F22) | clean (F25) | missed |
-| Final cells, SLVT share | 96,000, 35% | 78,894, 10.97% | 76,720, 11.15% | 77,739, 11.11% | 77,670, 11.11% | met |
-| Hand-off read-back | every port within 5 ps | 413 of 415 at SS | 415 of 415 at SS, 381 of 381 at FF | 415 of 415 at SS, 381 of 381 at FF | 415 of 415 at SS, 381 of 381 at FF (H2) | met |
-| Mutants, coverage | 26 of 30, 14 of 20, 90% | 27, 19, 99.7%, 98.9% | 27, 18 (19 with the gating bench), 99.7%, 98.9% | 27, 19, 99.7%, 98.9% (F22) | not run (RTL and bench as in R17) | met |
+The candidate runs R16 and R17 and the trials before R18 are listed in their records (runs/r16_power_recovery.rst, runs/r17_second_closing_run.rst, runs/r18_third_closing_run.rst).
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
