@@ -538,8 +538,10 @@ Driven from one end, the top nets of lane 1 guest 1's and lane 0 guest 3's
 input gates read 51.7 and 47.0 ps of clock slew at their far loads in run
 R17; in trial T40 the first is driven from its middle and the second
 through a BUFx16f, and the tree keeps ten stages. In run R18, with the
-gates apart and the far roots moved as described below, the second reads
-40.7 ps at its far load, the worst clock pin of the block.
+gates apart and the far roots moved as described below, the second net's
+loads lie within 49 um of its BUFx12 gate buffer, under the 60 um reach,
+so it has no BUFx16f, and it reads 40.7 ps at a load 45 um away, the
+worst clock pin of the block.
 
 Each SRAM is clocked through a clock gate of its own (section 7.1), which
 drives the SRAM leaf through a gate buffer and so counts the same three
@@ -745,7 +747,7 @@ trunk pin-access segments       8,894                -
 =============================== ==================== ========
 
 The latest ``clk`` sink is an input register of lane 2's SRAMs, behind its
-input gate, and the worst clock slew is at the far load of lane 0 guest 3's
+input gate, and the worst clock slew is at a load of lane 0 guest 3's
 input gate's top net, 45 um from its BUFx12 gate buffer.
 
 7. Power

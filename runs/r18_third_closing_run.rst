@@ -306,11 +306,13 @@ on the final database and SPEF::
        0 segments off M6/M7, 8894 pin access segments
   INFO leaf layers: 1001 leaf nets, 25038.4 um of wire, 34 segments (308.0 um) off M2/M3/M4/M5
 
-``clkbuf_tree_1008/A`` is the far load of lane 0 guest 3's input gate's top
-net ``clknet_tree_1009``, one of R17's two misses (47.0 ps there). In R18
-that net's BUFx12 gate buffer stands at (58.6, 111.5) um and the far load
-at (102.8, 110.4) um, 45 um away (a one-off OpenROAD query on the final
-database). The worst clock slew at TT in the sign-off's own check is
+``clkbuf_tree_1008/A`` is a load of lane 0 guest 3's input gate's top net
+``clknet_tree_1009``, one of R17's two misses (47.0 ps there). In R18 that
+net's BUFx12 gate buffer stands at (58.6, 111.5) um, this load at (102.8,
+110.4) um, 45 um away, and the farthest of its three loads 49 um away
+(Manhattan, between cell corners; a one-off OpenROAD query on the final
+database), under the 60 um reach (``CTS_LONG_WIRE``) at which the tree adds
+a BUFx16f, and the net has none. The worst clock slew at TT in the sign-off's own check is
 26.6 ps.
 
 5. Release 1.4 against release 1.3
@@ -375,7 +377,7 @@ trunk segments off M6 and M7          0 (17,303.5 um)          0 (16,107.5 um)  
 routing, LVS                          clean                    clean (F31)              clean
 DRC windows, judged markers           85 of 425, 0             at least 207 of 425 in   0
                                                                five draws, 0
-final cells, SLVT share               78,894, 10.97%           77,670, 11.11%           35%
+final cells, SLVT share               78,894, 10.97%           77,692, 11.11%           35%
 read-back, ports outside 5 ps         2 of 415 at SS           0 of 415 at SS, 0 of     0
                                                                381 at FF
 bench, mutants, coverage              16 of 16, 27 of 30 and   16 of 16, 27 of 30 and   16, 26, 14,
@@ -391,10 +393,13 @@ static analysis with ideal supplies at the 15 VDD and 16 VSS feed points of
 ``power.sources``, on F31's power with the SRAM adder (specification,
 section 7.1), so every SRAM counts at least 2.0 mW there. The insertion
 delay and skew are the clock report's at SS on the final database and its
-SPEF; ``clk``'s earliest sink is an SRAM clock pin. The cells are the final
-database's core cells, counted with their SLVT share by a one-off OpenROAD
-script that reads the masters' names (11.11% of cells, 10.76% of cell
-area); the floorplan check reads the same share. The measured draw lies
+SPEF; ``clk``'s earliest sink is an SRAM clock pin. The cells and their
+SLVT share are the floorplan check's on the final database (``PASS slvt
+share: 8628 of 77692 cells, 11.11%, limit 35.0%``), which counts every
+standard cell but taps, fillers and decaps, as for R14. T44's 77,670 in
+section 3 came from a one-off count of the CORE masters alone, which leaves
+out 22 cells of other types; on R18's database it gives 8,628 of 77,670.
+The measured draw lies
 about 3 mW below the specification's estimate of about 30 mW, mostly in
 the clock tree (4.80 against 6.5 mW) and the combinational cells (6.75
 against 8.94 mW), which the estimate kept unchanged.
@@ -480,9 +485,10 @@ seed 4  85           0 (F38 PASS, 596 s)       72,584
 ======= ============ ========================= ===============
 
 ``scripts/drc_windows.py`` on the five draws counts at least 207 distinct
-windows of the die's 425 (48.7%). In seeds 1 to 3 two pairs of windows
-each, and in seed 4 one pair, fall on one place of the die's grid of 25 by
-17 windows, so the true count lies between 207 and 214. No draw found a
+windows of the die's 425 (48.7%). It places each window on the die's grid
+of 25 by 17 windows; in seeds 1 to 3 the 85 windows map to 83 grid places
+and in seed 4 to 84, so the count is low by up to seven and the true count
+lies between 207 and 214. No draw found a
 marker in a judged rule, so no marker was left to fix. The stock markers
 lie in the 14 or 15 rules that stock blocks break too, which the sign-off
 does not judge; their counts equal T44's draw for draw.

@@ -44,7 +44,7 @@ Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4; R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
+Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4 (F39 with the recorded figures and the pending list of the release records); R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
 
 | Target | Limit | Release 1.4 (R18) | Run | Release 1.3 (R14) | State |
 |---|---|---|---|---|---|
@@ -62,8 +62,8 @@ Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to
 | Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7; 16,107.5 um of trunk wire, 8,894 pin-access segments | R18, own report | 0 (17,303.5 um) | met |
 | Static IR drop per rail | at most 2% | VDD 1.31%, VSS 1.26%, every SRAM at 2.0 mW at least | F31 `ir` | 1.28%, 1.34% | met |
 | DRC, LVS, routing | no marker | none; DRC in five draws over at least 207 of 425 windows | F31, F35 to F38 | none (one draw) | met |
-| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 77,670 in the final database with the tree and repairs, `WINDOW` = 1024 | R18 | 78,894 | met |
-| SLVT share | at most 35% | 11.11% of 77,670 final cells | R18, floorplan check | 10.97% | met |
+| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 77,692 in the final database with the tree and repairs, `WINDOW` = 1024 | R18, floorplan check | 78,894 | met |
+| SLVT share | at most 35% | 11.11% (8,628 of 77,692 final cells) | R18, floorplan check | 10.97% | met |
 | Starting utilization | 52% | 52.03% at the floorplan | R18, floorplan check | 52.08% | met |
 | Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F31 `goals` | same | met |
 | Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R18 | 8 chains, 10,697 flops | met |
