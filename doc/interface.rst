@@ -107,9 +107,19 @@ them. Ordered entries are never removed, and their order with respect to every
 other entry of their group is kept. A compaction pass never changes the result
 of a later restore, except that it may shorten it.
 
-A pass of a guest starts when one of its 16 rings reaches ``THRESHOLD.fill``
-entries with ``CONTROL.auto_compact`` set, or when ``COMMAND.compact`` names it.
-Passes of one guest at a time run, in round-robin order between guests.
+With ``CONTROL.auto_compact`` set, a pass of a guest starts when one of its
+four rings holds ``THRESHOLD.fill`` entries or more and the guest's log has
+changed since its last completed pass, that is, a ring of the guest has taken
+a write that the pass did not read. A pass over an unchanged log would remove
+nothing, so an idle guest is not compacted again. A write lost to a full ring
+is no change. A write to CONTROL that sets ``auto_compact``, and a write to
+THRESHOLD that lowers it, count as a change for every guest, so that a guest
+already at the threshold gets one pass.
+
+A pass also starts when ``COMMAND.compact`` names the guest. Requests made
+before the guest's pass starts are served by that pass, and a request made
+during the pass gives one more pass after it. Passes of one guest at a time
+run, in round-robin order between guests.
 
 5. Save and restore
 ===================
@@ -237,7 +247,7 @@ Address Name              Type Reset       Fields
 0x000C  COMMAND           WO   -           bit 0 clear, bit 1 compact, bits 5:4 guest
 0x0010  STATUS            RO   0           for guest g: bit 4g overflow, 4g+1 invalid, 4g+2 compacting,
                                            4g+3 clearing; bit 16 restore_active, bit 17 save_active,
-                                           bits 19:18 active guest
+                                           bits 19:18 guest of the save or restore in progress, else 0
 0x0014  IRQ_STATUS        W1C  0           bit 0 overflow, 1 uncorrectable, 2 corrected, 3 pass_done, 4
                                            refused
 0x0018  IRQ_ENABLE        RW   0           the bits of IRQ_STATUS
@@ -253,6 +263,10 @@ Address Name              Type Reset       Fields
 0x0078  CNT_PASSES        RW   0           compaction passes completed
 0x007C  CNT_DISCARDED     RW   0           entries removed by compaction
 ======= ================= ==== =========== ============================================================
+
+CNT_PASSES and CNT_DISCARDED advance when a pass completes, by one and by the
+number of entries that the pass removed. A pass stopped by a double ECC error
+(section 7) adds to neither.
 
 ``reg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It
 follows a change of either register within 4 cycles of ``reg_clk``.

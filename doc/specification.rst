@@ -197,8 +197,18 @@ Pointers are 9 bits; the SRAM address is the low 8 bits. A ring holds the
 entries from ``tail_ptr`` up to ``head_ptr - 1``, and ``fill = head_ptr -
 tail_ptr`` (0 to 256). ``cap_write`` advances the head at the next edge.
 ``tail_set_valid`` loads every lane's tail of ``tail_set_guest`` from
-``tail_set_ptr`` at the next edge. ``compact_request[g]`` is a register, 1 while
-some lane of guest g has a fill of ``threshold`` or more.
+``tail_set_ptr`` at the next edge.
+
+``compact_request[g]`` is a register, 1 while some lane of guest g has a fill
+of ``threshold`` or more and the guest's change flag is set. The flag is set
+by a write to any ring of g and by ``rearm``, a one-cycle pulse of the register
+file after a write that sets ``auto_compact`` or lowers ``THRESHOLD``. At the
+tail update of a pass of g (``compacting[g]`` set) the flag is loaded instead
+with whether a lane's head has moved beyond ``region_top + 1``, that is,
+whether a write landed above the region that the pass read. A pass that frees
+nothing therefore leaves no request behind, and a guest gets no further pass
+until its log changes. The request is 0 in the cycle after a tail update of
+g, since it was loaded from the fill before the update.
 
 4.4 lane_reader
 ---------------
@@ -277,6 +287,11 @@ write pointer. ``idle`` is 1 when no entry or survivor write is in flight.
 A write pointer is always at or above the read position of its lane, so a
 survivor overwrites only entries that have already been read.
 
+The compactor sums the dropped entries of a pass. ``evt_discarded`` is a
+register that holds the sum (0 to 1,024) in the cycle after ``pass_done`` and
+is 0 otherwise, so that an aborted pass reports no discard. The register file
+adds it to ``CNT_DISCARDED`` in one step.
+
 4.7 packet_builder
 ------------------
 
@@ -343,6 +358,12 @@ from ``next_ptr`` and the compactor gets ``resume``.
 
 A clear of guest g sets the boundary of g, waits like a pass, and then sets
 each lane's tail to the head taken for that lane, and clears the guest's flags.
+
+The registered ``ctx_guest`` follows the pin in every cycle. ``active_guest``
+shows it only while a save or restore runs (``restore_active`` or
+``save_active``) and is 0 otherwise. It drives ``STATUS`` bits 19:18 and the
+lane FIFOs' ``restore_guest``, whose compare is used only while a restore
+takes its lane heads.
 
 4.9 reg_file and reg_port
 -------------------------

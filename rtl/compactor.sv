@@ -31,7 +31,7 @@ module compactor
   output logic [LANES-1:0][PTR_W-1:0]        next_ptr,
   output logic                               idle,
   output logic [2:0]                         evt_kept,
-  output logic [2:0]                         evt_discarded
+  output logic [PTR_W+1:0]                   evt_discarded
 );
 
   localparam int SEEN_BITS   = WINDOW / 4;
@@ -40,6 +40,7 @@ module compactor
   localparam int QUEUE_DEPTH = 4;
   localparam int SLOT_W      = $clog2(QUEUE_DEPTH);
   localparam int COUNT_W     = $clog2(QUEUE_DEPTH + 1);
+  localparam int DISCARD_W   = PTR_W + 2;
 
   function automatic logic [SLOT_W-1:0] slot_after(input logic [SLOT_W-1:0] slot);
     return (slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : slot + SLOT_W'(1);
@@ -395,8 +396,27 @@ module compactor
     end
   end
 
-  assign evt_kept      = count_ones(c_valid & c_kept);
-  assign evt_discarded = count_ones(c_valid & ~c_kept);
+  assign evt_kept = count_ones(c_valid & c_kept);
+
+  // Discards are summed over the pass and reported in the cycle after
+  // pass_done, because a pass stopped by abort must count none.
+  logic [DISCARD_W-1:0] pass_discarded;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_discarded <= '0;
+    end else if (|c_valid) begin
+      pass_discarded <= pass_discarded + DISCARD_W'(count_ones(c_valid & ~c_kept));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_discarded <= '0;
+    end else begin
+      evt_discarded <= finish ? pass_discarded : '0;
+    end
+  end
 
   // ==========================================================================
   // Survivor queues

@@ -801,7 +801,10 @@ module context_control
   assign guest_overflow = overflow_q;
   assign guest_invalid  = invalid_q;
   assign guest_clearing = clear_pending;
-  assign active_guest   = guest_q;
+
+  // guest_q follows the pin in every cycle, so it is shown only while a save
+  // or restore runs
+  assign active_guest = (restore_active | save_active) ? guest_q : '0;
 
   assign restore_active = op_q & (ctx_state != CTX_IDLE) & (ctx_state != CTX_ACK);
   assign save_active    = ~op_q & (ctx_state != CTX_IDLE) & (ctx_state != CTX_ACK);

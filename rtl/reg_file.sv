@@ -15,6 +15,7 @@ module reg_file
   output logic                               ctl_capture_en,
   output logic                               ctl_auto_compact,
   output logic [PTR_W-1:0]                   ctl_threshold,
+  output logic                               ctl_rearm,
   output logic                               cmd_clear_valid,
   output logic                               cmd_compact_valid,
   output logic [1:0]                         cmd_guest,
@@ -37,7 +38,7 @@ module reg_file
   input  logic                               evt_uncorrectable,
   input  logic                               evt_pass_done,
   input  logic [2:0]                         evt_kept,
-  input  logic [2:0]                         evt_discarded,
+  input  logic [PTR_W+1:0]                   evt_discarded,
   input  logic                               evt_refused,
   input  logic                               evt_overflow,
   output logic                               irq_level
@@ -131,6 +132,17 @@ module reg_file
   assign ctl_auto_compact = auto_compact_q;
   assign ctl_threshold    = threshold_q;
 
+  // A write that sets auto_compact or lowers THRESHOLD lets a guest already
+  // at THRESHOLD start one pass, although its log has not changed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_rearm <= 1'b0;
+    end else begin
+      ctl_rearm <= (hit_control & acc_wdata[1] & ~auto_compact_q)
+                 | (hit_threshold & (threshold_next < threshold_q));
+    end
+  end
+
   // ==========================================================================
   // COMMAND
   // ==========================================================================
@@ -201,20 +213,28 @@ module reg_file
   // ==========================================================================
   // Each counter is split after bit 7. The carry out of the low byte is
   // registered and added to the upper 24 bits one cycle later, and a read
-  // adds a pending carry back in, so the value read is always exact.
-  localparam int LOW_W  = 8;
-  localparam int HIGH_W = 32 - LOW_W;
+  // adds a pending carry back in, so the value read is always exact. The
+  // discards of a pass (up to 1,024) arrive at once, so bits of an increment
+  // above the low byte go straight into the upper part.
+  localparam int LOW_W       = 8;
+  localparam int HIGH_W      = 32 - LOW_W;
+  localparam int INCREMENT_W = PTR_W + 2;
 
-  logic [COUNTERS-1:0][2:0] increment;
+  logic [COUNTERS-2:0][2:0]             events;
+  logic [COUNTERS-1:0][INCREMENT_W-1:0] increment;
 
-  assign increment[0] = 3'(evt_captured[0]) + 3'(evt_captured[1]) + 3'(evt_captured[2]) + 3'(evt_captured[3]);
-  assign increment[1] = 3'(evt_drop_full[0]) + 3'(evt_drop_full[1]) + 3'(evt_drop_full[2]) + 3'(evt_drop_full[3]);
-  assign increment[2] = 3'(evt_drop_replay[0]) + 3'(evt_drop_replay[1]) + 3'(evt_drop_replay[2]) + 3'(evt_drop_replay[3]);
-  assign increment[3] = 3'(evt_drop_slot[0]) + 3'(evt_drop_slot[1]) + 3'(evt_drop_slot[2]) + 3'(evt_drop_slot[3]);
-  assign increment[4] = 3'(evt_corrected[0]) + 3'(evt_corrected[1]) + 3'(evt_corrected[2]) + 3'(evt_corrected[3]);
-  assign increment[5] = 3'(evt_uncorrectable);
-  assign increment[6] = 3'(evt_pass_done);
-  assign increment[7] = evt_discarded;
+  assign events[0] = 3'(evt_captured[0]) + 3'(evt_captured[1]) + 3'(evt_captured[2]) + 3'(evt_captured[3]);
+  assign events[1] = 3'(evt_drop_full[0]) + 3'(evt_drop_full[1]) + 3'(evt_drop_full[2]) + 3'(evt_drop_full[3]);
+  assign events[2] = 3'(evt_drop_replay[0]) + 3'(evt_drop_replay[1]) + 3'(evt_drop_replay[2]) + 3'(evt_drop_replay[3]);
+  assign events[3] = 3'(evt_drop_slot[0]) + 3'(evt_drop_slot[1]) + 3'(evt_drop_slot[2]) + 3'(evt_drop_slot[3]);
+  assign events[4] = 3'(evt_corrected[0]) + 3'(evt_corrected[1]) + 3'(evt_corrected[2]) + 3'(evt_corrected[3]);
+  assign events[5] = 3'(evt_uncorrectable);
+  assign events[6] = 3'(evt_pass_done);
+
+  for (genvar c = 0; c < COUNTERS - 1; c++) begin : g_event
+    assign increment[c] = INCREMENT_W'(events[c]);
+  end
+  assign increment[COUNTERS-1] = evt_discarded;
 
   logic [COUNTERS-1:0][LOW_W-1:0]  count_low;
   logic [COUNTERS-1:0][HIGH_W-1:0] count_high;
@@ -223,11 +243,13 @@ module reg_file
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic              counter_clk;
     logic [LOW_W:0]    low_sum;
+    logic [HIGH_W-1:0] high_step;
     logic [LOW_W-1:0]  low_q;
     logic [HIGH_W-1:0] high_q;
     logic              carry_q;
 
-    assign low_sum = {1'b0, low_q} + (LOW_W + 1)'(increment[c]);
+    assign low_sum   = {1'b0, low_q} + (LOW_W + 1)'(increment[c][LOW_W-1:0]);
+    assign high_step = HIGH_W'(increment[c][INCREMENT_W-1:LOW_W]);
 
     clock_gate u_gate (
       .clk     (clk),
@@ -244,12 +266,12 @@ module reg_file
         high_q  <= '0;
         carry_q <= 1'b0;
       end else if (hit_counter[c]) begin
-        low_q   <= LOW_W'(increment[c]);
-        high_q  <= '0;
+        low_q   <= increment[c][LOW_W-1:0];
+        high_q  <= high_step;
         carry_q <= 1'b0;
       end else begin
         low_q   <= low_sum[LOW_W-1:0];
-        high_q  <= high_q + HIGH_W'(carry_q);
+        high_q  <= high_q + high_step + HIGH_W'(carry_q);
         carry_q <= low_sum[LOW_W];
       end
     end

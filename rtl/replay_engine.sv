@@ -174,7 +174,7 @@ module replay_engine
   logic       [LANES-1:0][PTR_W-1:0]     comp_next_ptr;
   logic                                  comp_idle;
   logic       [2:0]                      evt_kept;
-  logic       [2:0]                      evt_discarded;
+  logic       [PTR_W+1:0]                evt_discarded;
 
   // packet builder
   logic                                  pb_start;
@@ -186,6 +186,7 @@ module replay_engine
   logic                                  ctl_capture_en;
   logic                                  ctl_auto_compact;
   logic       [PTR_W-1:0]                ctl_threshold;
+  logic                                  ctl_rearm;
   logic                                  cmd_clear_valid;
   logic                                  cmd_compact_valid;
   logic       [1:0]                      cmd_guest;
@@ -330,6 +331,9 @@ module replay_engine
     .tail_set_guest  (tail_set_guest),
     .tail_set_ptr    (tail_set_ptr),
     .threshold       (ctl_threshold),
+    .rearm           (ctl_rearm),
+    .compacting      (guest_compacting),
+    .region_top      (comp_region_top),
     .head_ptr        (head_ptr),
     .tail_ptr        (tail_ptr),
     .fill            (fill),
@@ -494,6 +498,7 @@ module replay_engine
     .ctl_capture_en    (ctl_capture_en),
     .ctl_auto_compact  (ctl_auto_compact),
     .ctl_threshold     (ctl_threshold),
+    .ctl_rearm         (ctl_rearm),
     .cmd_clear_valid   (cmd_clear_valid),
     .cmd_compact_valid (cmd_compact_valid),
     .cmd_guest         (cmd_guest),
