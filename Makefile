@@ -172,6 +172,35 @@ power_sources: $(FLOORPLAN)/3_pdn.odb scripts/bump_sources.py
 	  --out signoff/power_sources.toml --table
 
 # ----------------------------------------------------------------------------
+# Register port under core resets
+# ----------------------------------------------------------------------------
+.PHONY: reg_port_bench reg_port_bench_fault
+
+REG_PORT_BENCH = tb/unit/reg_port_reset_tb.sv rtl/sync_cell.sv rtl/reset_sync.sv
+
+reg_port_bench:
+	@rm -rf $(BUILD_DIR)/reg_port_bench && mkdir -p $(BUILD_DIR)/reg_port_bench
+	iverilog -g2012 -s reg_port_reset_tb -o $(BUILD_DIR)/reg_port_bench/bench.vvp $(REG_PORT_BENCH) rtl/reg_port.sv
+	@vvp -n $(BUILD_DIR)/reg_port_bench/bench.vvp > $(BUILD_DIR)/reg_port_bench/bench.log 2>&1; \
+	  grep -E '^(BENCH|[0-9]+ of [0-9]+ cases)' $(BUILD_DIR)/reg_port_bench/bench.log; \
+	  [ "$$(tail -n 1 $(BUILD_DIR)/reg_port_bench/bench.log)" = "BENCH PASS" ]
+
+# Release 1.4's reg_port, rebuilt from the mended one by the sed script, must
+# hang in the bench.
+reg_port_bench_fault:
+	@rm -rf $(BUILD_DIR)/reg_port_bench_fault && mkdir -p $(BUILD_DIR)/reg_port_bench_fault
+	@sed -f tests/cases/reg_port_release_1_4.sed rtl/reg_port.sv > $(BUILD_DIR)/reg_port_bench_fault/reg_port.sv
+	@grep -q 'core_rst_n & side_rst_n' $(BUILD_DIR)/reg_port_bench_fault/reg_port.sv || \
+	  { echo "reg_port_bench_fault: the fault case does not apply to rtl/reg_port.sv"; exit 1; }
+	iverilog -g2012 -s reg_port_reset_tb -o $(BUILD_DIR)/reg_port_bench_fault/bench.vvp $(REG_PORT_BENCH) \
+	  $(BUILD_DIR)/reg_port_bench_fault/reg_port.sv
+	@vvp -n $(BUILD_DIR)/reg_port_bench_fault/bench.vvp > $(BUILD_DIR)/reg_port_bench_fault/bench.log 2>&1; \
+	  log=$(BUILD_DIR)/reg_port_bench_fault/bench.log; grep -E '^(BENCH|[0-9]+ of [0-9]+ cases)' $$log; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -q '^BENCH FAIL case reset_in_access_split_taken: no reg_ack' $$log; then \
+	    echo "reg_port_bench_fault: the hang of release 1.4's register port was found"; \
+	  else echo "reg_port_bench_fault: the hang of release 1.4's register port was not found"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Clean
 # ----------------------------------------------------------------------------
 clean_floorplan:

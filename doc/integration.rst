@@ -133,21 +133,24 @@ to 319.8 ps at the SRAM pins, 53.2 ps of skew and 39.2 ps of clock slew.
 4. Resets
 =========
 
-Each reset asserts asynchronously and is released through its own
-synchronizer. The two resets may be applied in either order or together, and
-neither needs the other. While the core is in reset the register port leaves
-a request unacknowledged, and no port accepts a transfer while the logic
-behind it is in reset. What a reset of one domain alone does is described in
-the interface description, section 8. The minimum lengths below cover the
-synchronizers, one edge of every synchronously reset flip-flop and, for
-``reg_rst_n``, the synchronizer on ``clk`` (20 ns are 17 ``clk`` cycles).
+Each reset asserts asynchronously and is released through its own synchronizer.
+The two resets may be applied in either order or together, and neither needs
+the other. Either may fall at any time relative to both clocks, because the
+register port reads each of them on ``clk`` through a synchronizer. While the
+core is in reset the register port leaves a request unacknowledged, and no port
+accepts a transfer while the logic behind it is in reset. What a reset of one
+domain alone does is described in the interface description, section 8. The
+minimum lengths below cover the synchronizers, one edge of every synchronously
+reset flip-flop and, for ``reg_rst_n``, the synchronizer on ``clk`` (20 ns are
+17 ``clk`` cycles).
 
 ============= ================= ================= =============== ========================================
 Reset         Domain            Minimum length    Clocks running  After release
 ============= ================= ================= =============== ========================================
 ``rst_n``     core, on ``clk``  4 ``clk`` cycles  ``clk``         the third ``clk`` edge is the first at
-                                (4.7 ns)                          which a capture write, ``ctx_req`` or a
-                                                                  register access is taken
+                                (4.7 ns)                          which a capture write or ``ctx_req`` is
+                                                                  taken, and the fifth the first for a
+                                                                  register access
 ``reg_rst_n`` register port,    4 ``reg_clk``     ``reg_clk`` and inputs of the first two ``reg_clk``
               both sides of the cycles (20 ns)    ``clk``         edges are ignored, and ``reg_req`` must
               crossing                                            be low for one ``reg_clk`` cycle before

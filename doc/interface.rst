@@ -323,8 +323,10 @@ register access during a port reset            abandoned; a write already taken 
 ``rst_n`` low resets the core domain. It must stay low for at least 4 cycles of
 ``clk``, with ``clk`` running. It asserts at once, and is released through a
 two-stage synchronizer: inputs sampled at the first two edges after ``rst_n``
-rises are ignored, and the third edge is the first at which a capture write,
-``ctx_req`` or a register access can be taken.
+rises are ignored, and the third edge is the first at which a capture write or
+``ctx_req`` can be taken. The register port sees the core reset through a
+second synchronizer on ``clk``, so the fifth edge is the first at which a
+register access can be taken.
 
 From the moment ``rst_n`` falls, ``rpl_valid`` and ``ctx_ack`` are low. A core
 reset empties every log (all rings, lane queues, stamp counters, overflow and
@@ -332,11 +334,13 @@ invalid bits), ends any restore, save, pass or clear without an outcome, and
 resets every register of section 6.2. The SRAM contents are not cleared, and
 are never read again.
 
-A register request that the core had taken before the reset completes with its
-data (a read) or its effect (a write, which the reset then undoes if it reset
-that register). A request that is not yet taken waits, unacknowledged, until
-the core leaves reset, and is then taken. ``reg_irq`` falls within 4 cycles of
-``reg_clk``.
+``rst_n`` may fall at any time relative to ``clk`` and ``reg_clk``. A register
+request that the core had taken before the reset completes with its data (a
+read) or its effect (a write, which the reset then undoes if it reset that
+register). Every other request waits, unacknowledged, until the core leaves
+reset, and is then taken and acknowledged once. This includes an access that
+the port presented in the first two cycles of the reset, which the register
+file ignores. ``reg_irq`` falls within 4 cycles of ``reg_clk``.
 
 8.2 Register port reset
 -----------------------

@@ -349,18 +349,23 @@ each lane's tail to the head taken for that lane, and clears the guest's flags.
 
 ``reg_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` at the pins on ``reg_clk``. The held request level crosses to
-``clk`` through a ``sync_cell``. On its rising edge, and only while the core is
-out of reset, the core side pulses ``acc_valid`` for one cycle with the held
-address, write flag and data (qualified by the synchronized request). The
-register file performs the access in that cycle and gives ``acc_rdata`` in the
-next cycle, where the core side holds it and raises its acknowledge level. That
-level crosses back to ``reg_clk`` through a ``sync_cell`` and drives
-``reg_ack`` through a register; ``reg_rdata`` is driven from the core-side
-hold register, which is stable while ``reg_ack`` is high. The acknowledge falls
-the same way after ``reg_req`` falls. The core-side half is reset by
-``reg_rst_n`` through a ``sync_cell`` on ``clk``, never by ``rst_n``. ``reg_ack``
-is gated by the synchronized port reset. ``reg_irq`` is the level of the
-register file, synchronized to ``reg_clk`` and registered.
+``clk`` through a ``sync_cell``. On its rising edge, and only while the core
+reset, seen through another ``sync_cell`` on ``clk``, is released, the core
+side pulses ``acc_valid`` for one cycle with the held address, write flag and
+data (qualified by the synchronized request). The register file performs the
+access in that cycle unless the core is in reset, and gives ``acc_rdata`` in
+the next cycle, where the core side holds it. A flip-flop reset with the
+register file (``access_made``) records whether the access was performed, and
+only the acknowledge level reads it, one cycle later. The level rises for a
+performed access, and otherwise the request is taken again once the core leaves
+reset. The acknowledge level crosses back to ``reg_clk`` through a
+``sync_cell`` and drives ``reg_ack`` through a register; ``reg_rdata`` is
+driven from the core-side hold register, which is stable while ``reg_ack`` is
+high. The acknowledge falls the same way after ``reg_req`` falls. The core-side
+half, ``access_made`` aside, is reset by ``reg_rst_n`` through a ``sync_cell``
+on ``clk``, never by ``rst_n``. ``reg_ack`` is gated by the synchronized port
+reset. ``reg_irq`` is the level of the register file, synchronized to
+``reg_clk`` and registered.
 
 5. Restore pipeline
 ===================
@@ -411,14 +416,17 @@ settles before its qualifier can arrive.
 
 Each reset asserts asynchronously and is released through its own
 ``reset_sync`` on its own clock. All other flip-flops use the synchronized
-reset as a synchronous input, since no ASAP7 scan flip-flop has an
-asynchronous reset. The core-side half of the register-port crossing is reset
-by ``reg_rst_n`` through a ``sync_cell`` on ``clk``. The minimum lengths are 4
-cycles of ``clk`` for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``.
-They cover the two synchronizer stages and one edge of every synchronously
-reset flip-flop, whose clock gates are held open in reset. For ``reg_rst_n``,
-4 cycles of ``reg_clk`` are 17 cycles of ``clk``, which covers the
-``sync_cell`` on ``clk`` as well.
+reset as a synchronous input, since no ASAP7 scan flip-flop has an asynchronous
+reset. A flip-flop that can sample the asynchronous assertion of a reset must
+be reset by it, hold data that is loaded again before it is read, or be the
+first stage of a ``sync_cell``. The core-side half of the register-port
+crossing is therefore reset by ``reg_rst_n`` through a ``sync_cell`` on ``clk``
+and reads the core reset through another. The minimum lengths are 4 cycles of
+``clk`` for ``rst_n`` and 4 cycles of ``reg_clk`` for ``reg_rst_n``. They cover
+the two synchronizer stages and one edge of every synchronously reset
+flip-flop, whose clock gates are held open in reset. For ``reg_rst_n``, 4
+cycles of ``reg_clk`` are 17 cycles of ``clk``, which covers the ``sync_cell``
+on ``clk`` as well.
 
 6.3 Modes and test
 ------------------

@@ -53,9 +53,12 @@ module reg_port (
   // clk side: request, access pulse, read-data hold, acknowledge
   // ==========================================================================
   logic        side_rst_n;
+  logic        core_ready;
   logic        req_sync;
   logic        req_taken;
   logic        access_pending;
+  logic        access_check;
+  logic        access_made;
   logic        ack_level;
   logic [31:0] rdata_hold;
 
@@ -66,32 +69,57 @@ module reg_port (
     .q   (side_rst_n)
   );
 
+  // acc_valid takes the core reset from this copy and never from core_rst_n,
+  // whose asynchronous fall would reach the unreset flops below.
+  sync_cell u_core_ready (
+    .clk (clk),
+    .d   (core_rst_n),
+    .q   (core_ready)
+  );
+
   sync_cell u_req_sync (
     .clk (clk),
     .d   (req_pin),
     .q   (req_sync)
   );
 
-  assign acc_valid = req_sync & ~req_taken & core_rst_n & side_rst_n;
+  assign acc_valid = req_sync & ~req_taken & core_ready & side_rst_n;
   assign acc_write = write_pin;
   assign acc_addr  = addr_pin;
   assign acc_wdata = wdata_pin;
 
+  // The register file ignores an access in the two cycles in which
+  // core_ready lags a fall of core_rst_n. access_made sees the reset as the
+  // register file does, and its reset can catch that fall mid-cycle, so
+  // ack_level alone reads it, one cycle later, as a synchronizer would.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      access_made <= 1'b0;
+    end else begin
+      access_made <= acc_valid;
+    end
+  end
+
+  // an access that the register file ignored is taken again
   always_ff @(posedge clk) begin
     if (!side_rst_n) begin
       req_taken      <= 1'b0;
       access_pending <= 1'b0;
+      access_check   <= 1'b0;
       ack_level      <= 1'b0;
     end else begin
       access_pending <= acc_valid;
+      access_check   <= access_pending;
 
       if (acc_valid) begin
         req_taken <= 1'b1;
-      end else if (!req_sync && !access_pending) begin
+      end else if (access_check && !ack_level) begin
+        req_taken <= 1'b0;
+      end else if (!req_sync && !access_pending && !access_check) begin
         req_taken <= 1'b0;
       end
 
-      if (access_pending) begin
+      if (access_made) begin
         ack_level <= 1'b1;
       end else if (!req_sync) begin
         ack_level <= 1'b0;

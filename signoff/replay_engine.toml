@@ -57,7 +57,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "both resets assert at once and release through reset_sync, and reg_rst_n reaches clk through sync_cell"
+reason = "each reset is released through reset_sync on its own clock, and every flop that can catch the asynchronous assertion of a reset is reset by it, holds data that is loaded again before it is read, or is the first stage of a sync_cell (reg_port takes each reset to clk through one)"
 
 [[crossing]]
 scheme = "other"
