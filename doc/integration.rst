@@ -154,6 +154,9 @@ Reset         Domain            Minimum length    Clocks running  After release
                                                                   the next request
 ============= ================= ================= =============== ========================================
 
+``reg_clk`` may stop between register accesses. The core does not need it,
+and ``reg_irq`` follows once it runs again.
+
 5. Power
 ========
 

@@ -81,8 +81,9 @@ that guest's writes of that edge get the new value as their stamp.
 
 A slot write with ``cap_replay[i]`` set is ignored and counted in
 ``CNT_DROP_REPLAY``. A slot write whose offset does not match its slot is
-ignored and counted in ``CNT_DROP_SLOT``. Both counts ignore
-``capture_enable``.
+ignored and counted in ``CNT_DROP_SLOT``. A write that is both replay-tagged
+and offset-mismatched is counted in ``CNT_DROP_REPLAY`` only. Both counts
+ignore ``capture_enable``.
 
 3.2 Full ring
 -------------
@@ -152,9 +153,10 @@ with OVERFLOW or ERROR, with no beat sent, if the guest's overflow or invalid
 bit is set when it would start. A refusal sets ``IRQ_STATUS.refused``.
 
 Otherwise the stream holds every entry of the guest logged before edge r,
-after any compaction, in log order. A write sampled at edge r itself, or later,
-is kept in the log but is not part of this stream, because the request is
-ordered ahead of a write of the same edge. The log is unchanged by a restore.
+after any compaction and any clear that goes first (section 7), in log order.
+A write sampled at edge r itself, or later, is kept in the log but is not part
+of this stream, because the request is ordered ahead of a write of the same
+edge. The log is unchanged by a restore.
 ``ctx_ack`` rises after the beat with ``rpl_last`` has been accepted, with
 status OK.
 
@@ -168,9 +170,9 @@ Restoring a guest with an empty log sends one beat of four filler dwords, with
 ``rpl_last``.
 
 With no other activity, the first beat is valid after edge r+7 and is accepted
-at edge r+8 when ``rpl_ready`` is high (a first-beat latency of 8 cycles; the
-limit is 9). A full guest of 1,024 entries at consecutive offsets takes about
-285 cycles to the last beat.
+at edge r+8 (edge r+6 for the empty stream) when ``rpl_ready`` is high (a
+first-beat latency of 8 cycles; the limit is 9). A full guest of 1,024 entries
+at consecutive offsets takes about 285 cycles to the last beat.
 
 5.4 Replay stream
 -----------------
@@ -178,9 +180,9 @@ limit is 9). A full guest of 1,024 entries at consecutive offsets takes about
 The stream is a sequence of dwords, four to a beat, dword 0 in bits 31:0. It is
 made of runs. Each run is a header dword followed by its data dwords, one for
 each entry of the run, in log order. A run holds entries that follow one
-another in log order, have one class and consecutive offsets. A run holds at
-most 16 entries, and a run may be split into several runs at any point. A run
-may straddle beats.
+another in log order, have one class and consecutive offsets. Offsets 4,095
+and 0 are not consecutive. A run holds at most 16 entries, and a run may be
+split into several runs at any point. A run may straddle beats.
 
 The header dword's fields are listed below.
 
@@ -244,7 +246,7 @@ Address Name              Type Reset       Fields
 0x001C  ECC_INJECT        RW   0           bits 3:0 lane mask (pending), bit 8 double
 0x0020  FILL              RO   0           one word for guest g and lane l at 0x0020 + 16g + 4l, bits
                                            8:0 entries in the ring
-0x0060  CNT_CAPTURED      RW   0           writes logged
+0x0060  CNT_CAPTURED      RW   0           writes logged, those then lost to a full ring included
 0x0064  CNT_DROP_FULL     RW   0           writes lost to a full ring
 0x0068  CNT_DROP_REPLAY   RW   0           replay-tagged writes ignored
 0x006C  CNT_DROP_SLOT     RW   0           writes whose offset does not match the slot
@@ -254,6 +256,13 @@ Address Name              Type Reset       Fields
 0x007C  CNT_DISCARDED     RW   0           entries removed by compaction
 ======= ================= ==== =========== ============================================================
 
+Bits that no field names read 0, and writes to them are ignored.
+
+``STATUS.restore_active`` and ``STATUS.save_active`` are set from edge r+1
+until ``ctx_ack`` rises, waits for a pass or a clear included. A restore that
+is refused at once, with ``ctx_ack`` rising at edge r+1, does not set
+``restore_active``.
+
 ``reg_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It
 follows a change of either register within 4 cycles of ``reg_clk``.
 
@@ -261,7 +270,8 @@ follows a change of either register within 4 cycles of ``reg_clk``.
 ------------
 
 A write to COMMAND with bit 0 set clears the log of the named guest. The clear
-waits while a restore or a compaction pass of that guest runs. It then drops
+waits while a restore or a compaction pass of that guest runs, but goes ahead
+of a restore that waits for a pass (section 7). It then drops
 every entry of the guest logged before it takes effect, including those still
 queued, and clears the guest's overflow and invalid bits. Writes logged after
 it took effect are kept. ``STATUS.clearing`` is set from the write until the
@@ -270,7 +280,9 @@ ignored.
 
 A write with bit 1 set requests a compaction pass of the named guest. It is
 ignored while the guest's invalid bit is set. With both bits set, only the
-clear is done.
+clear is done. Requests of a guest made before its pass starts are served by
+that pass, and any made during the pass give one more pass after it. A pass of
+a guest with an empty log runs and is counted.
 
 6.4 Error injection
 -------------------
@@ -278,9 +290,10 @@ clear is done.
 ECC_INJECT arms an error in the next log write of each lane in its mask. The
 write stores its check bits for the correct data with data bit 0 inverted, or
 bits 0 and 1 with bit 8 set. The mask bit of a lane clears when its write is
-made. A single error is corrected on every read of that entry, and the next
-compaction pass writes the entry back corrected. A double error is found by the
-next restore or pass that reads the entry.
+made. A write lost to a full ring leaves its lane armed. A single error is
+corrected on every read of that entry, and the next compaction pass writes the
+entry back corrected. A double error is found by the next restore or pass that
+reads the entry.
 
 7. Outcomes where requests meet
 ===============================
@@ -303,6 +316,8 @@ capture write to a full ring                   dropped, overflow set (section 3.
 THRESHOLD write during a pass                  takes effect for the next pass
 CONTROL.auto_compact cleared during a pass     the running pass completes
 clear during a pass or a restore of the guest  the clear waits until it ends (section 6.3)
+clear of a guest whose restore waits on a pass the clear takes effect first, and the restore sends the
+                                               empty stream
 clear of another guest                         independent of the running pass or restore
 single ECC error met by a restore              corrected in the stream, counted
 double ECC error met by a restore              stream ends early with ERROR (section 5.3)

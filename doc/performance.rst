@@ -53,11 +53,9 @@ counts one entry, and the first beat is a header, one data dword and two
 filler dwords. The model gives 8 cycles for every layout of section 3, against
 the goal of 9.
 
-Note that a write sampled at edge r belongs to the stream (interface
-description, section 5.3). Its stamp is only in capture_front's updated stamp
-during cycle 1, so the restore boundary must be taken from that value, and the
-held test of cycle 1 must include the word being pushed. When that write
-exists the restore waits for it, which is contention and outside the goal.
+Note that a write sampled at edge r is not part of the stream (interface
+description, section 5.3), so the restore boundary is the stamp of the last
+write logged before that edge.
 
 3. Restore time of a full guest
 ===============================
@@ -185,8 +183,8 @@ specification, section 11. For this workload it is about 930 writes per
 
 The bench run ``lossless`` offers the sustained sequence to guest 0 at 920
 writes per 1,000 cycles for 8,192 cycles and fails on any lost write
-(``reg_irq``, the overflow status, ``CNT_DROP_FULL``, the captured count or a
-restore of the guest against the testbench's log). It passes and prints
+(``reg_irq``, the overflow status, ``CNT_DROP_FULL`` or a restore of the
+guest against the testbench's log). It passes and prints
 ``FIGURE sustained_lossless_writes_per_1000_cycles 920`` (run B5). At 921 the
 RTL loses a write after 7,510 writes. The model's search
 (``model/replay_model.py lossless``) gives 947 for the same sequence, about
