@@ -579,3 +579,58 @@ and 3), the SRAM gate's enable held at 1 and the SRAM clocked by the ungated
 5 only). It passes on the synthesised netlist and from random initial
 values. Icarus 13 has no ``bind``, so under Icarus the bench stops with no
 SRAM monitored instead of passing unchecked.
+
+5.7 Clears and lost writes
+--------------------------
+
+tb/replay_engine_clear_tb.sv is a further extra bench of the same top. It
+checks that a clear cuts the log of a guest with a full ring at one edge in
+all four lanes, and that the block comes to rest and every guest answers
+again after writes have been lost to full rings. Both tests set
+``CONTROL`` to 1, so that no pass starts unasked. The runs are listed below.
+
+============== ============================================ ==============================================
+Run            Traffic                                      Checks
+============== ============================================ ==============================================
+clear_cut,     eight rounds: 256 class 0 writes of guest 0  restore either OK with exactly the writes
+seeds 1 and 2  fill its lane 1 ring, then each slot takes   logged from one edge on, that edge lying
+               a write of guest 0 with probability one      between the ``COMMAND`` request and the
+               half; the clear is written 20 to 60 cycles   acknowledge of the ``STATUS`` read that shows
+               into this traffic, which stops 0 to 40       the clear done, or refused with OVERFLOW and
+               cycles after its acknowledge (swept over     no beat; with OK, ``STATUS.overflow`` clear,
+               the rounds)                                  ``CNT_DROP_FULL`` at most 8 below the lane 1
+                                                            writes made to the full ring before that
+                                                            edge and never above them,
+                                                            ``IRQ_STATUS.overflow`` set exactly when
+                                                            ``CNT_DROP_FULL`` is not 0, ``FILL`` equal to
+                                                            the entries kept; with OVERFLOW, the overflow
+                                                            bits set and a cut, placed by the ``FILL`` of
+                                                            lanes 0, 2 and 3, at which lane 1 holds fewer
+                                                            entries than were written to it
+span_hang,     the four guests cleared; 700 to 1,000        restores of guest 3 exact or refused as its
+seeds 2 and 5  cycles of writes in 80% of the slots, half   log requires; ``STATUS`` without compacting,
+               of them for guest 0 and the rest for any     clearing, save or restore within 20,000
+               guest, over 64 registers a lane; three       cycles, then ``CNT_PASSES`` unchanged for
+               rounds of ``COMMAND.compact`` of guest 0,    2,000 cycles and at most 3; restore of guest
+               a restore of guest 3 20 to 60 cycles later   0 refused with OVERFLOW and no beat; a clear
+               with ``rpl_ready`` high in 30% of the        of guest 0 done within 100 ``STATUS`` reads,
+               cycles, and 0 to 200 cycles more; the        its ``STATUS`` bits and ``FILL`` then 0; 24
+               traffic then stops                           new writes of guest 0 restored exactly;
+                                                            guests 1 to 3 exact or refused as their logs
+                                                            require
+============== ============================================ ==============================================
+
+The writes of one edge share a stamp, so a clear keeps or drops them
+together in every lane, and the clear-cut check of section 2.2 applies
+across the lanes. Guests 1 to 3 are never compacted, so their outcome
+follows from the log alone. A restore must be refused once one of its lanes
+has taken more than 256 writes before the request edge, and must return the
+exact log while no lane has taken more than 256 up to 32 edges after it.
+Either outcome is accepted in between, because writes of those edges may
+still reach a full ring before the restore starts.
+
+A failed check is reported and the run goes on, so that one run shows every
+check a design breaks. A restore left without ``ctx_ack`` ends the run,
+because the handshake gives no way to withdraw the request. After the
+traffic of ``span_hang``, the clear of guest 0 is still tried first. A
+watchdog ends a run after 150 us. The four runs take about 2 s together.

@@ -121,6 +121,15 @@ files     = ["tb/replay_engine_gating_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=gating"]
 
+# Clears and lost writes: one cut for all four lanes when a guest's ring is
+# full, and every guest answers again after writes were lost to full rings.
+[[extra_bench]]
+top       = "replay_engine_clear_tb"
+files     = ["tb/replay_engine_clear_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=clear_cut +seed=1", "+test=clear_cut +seed=2",
+             "+test=span_hang +seed=2", "+test=span_hang +seed=5"]
+
 # ----------------------------------------------------------------------------
 # Own faults
 # ----------------------------------------------------------------------------
