@@ -91,7 +91,9 @@ A lane ring holds 256 entries. A write that finds its ring full is lost: the
 new write is dropped, the entries already in the ring are kept, the guest's
 ``STATUS.overflow`` bit is set, ``CNT_DROP_FULL`` advances and ``IRQ_STATUS.overflow``
 is set. The overflow bit stays set until the guest's log is cleared. While it
-is set, a restore of that guest is refused (section 5.3).
+is set, a restore of that guest is refused (section 5.3), and no compaction
+pass of that guest starts, by ``THRESHOLD.fill`` or by ``COMMAND.compact``. A
+pass that is already running completes.
 
 4. Log order and compaction
 ===========================
@@ -261,12 +263,15 @@ follows a change of either register within 4 cycles of ``reg_clk``.
 ------------
 
 A write to COMMAND with bit 0 set clears the log of the named guest. The clear
-waits while a restore or a compaction pass of that guest runs. It then drops
-every entry of the guest logged before it takes effect, including those still
-queued, and clears the guest's overflow and invalid bits. Writes logged after
-it took effect are kept. ``STATUS.clearing`` is set from the write until the
-clear has taken effect. A clear of a guest with a clear already pending is
-ignored.
+waits while a restore or a compaction pass of that guest runs, and then takes
+effect at one edge, its cut. It drops every entry of the guest logged before
+the cut, including those still queued, and clears the guest's overflow and
+invalid bits. Writes logged after the cut are kept. Each ring of the guest
+counts them as if it had been empty at the cut, and such a write is lost,
+setting the overflow bit, only when 256 of them already fill the ring.
+``STATUS.clearing`` is set from the write until at most 13 cycles after the
+cut. In those cycles FILL of a ring of the guest can read up to 268. A clear of
+a guest with a clear already pending is ignored.
 
 A write with bit 1 set requests a compaction pass of the named guest. It is
 ignored while the guest's invalid bit is set. With both bits set, only the
@@ -300,6 +305,9 @@ restore while the guest's writes are queued     the queued writes logged before 
 save while the same guest compacts             completes without waiting for the pass
 capture write for a guest under restore        logged, with a stamp after the restore's; not in the stream
 capture write to a full ring                   dropped, overflow set (section 3.2)
+capture write to a full ring during a clear    kept if logged after the cut (section 6.3)
+compaction of a guest with overflow set        no pass starts until a clear; a running pass
+                                               completes (section 3.2)
 THRESHOLD write during a pass                  takes effect for the next pass
 CONTROL.auto_compact cleared during a pass     the running pass completes
 clear during a pass or a restore of the guest  the clear waits until it ends (section 6.3)

@@ -84,8 +84,27 @@ Entries of one guest in one lane have distinct stamps, since a lane takes one
 write a cycle. The key (stamp, offset) is therefore unique within a guest, and
 the merge order is total.
 
-The span bound holds because every entry at or before ``B`` is renumbered into
-at most 1,024 stamps ending at ``B``, and newer entries are at most 1,024 more.
+The stamp comparison holds in every merge because a merge starts only on a
+guest whose log has lost no write since its last clear. A pass is granted, and a
+restore starts, only while the guest's overflow bit is clear. The bit is set by
+every write lost after the cut of the guest's last clear, and the clear itself
+loses none of those (section 4.8).
+
+While no such write is lost, and outside a pass of the guest, every stamp from
+the guest's oldest entry up to ``stamp_now`` is carried by at least one entry in
+its rings or lane FIFOs. Each stamp is given to at least one logged write, and
+a logged write stays until a clear or a pass removes it. A clear removes only
+the entries at or before its cut. A pass gives its survivors consecutive stamps
+ending at ``B`` and leaves every later entry as it is. A guest holds at most
+1,024 entries in its rings and 32 in the lane FIFOs, so its stamps span at most
+1,056.
+
+A pass reads only the entries at or before its boundary ``B``, which is fixed
+when the pass is granted. Writes lost while it runs carry later stamps, so the
+pass still ends. Queued writes at or before ``B`` that are lost while the pass
+waits for its lanes leave gaps in its stamps but do not widen their span. After
+a loss the overflow bit keeps every further pass and restore of the guest off
+until a clear, which reads no entry.
 
 3. Units and data flow
 ======================
@@ -130,7 +149,8 @@ two of them want one SRAM, the order is:
 
 1. capture write, when the lane FIFO holds four or more entries, or when
    context_control gives that guest capture priority (a save or restore
-   waiting for its queued writes);
+   waiting for its queued writes, and every guest while a clear waits for its
+   lanes);
 2. survivor write;
 3. read;
 4. capture write otherwise.
@@ -175,11 +195,11 @@ into the input registers of its SRAM at edge t+1, and the SRAM samples it at
 edge t+2.
 
 A capture write takes the FIFO head. If the guest's ring is full
-(``ring_full``), the head is popped and dropped with ``cap_drop`` and
-``cap_guest``; this takes no SRAM cycle. Otherwise the entry is encoded and
-written at ``head_ptr[g][7:0]``, with ``cap_write`` and ``cap_guest`` pulsed
-in cycle t. A survivor write writes ``sw_entry`` at ``sw_addr`` of guest
-``sw_guest``, encoded again.
+(``ring_full``) and not held open by a clear (``ring_open``), the head is
+popped and dropped with ``cap_drop`` and ``cap_guest``; this takes no SRAM
+cycle. Otherwise the entry is encoded and written at ``head_ptr[g][7:0]``, with
+``cap_write`` and ``cap_guest`` pulsed in cycle t. A survivor write writes
+``sw_entry`` at ``sw_addr`` of guest ``sw_guest``, encoded again.
 
 A read granted in cycle t gives ``rsp_valid`` in cycle t+4, with the corrected
 entry, the request's ``rd_tag``, and ``rsp_single`` or ``rsp_double``. The
@@ -335,14 +355,30 @@ FIFO holds a word of g at or before ``B``. It takes each lane's region top as
 since other lanes may take longer. It then starts the compactor and the four
 readers downwards from the region tops with counts of the region sizes, and
 the merge newest-first towards the compactor. On ``pass_done`` it sets the
-tails from ``new_tail``.
+tails from ``new_tail``. No pass is granted to a guest whose overflow or
+invalid bit is set (section 2.2).
 
 A restore of another guest pauses a pass: the readers and the merge are
 flushed and the restore starts at once; after the restore, the readers restart
 from ``next_ptr`` and the compactor gets ``resume``.
 
-A clear of guest g sets the boundary of g, waits like a pass, and then sets
-each lane's tail to the head taken for that lane, and clears the guest's flags.
+A clear of guest g takes the boundary of g in cycle c as its cut ``C`` (the
+writes sampled at edge c and later are kept), waits like a pass, and then sets
+each lane's tail to the head taken for that lane and clears the guest's flags.
+From edge c+1 to the edge of the tail update it holds ``ring_open[g]``, so that
+no ring of g counts as full. A write of g that meets a full ring in that time
+overwrites the ring's oldest entry, which lies before the cut and is dropped by
+the tail update. A write logged after the cut lands at or above the lane's
+taken head and is kept. No write of g is dropped at a full ring while
+``ring_open[g]`` is set, so the overflow clear of the tail update never hides a
+write lost after ``C``.
+
+While the clear waits for its lanes, every capture write is urgent (section
+3.2), so each lane FIFO drains one word a cycle and the words up to ``C``
+leave within 8 cycles. The tail update is then at edge c+12 at the latest, or
+c+13 when a pass ends in the same cycle. A ring of g therefore takes at most 12
+writes while it is held open, its fill stays at or below 268, and no write
+after the cut can overwrite another.
 
 4.9 reg_file and reg_port
 -------------------------

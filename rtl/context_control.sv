@@ -18,6 +18,7 @@ module context_control
   output logic [STAMP_W-1:0]                 restore_boundary,
   input  logic [LANES-1:0]                   restore_held,
   output logic [GUESTS-1:0]                  cap_priority,
+  output logic [GUESTS-1:0]                  ring_open,
   input  logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] head_ptr,
   input  logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] tail_ptr,
   input  logic [LANES-1:0][GUESTS-1:0][PTR_W-1:0] fill,
@@ -445,10 +446,15 @@ module context_control
   assign ctx_ack    = ack_q & rst_n;
   assign ctx_status = status_q;
 
+  // A clear waiting for its lanes makes every capture urgent, so that each
+  // lane FIFO drains one word a cycle and the clear's open window stays short.
   always_comb begin
     cap_priority = '0;
     if ((ctx_state == CTX_SAVE_WAIT) || (ctx_state == CTX_REST_HELD)) begin
       cap_priority[guest_q] = 1'b1;
+    end
+    if (clear_state == CLEAR_WAIT) begin
+      cap_priority = '1;
     end
   end
 
@@ -476,7 +482,7 @@ module context_control
     for (int g = 0; g < GUESTS; g++) begin
       pass_wanted[g]    = (auto_compact & compact_request[g]) | compact_pending[g];
       pass_candidate[g] = pass_wanted[g] & ~invalid_q[g] & ~clear_pending[g] & ~boundary_hold[g]
-                        & ~ctx_take[g] & ~claim_clear[g]
+                        & ~overflow_q[g] & ~ctx_take[g] & ~claim_clear[g]
                         & ~((restore_busy | (ctx_state == CTX_REST_BLOCKED)) & (guest_q == 2'(g)));
     end
   end
@@ -670,6 +676,17 @@ module context_control
 
         default: clear_state <= CLEAR_IDLE;
       endcase
+    end
+  end
+
+  // From the cut to the tail update a clear holds its guest's rings open, so
+  // that a write reaching a full ring overwrites its oldest entry, which the
+  // clear drops. Against the old tails it would be lost after the cut.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_open <= '0;
+    end else begin
+      ring_open <= (ring_open & ~release_clear) | claim_clear;
     end
   end
 

@@ -16,6 +16,7 @@ module log_bank
   input  logic [GUESTS-1:0][PTR_W-1:0]       head_ptr,
   input  logic [GUESTS-1:0]                  ring_full,
   input  logic [GUESTS-1:0]                  cap_priority,
+  input  logic [GUESTS-1:0]                  ring_open,
   output logic                               cap_write,
   output logic                               cap_drop,
   output logic [1:0]                         cap_guest,
@@ -42,18 +43,20 @@ module log_bank
   // --------------------------------------------------------------------------
   // Port arbitration
   // --------------------------------------------------------------------------
-  logic [1:0] capture_guest;
-  logic       capture_full;
-  logic       capture_request;
-  logic       capture_urgent;
-  logic       capture_first;
-  logic       capture_grant;
-  logic       sw_grant;
-  logic       rd_grant;
+  logic [1:0]        capture_guest;
+  logic [GUESTS-1:0] ring_closed;
+  logic              capture_full;
+  logic              capture_request;
+  logic              capture_urgent;
+  logic              capture_first;
+  logic              capture_grant;
+  logic              sw_grant;
+  logic              rd_grant;
 
   // order: urgent capture, survivor write, read, other capture
   assign capture_guest   = fifo_word.guest;
-  assign capture_full    = ring_full[capture_guest];
+  assign ring_closed     = ring_full & ~ring_open;
+  assign capture_full    = ring_closed[capture_guest];
   assign capture_request = fifo_valid & ~capture_full;
   assign capture_urgent  = (fifo_level >= 4'd4) | cap_priority[capture_guest];
   assign capture_first   = capture_request & capture_urgent;
@@ -69,7 +72,8 @@ module log_bank
                           ~((sw_valid & (sw_guest == capture_guest)) |
                             (rd_valid & (rd_guest == capture_guest))));
 
-  // A full ring drops the head without an SRAM cycle.
+  // A full ring drops the head without an SRAM cycle. A ring held open by a
+  // clear of its guest is never full.
   assign fifo_pop    = fifo_valid & (capture_full | capture_grant);
   assign cap_write   = capture_grant;
   assign cap_drop    = fifo_valid & capture_full;

@@ -109,6 +109,7 @@ module replay_engine
   logic       [LANES-1:0]                cap_drop;
   logic       [LANES-1:0][1:0]           cap_write_guest;
   logic       [GUESTS-1:0]               cap_priority;
+  logic       [GUESTS-1:0]               ring_open;
 
   // log bank read side
   logic       [LANES-1:0]                rd_valid;
@@ -264,6 +265,7 @@ module replay_engine
       .head_ptr        (head_ptr[lane]),
       .ring_full       (ring_full[lane]),
       .cap_priority    (cap_priority),
+      .ring_open       (ring_open),
       .cap_write       (cap_write[lane]),
       .cap_drop        (cap_drop[lane]),
       .cap_guest       (cap_write_guest[lane]),
@@ -429,6 +431,7 @@ module replay_engine
     .restore_boundary  (restore_boundary),
     .restore_held      (restore_held),
     .cap_priority      (cap_priority),
+    .ring_open         (ring_open),
     .head_ptr          (head_ptr),
     .tail_ptr          (tail_ptr),
     .fill              (fill),
