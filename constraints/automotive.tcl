@@ -36,5 +36,5 @@ set grade_max_fanout                   20
 # Routing layers, lowest and highest
 set grade_signal_layers                {M2 M7}
 set grade_clock_trunk_layers           {M6 M7}
-set grade_clock_leaf_layers            {M4 M5}
+set grade_clock_leaf_layers            {M2 M5}
 set grade_supply_only_layers           {M8 M9}

@@ -108,3 +108,69 @@ proc restrict_trunk_guides {} {
   }
   puts "clock layers: $moved trunk guides on $moved_nets nets moved to [join $trunk_layers /]"
 }
+
+# ----------------------------------------------------------------------------
+# Leaf guides
+# ----------------------------------------------------------------------------
+# Leaf nets take the signal range in the global router, so their guides can
+# reach the trunk layers. A guide above the leaf layers moves down to the
+# highest leaf layer of its direction (M6 to M4, M7 to M5 with the grade's
+# M2 to M5), which keeps every pair of adjacent guide layers adjacent, so the
+# guides stay connected. The signal mend routes again any leaf net that the
+# detailed router still takes above them (signal_mend.tcl).
+proc restrict_leaf_guides {} {
+  set tech [[ord::get_db] getTech]
+  set grade [interp create]
+  lassign [$grade eval {source constraints/automotive.tcl; set grade_clock_leaf_layers}] low high
+  interp delete $grade
+  set leaf_layers {}
+  for {set level [[$tech findLayer $low] getRoutingLevel]} {$level <= [[$tech findLayer $high] getRoutingLevel]} {incr level} {
+    lappend leaf_layers [[$tech findRoutingLayer $level] getName]
+  }
+  if {$leaf_layers ne $::env(CLOCK_LEAF_LAYERS)} {
+    utl::error FLW 87 "CLOCK_LEAF_LAYERS is $::env(CLOCK_LEAF_LAYERS), the grade's leaf layers are $leaf_layers"
+  }
+  set highest 0
+  foreach name $leaf_layers {
+    set layer [$tech findLayer $name]
+    set level [$layer getRoutingLevel]
+    set direction [$layer getDirection]
+    if {![info exists down($direction)] || $level > [$down($direction) getRoutingLevel]} {
+      set down($direction) $layer
+    }
+    set highest [expr {max($highest, $level)}]
+  }
+  if {![info exists down(HORIZONTAL)] || ![info exists down(VERTICAL)]} {
+    utl::error FLW 86 "leaf layers $leaf_layers need one horizontal and one vertical layer"
+  }
+
+  lassign [clock_network {clk reg_clk}] - leaves
+  set moved 0
+  set moved_nets 0
+  foreach net $leaves {
+    set dbnet [sta::sta_to_db_net $net]
+    set guides {}
+    set high 0
+    foreach guide [$dbnet getGuides] {
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      if {[$layer getRoutingLevel] > $highest} {
+        set layer $down([$layer getDirection])
+        incr high
+      }
+      if {$via ne "NULL" && [$via getRoutingLevel] > $highest} { set via $down([$via getDirection]) }
+      set box [$guide getBox]
+      lappend guides [list $layer $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    }
+    if {$high == 0} { continue }
+    incr moved $high
+    incr moved_nets
+    $dbnet clearGuides
+    foreach item $guides {
+      lassign $item layer via x0 y0 x1 y1 term
+      set guide [odb::dbGuide_create $dbnet $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      if {$term} { $guide setIsConnectedToTerm 1 }
+    }
+  }
+  puts "clock layers: $moved leaf guides on $moved_nets nets moved down to [join $leaf_layers /]"
+}

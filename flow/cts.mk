@@ -93,7 +93,8 @@ export CLOCK_LEAF_LAYERS     = M2 M3 M4 M5
 CLOCK_REPORT = openroad -exit -no_init -threads $(NUM_THREADS) scripts/clock_report.tcl
 
 .PHONY: cts cts_tree clock_report clock_report_cts clock_report_global clock_report_fault \
-        clock_report_layer_fault clock_report_pin_access_fault clean_cts scan_reorder_fault
+        clock_report_layer_fault clock_report_leaf_fault clock_report_pin_access_fault clean_cts \
+        scan_reorder_fault
 
 CTS_INPUTS = $(BUILD_DIR)/place/6_place.odb flow/cts.tcl flow/cts.mk $(FLOW_TCL) \
              $(SDC_FILE) constraints/automotive.tcl
@@ -159,6 +160,18 @@ clock_report_layer_fault: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 	  if [ $$status -ne 0 ] && grep -q '^FAIL trunk layers' $(BUILD_DIR)/final/clock_report_layer_fault.log; then \
 	    echo "clock_report_layer_fault: the moved trunk segment was refused"; \
 	  else echo "clock_report_layer_fault: exit status $$status, the moved trunk segment was not refused"; exit 1; fi
+
+# The report must refuse the routed leaves with their longest segment moved
+# to M6.
+clock_report_leaf_fault: $(BUILD_DIR)/final/$(DESIGN_NAME).odb
+	@CLOCK_REPORT_DB=$(BUILD_DIR)/final/$(DESIGN_NAME).odb \
+	CLOCK_REPORT_SPEF=$(BUILD_DIR)/final/$(DESIGN_NAME).spef CLOCK_REPORT_ROUTED=1 \
+	CLOCK_REPORT_FAULT=leaf_layer \
+	  $(CLOCK_REPORT) > $(BUILD_DIR)/final/clock_report_leaf_fault.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|fault)' $(BUILD_DIR)/final/clock_report_leaf_fault.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL leaf layers' $(BUILD_DIR)/final/clock_report_leaf_fault.log; then \
+	    echo "clock_report_leaf_fault: the moved leaf segment was refused"; \
+	  else echo "clock_report_leaf_fault: exit status $$status, the moved leaf segment was not refused"; exit 1; fi
 
 # The report must refuse a trunk pin access segment one manufacturing grid
 # longer than the kit's via stack needs.

@@ -219,6 +219,7 @@ puts "eco: [dict size $dirty] nets changed, $destroyed wires removed"
 if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion.rpt} message]} {
   give_way "the incremental global route stopped: $message"
 }
+restrict_leaf_guides
 
 # ----------------------------------------------------------------------------
 # Detailed route, one session an attempt

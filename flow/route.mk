@@ -139,7 +139,7 @@ $(ROUTE)/9_route.odb: $(ROUTE)/8_2_trunk.odb flow/detail_route.tcl flow/signal_m
 
 # Rounds of flow/signal_mend.tcl on a routed database $(1): the router's
 # checker, and while it finds a marker between the trunk and another net,
-# that net routed again; each step in a session of its own, logs named
+# or a clock leaf net above the leaf layers, that net routed again; each step in a session of its own, logs named
 # $(2)_mend_*. The database before the first route is kept as
 # $(2)_unmended.odb. The last check's count stands in
 # reports/$(2)_signal_mend.rpt.
@@ -147,7 +147,7 @@ define signal_mend_recipe
 	rm -f $(dir $(1))reports/$(2)_signal_mend.rpt
 	@for round in $$(seq $(SIGNAL_MEND_ROUNDS)); do \
 	  MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=check $(OPENROAD) -log $(dir $(1))$(2)_mend_check$$round.log flow/signal_mend.tcl || exit 1; \
-	  if tail -n 1 $(dir $(1))reports/$(2)_signal_mend.rpt | grep -Eq '^trunk_signal_markers +0$$'; then exit 0; fi; \
+	  if tail -n 1 $(dir $(1))reports/$(2)_signal_mend.rpt | grep -Eq '^nets_to_mend +0$$'; then exit 0; fi; \
 	  if [ $$round -eq 1 ]; then cp $(1) $(dir $(1))$(2)_unmended.odb; fi; \
 	  MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=route $(OPENROAD) -log $(dir $(1))$(2)_mend_route$$round.log flow/signal_mend.tcl || exit 1; \
 	done; \

@@ -109,6 +109,8 @@ if {$overflow > 0} {
   utl::error FLW 52 "global route overflows by $overflow, see $congestion"
 }
 # The trunk guides that the global router left below the trunk layers are
-# moved up for the trunk route (trunk_route.tcl).
+# moved up for the trunk route (trunk_route.tcl), and the leaf guides above
+# the leaf layers down.
 restrict_trunk_guides
+restrict_leaf_guides
 write_db $route/8_global_route.odb

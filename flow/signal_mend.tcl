@@ -7,13 +7,16 @@
 #                    attached, as a later stage reads the design. Every
 #                    marker between a trunk net and another net is written to
 #                    MEND_DB's folder as TAG_signal_mend.txt ({net layer x0 y0
-#                    x1 y1} a line) and counted in reports/TAG_signal_mend.rpt
-#                    ("trunk_signal_markers N"); TAG is MEND_TAG.
-#   MEND_STEP=route  the signal nets of TAG_signal_mend.txt lose their wires and
-#                    are routed again with the trunk held as in the signal
-#                    route, and with each marker's box, grown by the reach of
-#                    its layer's end-of-line and corner rules, closed on its
-#                    layer, so that the new route keeps away from the spot.
+#                    x1 y1} a line), and so is every clock leaf net with wire
+#                    or vias above the leaf layers ({leaf net}). Both are
+#                    counted in reports/TAG_signal_mend.rpt, whose last line
+#                    is "nets_to_mend N"; TAG is MEND_TAG.
+#   MEND_STEP=route  the nets of TAG_signal_mend.txt lose their wires and are
+#                    routed again with the trunk held as in the signal route,
+#                    with each marker's box, grown by the reach of its
+#                    layer's end-of-line and corner rules, closed on its
+#                    layer, so that the new route keeps away from the spot,
+#                    and with the leaf guides held to the leaf layers.
 #                    MEND_DB is written again.
 #
 # The one trunk-to-signal marker that the held route of T18 and T19 left is
@@ -41,6 +44,8 @@ proc read_mend_db {} {
 
 if {$::env(MEND_STEP) eq "check"} {
   read_mend_db
+  read_kit_libs
+  route_setup
   set die [$block getDieArea]
   set report $reports/${tag}_signal_mend_check.rpt
   drt::check_drc_cmd $report [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
@@ -67,14 +72,49 @@ if {$::env(MEND_STEP) eq "check"} {
       lappend found [list [[dict get $by_name $name] getName] $layer $x0 $y0 $x1 $y1]
     }
   }
+
+  # Leaf nets above the leaf layers
+  set highest [tcl::mathfunc::max {*}[lmap name $::env(CLOCK_LEAF_LAYERS) {[$tech findLayer $name] getRoutingLevel}]]
+  set leaves {}
+  lassign [clock_network {clk reg_clk}] - leaf_nets
+  foreach net $leaf_nets {
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getWire] eq "NULL"} { continue }
+    set above {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$dbnet getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $highest} { lappend above [$layer getName] }
+      }
+    }
+    if {[llength $above] > 0} {
+      lappend leaves [list leaf [$dbnet getName]]
+      puts "  leaf [$dbnet getName]: [llength $above] shapes on [join [lsort -unique $above] /]"
+    }
+  }
+
   set file [open $list_path w]
-  foreach item $found { puts $file $item }
+  foreach item [concat $found $leaves] { puts $file $item }
   close $file
   set summary [open $reports/${tag}_signal_mend.rpt a]
   summary_line $summary checker_markers $markers
   summary_line $summary trunk_signal_markers [llength $found]
+  summary_line $summary leaf_nets_above [llength $leaves]
+  summary_line $summary nets_to_mend [expr {[llength $found] + [llength $leaves]}]
   close $summary
-  puts "signal mend: $markers checker markers, [llength $found] between the trunk and another net"
+  puts "signal mend: $markers checker markers, [llength $found] between the trunk and another net,\
+    [llength $leaves] leaf nets above [lindex $::env(CLOCK_LEAF_LAYERS) end]"
   foreach item [lrange $found 0 19] { puts "  $item" }
   exit
 }
@@ -133,6 +173,13 @@ if {[llength $items] == 0} { error "$list_path names no net" }
 set nets [dict create]
 set markers {}
 foreach item $items {
+  if {[lindex $item 0] eq "leaf"} {
+    set name [lindex $item 1]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no leaf net $name in $db_path" }
+    dict set nets $name $net
+    continue
+  }
   if {[lindex $item 0] eq "cell"} {
     set name [lindex $item 1]
     set inst [$block findInst $name]
@@ -155,6 +202,7 @@ foreach item $items {
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+restrict_leaf_guides
 set held [hold_trunk]
 
 set keep_out {}

@@ -319,7 +319,10 @@ def grade_table(grade, kit):
     clock_stock = "-".join(kit["clock"]) + f" ({kit['clock_names'][0]}, {kit['clock_names'][1]})"
     signal = apply_range(kit, table, "signal layers", layers["signal"], kit["signal"], signal_stock)
     trunk = apply_range(kit, table, "clock trunk layers", layers["clock_trunk"], kit["clock"], clock_stock)
-    leaf = apply_range(kit, table, "clock leaf layers", layers["clock_leaf"], kit["clock"], clock_stock)
+    # The kit's fastroute.tcl gives its clock range to non-leaf clock nets
+    # only, so a leaf net takes the signal range.
+    leaf_stock = "-".join(kit["signal"]) + " (signal range; the clock range skips leaf nets)"
+    leaf = apply_range(kit, table, "clock leaf layers", layers["clock_leaf"], kit["signal"], leaf_stock)
 
     supply_low, supply_high = (layer_index(kit, name) for name in layers["supply_only"])
     signal_top = layer_index(kit, signal[1])

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : clock latency, skew, slew and trunk layers
+# clock_report.tcl : clock latency, skew, slew and clock layers
 # ============================================================================
 
 source flow/common.tcl
@@ -228,7 +228,7 @@ proc clock_report {} {
   set clocks [setting CLOCK_PORTS "clk reg_clk"]
   set routed [setting CLOCK_REPORT_ROUTED 0]
   set fault  [setting CLOCK_REPORT_FAULT none]
-  if {$fault ni {none trunk_layer pin_access}} { error "no fault $fault" }
+  if {$fault ni {none trunk_layer pin_access leaf_layer}} { error "no fault $fault" }
   if {![file exists $database]} { error "no database $database" }
 
   read_db $database
@@ -408,6 +408,28 @@ proc clock_report {} {
       [$dbnet getName] $top [expr {$length / double($dbu)}]]
   }
 
+  if {$fault eq "leaf_layer"} {
+    # Moves the longest leaf segment to the lowest trunk layer
+    set longest {-1 -1 -1}
+    set index 0
+    foreach item $leaf_shapes {
+      set shape_index 0
+      foreach shape [lindex $item 1] {
+        set length [shape_length [lindex $shape 2]]
+        if {![lindex $shape 1] && $length > [lindex $longest 0]} {
+          set longest [list $length $index $shape_index]
+        }
+        incr shape_index
+      }
+      incr index
+    }
+    lassign $longest - index shape_index
+    set item [lindex $leaf_shapes $index]
+    set shape [lindex $item 1 $shape_index]
+    lset leaf_shapes $index 1 $shape_index 0 [lindex $trunk_layers 0]
+    puts "fault: segment of [[lindex $item 0] getName] on [lindex $shape 0] moved to [lindex $trunk_layers 0]"
+  }
+
   # Trunk segments below the trunk layers
   set off_trunk {}
   set access 0
@@ -459,7 +481,8 @@ proc clock_report {} {
     puts "INFO segments: [llength $segments] trunk segments below [join $trunk_layers /] listed in $listing"
   }
 
-  set off_leaf 0
+  # Leaf segments off the leaf layers, pin access aside
+  set off_leaf {}
   set off_length 0
   set leaf_length 0
   foreach item $leaf_shapes {
@@ -470,13 +493,18 @@ proc clock_report {} {
       if {$is_via} { continue }
       set leaf_length [expr {$leaf_length + [shape_length $box]}]
       if {$layer in $leaf_layers || [is_pin_access $layer $box $pins $limits]} { continue }
-      incr off_leaf
+      set length [expr {[shape_length $box] / double($dbu)}]
+      lappend off_leaf [list [$dbnet getName] $layer $length [expr {[pin_distance $box $pins] / double($dbu)}]]
       set off_length [expr {$off_length + [shape_length $box]}]
     }
   }
-  puts [format "INFO leaf layers: %d leaf nets, %.1f um of wire, %d segments (%.1f um) off %s" \
-    [llength $leaf_shapes] [expr {$leaf_length / double($dbu)}] $off_leaf \
+  verdict [expr {[llength $off_leaf] == 0 && [llength $leaf_shapes] == [llength $leaves]}] "leaf layers" [format \
+    "%d of %d leaf nets routed, %.1f um of wire, %d segments (%.1f um) off %s" \
+    [llength $leaf_shapes] [llength $leaves] [expr {$leaf_length / double($dbu)}] [llength $off_leaf] \
     [expr {$off_length / double($dbu)}] [join $leaf_layers /]]
+  foreach item [lrange [lsort -real -decreasing -index 2 $off_leaf] 0 9] {
+    puts [format "     %s on %s, %.3f um, %.3f um from a pin" {*}$item]
+  }
 }
 
 if {[catch {clock_report} message]} {

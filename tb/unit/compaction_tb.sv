@@ -35,7 +35,7 @@ module compaction_tb;
   logic [LANES-1:0][PTR_W-1:0]   next_ptr;
   logic                          idle;
   logic [2:0]                    evt_kept;
-  logic [2:0]                    evt_discarded;
+  logic [PTR_W+1:0]              evt_discarded;
 
   compactor #(.WINDOW(WINDOW)) dut (
     .clk           (clk),
@@ -361,8 +361,11 @@ module compaction_tb;
         end
       end
 
-      // end of pass, seen with this cycle's inputs
+      // end of pass, seen with this cycle's inputs; the pass's discards are
+      // reported once, in the cycle after pass_done
       if (pass_done) begin
+        @(negedge clk);
+        seen_dropped += int'(evt_discarded);
         for (int l = 0; l < LANES; l++) begin
           if (expected[l].size() != 0) begin
             fail($sformatf("%s: lane %0d ended with %0d survivors unwritten", name, l, expected[l].size()));
