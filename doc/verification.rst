@@ -579,3 +579,59 @@ and 3), the SRAM gate's enable held at 1 and the SRAM clocked by the ungated
 5 only). It passes on the synthesised netlist and from random initial
 values. Icarus 13 has no ``bind``, so under Icarus the bench stops with no
 SRAM monitored instead of passing unchecked.
+
+5.7 Idle compaction, discard count and STATUS guest
+---------------------------------------------------
+
+tb/replay_engine_status_tb.sv is a third extra bench of the same top. It
+drives the ports only and checks three outcomes that the main bench leaves
+open: no compaction pass of a guest whose log has not changed, the
+``CNT_DISCARDED`` count of a pass that a double error stops, and the active
+guest in ``STATUS`` while no save or restore runs. A failed check prints a
+``BENCH FAIL`` line and the run goes on, so that one run shows every check
+that fails. Its three runs are listed below.
+
+============ ================================================ ================================================
+Run          Traffic                                          Checks
+============ ================================================ ================================================
+idle_guest   reset configuration, guest 1 written at offsets  ``FILL`` 256 in every lane, no overflow;
+             0 to 1,023 in four-write bursts, 3,000 idle      ``CNT_PASSES`` constant over 2,000 more idle
+             cycles, then four restores 200 to 383 cycles     cycles and over the restores, ``STATUS``
+             apart; after a core reset, the pass starts of    compacting clear in every read of those 2,000
+             the table below                                  cycles; first beat at edge r+8, last beat by
+                                                              r+300, stream equal to the log
+discarded    ``CONTROL`` 1, one write at offset 0x101, then   without an error, ``CNT_DISCARDED`` rises by
+             60 bursts over offsets 0 to 39 (``FILL`` 60,     the fall of ``FILL``, 200 (``FILL`` 10, 11, 10
+             61, 60, 60), then ``COMMAND.compact``, once      and 10); with the error, ``STATUS.invalid``
+             without an error and once with a double error    alone, ``CNT_PASSES``, ``FILL`` and
+             injected into the write at 0x101                 ``CNT_DISCARDED`` unchanged, ``CNT_ECC_FATAL``
+                                                              one higher, ``IRQ_STATUS.uncorrectable``
+                                                              without pass_done
+active_guest ``ctx_req`` low with ``ctx_guest`` 0 to 3 after  ``STATUS`` 0 while no save or restore runs;
+             reset, after restores of guests 1 to 3 and after during each restore, restore_active and bits
+             a save of guest 2; each restore held at its      19:18 equal to its guest
+             first beat with ``rpl_ready`` low
+============ ================================================ ================================================
+
+The pass starts of the ``idle_guest`` run are listed below. Each must give
+exactly one pass, seen as ``CNT_PASSES`` one higher after the pass and still
+so 1,000 cycles later.
+
+=================================================== ==========================================
+Log                                                 Start and checks
+=================================================== ==========================================
+guest 2, 128 entries a lane, 64 of them removable   ``auto_compact`` set, ``CNT_DISCARDED``
+                                                    256, ``FILL`` 64
+guest 3, 64 entries a lane, 32 of them removable,   ``THRESHOLD`` lowered to 48,
+written with ``auto_compact`` set                   ``CNT_DISCARDED`` 128, ``FILL`` 32
+guest 0, 128 live entries a lane                    ``auto_compact`` set, ``CNT_DISCARDED``
+                                                    unchanged, ``FILL`` 128
+=================================================== ==========================================
+
+Each pass start begins with a log that no pass has read, because the
+interface description gives no pass count for setting ``auto_compact`` or
+lowering ``THRESHOLD`` over a log that a pass has already compacted. Fills
+of the idle guest are read only after the idle stretch, since a lane FIFO
+with fewer than four words waits for the port while a pass reads. With no
+``+test`` the bench runs all three in turn, with a core reset between them.
+The three runs take about 0.2 s together.

@@ -121,6 +121,15 @@ files     = ["tb/replay_engine_gating_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=gating"]
 
+# Idle compaction, discard count and STATUS guest: no pass of an idle guest,
+# whose restores start at r+8, no discard counted by a pass that a double
+# error stops, and guest 0 in STATUS with no save or restore running.
+[[extra_bench]]
+top       = "replay_engine_status_tb"
+files     = ["tb/replay_engine_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=idle_guest", "+test=discarded", "+test=active_guest"]
+
 # ----------------------------------------------------------------------------
 # Own faults
 # ----------------------------------------------------------------------------
