@@ -583,7 +583,7 @@ SRAM monitored instead of passing unchecked.
 5.7 Clears and lost writes
 --------------------------
 
-tb/replay_engine_clear_tb.sv is a further extra bench of the same top. It
+tb/replay_engine_clear_tb.sv is a third extra bench of the same top. It
 checks that a clear cuts the log of a guest with a full ring at one edge in
 all four lanes, and that the block comes to rest and every guest answers
 again after writes have been lost to full rings. Both tests set
