@@ -191,7 +191,7 @@ deadlock is checked.
 The specification sets the restore's boundary when the request is accepted.
 When the restore waits for a pass of the same guest, writes logged during the
 wait enter the stream (fault 1 of the log model). The interface description
-requires the stream to hold exactly the writes logged at or before edge r. The
+requires the stream to hold exactly the writes logged before edge r. The
 rule written into the model is:
 
 * The boundary of a restore or save is the guest's stamp of the request edge,
@@ -205,10 +205,12 @@ rule written into the model is:
 
 The cycle model of the performance document adds one case that the untimed
 model cannot show. A write sampled at edge r is stamped in cycle r, and
-``stamp_now`` holds its stamp only from edge r+1. The boundary must therefore
-be capture_front's updated stamp of cycle r, and the held test of that cycle
-must include a word being pushed. Taking ``stamp_now`` loses that write from
-the stream (the self-test of the reference model checks both).
+``stamp_now`` holds its stamp only from edge r+1. A write sampled at edge r
+is not part of the stream (interface description, section 5.3), so the
+boundary is ``stamp_now`` of cycle r, the stamp of the last write logged
+before that edge. The model's ``edge_write_in_restore`` option takes
+capture_front's updated stamp instead, which puts that write in the stream;
+it is off by default, and the self-test of the reference model checks both.
 
 5.2 Seen array in one cycle
 ---------------------------

@@ -659,7 +659,12 @@ has a tree of its own, four stages from its M7 pin.
 
 Clock nets that drive no register or SRAM clock pin (the trunk and the
 branches) are routed on M6 and M7, each of their pins through one via stack
-from M1 to M6. Leaf nets take the signal layers, M2 to M7. Up to routing the
+from M1 to M6. Leaf nets, those with a register or SRAM clock pin among
+their loads, are routed on M2 to M5. The global router gives them the signal
+range, so after each global route their guides above M5 move down to the
+leaf layer of the same direction (M6 to M4, M7 to M5), and the signal mend
+after the signal route and after the ECO routes again any leaf net that the
+detailed router still takes above M5. Up to routing the
 clock wires are estimated as M5. The global router does not hold every trunk
 net to M6 and M7 (in run R7, 685 guides of 76 trunk nets lay on M2 to M5
 away from any pin), so its guides below M6 away from a pin are moved up. Since
@@ -713,6 +718,11 @@ M3     0.079                0.064
 M4     0.091                0.143
 M5     0.114                0.234
 ====== ==================== ======================
+
+The clock report judges the leaf nets the same way: a leaf segment off M2 to
+M5 fails it unless it is pin access under the limits above (an M1 pin pad),
+and it is seen to fail on the longest leaf segment moved to M6
+(``make clock_report_leaf_fault``).
 
 The clock gates stay ICGx1, whose output slew at SS grows by about 14 ps per
 fF of load. In run R7 the 36 gates under a gate buffer of 2.34 fF input read

@@ -222,8 +222,10 @@ random +seed=2     mismatches, ordered classes and offsets beyond ``WINDOW``;
 4. Choices made by the bench
 ============================
 
-The interface description leaves a few points open. The bench takes the
-readings below, which a user of the block would expect.
+The bench takes the readings below. The interface description states the
+first two and the sixth (sections 6.2 and 7) and the rule that the third
+avoids (section 3.1). The others are choices of the bench that a user of the
+block would expect.
 
 * Unlisted bits of a register read as 0, and writes to them have no effect.
 * ``CNT_CAPTURED`` counts every logged write, including a write later lost to

@@ -395,6 +395,8 @@ class Engine:
         self.rings = [[Ring() for _ in range(LANES)] for _ in range(GUESTS)]
         self.overflow = [False] * GUESTS
         self.compact_request = [False] * GUESTS
+        # a write reached the guest's rings since its last pass took its region
+        self.log_changed = [False] * GUESTS
         self.round_robin = 0
 
         self.readers = [Reader(read_buffer) for _ in range(LANES)]
@@ -571,6 +573,7 @@ class Engine:
     def start_pass(self):
         guest = self.pass_guest
         self.state = "pass"
+        self.log_changed[guest] = False
         self.seen = set()
         self.new_stamp = None
         self.previous_old = None
@@ -642,6 +645,7 @@ class Engine:
                 ring = self.ring_of(word.guest, lane)
                 ring.slots[ring.head % RING_DEPTH] = word.entry
                 head_steps.append(ring)
+                self.log_changed[word.guest] = True
             elif kind == "survivor":
                 ring = self.ring_of(self.pass_guest, lane)
                 pointer = self.write_pointer[lane]
@@ -785,7 +789,7 @@ class Engine:
         self.stamp_now = list(self.stamp_next)
         for guest in range(GUESTS):
             fills = [self.ring_of(guest, lane).fill() for lane in range(LANES)]
-            if self.auto_compact and max(fills) >= self.threshold:
+            if self.auto_compact and self.log_changed[guest] and max(fills) >= self.threshold:
                 self.compact_request[guest] = True
 
         # edge: end of a pass or a restore
@@ -857,6 +861,7 @@ def preload(engine, guest, entries_by_lane, stamp_now):
         for entry in entries:
             ring.slots[ring.head % RING_DEPTH] = entry
             ring.head += 1
+    engine.log_changed[guest] = True
     engine.stamp_now[guest] = stamp_now
 
 

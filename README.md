@@ -99,10 +99,12 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make scan_stitch_fault` | the stitch on the scan database with a chain that mixes clocks and with an open scan input, each of which must stop it |
 | `make reset_sim` | four-state reset simulation of the RTL in Icarus, 40 runs, in `build/reset_sim` |
 | `make reset_sim_fault` | the same on a copy of context control whose `ctx_ack` register has no reset, which must fail on `ctx_ack` |
+| `make reg_port_bench` | unit bench of the register port in Icarus, with a core reset in each cycle around an access and the setup race of its two take registers forced, in `build/reg_port_bench` |
+| `make reg_port_bench_fault` | the same bench on release 1.4's register port (tests/cases/reg_port_release_1_4.sed), which must hang |
 | `make reset_sim_netlist` | the reset simulation on the synthesized netlist with the kit's cell models, in `build/reset_sim_netlist` |
 | `make power_sources` | bump feed points from the power grid, written to `signoff/power_sources.toml` |
 | `make cts` | clock trees and the post-tree scan reorder and repair, `build/cts/7_cts.odb` |
-| `make clock_report` | insertion delay, skew, clock slew and trunk layers on the final database with its SPEF |
+| `make clock_report` | insertion delay, skew, clock slew, trunk layers and leaf layers on the final database with its SPEF |
 | `make cts` (second part) | trunk stage: trunk cells on sites with a clear via stack from each router access point, then check passes that plan every stack, `build/cts/7_2_trunk.odb` |
 | `make route` | global route and repair, the trunk route in corridors over its pins with the trunk mend (`flow/trunk_route.tcl`, `flow/trunk_mend.tcl`, `build/route/8_2_trunk.odb`; each mend round follows a session of the router's checker and takes the nets with segments off M6 and M7 and those in a short with another trunk net), then the signal route around the held trunk with the signal mend (`flow/detail_route.tcl`, `flow/signal_mend.tcl`), `build/route/9_route.odb` |
 | `make eco` | slew ECO on the extracted route, `build/route/9_1_eco.odb`, the trunk's buffers and nets kept out of its repairs and the trunk held in its routes, each detailed-route attempt in a session of its own (`flow/eco_route.tcl`), then threshold swaps for setup on the extracted route when it is under its margin (`flow/eco_swap.tcl`); it passes the routed database through when the repair or the router cannot finish or timing fails after it; then the signal mend |
@@ -117,10 +119,10 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make trial_check`, `make trial_hold_obstruct`, `make trial_hold_special`, `make trial_markers_fault` | the sixth attempt's trials (runs/r13_sixth_trunk_attempt.rst, section 2.2): the router's checker by marker class on a detailed route, the two holds of the trunk, and the marker count's fault case |
 | `make signoff` | everything from synthesis to GDS, the project's own scripts, the hand-off views and the sign-off command in full (`build/signoff/full`), then the sign-off's power check without the SRAM adder of the drop analysis, which gives the block's own draw (`build/signoff/draw`) |
 | `python3 scripts/power_groups.py build/signoff/full/power/instances.tsv` | sign-off's instance power summed by group: SRAM clock pins, other SRAM pins, SRAM input registers, other sequential cells, clock tree, combinational cells and leakage |
-| `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make clock_report_layer_fault`, `make clock_report_pin_access_fault`, `make scan_reorder_fault`, `make handoff_fault`, `make handoff_readback_fault` | fault cases that each check must refuse |
+| `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make clock_report_layer_fault`, `make clock_report_leaf_fault`, `make clock_report_pin_access_fault`, `make scan_reorder_fault`, `make handoff_fault`, `make handoff_readback_fault` | fault cases that each check must refuse |
 | `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
-The test command is `bash .ci/run`. It synthesizes and places the design and runs the reset simulation, the scan stitch, the floorplan check, the scan flush and the fault case of each. It also runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the global placement (`--early build/place/5_global.odb`). Steps that do not depend on one another run side by side. The scan flush and the early sign-off read the global placement while legalization goes on, and the floorplan checks read the legalized database, because global placement leaves cells in the SRAM keep-outs. It took 979 s on eight threads on a fresh clone of commit e1ae891 with an empty HOME on an otherwise idle machine, and 1,109 s on a fresh clone of commit 2932180 (release records) on an otherwise idle machine, within the 20-minute aim, and 1,398 s on a fresh clone of commit 7f1daea while run R8 shared the machine. On a fresh clone of commit f38eff3 (release 1.1 records) with an empty HOME it passed all 14 steps in 1,903 s, while the release and record runs of the sign-off command shared the machine. On a fresh clone of commit bb2596d with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,019 s. On a fresh clone of commit 9f1efd0 (release 1.2's code, before its records) with an empty HOME it passed all 14 steps in 920 s, while a router-checker run of trial T14 shared the machine for its first nine minutes. On a fresh clone of commit afdd1f2 (release 1.2's records and the bench commit after it) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,038 s. On a fresh clone of commit 61b04d2 (the sixth trunk attempt's record, with the attempt's flow taken out again) with an empty HOME on an otherwise idle machine it passed all 14 steps in 854 s. On a fresh clone of commit 0087a92 (release 1.3's flow and the trial gate's fix, before the release records) with an empty HOME it passed all 14 steps in 840 s, while the closing run R14 shared the machine. On a fresh clone of commit 17d4bd9 (the procedures shared after the release) with an empty HOME it passed all 14 steps in 795 s, while a detailed route that checks that commit shared the machine. On a fresh clone of commit 72b2428 (one report parser for the trial check and the signal mend) with an empty HOME it passed all 14 steps in 826 s, while a trunk route that checks that commit shared the machine. On a fresh clone of commit db9f035 (the release 1.4 candidate of closing run R16) with an empty HOME it passed all 14 steps in 880 s, while R16 shared the machine. On a fresh clone of commit a2ec614 (release 1.4's records) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,108 s, and its placement equalled R18's byte for byte. Placement takes most of it, and global placement alone 918 to 976 s on a loaded machine, so the time follows the machine's load (placement took 790 s in the first run and 1,174 s in the second).
+The test command is `bash .ci/run`. It synthesizes and places the design and runs the reset simulation, the register port's unit bench, the scan stitch, the floorplan check, the scan flush and the fault case of each. It also runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the global placement (`--early build/place/5_global.odb`). Steps that do not depend on one another run side by side. The scan flush and the early sign-off read the global placement while legalization goes on, and the floorplan checks read the legalized database, because global placement leaves cells in the SRAM keep-outs. It took 979 s on eight threads on a fresh clone of commit e1ae891 with an empty HOME on an otherwise idle machine, and 1,109 s on a fresh clone of commit 2932180 (release records) on an otherwise idle machine, within the 20-minute aim, and 1,398 s on a fresh clone of commit 7f1daea while run R8 shared the machine. On a fresh clone of commit f38eff3 (release 1.1 records) with an empty HOME it passed all 14 steps in 1,903 s, while the release and record runs of the sign-off command shared the machine. On a fresh clone of commit bb2596d with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,019 s. On a fresh clone of commit 9f1efd0 (release 1.2's code, before its records) with an empty HOME it passed all 14 steps in 920 s, while a router-checker run of trial T14 shared the machine for its first nine minutes. On a fresh clone of commit afdd1f2 (release 1.2's records and the bench commit after it) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,038 s. On a fresh clone of commit 61b04d2 (the sixth trunk attempt's record, with the attempt's flow taken out again) with an empty HOME on an otherwise idle machine it passed all 14 steps in 854 s. On a fresh clone of commit 0087a92 (release 1.3's flow and the trial gate's fix, before the release records) with an empty HOME it passed all 14 steps in 840 s, while the closing run R14 shared the machine. On a fresh clone of commit 17d4bd9 (the procedures shared after the release) with an empty HOME it passed all 14 steps in 795 s, while a detailed route that checks that commit shared the machine. On a fresh clone of commit 72b2428 (one report parser for the trial check and the signal mend) with an empty HOME it passed all 14 steps in 826 s, while a trunk route that checks that commit shared the machine. On a fresh clone of commit db9f035 (the release 1.4 candidate of closing run R16) with an empty HOME it passed all 14 steps in 880 s, while R16 shared the machine. On a fresh clone of commit a2ec614 (release 1.4's records) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,108 s, and its placement equalled R18's byte for byte. Placement takes most of it, and global placement alone 918 to 976 s on a loaded machine, so the time follows the machine's load (placement took 790 s in the first run and 1,174 s in the second).
 
 The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for the reset simulation, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
