@@ -42,6 +42,9 @@ export TRUNK_MEND_WIDEN         = 2
 # Rounds of the signal mend (flow/signal_mend.tcl) at most, after the signal
 # route and after the ECO
 SIGNAL_MEND_ROUNDS              = 2
+# Reach (um) around a leaf wire above the leaf layers over which the signal
+# mend closes that layer
+export LEAF_MEND_CLEARANCE      = 2
 # Clearance of a trunk wire to an obstruction along and across its layer
 # (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
 # M4 and M5 the spacing to wide metal

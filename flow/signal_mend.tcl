@@ -7,8 +7,8 @@
 #                    attached, as a later stage reads the design. Every
 #                    marker between a trunk net and another net is written to
 #                    MEND_DB's folder as TAG_signal_mend.txt ({net layer x0 y0
-#                    x1 y1} a line), and so is every clock leaf net with wire
-#                    or vias above the leaf layers ({leaf net}). Both are
+#                    x1 y1} a line), and so is every wire of a clock leaf net
+#                    above the leaf layers ({leaf net layer x0 y0 x1 y1}). Both are
 #                    counted in reports/TAG_signal_mend.rpt, whose last line
 #                    is "nets_to_mend N"; TAG is MEND_TAG.
 #   MEND_STEP=route  the nets of TAG_signal_mend.txt lose their wires and are
@@ -16,8 +16,9 @@
 #                    with each marker's box, grown by the reach of its
 #                    layer's end-of-line and corner rules, closed on its
 #                    layer, so that the new route keeps away from the spot,
-#                    and with the leaf guides held to the leaf layers.
-#                    MEND_DB is written again.
+#                    and with each leaf wire above the leaf layers closed on
+#                    its layer, grown by LEAF_MEND_CLEARANCE. MEND_DB is
+#                    written again.
 #
 # The one trunk-to-signal marker that the held route of T18 and T19 left is
 # of this kind: a corner-spacing marker on M3 between a trunk via pad and
@@ -81,6 +82,7 @@ if {$::env(MEND_STEP) eq "check"} {
     set dbnet [sta::sta_to_db_net $net]
     if {[$dbnet getWire] eq "NULL"} { continue }
     set above {}
+    set boxes {}
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
@@ -95,11 +97,15 @@ if {$::env(MEND_STEP) eq "check"} {
         } else {
           set layer [$shape getTechLayer]
         }
-        if {[$layer getRoutingLevel] > $highest} { lappend above [$layer getName] }
+        if {[$layer getRoutingLevel] > $highest} {
+          lappend above [$layer getName]
+          lappend boxes [list [$layer getName] {*}[lmap v [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+            {format %.3f [expr {$v / double([$block getDbUnitsPerMicron])}]}]]
+        }
       }
     }
     if {[llength $above] > 0} {
-      lappend leaves [list leaf [$dbnet getName]]
+      foreach box $boxes { lappend leaves [list leaf [$dbnet getName] {*}$box] }
       puts "  leaf [$dbnet getName]: [llength $above] shapes on [join [lsort -unique $above] /]"
     }
   }
@@ -110,11 +116,12 @@ if {$::env(MEND_STEP) eq "check"} {
   set summary [open $reports/${tag}_signal_mend.rpt a]
   summary_line $summary checker_markers $markers
   summary_line $summary trunk_signal_markers [llength $found]
-  summary_line $summary leaf_nets_above [llength $leaves]
-  summary_line $summary nets_to_mend [expr {[llength $found] + [llength $leaves]}]
+  set leaf_count [llength [lsort -unique [lmap item $leaves {lindex $item 1}]]]
+  summary_line $summary leaf_nets_above $leaf_count
+  summary_line $summary nets_to_mend [expr {[llength $found] + $leaf_count}]
   close $summary
   puts "signal mend: $markers checker markers, [llength $found] between the trunk and another net,\
-    [llength $leaves] leaf nets above [lindex $::env(CLOCK_LEAF_LAYERS) end]"
+    $leaf_count leaf nets above [lindex $::env(CLOCK_LEAF_LAYERS) end]"
   foreach item [lrange $found 0 19] { puts "  $item" }
   exit
 }
@@ -172,9 +179,12 @@ if {[llength $items] == 0} { error "$list_path names no net" }
 # named in an earlier attempt, lose their wires.
 set nets [dict create]
 set markers {}
+set leaf_boxes {}
 foreach item $items {
   if {[lindex $item 0] eq "leaf"} {
-    set name [lindex $item 1]
+    set item [lrange $item 1 end]
+    lappend leaf_boxes $item
+    set name [lindex $item 0]
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no leaf net $name in $db_path" }
     dict set nets $name $net
@@ -215,6 +225,19 @@ foreach item $markers {
                 [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   lappend keep_out [odb::dbObstruction_create $block $tech_layer {*}$box]
   puts "signal mend: $name routed again, $layer closed over [lmap v $box {format %.3f [expr {$v / double($dbu)}]}]"
+}
+
+# A leaf net that the router took above the leaf layers, on a short jog
+# over an obstacle on the top leaf layer (5 nets in T60, 4 of them again when
+# routed again with their guides alone held to the leaf layers), finds the
+# layer closed around each such wire by LEAF_MEND_CLEARANCE.
+set grow [expr {round($::env(LEAF_MEND_CLEARANCE) * $dbu)}]
+foreach item $leaf_boxes {
+  lassign $item name layer x0 y0 x1 y1
+  set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+  lappend keep_out [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+  puts "signal mend: leaf $name routed again, $layer closed over [lmap v $box {format %.3f [expr {$v / double($dbu)}]}]"
 }
 
 set_thread_count $::env(NUM_THREADS)
