@@ -43,8 +43,10 @@ export TRUNK_MEND_WIDEN         = 2
 # route and after the ECO
 SIGNAL_MEND_ROUNDS              = 2
 # Reach (um) around a leaf wire above the leaf layers over which the signal
-# mend closes that layer
-export LEAF_MEND_CLEARANCE      = 2
+# mend closes that layer. With 2 um the closed boxes of R19's five leaf nets
+# lay over 133 wires and vias of other nets, and the mend's route still held
+# 121 violations after 17 iterations, so only the wire's own spot is closed.
+export LEAF_MEND_CLEARANCE      = 0
 # Clearance of a trunk wire to an obstruction along and across its layer
 # (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
 # M4 and M5 the spacing to wide metal

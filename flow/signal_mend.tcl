@@ -230,7 +230,7 @@ foreach item $markers {
 # A leaf net that the router took above the leaf layers, on a short jog
 # over an obstacle on the top leaf layer (5 nets in T60, 4 of them again when
 # routed again with their guides alone held to the leaf layers), finds the
-# layer closed around each such wire by LEAF_MEND_CLEARANCE.
+# layer closed over each such wire, grown by LEAF_MEND_CLEARANCE.
 set grow [expr {round($::env(LEAF_MEND_CLEARANCE) * $dbu)}]
 foreach item $leaf_boxes {
   lassign $item name layer x0 y0 x1 y1
