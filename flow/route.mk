@@ -150,7 +150,7 @@ $(ROUTE)/9_route.odb: $(ROUTE)/8_2_trunk.odb flow/detail_route.tcl flow/signal_m
 # $(2)_unmended.odb. The last check's count stands in
 # reports/$(2)_signal_mend.rpt.
 define signal_mend_recipe
-	rm -f $(dir $(1))reports/$(2)_signal_mend.rpt
+	rm -f $(dir $(1))reports/$(2)_signal_mend.rpt $(dir $(1))$(2)_leaf_closed.txt
 	@for round in $$(seq $(SIGNAL_MEND_ROUNDS)); do \
 	  MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=check $(OPENROAD) -log $(dir $(1))$(2)_mend_check$$round.log flow/signal_mend.tcl || exit 1; \
 	  if tail -n 1 $(dir $(1))reports/$(2)_signal_mend.rpt | grep -Eq '^nets_to_mend +0$$'; then exit 0; fi; \

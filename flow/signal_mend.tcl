@@ -16,9 +16,9 @@
 #                    with each marker's box, grown by the reach of its
 #                    layer's end-of-line and corner rules, closed on its
 #                    layer, so that the new route keeps away from the spot,
-#                    and with each leaf wire above the leaf layers closed on
-#                    its layer, grown by LEAF_MEND_CLEARANCE. MEND_DB is
-#                    written again.
+#                    and with each leaf wire above the leaf layers, of this
+#                    round and the earlier ones, closed on its layer, grown
+#                    by LEAF_MEND_CLEARANCE. MEND_DB is written again.
 #
 # The one trunk-to-signal marker that the held route of T18 and T19 left is
 # of this kind: a corner-spacing marker on M3 between a trunk via pad and
@@ -35,6 +35,7 @@ set reports $folder/reports
 file mkdir $reports
 set tag $::env(MEND_TAG)
 set list_path $folder/${tag}_signal_mend.txt
+set closed_path $folder/${tag}_leaf_closed.txt
 
 proc read_mend_db {} {
   read_db $::db_path
@@ -113,6 +114,9 @@ if {$::env(MEND_STEP) eq "check"} {
   set file [open $list_path w]
   foreach item [concat $found $leaves] { puts $file $item }
   close $file
+  set file [open $closed_path a]
+  foreach item $leaves { puts $file $item }
+  close $file
   set summary [open $reports/${tag}_signal_mend.rpt a]
   summary_line $summary checker_markers $markers
   summary_line $summary trunk_signal_markers [llength $found]
@@ -182,9 +186,7 @@ set markers {}
 set leaf_boxes {}
 foreach item $items {
   if {[lindex $item 0] eq "leaf"} {
-    set item [lrange $item 1 end]
-    lappend leaf_boxes $item
-    set name [lindex $item 0]
+    set name [lindex $item 1]
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no leaf net $name in $db_path" }
     dict set nets $name $net
@@ -230,10 +232,18 @@ foreach item $markers {
 # A leaf net that the router took above the leaf layers, on a short jog
 # over an obstacle on the top leaf layer (5 nets in T60, 4 of them again when
 # routed again with their guides alone held to the leaf layers), finds the
-# layer closed over each such wire, grown by LEAF_MEND_CLEARANCE.
+# layer closed over each such wire, grown by LEAF_MEND_CLEARANCE. The spots
+# of every earlier round stay closed (TAG_leaf_closed.txt), since R19's two
+# last leaf nets went back and forth between two tracks from one round to
+# the next.
 set grow [expr {round($::env(LEAF_MEND_CLEARANCE) * $dbu)}]
+if {[file exists $closed_path]} {
+  set file [open $closed_path]
+  set leaf_boxes [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+}
 foreach item $leaf_boxes {
-  lassign $item name layer x0 y0 x1 y1
+  lassign $item - name layer x0 y0 x1 y1
   set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
                 [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   lappend keep_out [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
