@@ -30,6 +30,11 @@ earlier runs are named by their run; those that release 1.4 changes
 (timing, clocks, drop, power, read-back) are given for R18 and its sign-off
 runs.
 
+The repository's head holds the RTL mends and the leaf layer rule of release
+1.5, whose closing run R19 (runs/r19_release_1_5.rst) is not a release: its
+final netlist fails the equivalence check, and it misses the insertion delay
+and the leaf layers (section 8). Its views are not handed off.
+
 A chip router meets the block's abstract (``replay_engine.lef``) obstructed
 over the whole die on M1 to M8, with the block's supply pins on M8 and M9:
 only M9 is open over the block, between its supply straps. Inside, the
@@ -598,4 +603,25 @@ Miss                 Figure                               Run  Cause
 sustained capture    129 writes per 1,000 cycles against  F31  one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
+==================== ==================================== ==== ======================================
+
+The head's closing run R19 (release 1.5's RTL, runs/r19_release_1_5.rst) is
+not handed off. Its misses are listed below; the first two are in the
+sign-off's pending list with their figures, and the cause of the third was
+not found.
+
+==================== ==================================== ==== ======================================
+Miss                 Figure                               Run  Cause
+==================== ==================================== ==== ======================================
+clock insertion      371.5 ps against 350 ps, 613 ``clk`` R19  eleven tree stages where release 1.4
+delay                sinks over; ``scan_out[2]`` budget        had ten: two lane 1 input gates whose
+                     -20.6 ps at SS (F40)                      top nets reached 72.8 and 76.7 um stay
+                                                               branches six stages deep
+clock leaf layers    3 segments, 1.4 um, on M6 in 2 of    R19  short jogs over an obstacle on M5 that
+                     980 leaf nets                             the detailed router takes although
+                                                               the guides lie on M2 to M5
+equivalence          52 of 10,752 registers of the        F40  not found
+                     register file differ from the
+                     synthesized netlist; the sustained
+                     workload fails on the final netlist
 ==================== ==================================== ==== ======================================

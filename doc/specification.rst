@@ -665,8 +665,11 @@ range, so after each global route their guides above M5 move down to the
 leaf layer of the same direction (M6 to M4, M7 to M5), and the signal mend
 after the signal route and after the ECO routes again any leaf net that the
 detailed router still takes above M5, with that layer closed over each such
-wire (in trial T60 the router took 5 leaf nets over an obstacle on M5 on
-short M6 jogs, although their guides lay on M2 to M5). Up to routing the
+wire and over those of the earlier rounds (in trial T60 the router took 5
+leaf nets over an obstacle on M5 on short M6 jogs, although their guides lay
+on M2 to M5). The rule is not met in run R19: two leaf nets keep one short
+M6 jog each, which every round of the mend moved by one M6 track (integration
+notes, section 8). Up to routing the
 clock wires are estimated as M5. The global router does not hold every trunk
 net to M6 and M7 (in run R7, 685 guides of 76 trunk nets lay on M2 to M5
 away from any pin), so its guides below M6 away from a pin are moved up. Since

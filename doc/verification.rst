@@ -312,6 +312,10 @@ M6     mutants over all modules   27 of 30     26 of 30     222 s
 M6     control mutants            19 of 20     14 of 20     (same run)
 C6     RTL lines                  1,093/1,096  90%          215 s
 C6     RTL branches               457/462      90%          (same run)
+M7     mutants over all modules   27 of 30     26 of 30     283 s
+M7     control mutants            19 of 20     14 of 20     (same run)
+C7     RTL lines                  1,141/1,144  90%          285 s
+C7     RTL branches               477/483      90%          (same run)
 ====== ========================== ============ ============ ===========
 
 F5 is the sign-off run of the closing run R8 (commit 9013ecb), whose bench
@@ -342,6 +346,12 @@ in M6, where the design's own bench alone still gives 18 of 20 control
 mutants, which is the figure that binds at a release. Two mutants were
 replaced as proved equivalent in both runs, one of them a clock gate's test
 pin held at 1.
+
+M7 and C7 were run on the RTL of release 1.5 (commit 8213676), with the
+clear and status benches of sections 5.7 and 5.8 as third and fourth extra
+benches. M7 leaves the four survivors of M4 (mutant 30 is numbered 29 in
+its draw), and C7 leaves three lines and six branches of context control
+unreached.
 
 The survivors of M4 are listed below with the reason each one stays.
 
@@ -591,8 +601,7 @@ all four lanes, and that the block comes to rest and every guest answers
 again after writes have been lost to full rings. Both tests set
 ``CONTROL`` to 1, so that no pass starts unasked. The runs are listed below.
 
-============== ============================================ =======================================
-
+============== ============================================ ==============================================
 Run            Traffic                                      Checks
 ============== ============================================ ==============================================
 clear_cut,     eight rounds: 256 class 0 writes of guest 0  restore either OK with exactly the writes
@@ -637,7 +646,7 @@ check a design breaks. A restore left without ``ctx_ack`` ends the run,
 because the handshake gives no way to withdraw the request. After the
 traffic of ``span_hang``, the clear of guest 0 is still tried first. A
 watchdog ends a run after 150 us. The four runs take about 2 s together.
-=======
+
 5.8 Idle compaction, discard count and STATUS guest
 ---------------------------------------------------
 

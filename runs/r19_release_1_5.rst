@@ -23,7 +23,9 @@ save or restore runs.
 
 Each defect has a test that fails on release 1.4's RTL (run B6) and passes
 on the mended RTL (run B7). The RTL mends, the leaf layer rule and the
-tests went into one layout, run R19.
+tests went into one layout, run R19, which is not a release: its final
+netlist fails the sign-off's equivalence check on the register file, and it
+misses the clock insertion delay and the leaf layers (sections 6 and 7).
 
 2. Tests on release 1.4 and on the mended RTL
 =============================================
@@ -131,3 +133,167 @@ mended RTL with Verilator 5.046. The log path unit bench was not run: it
 does not build under Verilator 5.046 on release 1.4's RTL either (a fork in
 the bench stops the C++ compile, ``__Vfork_2__sync`` undeclared), and
 Icarus 13 does not read its unpacked structs.
+
+4. Leaf clock layers
+====================
+
+The global router gives its clock range to non-leaf clock nets only, so the
+leaf nets, those with a register or SRAM clock pin among their loads, took
+the signal range, M2 to M7, in every route of release 1.4 (R18's clock
+report: 34 segments, 308.0 um, off M2 to M5, printed for information). The
+set-up applied the leaf rule as M4 to M5, against the kit's clock range,
+and no stage read it. Commit 513f2cc applies the grade's M2 to M5 against
+the signal range, which is what leaf nets get, moves every leaf guide above
+M5 down to the leaf layer of its direction after each global route, lets the
+signal mend route again any leaf net with wire above M5, and makes the clock
+report's leaf layers a verdict.
+
+Trial T60 ran commit a40cbde (release 1.4's RTL) on six threads from
+synthesis to its clock tree, then the route stages with the flow files of
+commit 513f2cc copied in:
+
+* global route: 22 leaf guides on 19 nets moved down, overflow 0, WNS
+  -4.1 ps and hold +9.6 ps after the repairs, 8 slew misses (R18's global
+  route figures);
+* trunk route and mend: 7 nets routed again, 0 segments off M6 and M7;
+* signal route: 0 router violations; the mend's checker found 434 markers,
+  none between the trunk and another net, and 5 leaf nets with wire on M6,
+  short jogs of 0.1 to 2.0 um over an obstacle on M5 (3 to 5 shapes each)
+  although their guides lay on M2 to M5;
+* first mend round, the 5 nets routed again with every guide in place:
+  4 of them again on M6.
+
+A leaf net cannot be routed alone with the router held to M2 to M5, since
+the router then stops on the other nets' routes above M5 (DRT-0415, "Net
+cap_class[1] already has routes"), and set aside without guides they stop
+it the same way. So the mend closes M6 over each leaf wire found there
+before it routes the net again (commit 8204332). Closed 2 um around the
+wire, the boxes of R19's five leaf nets lay over 133 wires and vias of other
+nets, and the mend's route still held 121 router violations after 17
+iterations, so it was stopped and only the wire's own spot is closed
+(commit 09ea90d). The last two leaf nets of R19's signal route then went back
+and forth between two M6 tracks from one round to the next, so the spots of
+every round stay closed since commit c1b0e2f, and the mend has four rounds
+(commit ec31088).
+
+5. Closing run R19
+==================
+
+R19 started as ``make signoff NUM_THREADS=8`` on a clean checkout of commit
+8213676, which holds the RTL mends, the tests and the leaf layers of commit
+513f2cc. The stages up to the signal route ran untouched. They gave:
+
+* synthesis: 61,846 cells and 10,736 flops (release 1.4's netlist in T60:
+  60,929 and 10,701);
+* clock tree: eleven stages to every register where R18 had ten. The top
+  nets of lane 1's guest 0 and guest 1 input gates reached 76.7 and 72.8 um,
+  the gates moved to the middle of those nets and stayed branches of their
+  own six stages deep, which gave region 3 1 a seventh stage, as in trial
+  T45 of release 1.4 (runs/r18_third_closing_run.rst, section 2);
+* trunk stage: 525 cells moved, then check passes with 1 and 0 pins without
+  a stack; trunk route: 2,323 stacks, 10 away from the access point, 5 nets
+  mended, 0 segments off M6 and M7;
+* global route: overflow 0, 23 leaf guides on 13 nets moved down, WNS
+  -1.9 ps and hold +11.2 ps after the repairs, 5 slew misses;
+* signal route: 0 router violations; the checker found 422 markers, 4
+  between the trunk and a signal net, and 5 leaf nets with wire on M6.
+
+R19 was then stopped in its signal mend, which ran the older code, and the
+mend was made again from the saved unmended database with the mend of
+commit 09ea90d (spot closed, no earlier spots), in two rounds and then two
+more once commit ec31088 raised the rounds to four. The checkout was moved
+to each of these commits, and to commit c1b0e2f before the ECO; each changes
+flow/signal_mend.tcl and flow/route.mk only, besides documents. The mend
+took the 4 trunk-to-signal markers and 3 of the 5 leaf nets; the last two
+stepped one M6 track a round. The ECO (setup +6.3 ps before and after, 12
+slew misses to 0, hold +7.5 ps, 46 instances changed, one route attempt,
+81,330 instances) was followed by the mend of commit c1b0e2f, whose closed
+spots of every round moved the two jogs one track a round again, so it was
+stopped in its third route and the database of its second round kept. A
+clean ``make signoff`` of commit c1b0e2f therefore makes R19's stages up to
+the signal route and a different mend, not R19's database. The final
+database, GDS and the scripts and sign-off runs of ``make signoff`` then ran
+from that database, side by side, each with the command that
+``make signoff`` gives it.
+
+6. Results of R19
+=================
+
+The project's scripts, run side by side on R19's final database (logs in
+R19's build/signoff/logs), gave::
+
+  PASS reset_sim
+  PASS check_floorplan
+  FAIL clock_report
+  PASS scan_flush
+  FAIL reset_sim_netlist
+
+The clock report fails on two items::
+
+  FAIL latency clk: 10719 sinks, 16 SRAMs, max 371.5 ps at g_lane[0].u_bank.sram_addr[19]$_DFF_P_/CLK,
+       limit 350 ps, 613 over
+       SRAMs from 303.0 to 367.3 ps, latest g_lane[0].u_bank.guest[2].u_sram.u_macro/clk
+  PASS clock slew: 674 trunk and 980 leaf nets, max 36.6 ps at clkbuf_tree_267/A, limit 45 ps, 0 pins over
+  PASS trunk layers: 674 of 674 trunk nets routed, 16314.3 um of wire, 0 segments off M6/M7,
+       9044 pin access segments
+  FAIL leaf layers: 980 of 980 leaf nets routed, 23589.6 um of wire, 3 segments (1.4 um) off M2/M3/M4/M5
+       clknet_tree_921 on M6, 1.088 um, 17.425 um from a pin
+       clknet_tree_1116 on M6, 0.224 um, 19.967 um from a pin
+       clknet_tree_921 on M6, 0.128 um, 21.847 um from a pin
+
+The floorplan check reads 52.30% starting utilization and 9,490 SLVT cells of
+78,708 (12.06%), and the scan flush 8 chains of 10,732 flops. The four-state
+reset simulation of the synthesized netlist fails in the runs with one reset
+alone (``core_alone`` and ``port_alone`` with 4 cycles of reset: "no ctx_ack
+for the restore of guest 1", then "ctx_ack stuck high"), while the same
+simulation of the RTL passes its 40 runs.
+
+F40 is the sign-off run of R19 (``signoff run signoff/replay_engine.toml``,
+R19's build/signoff/full) and F41 its power check without the SRAM adder.
+When this record was written F40 had reported::
+
+  PASS  lock, size, structure, placement, design, crossings, coverage, grid, lvs,
+        electrical, parasitics, corners, macros, bench (16 of 16)
+  FAIL  equiv        5 of 6 items passed
+        fail registers: 52 of 10752 registers' next states differ from the synthesised netlist:
+        u_regs.auto_compact_q, u_regs.capture_en_q, u_regs.cmd_clear_valid, u_regs.cmd_compact_valid,
+        u_regs.cmd_guest[0] and 47 more
+  FAIL  slack        41 of 42 items passed
+        fail output_setup/func/SS: -0.020623 ns (at least 0),
+        g_lane[1].u_bank.sram_ce[2]$_SDFF_PN0_/QN to scan_out[2]
+
+and F41::
+
+  ERROR power        0 of 1 items passed
+        error run: the workload test=sustained fails on the final netlist: BENCH FAIL sustained:
+        sustained: loss reported without reg_irq (9926.370 ns)
+
+The 52 registers are every register of the register file that a register
+access writes or reads (``threshold_q``, ``irq_enable_q``, ``rdata_value_q``
+and the like), so the final netlist's register access differs from the
+synthesized one. The first stage of the register port's new core-reset
+synchronizer reads the core reset through the same gates in both netlists
+(checked by tracing its D pin); the cause was not found in this session. The
+rest of F40 (gatesim, mutants, power, ir, drc, routing and the later checks)
+had not reported, and no release or record run was made.
+
+7. Misses and what was not done
+===============================
+
+* R19 is not a release: its final netlist fails the equivalence check, its
+  synthesized netlist fails the four-state reset simulation with one reset
+  alone, it misses the insertion delay (371.5 ps against 350 ps, one output
+  budget -20.6 ps) and the leaf layers (3 segments, 1.4 um). The insertion
+  delay and the leaf layers stand in signoff/pending with their figures.
+* R19 is not what a clean ``make signoff`` of commit c1b0e2f makes: its
+  signal mend and its ECO's mend ran with earlier mend code and were
+  stopped or continued by hand (section 5).
+* The signal mend's spot closing does not clear a leaf jog: each round moved
+  it one M6 track. A wider closure collides with other nets' wires (133 in
+  R19 at 2 um). Routing the leaf nets alone, held to M2 to M5, before the
+  signal route was not tried.
+* Trial T60's route stages were stopped in the second round of its signal
+  mend, and the mend test on T60's signal route with the 2 um closure was
+  stopped in its first route; neither reached the ECO.
+* The hand-off views of R19 were written by its ``make handoff`` only as far
+  as it ran; they are not handed off.

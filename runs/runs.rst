@@ -169,6 +169,13 @@ F36    DRC seed 2 on R18   1024       -            -            -      -        
 F37    DRC seed 3 on R18   1024       -            -            -      -          0      -             r18_third_closing_run.rst
 F38    DRC seed 4 on R18   1024       -            -            -      -          0      -             r18_third_closing_run.rst
 F39    release run, record 1024       pass         pass         pass   -          0      80,314 inst.  r18_third_closing_run.rst
+B6     bench, release 1.4  1024       -            -            -      -          -      -             r19_release_1_5.rst
+B7     bench, mended RTL   1024       -            -            -      -          -      -             r19_release_1_5.rst
+T60    leaf layers trial   1024       -4.1 (GR)    -            +9.6   0          0      80,251 inst.  r19_release_1_5.rst
+T61    leaf mend on T60    1024       -            -            -      -          -      -             r19_release_1_5.rst
+R19    final, GDS          1024       +6.3         0.0          +7.5   0          0      81,330 inst.  r19_release_1_5.rst
+F40    sign-off of R19     1024       fail         -            -      -          -      81,330 inst.  r19_release_1_5.rst
+F41    power of R19        1024       -            -            -      -          -      -             r19_release_1_5.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -379,3 +386,17 @@ release run again with the figures of F34 in runs/signoff.csv and without
 the record's pending row, the state of the release records. F35 to F38 are
 the sign-off's DRC on R18's build with seeds 1 to 4, 85 windows each, with
 the judged markers in the DRC column.
+
+B6 and B7 are the new benches' runs on release 1.4's RTL (commit a40cbde
+with the bench files copied in), where each test fails, and on commit
+8213676, where each passes. T60 is release 1.4's RTL taken on six threads to
+the clock tree and through the route stages with the leaf layer flow of
+commit 513f2cc, stopped in its signal mend (WNS at global route after the
+repair, DRC the signal route's router count). T61 is the signal mend with a
+2 um closure around each leaf wire on T60's signal route, stopped in its
+route. R19 is the closing run of the head's RTL (commit 8213676, its mends
+from commits 09ea90d to c1b0e2f as its record gives), with the route
+stage's timing after the ECO; F40 is its sign-off run, which fails the
+equivalence and slack checks and had not ended when the record was written,
+and F41 its power check without the SRAM adder, which stopped on the
+sustained workload failing on the final netlist.

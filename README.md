@@ -4,18 +4,29 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R18 (release 1.4) without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.4 is commit 600d30d (run R18). The block is not signed off:** the release run fails on the sustained-capture goal alone, as releases 1.2 and 1.3 did. Release 1.4 is a power recovery on release 1.3's targets. Each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9, made because the kit's SRAM model charges its clock pin at every edge; specification, section 7.1). The block draws 26.71 mW in the sustained workload (F32), against 61.56 mW in release 1.3 and the target of 40 mW; every other target of release 1.3 holds. The record is runs/r18_third_closing_run.rst.
+**Release 1.5 is not made yet, and the block is not signed off.** The head holds release 1.5's RTL, tests and flow: six RTL defects of release 1.4 are mended, three of which lost data without a report or hung the block, and the clock leaf nets are held to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on the head's (runs B6 and B7). Its closing run R19 (commit c1b0e2f, runs/r19_release_1_5.rst) is not a release. It missed two targets that release 1.4 met, and its final netlist is not equivalent to its synthesized netlist:
 
-R18 is `make signoff NUM_THREADS=8` on a clean checkout of 600d30d, run untouched to its end in 10,098 s. It was the third and last closing run that the power recovery allowed: R16 (commit db9f035, runs/r16_power_recovery.rst) missed the data slew limit on 15 pins, and R17 (commit d9e9507, runs/r17_second_closing_run.rst) missed the clock slew limit, the trunk layers and routing with one short between two trunk nets. R18's sign-off run F31 reports SIGNOFF OPEN with 28 checks passed, the lock check among them, and two open items: the sustained-capture goal, and the record, because runs/signoff.csv still held release 1.3's figures. The project's own scripts all pass: scan flush, both reset simulations, clock report, floorplan check, and the hand-off views with their read-back.
+- Equivalence: the sign-off's check (F40) finds the next state of 52 of 10,752 registers different from the synthesized netlist, every one in the register file (`u_regs.threshold_q`, `u_regs.irq_enable_q`, `u_regs.rdata_value_q` and the like), and the sustained workload fails on the final netlist in the power check without the SRAM adder (F41, "loss reported without reg_irq"). Its cause was not found in this run.
+- Clock insertion delay: 371.5 ps at most to the `clk` sinks against 350 ps, 613 sinks over (own clock report). The tree has eleven stages where release 1.4's had ten, because two of lane 1's SRAM input gates, whose top nets reached 72.8 and 76.7 um in the new placement, stay branches of their own six stages deep. With the later clock, one output budget misses in F40 (`scan_out[2]` in the functional mode at SS, -20.6 ps).
+- Clock leaf layers: 3 segments (1.4 um) of 2 of the 980 leaf nets lie on M6, short jogs over an obstacle on M5 that the detailed router takes although their guides lie on M2 to M5 (release 1.4: 34 segments, 308.0 um, not judged).
 
-- Timing: setup +6.5 ps and hold +4.7 ps in both modes at SS, TT and FF.
-- Data slew: 81.9 ps worst at SS, no pin over 90 ps at any corner.
-- Clock: insertion delay at most 329.1 ps to the flops and 274.0 to 315.3 ps to the SRAM clock pins, clock slew 40.7 ps at SS, 0 trunk segments off M6 and M7.
-- Drop: 1.31% on VDD and 1.26% on VSS, with every SRAM counted at 2.0 mW at least.
-- Routing, LVS and DRC are clean; DRC found no judged marker in five draws covering at least 207 of the die's 425 windows.
-- Hand-off read-back: 415 of 415 ports within 5 ps at SS and 381 of 381 at FF.
+The rest of R19, as far as its runs had reported when this was written: global route without overflow, setup +6.3 ps and hold +7.5 ps after the ECO (the route stage's own timing), clock slew 36.6 ps, 0 trunk segments off M6 and M7, 78,708 cells with 12.06% SLVT and 52.30% starting utilization, every scan chain flushing (8 chains, 10,732 flops), the four-state reset simulation of the RTL passing, and the sign-off checks lock, size, structure, placement, design, crossings, coverage, grid, LVS, electrical, parasitics and corners passing in F40. R19's other checks had not ended, and are not figures of this README.
 
-The release run F33 (`signoff run signoff/replay_engine.toml --release -D build=<R18's build>`, from a clone of 600d30d) reports **SIGNOFF FAIL** with 28 checks passed: it fails on the sustained-capture goal, because a release allows nothing to be pending, and on the record, because runs/signoff.csv still held release 1.3's figures. The record run F34 (`--record`) wrote R18's figures to runs/signoff.csv, and the record's pending row was removed. The release run made again in that state, F39, reports **SIGNOFF FAIL** with 29 checks passed and the goals check alone failed, as release 1.3's F14 did.
+The last release is 1.4 (commit 600d30d, run R18), whose RTL has the defects that the head mends.
+
+Changes on the head since release 1.4 (commit 600d30d), all in R19:
+
+- A clear of a guest whose ring is full keeps every write logged after its cut (commit e8e566e). The guest's rings are held open from the cut to the tail update, and every capture is urgent while the clear waits for its lanes, so the window lasts at most 13 cycles. A write that is lost sets the overflow bit, which the clear no longer clears over it.
+- No compaction pass starts on a guest whose overflow bit is set (commit e8e566e). Lost writes advance the stamp, so a guest's entries could span 2,048 stamps or more, and the merge of a later pass deadlocked. The specification's section 2.2 gives the span bound of 1,056 that holds while a guest has lost no write.
+- Automatic compaction starts a pass only after the guest's log has changed since its last pass, or after a write of `CONTROL` that sets `auto_compact` or of `THRESHOLD` that lowers it (commit 5d35f40), so an idle full guest is not compacted without end and restores with its first beat at edge r+8.
+- The register port takes the core reset to `clk` through a synchronizer before it qualifies `acc_valid`, so no flop that the core reset does not reset sees its asynchronous fall, and an access that the register file ignored during the reset is taken again after it (commit 51fa96f). The first register access after a core reset is taken at the fifth `clk` edge after `rst_n` rises.
+- `CNT_DISCARDED` adds a pass's discards once the pass completes, and nothing for a pass that a double error stops (commit 5d35f40).
+- `STATUS` bits 19:18 show the guest of the save or restore in progress, and 0 otherwise (commit 5d35f40).
+- Clock leaf nets are held to M2 to M5: their global-route guides above M5 move down after each global route, and the signal mend routes again any leaf net that the detailed router takes above M5, with that spot and those of its earlier rounds closed, in up to four rounds (commits 513f2cc, 09ea90d, ec31088, c1b0e2f). The clock report's leaf layers are a verdict with a fault case (`make clock_report_leaf_fault`), and the set-up applies the leaf rule against the signal range that leaf nets take in the kit's global route.
+- Tests: two extra benches of the top in the sign-off configuration (tb/replay_engine_clear_tb.sv, tb/replay_engine_status_tb.sv) and a unit bench of the register port (tb/unit/reg_port_reset_tb.sv, `make reg_port_bench`, with the fault case `make reg_port_bench_fault`), each of whose tests fails on release 1.4's RTL (run B6) and passes on the head's (B7). The locked bench is unchanged and passes.
+- Documents: eleven gaps of the interface description closed and one false note of the performance document removed, with the reference model's compaction start following the RTL.
+
+Release 1.4 is commit 600d30d (run R18, runs/r18_third_closing_run.rst), a power recovery on release 1.3's targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9; specification, section 7.1). R18, `make signoff NUM_THREADS=8` on a clean checkout of 600d30d (10,098 s), met every target of release 1.3 and drew 26.71 mW in the sustained workload (F32), against 61.56 mW in release 1.3. Its release run F39 failed on the sustained-capture goal alone. Its leaf clock nets took the signal layers (34 segments, 308.0 um, off M2 to M5), which no check judged.
 
 Release 1.4 changes since release 1.3 (commit c0dc0c9):
 
@@ -36,15 +47,17 @@ Release 1.3 is commit c0dc0c9 (run R14, runs/r14_seventh_trunk_attempt.rst). R14
 
 Release 1.2 is commit 4097513 (run R11, runs/r12_release_1_2.rst), release 1.1 commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changed the testbench only; releases 1.0 to 1.2 made the same design, and their clock trunks left 3,453 segments off M6 and M7. Six attempts at the trunk layers came before the seventh: trunk buffer placement (R5 to R7), guides held to M6 and M7 (R8), the trunk routed again alone (T2, T3), trunk wiring written by the flow (T4 to T8), the trunk drawn in corridors (T9 to T14), and that trunk checked at the trunk stage and held through the signal route (T15 to T20, R13), which stopped at a trial gate that counted the bare checker's markers, false ones included.
 
-Open item of release 1.4:
+Open items of the head, each in signoff/pending with its figure:
 
-- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F31, F33, F39). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
+- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F40). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
+- **Clock insertion delay** in R19: 371.5 ps against 350 ps (own clock report), the tree's eleventh stage.
+- **Clock leaf layers** in R19: 3 segments, 1.4 um, on M6 (own clock report).
 
 Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps, R14); release 1.4's views meet the tolerance on every port (model writer of commit e298ab5).
 
 ## Targets and results
 
-Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4 (F39 with the recorded figures and the pending list of the release records); R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
+The table gives the figures of release 1.4, the last release; the head's closing run R19 is summarized above and in runs/r19_release_1_5.rst. Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4 (F39 with the recorded figures and the pending list of the release records); R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
 
 | Target | Limit | Release 1.4 (R18) | Run | Release 1.3 (R14) | State |
 |---|---|---|---|---|---|
@@ -60,6 +73,7 @@ Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to
 | Clock insertion delay | at most 350 ps, planned 300 | 274.0 to 329.1 ps to `clk` sinks, SRAM clock pins 274.0 to 315.3 ps, 111.3 ps to `reg_clk` sinks, skew 55.1 ps (own report) | R18 | 322.6 ps, SRAM pins 289.5 to 319.8 ps, skew 53.2 ps | met |
 | Clock slew | 45 ps at SS | 40.7 ps (own report at SS); 26.6 ps (sign-off, TT) | R18, F31 `clocks` | 39.2 ps, 26.4 ps | met |
 | Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7; 16,107.5 um of trunk wire, 8,894 pin-access segments | R18, own report | 0 (17,303.5 um) | met |
+| Clock leaf nets on M2 to M5 | every segment beyond pin access | 34 segments (308.0 um) off M2 to M5, not judged by the clock report of release 1.4; R19: 3 segments (1.4 um) | R18, R19, own report | - | missed |
 | Static IR drop per rail | at most 2% | VDD 1.31%, VSS 1.26%, every SRAM at 2.0 mW at least | F31 `ir` | 1.28%, 1.34% | met |
 | DRC, LVS, routing | no marker | none; DRC in five draws over at least 207 of 425 windows | F31, F35 to F38 | none (one draw) | met |
 | Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 77,692 in the final database with the tree and repairs, `WINDOW` = 1024 | R18, floorplan check | 78,894 | met |
