@@ -271,11 +271,27 @@ and F41::
 The 52 registers are every register of the register file that a register
 access writes or reads (``threshold_q``, ``irq_enable_q``, ``rdata_value_q``
 and the like), so the final netlist's register access differs from the
-synthesized one. The first stage of the register port's new core-reset
-synchronizer reads the core reset through the same gates in both netlists
-(checked by tracing its D pin); the cause was not found in this session. The
-rest of F40 (gatesim, mutants, power, ir, drc, routing and the later checks)
-had not reported, and no release or record run was made.
+synthesized one. The same equivalence check run on R19's own stage
+databases (``--only equiv -D build=`` on folders holding R19's synthesized
+netlist and one database each) passes on the placed database (6_place.odb)
+and fails in the same way on the trunk stage's database (7_2_trunk.odb), the
+unmended signal route and the unmended ECO, so the clock stage changes the
+register file's function. F40's gate simulation fails 10 of the 24 runs on
+the final netlist (every run on the synthesized netlist passes), and
+register reads return the ``ID`` register at other addresses ("0x0040 read
+0x52450001"), so the register file sees another address than the port's
+address registers hold. The first stage of the register port's new
+core-reset synchronizer reads the core reset through the same gates in both
+netlists (checked by tracing its D pin). The cause was not found in this
+session. F40 also passes drc and routing; its power and ir checks stop on the
+sustained workload failing on the final netlist, as F41 does. Its later
+checks had not reported, and no release or record run was made.
+
+A four-state probe of the synthesized netlist in the reset simulation's
+first failing run (``core_alone``, access 0, seed 1), which dumps the
+block's named nets at 780 ns, shows ``u_context.ctx_status[1]`` and the clock
+gate enables of counters 4 and 5 of the register file unknown; it was not
+taken further.
 
 7. Misses and what was not done
 ===============================
