@@ -273,10 +273,11 @@ access writes or reads (``threshold_q``, ``irq_enable_q``, ``rdata_value_q``
 and the like), so the final netlist's register access differs from the
 synthesized one. The same equivalence check run on R19's own stage
 databases (``--only equiv -D build=`` on folders holding R19's synthesized
-netlist and one database each) passes on the placed database (6_place.odb)
-and fails in the same way on the trunk stage's database (7_2_trunk.odb), the
-unmended signal route and the unmended ECO, so the clock stage changes the
-register file's function. F40's gate simulation fails 10 of the 24 runs on
+netlist and one database each) passes on the placed database (6_place.odb) and
+on the tree (7_1_tree.odb), and fails in the same way on the database of the
+clock stage's second step (7_cts.odb, the scan reorder and the repair after
+the tree), the trunk stage's, the unmended signal route and the unmended
+ECO, so that step changes the register file's function. F40's gate simulation fails 10 of the 24 runs on
 the final netlist (every run on the synthesized netlist passes), and
 register reads return the ``ID`` register at other addresses ("0x0040 read
 0x52450001"), so the register file sees another address than the port's
