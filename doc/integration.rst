@@ -620,8 +620,8 @@ delay                sinks over; ``scan_out[2]`` budget        had ten: two lane
 clock leaf layers    3 segments, 1.4 um, on M6 in 2 of    R19  short jogs over an obstacle on M5 that
                      980 leaf nets                             the detailed router takes although
                                                                the guides lie on M2 to M5
-equivalence          52 of 10,752 registers of the        F40  not found; the tree passes, the
-                     register file differ from the             scan reorder and repair after it fail
-                     synthesized netlist; the sustained
+equivalence          52 of 10,752 registers of the        F40  likely the scan reorder, which moved
+                     register file differ from the             a chain's tail with a repair buffer
+                     synthesized netlist; the sustained        that also drives a functional load
                      workload fails on the final netlist
 ==================== ==================================== ==== ======================================

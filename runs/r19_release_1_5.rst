@@ -283,8 +283,15 @@ register reads return the ``ID`` register at other addresses ("0x0040 read
 0x52450001"), so the register file sees another address than the port's
 address registers hold. The first stage of the register port's new
 core-reset synchronizer reads the core reset through the same gates in both
-netlists (checked by tracing its D pin). The cause was not found in this
-session. F40 also passes drc and routing; its power and ir checks stop on the
+netlists (checked by tracing its D pin). The likely cause lies in the scan
+reorder (flow/scan_reorder.tcl): on the tree, the ``reg_clk`` chain ends at
+``u_port.addr_pin[6]``, whose QN net feeds a repair buffer
+(``load_slew38541``) that drives both a functional load and the buffer chain
+to ``scan_out[7]``. The reorder moves the tail's first pin on that path, the
+repair buffer's input, to the new last flop, so after it the buffer and its
+functional load hang on ``u_port.write_pin``. A tail move must stop at the
+last pin beyond which the path carries scan loads alone; that fix was not
+made or run in this session. F40 also passes drc and routing; its power and ir checks stop on the
 sustained workload failing on the final netlist, as F41 does. Its later
 checks had not reported, and no release or record run was made.
 
