@@ -68,7 +68,14 @@ proc reorder_scan_loads {net} {
         lappend found [list $iterm $first]
       } elseif {[reorder_is_buffer $inst]} {
         set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} { lappend pending [list $out $first] }
+        if {$out eq "NULL"} { continue }
+        # A buffer that also drives other loads stays where it is, so the
+        # path moves from the pin after it (R19: a repair buffer on the
+        # reg_clk chain's tail also fed the register address and moved with
+        # the tail to another flop).
+        set loads [llength [$out getBTerms]]
+        foreach other [$out getITerms] { if {![$other isOutputSignal]} { incr loads } }
+        lappend pending [list $out [expr {$loads > 1 ? "" : $first}]]
       }
     }
   }
