@@ -607,8 +607,8 @@ sustained capture    129 writes per 1,000 cycles against  F31  one single-port S
 
 The head's closing run R19 (release 1.5's RTL, runs/r19_release_1_5.rst) is
 not handed off. Its misses are listed below; the first two are in the
-sign-off's pending list with their figures, and the cause of the third was
-not found.
+sign-off's pending list with their figures, and the third is mended in the
+flow but not yet laid out again.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
@@ -620,8 +620,8 @@ delay                sinks over; ``scan_out[2]`` budget        had ten: two lane
 clock leaf layers    3 segments, 1.4 um, on M6 in 2 of    R19  short jogs over an obstacle on M5 that
                      980 leaf nets                             the detailed router takes although
                                                                the guides lie on M2 to M5
-equivalence          52 of 10,752 registers of the        F40  likely the scan reorder, which moved
-                     register file differ from the             a chain's tail with a repair buffer
-                     synthesized netlist; the sustained        that also drives a functional load
-                     workload fails on the final netlist
+equivalence          52 of 10,752 registers of the        F40  the scan reorder moved a chain's tail
+                     register file differ from the             with a repair buffer that also drove a
+                     synthesized netlist; the sustained        functional load; mended since commit
+                     workload fails on the final netlist       d513aa3 (T62), no full run made
 ==================== ==================================== ==== ======================================

@@ -289,9 +289,12 @@ reorder (flow/scan_reorder.tcl): on the tree, the ``reg_clk`` chain ends at
 (``load_slew38541``) that drives both a functional load and the buffer chain
 to ``scan_out[7]``. The reorder moves the tail's first pin on that path, the
 repair buffer's input, to the new last flop, so after it the buffer and its
-functional load hang on ``u_port.write_pin``. A tail move must stop at the
-last pin beyond which the path carries scan loads alone; that fix was not
-made or run in this session. F40 also passes drc and routing; its power and ir checks stop on the
+functional load hang on ``u_port.write_pin``. Since commit d513aa3 the tail
+moves from the pin after any buffer that also drives other loads. Trial T62
+made the clock stage's repair step again on R19's tree with that change
+(``CTS_STEP=repair``, eight threads): the equivalence check on its database
+passes (6 of 6 items), and the ``reg_clk`` chain's tail now leaves the repair
+buffer on ``u_port.addr_pin[6]``. The later stages were not run on it. F40 also passes drc and routing; its power and ir checks stop on the
 sustained workload failing on the final netlist, as F41 does. Its later
 checks had not reported, and no release or record run was made.
 

@@ -176,6 +176,7 @@ T61    leaf mend on T60    1024       -            -            -      -        
 R19    final, GDS          1024       +6.3         0.0          +7.5   0          0      81,330 inst.  r19_release_1_5.rst
 F40    sign-off of R19     1024       fail         -            -      -          -      81,330 inst.  r19_release_1_5.rst
 F41    power of R19        1024       -            -            -      -          -      -             r19_release_1_5.rst
+T62    clock repair on R19 1024       +2.8         0.0          -      -          -      -             r19_release_1_5.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -399,4 +400,6 @@ from commits 09ea90d to c1b0e2f as its record gives), with the route
 stage's timing after the ECO; F40 is its sign-off run, which fails the
 equivalence and slack checks and had not ended when the record was written,
 and F41 its power check without the SRAM adder, which stopped on the
-sustained workload failing on the final netlist.
+sustained workload failing on the final netlist. T62 is the clock stage's
+repair step made again on R19's tree with the scan reorder of commit
+d513aa3, whose database passes the sign-off's equivalence check.

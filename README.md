@@ -6,7 +6,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 **Release 1.5 is not made yet, and the block is not signed off.** The head holds release 1.5's RTL, tests and flow: six RTL defects of release 1.4 are mended, three of which lost data without a report or hung the block, and the clock leaf nets are held to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on the head's (runs B6 and B7). Its closing run R19 (commit c1b0e2f, runs/r19_release_1_5.rst) is not a release. It missed two targets that release 1.4 met, and its final netlist is not equivalent to its synthesized netlist:
 
-- Equivalence: the sign-off's check (F40) finds the next state of 52 of 10,752 registers different from the synthesized netlist, every one in the register file (`u_regs.threshold_q`, `u_regs.irq_enable_q`, `u_regs.rdata_value_q` and the like), and the sustained workload fails on the final netlist in the power check without the SRAM adder (F41, "loss reported without reg_irq"). The check passes on R19's placed database and on its tree, and fails from the clock stage's second step (the scan reorder and the repair after the tree) on, where register reads return the `ID` register at other addresses. The likely cause: the scan reorder moves the tail of the `reg_clk` chain together with a repair buffer that also drives a functional load of `u_port.addr_pin[6]`, which then hangs on `u_port.write_pin` (record, section 6); no fix was made or run.
+- Equivalence: the sign-off's check (F40) finds the next state of 52 of 10,752 registers different from the synthesized netlist, every one in the register file (`u_regs.threshold_q`, `u_regs.irq_enable_q`, `u_regs.rdata_value_q` and the like), and the sustained workload fails on the final netlist in the power check without the SRAM adder (F41, "loss reported without reg_irq"). The check passes on R19's placed database and on its tree, and fails from the clock stage's second step (the scan reorder and the repair after the tree) on, where register reads return the `ID` register at other addresses. The cause: the scan reorder moved the tail of the `reg_clk` chain together with a repair buffer that also drove a functional load of `u_port.addr_pin[6]`, which then hung on `u_port.write_pin`. Since commit d513aa3 the tail moves from the pin after such a buffer, and the clock stage's repair step made again on R19's tree with it passes the equivalence check (trial T62, record section 6); no later stage was run on it.
 - Clock insertion delay: 371.5 ps at most to the `clk` sinks against 350 ps, 613 sinks over (own clock report). The tree has eleven stages where release 1.4's had ten, because two of lane 1's SRAM input gates, whose top nets reached 72.8 and 76.7 um in the new placement, stay branches of their own six stages deep. With the later clock, one output budget misses in F40 (`scan_out[2]` in the functional mode at SS, -20.6 ps).
 - Clock leaf layers: 3 segments (1.4 um) of 2 of the 980 leaf nets lie on M6, short jogs over an obstacle on M5 that the detailed router takes although their guides lie on M2 to M5 (release 1.4: 34 segments, 308.0 um, not judged).
 
