@@ -40,9 +40,11 @@ TRUNK_MEND_ROUNDS               = 3
 # without a clear stack
 export TRUNK_MEND_WIDEN         = 2
 # Rounds of the signal mend (flow/signal_mend.tcl) at most, after the signal
-# route and after the ECO. A leaf net routed again with its jog's spot
-# closed can jog beside it (R19: 5 leaf nets above M5, then 2), so four.
-SIGNAL_MEND_ROUNDS              = 4
+# route and after the ECO. R19 took its trunk-to-signal markers and 3 of 5
+# leaf nets in the first round; in each later round, with the closed spots
+# kept, the last two leaf jogs only moved one M6 track, so more rounds buy
+# nothing.
+SIGNAL_MEND_ROUNDS              = 2
 # Reach (um) around a leaf wire above the leaf layers over which the signal
 # mend closes that layer. With 2 um the closed boxes of R19's five leaf nets
 # lay over 133 wires and vias of other nets, and the mend's route still held

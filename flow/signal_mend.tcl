@@ -214,7 +214,6 @@ foreach item $items {
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-restrict_leaf_guides
 set held [hold_trunk]
 
 set keep_out {}

@@ -173,8 +173,10 @@ nets, and the mend's route still held 121 router violations after 17
 iterations, so it was stopped and only the wire's own spot is closed
 (commit 09ea90d). The last two leaf nets of R19's signal route then went back
 and forth between two M6 tracks from one round to the next, so the spots of
-every round stay closed since commit c1b0e2f, and the mend has four rounds
-(commit ec31088).
+every round stay closed since commit c1b0e2f. The mend had four rounds from
+commit ec31088; since neither the rounds of R19's signal mend nor those of
+its ECO's mend did more than move the two jogs one M6 track, it has two
+again.
 
 5. Closing run R19
 ==================
@@ -241,6 +243,7 @@ The clock report fails on two items::
        clknet_tree_1116 on M6, 0.224 um, 19.967 um from a pin
        clknet_tree_921 on M6, 0.128 um, 21.847 um from a pin
 
+runs/r19_route_layout.png is R19's final placement by unit (``make route_picture``).
 The floorplan check reads 52.30% starting utilization and 9,490 SLVT cells of
 78,708 (12.06%), and the scan flush 8 chains of 10,732 flops. The four-state
 reset simulation of the synthesized netlist fails in the runs with one reset
@@ -311,7 +314,9 @@ taken further.
   synthesized netlist fails the four-state reset simulation with one reset
   alone, it misses the insertion delay (371.5 ps against 350 ps, one output
   budget -20.6 ps) and the leaf layers (3 segments, 1.4 um). The insertion
-  delay and the leaf layers stand in signoff/pending with their figures.
+  delay, the leaf layers and the netlist's reset simulation stand in
+  signoff/pending with their figures; the equivalence failure does not, since
+  the scan reorder that caused it is mended (T62) and the next run judges it.
 * R19 is not what a clean ``make signoff`` of commit c1b0e2f makes: its
   signal mend and its ECO's mend ran with earlier mend code and were
   stopped or continued by hand (section 5).

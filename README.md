@@ -22,7 +22,7 @@ Changes on the head since release 1.4 (commit 600d30d), all in R19:
 - The register port takes the core reset to `clk` through a synchronizer before it qualifies `acc_valid`, so no flop that the core reset does not reset sees its asynchronous fall, and an access that the register file ignored during the reset is taken again after it (commit 51fa96f). The first register access after a core reset is taken at the fifth `clk` edge after `rst_n` rises.
 - `CNT_DISCARDED` adds a pass's discards once the pass completes, and nothing for a pass that a double error stops (commit 5d35f40).
 - `STATUS` bits 19:18 show the guest of the save or restore in progress, and 0 otherwise (commit 5d35f40).
-- Clock leaf nets are held to M2 to M5: their global-route guides above M5 move down after each global route, and the signal mend routes again any leaf net that the detailed router takes above M5, with that spot and those of its earlier rounds closed, in up to four rounds (commits 513f2cc, 09ea90d, ec31088, c1b0e2f). The clock report's leaf layers are a verdict with a fault case (`make clock_report_leaf_fault`), and the set-up applies the leaf rule against the signal range that leaf nets take in the kit's global route.
+- Clock leaf nets are held to M2 to M5: their global-route guides above M5 move down after each global route, and the signal mend routes again any leaf net that the detailed router takes above M5, with that spot and those of its earlier rounds closed, in up to two rounds (commits 513f2cc, 09ea90d, c1b0e2f). The clock report's leaf layers are a verdict with a fault case (`make clock_report_leaf_fault`), and the set-up applies the leaf rule against the signal range that leaf nets take in the kit's global route.
 - Tests: two extra benches of the top in the sign-off configuration (tb/replay_engine_clear_tb.sv, tb/replay_engine_status_tb.sv) and a unit bench of the register port (tb/unit/reg_port_reset_tb.sv, `make reg_port_bench`, with the fault case `make reg_port_bench_fault`), each of whose tests fails on release 1.4's RTL (run B6) and passes on the head's (B7). The locked bench is unchanged and passes.
 - Documents: eleven gaps of the interface description closed and one false note of the performance document removed, with the reference model's compaction start following the RTL.
 
@@ -52,6 +52,7 @@ Open items of the head, each in signoff/pending with its figure:
 - **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F40). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
 - **Clock insertion delay** in R19: 371.5 ps against 350 ps (own clock report), the tree's eleventh stage.
 - **Clock leaf layers** in R19: 3 segments, 1.4 um, on M6 (own clock report).
+- **Four-state reset simulation of the netlist** in R19: the runs with one reset alone fail on the synthesized netlist (`ctx_ack` and `rpl_valid` unknown after reset), while the RTL passes; cause not found.
 
 Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps, R14); release 1.4's views meet the tolerance on every port (model writer of commit e298ab5).
 
