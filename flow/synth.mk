@@ -37,7 +37,7 @@ SYNTH_SOURCES := $(shell $(TECH_PYTHON) -c 'import json; print(" ".join(json.loa
 
 synth: build/synth/replay_engine.v
 
-build/synth/replay_engine.v: flow/synth.tcl design.json $(SYNTH_SOURCES) build/synth/window
+build/synth/replay_engine.v: flow/synth.tcl flow/sync_reset_map.v design.json $(SYNTH_SOURCES) build/synth/window
 	mkdir -p build/synth
 	TMPDIR=/tmp WINDOW=$(WINDOW) yosys -q -c flow/synth.tcl -l build/synth/synth.log
 	@cat build/synth/cells.txt

@@ -67,6 +67,14 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# Active-low synchronous resets go through a kit gate at the D pin
+# (flow/sync_reset_map.v), so that the netlist's four-state reset simulation
+# sees them. A flop whose enable also gates its reset has no such map.
+select -assert-none t:\$_SDFFCE_PN*
+techmap -map flow/sync_reset_map.v t:\$_SDFF_PN0_ t:\$_SDFF_PN1_ t:\$_SDFFE_PN0P_ t:\$_SDFFE_PN1P_
+select -assert-none t:\$_SDFF_PN* t:\$_SDFFE_PN*
+opt -purge
+
 # ----------------------------------------------------------------------------
 # Map to ASAP7
 # ----------------------------------------------------------------------------
