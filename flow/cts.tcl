@@ -759,11 +759,34 @@ dict for {gate item} $gate_elements {
   if {![dict exists $claimed $gate]} { lappend branches $item }
 }
 
+# Deep branches at the taps
+# An input gate that stays a branch of its own (above) and is at least as
+# deep as the deepest region root can be, one stage above its deepest other
+# input, would give its region a stage more than the others, and the whole
+# tree with it: in run R19 the registers of lane 1's guest 0 and guest 1
+# input gates lay far apart, their branches were six stages deep, and
+# region 3 1 got a seventh stage where no other region had more than six.
+# Such a branch joins its tap beside the region roots instead, padded to
+# their depth where it is shallower.
+proc is_apart_branch {item} {
+  return [dict exists $::apart [[[lindex $item 0] getInst] getName]]
+}
+set least_depth 0
+foreach item [concat $free $branches $sram_elements] {
+  if {[is_apart_branch $item]} { continue }
+  set least_depth [expr {max($least_depth, [lindex $item 4] + 1)}]
+}
+
 # Each input joins the region (Regions, above) in which it stands.
 set regions [dict create]
+set tap_branches {}
 foreach item [concat $free $branches $sram_elements] {
   set column [column_of [lindex $item 1]]
   set row [row_of [lindex $item 2] [lindex $columns $column 3]]
+  if {[is_apart_branch $item] && [lindex $item 4] >= $least_depth} {
+    lappend tap_branches [list [list $column $row] $item]
+    continue
+  }
   dict lappend regions [list $column $row] $item
 }
 
@@ -775,6 +798,13 @@ foreach key [lsort [dict keys $regions]] {
   foreach item [dict get $regions $key] { dict incr depths [lindex $item 4] }
   puts [format "cts: region %s, %d inputs by depth {%s}, %d stages" $key [llength [dict get $regions $key]] \
     [lsort -stride 2 -integer -index 0 $depths] [lindex $root 4]]
+}
+foreach item $tap_branches {
+  lassign $item key branch
+  puts [format "cts: %s joins its tap from region %s, %d stages deep, %.1f um off the trunk line" \
+    [[[lindex $branch 0] getInst] getName] $key [lindex $branch 4] \
+    [expr {abs([lindex $branch 2] - $mid_y) / double($dbu)}]]
+  lappend roots $item
 }
 set depth [tcl::mathfunc::max {*}[lmap item $roots {lindex $item 1 4}]]
 
@@ -808,7 +838,10 @@ for {set first 0} {$first < [llength $columns]} {incr first $per_run} {
     # stayed in trial T42, and the west tap net, 95 um from its north to its
     # south load, read 43.6 ps at global route (run R17's worst clock net
     # read 46.3 ps at global route and 51.7 ps once routed).
-    if {[lindex $root 4] == $depth && abs($y - $mid_y) > $::env(CTS_ROOT_OFF_TRUNK) * $dbu} {
+    # A gate that joins its tap stays amid its registers, since its output
+    # is weak.
+    if {[lindex $root 4] == $depth && abs($y - $mid_y) > $::env(CTS_ROOT_OFF_TRUNK) * $dbu
+        && ![is_apart_branch $root]} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       $inst setLocation {*}[snap_location $master {*}[clear_point $master $x [expr {($y + $mid_y) / 2}]]]
