@@ -474,7 +474,12 @@ settles before its qualifier can arrive.
 Each reset asserts asynchronously and is released through its own
 ``reset_sync`` on its own clock. All other flip-flops use the synchronized
 reset as a synchronous input, since no ASAP7 scan flip-flop has an asynchronous
-reset. A flip-flop that can sample the asynchronous assertion of a reset must
+reset. Synthesis applies that input through a gate of its own at the D pin
+(an AND2, or a NAND2 of the inverted next state for a reset value of 1), so
+that the reset reaches the flip-flop in a four-state simulation of the
+netlist too; folded into the next-state logic, it left two state bits of
+``context_control`` unknown through the reset in run R19's netlist. A
+flip-flop that can sample the asynchronous assertion of a reset must
 be reset by it, hold data that is loaded again before it is read, or be the
 first stage of a ``sync_cell``. The core-side half of the register-port
 crossing is therefore reset by ``reg_rst_n`` through a ``sync_cell`` on ``clk``
@@ -618,7 +623,13 @@ branch is more than one stage deeper than the SRAM's own stays a branch of
 its region instead, since in the subtree it would add a stage to the whole
 tree. Which gates those are follows the placement: lane 0's guests 2 and 3,
 whose input registers are placed over about 106 by 54 um, in run R16, and
-lane 1's guest 1 in trial T36. Where the input gate's branch is one stage
+lane 1's guest 1 in trial T36. Such a branch that is at least as deep as
+the deepest region root can be, one stage above the deepest other input of
+any region, joins its trunk tap beside the region roots instead, padded to
+their depth where it is shallower: in run R19 the registers of lane 1's
+guest 0 and guest 1 input gates lay far apart, their branches were six
+stages deep, and in their region they gave the tree an eleventh stage. Where
+the input gate's branch is one stage
 deeper than the SRAM's own and the input gate stands within half a branch
 span (50 um) of the SRAM's gate, the SRAM's gate joins the subtree at the
 input gate's depth instead of behind a pad buffer. Padded, the SRAM was

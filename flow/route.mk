@@ -40,16 +40,12 @@ TRUNK_MEND_ROUNDS               = 3
 # without a clear stack
 export TRUNK_MEND_WIDEN         = 2
 # Rounds of the signal mend (flow/signal_mend.tcl) at most, after the signal
-# route and after the ECO. R19 took its trunk-to-signal markers and 3 of 5
-# leaf nets in the first round; in each later round, with the closed spots
-# kept, the last two leaf jogs only moved one M6 track, so more rounds buy
-# nothing.
+# route and after the ECO. R19 took its trunk-to-signal markers in the first
+# round.
 SIGNAL_MEND_ROUNDS              = 2
-# Reach (um) around a leaf wire above the leaf layers over which the signal
-# mend closes that layer. With 2 um the closed boxes of R19's five leaf nets
-# lay over 133 wires and vias of other nets, and the mend's route still held
-# 121 violations after 17 iterations, so only the wire's own spot is closed.
-export LEAF_MEND_CLEARANCE      = 0
+# Reach (um) beyond a leaf net's guides over which the signal mend closes
+# the free tracks of the layer above the leaf layers (flow/signal_mend.tcl)
+export LEAF_MEND_REACH          = 3
 # Clearance of a trunk wire to an obstruction along and across its layer
 # (um): on M2 and M3 the end-of-line keep-out (0.031) and the spacing, on
 # M4 and M5 the spacing to wide metal
@@ -152,7 +148,7 @@ $(ROUTE)/9_route.odb: $(ROUTE)/8_2_trunk.odb flow/detail_route.tcl flow/signal_m
 # $(2)_unmended.odb. The last check's count stands in
 # reports/$(2)_signal_mend.rpt.
 define signal_mend_recipe
-	rm -f $(dir $(1))reports/$(2)_signal_mend.rpt $(dir $(1))$(2)_leaf_closed.txt
+	rm -f $(dir $(1))reports/$(2)_signal_mend.rpt
 	@for round in $$(seq $(SIGNAL_MEND_ROUNDS)); do \
 	  MEND_DB=$(1) MEND_TAG=$(2) MEND_STEP=check $(OPENROAD) -log $(dir $(1))$(2)_mend_check$$round.log flow/signal_mend.tcl || exit 1; \
 	  if tail -n 1 $(dir $(1))reports/$(2)_signal_mend.rpt | grep -Eq '^nets_to_mend +0$$'; then exit 0; fi; \

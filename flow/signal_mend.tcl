@@ -12,13 +12,13 @@
 #                    counted in reports/TAG_signal_mend.rpt, whose last line
 #                    is "nets_to_mend N"; TAG is MEND_TAG.
 #   MEND_STEP=route  the nets of TAG_signal_mend.txt lose their wires and are
-#                    routed again with the trunk held as in the signal route,
-#                    with each marker's box, grown by the reach of its
-#                    layer's end-of-line and corner rules, closed on its
-#                    layer, so that the new route keeps away from the spot,
-#                    and with each leaf wire above the leaf layers, of this
-#                    round and the earlier ones, closed on its layer, grown
-#                    by LEAF_MEND_CLEARANCE. MEND_DB is written again.
+#                    routed again with the trunk held as in the signal route.
+#                    The nets of the markers are routed first, with each
+#                    marker's box, grown by the reach of its layer's
+#                    end-of-line and corner rules, closed on its layer, so
+#                    that the new route keeps away from the spot. The leaf
+#                    nets are routed after them, by a route whose top layer
+#                    is the top leaf layer. MEND_DB is written again.
 #
 # The one trunk-to-signal marker that the held route of T18 and T19 left is
 # of this kind: a corner-spacing marker on M3 between a trunk via pad and
@@ -35,13 +35,165 @@ set reports $folder/reports
 file mkdir $reports
 set tag $::env(MEND_TAG)
 set list_path $folder/${tag}_signal_mend.txt
-set closed_path $folder/${tag}_leaf_closed.txt
 
 proc read_mend_db {} {
   read_db $::db_path
   set ::block [ord::get_db_block]
   set ::tech [ord::get_db_tech]
   set_thread_count $::env(NUM_THREADS)
+}
+
+# Obstructions over every free track piece of a routing layer within the
+# boxes ({x0 y0 x1 y1} in database units); returns them. A piece keeps the
+# layer's spacing from every shape on the layer beside it (the wide spacing
+# where that shape is wider than a wire) and the layer's largest end-of-line
+# and corner reach (hold_clearance) along its track: wires and the layer's
+# via pads of every net, special wires (the power grid and the held trunk),
+# obstructions and pins of the block. Pieces shorter than the layer's minimum area allows are left open.
+proc close_free_tracks {layer boxes} {
+  set block [ord::get_db_block]
+  set name [$layer getName]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set width [$layer getWidth]
+  set half [expr {$width / 2}]
+  lassign [hold_clearance $layer] along
+  set along [expr {max($along, [$layer getSpacing])}]
+  set shortest [expr {int(ceil([$layer getArea] * pow([$block getDbUnitsPerMicron], 2) / $width))}]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} { error "no track grid on $name" }
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set longest 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set longest [expr {max($longest, $x1 - $x0, $y1 - $y0)}]
+  }
+  set wide [$layer getSpacing [expr {$width + 1}] $longest]
+  set narrow [$layer getSpacing $width $longest]
+
+  # Shapes on the layer near any box, as {along0 across0 along1 across1}
+  set ::close_reach [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $wide - $along}] [expr {$y0 - $wide - $along}] [expr {$x1 + $wide + $along}] [expr {$y1 + $wide + $along}]
+  }]
+  set ::close_horizontal $horizontal
+  set ::close_shapes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            close_via $via $layer [$sbox xMin] [$sbox yMin]
+          } elseif {[$sbox getTechLayer] eq $layer} {
+            close_shape [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+          }
+        }
+      }
+    }
+    if {[$net getWire] eq "NULL"} { continue }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          close_via $via $layer [$shape xMin] [$shape yMin]
+        } elseif {[$shape getTechLayer] eq $layer} {
+          close_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} { continue }
+    close_shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $layer} { continue }
+        close_shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  # A macro with geometry of its own on the layer would need its boxes
+  # placed by its orientation; the kit's SRAM has none above M4.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [dict exists $masters [$master getName]]} { continue }
+    dict set masters [$master getName] 1
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] { set boxes [concat $boxes [$mpin getGeometry]] }
+    }
+    foreach box $boxes {
+      if {[$box getTechLayer] eq $layer} { error "macro [$master getName] has geometry on $name" }
+    }
+  }
+
+  # Free pieces of each track within each box
+  set made {}
+  foreach box $boxes {
+    lassign [expr {$horizontal ? $box : [list [lindex $box 1] [lindex $box 0] [lindex $box 3] [lindex $box 2]]}] a0 c0 a1 c1
+    foreach track $tracks {
+      if {$track - $half < $c0 || $track + $half > $c1} { continue }
+      set taken {}
+      foreach shape $::close_shapes {
+        lassign $shape s0 t0 s1 t1
+        set space [expr {$t1 - $t0 > $width ? $wide : $narrow}]
+        if {$t0 - $space < $track + $half && $t1 + $space > $track - $half} {
+          lappend taken [list [expr {$s0 - $along}] [expr {$s1 + $along}]]
+        }
+      }
+      set from $a0
+      foreach span [lsort -integer -index 0 $taken] {
+        lassign $span s0 s1
+        if {$s0 - $from >= $shortest} { lappend made [list $from $s0 $track] }
+        set from [expr {max($from, $s1)}]
+      }
+      if {$a1 - $from >= $shortest} { lappend made [list $from $a1 $track] }
+    }
+  }
+  set obstructions {}
+  foreach item $made {
+    lassign $item s0 s1 track
+    if {$horizontal} {
+      lappend obstructions [odb::dbObstruction_create $block $layer $s0 [expr {$track - $half}] $s1 [expr {$track + $half}]]
+    } else {
+      lappend obstructions [odb::dbObstruction_create $block $layer [expr {$track - $half}] $s0 [expr {$track + $half}] $s1]
+    }
+  }
+  return $obstructions
+}
+
+# A shape for close_free_tracks where it lies near one of its boxes
+proc close_shape {x0 y0 x1 y1} {
+  foreach box $::close_reach {
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 < $bx0 || $x0 > $bx1 || $y1 < $by0 || $y0 > $by1} { continue }
+    lappend ::close_shapes [expr {$::close_horizontal ? [list $x0 $y0 $x1 $y1] : [list $y0 $x0 $y1 $x1]}]
+    return
+  }
+}
+
+# The pads of a via on a layer, the via placed with its outline's lower left
+# corner at x y
+proc close_via {via layer x y} {
+  if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} { return }
+  set outline [$via getBBox]
+  set dx [expr {$x - [$outline xMin]}]
+  set dy [expr {$y - [$outline yMin]}]
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne $layer} { continue }
+    close_shape [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+  }
 }
 
 if {$::env(MEND_STEP) eq "check"} {
@@ -114,9 +266,6 @@ if {$::env(MEND_STEP) eq "check"} {
   set file [open $list_path w]
   foreach item [concat $found $leaves] { puts $file $item }
   close $file
-  set file [open $closed_path a]
-  foreach item $leaves { puts $file $item }
-  close $file
   set summary [open $reports/${tag}_signal_mend.rpt a]
   summary_line $summary checker_markers $markers
   summary_line $summary trunk_signal_markers [llength $found]
@@ -182,14 +331,14 @@ if {[llength $items] == 0} { error "$list_path names no net" }
 # Nets of the markers, and the signal nets of the cells that the router
 # named in an earlier attempt, lose their wires.
 set nets [dict create]
+set leaf_nets [dict create]
 set markers {}
-set leaf_boxes {}
 foreach item $items {
   if {[lindex $item 0] eq "leaf"} {
     set name [lindex $item 1]
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no leaf net $name in $db_path" }
-    dict set nets $name $net
+    dict set leaf_nets $name $net
     continue
   }
   if {[lindex $item 0] eq "cell"} {
@@ -211,7 +360,7 @@ foreach item $items {
   if {$net eq "NULL"} { error "no net $name in $db_path" }
   dict set nets $name $net
 }
-dict for {name net} $nets {
+dict for {name net} [dict merge $nets $leaf_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set held [hold_trunk]
@@ -228,25 +377,44 @@ foreach item $markers {
   puts "signal mend: $name routed again, $layer closed over [lmap v $box {format %.3f [expr {$v / double($dbu)}]}]"
 }
 
-# A leaf net that the router took above the leaf layers, on a short jog
-# over an obstacle on the top leaf layer (5 nets in T60, 4 of them again when
-# routed again with their guides alone held to the leaf layers), finds the
-# layer closed over each such wire, grown by LEAF_MEND_CLEARANCE. The spots
-# of every earlier round stay closed (TAG_leaf_closed.txt), since R19's two
-# last leaf nets went back and forth between two tracks from one round to
-# the next.
-set grow [expr {round($::env(LEAF_MEND_CLEARANCE) * $dbu)}]
-if {[file exists $closed_path]} {
-  set file [open $closed_path]
-  set leaf_boxes [lsort -unique [split [string trim [read $file]] "\n"]]
-  close $file
-}
-foreach item $leaf_boxes {
-  lassign $item - name layer x0 y0 x1 y1
-  set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-                [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
-  lappend keep_out [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
-  puts "signal mend: leaf $name routed again, $layer closed over [lmap v $box {format %.3f [expr {$v / double($dbu)}]}]"
+# A leaf net that the router took above the leaf layers, on a short jog over
+# an obstacle on the top leaf layer (5 nets in T60, 4 of them again when
+# routed again with their guides alone held to the leaf layers; in R19 the
+# last two stepped one M6 track a round when each such spot was closed), is
+# routed again with every free track of the layer above the leaf layers
+# closed over its guides and LEAF_MEND_REACH around them
+# (close_free_tracks), since the router also leaves the guides: in R19's
+# ECO, with the free tracks over its guides closed, one of the two nets
+# jogged on M6 0.2 um beyond them. Wires of other nets keep
+# their tracks, so that no closure lies over or beside them. The router
+# cannot take a layer range of its own for some nets (set_routing_layers
+# -signal M2-M5 stops it with DRT-0415 on the nets routed above M5).
+if {[dict size $leaf_nets] > 0} {
+  set above [$tech findRoutingLayer [expr {[[$tech findLayer [lindex $::env(CLOCK_LEAF_LAYERS) end]] getRoutingLevel] + 1}]]
+  set boxes {}
+  dict for {name net} $leaf_nets {
+    set box ""
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      if {$box eq ""} {
+        set box [list [$g xMin] [$g yMin] [$g xMax] [$g yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$g xMin])}] [expr {min($y0, [$g yMin])}] \
+                      [expr {max($x1, [$g xMax])}] [expr {max($y1, [$g yMax])}]]
+      }
+    }
+    if {$box eq ""} { error "leaf net $name has no guides" }
+    lassign $box x0 y0 x1 y1
+    set reach [expr {round($::env(LEAF_MEND_REACH) * $dbu)}]
+    set die [$block getDieArea]
+    lappend boxes [list [expr {max([$die xMin], $x0 - $reach)}] [expr {max([$die yMin], $y0 - $reach)}] \
+                        [expr {min([$die xMax], $x1 + $reach)}] [expr {min([$die yMax], $y1 + $reach)}]]
+  }
+  set closed [close_free_tracks $above $boxes]
+  puts "signal mend: [dict size $leaf_nets] leaf nets routed again ([join [dict keys $leaf_nets] {, }]),\
+    [llength $closed] free [$above getName] track pieces closed over their guides and $::env(LEAF_MEND_REACH) um around"
+  set keep_out [concat $keep_out $closed]
 }
 
 set_thread_count $::env(NUM_THREADS)
@@ -256,6 +424,6 @@ foreach obstruction $keep_out { odb::dbObstruction_destroy $obstruction }
 release_trunk $held
 
 set unrouted [unrouted_net_count]
-puts "signal mend: [dict size $nets] nets routed again, $violations router violations, $unrouted nets unrouted"
+puts "signal mend: [expr {[dict size $nets] + [dict size $leaf_nets]}] nets routed again, $violations router violations, $unrouted nets unrouted"
 if {$unrouted > 0} { utl::error FLW 138 "signal mend: $unrouted nets without a wire" }
 write_db $db_path
