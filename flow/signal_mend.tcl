@@ -67,8 +67,7 @@ proc close_free_tracks {layer boxes} {
     lassign $box x0 y0 x1 y1
     set longest [expr {max($longest, $x1 - $x0, $y1 - $y0)}]
   }
-  set wide [$layer getSpacing [expr {$width + 1}] $longest]
-  set narrow [$layer getSpacing $width $longest]
+  set wide [$layer getSpacing $longest $longest]
 
   # Shapes on the layer near any box, as {along0 across0 along1 across1}
   set ::close_reach [lmap box $boxes {
@@ -129,11 +128,11 @@ proc close_free_tracks {layer boxes} {
     set master [$inst getMaster]
     if {![$master isBlock] || [dict exists $masters [$master getName]]} { continue }
     dict set masters [$master getName] 1
-    set boxes [$master getObstructions]
+    set geometry [$master getObstructions]
     foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] { set boxes [concat $boxes [$mpin getGeometry]] }
+      foreach mpin [$mterm getMPins] { set geometry [concat $geometry [$mpin getGeometry]] }
     }
-    foreach box $boxes {
+    foreach box $geometry {
       if {[$box getTechLayer] eq $layer} { error "macro [$master getName] has geometry on $name" }
     }
   }
@@ -147,7 +146,8 @@ proc close_free_tracks {layer boxes} {
       set taken {}
       foreach shape $::close_shapes {
         lassign $shape s0 t0 s1 t1
-        set space [expr {$t1 - $t0 > $width ? $wide : $narrow}]
+        if {$t0 - $wide >= $track + $half || $t1 + $wide <= $track - $half} { continue }
+        set space [$layer getSpacing [expr {max($width, $t1 - $t0)}] [expr {$s1 - $s0}]]
         if {$t0 - $space < $track + $half && $t1 + $space > $track - $half} {
           lappend taken [list [expr {$s0 - $along}] [expr {$s1 + $along}]]
         }
