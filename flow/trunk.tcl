@@ -12,7 +12,12 @@ source flow/common.tcl
 #          stacks are planned as the trunk route plans them, from the access
 #          points that the router picks on this placement, and a cell with a
 #          pin left without a stack is moved again (T12: one clock gate's
-#          output, whose access point differed from its class's).
+#          output, whose access point differed from its class's), and so is
+#          a cell with a pin whose only stack starts away from its access
+#          point: the router still enters the pin there, and its wire to
+#          such a stack can run over the pin-access limits (run R20: 17
+#          such pins at the trunk route, clkbuf_tree_647/Y on M3 at
+#          0.087 um and clknet_tree_379 on M5 at 0.148 um after the mend).
 set pass [expr {[info exists ::env(TRUNK_PASS)] ? $::env(TRUNK_PASS) : "place"}]
 if {$pass ni {place check}} { utl::error FLW 138 "TRUNK_PASS is $pass, not place or check" }
 set cts $::env(BUILD_DIR)/cts
@@ -247,10 +252,11 @@ if {$pass eq "place"} {
     foreach iterm [$dbnet getITerms] {
       set name [[$iterm getInst] getName]
       lassign [plan_pin $iterm] status pin stack owner
-      if {$status eq "failed"} {
+      if {$status in {failed elsewhere}} {
         lappend unplanned $pin
         dict set failing $name 1
-      } else {
+      }
+      if {$status ne "failed"} {
         dict lappend by_cell $name [list $owner $stack]
         dict lappend cell_corridors $name [list [$dbnet getName] [stack_corridors $stack]]
       }
@@ -271,7 +277,7 @@ if {$pass eq "place"} {
     [$block findInst $name] setPlacementStatus PLACED
     if {[move_cell $name]} { incr moved } else { lappend unplaceable $name }
   }
-  puts "trunk check: [llength $unplanned] pins without a stack on [dict size $failing] cells"
+  puts "trunk check: [llength $unplanned] pins without a stack from their access point on [dict size $failing] cells"
   foreach pin [lrange $unplanned 0 19] { puts "  without a stack: $pin" }
 }
 puts "trunk: $moved cells moved to clear stack sites, [llength $unplaceable] without one"
