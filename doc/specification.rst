@@ -675,12 +675,19 @@ their loads, are routed on M2 to M5. The global router gives them the signal
 range, so after each global route their guides above M5 move down to the
 leaf layer of the same direction (M6 to M4, M7 to M5), and the signal mend
 after the signal route and after the ECO routes again any leaf net that the
-detailed router still takes above M5, with that layer closed over each such
-wire and over those of the earlier rounds (in trial T60 the router took 5
-leaf nets over an obstacle on M5 on short M6 jogs, although their guides lay
-on M2 to M5). The rule is not met in run R19: two leaf nets keep one short
-M6 jog each, which every round of the mend moved by one M6 track (integration
-notes, section 8). Up to routing the
+detailed router still takes above M5 (in trial T60 the router took 5 leaf
+nets over an obstacle on M5 on short M6 jogs, although their guides lay on
+M2 to M5). For that route every free M6 track piece over the net's guides
+and 3 um around them is closed: each piece keeps the spacing and end-of-line
+reach from the wires, vias, power straps, held trunk and pins on M6, so that
+no closure lies over or beside another net's wire. That is no guarantee:
+the router may move another net during the route and give its track to the
+leaf net (trial T64 on R19's ECO database, where both nets stayed on M6).
+In run R20 the mend took the three leaf nets of the signal route in its
+first round, and the ECO left none. Closing the spot of each
+such wire only moved R19's last two jogs one M6 track a round, and the
+router refuses a layer range of its own for some nets (DRT-0415 on the nets
+already routed above M5). Up to routing the
 clock wires are estimated as M5. The global router does not hold every trunk
 net to M6 and M7 (in run R7, 685 guides of 76 trunk nets lay on M2 to M5
 away from any pin), so its guides below M6 away from a pin are moved up. Since
@@ -692,7 +699,12 @@ release 1.3 (run R14) the trunk is routed before every other net:
   a pin left without one to a site where each of its pins has a stack clear
   of the corridors of its net's other pins (run R17, before that rule: one
   buffer 0.8 um from its driver moved back beside it in all three passes,
-  and its nets left 4 segments off M6 and M7); a stack's M6 pad keeps
+  and its nets left 4 segments off M6 and M7); a
+  check pass also moves a cell with a pin whose only stack starts away
+  from the router's access point, since the router still enters the pin
+  there (run R20: clkbuf_tree_647/Y, whose M3 landing came out 0.087 um
+  long, over the 0.079 um limit; trial T65: with the rule no such stack
+  was left at the trunk route); a stack's M6 pad keeps
   0.5 um along its M6 track from other trunk shapes, since each net's M6
   wire leaves its pad along that track (trial T42, before that rule: one
   net's M6 wire ran through the pad of another net's stack 0.19 um away, a

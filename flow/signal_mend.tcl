@@ -12,13 +12,13 @@
 #                    counted in reports/TAG_signal_mend.rpt, whose last line
 #                    is "nets_to_mend N"; TAG is MEND_TAG.
 #   MEND_STEP=route  the nets of TAG_signal_mend.txt lose their wires and are
-#                    routed again with the trunk held as in the signal route.
-#                    The nets of the markers are routed first, with each
-#                    marker's box, grown by the reach of its layer's
-#                    end-of-line and corner rules, closed on its layer, so
-#                    that the new route keeps away from the spot. The leaf
-#                    nets are routed after them, by a route whose top layer
-#                    is the top leaf layer. MEND_DB is written again.
+#                    routed again with the trunk held as in the signal route,
+#                    with each marker's box, grown by the reach of its
+#                    layer's end-of-line and corner rules, closed on its
+#                    layer, so that the new route keeps away from the spot,
+#                    and with every free track piece of the layer above the
+#                    leaf layers closed around each leaf net's guides
+#                    (close_free_tracks). MEND_DB is written again.
 #
 # The one trunk-to-signal marker that the held route of T18 and T19 left is
 # of this kind: a corner-spacing marker on M3 between a trunk via pad and
@@ -383,9 +383,9 @@ foreach item $markers {
 # last two stepped one M6 track a round when each such spot was closed), is
 # routed again with every free track of the layer above the leaf layers
 # closed over its guides and LEAF_MEND_REACH around them
-# (close_free_tracks), since the router also leaves the guides: in R19's
-# ECO, with the free tracks over its guides closed, one of the two nets
-# jogged on M6 0.2 um beyond them. Wires of other nets keep
+# (close_free_tracks), since the router also leaves the guides: in trial
+# T64 on R19's ECO database, with the free tracks over the guides alone
+# closed, one of the two nets jogged on M6 0.23 um beyond them. Wires of other nets keep
 # their tracks, so that no closure lies over or beside them. The router
 # cannot take a layer range of its own for some nets (set_routing_layers
 # -signal M2-M5 stops it with DRT-0415 on the nets routed above M5).
