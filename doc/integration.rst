@@ -31,9 +31,11 @@ earlier runs are named by their run; those that release 1.4 changes
 runs.
 
 The repository's head holds the RTL mends and the leaf layer rule of release
-1.5, whose closing run R19 (runs/r19_release_1_5.rst) is not a release: its
-final netlist fails the equivalence check, and it misses the insertion delay
-and the leaf layers (section 8). Its views are not handed off.
+1.5. Its second closing run R20 (commit b662b6d, runs/r20_closing_run.rst)
+is not a release: its sign-off run F42 passes every check but the record of
+release 1.4's figures and the open sustained-capture goal, but the clock
+report misses the trunk layers and the clock slew (section 8). Its views are
+not handed off.
 
 A chip router meets the block's abstract (``replay_engine.lef``) obstructed
 over the whole die on M1 to M8, with the block's supply pins on M8 and M9:
@@ -605,23 +607,22 @@ sustained capture    129 writes per 1,000 cycles against  F31  one single-port S
                      cycles (``lossless``)
 ==================== ==================================== ==== ======================================
 
-The head's closing run R19 (release 1.5's RTL, runs/r19_release_1_5.rst) is
-not handed off. Its misses are listed below; the first two are in the
-sign-off's pending list with their figures, and the third is mended in the
-flow but not yet laid out again.
+The head's closing run R20 (release 1.5's RTL, commit b662b6d,
+runs/r20_closing_run.rst) is not handed off. It meets the insertion delay
+(329.6 ps), the leaf layers (0 segments off M2 to M5), the equivalence check
+and the netlist's reset simulation, which the first closing run R19 missed,
+and it misses the two items below, which R19 met. Both are in the sign-off's
+pending list with their figures.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-clock insertion      371.5 ps against 350 ps, 613 ``clk`` R19  eleven tree stages where release 1.4
-delay                sinks over; ``scan_out[2]`` budget        had ten: two lane 1 input gates whose
-                     -20.6 ps at SS (F40)                      top nets reached 72.8 and 76.7 um stay
-                                                               branches six stages deep
-clock leaf layers    3 segments, 1.4 um, on M6 in 2 of    R19  short jogs over an obstacle on M5 that
-                     980 leaf nets                             the detailed router takes although
-                                                               the guides lie on M2 to M5
-equivalence          52 of 10,752 registers of the        F40  the scan reorder moved a chain's tail
-                     register file differ from the             with a repair buffer that also drove a
-                     synthesized netlist; the sustained        functional load; mended since commit
-                     workload fails on the final netlist       d513aa3 (T62), no full run made
+clock trunk layers   2 segments off M6 and M7, both       R20  clknet_tree_647: the trunk route
+                     pin-access landings: M3 0.087 um          planned the stack of its BUFx24
+                     (limit 0.079) and M5 0.148 um             driver's Y pin away from the access
+                     (limit 0.114)                             point; clknet_tree_379: three BUFx12f
+                                                               trunk buffers at one x in three rows
+clock slew           48.1 ps at ``clkbuf_tree_777/A``     R20  clknet_tree_786, a BUFx24 driving four
+                     against 45 ps, 1 pin over                 BUFx12f over 30 by 47 um, over the
+                                                               tree's 37 ps target at the clock stage
 ==================== ==================================== ==== ======================================

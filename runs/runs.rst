@@ -177,6 +177,12 @@ R19    final, GDS          1024       +6.3         0.0          +7.5   0        
 F40    sign-off of R19     1024       fail         -            -      -          -      81,330 inst.  r19_release_1_5.rst
 F41    power of R19        1024       -            -            -      -          -      -             r19_release_1_5.rst
 T62    clock repair on R19 1024       +2.8         0.0          -      -          -      -             r19_release_1_5.rst
+T63    tree step on R19    1024       -            -            -      -          -      -             r20_closing_run.rst
+T64    leaf mend on R19    1024       -            -            -      -          -      -             r20_closing_run.rst
+R20    final, GDS          1024       +6.6         0.0          +8.8   0          0      82,488 inst.  r20_closing_run.rst
+F42    sign-off of R20     1024       pass         pass         pass   -          0      82,488 inst.  r20_closing_run.rst
+F43    power of R20        1024       -            -            -      -          -      -             r20_closing_run.rst
+T65    trunk check on R20  1024       -            -            -      0          -      -             r20_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -403,3 +409,15 @@ and F41 its power check without the SRAM adder, which stopped on the
 sustained workload failing on the final netlist. T62 is the clock stage's
 repair step made again on R19's tree with the scan reorder of commit
 d513aa3, whose database passes the sign-off's equivalence check.
+
+T63 is the clock stage's tree step of commit 4c08432 on R19's placement,
+which gives ten stages. T64 is five tries of the signal mend's leaf route on
+R19's ECO database before its mend. R20 is the second closing run of
+release 1.5's RTL, ``make signoff NUM_THREADS=8`` on a clean clone taken
+from commit c77a626 to commit b662b6d as its record gives, with the route
+stage's timing after the ECO (instances: cells, taps and SRAMs of the final
+database); F42 is its sign-off run, which fails the record of release 1.4's
+figures alone and leaves the sustained-capture goal open, and F43 its power
+check without the SRAM adder. T65 is R20's clock stage database taken
+through the trunk stage of the check rule committed after R20, the global
+route and the trunk route, on three threads.

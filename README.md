@@ -4,17 +4,16 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R18 (release 1.4) without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.5 is not made yet, and the block is not signed off.** The head holds release 1.5's RTL, tests and flow: six RTL defects of release 1.4 are mended, three of which lost data without a report or hung the block, and the clock leaf nets are held to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on the head's (runs B6 and B7). Its closing run R19 (commit c1b0e2f, runs/r19_release_1_5.rst) is not a release. It missed two targets that release 1.4 met, and its final netlist is not equivalent to its synthesized netlist:
+**Release 1.5 is not made yet, and the block is not signed off.** The head holds release 1.5's RTL, tests and flow: six RTL defects of release 1.4 are mended, three of which lost data without a report or hung the block, and the clock leaf nets are held to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on the head's (runs B6 and B7). Its second closing run R20 (commit b662b6d, runs/r20_closing_run.rst; the first, R19, is in runs/r19_release_1_5.rst) is not a release. Its sign-off run F42 passes every check but the record, which compares with release 1.4's figures, and leaves the sustained-capture goal open, as release 1.4's runs did. The project's clock report on R20 misses two targets that release 1.4 met:
 
-- Equivalence: the sign-off's check (F40) finds the next state of 52 of 10,752 registers different from the synthesized netlist, every one in the register file (`u_regs.threshold_q`, `u_regs.irq_enable_q`, `u_regs.rdata_value_q` and the like), and the sustained workload fails on the final netlist in the power check without the SRAM adder (F41, "loss reported without reg_irq"). The check passes on R19's placed database and on its tree, and fails from the clock stage's second step (the scan reorder and the repair after the tree) on, where register reads return the `ID` register at other addresses. The cause: the scan reorder moved the tail of the `reg_clk` chain together with a repair buffer that also drove a functional load of `u_port.addr_pin[6]`, which then hung on `u_port.write_pin`. Since commit d513aa3 the tail moves from the pin after such a buffer, and the clock stage's repair step made again on R19's tree with it passes the equivalence check (trial T62, record section 6); no later stage was run on it.
-- Clock insertion delay: 371.5 ps at most to the `clk` sinks against 350 ps, 613 sinks over (own clock report). The tree has eleven stages where release 1.4's had ten, because two of lane 1's SRAM input gates, whose top nets reached 72.8 and 76.7 um in the new placement, stay branches of their own six stages deep. With the later clock, one output budget misses in F40 (`scan_out[2]` in the functional mode at SS, -20.6 ps).
-- Clock leaf layers: 3 segments (1.4 um) of 2 of the 980 leaf nets lie on M6, short jogs over an obstacle on M5 that the detailed router takes although their guides lie on M2 to M5 (release 1.4: 34 segments, 308.0 um, not judged).
+- Clock trunk layers: 2 segments off M6 and M7, both pin-access landings over the limits: `clknet_tree_647` on M3 at 0.087 um (limit 0.079) at the Y pin of its BUFx24 driver, whose via stack the trunk route planned away from the router's access point, and `clknet_tree_379` on M5 at 0.148 um (limit 0.114) at one of three BUFx12f trunk buffers standing at one x in three rows. Three trunk mend rounds left both.
+- Clock slew: 48.1 ps at `clkbuf_tree_777/A` against 45 ps, one pin over. Its net, a BUFx24 driving four BUFx12f over 30 by 47 um, was over the tree's 37 ps target already at the clock stage, with no larger driver.
 
-The rest of R19, as far as its runs had reported when this was written: global route without overflow, setup +6.3 ps and hold +7.5 ps after the ECO (the route stage's own timing), clock slew 36.6 ps, 0 trunk segments off M6 and M7, 78,708 cells with 12.06% SLVT and 52.30% starting utilization, every scan chain flushing (8 chains, 10,732 flops), the four-state reset simulation of the RTL passing, and the sign-off checks lock, size, structure, placement, design, crossings, coverage, grid, LVS, electrical, parasitics and corners passing in F40. R19's other checks had not ended, and are not figures of this README.
+R20 meets the targets that R19 missed: clock insertion delay 329.6 ps at most to the `clk` sinks (limit 350 ps, ten tree stages), 0 leaf segments off M2 to M5, the equivalence check (F42, 6 of 6), gate simulation (24 of 24) and the four-state reset simulation of the synthesized netlist (40 of 40 runs). Its other figures: setup +6.56 ps and hold +8.81 ps (F42 `slack`), data slew 82.8 ps, drop 0.91% (VDD) and 1.00% (VSS), power 43.11 mW with the SRAM adder and 13.17 mW without it (F42, F43), 79,866 cells with 10.26% SLVT, 52.19% utilization at the floorplan, every scan chain flushing (8 chains, 10,732 flops), every hand-off view read back within 5 ps, mutants 27 of 30 and 19 of 20, coverage 99.7% of lines and 98.8% of branches. The record and release runs that a release needs were not made.
 
 The last release is 1.4 (commit 600d30d, run R18), whose RTL has the defects that the head mends.
 
-Changes on the head since release 1.4 (commit 600d30d), all in R19:
+Changes on the head since release 1.4 (commit 600d30d), all in R20 but the last flow change:
 
 - A clear of a guest whose ring is full keeps every write logged after its cut (commit e8e566e). The guest's rings are held open from the cut to the tail update, and every capture is urgent while the clear waits for its lanes, so the window lasts at most 13 cycles. A write that is lost sets the overflow bit, which the clear no longer clears over it.
 - No compaction pass starts on a guest whose overflow bit is set (commit e8e566e). Lost writes advance the stamp, so a guest's entries could span 2,048 stamps or more, and the merge of a later pass deadlocked. The specification's section 2.2 gives the span bound of 1,056 that holds while a guest has lost no write.
@@ -22,7 +21,11 @@ Changes on the head since release 1.4 (commit 600d30d), all in R19:
 - The register port takes the core reset to `clk` through a synchronizer before it qualifies `acc_valid`, so no flop that the core reset does not reset sees its asynchronous fall, and an access that the register file ignored during the reset is taken again after it (commit 51fa96f). The first register access after a core reset is taken at the fifth `clk` edge after `rst_n` rises.
 - `CNT_DISCARDED` adds a pass's discards once the pass completes, and nothing for a pass that a double error stops (commit 5d35f40).
 - `STATUS` bits 19:18 show the guest of the save or restore in progress, and 0 otherwise (commit 5d35f40).
-- Clock leaf nets are held to M2 to M5: their global-route guides above M5 move down after each global route, and the signal mend routes again any leaf net that the detailed router takes above M5, with that spot and those of its earlier rounds closed, in up to two rounds (commits 513f2cc, 09ea90d, c1b0e2f). The clock report's leaf layers are a verdict with a fault case (`make clock_report_leaf_fault`), and the set-up applies the leaf rule against the signal range that leaf nets take in the kit's global route.
+- Clock leaf nets are held to M2 to M5: their global-route guides above M5 move down after each global route, and the signal mend routes again any leaf net that the detailed router takes above M5, with every free M6 track piece over its guides and 3 um around them closed, in up to two rounds (commits 513f2cc, 363e6e3, b662b6d). The clock report's leaf layers are a verdict with a fault case (`make clock_report_leaf_fault`), and the set-up applies the leaf rule against the signal range that leaf nets take in the kit's global route.
+- Synthesis applies each active-low synchronous reset through a kit gate at the flop's D pin (flow/sync_reset_map.v, commit c77a626), since ABC had folded it into the state logic of `context_control`, which left two state bits unknown in R19's four-state netlist simulation.
+- The clock tree hangs an input gate's branch on its trunk tap where the branch is as deep as the deepest region root can be (commit 4c08432); in R19 two such branches gave their region, and the tree, an eleventh stage.
+- The scan reorder moves a chain's tail from the pin after any buffer that also drives other loads (commit d513aa3), which broke the register file's equivalence in R19.
+- After R20 and not yet in a full run: the trunk stage's check passes also move a cell with a pin whose only stack starts away from the router's access point (trial T65 on R20's tree: no such stack at the trunk route, `clknet_tree_647`'s landing gone, `clknet_tree_379`'s left).
 - Tests: two extra benches of the top in the sign-off configuration (tb/replay_engine_clear_tb.sv, tb/replay_engine_status_tb.sv) and a unit bench of the register port (tb/unit/reg_port_reset_tb.sv, `make reg_port_bench`, with the fault case `make reg_port_bench_fault`), each of whose tests fails on release 1.4's RTL (run B6) and passes on the head's (B7). The locked bench is unchanged and passes.
 - Documents: eleven gaps of the interface description closed and one false note of the performance document removed, with the reference model's compaction start following the RTL.
 
@@ -49,16 +52,15 @@ Release 1.2 is commit 4097513 (run R11, runs/r12_release_1_2.rst), release 1.1 c
 
 Open items of the head, each in signoff/pending with its figure:
 
-- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F40). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
-- **Clock insertion delay** in R19: 371.5 ps against 350 ps (own clock report), the tree's eleventh stage.
-- **Clock leaf layers** in R19: 3 segments, 1.4 um, on M6 (own clock report).
-- **Four-state reset simulation of the netlist** in R19: the runs with one reset alone fail on the synthesized netlist (`ctx_ack` and `rpl_valid` unknown after reset), while the RTL passes; cause not found.
+- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F42). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
+- **Clock trunk layers** in R20: 2 segments off M6 and M7, pin-access landings of 0.087 um on M3 and 0.148 um on M5 (own clock report).
+- **Clock slew** in R20: 48.1 ps at `clkbuf_tree_777/A` against 45 ps (own clock report).
 
 Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps, R14); release 1.4's views meet the tolerance on every port (model writer of commit e298ab5).
 
 ## Targets and results
 
-The table gives the figures of release 1.4, the last release; the head's closing run R19 is summarized above and in runs/r19_release_1_5.rst. Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4 (F39 with the recorded figures and the pending list of the release records); R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
+The table gives the figures of release 1.4, the last release; the head's closing run R20 is summarized above and in runs/r20_closing_run.rst. Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4 (F39 with the recorded figures and the pending list of the release records); R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
 
 | Target | Limit | Release 1.4 (R18) | Run | Release 1.3 (R14) | State |
 |---|---|---|---|---|---|
@@ -74,7 +76,7 @@ The table gives the figures of release 1.4, the last release; the head's closing
 | Clock insertion delay | at most 350 ps, planned 300 | 274.0 to 329.1 ps to `clk` sinks, SRAM clock pins 274.0 to 315.3 ps, 111.3 ps to `reg_clk` sinks, skew 55.1 ps (own report) | R18 | 322.6 ps, SRAM pins 289.5 to 319.8 ps, skew 53.2 ps | met |
 | Clock slew | 45 ps at SS | 40.7 ps (own report at SS); 26.6 ps (sign-off, TT) | R18, F31 `clocks` | 39.2 ps, 26.4 ps | met |
 | Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7; 16,107.5 um of trunk wire, 8,894 pin-access segments | R18, own report | 0 (17,303.5 um) | met |
-| Clock leaf nets on M2 to M5 | every segment beyond pin access | 34 segments (308.0 um) off M2 to M5, not judged by the clock report of release 1.4; R19: 3 segments (1.4 um) | R18, R19, own report | - | missed |
+| Clock leaf nets on M2 to M5 | every segment beyond pin access | 34 segments (308.0 um) off M2 to M5, not judged by the clock report of release 1.4; R20: 0 segments | R18, R20, own report | - | missed |
 | Static IR drop per rail | at most 2% | VDD 1.31%, VSS 1.26%, every SRAM at 2.0 mW at least | F31 `ir` | 1.28%, 1.34% | met |
 | DRC, LVS, routing | no marker | none; DRC in five draws over at least 207 of 425 windows | F31, F35 to F38 | none (one draw) | met |
 | Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 77,692 in the final database with the tree and repairs, `WINDOW` = 1024 | R18, floorplan check | 78,894 | met |
