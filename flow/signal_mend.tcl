@@ -43,6 +43,29 @@ proc read_mend_db {} {
   set_thread_count $::env(NUM_THREADS)
 }
 
+# Shapes of a net's wire, as {via owner x0 y0 x1 y1}: "via" 1 with the via
+# (tech or block via) as owner, else 0 with the routing layer
+proc net_pieces {net} {
+  set pieces {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend pieces [list 1 $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lappend pieces [list 0 [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $pieces
+}
+
 # Obstructions over every free track piece of a routing layer within the
 # boxes ({x0 y0 x1 y1} in database units); returns them. A piece keeps the
 # layer's spacing from every shape on the layer beside it (the wide spacing
@@ -91,20 +114,12 @@ proc close_free_tracks {layer boxes} {
       }
     }
     if {[$net getWire] eq "NULL"} { continue }
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          close_via $via $layer [$shape xMin] [$shape yMin]
-        } elseif {[$shape getTechLayer] eq $layer} {
-          close_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
+    foreach item [net_pieces $net] {
+      lassign $item via owner x0 y0 x1 y1
+      if {$via} {
+        close_via $owner $layer $x0 $y0
+      } elseif {$owner eq $layer} {
+        close_shape $x0 $y0 $x1 $y1
       }
     }
   }
@@ -236,25 +251,13 @@ if {$::env(MEND_STEP) eq "check"} {
     if {[$dbnet getWire] eq "NULL"} { continue }
     set above {}
     set boxes {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin [$dbnet getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          set layer [$via getTopLayer]
-        } else {
-          set layer [$shape getTechLayer]
-        }
-        if {[$layer getRoutingLevel] > $highest} {
-          lappend above [$layer getName]
-          lappend boxes [list [$layer getName] {*}[lmap v [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
-            {format %.3f [expr {$v / double([$block getDbUnitsPerMicron])}]}]]
-        }
+    foreach item [net_pieces $dbnet] {
+      lassign $item via owner x0 y0 x1 y1
+      set layer [expr {$via ? [$owner getTopLayer] : $owner}]
+      if {[$layer getRoutingLevel] > $highest} {
+        lappend above [$layer getName]
+        lappend boxes [list [$layer getName] {*}[lmap v [list $x0 $y0 $x1 $y1] \
+          {format %.3f [expr {$v / double([$block getDbUnitsPerMicron])}]}]]
       }
     }
     if {[llength $above] > 0} {
