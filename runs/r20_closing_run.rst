@@ -252,14 +252,14 @@ global route and the trunk route, on three threads in a worktree of its own.
 * global route: overflow 0;
 * trunk route: 2,091 stacks, 0 of them away from the access point (R20: 17);
   before the mend 9 segments off M6 and M7, clknet_tree_647 not among them;
-  after the first mend round 1 segment, clknet_tree_379 on M5 at 0.148 um,
-  the landing at the three stacked BUFx12f buffers that R20 kept too.
+  after the first and the second mend round 1 segment, clknet_tree_379 on
+  M5 at 0.148 um, the landing at the three stacked BUFx12f buffers that R20
+  kept too; T65 was stopped in the check of its third round.
 
 The rule takes clknet_tree_647's miss and leaves clknet_tree_379's, whose
 stack is planned from the access point and still comes out long where three
 trunk buffers share one x in three rows. T65 was run on three threads where
-R20 ran on eight, so its router steps are not R20's; it stopped after the
-trunk route.
+R20 ran on eight, so its router steps are not R20's.
 
 8. State and next steps
 =======================
