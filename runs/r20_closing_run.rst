@@ -199,10 +199,13 @@ R19 met are missed:
   point, and the trunk route then joins the access point to it over the
   limit. Three mend rounds did not move them.
 * Clock slew: clknet_tree_786, a BUFx24 at (107.5, 112.1) um driving four
-  BUFx12f over 30 by 47 um, two of them at the north core edge, was already
-  over the tree's 37 ps target at the clock stage, with no larger driver.
-  The tree joins such a level in one group where its span stays within the
-  branch span of 100 um.
+  BUFx12f over 30 by 47 um, was already over the tree's 37 ps target at the
+  clock stage, with no larger driver. Two of its loads (clkbuf_tree_773 and
+  775, y 110 to 112 um) stand south of the north SRAM row, whose SRAMs span
+  y 114.6 to 156.6 um, and two (clkbuf_tree_776 and 777, y 159 um) in the
+  edge rows north of it, so the net crosses the SRAM row, and its driver
+  cannot stand between them. The tree joins such a level in one group where
+  its span stays within the branch span of 100 um.
 
 6. Sign-off runs F42 and F43
 ============================
@@ -272,8 +275,8 @@ next steps:
 1. Keep trunk buffers apart as the clock gates are (the three BUFx12f
    buffers of clknet_tree_379 stand at one x in three rows), and check the
    trunk stage's rule of section 7 in a full run.
-2. Split or move a tree net that the clock stage's slew repair leaves over
-   its target with a BUFx24 driver (clknet_tree_786 spans 30 by 47 um),
-   rather than warning.
+2. Keep a tree group from spanning an SRAM row, or split a tree net that
+   the clock stage's slew repair leaves over its target with a BUFx24
+   driver (clknet_tree_786 crosses the north SRAM row), rather than warning.
 3. A third closing run from the clock stage, then the record and release
    runs, which a release needs.
