@@ -13,7 +13,7 @@ R20 meets the targets that R19 missed: clock insertion delay 329.6 ps at most to
 
 The last release is 1.4 (commit 600d30d, run R18), whose RTL has the defects that the head mends.
 
-Changes on the head since release 1.4 (commit 600d30d), all in R20 but the last flow change:
+Changes on the head since release 1.4 (commit 600d30d), all in R20 but the trunk stage's check rule:
 
 - A clear of a guest whose ring is full keeps every write logged after its cut (commit e8e566e). The guest's rings are held open from the cut to the tail update, and every capture is urgent while the clear waits for its lanes, so the window lasts at most 13 cycles. A write that is lost sets the overflow bit, which the clear no longer clears over it.
 - No compaction pass starts on a guest whose overflow bit is set (commit e8e566e). Lost writes advance the stamp, so a guest's entries could span 2,048 stamps or more, and the merge of a later pass deadlocked. The specification's section 2.2 gives the span bound of 1,056 that holds while a guest has lost no write.
