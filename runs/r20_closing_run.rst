@@ -3,9 +3,9 @@
    r20_closing_run.rst : closing run R20 of release 1.5, trials T63 to T65
    ============================================================================
 
-=======================================================================
-Runs T63, T64, R20, F42, F43 and T65: second closing run of release 1.5
-=======================================================================
+===============================================================================
+Runs X2, S6, T63, T64, R20, F42, F43 and T65: second closing run of release 1.5
+===============================================================================
 
 1. Summary
 ==========
@@ -52,10 +52,11 @@ b662b6d     Signal mend: the check for macro geometry on M6 no longer
 3. Trials before and during R20
 ===============================
 
-3.1 Netlist reset simulation of R19 (cause)
--------------------------------------------
+3.1 X2 and S6: netlist reset simulation of R19 (cause)
+------------------------------------------------------
 
 The four-state reset simulation of R19's synthesized netlist was run again
+(X2)
 with a dump of every net (``port_alone``, access 0, seed 1) and the unknown
 values traced back from the first flops that stayed unknown after the
 reset. ``u_context.ctx_state[1]`` and ``[2]`` were never known, not even in
@@ -68,8 +69,9 @@ simulator. ``ack_q``, ``status_q`` and the other state then went unknown at
 1.4's netlist folded the reset in a way that the simulation resolved; the
 RTL mends changed the logic that ABC saw.
 
-With commit c77a626 the synthesized netlist (61,703 cells against R19's
-61,846) passes all 40 runs of ``make reset_sim_netlist``.
+With commit c77a626 the synthesized netlist (S6, in the main checkout:
+61,703 cells against R19's 61,846) passes all 40 runs of
+``make reset_sim_netlist``, in 35 s on ten jobs.
 
 3.2 T63: tree step on R19's placement
 -------------------------------------
@@ -158,8 +160,10 @@ The stages gave:
 5. Project scripts on R20's final database
 ==========================================
 
-``make signoff`` ran the project's scripts side by side (logs in R20's
-build/signoff/logs)::
+R20's final placement, with the cells coloured by unit and the trunk drawn,
+is runs/r20_route_layout.png (``scripts/unit_picture.py`` on R20's final
+database). ``make signoff`` ran the project's scripts side by side (logs in
+R20's build/signoff/logs)::
 
   PASS scan_flush          8 chains, 10,732 flops
   PASS reset_sim           40 runs on the RTL
@@ -228,8 +232,10 @@ sram_power=draw``). F42's last check ended at 865 s::
   F43: PASS power 4 of 4, power_mw 13.173
 
 The record compares with release 1.4's figures in runs/signoff.csv, which
-R20 is not meant to equal, and it is left as it is, since R20 is not a
-release. F42's figures: setup +6.56 ps (func, SS, to
+R20 is not meant to equal; its figures are recorded only with a release.
+The record's row in signoff/pending was added after F42 (a run of only the
+lock, goals and record checks on R20's build then gives the record as open
+with that row's reason). F42's figures: setup +6.56 ps (func, SS, to
 ``u_packet.out_data[106]``), hold +8.81 ps (FF, to an SRAM's ``ce_in``),
 data slew 82.8 ps at SS against 90, clock slew 26.3 ps at TT, port skew of
 ``clk`` 31.5 ps against 58.8, drop 0.91% (VDD) and 1.00% (VSS), power

@@ -177,6 +177,8 @@ R19    final, GDS          1024       +6.3         0.0          +7.5   0        
 F40    sign-off of R19     1024       fail         -            -      -          -      81,330 inst.  r19_release_1_5.rst
 F41    power of R19        1024       -            -            -      -          -      -             r19_release_1_5.rst
 T62    clock repair on R19 1024       +2.8         0.0          -      -          -      -             r19_release_1_5.rst
+X2     reset sim of R19    1024       -            -            -      -          -      61,846        r20_closing_run.rst
+S6     synthesis, gates    1024       -            -            -      -          -      61,703        r20_closing_run.rst
 T63    tree step on R19    1024       -            -            -      -          -      -             r20_closing_run.rst
 T64    leaf mend on R19    1024       -            -            -      -          -      -             r20_closing_run.rst
 R20    final, GDS          1024       +6.6         0.0          +8.8   0          0      82,488 inst.  r20_closing_run.rst
@@ -410,7 +412,11 @@ sustained workload failing on the final netlist. T62 is the clock stage's
 repair step made again on R19's tree with the scan reorder of commit
 d513aa3, whose database passes the sign-off's equivalence check.
 
-T63 is the clock stage's tree step of commit 4c08432 on R19's placement,
+X2 is the four-state reset simulation of R19's synthesized netlist with a
+dump of every net, traced back to the flops that stayed unknown, and S6 the
+synthesis of commit c77a626 in the main checkout, whose netlist passes all
+40 runs of that simulation. T63 is the clock stage's tree step of commit
+4c08432 on R19's placement,
 which gives ten stages. T64 is five tries of the signal mend's leaf route on
 R19's ECO database before its mend. R20 is the second closing run of
 release 1.5's RTL, ``make signoff NUM_THREADS=8`` on a clean clone taken

@@ -60,36 +60,37 @@ Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.
 
 ## Targets and results
 
-The table gives the figures of release 1.4, the last release; the head's closing run R20 is summarized above and in runs/r20_closing_run.rst. Each figure names its run in runs/runs.rst. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d, release 1.4 (F39 with the recorded figures and the pending list of the release records); R14 and its sign-off runs F13 and F14 from a clean checkout of commit c0dc0c9, release 1.3, on the frozen RTL before the power recovery's change. Releases 1.0 to 1.2 (R8 to R11, F5 to F11) made one design, whose figures the specification and older records also cite. Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL, and mutants M4 and coverage C4 at commit 12562dd with the SRAM upsets; F31 repeats the mutant and coverage figures on release 1.4's RTL.
+The table gives the figures of the head's closing run R20 (commit b662b6d, runs/r20_closing_run.rst), which is not a release, beside those of release 1.4 (commit 600d30d, run R18), the last release; the state is the head's. Each figure names its run in runs/runs.rst. R20 and its sign-off runs F42 and F43 were made from one clean clone taken from commit c77a626 to commit b662b6d before the stages that each commit changed (record, section 4); the head's later commits change the trunk stage's check rule, the signal mend's code without changing what it does, and documents. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d (F39 with the recorded figures and the pending list of the release records). Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL; F31 and F42 repeat the mutant and coverage figures on release 1.4's and the head's RTL.
 
-| Target | Limit | Release 1.4 (R18) | Run | Release 1.3 (R14) | State |
+| Target | Limit | Head, R20 (commit b662b6d) | Run | Release 1.4 (R18, commit 600d30d) | State on the head |
 |---|---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | F31 `bench` | 8 | met |
-| Full-guest restore | 300 cycles (goal) | 285 | F31 `bench` | 285 | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | F31 `bench` | 4,000 | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless`, model 947, bound about 930) | F31, F39; B5 | 129 | open, in signoff/pending |
-| Power, sustained workload, block's own draw | at most 40 mW | 26.71 mW (specification's estimate about 30 mW) | F32 `power` | 61.56 mW | met |
-| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 56.64 mW | F31 `power` | 61.56 mW (no adder) | recorded |
-| Setup at every mode and corner, routed, derates in | 0 | +6.5 ps (func, SS) | F31 `slack` | +7.0 ps | met |
-| Hold at SS, TT and FF, routed | 0 | +4.7 ps (FF, both modes) | F31 `slack` | +5.1 ps | met |
-| Max transition, data | 90 ps | 81.9 ps worst at SS, none over at SS, TT or FF | F31 `electrical` | 82.9 ps | met |
-| Clock insertion delay | at most 350 ps, planned 300 | 274.0 to 329.1 ps to `clk` sinks, SRAM clock pins 274.0 to 315.3 ps, 111.3 ps to `reg_clk` sinks, skew 55.1 ps (own report) | R18 | 322.6 ps, SRAM pins 289.5 to 319.8 ps, skew 53.2 ps | met |
-| Clock slew | 45 ps at SS | 40.7 ps (own report at SS); 26.6 ps (sign-off, TT) | R18, F31 `clocks` | 39.2 ps, 26.4 ps | met |
-| Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7; 16,107.5 um of trunk wire, 8,894 pin-access segments | R18, own report | 0 (17,303.5 um) | met |
-| Clock leaf nets on M2 to M5 | every segment beyond pin access | 34 segments (308.0 um) off M2 to M5, not judged by the clock report of release 1.4; R20: 0 segments | R18, R20, own report | - | missed |
-| Static IR drop per rail | at most 2% | VDD 1.31%, VSS 1.26%, every SRAM at 2.0 mW at least | F31 `ir` | 1.28%, 1.34% | met |
-| DRC, LVS, routing | no marker | none; DRC in five draws over at least 207 of 425 windows | F31, F35 to F38 | none (one draw) | met |
-| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 77,692 in the final database with the tree and repairs, `WINDOW` = 1024 | R18, floorplan check | 78,894 | met |
-| SLVT share | at most 35% | 11.11% (8,628 of 77,692 final cells) | R18, floorplan check | 10.97% | met |
-| Starting utilization | 52% | 52.03% at the floorplan | R18, floorplan check | 52.08% | met |
-| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F31 `goals` | same | met |
-| Scan | every chain flushes | 8 chains, 10,697 flops, on the final netlist | R18 | 8 chains, 10,697 flops | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the netlist pass | R18 | pass | met |
-| Bench runs | all pass | 16 of 16 with the locked bench | F31 | 16 of 16 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | F31 | 27, 19 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.9% branches | F31 | 99.7%, 98.9% | met |
-| Hand-off views | every view written and checked | every view, the LEF read by OpenROAD | R18, `make handoff` | R14 | met |
-| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 415 of 415 ports within +1.79 to +4.52 ps; hold at FF: 381 of 381 within -1.32 to +0.11 ps | R18, `make handoff` | 413 of 415 at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps) | met |
+| First replayed beat after the request | at most 9 cycles | 8 | F42 `bench` | 8 | met |
+| Full-guest restore | 300 cycles (goal) | 285 | F42 `bench` | 285 | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | F42 `bench` | 4,000 | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless` in B5, model 947, bound about 930) | F42; B5 | 129 | open, in signoff/pending |
+| Power, sustained workload, block's own draw | at most 40 mW | 13.17 mW (specification's estimate about 30 mW; cause of the drop from release 1.4 not traced) | F43 `power` | 26.71 mW | met |
+| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 43.11 mW | F42 `power` | 56.64 mW | recorded; differs from release 1.4's record, in signoff/pending |
+| Setup at every mode and corner, routed, derates in | 0 | +6.56 ps (func, SS) | F42 `slack` | +6.5 ps | met |
+| Hold at SS, TT and FF, routed | 0 | +8.81 ps (FF, both modes) | F42 `slack` | +4.7 ps | met |
+| Max transition, data | 90 ps | 82.8 ps worst at SS, none over at SS, TT or FF | F42 `electrical` | 81.9 ps | met |
+| Clock insertion delay | at most 350 ps, planned 300 | 264.7 to 329.6 ps to `clk` sinks, SRAM clock pins 264.7 to 325.3 ps, 100.7 ps to `reg_clk` sinks, skew 64.9 ps, ten stages (own report) | R20 | 274.0 to 329.1 ps, skew 55.1 ps | met |
+| Clock slew | 45 ps at SS | 48.1 ps at `clkbuf_tree_777/A`, 1 pin over (own report at SS); 26.3 ps (sign-off, TT) | R20, F42 `clocks` | 40.7 ps, 26.6 ps | missed, in signoff/pending |
+| Clock trunk on M6 and M7 | every segment beyond pin access | 2 segments off M6 and M7, pin-access landings of 0.087 um on M3 and 0.148 um on M5; 14,301.8 um of trunk wire, 8,122 pin-access segments | R20, own report | 0 segments (16,107.5 um) | missed, in signoff/pending |
+| Clock leaf nets on M2 to M5 | every segment beyond pin access | 0 segments off M2 to M5, 21,985.4 um of leaf wire | R20, own report | 34 segments (308.0 um), not judged then | met |
+| Static IR drop per rail | at most 2% | VDD 0.91%, VSS 1.00%, every SRAM at 2.0 mW at least | F42 `ir` | 1.31%, 1.26% | met |
+| DRC, LVS, routing | no marker | none; DRC in one draw of 85 of 425 windows | F42 | none; five draws over at least 207 windows | met |
+| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 79,866 in the final database with the tree and repairs, `WINDOW` = 1024 | R20, floorplan check | 77,692 | met |
+| SLVT share | at most 35% | 10.26% (8,193 of 79,866 final cells) | R20, floorplan check | 11.11% | met |
+| Starting utilization | 52% | 52.19% at the floorplan | R20, floorplan check | 52.03% | met |
+| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F42 `goals` | same | met |
+| Scan | every chain flushes | 8 chains, 10,732 flops, on the final netlist | R20 | 8 chains, 10,697 flops | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the synthesized netlist pass | R20 | pass | met |
+| Bench runs | all pass | 16 of 16 with the locked bench | F42 | 16 of 16 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | F42 | 27 of 30, 19 of 20 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | F42 | 99.7%, 98.9% | met |
+| Hand-off views | every view written and checked | every view, the LEF read by OpenROAD | R20, `make handoff` | every view | met (not handed off, since R20 is not a release) |
+| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 415 of 415 ports within +1.60 to +4.50 ps; hold at FF: 381 of 381 within -1.32 to +0.12 ps | R20, `make handoff` | 415 and 381 ports within the tolerance | met |
+| Record of the release figures | the last release's figures in runs/signoff.csv | power_mw 43.109 against 56.642 and excepted_endpoints 6,897 against 6,853 differ; recorded only with a release | F42 `record` | recorded by F34 | open, in signoff/pending |
 
 The candidate runs R16 and R17 and the trials before R18 are listed in their records (runs/r16_power_recovery.rst, runs/r17_second_closing_run.rst, runs/r18_third_closing_run.rst).
 
