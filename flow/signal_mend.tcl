@@ -66,17 +66,18 @@ proc net_pieces {net} {
   return $pieces
 }
 
-# Obstructions over every free track piece of a routing layer within the
-# boxes ({x0 y0 x1 y1} in database units); returns them. A piece keeps the
-# layer's spacing from every shape on the layer beside it (the wide spacing
-# where that shape is wider than a wire) and the layer's largest end-of-line
-# and corner reach (hold_clearance) along its track: wires and the layer's
-# via pads of every net, special wires (the power grid and the held trunk),
-# obstructions and pins of the block. Pieces shorter than the layer's minimum area allows are left open.
+# Obstructions over every free track piece of a horizontal routing layer
+# within the boxes ({x0 y0 x1 y1} in database units); returns them. A piece
+# keeps the layer's spacing from every shape on the layer beside it (the
+# wide spacing where that shape is wider than a wire) and the layer's
+# largest end-of-line and corner reach (hold_clearance) along its track:
+# wires and the layer's via pads of every net, special wires (the power grid
+# and the held trunk), obstructions and pins of the block. Pieces shorter
+# than the layer's minimum area allows are left open.
 proc close_free_tracks {layer boxes} {
   set block [ord::get_db_block]
   set name [$layer getName]
-  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {[$layer getDirection] ne "HORIZONTAL"} { error "close_free_tracks: $name is not a horizontal layer" }
   set width [$layer getWidth]
   set half [expr {$width / 2}]
   lassign [hold_clearance $layer] along
@@ -84,7 +85,7 @@ proc close_free_tracks {layer boxes} {
   set shortest [expr {int(ceil([$layer getArea] * pow([$block getDbUnitsPerMicron], 2) / $width))}]
   set grid [$block findTrackGrid $layer]
   if {$grid eq "NULL"} { error "no track grid on $name" }
-  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set tracks [$grid getGridY]
   set longest 0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -92,12 +93,11 @@ proc close_free_tracks {layer boxes} {
   }
   set wide [$layer getSpacing $longest $longest]
 
-  # Shapes on the layer near any box, as {along0 across0 along1 across1}
+  # Shapes on the layer near any box
   set ::close_reach [lmap box $boxes {
     lassign $box x0 y0 x1 y1
     list [expr {$x0 - $wide - $along}] [expr {$y0 - $wide - $along}] [expr {$x1 + $wide + $along}] [expr {$y1 + $wide + $along}]
   }]
-  set ::close_horizontal $horizontal
   set ::close_shapes {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -155,7 +155,7 @@ proc close_free_tracks {layer boxes} {
   # Free pieces of each track within each box
   set made {}
   foreach box $boxes {
-    lassign [expr {$horizontal ? $box : [list [lindex $box 1] [lindex $box 0] [lindex $box 3] [lindex $box 2]]}] a0 c0 a1 c1
+    lassign $box a0 c0 a1 c1
     foreach track $tracks {
       if {$track - $half < $c0 || $track + $half > $c1} { continue }
       set taken {}
@@ -179,11 +179,7 @@ proc close_free_tracks {layer boxes} {
   set obstructions {}
   foreach item $made {
     lassign $item s0 s1 track
-    if {$horizontal} {
-      lappend obstructions [odb::dbObstruction_create $block $layer $s0 [expr {$track - $half}] $s1 [expr {$track + $half}]]
-    } else {
-      lappend obstructions [odb::dbObstruction_create $block $layer [expr {$track - $half}] $s0 [expr {$track + $half}] $s1]
-    }
+    lappend obstructions [odb::dbObstruction_create $block $layer $s0 [expr {$track - $half}] $s1 [expr {$track + $half}]]
   }
   return $obstructions
 }
@@ -193,7 +189,7 @@ proc close_shape {x0 y0 x1 y1} {
   foreach box $::close_reach {
     lassign $box bx0 by0 bx1 by1
     if {$x1 < $bx0 || $x0 > $bx1 || $y1 < $by0 || $y0 > $by1} { continue }
-    lappend ::close_shapes [expr {$::close_horizontal ? [list $x0 $y0 $x1 $y1] : [list $y0 $x0 $y1 $x1]}]
+    lappend ::close_shapes [list $x0 $y0 $x1 $y1]
     return
   }
 }
@@ -388,8 +384,10 @@ foreach item $markers {
 # closed over its guides and LEAF_MEND_REACH around them
 # (close_free_tracks), since the router also leaves the guides: in trial
 # T64 on R19's ECO database, with the free tracks over the guides alone
-# closed, one of the two nets jogged on M6 0.23 um beyond them. Wires of other nets keep
-# their tracks, so that no closure lies over or beside them. The router
+# closed, one of the two nets jogged on M6 0.23 um beyond them. Wires of
+# other nets keep their tracks, so that no closure lies over or beside
+# them; the router may still move such a net and give its track to the
+# leaf net (T64, last try). The router
 # cannot take a layer range of its own for some nets (set_routing_layers
 # -signal M2-M5 stops it with DRT-0415 on the nets routed above M5).
 if {[dict size $leaf_nets] > 0} {

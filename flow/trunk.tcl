@@ -16,8 +16,8 @@ source flow/common.tcl
 #          a cell with a pin whose only stack starts away from its access
 #          point: the router still enters the pin there, and its wire to
 #          such a stack can run over the pin-access limits (run R20: 17
-#          such pins at the trunk route, clkbuf_tree_647/Y on M3 at
-#          0.087 um and clknet_tree_379 on M5 at 0.148 um after the mend).
+#          such pins at the trunk route, and clkbuf_tree_647/Y's landing on
+#          M3 at 0.087 um after the mend).
 set pass [expr {[info exists ::env(TRUNK_PASS)] ? $::env(TRUNK_PASS) : "place"}]
 if {$pass ni {place check}} { utl::error FLW 138 "TRUNK_PASS is $pass, not place or check" }
 set cts $::env(BUILD_DIR)/cts
