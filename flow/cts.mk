@@ -52,6 +52,10 @@ export CTS_GATE_APART        = 3
 # Clock sinks other than clock gates and SRAMs
 export CTS_REGISTER_CELLS    = ^(DFF|SDF|DHL|DLL)
 
+# Least distance in x or in y between tree buffers, in um (flow/cts.tcl,
+# buffers apart)
+export CTS_BUFFER_APART      = 1
+
 # Leaf clusters and branches: fanout, load in fF, half perimeter in um
 export CTS_LEAF_SINKS        = 20
 export CTS_LEAF_LOAD         = 20

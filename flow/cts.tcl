@@ -211,9 +211,46 @@ proc snap_location {master x y} {
   return [list $x $y]
 }
 
+# Buffers apart
+# Leaf buffers of registers that lie intermixed have nearly one centre: in
+# run R20 the leaf buffers of three entry gates of lane queue 2, whose
+# registers share their rows, stood at one x in three adjacent rows, and
+# the router, entering their inputs there, landed one trunk net on M5 over
+# the pin-access limits (clknet_tree_379, 0.148 um), where the trunk stage
+# had planned a clear stack for each pin. A tree buffer therefore takes the
+# point nearest to its place, on a grid of CTS_BUFFER_APART um around it,
+# that lies at least that far in x or in y from every tree buffer placed
+# before it (apart_point, as the gates do). Buffers are binned by that grid,
+# so that each test reads the nine bins around the point.
+set buffer_apart [expr {round($::env(CTS_BUFFER_APART) * $dbu)}]
+set buffer_bins [dict create]
+set buffers_moved 0
+proc buffer_clear {px py apart} {
+  set bx [expr {$px / $::buffer_apart}]
+  set by [expr {$py / $::buffer_apart}]
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+      if {![dict exists $::buffer_bins $key]} { continue }
+      foreach point [dict get $::buffer_bins $key] {
+        lassign $point qx qy
+        if {abs($qx - $px) < $::buffer_apart && abs($qy - $py) < $::buffer_apart} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+# A buffer that moves later (gate buffers of long top nets, far roots) keeps
+# its first point in the bins.
+proc note_buffer {inst} {
+  lassign [centre $inst] x y
+  dict lappend ::buffer_bins [list [expr {$x / $::buffer_apart}] [expr {$y / $::buffer_apart}]] [list $x $y]
+}
+
 # New buffer at (x y) driving the given inputs, which all share one net. The
-# buffer's input joins that net. Returns the new buffer.
-proc add_buffer {master_name x y iterms} {
+# buffer's input joins that net. A buffer apart takes its point by
+# apart_point from the other tree buffers. Returns the new buffer.
+proc add_buffer {master_name x y iterms {apart 0}} {
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 65 "no cell $master_name" }
   set net [[lindex $iterms 0] getNet]
@@ -229,16 +266,24 @@ proc add_buffer {master_name x y iterms} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
-  lassign [snap_location $master {*}[clear_point $master $x $y]] x y
+  lassign [clear_point $master $x $y] x y
+  if {$apart} {
+    lassign [apart_point $master $x $y $::env(CTS_BUFFER_APART) buffer_clear] apart_x apart_y
+    if {$apart_x != $x || $apart_y != $y} { incr ::buffers_moved }
+    set x $apart_x
+    set y $apart_y
+  }
+  lassign [snap_location $master $x $y] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  note_buffer $inst
   return $inst
 }
 
 # One buffer at the centre of a group, sized by its load. A tree net longer
 # than CTS_LONG_WIRE takes at least CTS_LONG_WIRE_BUFFER, since its far end
 # adds the wire's own slew to the driver's.
-proc buffer_group {group depth {masters ""} {limits ""} {at ""}} {
+proc buffer_group {group depth {masters ""} {limits ""} {at ""} {apart 1}} {
   lassign [group_load $group] load dx dy
   if {$masters eq ""} {
     set masters $::buffers
@@ -256,7 +301,7 @@ proc buffer_group {group depth {masters ""} {limits ""} {at ""}} {
     set at [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   }
-  set inst [add_buffer [pick_buffer $load $masters $limits] {*}$at [lmap item $group {lindex $item 0}]]
+  set inst [add_buffer [pick_buffer $load $masters $limits] {*}$at [lmap item $group {lindex $item 0}] $apart]
   return [element [$inst findITerm A] $depth]
 }
 
@@ -368,8 +413,10 @@ proc build_tree {elements {masters ""} {limits ""} {at ""}} {
         }
       }
 
+      # The top buffer with its own cells is a gate buffer, which stays at
+      # its gate (the gate output is weak), so it is not moved apart.
       if {[llength $groups] == 1 && [llength $rest] == 0 && $masters ne ""} {
-        return [buffer_group [lindex $groups 0] [expr {$depth + 1}] $masters $limits $at]
+        return [buffer_group [lindex $groups 0] [expr {$depth + 1}] $masters $limits $at 0]
       }
       foreach group $groups {
         if {[llength $group] == 1} {
@@ -525,8 +572,20 @@ set gate_elements [dict create]
 # the clock tree an eleventh stage (trial T42).
 set gate_points {}
 set moved_apart 0
-proc apart_point {master x y} {
-  set apart [expr {round($::env(CTS_GATE_APART) * $::dbu)}]
+proc gate_clear {px py apart} {
+  foreach point $::gate_points {
+    lassign $point gx gy
+    if {abs($gx - $px) < $apart && abs($gy - $py) < $apart} { return 0 }
+  }
+  return 1
+}
+
+# Point nearest to (x y) on a grid of apart um around it, clear of the
+# blocked areas, in the same region as (x y), for which the command clear,
+# given the point and the grid in DBU, holds
+proc apart_point {master x y {apart_um ""} {clear gate_clear}} {
+  if {$apart_um eq ""} { set apart_um $::env(CTS_GATE_APART) }
+  set apart [expr {round($apart_um * $::dbu)}]
   set half_width  [expr {[$master getWidth] / 2}]
   set half_height [expr {[$master getHeight] / 2}]
   for {set distance 0} {$distance <= 16} {incr distance} {
@@ -542,17 +601,12 @@ proc apart_point {master x y} {
         if {$column != [column_of $x]} { continue }
         set rows [lindex $::columns $column 3]
         if {[row_of $py $rows] != [row_of $y $rows]} { continue }
-        set clear 1
-        foreach point $::gate_points {
-          lassign $point gx gy
-          if {abs($gx - $px) < $apart && abs($gy - $py) < $apart} { set clear 0; break }
-        }
-        if {!$clear} { continue }
+        if {![{*}$clear $px $py $apart]} { continue }
         return [list $px $py]
       }
     }
   }
-  utl::warn FLW 144 "no point apart from the other gates within 16 steps of its centre"
+  utl::warn FLW 144 "no point $apart_um um apart from the others within 16 steps of ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
   return [list $x $y]
 }
 
@@ -904,7 +958,7 @@ set clk_stages [connect_port clk $trunk]
 if {[llength [$clk_net getITerms]] != 1} {
   utl::error FLW 70 "clk still drives [llength [$clk_net getITerms]] pins after the tree"
 }
-puts "cts: clk tree of $clk_stages buffer stages to every register, $buffer_count buffers"
+puts "cts: clk tree of $clk_stages buffer stages to every register, $buffer_count buffers, $buffers_moved moved apart"
 
 # ----------------------------------------------------------------------------
 # reg_clk
@@ -952,19 +1006,130 @@ estimate_parasitics -placement
 set slew_limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CTS_SLEW_MARGIN)}]
 set sizes $::env(CTS_SLEW_BUFFERS)
 set resized 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+
+# Nets across an SRAM row
+# A tree net can join loads on both sides of an SRAM row, since the tree's
+# groups are bounded by load and span alone: in run R20 clknet_tree_786, a
+# BUFx24 south of the north SRAM row, drove two BUFx12f beside it and two
+# 47 um north across the row, read 57.0 ps at the far loads on the clock
+# stage's estimates and 48.1 ps once routed, the one clock pin over the
+# limit. Where such a net is over the target with the largest driver, the
+# loads across the row move to a second driver of the same cell, on the
+# same input net, beside the first, and the stage count stays. At the far
+# loads' centre instead, the second driver lengthened the input net, a gate
+# buffer's, across the row, and read 61.9 ps at its own input (trial T66);
+# beside the first, the far loads read 39.9 ps and the input net 35.5 ps
+# (trial T66, each read in a session of its own). Each net is split at
+# most once.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Load pins of the net across an SRAM row from its driver: the first SRAM
+# whose x range meets the loads' and that has loads wholly above and wholly
+# below it gives the loads on the side away from the driver. Empty if none.
+proc across_row {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $driver] != 1 || [llength $loads] < 2} { return "" }
+  lassign [centre_of [sta::sta_to_db_inst [get_cells -of_objects $driver]]] - driver_y
+  set places {}
+  foreach pin $loads {
+    lappend places [list $pin {*}[centre_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  foreach box $::macro_boxes {
+    if {[$box xMax] < $x0 || [$box xMin] > $x1} { continue }
+    set north {}
+    set south {}
+    foreach place $places {
+      set y [lindex $place 2]
+      if {$y >= [$box yMax]} { lappend north $place } elseif {$y <= [$box yMin]} { lappend south $place }
+    }
+    if {[llength $north] == 0 || [llength $south] == 0} { continue }
+    if {[llength $north] + [llength $south] != [llength $places]} { continue }
+    return [expr {$driver_y > ([$box yMin] + [$box yMax]) / 2 ? $south : $north}]
+  }
+  return ""
+}
+
+# The second driver is made through the timer's own netlist edits. Even so,
+# in trial T66 the timer of this session kept the moved loads' slews from
+# before the split (57.5 ps with the second driver at the far loads and
+# beside the first alike), so the passes after a split, the timing repair
+# and this stage's reports read those nets with their old slews; the figures
+# above were read in a session of their own, and every later stage reads
+# the database anew. The cause was not traced.
+set split [dict create]
+proc split_across_row {net far} {
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set cell [get_cells -of_objects $driver]
+  set lib_cell [get_lib_cells -of_objects $cell]
+  set input [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  set index [dict size $::split]
+  set name clkbuf_split_$index
+  set out_name clknet_split_$index
+  make_instance $name $lib_cell
+  set out [make_net $out_name]
+  connect_pin $out [get_pins $name/Y]
+  connect_pin $input [get_pins $name/A]
+  foreach place $far {
+    disconnect_pin $net [lindex $place 0]
+    connect_pin $out [lindex $place 0]
+  }
+  # The timer's new net may take a suffix to its name in the database.
+  [sta::sta_to_db_net $out] setSigType CLOCK
+  set inst [$::block findInst $name]
+  set master [$inst getMaster]
+  lassign [centre_of [sta::sta_to_db_inst $cell]] x y
+  set x [expr {$x + [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  set row [lindex [$::block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set x [expr {[$::core xMin] + round(($x - [$::core xMin]) / double($site_width)) * $site_width}]
+  set y [expr {[$::core yMin] + round(($y - [$::core yMin]) / double($row_height)) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set ::split [get_full_name $net] $name
+  puts [format "cts: %s splits %s across an SRAM row, %d loads to %s (net %s) at (%.1f, %.1f)" \
+    [get_full_name $cell] [get_full_name $net] [llength $far] $name [get_full_name $out] \
+    [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Three passes of repair, and a fourth that only reads the nets left over
+for {set pass 1} {$pass <= 4} {incr pass} {
   lassign [clock_network {clk reg_clk}] trunks leaves
   set over {}
+  set worst_of [dict create]
   foreach net [concat $trunks $leaves] {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
+    dict set worst_of [get_full_name $net] $worst
     if {$worst > $slew_limit} { lappend over $net }
   }
   puts "cts: clock slew pass $pass, [llength $over] nets over $slew_limit ps"
   set fixed_size [dict create]
   if {[llength $over] == 0} { break }
+  if {$pass == 4} {
+    foreach net $over {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} { continue }
+      dict set fixed_size [get_full_name $net] [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+    }
+    break
+  }
   foreach net $over {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} { continue }
@@ -973,18 +1138,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$step >= 0 && $step < [llength $sizes] - 1} {
       replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $step+1]] 0]
       incr resized
+    } elseif {$step == [llength $sizes] - 1 && ![dict exists $split [get_full_name $net]]
+              && [set far [across_row $net]] ne ""} {
+      split_across_row $net $far
     } else {
       dict set fixed_size [get_full_name $net] [get_property [get_lib_cells -of_objects $cell] name]
     }
   }
   estimate_parasitics -placement
 }
-puts "cts: clock slew repair resized $resized drivers"
+puts "cts: clock slew repair resized $resized drivers and split [dict size $split] nets across SRAM rows"
 
-# A gate, a gate buffer or a top-size driver is never resized here, so its
-# net is named for the tree settings to be mended.
+# A net left over the target after the third pass is named for the tree
+# settings to be mended: a gate, a gate buffer or a top-size driver is never
+# resized here, and a net resized in the third pass may still be over.
 dict for {net master} $fixed_size {
-  utl::warn FLW 84 "clock net $net over $slew_limit ps, its driver $master is not resized"
+  utl::warn FLW 84 [format "clock net %s reads %.1f ps, over %s ps, with its driver %s" \
+    $net [dict get $worst_of $net] $slew_limit $master]
 }
 
 detailed_placement
