@@ -15,27 +15,24 @@ core from (2.160, 2.160) to (240.030, 159.300) um. The outline was frozen
 with the RTL (run P8, 52% starting utilization). The block holds 16
 ``fakeram_256x64`` SRAMs in two rows, ten placement rows (2.7 um) in from the
 north and south core edges. Signals use M1 to M7, and M8 and M9 carry power
-only. The block is handed off as release 1.4, commit 600d30d, from run R18
-(``make signoff`` of a clean checkout of that commit) and its sign-off runs
-F31 to F39 (runs/r18_third_closing_run.rst). Release 1.4 is a power
-recovery: each SRAM is clocked through a clock gate of its own only in the
-cycles in which it is accessed, and its input registers load only before an
-access (specification, section 7.1); the block is placed, clocked and
-routed again on the same outline, pins and grid. Release 1.3 (commit
-c0dc0c9, run R14) kept the RTL of releases 1.0 to 1.2 (runs R8 to R11,
-commit 9013ecb to 4097513) and routed it again from the clock trunk on, so
-that every trunk segment lies on M6 and M7 beyond its pin's via stack
-(runs/r14_seventh_trunk_attempt.rst). Figures that this document gives from
-earlier runs are named by their run; those that release 1.4 changes
-(timing, clocks, drop, power, read-back) are given for R18 and its sign-off
-runs.
-
-The repository's head holds the RTL mends and the leaf layer rule of release
-1.5. Its second closing run R20 (commit b662b6d, runs/r20_closing_run.rst)
-is not a release: its sign-off run F42 passes every check but the record of
-release 1.4's figures and the open sustained-capture goal, but the clock
-report misses the trunk layers and the clock slew (section 8). Its views are
-not handed off.
+only. The block is handed off as release 1.5, commit a666406, from run R21
+(``make signoff`` of a clean clone of that commit, from the clock stage on,
+with run R20's synthesis, floorplan and placement, whose inputs that commit
+does not change) and its sign-off runs F44 to F47
+(runs/r21_closing_run.rst). Release 1.5 mends six RTL defects of release
+1.4, three of which lost data without a report or hung the block, and holds
+the clock leaf nets to M2 to M5; the block is synthesized, placed, clocked
+and routed again on the same outline, pins and grid. Release 1.4 (commit
+600d30d, run R18) was a power recovery: each SRAM is clocked through a
+clock gate of its own only in the cycles in which it is accessed, and its
+input registers load only before an access (specification, section 7.1).
+Release 1.3 (commit c0dc0c9, run R14) kept the RTL of releases 1.0 to 1.2
+(runs R8 to R11, commit 9013ecb to 4097513) and routed it again from the
+clock trunk on, so that every trunk segment lies on M6 and M7 beyond its
+pin's via stack (runs/r14_seventh_trunk_attempt.rst). Figures that this
+document gives from earlier runs are named by their run; those that release
+1.5 changes (timing, clocks, drop, power, scan chains, read-back) are given
+for R21 and its sign-off runs.
 
 A chip router meets the block's abstract (``replay_engine.lef``) obstructed
 over the whole die on M1 to M8, with the block's supply pins on M8 and M9:
@@ -123,19 +120,20 @@ derates, on the final database and its extracted parasitics.
 ==================== ======= ================== ======== =======
 Clock                Sinks   Insertion delay    Skew     Limit
 ==================== ======= ================== ======== =======
-``clk``              10,684  274.0 to 329.1 ps  55.1 ps  350 ps
-``clk``, SRAM pins   16      274.0 to 315.3 ps  -        350 ps
-``reg_clk``          33      100.2 to 111.3 ps  11.1 ps  350 ps
+``clk``              10,719  263.2 to 330.3 ps  67.1 ps  350 ps
+``clk``, SRAM pins   16      265.0 to 328.2 ps  -        350 ps
+``reg_clk``          33      90.6 to 100.2 ps   9.7 ps   350 ps
 ==================== ======= ================== ======== =======
 
-These are run R18's (release 1.4); the ``clk`` sinks count the 16 SRAM
-clock pins, which now lie behind their own clock gates, and the earliest
-sink is an SRAM clock pin. Its worst clock slew is 40.7 ps at SS (limit
-45 ps), the sign-off's 26.6 ps at TT, and the port skew that the sign-off
-reads at SS 23.5 ps for ``clk`` and 6.6 ps for ``reg_clk`` (F31). All 642
-trunk nets lie on M6 and M7 beyond their pins' via stacks (16,107.5 um, 0
-segments off). Release 1.3 (R14) read 269.3 to 322.6 ps for ``clk``, 289.5
-to 319.8 ps at the SRAM pins, 53.2 ps of skew and 39.2 ps of clock slew.
+These are run R21's (release 1.5); the ``clk`` sinks count the 16 SRAM
+clock pins, which lie behind their own clock gates. Its worst clock slew is
+37.9 ps at SS (limit 45 ps), the sign-off's 26.9 ps at TT, and the port
+skew that the sign-off reads at SS 32.8 ps for ``clk`` and 5.6 ps for
+``reg_clk`` (F44). All 614 trunk nets lie on M6 and M7 beyond their pins'
+via stacks (14,302.3 um, 0 segments off), and all 871 leaf nets on M2 to
+M5 (21,995.5 um, 0 segments off). Release 1.4 (R18) read 274.0 to
+329.1 ps for ``clk``, 55.1 ps of skew and 40.7 ps of clock slew, with 34
+leaf segments off M2 to M5 that no check judged then.
 
 4. Resets
 =========
@@ -184,33 +182,34 @@ block's own draw is the same power check without the adder
 which ``make signoff`` runs into ``build/signoff/draw``); a chip's power
 budget takes that figure, and its grid analysis the figure with the adder.
 The static drop limit of 2% per rail is the block's whole share, and the
-chip's own grid drop adds to it. The figures of release 1.4 are listed
-below, with release 1.3's.
+chip's own grid drop adds to it. The figures of release 1.5 are listed
+below, with release 1.4's.
 
-================================ ======================== ======================= =====
-Figure                           Release 1.4 (R18)        Release 1.3 (R14)       Runs
-================================ ======================== ======================= =====
-block power, sustained workload  26.71 mW                 61.56 mW                F32,
-                                                                                  F13
-power in the drop analysis       56.64 mW, adder included 61.56 mW, no adder      F31,
-                                                                                  F13
-static drop, VDD                 1.31% (9.14 mV at 0.7 V) 1.28% (8.9 mV)          F31,
-                                                                                  F13
-static drop, VSS                 1.26% (8.84 mV)          1.34% (9.4 mV)          F31,
-                                                                                  F13
-limit, each rail                 2%                       2%                      -
-SRAM power in the drop analysis  at least 2.0 mW each     2.42 mW each            F31,
-                                                                                  F5
-================================ ======================== ======================= =====
+================================ ======================== ======================== =====
+Figure                           Release 1.5 (R21)        Release 1.4 (R18)        Runs
+================================ ======================== ======================== =====
+block power, sustained workload  13.18 mW                 26.71 mW                 F45,
+                                                                                   F32
+power in the drop analysis       43.11 mW, adder included 56.64 mW, adder included F44,
+                                                                                   F31
+static drop, VDD                 0.91% (6.38 mV at 0.7 V) 1.31% (9.14 mV)          F44,
+                                                                                   F31
+static drop, VSS                 1.00% (6.98 mV)          1.26% (8.84 mV)          F44,
+                                                                                   F31
+limit, each rail                 2%                       2%                       -
+SRAM power in the drop analysis  at least 2.0 mW each     at least 2.0 mW each     F44,
+                                                                                   F31
+================================ ======================== ======================== =====
 
-Of the 26.71 mW, 7.72 mW are the clock pins of the accessed SRAMs (36.63 mW
-in release 1.3, with every SRAM clocked in every cycle), 4.80 mW the clock
-tree and 2.30 mW leakage (``scripts/power_groups.py`` on F32's instance
-power; runs/r18_third_closing_run.rst, section 5). The workload keeps one
-guest capturing and compacting, so four SRAMs are accessed; a chip that
-accesses more guests at once draws up to 2.29 mW more for each further SRAM
-clocked in every cycle. The SRAM model is characterised at 0.7 V and 25 C
-only and is used unscaled, so the SRAM figures are estimates.
+Of the 13.18 mW, 0.63 mW are the clock pins of the accessed SRAMs (7.72 mW
+in release 1.4), 3.69 mW the clock tree and 2.32 mW leakage
+(``scripts/power_groups.py`` on F45's instance power; specification,
+section 7). The SRAMs are clocked about a twelfth as often as in release
+1.4 in the same workload, for a cause not traced (specification, section
+7). A chip that accesses more guests at once draws up to 2.29 mW more for
+each further SRAM clocked in every cycle. The SRAM model is characterised
+at 0.7 V and 25 C only and is used unscaled, so the SRAM figures are
+estimates.
 
 5.1 Bump sites
 --------------
@@ -254,19 +253,21 @@ order ``test_mode``, ``scan_en``, ``scan_in[7]`` to ``scan_in[0]`` and
 6.1 Chains
 ----------
 
-The chains of run R7 are listed below. Runs R8 and R18 (release 1.4) have
-chains of the same lengths and polarities.
+The chains of run R21 (release 1.5) are listed below, 10,732 flops in all.
+Runs R7, R8 and R18 (release 1.4) had 10,697 flops, with chains 0 to 2, 4
+and 5 of 1,524 flops (input true) and chains 3 and 6 of 1,523 (input
+inverted).
 
 ======= =========== ======== ===================
 Chain   Clock       Length   ``scan_out`` gives
 ======= =========== ======== ===================
-0       ``clk``     1,524    input true
-1       ``clk``     1,524    input true
-2       ``clk``     1,524    input true
-3       ``clk``     1,523    input inverted
-4       ``clk``     1,524    input true
-5       ``clk``     1,524    input true
-6       ``clk``     1,523    input inverted
+0       ``clk``     1,529    input inverted
+1       ``clk``     1,529    input inverted
+2       ``clk``     1,529    input inverted
+3       ``clk``     1,528    input true
+4       ``clk``     1,529    input inverted
+5       ``clk``     1,529    input inverted
+6       ``clk``     1,528    input true
 7       ``reg_clk`` 31       input inverted
 ======= =========== ======== ===================
 
@@ -581,48 +582,28 @@ at FF unchanged (run H1, the views written again outside R14's build), and
 -1.35 to +0.10 ps at FF on 381. In release 1.4's run R18 it passes with
 every port at SS within +1.79 to +4.52 ps of the block (``rst_n`` and
 ``reg_rst_n`` +1.79 to +1.91 ps, ``reg_rdata`` +4.38 to +4.52 ps) and every
-port at FF within -1.32 to +0.11 ps. The views handed off with release 1.4
-are R18's. Release 1.3's views, R14's own, keep the two misses above.
+port at FF within -1.32 to +0.11 ps. In release 1.5's run R21 it passes
+with every port at SS within +1.58 to +4.50 ps of the block and every port
+at FF within -1.34 to +0.28 ps. The views handed off with release 1.5 are
+R21's. Release 1.3's views, R14's own, keep the two misses above.
 
 8. Open misses
 ==============
 
-The block is handed off from the routed database of run R18 (release 1.4)
+The block is handed off from the routed database of run R21 (release 1.5)
 with the miss below, listed in the sign-off's pending list with its
-figure. The release runs F33 and F39 (``signoff run --release``) report
-SIGNOFF FAIL on the sustained-capture goal, since a release allows no
-pending item; F33 also fails the record check, because it ran before the
-record run F34 wrote R18's figures (runs/r18_third_closing_run.rst,
-section 9). The clock trunk layers, a miss of releases 1.0 to 1.2 (3,453
-segments off M6 and M7), are met since release 1.3 (section 3.2), and the
-read-back at SS, a miss of release 1.3 (``rst_n`` -10.77 ps and
-``reg_rst_n`` +5.59 ps, bounds that ignore clock latency), is met in
-release 1.4 (section 7.1).
+figure. The release run F47 (``signoff run --release``) reports SIGNOFF
+FAIL on the sustained-capture goal, since a release allows no pending item
+(runs/r21_closing_run.rst, section 7). The clock trunk layers and the clock
+slew, which release 1.5's earlier candidate R20 missed (2 pin-access landings
+over the limits, 48.1 ps at one clock pin), are met in R21 (section 3.2),
+and the clock leaf nets lie on M2 to M5, which no check judged before
+release 1.5.
 
 ==================== ==================================== ==== ======================================
 Miss                 Figure                               Run  Cause
 ==================== ==================================== ==== ======================================
-sustained capture    129 writes per 1,000 cycles against  F31  one single-port SRAM per guest and
+sustained capture    129 writes per 1,000 cycles against  F44  one single-port SRAM per guest and
                      2,000; 920 without loss for 8,192         lane (specification, section 11)
                      cycles (``lossless``)
-==================== ==================================== ==== ======================================
-
-The head's closing run R20 (release 1.5's RTL, commit b662b6d,
-runs/r20_closing_run.rst) is not handed off. It meets the insertion delay
-(329.6 ps), the leaf layers (0 segments off M2 to M5), the equivalence check
-and the netlist's reset simulation, which the first closing run R19 missed,
-and it misses the two items below, which R19 met. Both are in the sign-off's
-pending list with their figures.
-
-==================== ==================================== ==== ======================================
-Miss                 Figure                               Run  Cause
-==================== ==================================== ==== ======================================
-clock trunk layers   2 segments off M6 and M7, both       R20  clknet_tree_647: the trunk route
-                     pin-access landings: M3 0.087 um          planned the stack of its BUFx24
-                     (limit 0.079) and M5 0.148 um             driver's Y pin away from the access
-                     (limit 0.114)                             point; clknet_tree_379: three BUFx12f
-                                                               trunk buffers at one x in three rows
-clock slew           48.1 ps at ``clkbuf_tree_777/A``     R20  clknet_tree_786, a BUFx24 driving four
-                     against 45 ps, 1 pin over                 BUFx12f over 30 by 47 um, over the
-                                                               tree's 37 ps target at the clock stage
 ==================== ==================================== ==== ======================================

@@ -664,9 +664,37 @@ region's edge changed the regions' depths and gave the tree an eleventh
 stage (trial T42). In run R18, whose tree equals trial T44's byte for
 byte, 127 of 206 gates moved, one of them (lane 0 guest 2's input gate) by
 24 um, where other gates and the SRAM halos left no nearer point in its
-region. The clock gates keep
+region. Tree buffers stand apart in the same way on a 1 um grid: each takes
+the point nearest to its place that lies at least 1 um in x or in y from
+every tree buffer placed before it, clear of the blocked areas and in the
+same region. Leaf buffers of registers that lie intermixed otherwise share
+one centre: in run R20 the leaf buffers of three entry gates of lane queue
+2 stood at one x in three adjacent rows, and the router landed the trunk
+net of one of them on M5 over the pin-access limits, where the trunk stage
+had planned a clear stack for each pin. A gate buffer stays at its gate,
+whose output is weak. On R20's placement (trial T66) 315 of 1,250 tree
+buffers move and the tree keeps ten stages; on a 2 um grid 560 moved, and
+22 clock nets read over the slew target at the clock stage, against 14 on
+the 1 um grid and 15 in R20. The clock gates keep
 their ICGx1 size, because the scan flush models only that cell. ``reg_clk``
 has a tree of its own, four stages from its M7 pin.
+
+The clock stage's slew repair gives a clock net over its target (the
+45 ps limit less an 8 ps margin, 37 ps) the next larger driver. A net whose driver is
+already BUFx24 and whose loads lie on both sides of an SRAM row instead
+gets a second BUFx24 beside the first, on the same input net, which drives
+the loads across the row; the stage count stays. The tree's groups are
+bounded by load and span alone, and in run R20 such a net, a BUFx24 south
+of the north SRAM row driving two BUFx12f beside it and two 47 um north
+across the row, read 57.0 ps at its far loads on the clock stage's
+estimates and 48.1 ps once routed, the one clock pin over the limit. In
+trial T66 the far loads read 39.9 ps with the second driver beside the
+first; placed at the far loads' centre, the second driver lengthened its
+input net, a gate buffer's, across the row, and read 61.9 ps at its own
+input. The clock stage's own timer keeps the moved loads' slews from before
+the split for the rest of that session (trial T66), so its later repair
+passes, its timing repair and its reports read those nets so; every later
+stage reads the database anew.
 
 Clock nets that drive no register or SRAM clock pin (the trunk and the
 branches) are routed on M6 and M7, each of their pins through one via stack
@@ -853,6 +881,31 @@ The latest ``clk`` sink is an input register of lane 2's SRAMs, behind its
 input gate, and the worst clock slew is at a load of lane 0 guest 3's
 input gate's top net, 45 um from its BUFx12 gate buffer.
 
+Release 1.5 builds the tree with the buffers apart and the split across an
+SRAM row above, and holds the leaf nets to M2 to M5. Its release run R21,
+on the final database with its extracted parasitics at SS
+(runs/r21_closing_run.rst, section 5):
+
+=============================== ==================== ========
+Figure                          Run R21              Limit
+=============================== ==================== ========
+``clk`` insertion delay         263.2 to 330.3 ps    350 ps
+``clk`` skew                    67.1 ps              -
+SRAM clock pins                 265.0 to 328.2 ps    350 ps
+worst clock slew                37.9 ps              45 ps
+``reg_clk`` insertion delay     90.6 to 100.2 ps     350 ps
+``reg_clk`` skew                9.7 ps               -
+trunk segments off M6 and M7    0 (614 trunk nets,   0
+                                14,302.3 um)
+trunk pin-access segments       8,142                -
+leaf segments off M2 to M5      0 (871 leaf nets,    0
+                                21,995.5 um)
+=============================== ==================== ========
+
+The latest ``clk`` sink is an input register of lane 0's SRAMs, and the
+worst clock slew is at a tree buffer's input on the top net of a packet
+place's gate buffer.
+
 7. Power
 ========
 
@@ -917,22 +970,29 @@ are not cut exactly as the estimate's parts: the read word and response
 entry fall under other sequential cells, and the clock gates of the input
 registers under the input registers.
 
-=================================== ============ ============
-Group                               Expected     R18
-=================================== ============ ============
-SRAM clock pins                     7.58 mW      7.72 mW
-SRAM other pins                     -            0.06 mW
-SRAM input registers and gates      0.40 mW      0.49 mW
-other sequential cells              -            4.59 mW
-clock tree                          6.5 mW       4.80 mW
-combinational cells                 -            6.75 mW
-leakage, every cell and SRAM        -            2.30 mW
-total                               about 30 mW  26.71 mW
-=================================== ============ ============
+=================================== ============ ============ ============
+Group                               Expected     R18          R21
+=================================== ============ ============ ============
+SRAM clock pins                     7.58 mW      7.72 mW      0.63 mW
+SRAM other pins                     -            0.06 mW      0.00 mW
+SRAM input registers and gates      0.40 mW      0.49 mW      0.20 mW
+other sequential cells              -            4.59 mW      3.21 mW
+clock tree                          6.5 mW       4.80 mW      3.69 mW
+combinational cells                 -            6.75 mW      3.12 mW
+leakage, every cell and SRAM        -            2.30 mW      2.32 mW
+total                               about 30 mW  26.71 mW     13.18 mW
+=================================== ============ ============ ============
 
-The clock tree (4.80 mW against 6.5 mW) and the combinational cells (6.75
-mW against 8.94 mW in release 1.3, which the estimate kept) account for
-most of the difference.
+In R18 the clock tree (4.80 mW against 6.5 mW) and the combinational cells
+(6.75 mW against 8.94 mW in release 1.3, which the estimate kept) account
+for most of the difference. Release 1.5's run R21 measured 13.18 mW (sign-off
+run F45; runs/r21_closing_run.rst, section 6), grouped in the last column
+the same way. Its SRAM clock pins draw 0.63 mW against R18's 7.72 mW, so
+its SRAMs are clocked about a twelfth as often in the workload, and the
+combinational cells half as much. The cause was not traced. Two RTL mends
+of release 1.5 start fewer compaction passes: none on a guest whose
+overflow bit is set, and none on a log unchanged since its last pass
+(section 4.3), and the workload's guest loses writes once its rings fill.
 
 For the static drop analysis every SRAM must count at least 2.0 mW, as if
 it were accessed in every cycle at 850 MHz. An idle, gated SRAM books only

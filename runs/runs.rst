@@ -185,6 +185,12 @@ R20    final, GDS          1024       +6.6         0.0          +8.8   0        
 F42    sign-off of R20     1024       pass         pass         pass   -          0      82,488 inst.  r20_closing_run.rst
 F43    power of R20        1024       -            -            -      -          -      -             r20_closing_run.rst
 T65    trunk check on R20  1024       -            -            -      0          -      -             r20_closing_run.rst
+T66    clock stage on R20  1024       -            -            -      -          -      -             r21_closing_run.rst
+R21    final, GDS          1024       +7.2         0.0          +5.4   0          0      82,501 inst.  r21_closing_run.rst
+F44    sign-off of R21     1024       pass         pass         pass   -          0      82,501 inst.  r21_closing_run.rst
+F45    power of R21        1024       -            -            -      -          -      -             r21_closing_run.rst
+F46    record run on R21   1024       pass         pass         pass   -          0      82,501 inst.  r21_closing_run.rst
+F47    release run on R21  1024       pass         pass         pass   -          0      82,501 inst.  r21_closing_run.rst
 ====== =================== ========== ============ ============ ====== ========== ====== ============= ==============================
 
 Cell counts are placed standard cells without taps; P1 and P2 also have
@@ -427,3 +433,13 @@ figures alone and leaves the sustained-capture goal open, and F43 its power
 check without the SRAM adder. T65 is R20's clock stage database taken
 through the trunk stage of the check rule committed after R20, the global
 route and the trunk route, on three threads.
+
+T66 is the clock stage's tree and repair steps of the buffers apart and the
+split across an SRAM row on R20's placement, in three tries. R21 is the
+third closing run of release 1.5, ``make signoff NUM_THREADS=8`` on a clean
+clone of commit a666406 from the clock stage on, with R20's synthesis,
+floorplan and placement; F44 is its sign-off run, which leaves the
+sustained-capture goal and the record of release 1.4's figures open, F45
+its power check without the SRAM adder, F46 the record run that wrote
+R21's figures to runs/signoff.csv, and F47 the release run on the release
+records, which fails on the sustained-capture goal alone.

@@ -2,18 +2,13 @@
 
 The replay engine is the command-replay context-restore engine of an automotive GPU front end. It logs the register writes that the decoder performs for each of four hypervisor guests in 16 single-port SRAMs (`fakeram_256x64`, one per guest and lane), compacts each guest's log so that only the writes that still matter survive, and replays a guest's log into the decoder as 128-bit burst beats when that guest is restored. It is one flat block on ASAP7 with a core clock of 850 MHz at SS (0.63 V, 100 C), closed on an automotive set-up with aging derates.
 
-![Final placement of release run R18 (release 1.4) without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
+![Final placement of release run R21 (release 1.5) without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.5 is not made yet, and the block is not signed off.** The head holds release 1.5's RTL, tests and flow: six RTL defects of release 1.4 are mended, three of which lost data without a report or hung the block, and the clock leaf nets are held to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on the head's (runs B6 and B7). Its second closing run R20 (commit b662b6d, runs/r20_closing_run.rst; the first, R19, is in runs/r19_release_1_5.rst) is not a release. Its sign-off run F42 passes every check but the record, which compares with release 1.4's figures, and leaves the sustained-capture goal open, as release 1.4's runs did. The project's clock report on R20 misses two targets that release 1.4 met:
+**Release 1.5 is commit a666406 (run R21, runs/r21_closing_run.rst).** It mends six RTL defects of release 1.4, three of which lost data without a report or hung the block, and holds the clock leaf nets to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on release 1.5's (runs B6 and B7). R21 is `make signoff NUM_THREADS=8` on a clean clone of a666406 with an empty HOME, from the clock stage on, with the synthesis, floorplan and placement of the earlier candidate R20, whose inputs a666406 does not change (record, section 4). The block is not signed off: its release run F47 fails on the sustained-capture goal alone, as release 1.4's release run did, and its sign-off run F44 leaves that goal and the record of release 1.4's figures open, both on the pending list. The record run F46 wrote R21's figures to runs/signoff.csv.
 
-- Clock trunk layers: 2 segments off M6 and M7, both pin-access landings over the limits: `clknet_tree_647` on M3 at 0.087 um (limit 0.079) at the Y pin of its BUFx24 driver, whose via stack the trunk route planned away from the router's access point, and `clknet_tree_379` on M5 at 0.148 um (limit 0.114) at one of three BUFx12f trunk buffers standing at one x in three rows. Three trunk mend rounds left both.
-- Clock slew: 48.1 ps at `clkbuf_tree_777/A` against 45 ps, one pin over. Its net, a BUFx24 driving four BUFx12f over 30 by 47 um, was over the tree's 37 ps target already at the clock stage, with no larger driver.
+R21 meets every target that release 1.4 met. Among its figures: setup +7.2 ps and hold +5.38 ps (F44 `slack`), data slew 81.5 ps, clock insertion delay 330.3 ps at most to the `clk` sinks (limit 350 ps, ten tree stages), clock slew 37.9 ps at SS (limit 45 ps), 0 trunk segments off M6 and M7, 0 leaf segments off M2 to M5, drop 0.91% (VDD) and 1.00% (VSS), power 43.11 mW with the SRAM adder and 13.18 mW without it (F44, F45), 79,879 cells with 10.26% SLVT, 52.19% utilization at the floorplan, every scan chain flushing (8 chains, 10,732 flops), the four-state reset simulation passing on the RTL and on the synthesized netlist (40 runs each), equivalence 6 of 6, gate simulation 24 of 24, every hand-off view read back within 5 ps, mutants 27 of 30 and 19 of 20, coverage 99.7% of lines and 98.8% of branches.
 
-R20 meets the targets that R19 missed: clock insertion delay 329.6 ps at most to the `clk` sinks (limit 350 ps, ten tree stages), 0 leaf segments off M2 to M5, the equivalence check (F42, 6 of 6), gate simulation (24 of 24) and the four-state reset simulation of the synthesized netlist (40 of 40 runs). Its other figures: setup +6.56 ps and hold +8.81 ps (F42 `slack`), data slew 82.8 ps, drop 0.91% (VDD) and 1.00% (VSS), power 43.11 mW with the SRAM adder and 13.17 mW without it (F42, F43), 79,866 cells with 10.26% SLVT, 52.19% utilization at the floorplan, every scan chain flushing (8 chains, 10,732 flops), every hand-off view read back within 5 ps, mutants 27 of 30 and 19 of 20, coverage 99.7% of lines and 98.8% of branches. The record and release runs that a release needs were not made.
-
-The last release is 1.4 (commit 600d30d, run R18), whose RTL has the defects that the head mends.
-
-Changes on the head since release 1.4 (commit 600d30d), all in R20 but the trunk stage's check rule:
+Release 1.5 changes since release 1.4 (commit 600d30d):
 
 - A clear of a guest whose ring is full keeps every write logged after its cut (commit e8e566e). The guest's rings are held open from the cut to the tail update, and every capture is urgent while the clear waits for its lanes, so the window lasts at most 13 cycles. A write that is lost sets the overflow bit, which the clear no longer clears over it.
 - No compaction pass starts on a guest whose overflow bit is set (commit e8e566e). Lost writes advance the stamp, so a guest's entries could span 2,048 stamps or more, and the merge of a later pass deadlocked. The specification's section 2.2 gives the span bound of 1,056 that holds while a guest has lost no write.
@@ -25,8 +20,9 @@ Changes on the head since release 1.4 (commit 600d30d), all in R20 but the trunk
 - Synthesis applies each active-low synchronous reset through a kit gate at the flop's D pin (flow/sync_reset_map.v, commit c77a626), since ABC had folded it into the state logic of `context_control`, which left two state bits unknown in R19's four-state netlist simulation.
 - The clock tree hangs an input gate's branch on its trunk tap where the branch is as deep as the deepest region root can be (commit 4c08432); in R19 two such branches gave their region, and the tree, an eleventh stage.
 - The scan reorder moves a chain's tail from the pin after any buffer that also drives other loads (commit d513aa3), which broke the register file's equivalence in R19.
-- After R20 and not yet in a full run: the trunk stage's check passes also move a cell with a pin whose only stack starts away from the router's access point (trial T65 on R20's tree: no such stack at the trunk route, `clknet_tree_647`'s landing gone, `clknet_tree_379`'s left).
-- Tests: two extra benches of the top in the sign-off configuration (tb/replay_engine_clear_tb.sv, tb/replay_engine_status_tb.sv) and a unit bench of the register port (tb/unit/reg_port_reset_tb.sv, `make reg_port_bench`, with the fault case `make reg_port_bench_fault`), each of whose tests fails on release 1.4's RTL (run B6) and passes on the head's (B7). The locked bench is unchanged and passes.
+- The trunk stage's check passes also move a cell with a pin whose only via stack starts away from the router's access point (commit 7f03c94); in R20 such a stack left a trunk landing on M3 over the pin-access limit, and in R21 no stack starts away from its access point.
+- Tree buffers stand at least 1 um apart in x or in y, as the clock gates stand 3 um apart, and the clock stage's slew repair gives a tree net whose driver is already BUFx24 and whose loads lie on both sides of an SRAM row a second BUFx24 beside the first for the loads across the row (commit a666406). In R20 three leaf buffers stood at one x in three rows, where a trunk net landed on M5 over the limit, and one such net read 48.1 ps at a clock pin; R21 reads 37.9 ps at the worst clock pin.
+- Tests: two extra benches of the top in the sign-off configuration (tb/replay_engine_clear_tb.sv, tb/replay_engine_status_tb.sv) and a unit bench of the register port (tb/unit/reg_port_reset_tb.sv, `make reg_port_bench`, with the fault case `make reg_port_bench_fault`), each of whose tests fails on release 1.4's RTL (run B6) and passes on release 1.5's (B7). The locked bench is unchanged and passes.
 - Documents: eleven gaps of the interface description closed and one false note of the performance document removed, with the reference model's compaction start following the RTL.
 
 Release 1.4 is commit 600d30d (run R18, runs/r18_third_closing_run.rst), a power recovery on release 1.3's targets: each SRAM is clocked only in the cycles in which it is accessed, and its input registers load only before an access (RTL change after freeze, commit 94784d9; specification, section 7.1). R18, `make signoff NUM_THREADS=8` on a clean checkout of 600d30d (10,098 s), met every target of release 1.3 and drew 26.71 mW in the sustained workload (F32), against 61.56 mW in release 1.3. Its release run F39 failed on the sustained-capture goal alone. Its leaf clock nets took the signal layers (34 segments, 308.0 um, off M2 to M5), which no check judged.
@@ -50,49 +46,47 @@ Release 1.3 is commit c0dc0c9 (run R14, runs/r14_seventh_trunk_attempt.rst). R14
 
 Release 1.2 is commit 4097513 (run R11, runs/r12_release_1_2.rst), release 1.1 commit 30f3bbc (run R10, runs/r11_release_1_1.rst) and release 1.0 commit f846a74 (run R9, runs/r10_release.rst). Release 1.2 changed the testbench only; releases 1.0 to 1.2 made the same design, and their clock trunks left 3,453 segments off M6 and M7. Six attempts at the trunk layers came before the seventh: trunk buffer placement (R5 to R7), guides held to M6 and M7 (R8), the trunk routed again alone (T2, T3), trunk wiring written by the flow (T4 to T8), the trunk drawn in corridors (T9 to T14), and that trunk checked at the trunk stage and held through the signal route (T15 to T20, R13), which stopped at a trial gate that counted the bare checker's markers, false ones included.
 
-Open items of the head, each in signoff/pending with its figure:
+Open item of release 1.5, in signoff/pending with its figure:
 
-- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F42). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
-- **Clock trunk layers** in R20: 2 segments off M6 and M7, pin-access landings of 0.087 um on M3 and 0.148 um on M5 (own clock report).
-- **Clock slew** in R20: 48.1 ps at `clkbuf_tree_777/A` against 45 ps (own clock report).
+- **Sustained capture**, one guest at 2 writes a cycle: 129 writes per 1,000 cycles against the goal of 2,000 (F44). One single-port SRAM per guest and lane, as the architecture fixes, cannot carry the capture and the compaction of one guest at that rate; the specification derives the bound (about 930 for the bench workload), and the highest rate without a lost write is 920 per 1,000 cycles for 8,192 cycles (bench run `lossless`).
 
-Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps, R14); release 1.4's views meet the tolerance on every port (model writer of commit e298ab5).
+Release 1.3's own hand-off views keep their read-back misses at SS (`rst_n` -10.77 ps, `reg_rst_n` +5.59 ps, R14); the views of releases 1.4 and 1.5 meet the tolerance on every port (model writer of commit e298ab5).
 
 ## Targets and results
 
-The table gives the figures of the head's closing run R20 (commit b662b6d, runs/r20_closing_run.rst), which is not a release, beside those of release 1.4 (commit 600d30d, run R18), the last release; the state is the head's. Each figure names its run in runs/runs.rst. R20 and its sign-off runs F42 and F43 were made from one clean clone taken from commit c77a626 to commit b662b6d before the stages that each commit changed (record, section 4); the head's later commits change the trunk stage's check rule, the signal mend's code without changing what it does, and documents. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d (F39 with the recorded figures and the pending list of the release records). Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL; F31 and F42 repeat the mutant and coverage figures on release 1.4's and the head's RTL.
+The table gives the figures of release 1.5's run R21 (commit a666406, runs/r21_closing_run.rst) beside those of release 1.4 (commit 600d30d, run R18). Each figure names its run in runs/runs.rst. R21 and its sign-off runs F44 to F46 were made from one clean clone of commit a666406, and the release run F47 from a clean clone of the release records' commit. Run R18 and its sign-off runs F31 to F39 were made from clean checkouts of commit 600d30d (F39 with the recorded figures and the pending list of the release records). Bench run B4 (doc/verification.rst) was made at commit 780853e on the frozen RTL; F31 and F44 repeat the mutant and coverage figures on release 1.4's and release 1.5's RTL.
 
-| Target | Limit | Head, R20 (commit b662b6d) | Run | Release 1.4 (R18, commit 600d30d) | State on the head |
+| Target | Limit | Release 1.5 (R21, commit a666406) | Run | Release 1.4 (R18, commit 600d30d) | State |
 |---|---|---|---|---|---|
-| First replayed beat after the request | at most 9 cycles | 8 | F42 `bench` | 8 | met |
-| Full-guest restore | 300 cycles (goal) | 285 | F42 `bench` | 285 | met |
-| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | F42 `bench` | 4,000 | met |
-| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless` in B5, model 947, bound about 930) | F42; B5 | 129 | open, in signoff/pending |
-| Power, sustained workload, block's own draw | at most 40 mW | 13.17 mW (specification's estimate about 30 mW; cause of the drop from release 1.4 not traced) | F43 `power` | 26.71 mW | met |
-| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 43.11 mW | F42 `power` | 56.64 mW | recorded; differs from release 1.4's record, in signoff/pending |
-| Setup at every mode and corner, routed, derates in | 0 | +6.56 ps (func, SS) | F42 `slack` | +6.5 ps | met |
-| Hold at SS, TT and FF, routed | 0 | +8.81 ps (FF, both modes) | F42 `slack` | +4.7 ps | met |
-| Max transition, data | 90 ps | 82.8 ps worst at SS, none over at SS, TT or FF | F42 `electrical` | 81.9 ps | met |
-| Clock insertion delay | at most 350 ps, planned 300 | 264.7 to 329.6 ps to `clk` sinks, SRAM clock pins 264.7 to 325.3 ps, 100.7 ps to `reg_clk` sinks, skew 64.9 ps, ten stages (own report) | R20 | 274.0 to 329.1 ps, skew 55.1 ps | met |
-| Clock slew | 45 ps at SS | 48.1 ps at `clkbuf_tree_777/A`, 1 pin over (own report at SS); 26.3 ps (sign-off, TT) | R20, F42 `clocks` | 40.7 ps, 26.6 ps | missed, in signoff/pending |
-| Clock trunk on M6 and M7 | every segment beyond pin access | 2 segments off M6 and M7, pin-access landings of 0.087 um on M3 and 0.148 um on M5; 14,301.8 um of trunk wire, 8,122 pin-access segments | R20, own report | 0 segments (16,107.5 um) | missed, in signoff/pending |
-| Clock leaf nets on M2 to M5 | every segment beyond pin access | 0 segments off M2 to M5, 21,985.4 um of leaf wire | R20, own report | 34 segments (308.0 um), not judged then | met |
-| Static IR drop per rail | at most 2% | VDD 0.91%, VSS 1.00%, every SRAM at 2.0 mW at least | F42 `ir` | 1.31%, 1.26% | met |
-| DRC, LVS, routing | no marker | none; DRC in one draw of 85 of 425 windows | F42 | none; five draws over at least 207 windows | met |
-| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 79,866 in the final database with the tree and repairs, `WINDOW` = 1024 | R20, floorplan check | 77,692 | met |
-| SLVT share | at most 35% | 10.26% (8,193 of 79,866 final cells) | R20, floorplan check | 11.11% | met |
-| Starting utilization | 52% | 52.19% at the floorplan | R20, floorplan check | 52.03% | met |
-| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F42 `goals` | same | met |
-| Scan | every chain flushes | 8 chains, 10,732 flops, on the final netlist | R20 | 8 chains, 10,697 flops | met |
-| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the synthesized netlist pass | R20 | pass | met |
-| Bench runs | all pass | 16 of 16 with the locked bench | F42 | 16 of 16 | met |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | F42 | 27 of 30, 19 of 20 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | F42 | 99.7%, 98.9% | met |
-| Hand-off views | every view written and checked | every view, the LEF read by OpenROAD | R20, `make handoff` | every view | met (not handed off, since R20 is not a release) |
-| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 415 of 415 ports within +1.60 to +4.50 ps; hold at FF: 381 of 381 within -1.32 to +0.12 ps | R20, `make handoff` | 415 and 381 ports within the tolerance | met |
-| Record of the release figures | the last release's figures in runs/signoff.csv | power_mw 43.109 against 56.642 and excepted_endpoints 6,897 against 6,853 differ; recorded only with a release | F42 `record` | recorded by F34 | open, in signoff/pending |
+| First replayed beat after the request | at most 9 cycles | 8 | F44 `bench` | 8 | met |
+| Full-guest restore | 300 cycles (goal) | 285 | F44 `bench` | 285 | met |
+| Burst capture, 4 writes a cycle | 4,000 per 1,000 cycles | 4,000 | F44 `bench` | 4,000 | met |
+| Sustained capture, one guest at 2 writes a cycle | 2,000 per 1,000 cycles | 129 (first loss at 2 writes a cycle); the highest lossless rate is 920 per 1,000 cycles for 8,192 cycles (`lossless` in B5, model 947, bound about 930) | F44; B5 | 129 | open, in signoff/pending |
+| Power, sustained workload, block's own draw | at most 40 mW | 13.18 mW (specification's estimate about 30 mW; the SRAMs are clocked about a twelfth as often as in release 1.4, cause not traced) | F45 `power` | 26.71 mW | met |
+| Power in the drop analysis, SRAM adder of 1.871 mW each | - | 43.11 mW | F44 `power` | 56.64 mW | recorded (F46) |
+| Setup at every mode and corner, routed, derates in | 0 | +7.2 ps (func, SS) | F44 `slack` | +6.5 ps | met |
+| Hold at SS, TT and FF, routed | 0 | +5.38 ps (FF, both modes) | F44 `slack` | +4.7 ps | met |
+| Max transition, data | 90 ps | 81.5 ps worst at SS, none over at SS, TT or FF | F44 `electrical` | 81.9 ps | met |
+| Clock insertion delay | at most 350 ps, planned 300 | 263.2 to 330.3 ps to `clk` sinks, SRAM clock pins 265.0 to 328.2 ps, 100.2 ps to `reg_clk` sinks, skew 67.1 ps, ten stages (own report) | R21 | 274.0 to 329.1 ps, skew 55.1 ps | met |
+| Clock slew | 45 ps at SS | 37.9 ps at `clkbuf_tree_190/A` (own report at SS); 26.9 ps (sign-off, TT) | R21, F44 `clocks` | 40.7 ps, 26.6 ps | met |
+| Clock trunk on M6 and M7 | every segment beyond pin access | 0 segments off M6 and M7, 14,302.3 um of trunk wire, 8,142 pin-access segments | R21, own report | 0 segments (16,107.5 um) | met |
+| Clock leaf nets on M2 to M5 | every segment beyond pin access | 0 segments off M2 to M5, 21,995.5 um of leaf wire | R21, own report | 34 segments (308.0 um), not judged then | met |
+| Static IR drop per rail | at most 2% | VDD 0.91%, VSS 1.00%, every SRAM at 2.0 mW at least | F44 `ir` | 1.31%, 1.26% | met |
+| DRC, LVS, routing | no marker | none; DRC in one draw of 85 of 425 windows | F44 | none; five draws over at least 207 windows | met |
+| Placed cells | about 70,000 (corrected planned size; first estimate about 48,000), ceiling 96,000 | 79,879 in the final database with the tree and repairs, `WINDOW` = 1024 | R21, floorplan check | 77,692 | met |
+| SLVT share | at most 35% | 10.26% (8,199 of 79,879 final cells) | R21, floorplan check | 11.11% | met |
+| Starting utilization | 52% | 52.19% at the floorplan | R21, floorplan check | 52.03% | met |
+| Outline at RTL freeze | 39,100 to 39,105 um2 | 242.190 x 161.460 um, 39,104 um2 | F44 `goals` | same | met |
+| Scan | every chain flushes | 8 chains, 10,732 flops, on the final netlist | R21 | 8 chains, 10,697 flops | met |
+| Four-state reset simulation | no unknown control output | 40 runs on the RTL and 40 on the synthesized netlist pass | R21 | pass | met |
+| Bench runs | all pass | 16 of 16 with the locked bench | F44 | 16 of 16 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | F44 | 27 of 30, 19 of 20 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | F44 | 99.7%, 98.9% | met |
+| Hand-off views | every view written and checked | every view, the LEF read by OpenROAD | R21, `make handoff` | every view | met |
+| Hand-off read-back | every port within 5 ps of the block's own timing | setup at SS: 415 of 415 ports within +1.58 to +4.50 ps; hold at FF: 381 of 381 within -1.34 to +0.28 ps | R21, `make handoff` | 415 and 381 ports within the tolerance | met |
+| Record of the release figures | the release's figures in runs/signoff.csv | R21's 17 figures written (F46); F47 passes the record | F46, F47 `record` | recorded by F34 | met |
 
-The candidate runs R16 and R17 and the trials before R18 are listed in their records (runs/r16_power_recovery.rst, runs/r17_second_closing_run.rst, runs/r18_third_closing_run.rst).
+The candidate runs R19 and R20 of release 1.5 and the trials before R21 are listed in their records (runs/r19_release_1_5.rst, runs/r20_closing_run.rst, runs/r21_closing_run.rst), those of release 1.4 in runs/r16_power_recovery.rst, runs/r17_second_closing_run.rst and runs/r18_third_closing_run.rst.
 
 The design is flat, so the sign-off's timing is already flat timing, and no separate flat-timing script is needed.
 
