@@ -134,7 +134,7 @@ Every command runs from the root of the checkout, and every product goes under `
 | `make check_slvt_fault`, `make gds_fault`, `make clock_report_fault`, `make clock_report_layer_fault`, `make clock_report_leaf_fault`, `make clock_report_pin_access_fault`, `make scan_reorder_fault`, `make handoff_fault`, `make handoff_readback_fault` | fault cases that each check must refuse |
 | `make model` | reference-model self-test and both Rumur models (outside CI; needs the Debian package rumur) |
 
-The test command is `bash .ci/run`. It synthesizes and places the design and runs the reset simulation, the register port's unit bench, the scan stitch, the floorplan check, the scan flush and the fault case of each. It also runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the global placement (`--early build/place/5_global.odb`). Steps that do not depend on one another run side by side. The scan flush and the early sign-off read the global placement while legalization goes on, and the floorplan checks read the legalized database, because global placement leaves cells in the SRAM keep-outs. It took 979 s on eight threads on a fresh clone of commit e1ae891 with an empty HOME on an otherwise idle machine, and 1,109 s on a fresh clone of commit 2932180 (release records) on an otherwise idle machine, within the 20-minute aim, and 1,398 s on a fresh clone of commit 7f1daea while run R8 shared the machine. On a fresh clone of commit f38eff3 (release 1.1 records) with an empty HOME it passed all 14 steps in 1,903 s, while the release and record runs of the sign-off command shared the machine. On a fresh clone of commit bb2596d with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,019 s. On a fresh clone of commit 9f1efd0 (release 1.2's code, before its records) with an empty HOME it passed all 14 steps in 920 s, while a router-checker run of trial T14 shared the machine for its first nine minutes. On a fresh clone of commit afdd1f2 (release 1.2's records and the bench commit after it) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,038 s. On a fresh clone of commit 61b04d2 (the sixth trunk attempt's record, with the attempt's flow taken out again) with an empty HOME on an otherwise idle machine it passed all 14 steps in 854 s. On a fresh clone of commit 0087a92 (release 1.3's flow and the trial gate's fix, before the release records) with an empty HOME it passed all 14 steps in 840 s, while the closing run R14 shared the machine. On a fresh clone of commit 17d4bd9 (the procedures shared after the release) with an empty HOME it passed all 14 steps in 795 s, while a detailed route that checks that commit shared the machine. On a fresh clone of commit 72b2428 (one report parser for the trial check and the signal mend) with an empty HOME it passed all 14 steps in 826 s, while a trunk route that checks that commit shared the machine. On a fresh clone of commit db9f035 (the release 1.4 candidate of closing run R16) with an empty HOME it passed all 14 steps in 880 s, while R16 shared the machine. On a fresh clone of commit a2ec614 (release 1.4's records) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,108 s, and its placement equalled R18's byte for byte. On a fresh clone of commit bef3ba0 (R20's records) with an empty HOME on an otherwise idle machine it passed all 16 steps in 1,028 s. Placement takes most of it, and global placement alone 918 to 976 s on a loaded machine, so the time follows the machine's load (placement took 790 s in the first run and 1,174 s in the second).
+The test command is `bash .ci/run`. It synthesizes and places the design and runs the reset simulation, the register port's unit bench, the scan stitch, the floorplan check, the scan flush and the fault case of each. It also runs the sign-off command on the sources with mutants and coverage (`signoff run signoff/replay_engine.toml --only lock,design,bench,coverage,mutants`) and on the global placement (`--early build/place/5_global.odb`). Steps that do not depend on one another run side by side. The scan flush and the early sign-off read the global placement while legalization goes on, and the floorplan checks read the legalized database, because global placement leaves cells in the SRAM keep-outs. It took 979 s on eight threads on a fresh clone of commit e1ae891 with an empty HOME on an otherwise idle machine, and 1,109 s on a fresh clone of commit 2932180 (release records) on an otherwise idle machine, within the 20-minute aim, and 1,398 s on a fresh clone of commit 7f1daea while run R8 shared the machine. On a fresh clone of commit f38eff3 (release 1.1 records) with an empty HOME it passed all 14 steps in 1,903 s, while the release and record runs of the sign-off command shared the machine. On a fresh clone of commit bb2596d with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,019 s. On a fresh clone of commit 9f1efd0 (release 1.2's code, before its records) with an empty HOME it passed all 14 steps in 920 s, while a router-checker run of trial T14 shared the machine for its first nine minutes. On a fresh clone of commit afdd1f2 (release 1.2's records and the bench commit after it) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,038 s. On a fresh clone of commit 61b04d2 (the sixth trunk attempt's record, with the attempt's flow taken out again) with an empty HOME on an otherwise idle machine it passed all 14 steps in 854 s. On a fresh clone of commit 0087a92 (release 1.3's flow and the trial gate's fix, before the release records) with an empty HOME it passed all 14 steps in 840 s, while the closing run R14 shared the machine. On a fresh clone of commit 17d4bd9 (the procedures shared after the release) with an empty HOME it passed all 14 steps in 795 s, while a detailed route that checks that commit shared the machine. On a fresh clone of commit 72b2428 (one report parser for the trial check and the signal mend) with an empty HOME it passed all 14 steps in 826 s, while a trunk route that checks that commit shared the machine. On a fresh clone of commit db9f035 (the release 1.4 candidate of closing run R16) with an empty HOME it passed all 14 steps in 880 s, while R16 shared the machine. On a fresh clone of commit a2ec614 (release 1.4's records) with an empty HOME on an otherwise idle machine it passed all 14 steps in 1,108 s, and its placement equalled R18's byte for byte. On a fresh clone of commit bef3ba0 (R20's records) with an empty HOME on an otherwise idle machine it passed all 16 steps in 1,028 s. On a fresh clone of commit bbbcc38 (release 1.5's records) with an empty HOME on an otherwise idle machine it passed all 16 steps in 922 s. Placement takes most of it, and global placement alone 918 to 976 s on a loaded machine, so the time follows the machine's load (placement took 790 s in the first run and 1,174 s in the second).
 
 The project needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13 for the reset simulation, the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME`, KLayout's Python module, and the machine's `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
