@@ -12,6 +12,24 @@ if {$step ni {tree repair}} {
   utl::error FLW 63 "CTS_STEP must be tree or repair, not $step"
 }
 
+# Centre of an instance, and the legal row and site near a point, inside
+# the core (both steps; each sets core, site_width and row_height)
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc snap_location {master x y} {
+  set core $::core
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set x [expr {[$core xMin] + round(($x - [$core xMin]) / double($::site_width)) * $::site_width}]
+  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($::row_height)) * $::row_height}]
+  return [list $x $y]
+}
+
 # ============================================================================
 # Tree step: builds both clock trees in the placed database
 # ============================================================================
@@ -50,11 +68,6 @@ proc pin_cap {iterm} {
     dict set ::pin_caps $key [get_property $lib_pin capacitance]
   }
   return [dict get $::pin_caps $key]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # An element is a clock input still to be driven: {iterm x y cap depth},
@@ -199,18 +212,6 @@ proc clear_point {master x y} {
   return [lrange $best 1 2]
 }
 
-# Legal row and site near a point, inside the core
-proc snap_location {master x y} {
-  set core $::core
-  set x [expr {$x - [$master getWidth] / 2}]
-  set y [expr {$y - [$master getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  set x [expr {[$core xMin] + round(($x - [$core xMin]) / double($::site_width)) * $::site_width}]
-  set y [expr {[$core yMin] + round(($y - [$core yMin]) / double($::row_height)) * $::row_height}]
-  return [list $x $y]
-}
-
 # Buffers apart
 # Leaf buffers of registers that lie intermixed have nearly one centre: in
 # run R20 the leaf buffers of three entry gates of lane queue 2, whose
@@ -234,7 +235,7 @@ proc buffer_clear {px py apart} {
       if {![dict exists $::buffer_bins $key]} { continue }
       foreach point [dict get $::buffer_bins $key] {
         lassign $point qx qy
-        if {abs($qx - $px) < $::buffer_apart && abs($qy - $py) < $::buffer_apart} { return 0 }
+        if {abs($qx - $px) < $apart && abs($qy - $py) < $apart} { return 0 }
       }
     }
   }
@@ -1023,13 +1024,11 @@ set resized 0
 # most once.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-}
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Load pins of the net across an SRAM row from its driver: the first SRAM
@@ -1039,10 +1038,10 @@ proc across_row {net} {
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
   if {[llength $driver] != 1 || [llength $loads] < 2} { return "" }
-  lassign [centre_of [sta::sta_to_db_inst [get_cells -of_objects $driver]]] - driver_y
+  lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] - driver_y
   set places {}
   foreach pin $loads {
-    lappend places [list $pin {*}[centre_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]]
+    lappend places [list $pin {*}[centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]]]
   }
   set xs [lmap place $places {lindex $place 1}]
   set x0 [tcl::mathfunc::min {*}$xs]
@@ -1090,14 +1089,8 @@ proc split_across_row {net far} {
   [sta::sta_to_db_net $out] setSigType CLOCK
   set inst [$::block findInst $name]
   set master [$inst getMaster]
-  lassign [centre_of [sta::sta_to_db_inst $cell]] x y
-  set x [expr {$x + [$master getWidth] / 2}]
-  set y [expr {$y - [$master getHeight] / 2}]
-  set row [lindex [$::block getRows] 0]
-  set site_width [[$row getSite] getWidth]
-  set row_height [[$row getSite] getHeight]
-  set x [expr {[$::core xMin] + round(($x - [$::core xMin]) / double($site_width)) * $site_width}]
-  set y [expr {[$::core yMin] + round(($y - [$::core yMin]) / double($row_height)) * $row_height}]
+  lassign [centre [sta::sta_to_db_inst $cell]] x y
+  lassign [snap_location $master [expr {$x + [$master getWidth]}] $y] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set ::split [get_full_name $net] $name
