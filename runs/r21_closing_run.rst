@@ -127,6 +127,11 @@ The stages gave:
 
 The make ended at 03:14, 2 h 45 min after it started.
 
+Commit 2e9d5ab, after the release records, has the clock stage's repair
+step share the tree step's procedures for an instance's centre and a legal
+site instead of copies of its own. Its tree and repair steps, run again on
+R20's placement on eight threads, gave databases byte-equal to R21's.
+
 5. Project scripts on R21's final database
 ==========================================
 

@@ -4,7 +4,7 @@ The replay engine is the command-replay context-restore engine of an automotive 
 
 ![Final placement of release run R21 (release 1.5) without fill, cells coloured by unit, SRAMs labelled by lane and guest, clock trunk drawn](runs/route_layout.png)
 
-**Release 1.5 is commit a666406 (run R21, runs/r21_closing_run.rst).** It mends six RTL defects of release 1.4, three of which lost data without a report or hung the block, and holds the clock leaf nets to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on release 1.5's (runs B6 and B7). R21 is `make signoff NUM_THREADS=8` on a clean clone of a666406 with an empty HOME, from the clock stage on, with the synthesis, floorplan and placement of the earlier candidate R20, whose inputs a666406 does not change (record, section 4). The block is not signed off: its release run F47 fails on the sustained-capture goal alone, as release 1.4's release run did, and its sign-off run F44 leaves that goal and the record of release 1.4's figures open, both on the pending list. The record run F46 wrote R21's figures to runs/signoff.csv.
+**Release 1.5 is commit a666406 (run R21, runs/r21_closing_run.rst).** It mends six RTL defects of release 1.4, three of which lost data without a report or hung the block, and holds the clock leaf nets to M2 to M5, as the automotive grade requires. Each mend has a test that fails on release 1.4's RTL and passes on release 1.5's (runs B6 and B7). R21 is `make signoff NUM_THREADS=8` on a clean clone of a666406 with an empty HOME, from the clock stage on, with the synthesis, floorplan and placement of the earlier candidate R20, whose inputs a666406 does not change (record, section 4). The block is not signed off: its release run F47 fails on the sustained-capture goal alone, as release 1.4's release run did, and its sign-off run F44 leaves that goal and the record of release 1.4's figures open, both on the pending list. The record run F46 wrote R21's figures to runs/signoff.csv. The head's later commits change documents, and flow/cts.tcl without changing what it makes: with commit 2e9d5ab the clock stage's tree and repair steps on R20's placement give databases byte-equal to R21's.
 
 R21 meets every target that release 1.4 met. Among its figures: setup +7.2 ps and hold +5.38 ps (F44 `slack`), data slew 81.5 ps, clock insertion delay 330.3 ps at most to the `clk` sinks (limit 350 ps, ten tree stages), clock slew 37.9 ps at SS (limit 45 ps), 0 trunk segments off M6 and M7, 0 leaf segments off M2 to M5, drop 0.91% (VDD) and 1.00% (VSS), power 43.11 mW with the SRAM adder and 13.18 mW without it (F44, F45), 79,879 cells with 10.26% SLVT, 52.19% utilization at the floorplan, every scan chain flushing (8 chains, 10,732 flops), the four-state reset simulation passing on the RTL and on the synthesized netlist (40 runs each), equivalence 6 of 6, gate simulation 24 of 24, every hand-off view read back within 5 ps, mutants 27 of 30 and 19 of 20, coverage 99.7% of lines and 98.8% of branches.
 
